@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+"""Frame synchronizer: RTL against the model."""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model import frames as framegen  # noqa: E402
+from model import plheader  # noqa: E402
+from model.frame_sync import FrameSync, InWord, Quiesce, Restart  # noqa: E402
+from model.stream import Abort, Sym  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+SRAM_MODELS = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+RTL = ["demod_pkg.sv", "pl_scrambler.sv", "plsc_decoder.sv", "sram_2p_256x32.sv", "frame_sync.sv"]
+
+# Frames sent: MODCOD changes on every frame, mostly short frames, two dummy frames
+PLAN = [
+    (4, True, False), (13, True, True), (0, False, False), (20, True, False), (26, True, True),
+    (9, True, True), (15, True, False), (22, False, True), (28, True, False), (2, True, True),
+    (0, False, False), (17, True, True), (24, True, False), (6, True, False), (19, True, True),
+    (11, True, False), (0, False, False),
+]
+
+
+def channel(symbols, seed, snr_db, frequency, phase):
+    """Carrier phase and frequency offset, noise, 10-bit samples with 1.0 = 256."""
+    rng = random.Random(seed)
+    sigma = math.sqrt(10 ** (-snr_db / 10) / 2)
+    samples = []
+    for n, symbol in enumerate(symbols):
+        rotated = symbol * cmath.exp(1j * (phase + 2 * math.pi * frequency * n))
+        noisy = rotated + complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+        i = max(-512, min(511, round(noisy.real * 256)))
+        q = max(-512, min(511, round(noisy.imag * 256)))
+        samples.append((i, q))
+    return samples
+
+
+def reserved_frame(rng, modcod, length):
+    """A header with a reserved MODCOD followed by random QPSK symbols."""
+    frame = framegen.Frame(modcod, True, False, False)
+    frame.symbols = plheader.header_symbols(modcod, True, False)
+    for _ in range(length):
+        frame.symbols.append(complex(rng.choice((-1, 1)), rng.choice((-1, 1))) / math.sqrt(2.0))
+    return frame
+
+
+def scenario(seed, full_rate, snr_db, threshold):
+    """Commands for the bench and the frames sent, with their start indices."""
+    rng = random.Random(seed)
+    frames = framegen.build_stream(PLAN, seed)
+    frames.insert(7, reserved_frame(rng, 30, 3000))
+    lead = 400
+    symbols = [0j] * lead + framegen.concatenate(frames) + [0j] * 300
+    samples = channel(symbols, seed + 1, snr_db=snr_db, frequency=0.0004, phase=0.7)
+    starts = [lead + start for start in framegen.frame_starts(frames)]
+
+    # Place the events inside the payload of chosen frames
+    gap_at = starts[4] + 1500
+    restart_at = starts[9] + 1000
+    quiesce_at = starts[13] + 2000
+    settings_at = {starts[3] + 500: (5, 1, 3, 8, threshold, plheader.x_state(7), plheader.x_state_q(7)),
+                   starts[14] + 700: (7, 0, 5, 10, threshold + 4, plheader.X_RESET, plheader.x_state_q(0))}
+
+    commands = [("S", 6, 0, 4, 9, threshold, plheader.X_RESET, plheader.x_state_q(0))]
+    for index, (i, q) in enumerate(samples):
+        if index in settings_at:
+            commands.append(("S",) + settings_at[index])
+        if index == restart_at:
+            commands.append(("R",))
+        if index == quiesce_at:
+            commands.append(("Q", 20))
+        idle = 0 if full_rate else rng.randint(0, 2)
+        commands.append(("W", idle, i, q, int(index == gap_at)))
+    events = {"gap": gap_at, "restart": restart_at, "quiesce": quiesce_at}
+    return commands, frames, starts, events
+
+
+def run_model(commands):
+    model = FrameSync()
+    lines = []
+    for command in commands:
+        if command[0] == "W":
+            tokens = model.step(InWord(command[2], command[3], bool(command[4])))
+        elif command[0] == "R":
+            tokens = model.step(Restart())
+        elif command[0] == "Q":
+            tokens = model.step(Quiesce())
+        else:
+            mu, freeze, kp, ki, threshold, x0, x1 = command[1:]
+            model.settings(eq_mu=mu, eq_freeze=bool(freeze), loop_kp=kp, loop_ki=ki,
+                           sync_threshold=threshold, scramble_x0=x0, scramble_x1=x1)
+            tokens = []
+        for token in tokens:
+            lines.append(format_token(token))
+    lines.append(f"E {model.frames_decoded} {model.frames_aborted} {model.symbols_in}")
+    return lines, [start for start, _ in model.emitted]
+
+
+def pack_tag(tag):
+    value = tag.modcod
+    value = (value << 1) | int(tag.short_frame)
+    value = (value << 1) | int(tag.pilots)
+    value = (value << 1) | int(tag.dummy)
+    value = (value << 4) | tag.eq_mu
+    value = (value << 1) | int(tag.eq_freeze)
+    value = (value << 4) | tag.loop_kp
+    value = (value << 4) | tag.loop_ki
+    return value
+
+
+def format_token(token):
+    if isinstance(token, Abort):
+        return "A"
+    assert isinstance(token, Sym)
+    return (f"S {token.i} {token.q} {token.kind} {int(token.first)} {int(token.last)} {token.scr} "
+            f"{token.hbit} {pack_tag(token.tag):06x}")
+
+
+def write_stimulus(path, commands):
+    with open(path, "w") as handle:
+        for command in commands:
+            if command[0] == "S":
+                mu, freeze, kp, ki, threshold, x0, x1 = command[1:]
+                handle.write(f"S {mu} {freeze} {kp} {ki} {threshold} {x0:x} {x1:x}\n")
+            else:
+                handle.write(" ".join(str(field) for field in command) + "\n")
+
+
+def build(work):
+    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(sram / name) for name in SRAM_MODELS]
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "+define+FUNCTIONAL",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_frame_sync",
+               "--Mdir", str(work / "obj"), "-o", "tb_frame_sync"] + sources + [str(HERE / "tb_frame_sync.sv")]
+    print("building the bench")
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:])
+        return None
+    return work / "obj" / "tb_frame_sync"
+
+
+def frames_found(lines):
+    """(tag, ended) per frame in an output stream; ended is 'last', 'abort' or 'open'."""
+    found = []
+    for line in lines:
+        fields = line.split()
+        if fields[0] == "S" and fields[4] == "1":
+            found.append([int(fields[8], 16) >> 13, "open"])
+        elif fields[0] == "S" and fields[5] == "1" and found:
+            found[-1][1] = "last"
+        elif fields[0] == "A" and found:
+            found[-1][1] = "abort"
+    return found
+
+
+def describe(code):
+    modcod, short_frame, pilots, dummy = code >> 3, (code >> 2) & 1, (code >> 1) & 1, code & 1
+    if dummy:
+        return "dummy"
+    return f"{modcod:2d}{'s' if short_frame else 'n'}{'p' if pilots else '-'}"
+
+
+def report_frames(frames, starts, events, found, emitted_starts):
+    """Frames sent against frames emitted, placed by the model's 16-bit start index."""
+    print("frames sent against frames found (RTL):")
+    placed = dict(zip(emitted_starts, found))
+    wrong = 0
+    for number, (frame, start) in enumerate(zip(frames, starts)):
+        code = (frame.modcod << 3) | (int(frame.short_frame) << 2) | (int(frame.pilots) << 1) | int(frame.dummy)
+        notes = [name for name, index in events.items() if start <= index < start + frame.length]
+        if start & 0xFFFF in placed:
+            found_code, ended = placed.pop(start & 0xFFFF)
+            result = f"found, {ended}" if found_code == code else f"read as {describe(found_code)}, {ended}"
+            wrong += found_code != code
+        else:
+            result = "not found"
+        print(f"  frame {number:2d} at {start:6d}: {describe(code):6s} {result:18s} {' '.join(notes)}")
+    for start, (found_code, ended) in sorted(placed.items()):
+        print(f"  false frame at {start:6d}: {describe(found_code):6s} {ended}")
+    return wrong + len(placed)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default=str(ROOT / "build" / "fs" / "unit"))
+    parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--inject", action="store_true", help="change one model symbol to check the test")
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    binary = build(work)
+    if binary is None:
+        print("FAIL: the bench does not build")
+        print("0 passed, 1 failed")
+        return 1
+
+    passed = failed = 0
+    cases = (("gaps of 2 to 4 cycles", False, 10.0, 96), ("full rate", True, 10.0, 96),
+             ("low SNR and low threshold", False, 1.0, 60))
+    for number, (name, full_rate, snr_db, threshold) in enumerate(cases):
+        print(f"case {name}: writing the stimulus")
+        commands, frames, starts, events = scenario(args.seed + number, full_rate, snr_db, threshold)
+        stimulus = work / f"stimulus_{number}.txt"
+        write_stimulus(stimulus, commands)
+
+        print(f"case {name}: running the model")
+        expected, emitted_starts = run_model(commands)
+        if args.inject:
+            fields = expected[len(expected) // 2].split()
+            fields[1] = str(int(fields[1]) ^ 1) if fields[0] == "S" else fields[1]
+            expected[len(expected) // 2] = " ".join(fields) if fields[0] == "S" else "S 0 0 0 0 0 0 0 000000"
+
+        print(f"case {name}: running the RTL")
+        output = work / f"output_{number}.txt"
+        result = subprocess.run([str(binary), f"+stimulus={stimulus}", f"+output={output}"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
+        print("\n".join("  " + line for line in result.stdout.splitlines() if line.strip()))
+        bench_error = result.returncode != 0 or "ERROR" in result.stdout
+        got = output.read_text().splitlines() if output.exists() else []
+
+        mismatch = None
+        for number in range(max(len(got), len(expected))):
+            left = got[number] if number < len(got) else "<missing>"
+            right = expected[number] if number < len(expected) else "<missing>"
+            if left != right:
+                mismatch = (number, left, right)
+                break
+
+        extra = report_frames(frames, starts, events, frames_found(got), emitted_starts)
+        symbols = sum(1 for line in got if line.startswith("S"))
+        if bench_error or mismatch or not got:
+            failed += 1
+            if mismatch:
+                print(f"FAIL {name}: line {mismatch[0]} RTL '{mismatch[1]}' model '{mismatch[2]}'")
+            else:
+                print(f"FAIL {name}: the bench reported an error")
+        else:
+            passed += 1
+            print(f"PASS {name}: {symbols} symbols and {got[-1]} match the model")
+        if extra:
+            print(f"note {name}: {extra} frames false or read wrong")
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
