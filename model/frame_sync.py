@@ -32,7 +32,12 @@ class Restart:
 
 @dataclass
 class Quiesce:
-    pass
+    """Rising edge of quiesce."""
+
+
+@dataclass
+class Release:
+    """Quiesce returns to 0."""
 
 
 @dataclass
@@ -190,6 +195,7 @@ class FrameSync:
         self.frames_aborted = 0
         self.symbols_in = 0
         self.emitted = []
+        self.quiesced = False
         self._clear()
 
     def settings(self, **values):
@@ -208,20 +214,29 @@ class FrameSync:
         self.active = None
 
     def step(self, token):
-        if isinstance(token, (Restart, Quiesce)):
-            return self._abort()
+        """Tokens of one cycle go in the order Quiesce, Restart."""
+        if isinstance(token, Quiesce):
+            self.quiesced = True
+            return self._abort(marker=True)
+        if isinstance(token, Release):
+            self.quiesced = False
+            return []
+        if isinstance(token, Restart):
+            return self._abort(marker=not self.quiesced)
         if not isinstance(token, InWord):
             raise TypeError(f"unexpected token {token!r}")
+        if self.quiesced:
+            raise ValueError("no word is taken while quiesce is 1")
         out = []
         if token.gap:
-            out.extend(self._abort())
+            out.extend(self._abort(marker=True))
         out.extend(self._symbol(token.i, token.q))
         return out
 
-    def _abort(self):
-        out = []
+    def _abort(self, marker):
+        """Clear the unit; the marker goes out whether or not a frame is in flight."""
+        out = [Abort("input")] if marker else []
         if self.active is not None:
-            out.append(Abort("input"))
             self.frames_aborted += 1
         self._clear()
         return out

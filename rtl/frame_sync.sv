@@ -106,22 +106,31 @@ module frame_sync
   logic        take_valid;
   logic        take_gap;
   logic        take_event;
+  logic        take_marker;
   logic [9:0]  take_i;
   logic [9:0]  take_q;
   logic [15:0] take_index;
   logic [15:0] next_index;
   logic        clear;
+  logic        abort_marker;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      take_valid <= 1'b0;
-      take_gap   <= 1'b0;
-      take_event <= 1'b0;
-      next_index <= '0;
+      take_valid  <= 1'b0;
+      take_gap    <= 1'b0;
+      take_event  <= 1'b0;
+      take_marker <= 1'b0;
+      next_index  <= '0;
     end else begin
       take_valid <= pop;
       take_gap   <= pop & in_gap;
       take_event <= restart_event | quiesce_event;
+
+      // A restart while quiesce is 1 sends no marker of its own. No word has
+      // been taken since the quiesce marker, and a restart in the same cycle
+      // as the quiesce edge shares that marker.
+      take_marker <= quiesce_event | (restart_event & ~quiesce);
+
       if (take_valid) begin
         next_index <= next_index + 16'd1;
       end
@@ -138,6 +147,10 @@ module frame_sync
 
   // A gap word is kept as the first symbol of a new search
   assign clear = take_event | (take_valid & take_gap);
+
+  // Mark every abort downstream, with or without a frame in flight here,
+  // because later units still hold loop states and the tail of a frame
+  assign abort_marker = take_marker | (take_valid & take_gap);
 
   // Quantize to six bits and pair with the previous symbol
   logic [5:0]        last_i;
@@ -533,14 +546,14 @@ module frame_sync
   logic [1:0]  rotation;
   logic [5:0]  header_offset;
   logic        header_bit;
-  logic        abort_now;
+  logic        frame_cut;
 
   assign emit_address  = take_index[7:0] - DELAY[7:0];
   assign emit_start    = take_valid & ~clear & ~active & pending & (pending_release == take_index);
   assign emit_header   = take_valid & ~clear & active & (position < 7'd90);
   assign emit_payload  = take_valid & ~clear & active & (position == 7'd90);
   assign emit_read     = emit_start | emit_header | emit_payload;
-  assign abort_now     = clear & active;
+  assign frame_cut     = clear & active;
   assign header_offset = 6'(position - 7'd26);
 
   always_comb begin
@@ -636,7 +649,7 @@ module frame_sync
       emit2_abort <= 1'b0;
     end else begin
       emit1_valid <= emit_read;
-      emit1_abort <= abort_now;
+      emit1_abort <= abort_marker;
       emit2_valid <= emit1_valid;
       emit2_abort <= emit1_abort;
     end
@@ -695,7 +708,7 @@ module frame_sync
       ev_frame  <= 1'b0;
     end else begin
       ev_symbol <= pop;
-      ev_abort  <= abort_now;
+      ev_abort  <= frame_cut;
       ev_frame  <= decode_done & ~clear & (decode_modcod < 5'd29);
     end
   end

@@ -40,6 +40,9 @@ module tb_frame_sync;
   int symbols = 0;
   int errors = 0;
   int last_valid_cycle = -10;
+  int last_abort_cycle = -1000;
+  int closest_abort_after_symbol = 1000;
+  int closest_abort_after_abort = 1000;
   int cycle = 0;
 
   always @(posedge clk) begin
@@ -66,6 +69,13 @@ module tb_frame_sync;
           $display("ERROR: abort marker with a valid symbol at cycle %0d", cycle);
           errors++;
         end
+        if (cycle - last_valid_cycle < closest_abort_after_symbol) begin
+          closest_abort_after_symbol <= cycle - last_valid_cycle;
+        end
+        if (cycle - last_abort_cycle < closest_abort_after_abort) begin
+          closest_abort_after_abort <= cycle - last_abort_cycle;
+        end
+        last_abort_cycle <= cycle;
       end
       frames  <= frames + int'(ev_frame);
       aborts  <= aborts + int'(ev_abort);
@@ -110,6 +120,8 @@ module tb_frame_sync;
   logic taken;
   int words = 0;
   int mu, freeze, kp, ki, threshold, x0, x1;
+  int quiesce_level;
+  int restart_level;
   string stimulus_name;
   string output_name;
 
@@ -173,6 +185,12 @@ module tb_frame_sync;
         end
         quiesce = 1'b0;
         $display("quiesce after %0d words", words);
+      end else if (command == "L") begin
+        code = $fscanf(stimulus, "%d %d %d", quiesce_level, restart_level, idle_cycles);
+        quiesce = quiesce_level[0];
+        in_restart = restart_level[0];
+        repeat (idle_cycles) @(negedge clk);
+        $display("quiesce %0d and restart %0d after %0d words", quiesce, in_restart, words);
       end else if (command == "S") begin
         code = $fscanf(stimulus, "%d %d %d %d %d %h %h", mu, freeze, kp, ki, threshold, x0, x1);
         settings.eq_mu = 4'(mu);
@@ -195,6 +213,8 @@ module tb_frame_sync;
     $fclose(output_file);
     $display("bench done: %0d words, %0d frames decoded, %0d aborts, longest decode %0d cycles, %0d errors",
              words, frames, aborts, decode_longest, errors);
+    $display("closest abort marker: %0d cycles after a symbol, %0d cycles after a marker",
+             closest_abort_after_symbol, closest_abort_after_abort);
     if (errors != 0) begin
       $display("ERROR: bench checks failed");
     end

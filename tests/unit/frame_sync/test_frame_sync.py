@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import frames as framegen  # noqa: E402
 from model import plheader  # noqa: E402
-from model.frame_sync import FrameSync, InWord, Quiesce, Restart  # noqa: E402
+from model.frame_sync import FrameSync, InWord, Quiesce, Release, Restart  # noqa: E402
 from model.stream import Abort, Sym  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
@@ -68,6 +68,17 @@ def scenario(seed, full_rate, snr_db, threshold):
     gap_at = starts[4] + 1500
     restart_at = starts[9] + 1000
     quiesce_at = starts[13] + 2000
+
+    # Follow the gap word with a restart, so that two markers come in consecutive cycles
+    gap_restart_at = gap_at + 1
+
+    # Abort with nothing in flight: in the lead and in the dropped payload of a dummy frame
+    idle_quiesce_at = lead // 4
+    idle_restart_at = starts[2] + 1000
+
+    # Raise quiesce and restart in one cycle, then restart again while quiesce is held
+    double_at = starts[16] + 1000
+    double_levels = [(1, 1, 1), (1, 0, 4), (1, 1, 1), (1, 0, 30), (0, 0, 1)]
     settings_at = {starts[3] + 500: (5, 1, 3, 8, threshold, plheader.x_state(7), plheader.x_state_q(7)),
                    starts[14] + 700: (7, 0, 5, 10, threshold + 4, plheader.X_RESET, plheader.x_state_q(0))}
 
@@ -75,26 +86,60 @@ def scenario(seed, full_rate, snr_db, threshold):
     for index, (i, q) in enumerate(samples):
         if index in settings_at:
             commands.append(("S",) + settings_at[index])
-        if index == restart_at:
+        if index in (restart_at, idle_restart_at, gap_restart_at):
             commands.append(("R",))
-        if index == quiesce_at:
+        if index in (quiesce_at, idle_quiesce_at):
             commands.append(("Q", 20))
+        if index == double_at:
+            commands.extend(("L",) + levels for levels in double_levels)
         idle = 0 if full_rate else rng.randint(0, 2)
         commands.append(("W", idle, i, q, int(index == gap_at)))
-    events = {"gap": gap_at, "restart": restart_at, "quiesce": quiesce_at}
+    events = {"gap": gap_at, "restart": restart_at, "quiesce": quiesce_at, "idle restart": idle_restart_at,
+              "restart after gap": gap_restart_at, "quiesce and restart": double_at}
     return commands, frames, starts, events
+
+
+def abort_events(commands):
+    """Markers the abort rule asks for, counted from the stimulus alone."""
+    count = 0
+    quiesce = restart = 0
+    for command in commands:
+        if command[0] == "W":
+            count += command[4]
+        elif command[0] == "R":
+            count += not quiesce
+        elif command[0] == "Q":
+            count += 1
+        elif command[0] == "L":
+            new_quiesce, new_restart = command[1], command[2]
+            rising_quiesce = new_quiesce and not quiesce
+            rising_restart = new_restart and not restart
+            count += bool(rising_quiesce or (rising_restart and not new_quiesce))
+            quiesce, restart = new_quiesce, new_restart
+    return count
 
 
 def run_model(commands):
     model = FrameSync()
     lines = []
+    quiesce = restart = 0
     for command in commands:
         if command[0] == "W":
             tokens = model.step(InWord(command[2], command[3], bool(command[4])))
         elif command[0] == "R":
             tokens = model.step(Restart())
         elif command[0] == "Q":
-            tokens = model.step(Quiesce())
+            tokens = model.step(Quiesce()) + model.step(Release())
+        elif command[0] == "L":
+            tokens = []
+            new_quiesce, new_restart = command[1], command[2]
+            if quiesce and not new_quiesce:
+                tokens += model.step(Release())
+            if new_quiesce and not quiesce:
+                tokens += model.step(Quiesce())
+            if new_restart and not restart:
+                tokens += model.step(Restart())
+            quiesce, restart = new_quiesce, new_restart
         else:
             mu, freeze, kp, ki, threshold, x0, x1 = command[1:]
             model.settings(eq_mu=mu, eq_freeze=bool(freeze), loop_kp=kp, loop_ki=ki,
@@ -151,17 +196,24 @@ def build(work):
 
 
 def frames_found(lines):
-    """(tag, ended) per frame in an output stream; ended is 'last', 'abort' or 'open'."""
+    """(tag, ended) per frame in an output stream, and the markers sent with no frame open.
+
+    ended is 'last', 'abort' or 'open'.
+    """
     found = []
+    idle_markers = 0
     for line in lines:
         fields = line.split()
         if fields[0] == "S" and fields[4] == "1":
             found.append([int(fields[8], 16) >> 13, "open"])
         elif fields[0] == "S" and fields[5] == "1" and found:
             found[-1][1] = "last"
-        elif fields[0] == "A" and found:
-            found[-1][1] = "abort"
-    return found
+        elif fields[0] == "A":
+            if found and found[-1][1] == "open":
+                found[-1][1] = "abort"
+            else:
+                idle_markers += 1
+    return found, idle_markers
 
 
 def describe(code):
@@ -237,17 +289,28 @@ def main():
                 mismatch = (number, left, right)
                 break
 
-        extra = report_frames(frames, starts, events, frames_found(got), emitted_starts)
+        found, idle_markers = frames_found(got)
+        extra = report_frames(frames, starts, events, found, emitted_starts)
         symbols = sum(1 for line in got if line.startswith("S"))
-        if bench_error or mismatch or not got:
+        markers = sum(1 for line in got if line == "A")
+        wanted_markers = abort_events(commands)
+        print(f"case {name}: {markers} abort markers from the RTL ({idle_markers} with no frame open), "
+              f"{wanted_markers} abort events sent")
+        # The quiesce in the lead comes before any frame, so its marker is the first line
+        lead_marker = bool(got) and got[0] == "A"
+        if bench_error or mismatch or not got or markers != wanted_markers or not lead_marker:
             failed += 1
             if mismatch:
                 print(f"FAIL {name}: line {mismatch[0]} RTL '{mismatch[1]}' model '{mismatch[2]}'")
+            elif markers != wanted_markers:
+                print(f"FAIL {name}: {markers} abort markers for {wanted_markers} abort events")
+            elif not lead_marker:
+                print(f"FAIL {name}: no marker for the quiesce before the first frame")
             else:
                 print(f"FAIL {name}: the bench reported an error")
         else:
             passed += 1
-            print(f"PASS {name}: {symbols} symbols and {got[-1]} match the model")
+            print(f"PASS {name}: {symbols} symbols, {markers} markers and {got[-1]} match the model")
         if extra:
             print(f"note {name}: {extra} frames false or read wrong")
 
