@@ -1,0 +1,606 @@
+VERONICA-DEMOD interface specification
+======================================
+
+VERONICA-DEMOD takes timing-corrected DVB-S2 symbols on ``clk_adc``, finds and decodes each
+physical-layer frame, removes the carrier phase and sends the data symbols of every frame to the
+decoder as an AXI4-Stream on ``clk_fec``. Software controls it through an AXI4-Lite slave on
+``clk_cfg``. This document gives what you see at the ports and registers, with the rules that a
+testbench checks. The internal design is in the VERONICA-DEMOD specification.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop. ``in_valid``, ``in_i`` and ``in_q`` are registered at the
+boundary. The ready inputs (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the enable of
+their output register directly, with a two-entry buffer behind it, so a word or response is never lost
+or sent twice when a ready input drops for a single cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 120 MHz (8.333 ns)
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Register clock, 60 MHz, ``clk_core`` divided by 2, edge-aligned and synchronous
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - Input clock from the tuner front end, 96 MHz (10.417 ns), asynchronous
+   * - ``clk_fec``
+     - in
+     - 1
+     -
+     - Output clock from the decoder, 100 MHz (10.0 ns), asynchronous
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_adc_n``, ``rst_fec_n``
+     - in
+     - 1
+     - async
+     - Active-low reset of each clock domain, asserted asynchronously and released through the
+       block's own two-flop synchronizer
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_adc``
+     - ``in_i`` and ``in_q`` hold a symbol
+   * - ``in_i``, ``in_q``
+     - in
+     - 10
+     - ``clk_adc``
+     - Symbol, two's complement, radius 1.0 = 256
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_fec``
+     - Word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_fec``
+     - Decoder takes the word
+   * - ``m_axis_tdata``
+     - out
+     - 16
+     - ``clk_fec``
+     - [7:0] I, [15:8] Q of the data symbol
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk_fec``
+     - Last data symbol of a frame
+   * - ``m_axis_tuser``
+     - out
+     - 9
+     - ``clk_fec``
+     - Frame sideband, see `Output stream`_
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - Write address channel, byte address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_cfg``
+     - Write data channel
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_cfg``
+     - Write response channel
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - Read address channel, byte address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_cfg``
+     - Read data channel
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in scan shift. Bypasses the reset synchronizers, so each reset port drives its flip-flops
+       directly. Must be 0 in functional operation.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan enable, also the test enable of the clock gates. Must be 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Chain inputs. The chains are stitched after placement, so the RTL leaves this port unread.
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Chain outputs, each gated by ``test_mode``. 0 in functional operation and in the RTL.
+
+The AXI4-Lite slave has no ``prot`` signals. Responses are OKAY (``2'b00``) and SLVERR (``2'b10``).
+
+Input
+-----
+
+You present a symbol by asserting ``in_valid`` for one ``clk_adc`` cycle with ``in_i`` and ``in_q``. Any
+pattern of ``in_valid`` is allowed, including short bursts in consecutive cycles, but the average
+symbol rate must stay at or below 45 Msym/s. The block sustains 60 Msym/s (one symbol every two
+``clk_core`` cycles), and a 16-entry FIFO absorbs the difference between the clocks. A symbol that finds the FIFO full is dropped and counted in
+SYMBOLS_DROPPED, and the frame in flight is aborted (see `Frame completion`_).
+
+The input must be scaled so that a symbol of the constellation's mean energy has a radius near 256,
+because the header correlator's metric scales with the square of the amplitude. The stream is the DVB-S2 physical layer as
+transmitted: PLHEADER, data slots, pilot blocks and dummy frames, scrambled with the Gold code set in
+SCRAMBLE_X0 and SCRAMBLE_X1. Frames with a reserved MODCOD (29 to 31) are ignored.
+
+A frame leaves the block only after later input has pushed it through. The header delay line holds
+224 symbols, and the last data of a frame with pilots waits for the next PLHEADER, so the input must
+end with a header. A dummy frame is enough.
+
+Output stream
+-------------
+
+Only the data symbols of frames that are not dummy frames leave the block, in the order of the input.
+Header and pilot symbols are not sent. Each word carries one derotated symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - Content
+   * - ``m_axis_tdata[7:0]``
+     - I, two's complement, radius 1.0 = 64, saturated to -128 and +127
+   * - ``m_axis_tdata[15:8]``
+     - Q, same format
+   * - ``m_axis_tuser[0]``
+     - Start of frame, 1 on the first data symbol of a frame only
+   * - ``m_axis_tuser[5:1]``
+     - MODCOD of the frame, on every word
+   * - ``m_axis_tuser[6]``
+     - Pilots on, on every word
+   * - ``m_axis_tuser[7]``
+     - Short frame, on every word
+   * - ``m_axis_tuser[8]``
+     - Frame error. 1 on every erasure word, see `Frame completion`_
+   * - ``m_axis_tlast``
+     - Last data symbol of the frame
+
+Every frame that has started is sent to its full length, which is 90 data symbols per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD
+     - Modulation
+     - Normal frame
+     - Short frame
+   * - 1 to 11
+     - QPSK
+     - 32,400
+     - 8,100
+   * - 12 to 17
+     - 8PSK
+     - 21,600
+     - 5,400
+   * - 18 to 23
+     - 16APSK
+     - 16,200
+     - 4,050
+   * - 24 to 28
+     - 32APSK
+     - 12,960
+     - 3,240
+
+``m_axis_tvalid`` and the word stay unchanged until the word is taken. Words can be sent in consecutive
+``clk_fec`` cycles, and ``m_axis_tvalid`` can fall between any two words of a frame when the data has not
+arrived yet. The output FIFO holds 1,024 words, which covers about 22 us of decoder stall at the full
+input rate.
+
+Frame completion
+~~~~~~~~~~~~~~~~
+
+A frame is aborted inside the block when its input is cut: a dropped input symbol, an input restart
+(``rst_adc_n`` or a ``clk_adc`` stop), QUIESCE, ``rst_core_n``, or a full output FIFO. Once the first data
+symbol of a frame has entered the output FIFO, the frame is sent to its full length, and the block
+completes it with erasures after the cut. Every remaining word of the frame has ``m_axis_tdata`` 0 and
+``m_axis_tuser[8]`` 1, keeps the frame's MODCOD, pilot and short-frame fields, and the last one has
+``m_axis_tlast``. The words sent before the abort are unchanged and have ``m_axis_tuser[8]`` 0. Erasures
+are made at up to one word per ``clk_fec`` cycle and do not wait for the FIFO. A frame of which no data
+symbol has reached the output FIFO leaves nothing, and frames that the output FIFO holds whole before
+the cut are sent unchanged.
+
+Two resets differ. ``rst_core_n`` flushes the output FIFO, so the frame on the stream is completed with
+erasures and the frames waiting behind it are dropped whole. ``rst_fec_n`` resets the decoder side with
+the decoder, so the frame on the bus is abandoned without erasures and the first word after the reset
+has ``m_axis_tuser[0]`` 1.
+
+Every input abort reloads every loop state of the core (equalizer taps, carrier loop and pilot
+estimate) with its reset value, also when no frame is in flight, for example in the dropped payload of
+a dummy frame. The first frame whose PLHEADER is received whole after the abort therefore starts from
+the same state as after ``rst_core_n``. A cut at the full output FIFO leaves the loop states alone. Note
+that the aborted frame can be the frame before the one at the input, because up to 224 symbols wait in
+the header delay line and the tail of a frame with pilots waits for the next header.
+
+When the output FIFO holds 1,023 words it counts as full. A symbol that arrives then is replaced by an
+abort marker, which cuts its frame, and later frames are dropped whole until there is room for their
+first symbol. The frame on the bus is completed with its data as far as the cut and with erasures after
+it.
+
+Control registers
+-----------------
+
+The registers are 32-bit words at 12-bit byte addresses. Address bits 1 and 0 are ignored. Write
+strobes are honoured per byte, so a field changes only when the strobe of the byte that holds it is 1.
+Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 7 45 22
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset value
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] block identifier
+     - 0x564D_4431
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] QUIESCE
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [0] QUIESCE_DONE, [1] SYNC_LOCKED, [2] ADC_CLOCK_STOPPED, [3] FEC_IDLE
+     - 0, then FEC_IDLE follows the decoder side
+   * - 0x00C
+     - COUNTER_CLEAR
+     - WO
+     - Write 1 to clear [0] FRAMES_DECODED, [1] FRAMES_ABORTED, [2] SYMBOLS_IN,
+       [3] SYMBOLS_DROPPED, [4] FRAMES_SENT, [5] FRAMES_ERASED. Reads 0.
+     - 0
+   * - 0x010
+     - EQ_CONFIG
+     - RW
+     - [3:0] MU, LMS step size. [8] FREEZE, stops tap adaptation.
+     - MU 6, FREEZE 0
+   * - 0x014
+     - LOOP_CONFIG
+     - RW
+     - [3:0] KP, [11:8] KI. Carrier loop gains 2^-KP and 2^-KI.
+     - KP 4, KI 9
+   * - 0x018
+     - SYNC_CONFIG
+     - RW
+     - [11:0] THRESHOLD of the header correlator
+     - 96
+   * - 0x01C
+     - SCRAMBLE_X0
+     - RW
+     - [17:0] x-register state of the Gold code, I branch
+     - 0x00001
+   * - 0x020
+     - SCRAMBLE_X1
+     - RW
+     - [17:0] x-register state of the Gold code 131,072 steps on, Q branch
+     - 0x01008
+   * - 0x030
+     - LAST_HEADER
+     - RO
+     - [4:0] MODCOD, [5] short frame, [6] pilots
+     - 0
+   * - 0x040
+     - FRAMES_DECODED
+     - RO
+     - [15:0] headers decoded, dummy frames included
+     - 0
+   * - 0x044
+     - FRAMES_ABORTED
+     - RO
+     - [15:0] frames cut by an input abort after they started to leave the frame synchronizer
+     - 0
+   * - 0x048
+     - SYMBOLS_IN
+     - RO
+     - [31:0] symbols taken from the input FIFO by the core
+     - 0
+   * - 0x04C
+     - SYMBOLS_DROPPED
+     - RO
+     - [15:0] input symbols dropped
+     - 0
+   * - 0x050
+     - FRAMES_SENT
+     - RO
+     - [15:0] words taken with ``m_axis_tlast``
+     - 0
+   * - 0x054
+     - FRAMES_ERASED
+     - RO
+     - [15:0] words taken with ``m_axis_tlast`` and ``m_axis_tuser[8]``
+     - 0
+
+The reset values of SCRAMBLE_X0 and SCRAMBLE_X1 select Gold code 0. Bit j of each holds x(k + j), as
+in ETSI EN 302 307-1, section 5.5.4. For Gold code n, you write the x-register state after n steps to
+SCRAMBLE_X0 and the state after n + 131,072 steps to SCRAMBLE_X1. For code 1234 these are 0x27478 and
+0x2AA12.
+
+STATUS bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bit
+     - Meaning
+   * - QUIESCE_DONE
+     - QUIESCE is 1 and the core holds no symbol, no marker and no pending work. It follows the core
+       and is not held, see `Quiesce handshake`_.
+   * - SYNC_LOCKED
+     - A header was decoded and the next one is expected at a known position. It falls when the
+       expected header is missing, on a reserved MODCOD and on every abort.
+   * - ADC_CLOCK_STOPPED
+     - No ``clk_adc`` edge was seen for 32 ``clk_core`` cycles (267 ns). It falls within four
+       ``clk_core`` cycles after ``clk_adc`` returns.
+   * - FEC_IDLE
+     - The decoder side is between frames and its FIFO, read pipeline and output register are empty,
+       synchronized into ``clk_cfg``
+
+LAST_HEADER changes when the frame synchronizer starts to send a frame, which is 224 input symbols
+after its first header symbol was taken, not when the header decodes. Dummy frames update it too.
+
+Counters
+~~~~~~~~
+
+The counters wrap. Each is reset by the reset of the domain that counts it, not by ``rst_cfg_n``.
+FRAMES_DECODED, FRAMES_ABORTED and SYMBOLS_IN count in ``clk_core`` and are read directly.
+SYMBOLS_DROPPED counts in ``clk_adc``, and FRAMES_SENT and FRAMES_ERASED in ``clk_fec``. Those three are
+kept in Gray code and synchronized into ``clk_cfg`` all the time, so a read never waits for a stopped
+clock, and the value read lags the events by two or three ``clk_cfg`` cycles.
+
+FRAMES_ABORTED and FRAMES_ERASED do not count the same events. An abort with no frame in the frame
+synchronizer (for example a tail that waits in the pilot buffer) erases a frame but is not counted in
+FRAMES_ABORTED, and a frame cut by a full output FIFO or ``rst_core_n`` is counted in FRAMES_ERASED
+only.
+
+Writing 1 to a COUNTER_CLEAR bit raises a clear request, which is held until the counter's domain
+acknowledges it. The counter is cleared once. A clear written while an earlier clear of the same
+counter is still in its handshake is carried out after that handshake closes. From the write response
+until the handshake has closed, SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0. If their clock is
+stopped, they read 0 until it returns and the clear has been carried out.
+
+Bus timing
+~~~~~~~~~~
+
+The slave holds one write address, one write data word and one read address at a time. Each ready
+output falls in the cycle after its transfer and rises again once the held item has been used, so it
+accepts at most one write every second cycle and one read every second cycle. The address and data of a
+write may arrive in either order.
+
+A write is executed in the cycle after both its address and its data have been taken. It waits while
+two write responses wait behind the one on the bus, or while a read taken earlier or in the same cycle
+waits for room among the read responses. Its response follows one cycle after the write at the
+earliest, so every write has taken effect when you see its response. A read is executed in the cycle
+after its address is taken, or later while two read responses wait behind the one on the bus, and
+returns the value that the register holds in that cycle. Responses on each channel come in the order of
+the requests.
+
+Settings, QUIESCE and the clear requests cross into ``clk_core`` on timed paths. A new THRESHOLD acts
+one ``clk_core`` cycle after the write. The other settings are taken per frame, see `Settings`_.
+
+Settings
+~~~~~~~~
+
+The frame synchronizer takes EQ_CONFIG, LOOP_CONFIG, SCRAMBLE_X0 and SCRAMBLE_X1 together, in one
+``clk_core`` cycle, when it sees a header (six cycles after it takes the header's last symbol from the
+input FIFO). The frame keeps these values to its end, in every unit. A write whose response you have
+seen before input symbol 89 of frame N's header enters the block applies from frame N. A write whose
+response arrives later applies to frame N or N + 1, never to part of a frame.
+
+Each register is written on its own, so a change that spans two registers (SCRAMBLE_X0 and SCRAMBLE_X1,
+or EQ_CONFIG and LOOP_CONFIG) can be split over two frames when a header arrives between the writes. To
+avoid this, you make the whole change soon after FRAMES_DECODED changes. While SYNC_LOCKED is 1 the next
+header is then more than 3,000 input symbols away.
+
+Simultaneous requests
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A read and a write to one register, both taken in the same cycle (the write's address or
+       data taken last in that cycle)
+     - The read returns the value from before the write.
+   * - A read and a write to one register, the read taken in a later cycle
+     - The read returns the new value unless the write was held back by waiting write responses.
+       The order is defined only when you issue the read after the write response.
+   * - A read and a write to different registers
+     - The order is free.
+   * - Two writes back to back
+     - The second write's address and data are taken no earlier than the cycle after the first write
+       executes. The writes take effect and respond in the order in which they were taken.
+   * - A write to a read-only register (ID, STATUS, LAST_HEADER, a counter)
+     - Ignored, answered OKAY.
+   * - A read or write of an address not in the table
+     - A read returns 0 with SLVERR. A write changes nothing and is answered SLVERR.
+   * - A settings write while a header decodes
+     - The whole register set is taken in one cycle. The frame uses the old or the new value of each
+       register, see `Settings`_.
+   * - A counter clear and an event of that counter in the same cycle of its clock
+     - The clear wins and the counter reads 0. Events in later cycles are counted from 0.
+   * - A read of a counter taken in the same cycle as the write to COUNTER_CLEAR
+     - The read returns the value before the clear.
+   * - QUIESCE set while a frame aborts (dropped symbol, input restart, full output FIFO)
+     - One frame is completed with erasures. FRAMES_ABORTED and FRAMES_ERASED each count it at most
+       once. QUIESCE_DONE rises when the core is empty.
+   * - QUIESCE written 1 and then 0 before QUIESCE_DONE rises
+     - The frame in flight has already been aborted. Input is taken again once QUIESCE is 0, and
+       QUIESCE_DONE does not rise.
+   * - ``m_axis_tready`` falls in the cycle that an abort reaches the output
+     - The word on the bus is held. The erasures follow when ``m_axis_tready`` returns. No word is lost
+       or sent twice.
+   * - A header arrives while the output FIFO is full
+     - The frame is dropped whole, and the frame being written when the FIFO filled is cut with one
+       abort marker.
+   * - ``rst_fec_n`` while erasures are being sent
+     - The erasures stop with the reset. The next word sent has ``m_axis_tuser[0]`` 1.
+   * - ``rst_core_n`` while ``clk_fec`` is stopped
+     - The core does not write to the output FIFO until ``clk_fec`` runs and the decoder side has
+       finished its frame with erasures. QUIESCE_DONE does not wait for it.
+   * - A ``clk_adc`` stop detected in the cycle that the core reads the input FIFO
+     - The restart wins. The symbol read belongs to the aborted frame.
+
+Resets
+------
+
+Each reset clears its own domain at once and is released on the second rising edge of its clock after
+the port rises. While the logic behind a port is in reset the port accepts nothing: input symbols are
+dropped, ``m_axis_tvalid`` is 0 and the AXI4-Lite ready outputs are 0. A response that was on the bus
+when ``rst_cfg_n`` was asserted is withdrawn, so you must reset the bus master with it.
+
+Each side of a FIFO holds its own reset as a flush request until the other side has acknowledged it.
+The other side then clears its pointer, and the request reaches it even when its clock is stopped at
+that moment. After both sides are out of reset, the handshake closes within about six cycles of each
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Reset alone
+     - Seen at the ports of its own domain
+     - Seen at the other ports
+   * - ``rst_adc_n``
+     - Symbols are dropped. From the end of the reset until the flush handshake closes they are also
+       counted in SYMBOLS_DROPPED. SYMBOLS_DROPPED is 0 after the reset.
+     - The frame in flight is completed with erasures, and the core searches for the next header.
+       If the reset lasts longer than 32 ``clk_core`` cycles, ADC_CLOCK_STOPPED is 1 until it ends.
+   * - ``rst_core_n``
+     - SYNC_LOCKED, ADC_CLOCK_STOPPED, LAST_HEADER and the ``clk_core`` counters read 0.
+     - Input symbols are dropped and counted until the input FIFO flush closes. The frame on the
+       stream is completed with erasures, and frames in the output FIFO that had not started are
+       dropped. The core writes to the output FIFO again only after that frame has ended.
+   * - ``rst_fec_n``
+     - ``m_axis_tvalid`` is 0 at once. The frame on the bus is abandoned, and the first word after the
+       reset starts a frame. FRAMES_SENT and FRAMES_ERASED are 0 after the reset.
+     - The frames in the output FIFO are dropped. The core discards the rest of the frame it was
+       writing and resumes at the next first data symbol.
+   * - ``rst_cfg_n``
+     - The ready outputs and ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. The registers return to their
+       reset values. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
+       reset, then their counts.
+     - QUIESCE falls, so a quiesced core takes input again. The next header takes the reset values of
+       the settings. A clear request still in its handshake is withdrawn and may or may not have
+       taken effect.
+
+The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
+presented in the first cycles after ``rst_adc_n`` or ``rst_core_n`` ends are dropped and counted until
+the flush handshake closes. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0 until the first data
+symbol of a new frame has passed the output FIFO.
+
+Within three ``clk_cfg`` cycles after ``rst_adc_n`` or ``rst_fec_n`` is asserted, a read of that domain's
+counters can return any value, because every bit of the Gray-coded count falls at once. Later reads
+return 0 until the next event.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_adc_n`` and ``rst_fec_n`` clear their domains and set their flush requests asynchronously, so they
+need no clock edge and work while their clock is stopped. The registers that cross between ``clk_cfg``
+and ``clk_core`` (settings, QUIESCE and clear requests in ``clk_cfg``, and STATUS, LAST_HEADER and the
+core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
+clear, so they change only on a clock edge. That copy asserts on the second or third edge after the
+port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Clock during reset
+   * - ``rst_core_n``
+     - 3 ``clk_core`` cycles (25.0 ns)
+     - running
+   * - ``rst_cfg_n``
+     - 3 ``clk_cfg`` cycles (50.0 ns)
+     - running
+   * - ``rst_adc_n``
+     - 10.4 ns (one ``clk_adc`` period)
+     - may be stopped
+   * - ``rst_fec_n``
+     - 10.0 ns (one ``clk_fec`` period)
+     - may be stopped
+
+If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS, LAST_HEADER
+and the ``clk_core`` counters keep their values.
+
+Quiesce handshake
+-----------------
+
+You stop ``clk_core`` as follows:
+
+1. Write 1 to CONTROL.QUIESCE. The core stops taking input in the next ``clk_core`` cycle and aborts
+   the frame in flight, which leaves the block completed with erasures.
+2. Read STATUS until QUIESCE_DONE is 1. It does not wait for ``clk_fec``, so it also rises while the
+   decoder sleeps with a full output FIFO.
+3. Stop ``clk_core``. ``clk_cfg`` keeps running, and the registers stay accessible. The input FIFO
+   fills, and further symbols are dropped and counted. The decoder side finishes the aborted frame
+   whenever ``clk_fec`` runs.
+4. Restart ``clk_core``, edge-aligned with ``clk_cfg``, and write 0 to CONTROL.QUIESCE. QUIESCE_DONE
+   falls, and the core takes input again and searches for a header.
+
+QUIESCE_DONE is a live status, not a held flag. An input restart while QUIESCE is 1 (``rst_adc_n`` or a
+``clk_adc`` stop) can clear it for one or two ``clk_core`` cycles. Once you have read it as 1, you may
+stop ``clk_core``. A ``rst_core_n`` while QUIESCE is 1 keeps QUIESCE, and QUIESCE_DONE rises again once
+the core is out of reset.
+
+Clock stop
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Clock
+     - Rule
+   * - ``clk_core``
+     - Stop it only after the quiesce handshake, and restart it edge-aligned with ``clk_cfg``.
+   * - ``clk_cfg``
+     - Keeps running while ``clk_core`` is stopped. The block makes no provision for stopping it.
+   * - ``clk_adc``
+     - May stop at any time, with or without ``rst_adc_n``. A stop of up to 32 ``clk_core`` cycles is a
+       stall and the frame continues. A longer stop sets ADC_CLOCK_STOPPED, the symbols in the input
+       FIFO are discarded, and the frame in flight is completed with erasures. When the clock returns,
+       the core searches for the next header.
+   * - ``clk_fec``
+     - May stop at any time, with or without ``rst_fec_n``. The stream stalls and the output FIFO fills
+       at the input rate. If it reaches 1,023 words, the frame being written is cut and later frames
+       are dropped until there is room (see `Frame completion`_). When the clock returns, the frames in
+       the FIFO are sent, and the cut frame is completed with erasures.
+
+Clocks may stop and restart in any order, with any resets in between, provided ``clk_core`` follows
+the quiesce handshake. No partial frame leaves the block, except the frame that ``rst_fec_n`` abandons.

@@ -1,0 +1,1154 @@
+VERONICA-DEMOD specification
+============================
+
+VERONICA-DEMOD is the inner receiver of one DVB-S2 tuner path in a twin-tuner set-top chip. It takes
+timing-corrected symbols from the tuner front end on its west edge, finds each physical-layer frame,
+equalizes it, removes the carrier phase with pilot-aided and decision-directed tracking, and streams the
+data symbols with their frame sideband to the LDPC/BCH decoder on its east edge. It is built in IHP SG13G2
+at 120 MHz and signed off as one flat level, ``demod``, with seven SRAM macros.
+
+This document is the design's reference. The ports and registers, with every rule that a testbench needs,
+are in the interface specification. The test plan lists the testbench runs.
+
+Data path
+---------
+
+The core runs at an initiation interval of two: every unit accepts one symbol every second ``clk_core``
+cycle, so the core sustains 60 Msym/s against an input of at most 45 Msym/s. No unit of the core applies
+backpressure to the unit before it. Each symbol carries its kind (header, data or pilot), first and last
+flags, its scrambling rotation and, for header symbols, the transmitted header bit. The first symbol of a
+frame carries the frame tag: MODCOD, the short-frame, pilot and dummy flags, and the settings that the
+frame uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``in_fifo``
+     - ``clk_adc`` to ``clk_core``
+     - 16-entry flop FIFO with Gray pointers. Overflow drops the symbol, counts it, and marks the next
+       word with a gap flag.
+   * - ``frame_sync``
+     - ``clk_core``
+     - Differential correlation over the start of frame and the signalling code, PLSC decode, header
+       descrambling, generation of the PL scrambling sequence, frame and slot counting. ``header_ram``
+       is its delay line.
+   * - ``equalizer``
+     - ``clk_core``
+     - Complex T-spaced radius-directed LMS equalizer with ``TAPS`` taps.
+   * - ``pilot_phase``
+     - ``clk_core``
+     - Payload descrambling, phase estimates from every header and pilot block, linear interpolation
+       between them. ``pilot_ram0`` to ``pilot_ram3`` hold the symbols while the next estimate is made.
+   * - ``carrier_loop``
+     - ``clk_core``
+     - Derotator, ring-aware slicer, phase detector, second-order loop filter and NCO.
+   * - ``out_fifo``
+     - ``clk_core`` to ``clk_fec``
+     - 1,024-word FIFO in ``out_ram0`` and ``out_ram1``, Gray pointers, and the framer that sends every
+       started frame to its full length on AXI4-Stream.
+   * - ``csr``
+     - ``clk_cfg``
+     - AXI4-Lite registers: control, settings, status and counters.
+
+Settings are taken from ``csr`` once per frame, when ``frame_sync`` decodes the header, and travel with
+the frame tag. A write that is acknowledged before frame N's header decodes applies from frame N.
+
+Loop delays are counted in symbols, never in cycles, because symbols arrive with gaps. Every loop state
+advances only on a valid symbol, so the output does not depend on input timing and equals the reference
+model's bit for bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Source
+   * - ``clk_core``
+     - 8.333
+     - Chip clock generator, southwest corner. Software stops it after the quiesce handshake.
+   * - ``clk_cfg``
+     - 16.667
+     - ``clk_core`` divided by 2 in the generator, edge-aligned and synchronous. Runs while ``clk_core``
+       is stopped.
+   * - ``clk_adc``
+     - 10.417
+     - Tuner front end, asynchronous. Stops during a retune.
+   * - ``clk_fec``
+     - 10.000
+     - Decoder, asynchronous. Stops while the decoder sleeps.
+
+In the functional mode ``func``, ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift``,
+every clock port carries the 25 MHz scan clock, ``test_mode`` and ``scan_en`` are 1, and the reset
+synchronizers are bypassed, so each reset port drives its flip-flops directly. Setup uncertainty is 3% of
+the period and hold uncertainty 50 ps in both modes.
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous. Every other pair of clocks meets only
+through the crossings below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``clk_adc`` to ``clk_core``
+     - ``in_fifo`` Gray pointers through two-flop synchronizers, data qualified by them
+   * - ``clk_core`` to ``clk_fec``
+     - ``out_fifo`` Gray pointers through two-flop synchronizers, SRAM data qualified by them
+   * - ``clk_adc`` and ``clk_fec`` counters into ``clk_cfg``
+     - Gray-coded and synchronized all the time, so no read waits on a stopped clock
+   * - ``clk_adc`` activity into ``clk_core``
+     - a toggle through a two-flop synchronizer (clock stop watchdog)
+   * - reset ports
+     - reset synchronizer in each domain, asynchronous assertion and synchronous release
+   * - one FIFO side's reset into the other side
+     - flush request held until acknowledged, both edges synchronized
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Write port A
+     - Read port B
+   * - ``header_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - ``clk_core``
+     - ``clk_core``
+   * - ``pilot_ram0`` to ``pilot_ram3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - ``clk_core``
+     - ``clk_core``
+   * - ``out_ram0``, ``out_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - ``clk_core``
+     - ``clk_fec``
+
+Every macro sits behind a wrapper (``sram_2p_256x32``, ``sram_2p_512x32``) that ties A_DLY and B_DLY to 1,
+the BIST pins to their inactive values and the bit masks to all ones. Contents are never assumed at power
+up. At the slow corner the read clock-to-output time is 6.56 ns for the 512x32 and 5.25 ns for the 256x32,
+so read data goes straight into a flip-flop placed at the DOUT pins. The margin left for wire and skew on a
+512x32 read is
+
+   8.333 - 0.250 (uncertainty) - 6.56 x 1.05 (derate) - 0.15 (setup) = 1.05 ns.
+
+Frame synchronization
+---------------------
+
+``frame_sync`` writes every word that it takes from the input FIFO into ``header_ram``, which serves as
+a delay line of fixed length. A differential correlator looks for a PLHEADER in the newest symbols.
+When it finds one, the signalling code is decoded from the stored header while it waits in the delay
+line, and the frame is sent on once its first header symbol reaches the far end. The unit takes at most
+one word every second ``clk_core`` cycle. Word n is written to address n mod 256 and releases word
+n - 224, so 224 words are held and 32 addresses are free for the write ahead. The released symbol is on
+the output registers four cycles after word n is taken. Because every word releases exactly one symbol,
+the output depends only on the sequence of words and events, never on their timing.
+
+``in_ready`` is 0 while ``quiesce`` or ``in_restart`` is 1 and in the cycle after a word is taken. Output
+symbols are at least two cycles apart. ``out_abort`` is never 1 together with ``out_valid``, but it can
+come in the cycle right after a symbol or right after another marker, and every later unit accepts
+both.
+
+Correlation metric
+~~~~~~~~~~~~~~~~~~
+
+Each sample is cut to its six upper bits (``in_i[9:4]``, ``in_q[9:4]``, radius 16). The differential of
+header symbol k with the symbol before it, Im(r\ :sub:`k` conj(r\ :sub:`k-1`)), is computed exactly,
+rounded as ``(d + 32) >>> 6`` and limited to -3 to +3. For a pi/2-BPSK header its sign depends only on
+the two header bits, whatever the carrier phase. Two sums are formed over the last 89 differentials with
+their expected signs:
+
+* S, over the 25 SOF differentials (k = 1 to 25), whose bits are known.
+* P, over the 32 differentials inside the PLSC pairs (k = 27, 29, ..., 89), whose signs are known up to
+  one common sign, the pilot flag.
+
+The metric is ``S + |P|``, from -75 to 171. A header is seen (a hit) when the metric is at least
+SYNC_CONFIG.THRESHOLD, and a negative P means pilots on. The threshold is copied into a local register,
+so a new value acts one cycle after it arrives. The metric scales with the square of the input
+amplitude. The table gives the metric that the model measured on short frames, over 62,628 positions
+away from a header, with a carrier offset of 0.0004 of the symbol rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0
+     - At the header, lowest
+     - At the header, mean
+     - Elsewhere, highest
+   * - 10 dB
+     - 160
+     - 163
+     - 78
+   * - 3 dB
+     - 117
+     - 127
+     - 82
+   * - 0 dB
+     - 59
+     - 100
+     - 74
+
+Search and lock
+~~~~~~~~~~~~~~~
+
+The unit is searching or locked, and it ignores every hit for 128 words after it starts a decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Word
+     - Action
+   * - searching
+     - hit
+     - Decode the header whose symbol 89 is this word.
+   * - locked
+     - where the next header's symbol 89 is expected, hit
+     - Decode that header.
+   * - locked
+     - where the next header's symbol 89 is expected, no hit
+     - Drop lock and search from the next word.
+   * - locked
+     - any other word
+     - None.
+
+After a decode the next header's symbol 89 is expected 90 + L words after this header's symbol 89, where
+L is the payload length: 90 symbols per slot and 36 per pilot block, with a pilot block after every 16
+slots except the last, and none in a dummy frame. A decode that gives MODCOD 29 to 31 drops lock. One missed header drops lock, and
+a false lock lasts until the header it expects fails.
+
+Header decode
+~~~~~~~~~~~~~
+
+The 90 header symbols are read back from ``header_ram`` in the cycles that the emission leaves free. Each
+is multiplied by conj((1 + j) j\ :sup:`k mod 2`), which is exact in integers, and its sign is flipped by
+the known bit: the SOF bit for k < 26, the PLSC scrambling bit for k >= 26.
+
+1. The 26 SOF values are summed to a phase reference, quantized to the nearest of eight directions
+   (an axis if the smaller component is below 0.4 of the larger).
+2. The two values of each PLSC pair are added, or subtracted when P gave pilots on, projected on that
+   direction and shifted right by 6 to an 8-bit value x\ :sub:`i`, i = 0 to 31.
+3. A five-stage fast Hadamard transform gives T\ :sub:`m` = sum of x\ :sub:`i`
+   (-1)\ :sup:`popcount(m & i)`, m = 0 to 31.
+4. The m with the largest \|T\ :sub:`m`\| wins, the lowest m on a tie. A negative T\ :sub:`m` means a
+   short frame. MODCOD is m with its five bits reversed.
+
+Because the phase reference comes from the SOF alone, the carrier offset must stay within about 0.002 of
+the symbol rate. At 0.003 the decode starts to fail.
+
+Emission and scrambling
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A decoded frame waits in a one-entry buffer until its header symbol 0 is released. The unit then sends
+the 90 header symbols and the payload, with pilot blocks in place, and marks the last data symbol with
+``out_last``. ``out_hbit`` carries the SOF bits for header symbols 0 to 25 and the transmitted PLSC bits
+of the decoded header for 26 to 89.
+
+``out_scr`` is the rotation R of the PL scrambling sequence (ETSI EN 302 307-1, section 5.5.4), with
+received = sent x j\ :sup:`R`. At header symbol 0, the x register of the I branch is loaded from
+SCRAMBLE_X0, the x register of the Q branch from SCRAMBLE_X1, the y register of the I branch with
+0x3FFFF and the y register of the Q branch with 0x2FAA8 (its state 131,072 steps on). They step once per
+payload symbol, pilots included, so the first symbol after the header gets R(0).
+R = 2 (x\ :sub:`Q` XOR y\ :sub:`Q`) + (x\ :sub:`I` XOR y\ :sub:`I`), from bit 0 of each register.
+
+A dummy frame (MODCOD 0) is sent as its 90 header symbols alone, with ``tag.dummy`` set and ``out_last``
+on header symbol 89. Its 3,240 payload symbols are dropped, and the next header is expected after them.
+A header with MODCOD 29 to 31 gives no frame and no ``ev_frame``.
+
+Aborts
+~~~~~~
+
+Three events abort: a word with the gap flag, a rising ``in_restart`` and a rising ``quiesce``. Each
+clears the correlator history, the pipeline, the decode, the waiting frame and the lock, and sends one
+``out_abort`` marker in the output slot that the word or event would have used, whether or not a frame
+is in flight in this unit. Later units hold a frame longer and keep loop states across frames, so they
+need the marker to return to their reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Markers
+   * - Word with the gap flag
+     - 1
+   * - Rising ``in_restart`` while ``quiesce`` is 0
+     - 1
+   * - Rising ``quiesce``
+     - 1
+   * - Rising ``in_restart`` and rising ``quiesce`` in the same cycle
+     - 1
+   * - Rising ``in_restart`` while ``quiesce`` stays 1
+     - 0
+
+Events in different cycles send a marker each. A gap word is not sent on itself and becomes the first
+word of the new search. ``ev_abort`` pulses only when the abort cuts a frame that has started to leave
+(header symbol 0 sent and its last symbol not yet), so FRAMES_ABORTED counts cut frames, not markers. A
+frame that was decoded but not yet started is dropped. The edge detectors reset to 0, so if
+``in_restart`` or ``quiesce`` is 1 when the core reset ends, the unit sends a marker in its first cycles.
+
+Equalizer
+---------
+
+``equalizer`` is a T-spaced complex FIR filter of ``TAPS`` taps (4 to 10, 8 in ``demod``) whose taps adapt
+by radius-directed LMS. The error of each output symbol is measured against the nearest ring radius of
+its frame's MODCOD, so the filter needs no carrier phase and runs ahead of carrier recovery. Header,
+data and pilot symbols all pass through it, and every symbol that enters leaves once, in order, unless
+an abort drops it.
+
+Output symbol n is y(n) = sum over k of c(k) x(n + REF - k), where REF = (TAPS - 1) / 2, rounded down,
+is the reference tap. Symbol n leaves only after REF + 1 further symbols have arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Reference tap REF
+     - 1
+     - 2
+     - 2
+     - 3
+     - 3
+     - 4
+     - 4
+   * - Lag in symbols
+     - 2
+     - 3
+     - 3
+     - 4
+     - 4
+     - 5
+     - 5
+
+After reset and after an abort, tap REF holds 1.0 and the others 0, so an input radius of 256 leaves with
+a radius of 64, and symbols before the first one count as zero.
+
+Arithmetic
+~~~~~~~~~~
+
+The filter products use ``booth_mult`` at width 10, with the sample as multiplicand and the upper 10
+bits of the tap as the recoded multiplier. The error products use ``booth_mult`` at width 12. The
+update products are exact. Every right shift is arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Sample x
+     - 10 bits, 1.0 = 256
+     - Input
+   * - Tap c
+     - 18 bits, 1.0 = 65,536
+     - -2.0 to 2.0 - 2\ :sup:`-16`
+   * - Filter product
+     - 10 bits, 1.0 = 128
+     - ``booth_mult(x, c >> 8, 10)``
+   * - Filter output y
+     - 9 bits, 1.0 = 128
+     - Sum of the 2 x TAPS products, saturated to +-255
+   * - Output
+     - 8 bits, 1.0 = 64
+     - ``(y + 1) >> 1``, saturated to +-127
+   * - \|y\|\ :sup:`2`
+     - 13 bits, 1.0 = 512
+     - ``(yi*yi + yq*yq) >> 5``
+   * - Ring radius R\ :sup:`2`
+     - 10 bits, 1.0 = 512
+     - ``(ring table square + 4) >> 3``
+   * - Distance d
+     - 12 bits, 1.0 = 512
+     - R\ :sup:`2` - \|y\|\ :sup:`2`, limited below at -2047
+   * - Error e
+     - 8 bits, 1.0 = 64
+     - ``booth_mult(2y, d, 12)`` per part, saturated to +-127
+   * - Update sample u
+     - 8 bits, 1.0 = 64
+     - ``x >> 2``
+   * - Update product P
+     - 16 bits, 1.0 = 4,096
+     - Real and imaginary parts of e conj(u), exact
+   * - Tap step
+     - 21 bits, tap LSB
+     - ``(((P << 5) >> mu) + 1) >> 1``
+
+The new tap is the old tap plus the step, saturated to 18 bits, which is
+c(k) += 2\ :sup:`-mu` e(n) conj(x(n + REF - k)) with e(n) = y(n) (R\ :sup:`2` - \|y(n)\|\ :sup:`2`).
+``mu`` is the frame's MU. R is 1.0 for header and pilot symbols. For a data symbol it is the ring of the
+frame's MODCOD nearest to \|y\|, chosen with the carrier loop's squared thresholds: ring b + 1 is taken
+when 8 \|y\|\ :sup:`2` is at least threshold b. Only a filter product of a sample of exactly -512 with
+a tap of exactly -2.0 wraps, and the model carries the same wrap.
+
+LMS delay
+~~~~~~~~~
+
+Every accepted symbol starts a slot of two cycles, phase A and phase B, and all filter and update work
+advances only in slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Slot
+     - Work for output symbol n
+   * - n + REF
+     - Filter products, real part in phase A, imaginary part in phase B
+   * - n + REF + 1
+     - Imaginary sum in phase A. In phase B the symbol is sent, and \|y\|\ :sup:`2` and d are formed.
+   * - n + REF + 2
+     - e in phase A, real update products in phase B
+   * - n + REF + 3
+     - Imaginary update products in phase A, tap write at the end of phase B
+
+The update from output symbol n is first used for output symbol n + 4, for every ``TAPS``.
+``out_valid`` rises three cycles after the ``in_valid`` that releases the symbol. The ring table, MU and
+FREEZE used for a symbol's update are those of its own frame.
+
+Freeze, abort and input rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the frame's FREEZE at 1 its symbols make no update. The tap registers are clocked through a
+``clock_gate`` that opens only for a tap write, an abort or while the core reset is asserted, with
+``scan_en`` as its test enable. The gate opens during reset so that a two-state simulation in which the
+reset starts asserted, with no falling edge, still loads the tap reset values.
+
+``in_abort`` clears the delay line, returns the taps to their reset values and drops every pending
+update and every symbol whose sending slot has not started. ``out_abort`` follows three cycles after
+``in_abort``, after any symbol already being sent. The last REF + 1 symbols of a stream stay in the unit
+until more symbols or an abort arrive, and ``idle`` stays 0 meanwhile. The unit asserts that ``in_valid``
+never comes in two consecutive cycles and never with ``in_abort``.
+
+Pilot phase
+-----------
+
+``pilot_phase`` measures the carrier phase on every PLHEADER and pilot block, buffers the data symbols,
+and sends each data symbol on with ``out_phase``, the phase that the carrier loop removes. Header and
+pilot symbols are not sent on. In frames with pilots the phase is interpolated linearly between
+anchors. In frames without pilots every data symbol carries the header's estimate. Every symbol is
+descrambled at the input by j\ :sup:`-R`, an exact swap and negation in which -128 saturates to +127.
+
+Phase estimator
+~~~~~~~~~~~~~~~
+
+Each anchor block is correlated with its known reference, leaving out the 1/sqrt(2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Symbols
+     - Term added per symbol r
+   * - Header, k even
+     - 90
+     - s (1 - j) r, s = 1 - 2y\ :sub:`k`
+   * - Header, k odd
+     -
+     - s (-1 - j) r
+   * - Pilot block
+     - 36
+     - (1 - j) r
+
+The sums are 16 bits signed. Their angle comes from an iterative vectoring CORDIC of 14 iterations on
+20-bit values, two cycles each. The sum is scaled by four, a sum in the left half-plane is first turned
+by pi, and the angle is kept with 16 bits to the turn and rounded to 12 bits at the end. The estimator
+(sums, block counter and CORDIC) runs on a clock from a ``clock_gate``, enabled while a header or pilot
+symbol is in the input register, while a block is being estimated and in the cycle of an abort. In the
+unit test it ran in 3.7% of the cycles at full rate.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each header and each pilot block is an anchor at the centre of its block (between header symbols 44
+and 45, between pilot symbols 17 and 18). Positions count symbols as this unit receives them, so a dummy
+frame takes 90 positions. In a frame with pilots, segment 0 runs from the header to the first pilot
+block, and the tail runs from the last pilot block to the next header received, whatever frame that
+header starts. The distance D between two anchors is half the first block, plus the data symbols between
+them, plus half the second block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Data symbols
+     - D
+     - round(2\ :sup:`24` / D)
+   * - Header to pilot, pilot to pilot
+     - 1,440
+     - 1,503 or 1,476
+     - 11,162 or 11,367
+   * - Tail of 4 slots (short 32APSK, normal 16APSK)
+     - 360
+     - 423
+     - 39,662
+   * - Tail of 8 slots (normal QPSK)
+     - 720
+     - 783
+     - 21,427
+   * - Tail of 10 slots (short QPSK)
+     - 900
+     - 963
+     - 17,422
+   * - Tail of 12 slots (short 8PSK)
+     - 1,080
+     - 1,143
+     - 14,678
+   * - Tail of 13 slots (short 16APSK)
+     - 1,170
+     - 1,233
+     - 13,607
+   * - Tail of 16 slots (normal 8PSK and 32APSK)
+     - 1,440
+     - 1,503
+     - 11,162
+
+Any other distance follows a stream fault and gives a slope of zero at the phase of the first anchor.
+The step between the two anchor phases is unwrapped to -2047 to +2048 and multiplied by the reciprocal
+of D, giving a slope with 24 fraction bits. Data symbol n of the segment (n = 0, 1, ...) gets
+
+   phase\ :sub:`n` = floor(phase\ :sub:`a` + slope x (h\ :sub:`a` + 1/2 + n) + 1/2) mod 4096
+
+where phase\ :sub:`a` is the first anchor's phase and h\ :sub:`a` is half its block (45 or 18). The RTL
+and the model keep the sum in a 36-bit accumulator and add the slope once per symbol, so they agree bit
+for bit.
+
+Buffer and output order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Data symbols are stored in ``pilot_ram0`` to ``pilot_ram3``, two per 32-bit word, the even one in bits 15:0
+and the odd one in bits 31:16, each as Q in the upper byte and I in the lower. The first symbol of a pair
+waits in a register, so every word is written once. The 12-bit symbol address selects the macro with
+bits 11:10 and the word with bits 9:1. Every segment starts on an even symbol. Read data is captured in a
+flip-flop at each macro, and the macro is selected after it.
+
+Symbols leave in the order of arrival, at most one every second cycle. A segment of a frame with pilots
+leaves about 45 cycles after the last symbol of its end anchor, so a data symbol can wait up to one pilot
+period and a header (about 1,530 symbols). The data of a frame without pilots leave once the header
+estimate is ready, behind any earlier symbols. The last tail of a frame with pilots needs the next
+header, and until then ``idle`` stays 0.
+
+An abort marker empties the unit: every buffered symbol is dropped, including a tail waiting for its end
+anchor, and the estimator, anchor history and segment queues return to their reset values. The marker
+leaves one cycle after it is registered at the input, after every symbol sent before it. How many
+symbols of a cut frame leave before the marker depends on input timing, so before a marker the RTL
+sends a prefix of what the model sends, and after it both agree exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit test result
+     - Value
+   * - RTL equal to the model, gaps of 2 to 4 cycles and full rate
+     - pass
+   * - Peak buffer fill, full rate
+     - 1,458 of 4,096 symbols
+   * - Phase error with pilots (rms, maximum)
+     - 0.65 degrees, 1.8 degrees
+   * - Phase error without pilots, with a phase ramp (rms)
+     - 40 degrees, the held header estimate
+
+Carrier loop
+------------
+
+``carrier_loop`` removes the residual phase that the pilot estimate leaves. It sees data symbols only.
+Each symbol is turned by -(``in_phase`` + nco), where nco is the phase of the unit's own second-order
+decision-directed loop. The unit gives exactly one symbol out for every symbol in, in order, ten cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Quantity
+     - Format
+   * - Symbol in and out
+     - 8-bit signed, radius 1.0 = 64, output saturated to -128 and +127
+   * - Pilot phase, NCO angle
+     - 12-bit binary angle, 4096 = 2 pi
+   * - Symbol angle, slicer angle theta
+     - 14-bit binary angle, 16384 = 2 pi
+   * - NCO phase and frequency
+     - 24 bits, 12 integer and 12 fraction bits of the 12-bit angle, wrapping
+   * - CORDIC vector x, y
+     - 12-bit signed, input shifted left by 2
+   * - Derotation coefficients
+     - 12-bit signed, 1.0 = 2048 / K = 1243.65, K = 1.646759 (gain of ten CORDIC steps)
+
+Derotation
+~~~~~~~~~~
+
+A vectoring CORDIC of ten steps gives the angle and magnitude of the input. Its angle register starts at
+-4 x ``in_phase``, so it ends with the symbol's angle less the pilot phase, and subtracting the NCO angle
+gives theta, the angle of the derotated symbol. A symbol with ``i < 0`` is first turned by pi (x = -i,
+y = -q, angle 8192). Step s (0 to 9) turns toward the x axis: for y >= 0, ``x += y >>> s``,
+``y -= x >>> s`` and the angle adds atan(2\ :sup:`-s`), otherwise the signs are reversed, and both shifts
+use the values before the step. The arctangents are 2048, 1209, 639, 324, 163, 81, 41, 20, 10 and 5.
+
+The output is x cos(theta) and x sin(theta), one after the other from one ``booth_mult`` at width 12,
+with the magnitude on ``a`` and the coefficient on ``b``. theta is rounded to 12 bits as
+``(theta + 2) >> 2``. The coefficients come from a first-octant table of 513 entries in ``sincos_table``,
+which holds round(2048 / K x sin) and round(2048 / K x cos) and so cancels the CORDIC gain, folded to
+the other octants by swapping and negating. The product holds 1.0 as 256 and is rounded as
+``(p + 2) >> 2`` and saturated to 8 bits.
+
+Slicer and loop filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring is the number of squared thresholds of the frame's MODCOD that ``i*i + q*q`` of the input
+(1.0 = 4096) reaches. On a ring of N points whose point k lies at (2k + h) pi / N, the slicer forms
+``r = ((N * theta) mod 16384) XOR (h << 13)`` as a signed 14-bit number, which is N times the angle from
+the symbol to the nearest point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Rings (N, h), from the inside
+   * - QPSK
+     - (4, 1)
+   * - 8PSK
+     - (8, 0)
+   * - 16APSK
+     - (4, 1), (12, 1)
+   * - 32APSK
+     - (4, 1), (12, 1), (16, 0)
+
+The phase error is e = r x 4096 / N, formed as r shifted left by 10, 9 or 8 for N of 4, 8 and 16 and as
+r x 341 for N = 12, in 24 bits with 2\ :sup:`14` to one step of the 12-bit angle. The loop filter terms
+are ``kp_term = e >>> (KP + 2)`` and ``ki_term = e >>> (KI + 2)``, in units of the NCO's fraction bits.
+The NCO advances once per data symbol:
+
+   phase = phase + frequency + kp_term, frequency = frequency + ki_term
+
+The phase update uses the frequency before its own update, and the NCO angle is the top 12 bits of the
+new phase.
+
+Loop delay and frames
+~~~~~~~~~~~~~~~~~~~~~
+
+The terms that symbol n + 4 adds come from the error of symbol n, scaled with the gains of symbol
+n + 4, so the correction from data symbol n applies to exactly data symbol n + 4, whatever the gaps. The
+error is kept as r and N in one of four slots indexed by a two-bit symbol count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Loop step for symbol n
+   * - T - 1
+     - Read the slot of symbol n - 4, scale by the gains, register the terms
+   * - T
+     - Advance phase and frequency, register theta
+   * - T + 1
+     - Slice and write r and N into the slot of symbol n
+   * - T + 8 or later
+     - Symbol n + 4 reaches the NCO and adds the error of symbol n
+
+The NCO phase returns to 0 at each frame's first data symbol, so that symbol is derotated by ``in_phase``
+alone. The frequency and the four error slots are kept across frames, so the first four symbols of a
+frame add the errors of the last four of the frame before, scaled with the new frame's gains. An abort
+marker reloads the NCO phase and frequency with 0, the symbol count with 0 and the slots with empty, so
+the first four symbols after it add nothing. Symbols that entered before the marker keep their
+derotation and leave before it.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work in the cycle before the stage register
+   * - 0
+     - Input register, frame tag
+   * - 1
+     - Turn into the right half-plane, CORDIC steps 0 and 1, squared magnitude
+   * - 2
+     - CORDIC steps 2 and 3, ring decision
+   * - 3
+     - CORDIC steps 4 and 5
+   * - 4
+     - CORDIC steps 6 and 7
+   * - 5
+     - CORDIC steps 8 and 9, filter terms from the slot
+   * - 6
+     - NCO update, theta
+   * - 7
+     - Slicer and slot write, table lookup
+   * - 8
+     - Cosine product into ``out_i``
+   * - 9
+     - Sine product into ``out_q``, output
+
+Steps 0 to 3 share one pair of step circuits in two passes, and so do steps 4 to 7, and the multiplier
+serves stages 8 and 9. These shared circuits rely on symbols being at least two cycles apart. The frame
+tag is held in two banks that alternate with each first symbol, so two frames must be at least five data
+symbols apart. Real frames hold 3,240 or more.
+
+Fixed-width multiplier
+----------------------
+
+``booth_mult`` multiplies two ``WIDTH``-bit two's-complement numbers (``WIDTH`` even, 8 to 12) and returns a
+``WIDTH``-bit product. It is a radix-4 Booth multiplier whose partial-product array keeps only the columns
+near the result, with a bias that makes up for the dropped columns, following the reference paper on
+low-error fixed-width Booth multipliers (sections 2 and 3). It is purely combinational. The model
+``model.booth.booth_mult(a, b, width)`` gives the same result bit for bit.
+
+With both inputs read as fractions (value / 2\ :sup:`WIDTH-1`), the output is their product in the same
+format, rounded: it approximates floor((a b + 2\ :sup:`WIDTH-2`) / 2\ :sup:`WIDTH-1`). A product that is an
+exact multiple of the output LSB is exact. The pair a = b = -2\ :sup:`WIDTH-1` gives -2\ :sup:`WIDTH-1`
+instead of +2\ :sup:`WIDTH-1`. Every other pair is within one LSB of the rounded product.
+
+Digit k of ``b`` is recoded from bits 2k + 1, 2k and 2k - 1 into -2 to +2. Row k holds the selected
+multiple of ``a`` in ``WIDTH`` + 1 bits from column 2k, inverted for a negative digit with a one added at
+column 2k. Sign extension uses the sign-generate scheme, with one constant for all rows. The adder keeps
+the ``WIDTH`` + 2 most significant of the 2 ``WIDTH`` - 1 significant columns (columns ``WIDTH`` - 3 to
+2 ``WIDTH`` - 2), and the output is its upper ``WIDTH`` bits. The constant added at column ``WIDTH`` - 3 is
+
+   bias = 2 + floor(Z / 2)
+
+where Z is the number of nonzero digits among rows 0 to ``WIDTH``/2 - 2. The 2 is half an output LSB. The
+reference's own rule for choosing the bias could not be read from the copy used, so this rule was derived
+for this design from the expected value of the dropped bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WIDTH
+     - Pairs
+     - Mean error
+     - Mean absolute
+     - Maximum
+     - Truncation mean
+   * - 8
+     - all
+     - +0.039
+     - 0.105
+     - 1
+     - -0.668
+   * - 10
+     - all
+     - +0.062
+     - 0.117
+     - 1
+     - -0.754
+   * - 12
+     - 3,000,000 random
+     - +0.059
+     - 0.125
+     - 1
+     - -0.845
+
+Errors are in output LSBs against the rounded product. The unit test runs ``WIDTH`` 8 exhaustively and 10
+and 12 on 200,000 random pairs and the range corners, and fails above a mean error of 0.1 LSB or a maximum
+of 1 LSB. Synthesized alone at the slow corner, ``WIDTH`` 10 is 344 cells with a period estimate of 3.4 ns
+(an estimate before placement), so a product and one adder fit in one cycle.
+
+Input FIFO
+----------
+
+``in_valid``, ``in_i`` and ``in_q`` are registered at the boundary on ``clk_adc`` and written into a 16-entry
+flip-flop FIFO. A word holds I, Q and a gap flag. Each pointer crosses in Gray code through a two-flop
+synchronizer and two more stages, so a word reaches the core about six ``clk_core`` cycles after it
+enters the block.
+
+A symbol that finds the FIFO full is dropped and counted in SYMBOLS_DROPPED, and the gap flag is set on
+the next word written. ``frame_sync`` aborts when it takes a word with the gap flag. Symbols dropped while
+a flush is open are counted but set no gap flag, because the core restarts its search after a flush
+anyway. When the read side sees the write side's flush request it raises ``in_restart`` for one cycle.
+When the ``clk_adc`` watchdog fires, the read side discards every word it has seen.
+
+Output FIFO and framer
+----------------------
+
+The output FIFO holds 1,024 words in ``out_ram0`` (addresses 0 to 511) and ``out_ram1`` (512 to 1,023). It is
+written on ``clk_core`` from the carrier loop and read on ``clk_fec``. Pointers cross in Gray code as in
+the input FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0], [15:8]
+     - I and Q
+   * - [16], [17]
+     - First and last data symbol of the frame
+   * - [22:18]
+     - MODCOD
+   * - [23], [24]
+     - Pilots, short frame
+   * - [25]
+     - Abort marker (I and Q are 0)
+
+Data counts as full at 1,023 words, so an abort marker always has a place. The write side follows these
+rules:
+
+* A first data symbol opens a frame if fewer than 1,023 words are held. Otherwise the whole frame is
+  discarded, and a frame that was still open is closed with an abort marker.
+* Each further symbol of an open frame is written if fewer than 1,023 words are held. Otherwise an abort
+  marker is written in its place, the frame is closed and the rest of it is discarded. The core units
+  run on.
+* An abort from the carrier loop writes an abort marker if a frame is open.
+* Symbols that arrive while no frame is open are discarded.
+* While the flush handshake is open nothing is written and an open frame is closed without a marker.
+
+The write side counts as idle when no frame is open and no write is pending.
+
+The read side reads ahead into a four-entry queue through two pipeline stages, behind the flops at the
+macro outputs. The framer takes a word with the first flag as the start of a frame, sets the frame's
+length from its MODCOD and short-frame bit, and drops other words outside a frame. An abort marker, a
+flush, or a first word inside an open frame makes it complete the open frame with erasures. A first word
+that cut a frame this way starts the next frame afterwards. A two-entry skid buffer sits between the
+framer and the output register, so the framer never depends on ``m_axis_tready`` in the same cycle. The
+stream format and the counters are given in the interface specification, sections Output stream and
+Counters.
+
+Resets and clock stop
+---------------------
+
+Each domain leaves reset on the second clock edge after its port rises. The synchronizer output drives
+every reset flip-flop of the domain as one buffered tree, with no register in between. In the shift
+mode the synchronizers are bypassed. Registers read across the ``clk_cfg`` and ``clk_core`` boundary take a
+second copy of their domain's reset, synchronized on both edges, so they change only on a clock edge and
+every path between the two clocks stays timed. This copy sets the minimum reset lengths given in the
+interface specification, section Minimum reset length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Reset
+     - Clock
+     - Clears
+   * - ``rst_core_n``
+     - ``clk_core``
+     - Input FIFO read side, the core units, output FIFO write side, the ``clk_adc`` watchdog, and
+       through the edge-timed copy the core status, LAST_HEADER, the core counters and their clear
+       acknowledges
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - AXI4-Lite slave, the read registers of the synchronized counters, FEC_IDLE, and through the
+       edge-timed copy the settings, QUIESCE and the clear requests
+   * - ``rst_adc_n``
+     - ``clk_adc``
+     - Input register, input FIFO write side, SYMBOLS_DROPPED, watchdog toggle
+   * - ``rst_fec_n``
+     - ``clk_fec``
+     - Output FIFO read side, framer, skid buffer, output register, FRAMES_SENT and FRAMES_ERASED
+
+What each reset alone does at the ports is tabulated in the interface specification, section Resets.
+
+Flush handshakes
+~~~~~~~~~~~~~~~~
+
+Each side of a FIFO holds its own reset as a flush request, a flip-flop set by the reset and cleared only
+when the other side has acknowledged it. Request and acknowledge each cross through a two-flop
+synchronizer. While a side sees the other side's request, or its own handshake is still open, it holds
+its pointer and pointer synchronizers at zero and neither reads nor writes. The pointer synchronizers
+have two stages more than the request synchronizer, so a pointer that jumps when its side is reset
+reaches the other side only after the flush request. The output FIFO's read side acknowledges only when
+the framer is between frames, so the core writes again only after the framer has completed its frame.
+
+``clk_adc`` watchdog
+~~~~~~~~~~~~~~~~~~~~
+
+A flip-flop toggles on every ``clk_adc`` edge, and the core watches its synchronized copy. When the copy
+has not changed for 32 ``clk_core`` cycles, ADC_CLOCK_STOPPED is set and the core restarts its input once:
+``frame_sync`` aborts, and the input FIFO read side discards what it has seen. A restart and a read of the
+input FIFO in the same cycle give the restart precedence.
+
+Quiesce
+~~~~~~~
+
+QUIESCE reaches ``frame_sync`` as a level, and its rising edge is an abort. QUIESCE_DONE is QUIESCE and the
+idle outputs of ``frame_sync``, ``equalizer``, ``pilot_phase`` and ``carrier_loop`` and the output FIFO write
+side, registered once in ``clk_core``. It never waits for ``clk_fec``, because a cut frame's rest is
+discarded, not drained, and the abort marker always has a place. The software sequence is in the
+interface specification, section Quiesce handshake.
+
+Frame completion and aborts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output is frame-complete. A frame enters the output FIFO only after its header has decoded, and the
+framer sends every frame it has started to its full length. Aborts come from four sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source
+     - Action
+   * - Gap word, input restart (``rst_adc_n`` flush, ``clk_adc`` watchdog), rising QUIESCE
+     - ``frame_sync`` sends an abort marker down the core. Each unit drops what it holds of the frame,
+       loads the reset values of its loop states, passes the marker on in order and waits for the next
+       first symbol.
+   * - ``rst_core_n``
+     - Every loop state is reset, and the flush stands for the marker at the output FIFO.
+   * - Output FIFO full
+     - The write side writes a marker and discards the rest of the frame. The core units run on and
+       keep their loop states.
+   * - ``rst_fec_n``
+     - The framer abandons its frame. The core write side flushes and discards the rest of its frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Loaded on an abort marker
+   * - ``frame_sync``
+     - Correlator history, pipeline, decode, waiting frame, lock
+   * - ``equalizer``
+     - Delay line, taps (reference tap 1.0, others 0), pending updates
+   * - ``pilot_phase``
+     - Buffer, estimator, anchor history, segment queues
+   * - ``carrier_loop``
+     - NCO phase and frequency, symbol count, error slots
+
+Settings snapshot
+-----------------
+
+``frame_sync`` takes EQ_CONFIG, LOOP_CONFIG, SCRAMBLE_X0 and SCRAMBLE_X1 in the cycle in which it evaluates a
+hit, six cycles after it takes the header's symbol 89. The values travel with the frame tag, so every unit
+works on one frame with one set of settings. ``frame_sync`` uses the scrambling states, ``equalizer`` MU and
+FREEZE, and ``carrier_loop`` KP and KI. The frame is released long after its decode and before the next
+header can be decoded, so the snapshot of one frame is never overwritten by the next. THRESHOLD is not
+part of the snapshot and acts one cycle after a write. The timing rule that software and the testbench
+use is in the interface specification, section Settings.
+
+Reference model
+---------------
+
+The reference model is the Python package ``model``. Each core unit has a model that matches its RTL bit
+for bit at the token level: ``FrameSync``, ``Equalizer``, ``PilotPhase``, ``CarrierLoop`` and the output
+framer. ``model.receiver.Receiver`` chains them in that order and turns register writes into the settings
+that ``frame_sync`` takes at each header decode. Each unit model takes one token at a time and returns
+the tokens that it releases. Because every loop state advances only on a valid symbol,
+the model has no notion of cycles, and its output is the output of the block for any input timing.
+
+The transmit side builds the stimulus. ``model.frames`` generates physical-layer frames as ETSI
+EN 302 307-1, section 5.5 defines them, with random data symbols in the bit mapping of section 5.4, pilot
+blocks, dummy frames and PL scrambling with a selectable Gold code, and keeps each frame's symbol labels.
+``model.channel`` applies a short complex echo filter, a gain, a carrier offset and start phase, a
+random-walk phase noise and white noise at a given Es/N0, then rounds to the 10-bit input and saturates.
+Every random draw comes from Python's own seeded generator, so the cases are the same on every machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Echoes
+     - Gain
+     - Offset (cycles per symbol)
+     - Start phase
+     - Phase noise (rms per symbol)
+     - Es/N0
+   * - ``MILD``
+     - -26 dB, -23 dB
+     - 0.95
+     - 2e-5
+     - 30 degrees
+     - 0.05 degrees
+     - 30 dB
+   * - ``QUIET``
+     - -26 dB
+     - 1.0
+     - 1e-5
+     - -20 degrees
+     - none
+     - 32 dB
+   * - ``LARGE_PHASE``
+     - as ``MILD``
+     - 0.95
+     - 1e-5
+     - 100 degrees
+     - 0.05 degrees
+     - 30 dB
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Every case ends with two dummy frames. The first gives the last data frame its end anchor for the
+pilot interpolation, and the second pushes the first one's header out of the equalizer. You must feed the
+whole input and then wait for the output to drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - Case
+     - Frames
+     - Channel
+     - Purpose
+   * - ``modcod_mix``
+     - Short QPSK, 8PSK, 16APSK and 32APSK frames and one normal 32APSK frame, a dummy frame among
+       them, MODCOD changing every frame, pilots on and off
+     - ``MILD``
+     - Frame sequencing, independence of input timing
+   * - ``normal_frames``
+     - Normal QPSK with pilots, normal 16APSK without pilots
+     - ``MILD``
+     - Normal frames, pilot buffer depth
+   * - ``stop_restart``
+     - Eight short 32APSK frames without pilots, MODCOD 24 to 28
+     - ``QUIET``
+     - Clock stop and restart
+   * - ``workload``
+     - Six short 16APSK and 32APSK frames with pilots
+     - ``MILD``
+     - Throughput figure, switching activity for power
+   * - ``settings_switch``
+     - Five short frames without pilots, EQ_CONFIG and LOOP_CONFIG changed at frame 2
+     - ``MILD``
+     - Settings snapshot
+   * - ``phase_large``
+     - Short frames with and without pilots
+     - ``LARGE_PHASE``
+     - Carrier phase beyond the slicer's range
+   * - ``scramble_code``
+     - Three short frames, Gold code 1234
+     - ``MILD``
+     - SCRAMBLE_X0 and SCRAMBLE_X1, scrambled pilots
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - File
+     - Line format
+     - Contents
+   * - ``input.hex``
+     - 5 hex digits, ``{i[9:0], q[9:0]}``
+     - One input symbol per line, in order
+   * - ``expected_cont.hex``
+     - 7 hex digits, ``{tlast, tuser[8:0], tdata[15:0]}``
+     - Output of a run from reset with input line 0 as the first symbol
+   * - ``expected_fresh.hex``
+     - as ``expected_cont.hex``
+     - For each data frame, its output when the receiver starts from reset at its first header symbol
+   * - ``expected_late.hex``
+     - as ``expected_cont.hex``
+     - ``settings_switch`` only: the output when the change applies one frame late
+   * - ``frames.txt``
+     - decimal columns after ``#`` comment lines
+     - Per frame: number, first input line, input length, MODCOD, short, pilot and dummy flags, output
+       symbols, and its first line in ``expected_cont.hex`` and ``expected_fresh.hex`` (-1 for a dummy frame).
+       A comment ``# symbols N outputs M`` gives the file lengths.
+   * - ``regs.txt``
+     - ``when addr data`` after comment lines
+     - Register writes. ``addr`` is the byte address in 3 hex digits, ``data`` 8 hex digits. ``when`` -1 is
+       after reset, before the first symbol. ``when`` K is a group written around frame K's header decode.
+
+The output of a frame depends on the frames before it, because the equalizer taps and the carrier loop
+frequency carry over. After ``rst_core_n`` or any input abort, the first frame whose header reaches the
+block whole matches its block in ``expected_fresh.hex``, because every abort reloads the loop states,
+also in the dropped payload of a dummy frame. The frames after it match neither file, so you check only
+their length and sideband, unless you restart the input at line 0. A frame inside the block when the
+input is cut appears in no file, and the framer completes it with erasures. This can be the frame
+before the one at the input, since 224 symbols wait in the header delay line.
+
+In ``settings_switch``, ``expected_cont.hex`` applies the change from frame 2. It holds when every write
+response arrives after the first output symbol of frame 1 and before input line start(2) + 90 is fed.
+``expected_late.hex`` applies it from frame 3 and holds when the writes are issued after the first output
+symbol of frame 2 and answered before line start(3) + 90 is fed. Any other split within one frame is a
+failure.
+
+Regeneration
+~~~~~~~~~~~~
+
+Run ``python3 -m model.gen_cases`` from the project root, optionally with case names and ``--jobs`` for the
+worker processes of the fresh runs. The writer checks every expected stream against the frame plan and
+reports the decision errors of each frame. A change to any unit model changes the expected files, so you
+must regenerate and commit them with it. ``python3 tests/model/test_cases.py`` checks that the committed
+cases are current, with ``--full`` to rerun the chain on every case.
+
+The model has no clock, so crossings, FIFO levels, stalls, overflow, clock stops and the quiesce
+handshake are left to the testbench. The payload is random symbols, not LDPC and BCH code words. The
+channel works at one sample per symbol after timing recovery, without pulse shaping, timing offset or
+gain control. The cases carry no input gaps, so the frame error bit is 0 in every expected file.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+Every unit accepts one symbol every second ``clk_core`` cycle, and ``frame_sync`` takes a word whenever the
+input FIFO is not empty and it did not take one in the previous cycle. The header decode reads
+``header_ram`` only in the cycles that the emission leaves free, so it never stalls the input. The core
+therefore needs 2.0 cycles per symbol, 60 Msym/s at 120 MHz. The specified input of 45 Msym/s allows
+120 / 45 = 2.67 cycles per symbol, so the core has 33% in hand.
+
+Phase loop
+~~~~~~~~~~
+
+The budget from derotator input to NCO output is 7 ``clk_core`` cycles. A symbol enters the input register
+of ``carrier_loop`` at the first edge, passes the five CORDIC stages at edges 2 to 6, and updates the NCO at
+edge 7, which meets the budget exactly. The closed loop from the NCO register through the slicer and the
+error slot back to the NCO takes 3 registered steps (NCO and theta, slot write, filter terms). It must
+close within the 8 cycles or more between symbols n and n + 4, which leaves at least 5 cycles.
+
+Header delay line
+~~~~~~~~~~~~~~~~~
+
+``header_ram`` has 256 addresses, of which the delay line holds 224. If word h is a header's symbol 89,
+its symbol 0 is released by word h + 135, which is taken at least 270 cycles after word h. The hit is
+evaluated 6 cycles after word h, and the decode takes at most about 230 cycles from there, so the decode
+ends at least 34 cycles before the header is released. The header is overwritten only by word h + 167,
+32 words after its release. The hold-off of 128 words lasts 256 cycles or more, so a decode always ends
+before the next hit can count.
+
+Pilot buffer
+~~~~~~~~~~~~
+
+The buffer holds 4 x 512 words x 2 = 4,096 symbols. It is fullest just before a segment of 1,440 data
+symbols starts to leave, holding that segment and the symbols that arrived while its end anchor was
+estimated (about 40 cycles, 20 symbols at full rate). After that, symbols leave as fast as they can
+arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Symbols
+   * - Longest segment (pilot period or 16-slot tail)
+     - 1,440
+   * - Arrivals during the anchor estimate
+     - 20
+   * - Worst case
+     - 1,460
+   * - Capacity
+     - 4,096
+   * - Margin
+     - 2,636
+   * - Peak measured in the unit test at full rate
+     - 1,458
+
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO takes 1,023 data words before it counts as full. At the highest input rate of 45 Msym/s,
+counting every input symbol as a data symbol, it fills in 1,023 / 45 Msym/s = 22.7 us, which is the
+decoder stall that it absorbs without cutting a frame. At the core's own 60 Msym/s it would fill in
+17.0 us.
