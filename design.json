@@ -85,7 +85,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modcod +rate=45",
+      "+test=modcod +rate=60 +adc_phase=0.0",
+      "+test=modcod +rate=60 +adc_phase=5.3",
+      "+test=normal",
+      "+test=stop_restart",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=stalls",
+      "+test=overflow",
+      "+test=counters",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",
