@@ -10,6 +10,7 @@ module phase_estimator (
   input  logic              symbol_hbit,
   input  logic signed [7:0] symbol_i,
   input  logic signed [7:0] symbol_q,
+  output logic              symbol_end,
   output logic              busy,
   output logic              done,
   output logic              done_header,
@@ -140,6 +141,7 @@ module phase_estimator (
     .angle (angle)
   );
 
+  assign symbol_end  = symbol_valid && block_end;
   assign busy        = term_valid || launch || cordic_busy;
   assign done_header = block_header;
   assign idle        = !busy && (block_count == 7'd0);

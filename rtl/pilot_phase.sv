@@ -118,6 +118,7 @@ module pilot_phase
 
   logic        estimator_clk;
   logic        estimator_enable;
+  logic        estimator_end;
   logic        estimator_busy;
   logic        estimator_done;
   logic        estimator_header;
@@ -144,6 +145,7 @@ module pilot_phase
     .symbol_hbit   (s1_hbit),
     .symbol_i      (s1_i),
     .symbol_q      (s1_q),
+    .symbol_end    (estimator_end),
     .busy          (estimator_busy),
     .done          (estimator_done),
     .done_header   (estimator_header),
@@ -223,6 +225,19 @@ module pilot_phase
         segment_pilots <= pilots_next;
         segment_tag    <= tag_next;
       end
+    end
+  end
+
+  // Keep the tag of the header under estimation
+  // A dummy frame has no payload, so the next header can load frame_tag before
+  // the dummy's estimate is ready. The estimate therefore takes its tag from here.
+  frame_tag_t anchor_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor_tag <= '0;
+    end else if (s1_header && estimator_end) begin
+      anchor_tag <= frame_tag;
     end
   end
 
@@ -338,7 +353,7 @@ module pilot_phase
   assign difference = new_phase - base_phase;
   assign distance   = (previous_header ? 13'd45 : 13'd18) + 13'(pending_count)
                     + (new_header ? 13'd45 : 13'd18);
-  assign open_frame = new_header && !frame_tag.pilots && !frame_tag.dummy;
+  assign open_frame = new_header && !anchor_tag.pilots && !anchor_tag.dummy;
 
   // Divide by the anchor distance with round(2**24 / distance), one constant per case
   always_comb begin
@@ -500,7 +515,7 @@ module pilot_phase
       queue_closed[queue_write[1:0]] <= 1'b0;
       queue_first[queue_write[1:0]]  <= 1'b1;
       queue_last[queue_write[1:0]]   <= 1'b1;
-      queue_tag[queue_write[1:0]]    <= frame_tag;
+      queue_tag[queue_write[1:0]]    <= anchor_tag;
     end
     if (s1_valid && close_push) begin
       close_count[close_write[1:0]] <= count_next;

@@ -17,7 +17,6 @@ from model.pilot_phase import BUFFER_SYMBOLS, RECIPROCAL, PilotPhase  # noqa: E4
 from model.stream import KIND_DATA, KIND_HEADER, KIND_PILOT, Abort, FrameTag, Sym  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "pp" / "unit"
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 SRAM_MODELS = PDK / "libs.ref" / "sg13g2_sram" / "verilog"
 
@@ -113,6 +112,23 @@ def build_stream(seed):
         ("8psk", False, True),
         ("abort", 40, None),
         ("32apsk", True, True),
+        # Dummy frames in a row, then frames with and without pilots
+        (None, None, None),
+        ("32apsk", True, False),
+        ("32apsk", True, False),
+        ("qpsk", True, True),
+        (None, None, None),
+        (None, None, None),
+        (None, None, None),
+        ("8psk", True, False),
+        # Dummy frames right after an abort
+        ("abort", 1000, None),
+        (None, None, None),
+        ("16apsk", True, False),
+        ("abort", 500, None),
+        (None, None, None),
+        (None, None, None),
+        ("qpsk", True, True),
         (None, None, None),
     ]
     stream = []
@@ -194,8 +210,8 @@ def compare(expected, actual):
     return problems
 
 
-def build_rtl(threads):
-    BUILD.mkdir(parents=True, exist_ok=True)
+def build_rtl(threads, work):
+    work.mkdir(parents=True, exist_ok=True)
     verilator = shutil.which("verilator")
     if verilator is None:
         raise RuntimeError("verilator not found")
@@ -216,15 +232,44 @@ def build_rtl(threads):
             raise RuntimeError(f"missing source {source}")
     command = [verilator, "--binary", "--timing", "-j", str(threads), "--threads", "1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL",
-               "--assert", "--top-module", "tb_pilot_phase", "-Mdir", str(BUILD / "obj_dir")]
+               "--assert", "--top-module", "tb_pilot_phase", "-Mdir", str(work / "obj_dir")]
     command += [str(source) for source in sources]
     print("building the RTL bench", flush=True)
-    result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
-    (BUILD / "build.log").write_text(result.stdout + result.stderr)
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    (work / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         print(result.stderr[-3000:])
         raise RuntimeError("Verilator build failed")
-    return BUILD / "obj_dir" / "Vtb_pilot_phase"
+    return work / "obj_dir" / "Vtb_pilot_phase"
+
+
+def tag_problems(stream, lines):
+    """Return mismatches between each output symbol's tag and its input symbol's tag."""
+    chunks = [[]]
+    for token, _ in stream:
+        if isinstance(token, Abort):
+            chunks.append([])
+        elif token.kind == KIND_DATA:
+            chunks[-1].append(f"{pack_tag(token.tag):x}")
+    problems = []
+    number = 0
+    index = 0
+    for line in lines:
+        if line == "A":
+            number += 1
+            index = 0
+            continue
+        tag = line.split()[6]
+        if number >= len(chunks) or index >= len(chunks[number]):
+            problems.append(f"chunk {number}: more output symbols than data symbols in")
+            break
+        if tag != chunks[number][index]:
+            problems.append(f"chunk {number} symbol {index}: tag {tag}, its frame has {chunks[number][index]}")
+            break
+        index += 1
+    if not problems and number == len(chunks) - 1 and index != len(chunks[number]):
+        problems.append(f"last chunk: {index} of {len(chunks[number])} data symbols out")
+    return problems
 
 
 def phase_errors(stream, outputs):
@@ -249,7 +294,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--work", default=str(ROOT / "build" / "pp" / "unit"))
     arguments = parser.parse_args()
+    work = Path(arguments.work).resolve()
 
     passed = 0
     failed = 0
@@ -268,16 +315,19 @@ def main():
 
     print("generating the token stream", flush=True)
     stream = build_stream(arguments.seed)
-    BUILD.mkdir(parents=True, exist_ok=True)
+    work.mkdir(parents=True, exist_ok=True)
 
     print("running the model", flush=True)
     outputs, unit = run_model(stream)
     expected = model_lines(outputs)
-    (BUILD / "model_out.txt").write_text("\n".join(expected) + "\n")
+    (work / "model_out.txt").write_text("\n".join(expected) + "\n")
     print(f"model: {len(expected)} output tokens, distances {sorted(unit.distances_seen)}, "
           f"peak segment queue {unit.peak_segments}", flush=True)
     result("every anchor distance of the frame structure seen",
            set(RECIPROCAL) <= unit.distances_seen, str(sorted(set(RECIPROCAL) - unit.distances_seen)))
+
+    problems = tag_problems(stream, expected)
+    result("model: every symbol carries its own frame's tag", not problems, "; ".join(problems))
 
     # Show that the comparison catches a changed phase
     corrupted = list(expected)
@@ -289,8 +339,16 @@ def main():
             break
     result("comparison detects a changed phase", bool(compare(expected, corrupted)))
 
+    # Show that the tag check catches a symbol with the previous frame's tag
+    retagged = list(expected)
+    starts = [index for index, line in enumerate(retagged) if line.startswith("S") and line.split()[3] == "1"]
+    fields = retagged[starts[2]].split()
+    fields[6] = retagged[starts[1]].split()[6]
+    retagged[starts[2]] = " ".join(fields)
+    result("tag check detects the previous frame's tag", bool(tag_problems(stream, retagged)))
+
     try:
-        binary = build_rtl(arguments.threads)
+        binary = build_rtl(arguments.threads, work)
     except RuntimeError as error:
         result("RTL build", False, str(error))
         print(f"{passed} passed, {failed} failed")
@@ -298,18 +356,18 @@ def main():
 
     # Run the same tokens with random gaps and at the full rate
     for label, full_rate in (("gaps of 2 to 4 cycles", False), ("full rate", True)):
-        input_path = BUILD / f"tokens_{'full' if full_rate else 'gaps'}.txt"
-        output_path = BUILD / f"rtl_{'full' if full_rate else 'gaps'}.txt"
+        input_path = work / f"tokens_{'full' if full_rate else 'gaps'}.txt"
+        output_path = work / f"rtl_{'full' if full_rate else 'gaps'}.txt"
         write_input(stream, input_path, arguments.seed, full_rate)
         output_path.unlink(missing_ok=True)
         print(f"running the RTL bench, {label}, {len(stream)} tokens", flush=True)
         try:
             run = subprocess.run([str(binary), f"+input={input_path}", f"+output={output_path}"],
-                                 cwd=BUILD, capture_output=True, text=True, timeout=1800)
+                                 cwd=work, capture_output=True, text=True, timeout=1800)
         except subprocess.TimeoutExpired:
             result(f"{label}: RTL run", False, "timed out")
             continue
-        (BUILD / f"run_{'full' if full_rate else 'gaps'}.log").write_text(run.stdout + run.stderr)
+        (work / f"run_{'full' if full_rate else 'gaps'}.log").write_text(run.stdout + run.stderr)
         for line in run.stdout.splitlines():
             if line.startswith("tb_pilot_phase") or "rror" in line:
                 print("  " + line)
@@ -333,6 +391,9 @@ def main():
         gated, cycles = (int(value) for value in summary["ESTIMATOR"])
         print(f"  estimator clock enabled in {gated} of {cycles} cycles ({100 * gated / cycles:.1f}%)")
 
+        problems = tag_problems(stream, actual)
+        result(f"{label}: RTL symbols carry their own frame's tag", not problems, "; ".join(problems))
+
         problems = compare(expected, actual)
         for problem in problems[:10]:
             print("  " + problem)
@@ -346,12 +407,12 @@ def main():
     for _ in range(2):
         malformed += [(Sym(10, 10, KIND_DATA, scr=0), 0.0)] * 100
         malformed += [(Sym(45, 45, KIND_PILOT, scr=0), 0.0)]
-    malformed_path = BUILD / "tokens_malformed.txt"
+    malformed_path = work / "tokens_malformed.txt"
     write_input(malformed, malformed_path, arguments.seed, True)
     print("running the RTL bench on malformed pilot blocks", flush=True)
     try:
-        run = subprocess.run([str(binary), f"+input={malformed_path}", f"+output={BUILD / 'rtl_malformed.txt'}"],
-                             cwd=BUILD, capture_output=True, text=True, timeout=600)
+        run = subprocess.run([str(binary), f"+input={malformed_path}", f"+output={work / 'rtl_malformed.txt'}"],
+                             cwd=work, capture_output=True, text=True, timeout=600)
         tripped = "pending_overrun" in run.stdout + run.stderr
         result("malformed pilot blocks trip an assertion", tripped and run.returncode != 0,
                f"exit {run.returncode}")
