@@ -355,8 +355,8 @@ STATUS bits
    * - Bit
      - Meaning
    * - QUIESCE_DONE
-     - QUIESCE is 1 and the core holds no symbol, no marker and no pending work. It follows the core
-       and is not held, see `Quiesce handshake`_.
+     - Rises when QUIESCE is 1 and the core holds no symbol, no marker and no pending work. It stays
+       1 until QUIESCE is cleared, see `Quiesce handshake`_.
    * - SYNC_LOCKED
      - A header was decoded and the next one is expected at a known position. It falls when the
        expected header is missing, on a reserved MODCOD and on every abort.
@@ -519,8 +519,9 @@ clock.
 
 The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
 presented in the first cycles after ``rst_adc_n`` or ``rst_core_n`` ends are dropped and counted until
-the flush handshake closes. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0 until the first data
-symbol of a new frame has passed the output FIFO.
+the flush handshake closes. If a symbol was dropped this way, the core treats the first symbol it takes
+as the start of a new search, as after a full FIFO. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0
+until the first data symbol of a new frame has passed the output FIFO.
 
 Within three ``clk_cfg`` cycles after ``rst_adc_n`` or ``rst_fec_n`` is asserted, a read of that domain's
 counters can return any value, because every bit of the Gray-coded count falls at once. Later reads
@@ -573,10 +574,10 @@ You stop ``clk_core`` as follows:
 4. Restart ``clk_core``, edge-aligned with ``clk_cfg``, and write 0 to CONTROL.QUIESCE. QUIESCE_DONE
    falls, and the core takes input again and searches for a header.
 
-QUIESCE_DONE is a live status, not a held flag. An input restart while QUIESCE is 1 (``rst_adc_n`` or a
-``clk_adc`` stop) can clear it for one or two ``clk_core`` cycles. Once you have read it as 1, you may
-stop ``clk_core``. A ``rst_core_n`` while QUIESCE is 1 keeps QUIESCE, and QUIESCE_DONE rises again once
-the core is out of reset.
+Once QUIESCE_DONE has risen, it stays 1 until you clear QUIESCE, because no symbol enters the core
+while QUIESCE is 1. An input restart while QUIESCE is 1 (``rst_adc_n`` or a ``clk_adc`` stop) does not
+clear it. A ``rst_core_n`` while QUIESCE is 1 keeps QUIESCE, and QUIESCE_DONE rises again once the
+core is out of reset.
 
 Clock stop
 ----------

@@ -774,9 +774,10 @@ synchronizer and two more stages, so a word reaches the core about six ``clk_cor
 enters the block.
 
 A symbol that finds the FIFO full is dropped and counted in SYMBOLS_DROPPED, and the gap flag is set on
-the next word written. ``frame_sync`` aborts when it takes a word with the gap flag. Symbols dropped while
-a flush is open are counted but set no gap flag, because the core restarts its search after a flush
-anyway. When the read side sees the write side's flush request it raises ``in_restart`` for one cycle.
+the next word written. ``frame_sync`` aborts when it takes a word with the gap flag. When the read side
+sees the write side's flush request it raises ``in_restart`` for one cycle. Symbols dropped while a flush
+is open are counted and set the gap flag too, because the restart reaches the core when the flush opens
+and a symbol dropped later would otherwise leave a hole that the core cannot see.
 When the ``clk_adc`` watchdog fires, the read side discards every word it has seen.
 
 Output FIFO and framer
@@ -882,11 +883,12 @@ input FIFO in the same cycle give the restart precedence.
 Quiesce
 ~~~~~~~
 
-QUIESCE reaches ``frame_sync`` as a level, and its rising edge is an abort. QUIESCE_DONE is QUIESCE and the
-idle outputs of ``frame_sync``, ``equalizer``, ``pilot_phase`` and ``carrier_loop`` and the output FIFO write
-side, registered once in ``clk_core``. It never waits for ``clk_fec``, because a cut frame's rest is
-discarded, not drained, and the abort marker always has a place. The software sequence is in the
-interface specification, section Quiesce handshake.
+QUIESCE reaches ``frame_sync`` as a level, and its rising edge is an abort. QUIESCE_DONE is set in
+``clk_core`` when QUIESCE is 1 and the idle outputs of ``frame_sync``, ``equalizer``, ``pilot_phase``,
+``carrier_loop`` and the output FIFO write side are all 1. It is then held until QUIESCE falls, so the
+one-cycle restart event that ``frame_sync`` takes while quiesced does not clear it. It never waits for
+``clk_fec``, because a cut frame's rest is discarded, not drained, and the abort marker always has a
+place. The software sequence is in the interface specification, section Quiesce handshake.
 
 Frame completion and aborts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -444,7 +444,7 @@ module carrier_loop
                      & ~(stage_parity[STAGES-3:0] ^ {(STAGES-2){~tag_parity}});
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(in_valid && stage_valid[0]));
       assert (!(in_start && |bank_in_use));
     end

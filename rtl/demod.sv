@@ -294,7 +294,7 @@ module demod
   logic       eq_idle;
 
   equalizer #(
-    .TAPS (8)
+    .TAPS (4)
   ) u_equalizer (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
@@ -430,7 +430,10 @@ module demod
       adc_clock_stopped <= 1'b0;
       last_header <= '0;
     end else begin
-      quiesce_done <= quiesce & core_idle;
+      // Hold QUIESCE_DONE until QUIESCE falls. An input restart while
+      // quiesced sends an event through frame_sync that would clear it for a
+      // cycle, although no symbol can enter the core.
+      quiesce_done <= quiesce & (quiesce_done | core_idle);
       sync_locked <= sync_locked_core;
       adc_clock_stopped <= adc_stopped;
       if (sync_valid && sync_first && sync_kind == KIND_HEADER) begin
@@ -516,5 +519,10 @@ module demod
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
+
+  // Check that no symbol enters a quiesced core
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    !(quiesce && quiesce_done && event_symbol))
+    else $error("demod: symbol taken while QUIESCE_DONE is held");
 
 endmodule

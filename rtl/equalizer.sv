@@ -448,9 +448,9 @@ module equalizer
                   phase_a || phase_b || out_valid || (|abort_delay) || out_abort);
 
   // Symbols arrive at most every second cycle, and never with an abort
-  assert property (@(posedge clk) !(in_valid && phase_a))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && phase_a))
     else $error("equalizer: symbols one cycle apart");
-  assert property (@(posedge clk) !(in_valid && in_abort))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && in_abort))
     else $error("equalizer: symbol and abort together");
 
 endmodule

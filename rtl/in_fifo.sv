@@ -123,6 +123,9 @@ module in_fifo (
   assign drop = input_valid & ~accept;
   assign write_ptr_next = write_ptr + 5'd1;
 
+  // Mark the next word after any dropped symbol, also one dropped late in a
+  // flush. The restart from the flush reaches the core when the flush opens,
+  // so the core cannot tell a later drop from a contiguous stream.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_ptr <= '0;
@@ -131,7 +134,7 @@ module in_fifo (
     end else if (write_flushing) begin
       write_ptr <= '0;
       write_gray <= '0;
-      gap_pending <= 1'b0;
+      gap_pending <= gap_pending | input_valid;
     end else if (accept) begin
       write_ptr <= write_ptr_next;
       write_gray <= write_ptr_next ^ (write_ptr_next >> 1);

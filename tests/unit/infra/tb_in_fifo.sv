@@ -59,8 +59,8 @@ module tb_in_fifo;
   int  restarts = 0;
   int  gap_missed = 0;
   bit  hold_reader = 1'b0;
+  int  flush_drops = 0;
   bit  was_dropped [LIMIT];
-  bit  overflowed [LIMIT];
   bit  was_received [LIMIT];
 
   task automatic check(input string name, input bit ok);
@@ -87,7 +87,7 @@ module tb_in_fifo;
   always @(posedge clk_adc) begin
     if (adc_rst_n && drop) begin
       was_dropped[int'({dut.input_i, dut.input_q})] = 1'b1;
-      overflowed[int'({dut.input_i, dut.input_q})] = !dut.write_flushing;
+      flush_drops += int'(dut.write_flushing);
       dropped++;
     end
   end
@@ -117,10 +117,10 @@ module tb_in_fifo;
       if (sequence_number <= last_received) begin
         order_errors++;
       end
-      if (out_gap && !overflowed[sequence_number - 1]) begin
+      if (out_gap && !was_dropped[sequence_number - 1]) begin
         gap_errors++;
       end
-      if (!out_gap && overflowed[sequence_number - 1]) begin
+      if (!out_gap && was_dropped[sequence_number - 1]) begin
         gap_missed++;
       end
       gaps += int'(out_gap);
@@ -153,6 +153,10 @@ module tb_in_fifo;
   initial begin
     int mark;
     int count_before;
+    int drops_before;
+    int gaps_before;
+    int errors_before;
+    int missed_before;
 
     repeat (3) @(posedge clk_core);
     adc_rst_n = 1'b1;
@@ -162,10 +166,11 @@ module tb_in_fifo;
     repeat (100) @(posedge clk_core);
     mark = next_sequence;
     count_before = dropped;
+    gaps_before = gaps;
     repeat (20000) @(posedge clk_core);
     settle();
     check("steady_in_order", order_errors == 0);
-    check("steady_no_drops", dropped == count_before && gaps == 0);
+    check("steady_no_drops", dropped == count_before && gaps == gaps_before);
     check("steady_none_missing", missing(mark, next_sequence - 1) == 0);
 
     $display("slow reader: overflow drops");
@@ -179,6 +184,9 @@ module tb_in_fifo;
 
     $display("tuner side reset in mid traffic");
     count_before = restarts;
+    drops_before = flush_drops;
+    errors_before = gap_errors;
+    missed_before = gap_missed;
     repeat (777) @(posedge clk_core);
     @(negedge clk_adc);
     adc_rst_n = 1'b0;
@@ -191,8 +199,13 @@ module tb_in_fifo;
     check("adc_reset_restart_pulse", restarts == count_before + 1);
     check("adc_reset_in_order", order_errors == 0);
     check("adc_reset_traffic_resumes", last_received > mark);
+    check("adc_reset_flush_drop_sets_gap",
+          flush_drops > drops_before && gap_errors == errors_before && gap_missed == missed_before);
 
     $display("core side reset in mid traffic");
+    drops_before = flush_drops;
+    errors_before = gap_errors;
+    missed_before = gap_missed;
     repeat (333) @(posedge clk_core);
     @(negedge clk_core);
     core_rst_n = 1'b0;
@@ -207,6 +220,8 @@ module tb_in_fifo;
     repeat (5000) @(posedge clk_core);
     settle();
     check("core_reset_in_order", order_errors == 0);
+    check("core_reset_flush_drop_sets_gap",
+          flush_drops > drops_before && gap_errors == errors_before && gap_missed == missed_before);
 
     $display("watchdog discard");
     pop_spacing = 30;

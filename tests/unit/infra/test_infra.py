@@ -16,6 +16,7 @@ from model.stream import Abort, FrameTag, Sym  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 RTL = ROOT / "rtl"
+CLOCK_GATE_MODEL = ROOT / "tb" / "models" / "sg13g2_slgcp_1.sv"
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 BENCHES = {
@@ -24,6 +25,7 @@ BENCHES = {
                     "stream_framer.sv", "out_fifo.sv"],
     "tb_csr": ["demod_pkg.sv", "sync_bit.sv", "reset_sync.sv", "gray_counter_sync.sv", "csr.sv"],
     "tb_flush": ["sync_bit.sv", "flush_handshake.sv"],
+    "tb_quiesce": None,
 }
 
 OUT_FIFO_SCENARIOS = ["frames", "abort", "core_reset", "full", "fec_reset"]
@@ -44,10 +46,20 @@ class Tally:
 
 
 def build(work, bench):
-    sources = [str(RTL / name) for name in BENCHES[bench]]
-    if "sram_2p_512x32.sv" in BENCHES[bench]:
-        sources += [str(SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
-                    str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
+    if BENCHES[bench] is None:
+        # Build the whole block, packages first, with the clock gate model
+        packages = [RTL / "demod_pkg.sv"] + sorted(set(RTL.glob("*_pkg.sv")) - {RTL / "demod_pkg.sv"})
+        units = sorted(set(RTL.glob("*.sv")) - set(packages))
+        sources = [str(path) for path in packages + units]
+        sources += [str(SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
+                    str(SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
+                    str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+                    str(CLOCK_GATE_MODEL)]
+    else:
+        sources = [str(RTL / name) for name in BENCHES[bench]]
+        if "sram_2p_512x32.sv" in BENCHES[bench]:
+            sources += [str(SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
+                        str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
     command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", "--top-module", bench,
                "--Mdir", str(work / bench), "-o", bench] + sources + [str(HERE / f"{bench}.sv")]
