@@ -377,7 +377,8 @@ The counters wrap. Each is reset by the reset of the domain that counts it, not 
 FRAMES_DECODED, FRAMES_ABORTED and SYMBOLS_IN count in ``clk_core`` and are read directly.
 SYMBOLS_DROPPED counts in ``clk_adc``, and FRAMES_SENT and FRAMES_ERASED in ``clk_fec``. Those three are
 kept in Gray code and synchronized into ``clk_cfg`` all the time, so a read never waits for a stopped
-clock, and the value read lags the events by two or three ``clk_cfg`` cycles.
+clock, and the value read lags the events by at most four ``clk_cfg`` cycles (two synchronizer stages,
+a Gray register on each side and the source clock's own phase).
 
 FRAMES_ABORTED and FRAMES_ERASED do not count the same events. An abort with no frame in the frame
 synchronizer (for example a tail that waits in the pilot buffer) erases a frame but is not counted in
@@ -523,7 +524,7 @@ the flush handshake closes. If a symbol was dropped this way, the core treats th
 as the start of a new search, as after a full FIFO. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0
 until the first data symbol of a new frame has passed the output FIFO.
 
-Within three ``clk_cfg`` cycles after ``rst_adc_n`` or ``rst_fec_n`` is asserted, a read of that domain's
+Within four ``clk_cfg`` cycles after ``rst_adc_n`` or ``rst_fec_n`` is asserted, a read of that domain's
 counters can return any value, because every bit of the Gray-coded count falls at once. Later reads
 return 0 until the next event.
 
@@ -558,6 +559,10 @@ port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a runni
 
 If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS, LAST_HEADER
 and the ``clk_core`` counters keep their values.
+
+At power-up you must assert all four resets together, and release ``rst_fec_n`` only after ``rst_core_n``
+has been asserted for its minimum length. Until the core has been reset, its output FIFO pointer is
+undefined, and a decoder side released earlier can read it and start a frame of undefined length.
 
 Quiesce handshake
 -----------------
