@@ -204,7 +204,10 @@ away from a header, with a carrier offset of 0.0004 of the symbol rate.
 Search and lock
 ~~~~~~~~~~~~~~~
 
-The unit is searching or locked, and it ignores every hit for 128 words after it starts a decode.
+The unit is searching or locked, and it ignores every hit for 128 words after it starts a decode. After a
+reset or an abort it ignores the first 89 words taken, so a header is found only if all 90 of its symbols
+were taken after the abort. A header whose symbol 0 was lost to the abort, or taken before it, gives no
+frame.
 
 .. list-table::
    :header-rows: 1

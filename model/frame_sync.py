@@ -11,6 +11,10 @@ DELAY = 224
 # Symbols after a correlation hit during which further hits are ignored
 HOLDOFF = 128
 
+# Symbols ignored after a clear, so that no header window reaches before the
+# first symbol taken
+CLEAR_HOLDOFF = 89
+
 # Differential soft value limit and the default correlation threshold
 SOFT_LIMIT = 3
 DEFAULT_THRESHOLD = 96
@@ -207,7 +211,7 @@ class FrameSync:
     def _clear(self):
         self.previous = (0, 0)
         self.history = [0] * 90
-        self.holdoff = 0
+        self.holdoff = CLEAR_HOLDOFF
         self.locked = False
         self.expect = None
         self.pending = None

@@ -36,6 +36,11 @@ module frame_sync
   localparam logic [15:0] DELAY   = 16'd224;
   localparam logic [7:0]  HOLDOFF = 8'd128;
 
+  // Words skipped after a clear or reset, so that the first header window
+  // checked starts at the first word taken. An earlier hit would point its
+  // header at a word in header_ram from before the clear.
+  localparam logic [7:0]  CLEAR_HOLDOFF = 8'd89;
+
   // Start of frame and PLSC scrambling bits, first sent in the MSB
   // (ETSI EN 302 307-1, sections 5.5.2.1 and 5.5.2.4)
   localparam logic [31:0] SOF = {26'h18D2E82, 6'd0};
@@ -373,12 +378,12 @@ module frame_sync
       decode_pilots <= 1'b0;
       header_start  <= '0;
       header_end    <= '0;
-      holdoff       <= '0;
+      holdoff       <= CLEAR_HOLDOFF;
       locked        <= 1'b0;
       expect_index  <= '0;
     end else if (clear) begin
       decode_start <= 1'b0;
-      holdoff      <= '0;
+      holdoff      <= CLEAR_HOLDOFF;
       locked       <= 1'b0;
     end else begin
       decode_start <= start_now;

@@ -734,16 +734,16 @@ module pilot_phase
 
   // Checks
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || s1_abort)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || s1_abort)
     !(push && !queue_empty && (queue_write[1:0] == queue_read[1:0])));
 
-  anchor_overlap: assert property (@(posedge clk) disable iff (!rst_n || s1_abort)
+  anchor_overlap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || s1_abort)
     !(estimator_done && (post_state != POST_IDLE)));
 
-  pending_overrun: assert property (@(posedge clk) disable iff (!rst_n || s1_abort)
+  pending_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || s1_abort)
     !(close_segment && pilots_next && pending_valid && !pending_take));
 
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n || s1_abort)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || s1_abort)
     13'(write_pointer - read_pointer) < 13'd4094);
 
 endmodule

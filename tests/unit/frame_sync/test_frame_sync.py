@@ -99,6 +99,78 @@ def scenario(seed, full_rate, snr_db, threshold):
     return commands, frames, starts, events
 
 
+# Frames for the clears before a header: short frames of 36 to 45 slots
+CLEAR_PLAN = [
+    (18, True, False), (24, True, True), (19, True, False), (25, True, True), (20, True, False),
+    (26, True, False), (21, True, True), (27, True, False), (22, True, False), (28, True, True),
+    (23, True, False), (18, True, True),
+]
+
+# Frame number: (event, d), with the frame's header symbol 0 placed d words after the clear. A
+# restart takes the place of one input word, which is dropped as a flush of the input FIFO would
+# drop it. A gap word is kept as the first word of the new search.
+CLEARS = {2: ("restart", 0), 4: ("restart", 1), 6: ("restart", 2), 8: ("gap", 0), 10: ("gap", -1)}
+
+# Whether the frame is found. Only a header whose 90 symbols were all taken after the clear can be
+# found. A restart with d = 0 drops symbol 0, and a gap word at symbol 1 leaves symbol 0 before the
+# clear, so these two frames must not come out at all. After a restart with d = 1 or 2 header
+# symbol 0 is the first or second word of the new search, and the gap word at symbol 0 is the first,
+# so these frames must be found at their true start.
+CLEAR_FOUND = {2: False, 4: True, 6: True, 8: True, 10: False}
+
+
+def clear_scenario(seed, snr_db, threshold):
+    """Commands for clears just before a header, the frames and their expected start words."""
+    rng = random.Random(seed)
+    frames = framegen.build_stream(CLEAR_PLAN, seed)
+    lead = 400
+    symbols = [0j] * lead + framegen.concatenate(frames) + [0j] * 300
+    samples = channel(symbols, seed + 1, snr_db=snr_db, frequency=0.0004, phase=0.7)
+    starts = [lead + start for start in framegen.frame_starts(frames)]
+
+    # Drop the word in place of each restart and number the words taken
+    restarts = {starts[number] - d for number, (event, d) in CLEARS.items() if event == "restart"}
+    gaps = {starts[number] - d for number, (event, d) in CLEARS.items() if event == "gap"}
+
+    commands = [("S", 6, 0, 4, 9, threshold, plheader.X_RESET, plheader.x_state_q(0))]
+    word = 0
+    words = {}
+    for index, (i, q) in enumerate(samples):
+        if index == lead // 4:
+            commands.append(("Q", 20))
+        if index in restarts:
+            commands.append(("R",))
+            continue
+        words[index] = word
+        word += 1
+        commands.append(("W", rng.randint(0, 2), i, q, int(index in gaps)))
+
+    # List the frames that must come out, by the word of header symbol 0
+    expected = []
+    for number, (frame, start) in enumerate(zip(frames, starts)):
+        if CLEAR_FOUND.get(number, True):
+            expected.append((words[start] & 0xFFFF, frame.modcod))
+    return commands, frames, starts, expected
+
+
+def check_clears(frames, starts, expected, emitted):
+    """Frames the model emitted against the frames expected around the clears."""
+    print("frames sent against frames emitted:")
+    wanted = {start: modcod for start, modcod in expected}
+    got = {start: tag.modcod for start, tag in emitted}
+    for number, frame in enumerate(frames):
+        event = CLEARS.get(number)
+        note = f"{event[0]} with d = {event[1]}" if event else ""
+        should = "found" if CLEAR_FOUND.get(number, True) else "not found"
+        print(f"  frame {number:2d} at {starts[number]:6d}: MODCOD {frame.modcod:2d}, {should:9s} {note}")
+    misses = 0
+    for start in sorted(set(wanted) | set(got)):
+        if wanted.get(start) != got.get(start):
+            misses += 1
+            print(f"  word {start}: expected MODCOD {wanted.get(start)}, emitted {got.get(start)}")
+    return misses
+
+
 def abort_events(commands):
     """Markers the abort rule asks for, counted from the stimulus alone."""
     count = 0
@@ -148,7 +220,7 @@ def run_model(commands):
         for token in tokens:
             lines.append(format_token(token))
     lines.append(f"E {model.frames_decoded} {model.frames_aborted} {model.symbols_in}")
-    return lines, [start for start, _ in model.emitted]
+    return lines, model.emitted
 
 
 def pack_tag(tag):
@@ -259,15 +331,20 @@ def main():
 
     passed = failed = 0
     cases = (("gaps of 2 to 4 cycles", False, 10.0, 96), ("full rate", True, 10.0, 96),
-             ("low SNR and low threshold", False, 1.0, 60))
+             ("low SNR and low threshold", False, 1.0, 60), ("clear before a header", False, 10.0, 96))
     for number, (name, full_rate, snr_db, threshold) in enumerate(cases):
         print(f"case {name}: writing the stimulus")
-        commands, frames, starts, events = scenario(args.seed + number, full_rate, snr_db, threshold)
+        clear_case = name == "clear before a header"
+        if clear_case:
+            commands, frames, starts, wanted_frames = clear_scenario(args.seed + number, snr_db, threshold)
+        else:
+            commands, frames, starts, events = scenario(args.seed + number, full_rate, snr_db, threshold)
         stimulus = work / f"stimulus_{number}.txt"
         write_stimulus(stimulus, commands)
 
         print(f"case {name}: running the model")
-        expected, emitted_starts = run_model(commands)
+        expected, emitted = run_model(commands)
+        emitted_starts = [start for start, _ in emitted]
         if args.inject:
             fields = expected[len(expected) // 2].split()
             fields[1] = str(int(fields[1]) ^ 1) if fields[0] == "S" else fields[1]
@@ -290,7 +367,15 @@ def main():
                 break
 
         found, idle_markers = frames_found(got)
-        extra = report_frames(frames, starts, events, found, emitted_starts)
+        clear_misses = 0
+        if clear_case:
+            extra = 0
+            clear_misses = check_clears(frames, starts, wanted_frames, emitted)
+            if len(found) != len(wanted_frames):
+                clear_misses += 1
+                print(f"  {len(found)} frames from the RTL, {len(wanted_frames)} expected")
+        else:
+            extra = report_frames(frames, starts, events, found, emitted_starts)
         symbols = sum(1 for line in got if line.startswith("S"))
         markers = sum(1 for line in got if line == "A")
         wanted_markers = abort_events(commands)
@@ -298,9 +383,11 @@ def main():
               f"{wanted_markers} abort events sent")
         # The quiesce in the lead comes before any frame, so its marker is the first line
         lead_marker = bool(got) and got[0] == "A"
-        if bench_error or mismatch or not got or markers != wanted_markers or not lead_marker:
+        if bench_error or mismatch or not got or markers != wanted_markers or not lead_marker or clear_misses:
             failed += 1
-            if mismatch:
+            if clear_misses:
+                print(f"FAIL {name}: {clear_misses} frames found where none is expected or missing")
+            elif mismatch:
                 print(f"FAIL {name}: line {mismatch[0]} RTL '{mismatch[1]}' model '{mismatch[2]}'")
             elif markers != wanted_markers:
                 print(f"FAIL {name}: {markers} abort markers for {wanted_markers} abort events")
