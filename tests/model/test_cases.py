@@ -18,7 +18,7 @@ QUICK_CASES = ("scramble_code",)
 # Input restarts: (frame, symbols after its start)
 RESTART_POINTS = {
     "stop_restart": ((1, 1700), (4, 40), (6, 3000)),
-    "modcod_mix": ((3, 2000), (5, 6000), (6, 100)),
+    "modcod_mix": ((2, 1000), (3, 2000), (5, 6000), (6, 100)),
 }
 
 
