@@ -155,18 +155,21 @@ module demod_tb;
     $display("BENCH ERROR %0t: %s", $realtime, message);
     if (fail_count >= 20) begin
       $display("BENCH FAIL: %0d errors, run %s stopped", fail_count, test_name);
-      $finish;
+      $fatal(1, "run %s failed", test_name);
     end
   endfunction
 
+  // End with a non-zero exit status on failure
+  // $finish always exits with status 0, so a failed run stops through $fatal once BENCH FAIL is printed.
   function automatic void finish_bench();
     if (fail_count == 0) begin
       $display("run %s done at %0t after %0d clk_core cycles", test_name, $realtime, core_cycles);
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %0d errors in run %s", fail_count, test_name);
+      $fatal(1, "run %s failed", test_name);
     end
-    $finish;
   endfunction
 
   // Count clk_core cycles

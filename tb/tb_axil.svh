@@ -256,6 +256,17 @@
     end
   endtask
 
+  // Wait out the lag of the counters kept in clk_adc and clk_fec
+  // A read started now is taken on the second clk_cfg edge or later, so waiting three cycles after the
+  // event makes it execute after the four clk_cfg cycles in which the counter may still change.
+  localparam int COUNTER_LAG_CYCLES = 4;
+
+  task automatic wait_counter_lag(input real event_time);
+    real settled;
+    settled = event_time + (COUNTER_LAG_CYCLES - 1) * 2.0 * core_period;
+    if ($realtime < settled) wait_ns(settled - $realtime);
+  endtask
+
   // Poll STATUS until the given bit reaches a value
   task automatic wait_status(input int bit_index, input bit value, input int max_reads,
                              input string name);

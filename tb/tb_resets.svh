@@ -14,7 +14,11 @@
     endcase
   endfunction
 
+  // Time at which each reset was last asserted
+  real reset_asserted_at [4] = '{default: 0.0};
+
   task automatic drive_reset(input int domain, input logic value);
+    if (value == 1'b0) reset_asserted_at[domain] = $realtime;
     case (domain)
       DOMAIN_CORE: rst_core_n = value;
       DOMAIN_CFG: rst_cfg_n = value;
@@ -51,6 +55,7 @@
     rst_cfg_n = 1'b0;
     rst_adc_n = 1'b0;
     rst_fec_n = 1'b0;
+    foreach (reset_asserted_at[domain]) reset_asserted_at[domain] = $realtime;
     $display("%0t: all resets asserted", $realtime);
     fork
       begin

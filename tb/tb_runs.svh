@@ -37,6 +37,7 @@
   task automatic check_counters(input int symbols);
     int last;
     last = frames.size() - 1;
+    wait_counter_lag(last_tlast_time);
     expect_register(REG_FRAMES_DECODED, 32'hFFFF, decoded_frames(0, last), "FRAMES_DECODED");
     expect_register(REG_FRAMES_ABORTED, 32'hFFFF, 0, "FRAMES_ABORTED");
     expect_register(REG_SYMBOLS_IN, 32'hFFFF_FFFF, symbols, "SYMBOLS_IN");
@@ -318,6 +319,7 @@
   // Output FIFO overflow with clk_fec stopped, then QUIESCE with clk_fec stopped
   task automatic run_overflow();
     logic [31:0] data;
+    real read_start;
     load_case("stop_restart");
     start_clean();
     axis_random_ready = 1'b1;
@@ -349,8 +351,11 @@
     write_register(REG_CONTROL, 32'h0);
     wait_output_done(200.0);
     clear_expected();
+    wait_counter_lag(last_tlast_time);
+    read_start = $realtime;
     read_register(REG_FRAMES_ERASED, data);
-    $display("FRAMES_ERASED reads %0d", data);
+    $display("FRAMES_ERASED reads %0d, read from %0.1f ns after the last tlast", data,
+             read_start - last_tlast_time);
     if (data[15:0] < 2) fail($sformatf("FRAMES_ERASED reads %0d after two overflows", data[15:0]));
     expect_register(REG_FRAMES_ERASED, 32'hFFFF, frames_erased, "FRAMES_ERASED against the frames seen");
     expect_register(REG_FRAMES_SENT, 32'hFFFF, frames_out, "FRAMES_SENT against the frames seen");
@@ -383,12 +388,15 @@
                     "LAST_HEADER after the first header");
 
     // Read every counter with clk_adc and clk_fec stopped and their resets held
-    rst_adc_n = 1'b0;
+    drive_reset(DOMAIN_ADC, 1'b0);
     stop_clock(CLOCK_FEC);
-    rst_fec_n = 1'b0;
+    drive_reset(DOMAIN_FEC, 1'b0);
     wait_cfg(40);
     wait_status(STATUS_ADC_CLOCK_STOPPED, 1'b1, 20, "ADC_CLOCK_STOPPED");
     foreach (counters[k]) read_register(counters[k], data);
+    expect_register(REG_SYMBOLS_DROPPED, 32'hFFFF, 0, "SYMBOLS_DROPPED with rst_adc_n held");
+    expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT with rst_fec_n held");
+    expect_register(REG_FRAMES_ERASED, 32'hFFFF, 0, "FRAMES_ERASED with rst_fec_n held");
     restart_clock(CLOCK_FEC);
     wait_fec(RESET_FEC_CYCLES);
     rst_fec_n = 1'b1;
@@ -533,6 +541,9 @@
     wait_frame_progress(frames_out, 800, 200.0);
     expect_abort("rst_fec_n");
     reset_alone(DOMAIN_FEC);
+    wait_counter_lag(reset_asserted_at[DOMAIN_FEC]);
+    $display("%0t: FRAMES_SENT read from %0.1f ns after rst_fec_n was asserted", $realtime,
+             $realtime - reset_asserted_at[DOMAIN_FEC]);
     expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT after rst_fec_n");
     feed_wait();
     wait_output_done(200.0);
@@ -579,6 +590,7 @@
   task automatic run_reset_sweep();
     logic [31:0] data;
     logic [31:0] dropped;
+    logic [31:0] early_dropped;
     logic [1:0] response;
     int order [4] = '{DOMAIN_CORE, DOMAIN_CFG, DOMAIN_ADC, DOMAIN_FEC};
 
@@ -665,18 +677,30 @@
       clear_expected();
     end
 
-    // Every reset together at its minimum length, then frames against the model
+    // Every reset together at its minimum length, with the input starting before the flushes close
     reset_all();
     wait_cfg(4);
     symbols_sent = 0;
     feed_start(0, 1, RATE_FULL, 8, REF_CONT);
-    feed_wait();
+
+    // Count the symbols dropped before the flushes closed, and expect frames from the new search
+    wait_cfg(32);
+    read_register(REG_SYMBOLS_DROPPED, early_dropped);
+    expect_input_drops(frames[0].input_start, early_dropped[15:0]);
+
+    // Every symbol sent is either taken or dropped, once the input FIFO has drained
+    feed_drain();
     wait_output_done(200.0);
     read_register(REG_SYMBOLS_IN, data);
     read_register(REG_SYMBOLS_DROPPED, dropped);
-    if (data + 32'(dropped[15:0]) != symbols_sent || dropped[15:0] != 0)
+    $display("%0d symbols sent after the resets, SYMBOLS_IN %0d, SYMBOLS_DROPPED %0d", symbols_sent,
+             data, dropped[15:0]);
+    if (data + 32'(dropped[15:0]) != symbols_sent)
       fail($sformatf("%0d symbols sent after the resets, SYMBOLS_IN %0d and SYMBOLS_DROPPED %0d",
                      symbols_sent, data, dropped[15:0]));
+    if (dropped[15:0] != early_dropped[15:0])
+      fail($sformatf("SYMBOLS_DROPPED rose from %0d to %0d after the flushes closed",
+                     early_dropped[15:0], dropped[15:0]));
   endtask
 
   task automatic run_test(input string name);

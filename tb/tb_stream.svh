@@ -10,6 +10,7 @@
     int length;
     int open_tail;
     bit may_drop;
+    bit header_cut;
   } expect_t;
 
   // A frame's last three symbols pass the equalizer's taps ahead of the reference tap together with
@@ -31,6 +32,7 @@
   int frames_dropped = 0;
   int frames_unchecked = 0;
   longint words_out = 0;
+  real last_tlast_time = 0.0;
   bit verbose_frames = 1'b1;
 
   // Queue the expected output of a frame that has started to enter
@@ -43,6 +45,7 @@
     entry.pilots = frames[index].pilots;
     entry.length = frames[index].data_symbols;
     entry.may_drop = 1'b0;
+    entry.header_cut = 1'b0;
     entry.line = 0;
     entry.open_tail = (feed_closing && index == feed_last) ? EQUALIZER_LOOKAHEAD : 0;
     if (feed_reference == REF_CONT || feed_reference == REF_LATE) begin
@@ -81,6 +84,31 @@
     $display("%0t: %s, %0d of %0d expected frames may now be erased or lost", $realtime, cause, marked,
              expected.size());
   endtask
+
+  // Expect no output from frames whose first header symbols were dropped at the input
+  // The core starts a new search at the first symbol it takes after a drop, so the first frame whose
+  // header is taken whole starts from the reset state (expected_fresh.hex) and later ones are unchecked.
+  function automatic void expect_input_drops(input int first_line, input int dropped);
+    int whole;
+    if (dropped == 0) return;
+    whole = 0;
+    foreach (expected[k]) begin
+      if (frames[expected[k].frame].input_start < first_line + dropped) begin
+        expected[k].header_cut = 1'b1;
+      end else if (whole == 0) begin
+        expected[k].reference = REF_FRESH;
+        expected[k].line = frames[expected[k].frame].fresh_line;
+        whole++;
+      end else begin
+        expected[k].reference = REF_NONE;
+        whole++;
+      end
+    end
+    feed_reference = REF_FRESH;
+    feed_frames_announced = whole;
+    $display("%0t: %0d symbols dropped from input line %0d, the next whole header restarts the search",
+             $realtime, dropped, first_line);
+  endfunction
 
   function automatic logic [25:0] reference_word(input expect_t entry, input int position);
     if (entry.reference == REF_CONT) return cont_words[entry.line + position][25:0];
@@ -124,6 +152,22 @@
 
     while (expected.size() > 0) begin
       entry = expected[0];
+
+      // A frame whose header was cut at the input must not leave
+      if (entry.header_cut) begin
+        void'(expected.pop_front());
+        if (sideband_matches(entry) &&
+            !(expected.size() > 0 && sideband_matches(expected[0]) &&
+              first_difference(expected[0], checked) < 0)) begin
+          fail($sformatf("frame %0d left the block although its first header symbol was dropped",
+                         entry.frame));
+          return;
+        end
+        frames_dropped++;
+        $display("%0t: frame %0d not sent, its first header symbol was dropped", $realtime, entry.frame);
+        continue;
+      end
+
       difference = -1;
       if (sideband_matches(entry)) difference = first_difference(entry, checked);
       if (sideband_matches(entry) && difference < 0) begin
@@ -221,6 +265,7 @@
       fail($sformatf("erasure at symbol %0d carries data 0x%04h", position, data));
 
     frame_words.push_back(word);
+    if (last === 1'b1) last_tlast_time = $realtime;
     if (last !== (position == frame_length - 1)) begin
       fail($sformatf("tlast %b at symbol %0d of a %0d-symbol frame", last, position, frame_length));
       if (last === 1'b1) begin
@@ -264,7 +309,7 @@
   function automatic int strict_frames_left();
     int count;
     count = 0;
-    foreach (expected[k]) if (!expected[k].may_drop) count++;
+    foreach (expected[k]) if (!expected[k].may_drop && !expected[k].header_cut) count++;
     return count;
   endfunction
 
@@ -272,7 +317,7 @@
   task automatic wait_output_done(input real timeout_us);
     real limit;
     limit = $realtime + timeout_us * 1000.0;
-    while ((strict_frames_left() > 0 || frame_open()) && $realtime < limit) wait_ns(100.0);
+    while ((strict_frames_left() > 0 || frame_open()) && $realtime < limit) wait_ns(10.0);
     if (strict_frames_left() > 0 || frame_open())
       fail($sformatf("%0d frames still expected and %0d symbols of an open frame after %0.1f us",
                      strict_frames_left(), frame_words.size(), timeout_us));
@@ -287,7 +332,7 @@
   // Drop the expectations that an abort left behind
   task automatic clear_expected();
     foreach (expected[k]) begin
-      if (!expected[k].may_drop)
+      if (!expected[k].may_drop && !expected[k].header_cut)
         fail($sformatf("frame %0d never left the block", expected[k].frame));
       else
         frames_dropped++;
