@@ -521,7 +521,8 @@ clock.
 The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
 presented in the first cycles after ``rst_adc_n`` or ``rst_core_n`` ends are dropped and counted until
 the flush handshake closes. If a symbol was dropped this way, the core treats the first symbol it takes
-as the start of a new search, as after a full FIFO. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0
+as the start of a new search, as after a full FIFO. A header whose first symbol was dropped gives no frame, and the
+first frame output is the first whose 90 header symbols were all taken. After ``rst_fec_n`` ends, ``m_axis_tvalid`` stays 0
 until the first data symbol of a new frame has passed the output FIFO.
 
 Within four ``clk_cfg`` cycles after ``rst_adc_n`` or ``rst_fec_n`` is asserted, a read of that domain's
