@@ -20,4 +20,9 @@ eqcheck: equivalence
 # Simulation
 SIMULATE = poppy sim
 
+# Four-state run of a file list, on two threads
+# The scan shift and reset scripts fill in {files} and {top} and add their
+# own plusargs.
+SIMULATE_FILELIST = poppy sim --threads 2 -f {files} --top {top}
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
