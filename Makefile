@@ -1,6 +1,7 @@
 # VERONICA-DEMOD build
 
 include tools/tools.mk
+include ci.mk
 .DEFAULT_GOAL := all
 
 PYTHON ?= python3
@@ -21,11 +22,18 @@ FLOW_COMMON = flow/libraries.tcl flow/settings.tcl flow/supplies.tcl
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(BUILD)/5_detail_place.def
 PICTURE = runs/placement.png
+ROUTE_COMMON = flow/corners.tcl flow/settings.tcl flow/supplies.tcl
+FINAL_DEF = $(BUILD)/9_final.def
+FINAL_GDS = $(BUILD)/final.gds
+LAYOUT_PICTURE = runs/layout.png
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export FLOW_OUT = $(BUILD)
 
-.PHONY: all synth floorplan place check-floorplan test-floorplan picture equivalence early tool-versions FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds check-floorplan test-floorplan picture equivalence early tool-versions FORCE
+all: place gds checks $(LAYOUT_PICTURE)
 
 # Record input content, so that a stage runs again only when its inputs change
 define content_stamp
@@ -49,6 +57,18 @@ $(STAMPS)/detail_place.sha: FORCE
 	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
 $(STAMPS)/report_placed.sha: FORCE
 	$(call content_stamp,flow/report_placed.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+$(STAMPS)/clock_tree.sha: FORCE
+	$(call content_stamp,flow/clock_tree.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+$(STAMPS)/shift_hold.sha: FORCE
+	$(call content_stamp,flow/shift_hold.tcl $(ROUTE_COMMON) $(SHIFT_SDC))
+$(STAMPS)/global_route.sha: FORCE
+	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON) $(FUNC_SDC))
+$(STAMPS)/detail_route.sha: FORCE
+	$(call content_stamp,flow/detail_route.tcl $(ROUTE_COMMON) $(FUNC_SDC))
+$(STAMPS)/finish.sha: FORCE
+	$(call content_stamp,flow/finish.tcl $(ROUTE_COMMON) $(FUNC_SDC))
+$(STAMPS)/merge_gds.sha: FORCE
+	$(call content_stamp,flow/merge_gds.py)
 
 # Synthesis
 synth: $(NETLIST)
@@ -90,6 +110,76 @@ $(BUILD)/reports/placed_%.rpt: $(PLACED_DEF) $(STAMPS)/report_placed.sha
 
 place: $(BUILD)/reports/placed_func.rpt $(BUILD)/reports/placed_shift.rpt
 
+# Clock and reset trees, with repair at both corners
+cts: $(BUILD)/6_clock_tree.odb
+$(BUILD)/6_clock_tree.odb: $(PLACED_DEF) $(STAMPS)/clock_tree.sha
+	$(LAYOUT) flow/clock_tree.tcl > $(BUILD)/clock_tree.log 2>&1 || { tail -20 $(BUILD)/clock_tree.log; exit 1; }
+	@grep '^clock tree:' $(BUILD)/clock_tree.log
+
+# Hold repair of the scan shift paths
+$(BUILD)/6_shift_hold.odb: $(BUILD)/6_clock_tree.odb $(STAMPS)/shift_hold.sha
+	$(LAYOUT) flow/shift_hold.tcl > $(BUILD)/shift_hold.log 2>&1 || { tail -20 $(BUILD)/shift_hold.log; exit 1; }
+	@grep '^shift hold:' $(BUILD)/shift_hold.log
+
+# Global routing, repair, antennas and fill
+$(BUILD)/7_global_route.odb: $(BUILD)/6_shift_hold.odb $(STAMPS)/global_route.sha
+	$(LAYOUT) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	@grep '^global route:' $(BUILD)/global_route.log
+
+# Detailed routing
+route: $(BUILD)/8_detail_route.odb
+$(BUILD)/8_detail_route.odb: $(BUILD)/7_global_route.odb $(STAMPS)/detail_route.sha
+	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -20 $(BUILD)/detail_route.log; exit 1; }
+	@grep '^detailed route:' $(BUILD)/detail_route.log
+
+# Final database, DEF, netlist and parasitics
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(BUILD)/8_detail_route.odb $(STAMPS)/finish.sha
+	$(LAYOUT) flow/finish.tcl > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+	@grep '^final:' $(BUILD)/finish.log
+
+# GDS merged from the kit's cell and SRAM layouts
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DEF) $(STAMPS)/merge_gds.sha
+	$(PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) \
+	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds) \
+	  --out $@
+
+# Checks of the routed layout
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
+
+.PHONY: checks check-clocks check-resets check-utilization feed-points signoff
+checks: check-clocks check-resets check-utilization
+
+check-clocks: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef openroad -exit -no_init scripts/check_clocks.tcl \
+	  > $(BUILD)/check_clocks.log 2>&1 || { grep -E '^check clocks|Error' $(BUILD)/check_clocks.log; exit 1; }
+	@grep '^check clocks:' $(BUILD)/check_clocks.log
+
+check-resets: $(FINAL_DEF)
+	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY)
+
+check-utilization: $(FINAL_DEF)
+	$(PYTHON) scripts/utilization.py --lef $(LAYOUT_LEFS) --netlist $(NETLIST) \
+	  --routed-def $(FINAL_DEF) --start 53
+
+feed-points: $(FINAL_DEF)
+	{ echo "# Supply feed points of the block, generated by scripts/feed_points.py from the"; \
+	  echo "# routed DEF (make feed-points)"; echo; echo "[power]"; \
+	  $(PYTHON) scripts/feed_points.py $(FINAL_DEF); } > signoff/feed_points.toml.new
+	mv signoff/feed_points.toml.new signoff/feed_points.toml
+
+# Full sign-off of the routed block and the checks of its own
+SIGNOFF_OUT ?= build/signoff/demod
+signoff: $(FINAL_GDS) checks
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)
+
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(BUILD)/1_floorplan.def --placed-def $(PLACED_DEF) --settings flow/settings.tcl
@@ -98,9 +188,13 @@ test-floorplan:
 	$(PYTHON) tests/floorplan/test_check_floorplan.py
 
 # Layout picture
-picture: $(PICTURE)
+picture: $(PICTURE) $(LAYOUT_PICTURE)
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
+	  openroad -exit -no_init flow/picture.tcl
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 \
 	  openroad -exit -no_init flow/picture.tcl
 
 # Equivalence of the placed netlist with the RTL
@@ -108,6 +202,28 @@ equivalence: $(PLACED_DEF)
 	$(PYTHON) tools/equivalence_job.py --top $(TOP) --netlist $(BUILD)/5_detail_place.v \
 	  --stages $(SYNTH_DIR)/stages --work $(BUILD)/equivalence --reference "$(SYNTH_REFERENCE)" \
 	  --checker "$(EQUIVALENCE)" $(RTL_FILES)
+
+# Scan shift through every chain and four-state reset checks
+DFT_BUILD ?= build/dft
+SCAN_NETLIST ?= $(BUILD)/5_detail_place.v
+CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: scan-sim xcheck xcheck-netlist test-dft
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --work $(DFT_BUILD)/scan --simulator "$(SIMULATE_FILELIST)"
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --design $(DESIGN_JSON) --spec doc/interface.rst \
+	  --work $(DFT_BUILD)/xcheck --simulator "$(SIMULATE_FILELIST)"
+
+xcheck-netlist:
+	$(PYTHON) scripts/xcheck.py --spec doc/interface.rst --netlist $(SCAN_NETLIST) \
+	  --work $(DFT_BUILD)/xcheck_netlist --simulator "$(SIMULATE_FILELIST)"
+
+test-dft:
+	$(PYTHON) tests/dft/test_dft_checks.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --work $(DFT_BUILD)/test --simulator "$(SIMULATE_FILELIST)"
 
 # Early sign-off on the placed layout
 EARLY_OUT ?=

@@ -21,3 +21,25 @@ set place_density 0.60
 set scan_cell sg13g2_sdfrbp_1
 set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set scan_core_chains 5
+
+# Clock tree
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.4
+set hold_margin 0.1
+set cfg_delay_cell sg13g2_buf_4
+set cfg_root_tolerance 0.03
+
+# Shift hold
+# Every clock port carries the one shift clock here, so paths between the
+# domains' trees are timed for hold, and their tree skews move after
+# routing. The larger margin keeps them positive at the fast corner.
+set shift_hold_margin 0.2
+
+# Global and detailed routing
+# Metal2 carries most pin access, so it keeps the most room in reserve.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,40 @@
+# Continuous integration
+
+CI_OUT ?= build/ci
+UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
+MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
+
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft $(UNIT_TESTS)
+
+ci: ci-unit ci-model ci-bench ci-flow ci-dft
+	@echo "ci: every stage passed"
+
+# Unit benches against their models, four at a time
+ci-unit:
+	$(MAKE) -j 4 --no-print-directory $(UNIT_TESTS)
+
+$(UNIT_TESTS):
+	@echo "unit: $@"
+	@mkdir -p $(CI_OUT)/unit
+	$(PYTHON) $@ --work $(CI_OUT)/unit/$(notdir $(basename $@)) > $(CI_OUT)/unit/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -30 $(CI_OUT)/unit/$(notdir $(basename $@)).log; exit 1; }
+	@tail -1 $(CI_OUT)/unit/$(notdir $(basename $@)).log
+
+# Reference model and its cases
+ci-model:
+	@for test in $(MODEL_TESTS); do echo "model: $$test"; $(PYTHON) $$test || exit 1; done
+
+# Sign-off of the lock, the design description and the testbench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+ci-bench:
+	signoff run signoff/demod.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff
+
+# Flow through placement with its checks, early sign-off and equivalence
+ci-flow:
+	$(MAKE) --no-print-directory place check-floorplan test-floorplan
+	$(MAKE) --no-print-directory early EARLY_OUT=$(CI_OUT)/early
+	$(MAKE) --no-print-directory equivalence
+
+# Scan shift through every chain of the placed netlist and four-state reset checks
+ci-dft: ci-flow
+	$(MAKE) --no-print-directory scan-sim xcheck test-dft

@@ -1,0 +1,239 @@
+# Clock and reset trees
+
+source flow/corners.tcl
+read_db $flow_out/5_detail_place.odb
+read_sdc constraints/demod_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock net back through buffers to its port
+# A net behind a clock gate traces to the gate, so that an SRAM never joins
+# a gated branch.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
+}
+
+# Place each reset synchronizer at the centroid of its flops
+# The synchronizer drives its domain's reset tree through the test mode
+# multiplexer. Both stages and the multiplexer move together, and the
+# tree below is buffered again from there.
+foreach stage [get_cells -hierarchical *_reset.sync_stage2*] {
+  set name [get_full_name $stage]
+  set prefix [string range $name 0 [expr {[string first .sync_stage2 $name] - 1}]]
+  set clear_pins {}
+  foreach pin [get_fanout -from [get_pins $name/Q] -endpoints_only] {
+    if {[string match */RESET_B [get_full_name $pin]]} {
+      lappend clear_pins $pin
+    }
+  }
+  if {[llength $clear_pins] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $clear_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $clear_pins]
+  set centre_x [expr {round($sum_x / $count)}]
+  set centre_y [expr {round($sum_y / $count)}]
+  set movers [list [$block findInst $name] [$block findInst [get_full_name [get_cells $prefix.sync_stage1*]]]]
+  foreach iterm [[[[$block findInst $name] findITerm Q] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend movers [$iterm getInst]
+    }
+  }
+  foreach inst [lsort -unique $movers] {
+    $inst setLocation $centre_x $centre_y
+  }
+  puts [format "clock tree: %s drives %d reset flops, placed at %.1f %.1f" \
+    $prefix $count [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+}
+detailed_placement
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the macros a tree of their own that arrives
+# about 0.4 ns before the registers. Each pin joins a leaf of the register
+# tree near it once the tree is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lappend sram_clocks [list $inst $pin [clock_root $net]]
+    $iterm disconnect
+  }
+}
+
+# Build the trees
+# IHP's fanout limit of 8 binds the leaves too, so clusters hold 8 sinks.
+# Each tree is built at its own depth, and clk_cfg is brought to clk_core's
+# mean insertion at its root afterwards.
+set_cts_config -sink_clustering_size $cts_cluster_size \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -no_tree_balance
+
+# Give each SRAM clock pin a leaf buffer of its own
+# The new buffer copies the leaf buffer of its clock nearest to the pin and
+# hangs on the same net one level up, if that net has fewer than 8 loads.
+# The pin then sees the leaves' depth through a short wire, since the nearest
+# register leaves are often full or hundreds of microns away.
+set candidates {}
+set parent_loads {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    if {![string match {sg13g2_buf_*} [[$buffer getMaster] getName]] || [dict exists $candidates [$buffer getName]]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set loads 0
+    foreach load [$parent getITerms] {
+      if {![$load isOutputSignal]} {
+        incr loads
+      }
+    }
+    dict set parent_loads [$parent getName] $loads
+    lassign [$buffer getLocation] x y
+    dict set candidates [$buffer getName] [list $parent [clock_root $parent] [$buffer getMaster] $x $y]
+  }
+}
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry inst pin port
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  dict for {name candidate} $candidates {
+    lassign $candidate parent root master x y
+    if {$root ne $port || [dict get $parent_loads [$parent getName]] >= 8} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no net of $port has room for a buffer to [$inst getName]/$pin"
+  }
+  lassign [dict get $candidates $best] parent root master x y
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  dict incr parent_loads [$parent getName]
+  puts [format "clock tree: %s/%s on its own buffer beside %s of %s, %.0f um away" \
+    [$inst getName] $pin $best $port [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+detailed_placement
+
+# Time the built tree
+# Port budgets follow the mean arrival at the registers once the tree
+# stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/demod_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -corner slow
+
+# Delay the clk_cfg root to clk_core's mean insertion
+# Every path between the two clocks is timed as synchronous, so their mean
+# insertions must lie within 0.3 ns of each other. Buffers go in at the
+# port one at a time until clk_cfg is no longer early by more than a tenth
+# of that.
+set core_mean [mean_clock_arrival clk_core slow]
+set cfg_mean [mean_clock_arrival clk_cfg slow]
+puts [format "clock tree: mean insertion clk_core %.3f ns, clk_cfg %.3f ns" $core_mean $cfg_mean]
+set pin_box [[$block findBTerm clk_cfg] getBBox]
+set pin_location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 5.0}]]
+for {set delay 0} {$cfg_mean < $core_mean - $cfg_root_tolerance} {incr delay} {
+  if {$delay >= 16} {
+    error "clock tree: clk_cfg still [format %.3f [expr {$core_mean - $cfg_mean}]] ns early after $delay delay buffers"
+  }
+  set root_net [[[$block findBTerm clk_cfg] getNet] getName]
+  set buffer [insert_buffer -buffer_cell $cfg_delay_cell -net $root_net -location $pin_location \
+    -buffer_name clk_cfg_delay -net_name clk_cfg_delay_net]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  set cfg_mean [mean_clock_arrival clk_cfg slow]
+  puts [format "clock tree: clk_cfg mean insertion %.3f ns after %d delay buffers" $cfg_mean [expr {$delay + 1}]]
+}
+if {$cfg_mean > $core_mean + $cfg_root_tolerance} {
+  error [format "clock tree: clk_cfg ends %.3f ns after clk_core, which no root delay can mend" [expr {$cfg_mean - $core_mean}]]
+}
+
+# Repair setup, then hold at both corners
+# The hold margin is set by the SRAM inputs, whose hold slack falls by about
+# 0.06 ns from this estimate to the extracted layout.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+source flow/supplies.tcl
+
+# Report the tree
+estimate_parasitics -placement
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1 -corner fast
+report_checks -path_delay min -format end -group_path_count 1 -corner slow
+puts [format "clock tree: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db $flow_out/6_clock_tree.odb
+write_def $flow_out/6_clock_tree.def
+puts "clock tree: saved $flow_out/6_clock_tree.odb"

@@ -1,0 +1,22 @@
+# Detailed routing
+
+source flow/corners.tcl
+read_db $flow_out/7_global_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/demod_func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+file mkdir $flow_out/reports
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $flow_out/reports/route_drc.rpt
+
+# Count what the router left
+check_antennas
+set report [open $flow_out/reports/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "detailed route: $markers markers left"
+
+write_db $flow_out/8_detail_route.odb
+puts "detailed route: saved $flow_out/8_detail_route.odb"
