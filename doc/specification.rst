@@ -1157,3 +1157,376 @@ The FIFO takes 1,023 data words before it counts as full. At the highest input r
 counting every input symbol as a data symbol, it fills in 1,023 / 45 Msym/s = 22.7 us, which is the
 decoder stall that it absorbs without cutting a frame. At the core's own 60 Msym/s it would fill in
 17.0 us.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a 3:2 rectangle, wider than tall, whose core is sized from the synthesized netlist. The
+floorplan adds the standard-cell area of the netlist to the area of the seven SRAMs and divides the sum
+by the starting utilization of 53%. The core width is the square root of 1.5 times that area, rounded to
+the 0.48 um site, and the height is the width over 1.5, rounded to the 3.78 um row. The die adds 32 sites
+(15.36 um) on each side and 4 rows (15.12 um) at top and bottom, so that tracks and rows stay in step
+with the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area
+     - 574,978 um2 (37,585 cells, 5,674 registers)
+   * - SRAM area
+     - 1,000,167 um2
+   * - Core area
+     - (574,978 + 1,000,167) / 0.53 = 2,971,972 um2
+   * - Core width
+     - sqrt(1.5 x 2,971,972) = 2,111.4 um, 4,399 sites = 2,111.52 um
+   * - Core height
+     - 2,111.52 / 1.5 = 1,407.7 um, 372 rows = 1,406.16 um
+   * - Die
+     - 2,142.24 x 1,436.40 um
+   * - Starting utilization
+     - 53.1%
+
+Until the outline is frozen, each synthesis moves it. The first placement, with ``TAPS`` at 8, had
+670,377 um2 of cells and a core of 2,174.40 x 1,447.74 um (run record First placement). To freeze the
+outline at RTL freeze, you pass the cell area of that synthesis as ``FLOOR_CELL_AREA``, and the floorplan
+uses it in place of the netlist's.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+Every macro is found by query on its instance name and placed at a position derived from the core edges
+and the macro size. No macro is turned by 90 degrees, so that the Metal4 supply straps of every SRAM stay
+vertical under the horizontal Metal5 stripes of its grid. The SRAM pins lie on the bottom edge in R0, so
+R0 macros face south and MX macros face north. Each macro has a 40 um halo in which rows are cut and
+placement is blocked. Positions are the lower left corners in the current floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 54
+
+   * - Instance
+     - Orientation
+     - Position (um)
+     - Place
+   * - ``pilot_ram0``
+     - R0
+     - 695.12, 1,198.26
+     - North edge, west column, facing south
+   * - ``pilot_ram1``
+     - R0
+     - 1,441.04, 1,198.26
+     - North edge, east column on the east edge, facing south
+   * - ``pilot_ram2``
+     - MX
+     - 695.12, 774.90
+     - Below ``pilot_ram0`` across the pilot channel, facing north
+   * - ``pilot_ram3``
+     - MX
+     - 1,441.04, 774.90
+     - Below ``pilot_ram1`` across the pilot channel, facing north
+   * - ``out_ram0``
+     - MX
+     - 1,441.04, 15.12
+     - Southeast corner, facing north
+   * - ``out_ram1``
+     - R0
+     - 1,441.04, 434.70
+     - Above ``out_ram0`` across the output channel, facing south
+   * - ``header_ram``
+     - MX
+     - 15.44, 574.56
+     - West edge, 40% of the core height up, facing north to ``frame_sync``
+
+The scripts set each gap as a channel of 200 um or a column gap of 60 um and round the lower macro down
+to a whole row, so the gaps come out slightly wider. The halos take 80 um from every gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Gap
+     - Between macros (um)
+     - Rows after halos (um)
+     - Holds
+   * - Pilot channel, 1,198.26 - (774.90 + 219.77)
+     - 203.59
+     - 123.59
+     - Read-data flops, pilot write and read logic
+   * - Output channel, 434.70 - (15.12 + 219.77)
+     - 199.81
+     - 119.81
+     - ``out_fifo``, stream pins on the east edge
+   * - Pilot column gap, 1,441.04 - (695.12 + 685.49)
+     - 60.43
+     - none
+     - Read-side wires down to ``carrier_loop``
+   * - ``out_ram1`` to ``pilot_ram3``, 774.90 - (434.70 + 219.77)
+     - 120.43
+     - 40.43
+     - Wires from ``carrier_loop`` to the output channel
+
+The east column stands 0.35 um inside the east core edge, and the north row 3.25 um below the north
+edge, so neither leaves a sliver of rows outside its halo.
+
+The flow sets no placement region for the units. Timing-driven global placement spreads the cells at a
+target density of 0.60, so that no area is more than 60% full before the clock trees and repair add
+their cells, and the units settle where their macros, pins and data flow pull them. After detailed
+placement 57.9% of the core is used, and after routing 60.0%. The table gives where each unit's named
+cells (its registers, clock gates and macros, which keep their hierarchical names after synthesis) lie in
+the current placement, as the median and the span from the 10th to the 90th percentile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Named cells
+     - Median x, y (um)
+     - x span (um)
+     - y span (um)
+   * - ``in_fifo``
+     - 431
+     - 108, 348
+     - 22 to 228
+     - 227 to 495
+   * - ``frame_sync``
+     - 1,699
+     - 264, 752
+     - 82 to 601
+     - 144 to 1,206
+   * - ``equalizer``
+     - 779
+     - 514, 1,040
+     - 336 to 762
+     - 537 to 1,334
+   * - ``pilot_phase``
+     - 2,427
+     - 1,089, 1,036
+     - 850 to 1,855
+     - 197 to 1,153
+   * - ``carrier_loop``
+     - 544
+     - 1,336, 609
+     - 1,205 to 1,707
+     - 370 to 1,096
+   * - ``out_fifo``
+     - 995
+     - 1,763, 333
+     - 1,493 to 2,054
+     - 276 to 389
+   * - ``csr``
+     - 239
+     - 597, 83
+     - 517 to 719
+     - 26 to 223
+
+Note that ``in_fifo`` settles in the southwest, about 500 um below the symbol input pins (882 to
+1,062 um up the west edge). The symbol input still meets its 4.7 ns budget in sign-off.
+
+Pins
+~~~~
+
+Vertical pins are on Metal2 and horizontal pins on Metal3. Signals route on Metal1 to Metal5, with global
+routing from Metal2 up. Ranges are along the edge from the die origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 24
+
+   * - Ports
+     - Edge
+     - Region (um)
+     - Placed (um)
+   * - ``clk_core``, ``clk_cfg``
+     - South
+     - 5 and 10 um from the core corner
+     - 20.16 and 25.44
+   * - ``clk_adc``, ``in_*``
+     - West
+     - from 53% of the core height (760.38) to the top of the core
+     - 882.42 to 1,062.18
+   * - ``clk_fec``, ``m_axis_*``
+     - East
+     - the output channel, 234.89 to 434.70
+     - 284.34 to 381.78
+   * - ``s_axil_*``
+     - South
+     - 30 um from the core corner to 30% of the width (45.36 to 648.82)
+     - 45.60 to 648.48
+   * - Resets
+     - South
+     - 30% to 50% of the width (648.82 to 1,071.12)
+     - 649.44 to 772.32
+   * - ``test_mode``, ``scan_en``, ``scan_*``
+     - South
+     - 50% of the width to 40 um short of the SRAM columns (1,071.12 to 1,401.04)
+     - 1,071.84 to 1,400.16
+
+Clock, reset and power distribution
+-----------------------------------
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets a tree built from its port by the tree builder, with clusters of 8 sinks because the
+kit's fanout limit of 8 binds the leaves too, a skew bound of 0.4 ns, and ``sg13g2_buf_4`` to
+``sg13g2_buf_16`` buffers with ``sg13g2_buf_16`` at the root. The SRAM clock pins are taken off their nets
+before the tree is built. Left on them, the macros got a branch of their own that arrived 0.37 ns before
+the registers, which costs that much setup on every write and as much hold on every read (run record
+Clock trees to GDS). After the tree is built, each SRAM clock pin gets a leaf buffer of its own beside
+the pin, driven from the net one level above the nearest leaf buffer of its clock that has room.
+
+Every path between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so their mean insertions must lie
+within 0.3 ns of each other. When ``clk_cfg`` arrives earlier than ``clk_core`` by more than 0.03 ns, the
+flow adds ``sg13g2_buf_4`` delay buffers at the ``clk_cfg`` port, one at a time, up to 16. The plan's
+buffered Metal5 trunk from the corner pin to four quadrant taps was built and dropped, because it missed
+both the insertion and the skew limit (run record Clock trunk from the corner pin).
+
+The figures below are from the routed layout of the current RTL at the slow corner, without derating,
+and the limits are the specification's. That layout was built while each SRAM clock pin still joined the
+nearest register leaf with room, before the pins got leaf buffers of their own, so the figures must be
+taken again on the next routed layout. The corner pin is 2,111.52 + 1,406.16 = 3,518 um Manhattan from
+the far corner of the core, and the latest ``clk_core`` sink still arrives 1.25 ns within the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion (ns)
+     - Skew (ns)
+     - Limits (ns)
+   * - ``clk_core``
+     - 4,458
+     - 1.268 to 1.452, mean 1.335
+     - 0.184
+     - insertion 2.7, skew 0.6
+   * - ``clk_cfg``
+     - 395
+     - 1.410 to 1.463, mean 1.449
+     - 0.053
+     - skew 0.5, mean within 0.3 of ``clk_core``
+   * - ``clk_adc``
+     - 432
+     - 0.598 to 0.627
+     - 0.029
+     - skew 0.5
+   * - ``clk_fec``
+     - 417
+     - 0.659 to 0.708
+     - 0.049
+     - skew 0.5
+
+The ``clk_cfg`` mean lies 0.114 ns after the ``clk_core`` mean at the slow corner and 0.029 ns after it at
+the fast corner, after six delay buffers at its root. ``make check-clocks`` reports these figures from the
+routed layout.
+
+Reset trees
+~~~~~~~~~~~
+
+Each reset synchronizer is moved, with its test mode multiplexer, to the centroid of the flops it clears,
+and its reset net is buffered again from there with a fanout of at most 8. For the 2,262 flops of
+``clk_core`` that takes four levels, since 8^4 = 4,096. The copies synchronized on both edges that clear
+the registers read across the ``clk_cfg`` and ``clk_core`` boundary have trees of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Reset flops
+     - Placed at (um)
+   * - ``u_core_reset``
+     - ``clk_core``
+     - 2,262
+     - 812.0, 549.3
+   * - ``u_core_crossing_reset``
+     - ``clk_core``
+     - 77
+     - 683.3, 167.2
+   * - ``u_cfg_reset``
+     - ``clk_cfg``
+     - 276
+     - 678.5, 145.1
+   * - ``u_cfg_crossing_reset``
+     - ``clk_cfg``
+     - 74
+     - 608.8, 204.1
+   * - ``u_adc_reset``
+     - ``clk_adc``
+     - 74
+     - 341.4, 275.4
+   * - ``u_fec_reset``
+     - ``clk_fec``
+     - 261
+     - 1,588.7, 305.5
+
+Recovery and removal from each synchronizer are timed in its own clock, so release reaches every reset
+flop of a domain in the cycle after the synchronizer. ``make check-resets`` traces the final netlist and
+passes when each of the 3,024 reset flops is reached from its synchronizer with no register in between.
+The largest fanout of the 636 reset tree nets is 8.
+
+Power grid
+~~~~~~~~~~
+
+The standard-cell rails are Metal1 followpins, 0.44 um wide. Vertical TopMetal1 stripes, 4 um wide and
+4 um apart, run in VDD and VSS pairs at a 75.6 um pitch across the whole die and are the block's supply
+pins. Vias join each rail to each stripe. Over every SRAM, horizontal Metal5 stripes, 2 um wide at a
+20 um pitch, cross the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` straps and join the TopMetal1
+stripes. Since 47 / 20 > 2, every 47 um ``VDD!`` strap crosses at least two VDD stripes in either
+orientation. TopMetal2 is left to the chip.
+
+The chip feeds the block where its TopMetal2 straps, 5 um wide at a 150 um pitch, cross the TopMetal1
+stripes. The static IR drop of at most 3% per rail is the block's share, from those feed points to the
+cells. With the first strap 75 um above the south edge, 10 straps cross the 1,436.40 um die, and the 28
+stripe pairs give 280 feed points per net. The stripe positions are listed in the integration notes,
+section Supplies and IR drop. ``scripts/feed_points.py`` lists the points from a routed DEF,
+and ``make feed-points`` writes them into the sign-off configuration.
+
+Scan
+----
+
+After the floorplan every flip-flop is swapped for ``sg13g2_sdfrbp_1`` with its scan enable on
+``scan_en``, except the first stage of each synchronizer (``sync_stage1``), which stays out of the chains
+because it may go metastable. The current netlist has 5,572 scan flops and 102 such first stages. The
+clock gates take ``scan_en`` as their test enable, so every gated register shifts.
+
+After global placement the scan flops are stitched by location into eight chains, each within one clock
+domain, so no lockup latch is needed. The ``clk_core`` flops are sorted by x and cut into five groups of
+equal size. Within each group the chain climbs the west half in 40 um bands, alternating in direction,
+and returns down the east half, so both ends lie near the test pins on the south edge. ``scan_in[k]``
+drives the first flop's scan data input, and the last flop drives ``scan_out[k]`` through an AND with
+``test_mode``. Every port has a buffer, and those of the test ports are kept from later repair. Timing
+repair may insert buffers or inverter pairs between flops, which the floorplan check traces through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``clk_core``
+     - 882 each
+   * - 4
+     - ``clk_core``
+     - 883
+   * - 5
+     - ``clk_cfg``
+     - 341
+   * - 6
+     - ``clk_adc``
+     - 423
+   * - 7
+     - ``clk_fec``
+     - 397
+
+Five ``clk_core`` chains bring the longest chain to 883 flops, so one load takes 883 x 40 ns = 35.3 us at
+the 25 MHz shift clock. In ``shift`` every clock port carries that clock, so the paths between the
+domains' trees, including those into the synchronizer first stages that ``func`` releases, are timed for
+hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
+0.2 ns.

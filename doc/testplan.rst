@@ -1,0 +1,614 @@
+VERONICA-DEMOD test plan
+========================
+
+The top-level testbench ``demod_tb`` drives ``demod`` through its ports only and checks every output
+against the reference model (VERONICA-DEMOD specification, section Reference model). It was written from
+the interface specification, whose rules its checkers apply. Unit benches compare each unit with its
+own model on long token streams, and two scripts simulate the netlist in scan shift and from an unknown
+state.
+
+Top-level testbench
+-------------------
+
+``demod_tb`` is in ``tb/demod_tb.sv`` and the files it includes from ``tb/``. It holds one instance of
+``demod``, named ``dut``, and reads the case files in ``tests/cases/``. Each run is selected by plusargs
+and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every error is printed as a ``BENCH ERROR`` line with its
+time, and a run stops after 20 errors. A failed run calls ``$fatal`` after its ``BENCH FAIL`` line, so
+the simulator exits with status 1. A passing run ends with ``$finish`` and status 0.
+
+Clocks and drivers
+~~~~~~~~~~~~~~~~~~
+
+The bench makes ``clk_core`` from ``+period_ns`` and derives ``clk_cfg`` from the same loop, so every
+``clk_cfg`` edge falls on a rising ``clk_core`` edge. While ``clk_core`` is stopped it is held low and
+``clk_cfg`` keeps running. ``clk_adc`` (10.417 ns) and ``clk_fec`` (10.000 ns) are free-running and
+asynchronous. Each restarts at the moment it is enabled again, so a stop also moves its phase.
+``+adc_phase`` sets the start of ``clk_adc`` in nanoseconds.
+
+Every input is driven 1.0 ns after the edge of its own clock, and the ready inputs 0.5 ns after it. The
+stream monitor samples 2.0 ns after each ``clk_fec`` edge. The AXI4-Lite monitor samples 0.5 ns before
+each ``clk_cfg`` edge, because an access that follows a reset may start in the middle of a ``clk_cfg``
+cycle. Resets are asserted at a random point of a cycle and released 1.1 ns after an edge of their own
+clock, after the lengths of the interface specification, section Minimum reset length. Between symbols
+the driver puts random values on ``in_i`` and ``in_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Input rate
+     - Timing
+   * - Full
+     - One symbol every two ``clk_core`` periods on average, the core's capacity, after a burst of
+       eight symbols that keeps the input FIFO from running empty
+   * - 45 Msym/s
+     - One symbol every 22.2 ns on average, spread over ``clk_adc`` cycles
+   * - Shortened feed
+     - Frames *a* to *b* of a case, then the case's closing dummy frame, so that the delay lines pass
+       on the end of frame *b*
+
+Checkers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Checker
+     - Rule
+   * - Frame form
+     - A frame starts with ``tuser[0]``, keeps ``tuser[7:1]`` on every word, has exactly the MODCOD's
+       number of data symbols and ``tlast`` on the last one only. Once ``tuser[8]`` is set it stays set
+       to the end of the frame, with ``tdata`` 0. No word is sent outside a frame.
+   * - Frame data
+     - Each frame is compared word for word (``tlast``, ``tuser``, ``tdata``) with the model line that
+       the bench expects: ``expected_cont.hex`` when the case was sent from its first line after a reset
+       or an input-side abort, ``expected_fresh.hex`` for the first frame after a restart elsewhere in
+       the case, and ``expected_late.hex`` for the late settings writes. A frame in flight at an abort
+       may be erased, and then the words before the erasure must match, or it may be lost. A frame whose
+       first header symbol was dropped while a flush closed must not leave. Any other frame must leave
+       whole and equal to the model. After a shortened feed the last three symbols of frame *b* are
+       checked for their sideband only, because the equalizer taps ahead of the reference tap see a
+       header that comes from another place in the case.
+   * - Stream protocol
+     - ``m_axis_tvalid`` stays set and the word unchanged until ``m_axis_tready`` takes it.
+       ``m_axis_tvalid`` is 0 while ``rst_fec_n`` is asserted. A frame cut by ``rst_fec_n`` is the only
+       partial frame allowed.
+   * - Control bus protocol
+     - Each write gets exactly one response and each read one data beat. ``bvalid`` with ``bresp``, and
+       ``rvalid`` with ``rdata`` and ``rresp``, hold until taken. ``awready``, ``wready`` and ``arready``
+       are 0 while ``rst_cfg_n`` is asserted. Each handshake of an access has a watchdog of 64
+       ``clk_cfg`` cycles, ``rvalid`` included.
+   * - Counter reads
+     - SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED are read no earlier than four ``clk_cfg`` cycles
+       after their last event, or after ``rst_adc_n`` or ``rst_fec_n`` is asserted.
+   * - Unknown values
+     - After the first reset, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, every AXI4-Lite
+       valid and ready, and ``tdata``, ``bresp``, ``rresp`` and ``rdata`` while valid, are never unknown.
+       ``scan_out`` stays 0.
+   * - Watchdog
+     - Each run has a time limit and fails when it passes.
+
+Runs
+~~~~
+
+Each row is one run. The sign-off command names a run after its plusargs, with commas for the spaces
+(``test=modcod,rate=45``). The cycle counts are those of a passing run at ``+period_ns=8.333``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 36 10
+
+   * - Plusargs
+     - Drives
+     - Checks
+     - ``clk_core`` cycles
+   * - ``+test=workload``
+     - ``workload`` case (short 16APSK and 32APSK frames with pilots) at full rate. SYMBOLS_IN is read
+       before and after 20,400 cycles. The input runs at the core's capacity rather than flooding it,
+       because a flood overflows the input FIFO and aborts the frames. The run fails if fewer than four
+       symbols wait in the input FIFO at either read.
+     - Prints ``FIGURE cycles_per_symbol`` (limit 2.0) over at least 10,000 symbols with the input FIFO
+       never empty. STATUS shows SYNC_LOCKED and not FEC_IDLE while a frame leaves. Every frame against
+       the model and every counter at the end. This run gives the activity for power.
+     - 59,107
+   * - ``+test=modcod +rate=45``
+     - ``modcod_mix`` case (MODCOD changes every frame, pilots on and off, short, normal and dummy
+       frames) at 45 Msym/s
+     - Every frame against the model, the counters, LAST_HEADER after the closing dummy frame, FEC_IDLE
+       and SYNC_LOCKED once the output has drained
+     - 145,367
+   * - ``+test=modcod +rate=60 +adc_phase=0.0``
+     - The same case at full rate
+     - As above, against the same expected file, so the output is identical at both rates
+     - 109,057
+   * - ``+test=modcod +rate=60 +adc_phase=5.3``
+     - The same case at full rate from another ``clk_adc`` phase
+     - As above
+     - 109,059
+   * - ``+test=normal``
+     - ``normal_frames`` case (normal QPSK with pilots, normal 16APSK) at full rate
+     - As for ``modcod``
+     - 112,585
+   * - ``+test=stop_restart``
+     - ``stop_restart`` case. The three clocks are stopped and restarted mid-frame in all six orders,
+       with all four resets at their minimum length between orders. ``clk_core`` is stopped only after
+       QUIESCE_DONE, and QUIESCE is cleared after its restart.
+     - No unknown control output, no partial frame except those cut by ``rst_fec_n``, no word of a
+       stopped frame other than its own model data or an erasure with the error bit, and the first whole
+       frame after every restart against the model. Prints ``FIGURE stop_restart_cycles`` and fails at
+       50,000.
+     - 47,321
+   * - ``+test=resets``
+     - ``stop_restart`` case at full rate with 20% random drops of ``m_axis_tready``. ``rst_core_n``
+       alone at output symbols 1, 1,000 and 3,239 of a frame, ``rst_adc_n`` alone in the middle of an
+       input frame, ``rst_fec_n`` alone while a frame leaves, three counter clears followed by
+       ``rst_core_n`` alone, ``rst_cfg_n`` alone in mid-traffic, and ``rst_cfg_n`` alone while QUIESCE
+       holds the core
+     - A symbol on ``in_*`` in the first ``clk_adc`` cycle after ``rst_adc_n`` and ``rst_core_n`` end. A
+       read in the first ``clk_cfg`` cycle after ``rst_cfg_n`` (ID) and after ``rst_core_n``
+       (FRAMES_DECODED reads 0). The framer completes the frame in flight with erasures. FRAMES_SENT
+       reads 0 four ``clk_cfg`` cycles after ``rst_fec_n`` is asserted. The frames after each reset
+       match the model. FRAMES_DECODED keeps counting across ``rst_cfg_n`` and counts exactly the headers
+       sent after ``rst_core_n``. QUIESCE falls with ``rst_cfg_n`` and the core takes input again.
+     - 125,907
+   * - ``+test=reset_sweep``
+     - Resets released one at a time in a random order from the power-up state. Then ``rst_cfg_n`` and
+       ``rst_core_n`` 0 to 5 ``clk_core`` cycles after a QUIESCE write is taken, ``rst_core_n`` 0 to 5
+       cycles after a counter clear, ``rst_adc_n`` and ``rst_core_n`` 0 to 3 cycles after a symbol
+       enters, ``rst_fec_n`` and ``rst_core_n`` 0 to 3 cycles after a frame starts to leave, and all four
+       together, each at its minimum length
+     - QUIESCE and QUIESCE_DONE agree after every reset and the core takes input again. A cleared or
+       reset counter reads 0. After all four resets the input starts four ``clk_cfg`` cycles after they
+       end, before the flushes have closed. SYMBOLS_DROPPED is read once the flushes have closed and
+       must not change afterwards. A frame whose first header symbol was dropped must not leave, and the
+       frames whose headers were taken whole match the model. Once the input FIFO has drained,
+       SYMBOLS_IN plus SYMBOLS_DROPPED equals the symbols sent.
+     - 32,309
+   * - ``+test=stalls``
+     - ``phase_large`` case (carrier phase 100 degrees, frames with and without pilots) at 45 Msym/s,
+       with 25% random drops of ``m_axis_tready`` and 40% of ``bready`` and ``rready``, mostly single
+       cycles. Register reads and writes run while frames flow.
+     - Register reset values, SLVERR on an unmapped address, byte strobes, a write to a read-only
+       register, a read and a write of one register taken together (the read returns the old value),
+       every symbol and response taken exactly once, every frame against the model
+     - 75,047
+   * - ``+test=overflow``
+     - ``stop_restart`` case at full rate with 20% random drops of ``m_axis_tready``. ``clk_fec`` is
+       stopped for 3,000 cycles, and later stopped again with QUIESCE written 2,500 cycles into the stop.
+     - The frame cut by the full output FIFO is erased and the next frames still match the model.
+       QUIESCE_DONE rises while ``clk_fec`` is stopped (within 40 status reads) with SYNC_LOCKED and
+       FEC_IDLE at 0. FRAMES_ERASED reads at least 2, FRAMES_SENT and FRAMES_ERASED equal the frames seen,
+       and the input resumed at the third frame after QUIESCE is cleared matches the fresh-start output.
+     - 49,208
+   * - ``+test=counters``
+     - ``stop_restart`` case at full rate. ``clk_adc`` is stopped mid-frame, then ``clk_fec`` is stopped
+       and ``rst_adc_n`` and ``rst_fec_n`` are held. After a counter clear, 20 headers are sent, once
+       starting on each ``clk_cfg`` phase.
+     - The cut frame ends in erasures, LAST_HEADER holds the first frame's fields, and the stream after
+       the restart matches the model. Every counter is read with a watchdog on ``rvalid`` while the clocks
+       are stopped, and SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 while their resets are
+       held. ADC_CLOCK_STOPPED rises and falls again. Every counter reads 0 after a clear, and
+       FRAMES_DECODED reads 20 on both phases.
+     - 271,941
+   * - ``+test=settings``
+     - ``settings_switch`` case at 45 Msym/s, twice. The EQ_CONFIG and LOOP_CONFIG group is written once
+       starting 10 input symbols before frame 2's last header symbol is sent (the last response arrives
+       9 ``clk_core`` cycles before that symbol), and once starting 24 cycles after that symbol. Then the
+       ``scramble_code`` case with Gold code 1234.
+     - Output equal to ``expected_cont.hex`` for the early writes and to ``expected_late.hex`` for the
+       late ones, never a mixture. Data and pilots scrambled with the other code against the model.
+     - 169,095
+
+The settings run places its writes by the input position. At 45 Msym/s the input FIFO is nearly empty,
+so the core takes a symbol about eight cycles after it is sent, and the header decode samples the
+settings six cycles later. FRAMES_DECODED rises more than 40 cycles after that sampling, so you cannot
+use it to time a write against the decode.
+
+Stop and restart run
+~~~~~~~~~~~~~~~~~~~~
+
+Each order stops the three clocks, 24 ``clk_cfg`` cycles apart, once 64 words of the current frame have
+left. It restarts them in the same order and spacing, waits 64 cycles, asserts all four resets at their
+minimum length, waits 16 ``clk_cfg`` cycles for the FIFO flushes to close, and sends the case again.
+After orders 2, 4 and 6 the case starts at its first line, and its first frame is compared with
+``expected_cont.hex``. After orders 1, 3 and 5 it starts at frame 1, 3 or 5, and that frame is compared
+with ``expected_fresh.hex``. Order 1 stops the clocks in the first frame after the initial reset, so that
+six whole frames are checked after the six restarts. Each count runs from the check before the order to
+the check after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Clocks stopped, then restarted, in turn
+     - ``clk_core`` cycles
+   * - 1
+     - ``clk_adc``, ``clk_fec``, ``clk_core``
+     - 8,309 (from the initial reset)
+   * - 2
+     - ``clk_adc``, ``clk_core``, ``clk_fec``
+     - 7,786
+   * - 3
+     - ``clk_fec``, ``clk_adc``, ``clk_core``
+     - 7,788
+   * - 4
+     - ``clk_fec``, ``clk_core``, ``clk_adc``
+     - 7,798
+   * - 5
+     - ``clk_core``, ``clk_adc``, ``clk_fec``
+     - 7,798
+   * - 6
+     - ``clk_core``, ``clk_fec``, ``clk_adc``
+     - 7,799
+   * - Total
+     -
+     - 47,321 of 50,000, including 43 cycles of the initial reset
+
+The run ends with 6 frames matched after the restarts, 6 frames completed with erasures and 6 frames
+abandoned by ``rst_fec_n``.
+
+Running the testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command builds the testbench with Verilator and runs it from the project root once for each
+entry of ``bench.plusargs`` in ``design.json``, with ``+period_ns=8.333`` added last. CI runs it as
+``make ci-bench``, and you can run the bench check alone with::
+
+   signoff run signoff/demod.toml --only bench --out build/<you>/so
+
+To run one case by hand, build the RTL files of ``design.json`` in their order with the clock gate model
+``tb/models/sg13g2_slgcp_1.sv``, the kit's two-port SRAM models and ``tb/demod_tb.sv``::
+
+   SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -j 1 --threads 1 -Wno-fatal -Itb +define+FUNCTIONAL \
+     --top-module demod_tb -Mdir build/<you>/bench $(python3 -c "import json; \
+     print(' '.join(json.load(open('design.json'))['files']))") tb/models/sg13g2_slgcp_1.sv \
+     $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+     $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/demod_tb.sv
+   build/<you>/bench/Vdemod_tb +test=stalls +period_ns=8.333
+
+The build takes about 75 s on one thread. The twelve runs then take 10.4 s together, the longest
+(``counters``) 2.1 s.
+
+Results
+~~~~~~~
+
+The last sign-off run on the current RTL gives these results for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 47,321
+   * - Coverage
+     - lines 99.1% (2,348 of 2,369), branches 96.9% (1,294 of 1,335), limit 90%
+   * - Mutants
+     - 26 of 30 caught (86.7%, limit 85%), control logic 18 of 20 (90%, limit 70%)
+   * - Gate-level runs
+     - all twelve runs pass on the synthesized and the final netlist, from three random start states and
+       from all ones
+
+Unit tests
+----------
+
+Each unit test in ``tests/unit/`` builds a small Verilator bench of one unit, writes its stimulus into
+the work folder, runs the unit's model on the same stimulus and compares the two. It prints its progress
+and ends with ``N passed, N failed``. You run all of them four at a time with::
+
+   make ci-unit CI_OUT=build/<you>/ci
+
+and one of them with ``python3 tests/unit/equalizer/test_equalizer.py --work build/<you>/unit``. The logs
+are written to ``CI_OUT/unit/``. The last run took 55 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Unit
+     - Compares
+     - Last result
+   * - ``booth_mult``
+     - Products against ``model/booth.py``: exhaustive at width 8 (65,536 products), 200,036 random
+       products at widths 10 and 12. The error against rounding is at most 1 LSB.
+     - 3 passed, 0 failed
+   * - ``carrier_loop``
+     - Generated sine and cosine table is current. Two token streams (14,701 and 4,004 tokens) at full
+       rate and with two gap patterns, every output against the model. Lock after the mixed stream (end
+       error 1.01 degrees, EVM -31.6 dB) and the gain stream (2.52 degrees, -25.8 dB).
+     - 9 passed, 0 failed
+   * - ``constellation``
+     - Model energies and ring ratios for MODCOD 1 to 28, the QPSK bit mapping, ``rtl/constellation_pkg.sv``
+       current, and its 160 rows equal to the model
+     - 5 passed, 0 failed
+   * - ``equalizer``
+     - ``TAPS`` 4 to 10, each over three or seven frames with aborts, every output identical to the model
+       (16,071 to 24,020 outputs). The ring error power falls over each frame.
+     - 7 passed, 0 failed
+   * - ``frame_sync``
+     - Symbols, abort markers and event counts against the model in four cases: gaps of 2 to 4 cycles,
+       full rate, low SNR with a low threshold, and a clear before a header
+     - 4 passed, 0 failed
+   * - ``infra``
+     - ``in_fifo`` order, drops, gap flags, resets and a stopped clock (19). ``out_fifo`` in five
+       scenarios (frames, abort, core reset, full, fec reset) against the model (36). ``csr`` register
+       map and bus rules (31). Flush handshakes (5). Quiesce (8).
+     - 99 passed, 0 failed
+   * - ``pilot_phase``
+     - Reciprocal table, model self-checks, RTL against the model at full rate and with gaps of 2 to 4
+       cycles, buffer peak 1,458 of 4,096 symbols, an assertion on malformed pilot blocks, and phase error
+       0.65 degrees rms with pilots
+     - 18 passed, 0 failed
+
+The reference model has tests of its own, which you run with ``make ci-model`` (29 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Test
+     - Checks
+     - Last result
+   * - ``tests/model/test_frames.py``
+     - Frame lengths, pilot positions, SOF and PLSC constants, the scrambling sequence against its
+       definition, bit mapping, header decode through the channel, quantizer and channel
+     - 15 passed, 0 failed
+   * - ``tests/model/test_cases.py``
+     - Every committed case is current, input restarts give ``expected_fresh.hex``, and the Gold code
+       case
+     - 17 passed, 0 failed
+   * - ``tests/model/test_taps.py``
+     - ``TAPS`` in ``rtl/demod.sv`` equals the model's
+     - 1 passed, 0 failed
+
+Scan shift simulation
+---------------------
+
+You run it with ``make scan-sim``, which takes the netlist of detailed placement. To check the final
+netlist, add ``SCAN_NETLIST=build/flow/9_final.v``. The script first traces every chain in the netlist.
+It starts at ``scan_out[k]``, passes the port buffer and the AND with ``test_mode``, and follows each
+scan data input back to the driving flop, through any buffers and inverter pairs that repair has
+inserted, until it reaches ``scan_in[k]``. The trace stops with an error on a loop, a constant, a port
+other than the chain's own, or any other cell between two flops. It counts the inversions on the way and
+fails if a scan flop lies outside every chain.
+
+The testbench then drives the 40 ns shift clock on all four clock ports, holds ``test_mode``,
+``scan_en`` and every reset port at 1, and keeps the functional inputs idle. Every ``scan_in`` receives
+its own pseudo-random sequence for the length of the longest chain plus 128 cycles. On every falling edge
+each ``scan_out`` is compared with the bit that entered its chain exactly the traced length earlier. A
+chain passes when every compared bit matches and none is unknown. The cells, the clock gates included,
+are simulated with the kit's models, and the SRAMs with the kit's behavioural models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Bits compared
+     - Mismatches
+     - Result
+   * - 0 to 3
+     - ``clk_core``
+     - 882 each
+     - 130 each
+     - 0
+     - pass
+   * - 4
+     - ``clk_core``
+     - 883
+     - 129
+     - 0
+     - pass
+   * - 5
+     - ``clk_cfg``
+     - 341
+     - 671
+     - 0
+     - pass
+   * - 6
+     - ``clk_adc``
+     - 423
+     - 589
+     - 0
+     - pass
+   * - 7
+     - ``clk_fec``
+     - 397
+     - 615
+     - 0
+     - pass
+
+All 5,572 scan flops of the placed netlist are in the chains, and the final netlist gives the same
+lengths and results.
+
+Four-state simulation
+---------------------
+
+You run it on the RTL with ``make xcheck`` and on the placed netlist with ``make xcheck-netlist``. Every
+register and SRAM word starts unknown. The clocks run from time 0 at their functional periods, and the
+inputs stay idle (no symbol, no bus request, the ready inputs at 1, ``test_mode`` and ``scan_en`` at 0).
+Each reset is asserted for exactly its minimum length, which the script reads from the interface
+specification, section Minimum reset length. It fails if that section or one of the four lengths is
+missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Scenario
+     - Sequence
+   * - all
+     - All four resets fall together at time 0, each rising after its own minimum length.
+   * - core, cfg, adc, fec
+     - The other three resets are pulsed at time 0, so that the named domain stays unknown while the
+       others run. 1 us later the named reset is pulsed alone, and 1 us after that once more.
+
+The check opens on the third rising edge of each output's own clock after the reset under test is
+released. From then on each output is sampled on every falling edge of its clock until 400 ``clk_cfg``
+cycles after the last release. The checked outputs are ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser``, the AXI4-Lite ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``, ``rvalid``
+and ``rresp``, and ``scan_out``. A scenario passes when no sample is unknown and the simulator exits
+without an error. The design's assertions are switched off until the reset under test has been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and outputs
+     - all
+     - core
+     - cfg
+     - adc
+     - fec
+   * - RTL, every output
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Placed netlist, ``m_axis_*``
+     - 0
+     - 771
+     - 0
+     - 0
+     - 0
+   * - Placed netlist, other outputs
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The figures are unknown samples. The final netlist gives the same figures as the placed netlist. The
+netlist fails scenario core: while ``rst_core_n`` has not yet been asserted, the unknown write pointer of
+the output FIFO reaches the read side through its synchronizers, and the framer takes an unknown word.
+``rst_core_n`` alone then flushes the pointers, but the framer is cleared only by ``rst_fec_n``, so the
+stream outputs stay unknown to the end of the run. This is why the interface specification requires
+``rst_fec_n`` to be held at power-up until ``rst_core_n`` has been asserted. The RTL passes the same
+scenario only because an ``if`` on an unknown condition takes its ``else`` branch in RTL simulation.
+
+Failure checks
+~~~~~~~~~~~~~~
+
+``make test-dft`` runs both scripts on bad inputs and expects each to fail. The broken netlists are
+written from the placed netlist into the build folder when the test runs. The last run gave 8 passed,
+0 failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Seen
+   * - Scan enable of one flop of chain 3 tied low
+     - Chain 3 fails, the other seven pass
+   * - Scan data input of one flop of chain 6 tied low
+     - The trace stops on the constant
+   * - Netlist missing
+     - Stops before the trace
+   * - Simulator prints a line the script cannot read
+     - Stops on the unparsed line
+   * - Simulator prints nothing and exits 0
+     - Fails for want of the testbench summary
+   * - Simulator hangs
+     - Killed after the time-out
+   * - ``rst_fec_n`` left out of scenario all
+     - The stream outputs are unknown in every sample
+   * - Interface specification without the reset lengths
+     - Stops before the simulation
+
+Both simulations are zero-delay, so they check connectivity and reset values, not timing. The scan
+simulation checks shift only, not capture. Both must be repeated on each new final netlist.
+
+Design review coverage
+----------------------
+
+Each finding of the design review is covered by the runs and checks below. Run names are given as the
+sign-off command prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Finding
+     - Covered by
+   * - R1
+     - ``test=resets`` (``rst_core_n`` alone at output symbols 1, 1,000 and 3,239, frame completed with
+       erasures), ``test=reset_sweep`` (``rst_core_n`` 0 to 3 cycles after a frame starts to leave), unit
+       test ``infra`` (``out_fifo`` core reset)
+   * - R2
+     - ``test=overflow`` (``clk_fec`` stopped for 3,000 cycles, then QUIESCE during a second stop,
+       QUIESCE_DONE within 40 status reads)
+   * - R3
+     - ``test=stalls`` (25% ``tready`` and 40% ``bready`` and ``rready`` drops, each symbol and response
+       taken exactly once), ``test=resets`` and ``test=overflow`` (20% ``tready`` drops), stream and
+       control bus checkers in every run
+   * - R4
+     - ``test=stop_restart`` (47,321 cycles, fails at 50,000)
+   * - R5
+     - ``test=modcod,rate=45``, ``test=modcod,rate=60,adc_phase=0.0`` and
+       ``test=modcod,rate=60,adc_phase=5.3`` against one expected file
+   * - R6
+     - four-state simulation (``make xcheck``, ``make xcheck-netlist``, the netlist miss in scenario core
+       is listed), sign-off gate-level runs from three random start states and all ones, ``test=resets``
+       (frames after ``rst_core_n`` mid-frame against the model)
+   * - R7
+     - ``test=settings``
+   * - R8
+     - ``test=counters`` (20 headers from each ``clk_cfg`` phase, counters 0 after a clear),
+       ``test=reset_sweep`` (``rst_core_n`` 0 to 5 cycles after a counter clear)
+   * - R9
+     - ``test=counters`` (every counter read with ``clk_adc`` and ``clk_fec`` stopped and their resets
+       held, watchdog on ``rvalid``)
+   * - R10
+     - ``test=resets`` (``rst_cfg_n`` while QUIESCE holds the core), ``test=reset_sweep`` (``rst_cfg_n``
+       0 to 5 cycles after a QUIESCE write), sign-off timing with ``clk_cfg`` and ``clk_core`` timed as
+       related clocks
+   * - R11
+     - floorplan check in CI (``make check-floorplan``: channels, halos, utilization after placement),
+       placement picture
+   * - R12
+     - floorplan check (macro orientation), the floorplan stage stops on a turned macro, sign-off ``grid``
+   * - R13
+     - sign-off ``ir`` with the feed points of ``signoff/feed_points.toml`` as sources
+   * - R14
+     - sign-off ``size`` (logic cells against the ceiling), the cell count in the README
+   * - S1
+     - ``test=stalls`` (``phase_large`` case, carrier phase 100 degrees, frames with and without pilots),
+       unit test ``pilot_phase``
+   * - S2
+     - every run (every case is scrambled), ``test=settings`` (Gold code 1234)
+   * - S3
+     - ``test=counters`` (``clk_adc`` stopped mid-frame, ADC_CLOCK_STOPPED), ``test=stop_restart``
+       (``clk_adc`` stopped mid-frame in every order), unit test ``infra`` (stopped clock)
+   * - S4
+     - ``test=resets``, ``test=reset_sweep`` (all four resets, and single resets at each step of a
+       transfer), unit test ``infra`` (flush handshakes)
+   * - S5
+     - ``test=overflow`` (output-side abort, later frames against the model), ``test=stop_restart``
+       (input-side aborts, first whole frame after each restart against ``expected_fresh.hex``)
+   * - S6
+     - ``test=reset_sweep`` (``rst_cfg_n`` and ``rst_core_n`` 0 to 5 cycles after a QUIESCE write,
+       QUIESCE and QUIESCE_DONE agree), ``test=resets``
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - Four-state simulation of the placed and final netlists, scenario core
+     - ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 771 samples. Listed in
+       ``signoff/pending`` as ``xcheck_netlist_core_alone``.
+   * - Floorplan region sizes
+     - The floorplan check measures the channels, halos and overall utilization, not the free area of
+       each unit's region against that unit's cells.
+
+Every testbench run and unit test passes on the current design, so no bench run is listed in
+``signoff/pending``. A run that fails later is listed there under its sign-off key, for example
+``demod:bench:run/test=reset_sweep``.
