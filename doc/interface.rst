@@ -115,7 +115,8 @@ or sent twice when a ready input drops for a single cycle.
      - 1
      -
      - 1 in scan shift. Bypasses the reset synchronizers, so each reset port drives its flip-flops
-       directly. Must be 0 in functional operation.
+       directly, asserting and releasing them at once at any clock, also with ``scan_en`` at 0. Must
+       be 0 in functional operation.
    * - ``scan_en``
      - in
      - 1
@@ -573,7 +574,8 @@ You stop ``clk_core`` as follows:
 1. Write 1 to CONTROL.QUIESCE. The core stops taking input in the next ``clk_core`` cycle and aborts
    the frame in flight, which leaves the block completed with erasures.
 2. Read STATUS until QUIESCE_DONE is 1. It does not wait for ``clk_fec``, so it also rises while the
-   decoder sleeps with a full output FIFO.
+   decoder sleeps with a full output FIFO. While a frame is in flight it rises no earlier than 7
+   ``clk_core`` cycles after the write, the time the abort marker takes through the core.
 3. Stop ``clk_core``. ``clk_cfg`` keeps running, and the registers stay accessible. The input FIFO
    fills, and further symbols are dropped and counted. The decoder side finishes the aborted frame
    whenever ``clk_fec`` runs.

@@ -103,7 +103,7 @@ module demod_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0] s_axil_rresp;
 
-  // Test ports held in functional mode
+  // Test ports, in functional mode unless a run sets test_mode
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;

@@ -225,6 +225,66 @@
     axil_busy = 1'b0;
   endtask
 
+  // Write one register and present a read of another in the cycle after the write data is taken
+  task automatic axil_write_then_read(input logic [11:0] write_address, input logic [31:0] data,
+                                      input logic [11:0] read_address, output logic [31:0] read_data,
+                                      output int read_lag);
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit response_taken;
+    bit read_data_taken;
+    int write_cycle;
+    int read_cycle;
+    int waited;
+
+    wait (!axil_busy);
+    axil_busy = 1'b1;
+    cfg_step();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = write_address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    write_cycle = -1;
+    read_cycle = -1;
+    response_taken = 1'b0;
+    read_data_taken = 1'b0;
+    read_data = 'x;
+
+    for (waited = 0; waited < AXIL_TIMEOUT && !(response_taken && read_data_taken); waited++) begin
+      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
+      read_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) response_taken = 1'b1;
+      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && !read_data_taken) begin
+        read_data_taken = 1'b1;
+        read_data = s_axil_rdata;
+      end
+      cfg_step();
+      if (address_taken) s_axil_awvalid = 1'b0;
+      if (data_taken) begin
+        s_axil_wvalid = 1'b0;
+        write_cycle = waited;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = read_address;
+      end
+      if (read_taken) begin
+        s_axil_arvalid = 1'b0;
+        read_cycle = waited;
+      end
+    end
+    if (!(response_taken && read_data_taken)) begin
+      fail($sformatf("write of 0x%03h and read of 0x%03h not both answered within %0d cycles",
+                     write_address, read_address, AXIL_TIMEOUT));
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+    end
+    read_lag = read_cycle - write_cycle;
+    axil_busy = 1'b0;
+  endtask
+
   // Register access with a checked response
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] response;

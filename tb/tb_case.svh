@@ -231,6 +231,20 @@
              case_name, feed_index, feed_stop - 1);
   endtask
 
+  // Send input symbols first to stop - 1 without announcing a frame, for runs that expect no output
+  task automatic feed_symbols(input int first, input int stop, input real rate_msps);
+    adc_period_ps = int'(adc_period * 1000.0);
+    if (rate_msps == 0.0) feed_interval_ps = int'(2.0 * core_period * 1000.0);
+    else feed_interval_ps = int'(1.0e6 / rate_msps);
+    feed_credit_ps = feed_interval_ps;
+    feed_burst = 0;
+    feed_frame = frames.size();
+    feed_index = first;
+    feed_stop = stop;
+    feed_closing = 1'b0;
+    feed_active = 1'b1;
+  endtask
+
   task automatic feed_halt();
     feed_active = 1'b0;
   endtask

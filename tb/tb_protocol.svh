@@ -126,8 +126,10 @@
   end
 
   // Scan outputs stay low in functional mode
+  // After chain stitching each output follows its last flop while test_mode is 1, so the check pauses
+  // during the test-mode reset.
   always @(posedge clk_core) begin
     #(MONITOR_DELAY);
-    if (x_check_on && scan_out !== 8'h00)
+    if (x_check_on && test_mode === 1'b0 && scan_out !== 8'h00)
       fail($sformatf("scan_out 0x%02h in functional mode", scan_out));
   end

@@ -9,6 +9,11 @@
 
   real run_rate = RATE_FULL;
 
+  // QUIESCE points after a lone header, in clk_core cycles
+  localparam int QUIESCE_SWEEP_FIRST = 48;
+  localparam int QUIESCE_SWEEP_LAST = 208;
+  localparam int QUIESCE_SWEEP_STEP = 8;
+
   // Stream ready with random drops
   bit axis_random_ready = 1'b0;
   int axis_drop_percent = 0;
@@ -324,6 +329,12 @@
     start_clean();
     axis_random_ready = 1'b1;
     axis_drop_percent = 20;
+
+    // Clear the decoder-side counters first, so that the counts checked below follow a clear
+    write_register(REG_COUNTER_CLEAR, 32'h30);
+    wait_cfg(4);
+    expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT after a clear");
+    expect_register(REG_FRAMES_ERASED, 32'hFFFF, 0, "FRAMES_ERASED after a clear");
     feed_case(RATE_FULL, REF_CONT);
 
     // Overflow aborts only at the FIFO, so later frames still match the model
@@ -364,6 +375,27 @@
     feed_start(2, 3, RATE_FULL, 8, REF_FRESH);
     feed_wait();
     wait_output_done(200.0);
+
+    // QUIESCE after a lone header, at each point of its decode, while the rest of the core is empty
+    // The rising QUIESCE sends an abort marker through every core unit, at least seven clk_core cycles
+    // with the three of the equalizer, so a read taken two clk_cfg cycles after the write must still
+    // show QUIESCE_DONE at 0.
+    for (int delay = QUIESCE_SWEEP_FIRST; delay <= QUIESCE_SWEEP_LAST; delay += QUIESCE_SWEEP_STEP) begin
+      int lag;
+      feed_symbols(frames[1].input_start - 120, frames[1].input_start + 90, RATE_FULL);
+      feed_wait();
+      wait_core(delay);
+      axil_write_then_read(REG_CONTROL, 32'h1, REG_STATUS, data, lag);
+      $display("%0t: QUIESCE %0d cycles after a lone header, STATUS 0x%01h read %0d cycles after the write",
+               $realtime, delay, data[3:0], lag);
+      if (lag > 2)
+        fail($sformatf("STATUS read taken %0d clk_cfg cycles after the QUIESCE write, too late to judge", lag));
+      else if (data[STATUS_QUIESCE_DONE] !== 1'b0)
+        fail($sformatf("QUIESCE_DONE reads 1 %0d clk_cfg cycles after the QUIESCE write", lag));
+      wait_status(STATUS_QUIESCE_DONE, 1'b1, 40, "QUIESCE_DONE after a lone header");
+      write_register(REG_CONTROL, 32'h0);
+      wait_cfg(4);
+    end
   endtask
 
   // Counter reads with stopped clocks, and 20 frames counted on both core phases
@@ -545,6 +577,19 @@
     $display("%0t: FRAMES_SENT read from %0.1f ns after rst_fec_n was asserted", $realtime,
              $realtime - reset_asserted_at[DOMAIN_FEC]);
     expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT after rst_fec_n");
+
+    // Repeat rst_fec_n in test mode, where the port must clear the decoder side without its synchronizer
+    wait_frame_progress(frames_out + 1, 800, 200.0);
+    test_mode = 1'b1;
+    $display("%0t: test_mode set", $realtime);
+    wait_fec(2);
+    expect_abort("rst_fec_n in test mode");
+    reset_alone(DOMAIN_FEC);
+    wait_fec(2);
+    test_mode = 1'b0;
+    $display("%0t: test_mode cleared", $realtime);
+    wait_counter_lag(reset_asserted_at[DOMAIN_FEC]);
+    expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT after rst_fec_n in test mode");
     feed_wait();
     wait_output_done(200.0);
     clear_expected();
