@@ -98,13 +98,86 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the trees
+# Build the clk_core trunk
+# Two buffers carry clk_core from the corner pin to a tap at the core centre,
+# which drives an H of taps: one at each half and one in each quadrant. The
+# trunk is placed here and kept out of the tree builder's hands.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set west_x [expr {([$core xMin] * 3 + [$core xMax]) / 4}]
+set east_x [expr {([$core xMin] + [$core xMax] * 3) / 4}]
+set south_y [expr {([$core yMin] * 3 + [$core yMax]) / 4}]
+set north_y [expr {([$core yMin] + [$core yMax] * 3) / 4}]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+
+proc trunk_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set root [[$block findBTerm clk_core] getNet]
+set sinks [lmap iterm [$root getITerms] { list $iterm [[$iterm getInst] getLocation] }]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [$core yMin]
+set net [trunk_buffer clk_core_trunk_0 $root $pin_x $pin_y]
+set net [trunk_buffer clk_core_trunk_1 $net [expr {($pin_x + $centre_x) / 2}] [expr {($pin_y + $centre_y) / 2}]]
+set centre_net [trunk_buffer clk_core_tap_centre $net $centre_x $centre_y]
+set half_nets [dict create \
+  west [trunk_buffer clk_core_tap_west $centre_net $west_x $centre_y] \
+  east [trunk_buffer clk_core_tap_east $centre_net $east_x $centre_y]]
+set tap_nets [dict create \
+  southwest [trunk_buffer clk_core_tap_southwest [dict get $half_nets west] $west_x $south_y] \
+  northwest [trunk_buffer clk_core_tap_northwest [dict get $half_nets west] $west_x $north_y] \
+  southeast [trunk_buffer clk_core_tap_southeast [dict get $half_nets east] $east_x $south_y] \
+  northeast [trunk_buffer clk_core_tap_northeast [dict get $half_nets east] $east_x $north_y]]
+
+# Move each sink to the tap of its quadrant
+# Clock gates hang on the half taps, one level up, so that the trees behind
+# them start level with the quadrant trees.
+set moved {}
+foreach sink $sinks {
+  lassign $sink iterm location
+  lassign $location x y
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  $iterm disconnect
+  if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [dict get $half_nets $side]
+    dict incr moved "$side half"
+    continue
+  }
+  set quadrant [expr {$y < $centre_y ? "south" : "north"}]$side
+  $iterm connect [dict get $tap_nets $quadrant]
+  dict incr moved $quadrant
+}
+dict for {quadrant count} $moved {
+  puts "clock tree: clk_core $quadrant tap takes $count sinks"
+}
+detailed_placement
+
+# Build the leaf trees
 # IHP's fanout limit of 8 binds the leaves too, so clusters hold 8 sinks.
-# Each tree is built at its own depth, and clk_cfg is brought to clk_core's
-# mean insertion at its root afterwards.
+# Only the listed nets get a tree: the quadrant taps, the nets behind the
+# clock gates and the other clocks' roots. Each tree is built at its own
+# depth, and the branches are levelled afterwards.
+set tree_nets [lmap net [dict values $tap_nets] { $net getName }]
+foreach gate [get_cells -hierarchical *_gate.u_cell] {
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+foreach port {clk_cfg clk_adc clk_fec} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
 set_cts_config -sink_clustering_size $cts_cluster_size \
   -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -no_tree_balance
 
 # Give each SRAM clock pin a leaf buffer of its own
@@ -190,11 +263,93 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner slow
 
+# Level the quadrant and gated branches
+# The tree builder balances each listed net on its own, so the branches end
+# at different depths. A branch whose mean arrival lies more than the
+# tolerance before the latest one gets a buffer ahead of its tap or gate,
+# round by round. The tolerance is set near one buffer's delay, because a
+# tighter one makes the branches overtake each other and the whole tree
+# creep later.
+set quadrant_taps {clk_core_tap_southwest clk_core_tap_northwest clk_core_tap_southeast clk_core_tap_northeast}
+
+proc branch_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver getName] in $::quadrant_taps || [string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc branch_means {} {
+  set block [ord::get_db_block]
+  set sums {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set branch [branch_of [$iterm getNet]]
+    if {$branch eq ""} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    if {[regexp {\(clk_core \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      dict lappend sums [$branch getName] [expr {($early + $late) / 2.0}]
+    }
+  }
+  set means {}
+  dict for {name values} $sums {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+for {set round 0} {$round < $branch_rounds} {incr round} {
+  set means [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {name mean} $means {
+    puts [format "clock tree: round %d branch %s mean %.3f ns" $round $name $mean]
+    if {$mean < $latest - $branch_tolerance} {
+      lappend early $name
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach name $early {
+    set pin [get_pins $name/[expr {[string match clk_core_tap_* $name] ? "A" : "CLK"}]]
+    set buffer [insert_buffer -buffer_cell $branch_delay_cell -load_pins $pin \
+      -buffer_name clk_core_branch_delay -net_name clk_core_branch_delay_net]
+    set_dont_touch $buffer
+  }
+  estimate_parasitics -placement
+}
+
+# Keep the trunk and taps from later repair
+foreach inst [$block getInsts] {
+  if {[string match clk_core_t* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # Delay the clk_cfg root to clk_core's mean insertion
 # Every path between the two clocks is timed as synchronous, so their mean
 # insertions must lie within 0.3 ns of each other. Buffers go in at the
-# port one at a time until clk_cfg is no longer early by more than a tenth
-# of that.
+# port one at a time until clk_cfg is no longer early by more than half a
+# buffer's delay. Routing makes clk_cfg end about 0.1 ns later than this
+# estimate, so more than half the limit late already stops the flow.
 set core_mean [mean_clock_arrival clk_core slow]
 set cfg_mean [mean_clock_arrival clk_cfg slow]
 puts [format "clock tree: mean insertion clk_core %.3f ns, clk_cfg %.3f ns" $core_mean $cfg_mean]
@@ -212,7 +367,7 @@ for {set delay 0} {$cfg_mean < $core_mean - $cfg_root_tolerance} {incr delay} {
   set cfg_mean [mean_clock_arrival clk_cfg slow]
   puts [format "clock tree: clk_cfg mean insertion %.3f ns after %d delay buffers" $cfg_mean [expr {$delay + 1}]]
 }
-if {$cfg_mean > $core_mean + $cfg_root_tolerance} {
+if {$cfg_mean > $core_mean + $cfg_root_limit} {
   error [format "clock tree: clk_cfg ends %.3f ns after clk_core, which no root delay can mend" [expr {$cfg_mean - $core_mean}]]
 }
 

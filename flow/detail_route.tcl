@@ -14,8 +14,12 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
 # Count what the router left
 check_antennas
 set report [open $flow_out/reports/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
+set text [read $report]
 close $report
+set markers [regexp -all -line {^\s*violation type:} $text]
+if {$markers == 0 && [string trim $text] ne ""} {
+  error "detailed route: no marker could be read from the report, which is not empty"
+}
 puts "detailed route: $markers markers left"
 
 write_db $flow_out/8_detail_route.odb

@@ -23,19 +23,26 @@ set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set scan_core_chains 5
 
 # Clock tree
+set trunk_buffer sg13g2_buf_16
+set branch_delay_cell sg13g2_buf_4
+set branch_tolerance 0.1
+set branch_rounds 6
 set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.4
 set hold_margin 0.1
 set cfg_delay_cell sg13g2_buf_4
-set cfg_root_tolerance 0.03
+set cfg_root_tolerance 0.06
+set cfg_root_limit 0.15
 
 # Shift hold
 # Every clock port carries the one shift clock here, so paths between the
-# domains' trees are timed for hold, and their tree skews move after
-# routing. The larger margin keeps them positive at the fast corner.
-set shift_hold_margin 0.2
+# domains' trees are timed for hold, and their skews move after routing.
+# A margin of 0.1 ns left 8 ps at the fast corner after extraction, and one
+# of 0.2 ns took 4,451 buffers against 631 here, because most chain paths
+# hold by 0.15 to 0.2 ns.
+set shift_hold_margin 0.15
 
 # Global and detailed routing
 # Metal2 carries most pin access, so it keeps the most room in reserve.

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run below decided something about the layout, and its record in this
+folder gives the failing paths or report lines, the cause and the fix.
+Setup slack is at the slow corner and hold slack at the fast corner, in ns,
+from the sign-off on extracted parasitics unless the stage says otherwise.
+Overflow counts global routing edges over their real capacity, DRC the
+router's markers and the kit's DRC deck, and the area is standard-cell area
+without fill.
+
+====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
+Run                   Record               Netlist  Stage reached           WNS    TNS  Hold                Overflow  DRC         Area (um2)
+====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
+First placement       first_placement      8 taps   detailed placement,     0.719  0    -0.567              not       not run     822,282
+                                                    ideal clocks                                            routed
+SRAM macro tree       routed_flow          8 taps   routed, layout tool's   0.855  0    0.077               0         0 router    851,746
+                                                    extraction
+Clock trunk           clock_trunk          8 taps   clock tree, estimate    0.274  0    0.101               not       not run     862,312
+                                                                                                            routed
+SRAM leaves           routed_flow          8 taps   sign-off, stopped in    0.608  0    0.043, shift 0.008  0         0 router,   855,408
+                                                    the extra DRC rules                                               0 main
+clk_cfg root delay    routed_flow          4 taps   sign-off, FAIL          0.622  0    0.045               0         0           781,304
+                                                    (clock slew)
+SRAM buffers          routed_flow          4 taps   sign-off, PASS          0.633  0    0.062, shift 0.062  0         0           778,570
+Shift margin 0.15     routed_flow          4 taps   sign-off, FAIL          0.653  0    0.057, shift 0.057  0         0           746,602
+                                                    (gate-level bench)
+Clock trunk, second   clock_trunk,         4 taps   sign-off, PASS          0.628  0    0.024, shift 0.024  0         0           749,712
+                      routed_flow
+====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
+
+``signoff.csv`` holds the main figures of the last recorded sign-off and is
+written by ``signoff run signoff/demod.toml --record``. ``layout.png`` is the
+routed layout and ``placement.png`` the placed one, both drawn by
+``make picture``.
