@@ -32,6 +32,9 @@ SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 export FLOW_OUT = $(BUILD)
 
+# Outline frozen at RTL freeze (RTL of commit 62aebc8): its synthesized cell area
+export FLOOR_CELL_AREA ?= 574978
+
 .PHONY: all synth floorplan place cts route final gds check-floorplan test-floorplan picture equivalence early tool-versions FORCE
 all: place gds checks $(LAYOUT_PICTURE)
 
