@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include ci.mk
+include views.mk
 .DEFAULT_GOAL := all
 
 PYTHON ?= python3
@@ -180,8 +181,16 @@ feed-points: $(FINAL_DEF)
 
 # Full sign-off of the routed block and the checks of its own
 SIGNOFF_OUT ?= build/signoff/demod
-signoff: $(FINAL_GDS) checks
-	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)
+# The sign-off command runs first; every own check then runs even if one fails,
+# and the target fails if any of them did.
+signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
+	@status=0; \
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in checks check-floorplan scan-sim xcheck xcheck-netlist; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/9_final.v || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)

@@ -10,40 +10,141 @@ interface specification.
 Hand-off views
 --------------
 
-You build the views from a clean checkout with the make targets below. Each target runs the stages it
-needs, from synthesis on, and writes into ``build/flow/``.
+You build the hand-off views from a clean checkout with ``make views``, which runs the stages it needs,
+from synthesis on, and writes into ``build/views/``. ``make check-views`` builds them and then checks
+them against each other. The views are never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 30 70
 
-   * - View
-     - Target
-     - File
-   * - GDS
-     - ``make gds``
-     - ``final.gds``, the routed layout merged with the kit's cell and SRAM layouts
-   * - Netlist
-     - ``make final``
-     - ``9_final.v``, and ``9_final_power.v`` with the supply connections
-   * - Placed and routed DEF
-     - ``make final``
-     - ``9_final.def``
-   * - SPEF
-     - ``make final``
-     - ``9_final.spef``, one nominal extraction of the routed layout
-   * - Constraints
-     - none, committed
-     - ``constraints/demod_func.sdc`` and ``constraints/demod_shift.sdc``
-   * - Supply feed points
-     - ``make feed-points``
-     - ``signoff/feed_points.toml``, from the routed DEF
-   * - Layout picture
-     - ``make picture``
-     - ``runs/layout.png``
+   * - File
+     - Contents
+   * - ``demod.gds``
+     - The routed layout merged with the kit's cell and SRAM layouts, top cell ``demod``
+   * - ``demod.lef``
+     - Abstract of the routed block: size, signal pins on their routing layers, the VDD and VSS
+       stripes as supply pins on TopMetal1, and obstructions over the whole outline on Metal1 to
+       TopMetal1
+   * - ``demod.v``
+     - Final netlist, without supply connections
+   * - ``demod_slow_1p08V_125C.spef``, ``demod_typ_1p20V_25C.spef``, ``demod_fast_1p32V_m40C.spef``
+     - Parasitics of the routed layout at each corner
+   * - ``demod_slow_1p08V_125C.lib``, ``demod_typ_1p20V_25C.lib``, ``demod_fast_1p32V_m40C.lib``
+     - Timing model of the block as one cell, from the functional constraints and that corner's
+       parasitics
+   * - ``demod_func.sdc``, ``demod_shift.sdc``
+     - Stand-alone constraints of each mode, with the clock latencies and port delays as numbers
 
-The SPEF is a single extraction, so use it for a first chip-level timing run only. Sign-off extracts its
-own minimum and maximum parasitics at each corner.
+The TopMetal1 obstruction covers the supply stripes too, so the chip's grid reaches them from TopMetal2,
+onto the pin shapes, and routes no signal on TopMetal1 over the block.
+
+The routed DEF (``9_final.def``), the netlist with supply connections (``9_final_power.v``) and the
+nominal SPEF (``9_final.spef``) stay in ``build/flow/`` after ``make final``. ``make feed-points``
+writes the supply feed points into ``signoff/feed_points.toml``, and ``make picture`` draws
+``runs/layout.png``.
+
+Parasitics
+~~~~~~~~~~
+
+Each SPEF comes from the kit's reference extraction rules, which are nominal. The slow SPEF has its
+capacitance scaled by 1.12 and the fast SPEF by 0.88, the spread that the sign-off timing applies for
+maximum and minimum RC, and the typical SPEF is nominal. Resistance is nominal in all three. The scale
+stands in the ``*C_UNIT`` line of each file, so your reader must honour a unit other than 1 PF. The kit's
+separate minimum and maximum rule sets are not used, because they give about 2.6 times the nominal
+capacitance with the extraction of this flow.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a session that has loaded that corner alone, because with several
+corners loaded the fast model can take the slow corner's clock-to-output delays and hide hold misses at
+the chip. The model is written from the functional constraints without their ``set_driving_cell`` lines,
+so the arcs hold no delay of the block's assumed driver and you add your own. The fast model pairs the
+cells at 1.32 V and -40 C with the kit's SRAM views at -55 C, which is the fast SRAM corner that the kit
+ships.
+
+Note that the model leaves out the exceptions that end at synchronizer pins. The reset ports therefore
+carry ordinary setup and hold arcs to their domain's clock (``rst_core_n`` to ``clk_core`` needs 0.21 to
+0.30 ns of hold at the slow corner, for example), where the block's own constraints bound the path and
+release hold. Meeting those arcs is safe, only tighter than needed. ``test_mode``, ``scan_en`` and
+``scan_in`` have no arcs, because they are held at 0 in the functional mode, and there is no model of the
+shift mode.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count port delays from the mean clock arrival at the port registers, which they
+look up in the layout with a helper of the sign-off command. ``demod_func.sdc`` and ``demod_shift.sdc``
+are written after reading them on ideal clocks, so the port delays are the plain budgets, and each clock
+carries the measured mean arrival as its latency, the fast corner's as ``-min`` and the slow corner's as
+``-max``. They source no file and name no library file. Read them with ideal clocks, so that the port
+budgets count from the block's tree as in the committed constraints. Paths inside the block then see
+the spread between the two corners as skew, so time the inside with the committed constraints or the
+Liberty models. The shift mode takes the functional latencies, because every clock port drives the same
+tree in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, fast (ns)
+     - Mean arrival, typical (ns)
+     - Mean arrival, slow (ns)
+   * - ``clk_core``
+     - 0.621
+     - 0.918
+     - 1.452
+   * - ``clk_cfg``
+     - 0.654
+     - 0.978
+     - 1.577
+   * - ``clk_adc``
+     - 0.244
+     - 0.357
+     - 0.563
+   * - ``clk_fec``
+     - 0.281
+     - 0.408
+     - 0.632
+
+View check
+~~~~~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py``, which fails unless all of the following hold:
+
+* Every view is present and not empty.
+* The LEF pins and the Liberty pins of every corner equal the netlist's top ports in name and
+  direction.
+* The signal pins lie on Metal2 to Metal5, and the two supply pins on TopMetal1.
+* Every Liberty file parses.
+* The fast model's clock-to-output delay from ``clk_fec`` to ``m_axis_tvalid`` is below the slow model's.
+* The fast SPEF holds less capacitance than the slow one.
+* Each SDC creates the four clocks with a minimum and a maximum latency, and names no file.
+* The GDS has the single top cell ``demod``, with the outline of the LEF.
+
+``make test-views`` runs the check on small views in ``tests/cases/views/`` and on ten faulty copies of
+them, and every copy must fail.
+
+On the current routed layout the check gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Outline in the LEF and GDS
+     - 2,142.24 x 1,436.40 um
+   * - Signal pins (netlist, LEF and each Liberty file)
+     - 181, of which 105 inputs and 76 outputs, 130 on Metal2 and 51 on Metal3
+   * - Supply pins
+     - VDD and VSS, TopMetal1
+   * - Clock-to-output, ``clk_fec`` to ``m_axis_tvalid``, lightest load
+     - 1.275 ns slow, 0.803 ns typical, 0.532 ns fast
+   * - Capacitance in the SPEF, 44,799 nets
+     - 304.9 pF slow, 272.2 pF typical, 239.6 pF fast
+   * - File sizes
+     - GDS 62.6 MB, netlist 13.6 MB, each SPEF 55.8 MB, each Liberty file 0.48 MB, LEF 0.09 MB
 
 Pins
 ----
@@ -180,7 +281,7 @@ Constraints by mode
 Both modes use the slow corner (1.08 V, 125 C) for setup and both the slow and fast corners for hold,
 with 5% derating early and late. Port delays count from the mean clock arrival at the port registers,
 which the constraints look up with a helper of the sign-off command, so you must read them where that
-command is installed or replace the helper with the figures of the final layout.
+command is installed. Where it is not, use the stand-alone constraints of the hand-off views.
 
 .. list-table::
    :header-rows: 1

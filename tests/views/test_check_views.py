@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# View check on small cases
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CHECK = ROOT / "scripts" / "check_views.py"
+CASE = ROOT / "tests" / "cases" / "views"
+SLOW = "demod_slow_1p08V_125C.lib"
+FAST = "demod_fast_1p32V_m40C.lib"
+
+
+def edit(folder, name, old, new, count=1):
+    path = folder / name
+    text = path.read_text()
+    if old not in text:
+        raise RuntimeError(f"{name} holds no '{old}'")
+    path.write_text(text.replace(old, new, count))
+
+
+def drop_pin(folder, name, pin):
+    path = folder / name
+    text = path.read_text()
+    changed, found = re.subn(rf'    pin\("{re.escape(pin)}"\) \{{.*?\n    \}}\n', "", text, count=1, flags=re.S)
+    if not found:
+        raise RuntimeError(f"{name} has no pin {pin}")
+    path.write_text(changed)
+
+
+def fast_with_slow_delays(folder):
+    text = (folder / SLOW).read_text().replace("demod_slow_1p08V_125C", "demod_fast_1p32V_m40C")
+    (folder / FAST).write_text(text)
+
+
+# Each case: name, change to the good views, expected exit code, text the output must hold
+CASES = [
+    ("good views", None, 0, "check views: PASS"),
+    ("Liberty pin missing", lambda folder: drop_pin(folder, FAST, "m_axis_tready"), 1,
+     "port m_axis_tready has no pin"),
+    ("fast model with slow delays", fast_with_slow_delays, 1, "the fast model carries slow delays"),
+    ("LEF direction flipped",
+     lambda folder: edit(folder, "demod.lef", "DIRECTION OUTPUT", "DIRECTION INPUT"), 1,
+     "pin m_axis_tvalid is input, port is output"),
+    ("supply pin off TopMetal1",
+     lambda folder: edit(folder, "demod.lef", "USE POWER ;\n    PORT\n      LAYER TopMetal1",
+                         "USE POWER ;\n    PORT\n      LAYER Metal5"), 1,
+     "supply pin VDD on ['Metal5']"),
+    ("constraints source a helper",
+     lambda folder: edit(folder, "demod_func.sdc", "current_design demod",
+                         "current_design demod\nsource /opt/signoff/sdc.tcl"), 1,
+     "line 3 names /opt"),
+    ("constraints without a latency",
+     lambda folder: edit(folder, "demod_shift.sdc", "set_clock_latency -min 0.2814 [get_clocks {clk_fec}]\n", ""), 1,
+     "no minimum and maximum latency for clk_fec"),
+    ("Liberty cut short",
+     lambda folder: (folder / SLOW).write_text((folder / SLOW).read_text()[:-4]), 1,
+     "file ends inside group"),
+    ("parasitics missing", lambda folder: (folder / "demod_typ_1p20V_25C.spef").unlink(), 1,
+     "missing or empty: demod_typ_1p20V_25C.spef"),
+    ("LEF outline off the GDS",
+     lambda folder: edit(folder, "demod.lef", "SIZE 60 BY 40", "SIZE 60 BY 42"), 1,
+     "GDS outline 60.00 x 40.00 um against 60.00 x 42.00 um in the LEF"),
+    ("fast parasitics as slow",
+     lambda folder: edit(folder, "demod_fast_1p32V_m40C.spef", "*C_UNIT 0.88 PF", "*C_UNIT 1.12 PF"), 1,
+     "capacitance by corner: "),
+]
+
+
+# Write the small layout of the case
+def write_layout(folder):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("demod")
+    boundary = layout.layer(189, 4)
+    cell.shapes(boundary).insert(klayout.db.Box(0, 0, 60000, 40000))
+    layout.write(str(folder / "demod.gds"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "views" / "test")
+    options = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    for number, (name, change, expected_code, expected_text) in enumerate(CASES):
+        print(f"test view check: {name}", flush=True)
+        folder = options.work / f"case_{number}"
+        shutil.rmtree(folder, ignore_errors=True)
+        shutil.copytree(CASE, folder)
+        write_layout(folder)
+        if change is not None:
+            change(folder)
+        result = subprocess.run(
+            [sys.executable, str(CHECK), "--views", str(folder), "--clocks", "clk_fec"],
+            capture_output=True, text=True, cwd=ROOT)
+        output = result.stdout + result.stderr
+        if result.returncode == expected_code and expected_text in output:
+            passed += 1
+            print(f"  passed: exit {result.returncode}")
+        else:
+            failed += 1
+            print(f"  failed: exit {result.returncode}, expected {expected_code} and '{expected_text}'")
+            print(output)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
