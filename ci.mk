@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -38,3 +38,7 @@ ci-flow:
 # Scan shift through every chain of the placed netlist and four-state reset checks
 ci-dft: ci-flow
 	$(MAKE) --no-print-directory scan-sim xcheck test-dft
+
+# Check of the hand-off views, on its own bad inputs
+ci-views:
+	$(MAKE) --no-print-directory test-views
