@@ -1372,58 +1372,62 @@ Clock, reset and power distribution
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets a tree built from its port by the tree builder, with clusters of 8 sinks because the
-kit's fanout limit of 8 binds the leaves too, a skew bound of 0.4 ns, and ``sg13g2_buf_4`` to
-``sg13g2_buf_16`` buffers with ``sg13g2_buf_16`` at the root. The SRAM clock pins are taken off their nets
-before the tree is built. Left on them, the macros got a branch of their own that arrived 0.37 ns before
-the registers, which costs that much setup on every write and as much hold on every read (run record
-Clock trees to GDS). After the tree is built, each SRAM clock pin gets a leaf buffer of its own beside
-the pin, driven from the net one level above the nearest leaf buffer of its clock that has room.
+``clk_core`` enters at the southwest corner pin and runs as a buffered trunk of two ``sg13g2_buf_16`` to a
+tap at the core centre. The centre tap drives an H of taps, one at each half and one in each quadrant, and
+every ``clk_core`` sink is moved to the tap of its quadrant. The clock gates hang on the half taps, one
+level up, so that the trees behind them start level with the quadrant trees. The tree builder then builds
+only the leaf trees below the taps, the trees behind the clock gates and the roots of the other three
+clocks, with clusters of 8 sinks because the kit's fanout limit of 8 binds the leaves too. A levelling
+step adds a buffer ahead of any branch whose mean arrival lies more than one buffer delay before the
+latest one.
+
+The SRAM clock pins are taken off their nets before the trees are built. Left on them, the macros got a
+branch of their own that arrived 0.37 ns before the registers, which costs that much setup on every write
+and as much hold on every read. After the trees are built, each SRAM clock pin gets a leaf buffer of its
+own beside the pin, a copy of its clock's nearest leaf buffer on the net one level above it.
 
 Every path between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so their mean insertions must lie
-within 0.3 ns of each other. When ``clk_cfg`` arrives earlier than ``clk_core`` by more than 0.03 ns, the
-flow adds ``sg13g2_buf_4`` delay buffers at the ``clk_cfg`` port, one at a time, up to 16. The plan's
-buffered Metal5 trunk from the corner pin to four quadrant taps was built and dropped, because it missed
-both the insertion and the skew limit (run record Clock trunk from the corner pin).
+within 0.3 ns of each other. The ``clk_cfg`` tree is built at its own depth, and ``sg13g2_buf_4`` delay
+buffers are then added at its port, one at a time, until it is no longer early by more than 0.06 ns. The
+flow stops if the estimate is more than 0.15 ns late, because routing moves ``clk_cfg`` about 0.1 ns
+later. ``clk_adc`` and ``clk_fec`` have trees of their own from their edge pins.
 
-The figures below are from the routed layout of the current RTL at the slow corner, without derating,
-and the limits are the specification's. That layout was built while each SRAM clock pin still joined the
-nearest register leaf with room, before the pins got leaf buffers of their own, so the figures must be
-taken again on the next routed layout. The corner pin is 2,111.52 + 1,406.16 = 3,518 um Manhattan from
-the far corner of the core, and the latest ``clk_core`` sink still arrives 1.25 ns within the limit.
+The figures below are from ``make check-clocks`` on the routed layout of the frozen RTL, without
+derating. The corner pin is 2,111.52 + 1,406.16 = 3,518 um Manhattan from the far corner of the core.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Sinks
-     - Insertion (ns)
-     - Skew (ns)
+     - Insertion, slow (ns)
+     - Skew, slow and fast (ns)
      - Limits (ns)
    * - ``clk_core``
      - 4,458
-     - 1.268 to 1.452, mean 1.335
-     - 0.184
+     - 1.352 to 1.526, mean 1.436
+     - 0.175, 0.072
      - insertion 2.7, skew 0.6
    * - ``clk_cfg``
      - 395
-     - 1.410 to 1.463, mean 1.449
-     - 0.053
+     - 1.532 to 1.587, mean 1.572
+     - 0.055, 0.021
      - skew 0.5, mean within 0.3 of ``clk_core``
    * - ``clk_adc``
      - 432
-     - 0.598 to 0.627
-     - 0.029
+     - 0.595 to 0.626
+     - 0.031, 0.010
      - skew 0.5
    * - ``clk_fec``
      - 417
-     - 0.659 to 0.708
-     - 0.049
+     - 0.686 to 0.730
+     - 0.044, 0.017
      - skew 0.5
 
-The ``clk_cfg`` mean lies 0.114 ns after the ``clk_core`` mean at the slow corner and 0.029 ns after it at
-the fast corner, after six delay buffers at its root. ``make check-clocks`` reports these figures from the
-routed layout.
+The ``clk_cfg`` mean lies 0.136 ns after the ``clk_core`` mean at the slow corner and 0.022 ns after it at
+the fast corner. A first trunk of four buffers, with the clock gates as ordinary quadrant sinks, reached
+2.98 ns of insertion and 1.38 ns of skew, because the trees behind the gates ended a level deeper than the
+rest (run record Clock trunk from the corner pin).
 
 Reset trees
 ~~~~~~~~~~~

@@ -27,6 +27,7 @@ Shift margin 0.15     routed_flow          4 taps   sign-off, FAIL          0.65
                                                     (gate-level bench)
 Clock trunk, second   clock_trunk,         4 taps   sign-off, PASS          0.628  0    0.024, shift 0.024  0         0           749,712
                       routed_flow
+RTL freeze            rtl_freeze_signoff   4 taps   make signoff, PASS      0.628  0    0.024, shift 0.024  0         0           749,712
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off and is
