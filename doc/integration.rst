@@ -206,7 +206,7 @@ check of sign-off.
 
 The specification allows 3% static IR drop per rail, and that is the block's own share, from the feed
 points to the cells. The drop along your straps, above the feed points, adds to it and belongs to the
-chip's budget. To set your share, use the block's current from the last sign-off run.
+chip's budget. To set your share, use the block's current from the sign-off at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -214,13 +214,13 @@ chip's budget. To set your share, use the block's current from the last sign-off
    * - Figure
      - Value
    * - Power on the ``workload`` run, typical corner (1.20 V, 25 C)
-     - 48.58 mW, of which 2.63 mW in the SRAMs and 10.36 mW in the clock trees
+     - 49.32 mW, of which 2.63 mW in the SRAMs and 11.36 mW in the clock trees
    * - Average current per rail
-     - 48.58 mW / 1.20 V = 40.5 mA
+     - 49.32 mW / 1.20 V = 41.1 mA
    * - Block's static drop, VDD
-     - 0.061% (0.735 mV), worst at ``clkbuf_4_9_0_clk_core`` (1,394.64, 457.89)
+     - 0.083% (0.996 mV), worst at ``rebuffer9966`` (1,396.83, 600.85)
    * - Block's static drop, VSS
-     - 0.068% (0.817 mV), worst at ``clkbuf_1_0_0_clk_core`` (764.40, 732.93)
+     - 0.050% (0.602 mV), worst at ``_52121_`` (1,574.42, 1,051.13)
 
 The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input
 at the core's full rate of 60 Msym/s. Glitch power is left out, so treat the current as an estimate.
