@@ -158,7 +158,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
-.PHONY: checks check-clocks check-resets check-utilization feed-points signoff
+.PHONY: checks check-clocks check-resets check-utilization feed-points signoff signoff-drc-extra
 checks: check-clocks check-resets check-utilization
 
 check-clocks: $(FINAL_DEF)
@@ -191,6 +191,15 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/9_final.v || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The kit's extra DRC rules on the same GDS, which the sign-off configuration
+# leaves out as a release of a block of this size does (about 40 minutes)
+DRC_EXTRA_OUT ?= build/signoff/demod_drc_extra
+signoff-drc-extra: $(FINAL_GDS)
+	@mkdir -p $(DRC_EXTRA_OUT)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "demod"' signoff/demod.toml \
+	  > $(DRC_EXTRA_OUT).toml
+	signoff run $(DRC_EXTRA_OUT).toml --only drc --out $(DRC_EXTRA_OUT)
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
