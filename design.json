@@ -36,8 +36,8 @@
     },
     {
       "port": "clk_cfg",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 16.666,
+      "target_ns": 16.666
     },
     {
       "port": "clk_adc",

@@ -24,10 +24,11 @@ modes = ["func"]
 period_ns = 8.333
 uncertainty_ns = [0.05, 0.25]
 
+# clk_cfg is clk_core divided by two, edge-aligned: exactly twice its period
 [[timing.clock]]
 name = ["clk_cfg"]
 modes = ["func"]
-period_ns = 16.667
+period_ns = 16.666
 uncertainty_ns = [0.05, 0.5]
 
 [[timing.clock]]
@@ -83,3 +84,14 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2.0
+
+# Clock stop and restart run: under 50,000 cycles
+[[goal]]
+figure = "bench_stop_restart_cycles"
+max = 49999
+
+# Outline frozen at RTL freeze: 3:2 at 53% starting utilization
+# (die 2,142.24 x 1,436.40 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3077115
