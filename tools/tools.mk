@@ -11,6 +11,11 @@ SYNTH_REFERENCE = gatesyn ref
 LAYOUT = laypnr -exit
 LAYOUT_STRICT = laypnr --no-guess -exit
 
+# Layout pictures
+# The layout tool accepts save_image and draws nothing, so the pictures are
+# drawn by OpenROAD on Qt's off-screen platform.
+DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
 # Equivalence
 EQUIVALENCE = eqcheck
 
@@ -24,5 +29,10 @@ SIMULATE = poppy sim
 # The scan shift and reset scripts fill in {files} and {top} and add their
 # own plusargs.
 SIMULATE_FILELIST = poppy sim --threads 2 -f {files} --top {top}
+
+# Unit bench, compiled and run in one call on one thread
+# The unit tests fill in {files}, {top} and {seed} and add the bench's own
+# plusargs. The seed drives $urandom in the benches.
+SIMULATE_UNIT = poppy sim --threads 1 --build-threads 2 --seed {seed} -f {files} --top {top}
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
