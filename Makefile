@@ -162,8 +162,8 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 checks: check-clocks check-resets check-utilization
 
 check-clocks: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef openroad -exit -no_init scripts/check_clocks.tcl \
-	  > $(BUILD)/check_clocks.log 2>&1 || { grep -E '^check clocks|Error' $(BUILD)/check_clocks.log; exit 1; }
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef $(LAYOUT) scripts/check_clocks.tcl \
+	  > $(BUILD)/check_clocks.log 2>&1 || { grep '^check clocks' $(BUILD)/check_clocks.log; tail -3 $(BUILD)/check_clocks.log; exit 1; }
 	@grep '^check clocks:' $(BUILD)/check_clocks.log
 
 check-resets: $(FINAL_DEF)
@@ -208,15 +208,19 @@ check-floorplan: $(PLACED_DEF)
 test-floorplan:
 	$(PYTHON) tests/floorplan/test_check_floorplan.py
 
-# Layout picture
+# Layout pictures
+# The old picture is removed first, so that a drawing tool that writes
+# nothing and still exits 0 fails here.
 picture: $(PICTURE) $(LAYOUT_PICTURE)
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
-	  openroad -exit -no_init flow/picture.tcl
+	@rm -f $@
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 $(DRAW) flow/picture.tcl
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 \
-	  openroad -exit -no_init flow/picture.tcl
+	@rm -f $@
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 $(DRAW) flow/picture.tcl
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACED_DEF)

@@ -16,7 +16,8 @@ ci-unit:
 $(UNIT_TESTS):
 	@echo "unit: $@"
 	@mkdir -p $(CI_OUT)/unit
-	$(PYTHON) $@ --work $(CI_OUT)/unit/$(notdir $(basename $@)) > $(CI_OUT)/unit/$(notdir $(basename $@)).log 2>&1 \
+	$(PYTHON) $@ --work $(CI_OUT)/unit/$(notdir $(basename $@)) --simulator "$(SIMULATE_UNIT)" \
+	  > $(CI_OUT)/unit/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -30 $(CI_OUT)/unit/$(notdir $(basename $@)).log; exit 1; }
 	@tail -1 $(CI_OUT)/unit/$(notdir $(basename $@)).log
 

@@ -2,6 +2,7 @@
 """Booth multiplier: RTL against the model."""
 
 import argparse
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -40,14 +41,19 @@ def error_statistics(width, a, b, product):
     return error.mean(), np.abs(error).mean(), int(np.abs(error).max())
 
 
-def build(work, rtl):
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulate(template, work, rtl, plusargs, seed):
     bench = Path(__file__).resolve().parent / "tb_booth_mult.sv"
-    command = ["verilator", "--binary", "-j", "2", "--threads", "1", "-Wall", "-Wno-DECLFILENAME",
-               "--top-module", "tb_booth_mult", "--Mdir", str(work / "obj"), "-o", "tb_booth_mult",
-               str(rtl), str(bench)]
-    print("building the bench")
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return work / "obj" / "tb_booth_mult"
+    files = work / "files.f"
+    files.write_text(f"{rtl}\n{bench}\n")
+    command = shlex.split(template.format(files=files, top="tb_booth_mult", seed=seed)) + plusargs
+    print("running the bench")
+    subprocess.run(command, check=True)
 
 
 def main():
@@ -57,6 +63,8 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl" / "booth_mult.sv"))
     parser.add_argument("--mean-limit", type=float, default=0.1, help="largest mean error against rounding, in LSB")
     parser.add_argument("--inject", action="store_true", help="flip one model output to check the test")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -75,9 +83,10 @@ def main():
     print(f"wrote {sum(len(a) for a, _ in sets.values())} vectors")
 
     # Run the RTL
-    binary = build(work, Path(args.rtl))
     results = work / "results.txt"
-    subprocess.run([str(binary), f"+vectors={vectors}", f"+results={results}"], check=True)
+    results.unlink(missing_ok=True)
+    simulate(args.simulator, work, Path(args.rtl).resolve(), [f"+vectors={vectors}", f"+results={results}"],
+             args.seed)
     rows = np.loadtxt(results, dtype=np.int64, ndmin=2)
 
     # Compare each width with the model

@@ -5,6 +5,7 @@ import argparse
 import cmath
 import math
 import random
+import shlex
 import subprocess
 import sys
 from dataclasses import dataclass
@@ -162,18 +163,21 @@ def parse_output(path):
     return lines
 
 
-def build(work):
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulation(template, work):
+    """Simulator command for the bench, without its plusargs"""
     rtl = ROOT / "rtl"
     sources = [rtl / "demod_pkg.sv", rtl / "constellation_pkg.sv", rtl / "booth_mult.sv",
                rtl / "sincos_table.sv", rtl / "carrier_loop.sv",
                Path(__file__).resolve().parent / "tb_carrier_loop.sv"]
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--threads", "1",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY",
-               "--top-module", "tb_carrier_loop", "--Mdir", str(work / "obj"), "-o", "tb_carrier_loop"]
-    command += [str(source) for source in sources]
-    print("building the bench")
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return work / "obj" / "tb_carrier_loop"
+    files = work / "files.f"
+    files.write_text("".join(f"{source}\n" for source in sources))
+    return shlex.split(template.format(files=files, top="tb_carrier_loop", seed=1))
 
 
 def compare(expected, actual):
@@ -194,6 +198,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=str(ROOT / "build" / "cl" / "carrier_loop"))
     parser.add_argument("--inject", action="store_true", help="change one expected symbol to check the test")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -211,7 +217,7 @@ def main():
         print(f"FAIL sincos_table: {generator.stdout.strip()}")
         failed += 1
 
-    binary = build(work)
+    simulator = simulation(args.simulator, work)
     for run in RUNS:
         tokens, sent = make_tokens(run)
         expected, symbols, errors, segments = expected_lines(tokens)
@@ -237,7 +243,8 @@ def main():
             result = work / f"{name}.out"
             write_tokens(tokens, stimulus, run.seed * 100 + gap_seed if gap_seed else 0)
             try:
-                completed = subprocess.run([str(binary), f"+in={stimulus}", f"+out={result}"],
+                result.unlink(missing_ok=True)
+                completed = subprocess.run(simulator + [f"+in={stimulus}", f"+out={result}"],
                                            capture_output=True, text=True, timeout=SIMULATION_TIMEOUT)
             except subprocess.TimeoutExpired:
                 print(f"FAIL {name}: simulation ran past {SIMULATION_TIMEOUT} s")

@@ -4,6 +4,7 @@
 import argparse
 import cmath
 import dataclasses
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -33,13 +34,19 @@ def expected_rows():
     return rows
 
 
-def simulate(work):
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulate(template, work):
     sources = [ROOT / "rtl" / "constellation_pkg.sv", Path(__file__).resolve().parent / "tb_constellation.sv"]
-    command = ["verilator", "--binary", "-j", "2", "--threads", "1", "-Wno-fatal",
-               "--top-module", "tb_constellation", "--Mdir", str(work / "obj"), "-o", "tb_constellation"]
-    print("building the package dump")
-    subprocess.run(command + [str(s) for s in sources], check=True, stdout=subprocess.DEVNULL)
-    output = subprocess.run([str(work / "obj" / "tb_constellation")], check=True, capture_output=True, text=True)
+    files = work / "files.f"
+    files.write_text("".join(f"{source}\n" for source in sources))
+    command = shlex.split(template.format(files=files, top="tb_constellation", seed=1))
+    print("running the package dump")
+    output = subprocess.run(command, check=True, capture_output=True, text=True)
     rows = []
     for line in output.stdout.splitlines():
         fields = line.split()
@@ -52,6 +59,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=str(ROOT / "build" / "cl" / "constellation"))
     parser.add_argument("--inject", action="store_true", help="break one table entry to check the test")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -90,7 +99,7 @@ def main():
     expected = expected_rows()
     if args.inject:
         expected[1] = expected[1][:3] + (expected[1][3] + 1,) + expected[1][4:]
-    actual = simulate(work)
+    actual = simulate(args.simulator, work)
     mismatch = next((k for k, (a, b) in enumerate(zip(expected, actual)) if a != b), None)
     if mismatch is None and len(expected) != len(actual):
         mismatch = min(len(expected), len(actual))

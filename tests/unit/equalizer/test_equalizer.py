@@ -3,6 +3,7 @@
 
 import argparse
 import random
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -111,17 +112,22 @@ def dispersion(symbols):
     return total / max(1, len(symbols))
 
 
-def build(work, taps, source_root):
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--threads", "1",
-               "-Wno-UNUSEDPARAM", "-Wno-DECLFILENAME", f"-GTAPS={taps}", "--top-module", "tb_equalizer",
-               "--Mdir", str(work / "obj"), "-o", "tb_equalizer"]
-    command += [str(source_root / source) for source in SOURCES]
-    command.append(str(Path(__file__).resolve().parent / "tb_equalizer.sv"))
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulate(template, work, taps, source_root, plusargs, seed):
+    sources = [source_root / source for source in SOURCES]
+    sources.append(Path(__file__).resolve().parent / "tb_equalizer.sv")
+    files = work / "files.f"
+    files.write_text(f"-GTAPS={taps}\n" + "".join(f"{source.resolve()}\n" for source in sources))
+    command = shlex.split(template.format(files=files, top="tb_equalizer", seed=seed)) + plusargs
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    return work / "obj" / "tb_equalizer"
 
 
-def run_case(name, taps, plan, aborts, seed, work, inject, source_root):
+def run_case(name, taps, plan, aborts, seed, work, inject, source_root, simulator):
     print(f"{name}: TAPS {taps}, lag {lag(taps)} symbols, {len(plan)} frames, aborts in frames {sorted(aborts)}")
     work.mkdir(parents=True, exist_ok=True)
     tokens = build_tokens(plan, aborts, seed)
@@ -132,11 +138,10 @@ def run_case(name, taps, plan, aborts, seed, work, inject, source_root):
     if inject:
         expected[len(expected) // 2] += " x"
 
-    print(f"{name}: building and running the RTL")
-    binary = build(work, taps, source_root)
+    print(f"{name}: running the RTL")
     output_path = work / "outputs.txt"
-    subprocess.run([str(binary), f"+tokens={token_path}", f"+outputs={output_path}"], check=True,
-                   stdout=subprocess.DEVNULL)
+    output_path.unlink(missing_ok=True)
+    simulate(simulator, work, taps, source_root, [f"+tokens={token_path}", f"+outputs={output_path}"], seed)
     got = output_path.read_text().splitlines()
 
     failures = []
@@ -175,6 +180,8 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--inject", action="store_true", help="alter one model output to check the test")
     parser.add_argument("--source-root", default=str(ROOT), help="folder holding rtl/ and tb/")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
 
@@ -182,7 +189,8 @@ def main():
     cases += [(f"taps{taps}", taps, SHORT_PLAN, {1: None}) for taps in (4, 5, 6, 7, 9, 10)]
     passed = failed = 0
     for name, taps, plan, aborts in cases:
-        if run_case(name, taps, plan, aborts, args.seed, work / name, args.inject, Path(args.source_root)):
+        if run_case(name, taps, plan, aborts, args.seed, work / name, args.inject, Path(args.source_root),
+                    args.simulator):
             passed += 1
         else:
             failed += 1

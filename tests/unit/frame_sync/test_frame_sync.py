@@ -6,6 +6,7 @@ import cmath
 import math
 import os
 import random
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -253,18 +254,24 @@ def write_stimulus(path, commands):
                 handle.write(" ".join(str(field) for field in command) + "\n")
 
 
-def build(work):
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulation(template, work, seed):
+    """Simulator command for the bench, without its plusargs"""
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(sram / name) for name in SRAM_MODELS]
-    command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "+define+FUNCTIONAL",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_frame_sync",
-               "--Mdir", str(work / "obj"), "-o", "tb_frame_sync"] + sources + [str(HERE / "tb_frame_sync.sv")]
-    print("building the bench")
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-3000:])
+    sources = [ROOT / "rtl" / name for name in RTL] + [sram / name for name in SRAM_MODELS]
+    sources.append(HERE / "tb_frame_sync.sv")
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        print(f"missing: {' '.join(missing)}")
         return None
-    return work / "obj" / "tb_frame_sync"
+    files = work / "files.f"
+    files.write_text("+define+FUNCTIONAL\n" + "".join(f"{source}\n" for source in sources))
+    return shlex.split(template.format(files=files, top="tb_frame_sync", seed=seed))
 
 
 def frames_found(lines):
@@ -320,12 +327,14 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "fs" / "unit"))
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--inject", action="store_true", help="change one model symbol to check the test")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    binary = build(work)
-    if binary is None:
-        print("FAIL: the bench does not build")
+    simulator = simulation(args.simulator, work, args.seed)
+    if simulator is None:
+        print("FAIL: a source of the bench is missing")
         print("0 passed, 1 failed")
         return 1
 
@@ -352,7 +361,8 @@ def main():
 
         print(f"case {name}: running the RTL")
         output = work / f"output_{number}.txt"
-        result = subprocess.run([str(binary), f"+stimulus={stimulus}", f"+output={output}"],
+        output.unlink(missing_ok=True)
+        result = subprocess.run(simulator + [f"+stimulus={stimulus}", f"+output={output}"],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
         print("\n".join("  " + line for line in result.stdout.splitlines() if line.strip()))
         bench_error = result.returncode != 0 or "ERROR" in result.stdout

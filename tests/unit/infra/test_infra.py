@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -45,36 +46,42 @@ class Tally:
         print(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}")
 
 
-def build(work, bench):
+def simulator_template(text):
+    if any(field not in text for field in ("{files}", "{top}", "{seed}")):
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}}, {{top}} or {{seed}}")
+    return text
+
+
+def simulation(template, work, bench, seed):
+    """Simulator command for a bench, without its plusargs, or None where a source is missing"""
     if BENCHES[bench] is None:
-        # Build the whole block, packages first, with the clock gate model
+        # Take the whole block, packages first, with the clock gate model
         packages = [RTL / "demod_pkg.sv"] + sorted(set(RTL.glob("*_pkg.sv")) - {RTL / "demod_pkg.sv"})
         units = sorted(set(RTL.glob("*.sv")) - set(packages))
-        sources = [str(path) for path in packages + units]
-        sources += [str(SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
-                    str(SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
-                    str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-                    str(CLOCK_GATE_MODEL)]
+        sources = packages + units
+        sources += [SRAM_MODELS / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+                    SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+                    SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+                    CLOCK_GATE_MODEL]
     else:
-        sources = [str(RTL / name) for name in BENCHES[bench]]
+        sources = [RTL / name for name in BENCHES[bench]]
         if "sram_2p_512x32.sv" in BENCHES[bench]:
-            sources += [str(SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
-                        str(SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-    command = ["verilator", "--binary", "--timing", "-j", "2", "--threads", "1", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL", "--top-module", bench,
-               "--Mdir", str(work / bench), "-o", bench] + sources + [str(HERE / f"{bench}.sv")]
-    print(f"building {bench}", flush=True)
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        print(result.stdout[-3000:])
+            sources += [SRAM_MODELS / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+                        SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    sources.append(HERE / f"{bench}.sv")
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        print(f"missing: {' '.join(missing)}")
         return None
-    return work / bench / bench
+    files = work / f"{bench}.f"
+    files.write_text("+define+FUNCTIONAL\n" + "".join(f"{source}\n" for source in sources))
+    return shlex.split(template.format(files=files, top=bench, seed=seed))
 
 
-def run_bench(binary, arguments, tally, label, timeout=1800):
+def run_bench(simulator, arguments, tally, label, timeout=1800):
     """Runs a bench, echoes its CHECK lines into the tally, and fails on a missing summary."""
     try:
-        result = subprocess.run([str(binary)] + arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+        result = subprocess.run(simulator + arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         tally.record(f"{label}/run", False, "time-out")
@@ -213,26 +220,28 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", nargs="*", help="benches to run")
     parser.add_argument("--inject", action="store_true", help="corrupt one output word to check the checks")
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     tally = Tally()
-    seed = [f"+verilator+seed+{args.seed}"]
 
     for bench in BENCHES:
         if args.only and bench not in args.only:
             continue
-        binary = build(work, bench)
-        if binary is None:
-            tally.record(f"{bench}/build", False)
+        simulator = simulation(args.simulator, work, bench, args.seed)
+        if simulator is None:
+            tally.record(f"{bench}/sources", False)
             continue
         if bench != "tb_out_fifo":
-            run_bench(binary, seed, tally, bench)
+            print(f"running {bench}", flush=True)
+            run_bench(simulator, [], tally, bench)
             continue
         for scenario in OUT_FIFO_SCENARIOS:
             print(f"running out_fifo scenario {scenario}", flush=True)
             prefix = work / f"out_fifo_{scenario}"
-            if not run_bench(binary, seed + [f"+scenario={scenario}", f"+prefix={prefix}"], tally,
+            if not run_bench(simulator, [f"+scenario={scenario}", f"+prefix={prefix}"], tally,
                              f"out_fifo_{scenario}"):
                 continue
             tokens = read_tokens(Path(f"{prefix}.tokens"))

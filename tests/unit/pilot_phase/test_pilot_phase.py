@@ -5,7 +5,7 @@ import argparse
 import math
 import os
 import random
-import shutil
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -210,11 +210,15 @@ def compare(expected, actual):
     return problems
 
 
-def build_rtl(threads, work):
+def simulator_template(text):
+    if "{files}" not in text or "{top}" not in text:
+        raise argparse.ArgumentTypeError(f"'{text}' lacks {{files}} or {{top}}")
+    return text
+
+
+def simulation(template, work, seed):
+    """Simulator command for the RTL bench, without its plusargs"""
     work.mkdir(parents=True, exist_ok=True)
-    verilator = shutil.which("verilator")
-    if verilator is None:
-        raise RuntimeError("verilator not found")
     sources = [
         ROOT / "rtl" / "demod_pkg.sv",
         ROOT / "rtl" / "cordic_atan2.sv",
@@ -230,17 +234,9 @@ def build_rtl(threads, work):
     for source in sources:
         if not source.exists():
             raise RuntimeError(f"missing source {source}")
-    command = [verilator, "--binary", "--timing", "-j", str(threads), "--threads", "1",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "+define+FUNCTIONAL",
-               "--assert", "--top-module", "tb_pilot_phase", "-Mdir", str(work / "obj_dir")]
-    command += [str(source) for source in sources]
-    print("building the RTL bench", flush=True)
-    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
-    (work / "build.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print(result.stderr[-3000:])
-        raise RuntimeError("Verilator build failed")
-    return work / "obj_dir" / "Vtb_pilot_phase"
+    files = work / "files.f"
+    files.write_text("+define+FUNCTIONAL\n" + "".join(f"{source}\n" for source in sources))
+    return shlex.split(template.format(files=files, top="tb_pilot_phase", seed=seed))
 
 
 def tag_problems(stream, lines):
@@ -293,7 +289,8 @@ def phase_errors(stream, outputs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--simulator", required=True, type=simulator_template,
+                        help="simulator command with {files}, {top} and {seed}")
     parser.add_argument("--work", default=str(ROOT / "build" / "pp" / "unit"))
     arguments = parser.parse_args()
     work = Path(arguments.work).resolve()
@@ -348,9 +345,9 @@ def main():
     result("tag check detects the previous frame's tag", bool(tag_problems(stream, retagged)))
 
     try:
-        binary = build_rtl(arguments.threads, work)
+        simulator = simulation(arguments.simulator, work, arguments.seed)
     except RuntimeError as error:
-        result("RTL build", False, str(error))
+        result("RTL sources", False, str(error))
         print(f"{passed} passed, {failed} failed")
         return 1
 
@@ -362,18 +359,20 @@ def main():
         output_path.unlink(missing_ok=True)
         print(f"running the RTL bench, {label}, {len(stream)} tokens", flush=True)
         try:
-            run = subprocess.run([str(binary), f"+input={input_path}", f"+output={output_path}"],
+            run = subprocess.run(simulator + [f"+input={input_path}", f"+output={output_path}"],
                                  cwd=work, capture_output=True, text=True, timeout=1800)
         except subprocess.TimeoutExpired:
             result(f"{label}: RTL run", False, "timed out")
             continue
         (work / f"run_{'full' if full_rate else 'gaps'}.log").write_text(run.stdout + run.stderr)
         for line in run.stdout.splitlines():
-            if line.startswith("tb_pilot_phase") or "rror" in line:
+            if line.startswith("tb_pilot_phase"):
                 print("  " + line)
-        errors_seen = "%Error" in run.stdout + run.stderr or "Assertion failed" in run.stdout + run.stderr
-        result(f"{label}: RTL run without errors or assertions",
-               run.returncode == 0 and not errors_seen, f"exit {run.returncode}")
+
+        # Judge the run by its exit code, which a $error or a failed assertion sets to 1
+        if run.returncode != 0:
+            print("\n".join("  " + line for line in (run.stdout + run.stderr).splitlines()[-10:]))
+        result(f"{label}: RTL run without errors or assertions", run.returncode == 0, f"exit {run.returncode}")
         if not output_path.exists():
             result(f"{label}: RTL output", False, "no output file")
             continue
@@ -411,7 +410,7 @@ def main():
     write_input(malformed, malformed_path, arguments.seed, True)
     print("running the RTL bench on malformed pilot blocks", flush=True)
     try:
-        run = subprocess.run([str(binary), f"+input={malformed_path}", f"+output={work / 'rtl_malformed.txt'}"],
+        run = subprocess.run(simulator + [f"+input={malformed_path}", f"+output={work / 'rtl_malformed.txt'}"],
                              cwd=work, capture_output=True, text=True, timeout=600)
         tripped = "pending_overrun" in run.stdout + run.stderr
         result("malformed pilot blocks trip an assertion", tripped and run.returncode != 0,
