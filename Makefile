@@ -84,6 +84,17 @@ $(NETLIST): $(STAMPS)/synth.sha
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
+# Size of each unit, synthesized alone, for the specification's size table
+SIZE_BUILD ?= build/docs/size
+
+.PHONY: unit-size
+unit-size:
+	@mkdir -p $(SIZE_BUILD)
+	$(PYTHON) scripts/unit_size.py --design $(DESIGN_JSON) --sdc $(FUNC_SDC) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --work $(SIZE_BUILD) --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)/unit_size.rst
+	@echo "unit-size: tables in $(SIZE_BUILD)/unit_size.rst"
+
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/1_floorplan.odb
 $(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha

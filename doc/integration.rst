@@ -1,157 +1,298 @@
 VERONICA-DEMOD integration notes
 ================================
 
-VERONICA-DEMOD is delivered as one hard block, ``demod``, in IHP SG13G2. The die is 2,142.24 x
-1,436.40 um and holds seven SRAM macros. Signals use Metal1 to Metal5, the supply pins are TopMetal1
-stripes, and TopMetal2 is left free for the chip's own straps. The block's function, floorplan and
-clocking are in the VERONICA-DEMOD specification, and what you see at its ports and registers is in the
-interface specification.
+VERONICA-DEMOD is delivered as one hard block, ``demod``, in IHP SG13G2. It takes symbols from the tuner
+front end on its west edge and sends frames to the LDPC/BCH decoder on its east edge, with AXI4-Lite
+control and the resets on its south edge. The die is 2,142.24 x 1,436.40 um and holds seven SRAM macros.
+Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMetal2 is left free for your
+straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
+the ports and registers is in the interface specification.
 
-Hand-off views
---------------
+Every measured figure in these notes comes from the run recorded as Sign-off at RTL freeze in the run
+records, which rebuilt every stage from the frozen RTL (commit 62aebc8, ``TAPS`` = 4) and ran
+``make signoff`` on the result. Figures from other runs name their run.
 
-You build the hand-off views from a clean checkout with ``make views``, which runs the stages it needs,
-from synthesis on, and writes into ``build/views/``. ``make check-views`` builds them and then checks
-them against each other. The views are never committed.
+.. figure-from: RTL freeze
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 12 10 26 52
 
-   * - File
-     - Contents
-   * - ``demod.gds``
-     - The routed layout merged with the kit's cell and SRAM layouts, top cell ``demod``
-   * - ``demod.lef``
-     - Abstract of the routed block: size, signal pins on their routing layers, the VDD and VSS
-       stripes as supply pins on TopMetal1, and obstructions over the whole outline on Metal1 to
-       TopMetal1
-   * - ``demod.v``
-     - Final netlist, without supply connections
-   * - ``demod_slow_1p08V_125C.spef``, ``demod_typ_1p20V_25C.spef``, ``demod_fast_1p32V_m40C.spef``
-     - Parasitics of the routed layout at each corner
-   * - ``demod_slow_1p08V_125C.lib``, ``demod_typ_1p20V_25C.lib``, ``demod_fast_1p32V_m40C.lib``
-     - Timing model of the block as one cell, from the functional constraints and that corner's
-       parasitics
-   * - ``demod_func.sdc``, ``demod_shift.sdc``
-     - Stand-alone constraints of each mode, with the clock latencies and port delays as numbers
+   * - Clock
+     - Period (ns)
+     - Pin (um from the die origin)
+     - Requirement
+   * - ``clk_core``
+     - 8.333
+     - South edge, x 20.16, Metal2
+     - From the chip clock generator at the southwest corner. It may be stopped only after the quiesce
+       handshake.
+   * - ``clk_cfg``
+     - 16.666
+     - South edge, x 25.44, Metal2
+     - ``clk_core`` divided by 2 in the same generator, rising edges aligned at the block's pins. It
+       must keep running while ``clk_core`` is stopped.
+   * - ``clk_adc``
+     - 10.417
+     - West edge, y 895.86, Metal3
+     - From the tuner front end, asynchronous to the others. It may stop at any time.
+   * - ``clk_fec``
+     - 10.000
+     - East edge, y 311.22, Metal3
+     - From the decoder, asynchronous to the others. It may stop at any time.
 
-The TopMetal1 obstruction covers the supply stripes too, so the chip's grid reaches them from TopMetal2,
-onto the pin shapes, and routes no signal on TopMetal1 over the block.
+.. figure-from: RTL freeze
 
-The routed DEF (``9_final.def``), the netlist with supply connections (``9_final_power.v``) and the
-nominal SPEF (``9_final.spef``) stay in ``build/flow/`` after ``make final``. ``make feed-points``
-writes the supply feed points into ``signoff/feed_points.toml``, and ``make picture`` draws
-``runs/layout.png``.
+``clk_cfg`` is specified at exactly twice the ``clk_core`` period, and every path between the two clocks
+is timed as synchronous, so you must not let their phase drift. The block builds the ``clk_cfg`` tree to
+arrive with ``clk_core``'s, and its timing was closed with the two pins aligned. Any skew that you add
+between the two pins adds directly to the difference of their trees below. No budget for that skew was
+measured.
 
-Parasitics
-~~~~~~~~~~
-
-Each SPEF comes from the kit's reference extraction rules, which are nominal. The slow SPEF has its
-capacitance scaled by 1.12 and the fast SPEF by 0.88, the spread that the sign-off timing applies for
-maximum and minimum RC, and the typical SPEF is nominal. Resistance is nominal in all three. The scale
-stands in the ``*C_UNIT`` line of each file, so your reader must honour a unit other than 1 PF. The kit's
-separate minimum and maximum rule sets are not used, because they give about 2.6 times the nominal
-capacitance with the extraction of this flow.
-
-Timing models
-~~~~~~~~~~~~~
-
-Each corner's model is written in a session that has loaded that corner alone, because with several
-corners loaded the fast model can take the slow corner's clock-to-output delays and hide hold misses at
-the chip. The model is written from the functional constraints without their ``set_driving_cell`` lines,
-so the arcs hold no delay of the block's assumed driver and you add your own. The fast model pairs the
-cells at 1.32 V and -40 C with the kit's SRAM views at -55 C, which is the fast SRAM corner that the kit
-ships.
-
-Note that the model leaves out the exceptions that end at synchronizer pins. The reset ports therefore
-carry ordinary setup and hold arcs to their domain's clock (``rst_core_n`` to ``clk_core`` needs 0.21 to
-0.30 ns of hold at the slow corner, for example), where the block's own constraints bound the path and
-release hold. Meeting those arcs is safe, only tighter than needed. ``test_mode``, ``scan_en`` and
-``scan_in`` have no arcs, because they are held at 0 in the functional mode, and there is no model of the
-shift mode.
-
-Stand-alone constraints
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The committed constraints count port delays from the mean clock arrival at the port registers, which they
-look up in the layout with a helper of the sign-off command. ``demod_func.sdc`` and ``demod_shift.sdc``
-are written after reading them on ideal clocks, so the port delays are the plain budgets, and each clock
-carries the measured mean arrival as its latency, the fast corner's as ``-min`` and the slow corner's as
-``-max``. They source no file and name no library file. Read them with ideal clocks, so that the port
-budgets count from the block's tree as in the committed constraints. Paths inside the block then see
-the spread between the two corners as skew, so time the inside with the committed constraints or the
-Liberty models. The shift mode takes the functional latencies, because every clock port drives the same
-tree in both modes.
+The insertion delays below are from the clock pin to every sink, without derating, from
+``make check-clocks`` on the routed layout. The mean arrival at the port registers is the sign-off's,
+with derating, and is the reference from which the port budgets count (see `Port budgets`_). For
+``clk_core``, which has no data ports, it is the mean over the scan port registers of the shift mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Mean arrival, fast (ns)
-     - Mean arrival, typical (ns)
-     - Mean arrival, slow (ns)
+     - Sinks
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
+     - Skew, slow and fast (ns)
+     - Mean arrival at port registers, slow, typical, fast (ns)
    * - ``clk_core``
-     - 0.621
-     - 0.918
-     - 1.452
+     - 4,458
+     - 1.352 to 1.526, mean 1.436
+     - 0.608 to 0.680, mean 0.640
+     - 0.175, 0.072
+     - 1.547, 1.009, 0.706
    * - ``clk_cfg``
-     - 0.654
-     - 0.978
-     - 1.577
+     - 395
+     - 1.532 to 1.587, mean 1.572
+     - 0.646 to 0.667, mean 0.662
+     - 0.055, 0.021
+     - 1.606, 1.003, 0.677
    * - ``clk_adc``
-     - 0.244
-     - 0.357
-     - 0.563
+     - 432
+     - 0.595 to 0.626, mean 0.617
+     - 0.257 to 0.267, mean 0.263
+     - 0.031, 0.010
+     - 0.650, 0.414, 0.283
    * - ``clk_fec``
-     - 0.281
-     - 0.408
-     - 0.632
+     - 417
+     - 0.686 to 0.730, mean 0.710
+     - 0.302 to 0.319, mean 0.313
+     - 0.044, 0.017
+     - 0.757, 0.491, 0.339
 
-View check
-~~~~~~~~~~
+.. figure-from: RTL freeze
 
-``make check-views`` runs ``scripts/check_views.py``, which fails unless all of the following hold:
+The ``clk_cfg`` mean insertion lies 0.136 ns after ``clk_core``'s at the slow corner and 0.022 ns after it
+at the fast corner, against the specification's 0.3 ns. The largest clock slew is 51.5 ps at the
+typical corner, against 150 ps.
 
-* Every view is present and not empty.
-* The LEF pins and the Liberty pins of every corner equal the netlist's top ports in name and
-  direction.
-* The signal pins lie on Metal2 to Metal5, and the two supply pins on TopMetal1.
-* Every Liberty file parses.
-* The fast model's clock-to-output delay from ``clk_fec`` to ``m_axis_tvalid`` is below the slow model's.
-* The fast SPEF holds less capacitance than the slow one.
-* Each SDC creates the four clocks with a minimum and a maximum latency, and names no file.
-* The GDS has the single top cell ``demod``, with the outline of the LEF.
+.. figure-from: RTL freeze
 
-``make test-views`` runs the check on small views in ``tests/cases/views/`` and on ten faulty copies of
-them, and every copy must fail.
+Resets and power-up
+-------------------
 
-On the current routed layout the check gave these figures.
+Each reset is active low, asserted asynchronously and released through the block's own two-flop
+synchronizer, so you need no synchronizer outside. A domain leaves reset on the second rising edge of its
+clock after the pin rises. The reset pins are on the south edge on Metal2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Outline in the LEF and GDS
-     - 2,142.24 x 1,436.40 um
-   * - Signal pins (netlist, LEF and each Liberty file)
-     - 181, of which 105 inputs and 76 outputs, 130 on Metal2 and 51 on Metal3
-   * - Supply pins
-     - VDD and VSS, TopMetal1
-   * - Clock-to-output, ``clk_fec`` to ``m_axis_tvalid``, lightest load
-     - 1.275 ns slow, 0.803 ns typical, 0.532 ns fast
-   * - Capacitance in the SPEF, 44,799 nets
-     - 304.9 pF slow, 272.2 pF typical, 239.6 pF fast
-   * - File sizes
-     - GDS 62.6 MB, netlist 13.6 MB, each SPEF 55.8 MB, each Liberty file 0.48 MB, LEF 0.09 MB
+   * - Reset
+     - Pin, x (um)
+     - Minimum assertion
+     - Clock during reset
+     - Synchronizer
+     - Reset flops
+   * - ``rst_core_n``
+     - 724.32
+     - 3 ``clk_core`` cycles (25.0 ns)
+     - running
+     - ``u_core_reset``, ``u_core_crossing_reset``
+     - 2,262 and 77
+   * - ``rst_cfg_n``
+     - 723.36
+     - 3 ``clk_cfg`` cycles (50.0 ns)
+     - running
+     - ``u_cfg_reset``, ``u_cfg_crossing_reset``
+     - 276 and 74
+   * - ``rst_adc_n``
+     - 649.44
+     - 10.4 ns
+     - may be stopped
+     - ``u_adc_reset``
+     - 74
+   * - ``rst_fec_n``
+     - 772.32
+     - 10.0 ns
+     - may be stopped
+     - ``u_fec_reset``
+     - 261
+
+.. figure-from: RTL freeze
+
+The minimum lengths and what each reset alone does at the ports are given in the interface specification,
+sections Resets and Minimum reset length. ``rst_core_n`` and ``rst_cfg_n`` need three edges of a running
+clock, because the registers that cross between ``clk_cfg`` and ``clk_core`` take a copy of the reset
+that is synchronized without an asynchronous clear. ``rst_adc_n`` and ``rst_fec_n`` act without a clock.
+
+Every one of the 3,024 reset flops is reached from its synchronizer with no register in between, through
+trees of fanout 8 at most (``make check-resets``). The worst recovery is +2.800 ns (``func``, slow, from
+``u_core_reset``), the worst removal in ``func`` is +0.327 ns (fast, from ``u_fec_reset``), and the worst
+removal overall is +0.185 ns in ``shift`` at the fast corner, from the ``rst_adc_n`` pin.
+
+.. figure-from: RTL freeze
+
+Power-up order
+~~~~~~~~~~~~~~
+
+.. pending: power-up order (order, its reason and what the block does when it is broken, with the
+   four-state result of the netlist)
+
+At power-up, you must assert all four resets together, start ``clk_core`` and ``clk_cfg``, and release
+``rst_fec_n`` only after ``rst_core_n`` has been asserted for its minimum length with ``clk_core``
+running. The interface specification, section Minimum reset length, gives the reason. The four-state
+simulation of the final netlist fails the case in which ``rst_fec_n`` is released before ``rst_core_n``
+was ever asserted, and that case is listed as open in the sign-off configuration.
+
+Quiesce and clock stop
+----------------------
+
+You stop ``clk_core`` only through the quiesce handshake. The registers are in the interface
+specification, section Control registers.
+
+1. Write 1 to CONTROL.QUIESCE (address 0x004, bit 0). The core stops taking input in the next
+   ``clk_core`` cycle and aborts the frame in flight, which then leaves the block completed with
+   erasures and the frame error bit.
+2. Read STATUS (address 0x008) until QUIESCE_DONE (bit 0) is 1. It rises no earlier than 7 ``clk_core``
+   cycles after the write while a frame is in flight, and it never waits for ``clk_fec``.
+3. Stop ``clk_core``. ``clk_cfg`` keeps running and the registers stay accessible. Symbols that arrive
+   meanwhile fill the input FIFO and are then dropped and counted in SYMBOLS_DROPPED.
+4. Restart ``clk_core`` edge-aligned with ``clk_cfg``, then write 0 to CONTROL.QUIESCE. The core searches
+   for the next header.
+
+``clk_adc`` and ``clk_fec`` may stop and restart at any time, with or without their resets. A ``clk_adc``
+stop longer than 32 ``clk_core`` cycles sets ADC_CLOCK_STOPPED and completes the frame in flight with
+erasures. A ``clk_fec`` stop stalls the stream, and the output FIFO absorbs 1,023 words before it cuts a
+frame. The full rules are in the interface specification, section Clock stop. No partial frame leaves the
+block, except the frame that ``rst_fec_n`` cuts (see `Stop and restart results`_).
+
+Port budgets
+------------
+
+Outputs come straight from flip-flops, and data inputs are registered at the boundary. The ready inputs
+(``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``) drive the enable of their output register
+directly. Each budget counts from the clock edge as it arrives, on average, at the block's own port
+registers, which is the pin plus the mean arrival given in `Clocks`_. An input budget is the time your
+logic may take before the block's registers, and an output budget the time your logic needs after the
+block's registers. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Ports
+     - Clock
+     - Input budget (ns)
+     - Output budget (ns)
+     - Port registers, skew at slow (ns)
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - ``clk_adc``
+     - 4.7
+     -
+     - 21, 0.021
+   * - ``m_axis_tready`` and ``m_axis_*`` outputs
+     - ``clk_fec``
+     - 5.0
+     - 5.0
+     - 62, 0.028
+   * - ``s_axil_*``
+     - ``clk_cfg``
+     - 9.0
+     - 9.0
+     - 91, 0.010
+   * - Resets
+     - asynchronous
+     - bounded by 8.333 ns to the synchronizers
+     -
+     -
+
+.. figure-from: RTL freeze
+
+With these budgets the worst output setup slack is +3.611 ns (``m_axis_tuser[8]``, slow) and the worst
+output hold slack +0.161 ns (``s_axil_rdata[16]``, fast). The input paths are not reported apart from the
+rest, and the worst setup of the block, +0.628 ns, bounds them. The inputs were timed with a
+``sg13g2_buf_4`` driver, the clock pins with a ``sg13g2_buf_8`` driver and every output with a 20 fF load.
+
+.. figure-from: RTL freeze
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+Both modes are signed off at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+(1.32 V, -40 C) for hold, with 5% derating early and late. The committed constraints look the port
+registers up with a helper of the sign-off command, so you must read them where that command is
+installed. Elsewhere, use the stand-alone constraints of the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - File
+     - Contents
+   * - ``func``
+     - ``constraints/demod_func.sdc``
+     - The four clocks with 3% setup and 50 ps hold uncertainty, ``test_mode``, ``scan_en`` and
+       ``scan_in`` held at 0, and the budgets above.
+   * - ``shift``
+     - ``constraints/demod_shift.sdc``
+     - One 40 ns clock on all four clock pins, 1.2 ns setup and 50 ps hold uncertainty, ``test_mode`` and
+       ``scan_en`` held at 1, so the reset synchronizers are bypassed. A 10 ns budget on every port, and
+       recovery and removal timed from the reset pins.
+
+The functional constraints hold these exceptions, each bounded rather than cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Paths
+     - Bound and reason
+   * - Reset pins to the synchronizer stages
+     - ``set_max_delay`` 8.333 ns, hold released. The assertion is asynchronous, and the two stages
+       absorb the release.
+   * - Every clock to the first stage of a bit synchronizer
+     - ``set_max_delay`` 8.333 ns, hold released. Gray pointer bits arrive within one cycle of each
+       other, and the two stages absorb the rest.
+   * - Input FIFO storage to ``clk_core``
+     - ``set_max_delay`` 8.333 ns, hold released. A word is read only once the synchronized write pointer
+       covers it, so it has settled for two core cycles.
+
+.. pending: Liberty notes (the constraints that the chip needs in place of the exceptions that the models
+   leave out, for every asynchronous input and output and the reset pins)
 
 Pins
 ----
 
-Every signal pin sits on the edge that faces the unit it connects to in the chip. Pins on the south edge are
-vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. The ranges along each
-edge are given in the VERONICA-DEMOD specification, section Pins, and the exact shapes are in the DEF.
+.. pending: pin table (every pin by edge with its layer and coordinates, generated from the routed DEF)
+
+Every signal pin sits on the edge that faces the unit it connects to in the chip. Pins on the south edge
+are vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. There are 181
+signal pins, 105 inputs and 76 outputs, of which 130 are on Metal2 and 51 on Metal3.
+
+.. figure-from: RTL freeze
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +335,19 @@ Supplies and IR drop
 
 The supply pins are the vertical TopMetal1 stripes, VDD and VSS in pairs, 4 um wide and 4 um apart at a
 75.6 um pitch, which run over the full height of the die. There are 28 pairs. VDD stripes are centred at
-x = 43.36 + 75.6 k um and VSS stripes at x = 35.36 + 75.6 k um (k = 0 to 27), measured from the die
-origin. The SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to VDD and VSS inside the
-block.
+x = 43.36 + 75.6 k um and VSS stripes at x = 35.36 + 75.6 k um (k = 0 to 27), from the die origin. The
+SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to VDD and VSS inside the block, so the
+block has one supply and one ground.
 
-The chip feeds the block through its TopMetal2 straps, which must cross the stripes horizontally. The
-block was checked with straps 5 um wide at a 150 um pitch, the first 75 um above the south edge of the
-die, which gives 10 straps and 280 feed points per net. If your straps lie elsewhere, change the strap
-pitch and first position in ``scripts/feed_points.py``, run ``make feed-points`` and repeat the IR drop
-check of sign-off.
+The chip feeds the block where its TopMetal2 straps cross the stripes. The block was checked with straps
+5 um wide at a 150 um pitch, the first 75 um above the south edge of the die, which gives 10 straps and
+280 feed points per net. ``make feed-points`` lists the points from the routed DEF into the sign-off
+configuration. If your straps lie elsewhere, change the strap pitch and first position in
+``scripts/feed_points.py``, run ``make feed-points`` and repeat the IR drop check of sign-off.
 
-The specification allows 3% static IR drop per rail, and that is the block's own share, from the feed
-points to the cells. The drop along your straps, above the feed points, adds to it and belongs to the
-chip's budget. To set your share, use the block's current from the sign-off at RTL freeze.
+The specification gives the block 3% static IR drop per rail, from the feed points to the cells, as its
+share of the chip's budget. The drop along your straps, above the feed points, adds to it and is the
+chip's share.
 
 .. list-table::
    :header-rows: 1
@@ -215,142 +356,247 @@ chip's budget. To set your share, use the block's current from the sign-off at R
      - Value
    * - Power on the ``workload`` run, typical corner (1.20 V, 25 C)
      - 49.32 mW, of which 2.63 mW in the SRAMs and 11.36 mW in the clock trees
-   * - Average current per rail
-     - 49.32 mW / 1.20 V = 41.1 mA
+   * - Average current, VDD and VSS alike
+     - 49.32 mW / 1.20 V = 41.1 mA, about 0.15 mA per feed point if shared evenly
    * - Block's static drop, VDD
-     - 0.083% (0.996 mV), worst at ``rebuffer9966`` (1,396.83, 600.85)
+     - 0.083% of its 3% (0.996 mV), worst at ``rebuffer9966`` (1,396.83, 600.85)
    * - Block's static drop, VSS
-     - 0.050% (0.602 mV), worst at ``_52121_`` (1,574.42, 1,051.13)
+     - 0.050% of its 3% (0.602 mV), worst at ``_52121_`` (1,574.42, 1,051.13)
 
-The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input
-at the core's full rate of 60 Msym/s. Glitch power is left out, so treat the current as an estimate.
+.. figure-from: RTL freeze
 
-Clocks
-------
+The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input at
+the core's full rate of 60 Msym/s against the specified 45 Msym/s. Glitch power is left out, so treat the
+current as an estimate. Peak current, dynamic IR drop and electromigration were not measured.
+
+TopMetal2
+---------
+
+The block draws nothing on TopMetal2. The chip must provide:
+
+* Horizontal TopMetal2 straps of VDD and VSS that cross the TopMetal1 stripes, with the vias from
+  TopMetal2 down to the stripes. The IR drop of the block was judged with 5 um straps at a 150 um pitch,
+  the first 75 um above the south edge of the die.
+* The drop along those straps within the chip's share of the budget, for 41.1 mA per rail.
+* No signal routing on TopMetal1 over the block. The LEF obstruction covers TopMetal1 over the whole
+  outline, and your grid reaches the stripes only from TopMetal2, onto the pin shapes.
+
+SRAMs
+-----
+
+The seven macros (``header_ram``, ``pilot_ram0`` to ``pilot_ram3``, ``out_ram0``, ``out_ram1``) sit behind
+the wrappers ``sram_2p_256x32`` and ``sram_2p_512x32``, which tie their pins as below. Port A writes
+and port B reads in every macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+
+   * - Pins
+     - Tied to
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_BM``, ``B_BM``
+     - all ones, so every write writes the whole word
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``
+     - 0, since port A never reads and port B never writes
+   * - ``A_DOUT``
+     - unconnected
+   * - ``A_BIST_*``, ``B_BIST_*`` (CLK, EN, MEN, WEN, REN, ADDR, DIN, BM)
+     - 0, their inactive values
+
+The BIST pins are not brought out to block pins, so the chip cannot run a memory test through them, and
+the scan chains do not reach inside the macros. The memories are tested only through the functional
+paths. Their contents are never assumed at power-up. The macros are black boxes in the sign-off's DRC and
+LVS, which check their edges and compare them with the kit's own layouts.
+
+Scan
+----
+
+The block has eight scan chains, each within one clock domain, so no lockup latch is needed. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and its last flop drives ``scan_out[k]`` through an AND with
+``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3
+     - ``clk_core``
+     - 882 each
+   * - 4
+     - ``clk_core``
+     - 883
+   * - 5
+     - ``clk_cfg``
+     - 341
+   * - 6
+     - ``clk_adc``
+     - 423
+   * - 7
+     - ``clk_fec``
+     - 397
+
+.. figure-from: RTL freeze
+
+To shift, you hold ``test_mode`` and ``scan_en`` at 1 and drive all four clock pins from one 25 MHz scan
+clock, edge-aligned at the pins. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the
+reset pins act directly on their flops, and you must hold them high while you shift. ``scan_in`` and
+``scan_out`` have a budget of 10 ns each against the chain's clock. One load of the longest chain takes
+883 x 40 ns = 35.3 us. The shift paths between the domains' trees were repaired for hold with a margin of
+0.2 ns, which assumes the four clock pins aligned. The skew that you may add between them was not
+measured.
+
+In ``shift`` the worst setup slack is +22.868 ns (slow), the worst hold slack +0.024 ns (fast) and the
+worst removal +0.185 ns (fast, ``rst_adc_n``). ``make scan-sim`` shifted through all eight chains of the
+final netlist. No test patterns were generated and no fault coverage was measured.
+
+.. figure-from: RTL freeze
+
+Hand-off views
+--------------
+
+You build the hand-off views from a clean checkout with ``make views``, which runs the stages it needs,
+from synthesis on, and writes into ``build/views/``. ``make check-views`` builds them and then checks
+them against each other. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - File
+     - Corners
+     - Contents and limits
+   * - ``demod.gds``
+     - none
+     - The routed layout merged with the kit's cell and SRAM layouts, top cell ``demod``. It has no metal
+       fill, and the kit's density rules were not run on it.
+   * - ``demod.lef``
+     - none
+     - Size, signal pins on their routing layers, the VDD and VSS stripes as supply pins on TopMetal1, and
+       obstructions over the whole outline on Metal1 to TopMetal1.
+   * - ``demod.v``
+     - none
+     - Final netlist without supply connections. The netlist with them (``9_final_power.v``) stays in
+       ``build/flow/``.
+   * - ``demod_slow_1p08V_125C.spef``, ``demod_typ_1p20V_25C.spef``, ``demod_fast_1p32V_m40C.spef``
+     - slow, typical, fast
+     - Parasitics of the routed layout at each corner.
+   * - ``demod_slow_1p08V_125C.lib``, ``demod_typ_1p20V_25C.lib``, ``demod_fast_1p32V_m40C.lib``
+     - slow, typical, fast
+     - Timing model of the block as one cell, from the functional constraints and that corner's
+       parasitics. There is no model of the shift mode. The fast model pairs the cells at 1.32 V and
+       -40 C with the kit's SRAM views at -55 C, which is the fast SRAM corner that the kit ships.
+   * - ``demod_func.sdc``, ``demod_shift.sdc``
+     - slow and fast
+     - Stand-alone constraints of each mode, with the clock latencies and port budgets as numbers. They
+       source no file and name no library file.
+
+.. pending: SPEF and Liberty notes (corner scaling of the SPEF and where it is defined, the kit's
+   nominal extraction rules, the exceptions that the models leave out, and the timing of the routed
+   netlist with the written SPEF and Liberty against sign-off)
+
+The routed DEF (``9_final.def``) and the nominal SPEF (``9_final.spef``) stay in ``build/flow/`` after
+``make final``, and ``make picture`` draws ``runs/layout.png``.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``demod_func.sdc`` and ``demod_shift.sdc`` are written after the committed constraints are read on ideal
+clocks, so the port delays are the plain budgets. Each clock carries the measured mean arrival as its
+latency, the fast corner's as ``-min`` and the slow corner's as ``-max``. Read them with ideal clocks, so
+that the port budgets count from the block's tree as in the committed constraints. Paths inside the
+block then see the spread between the two corners as skew, so time the inside with the committed
+constraints or the Liberty models. The shift mode takes the functional latencies, because every clock
+pin drives the same tree in both modes.
+
+.. list-table::
+   :header-rows: 1
 
    * - Clock
-     - Period (ns)
-     - Requirement
+     - Latency, fast (ns)
+     - Latency, slow (ns)
    * - ``clk_core``
-     - 8.333
-     - From the chip clock generator at the southwest corner. It may be stopped only as described below.
+     - 0.621
+     - 1.452
    * - ``clk_cfg``
-     - 16.666
-     - ``clk_core`` divided by 2 in the same generator, with rising edges aligned at the block's pins.
-       Every path between the two is timed as synchronous, so you must not let their phase drift. It must
-       keep running while ``clk_core`` is stopped.
+     - 0.654
+     - 1.577
    * - ``clk_adc``
-     - 10.417
-     - From the tuner front end, asynchronous to the others.
+     - 0.244
+     - 0.562
    * - ``clk_fec``
-     - 10.000
-     - From the decoder, asynchronous to the others.
+     - 0.281
+     - 0.632
 
-``clk_cfg`` is declared at exactly twice the ``clk_core`` period, because at 16.667 ns its edges would
-drift 1 ps a cycle from those of ``clk_core`` in timing analysis. The block aligns the two trees inside.
-Insertion delays from the pins are in the VERONICA-DEMOD specification, section Clock trees.
+.. pending: views run (the latencies above are from ``make views`` on the routed layout of the RTL
+   freeze run, not from its sign-off, and are refreshed with the views)
 
-The clock stop rules are in the interface specification, section Clock stop. In short, you stop
-``clk_core`` only after the quiesce handshake and restart it edge-aligned with ``clk_cfg``, while
-``clk_adc`` and ``clk_fec`` may stop at any time, with or without their resets. No partial frame then
-leaves the block, except the frame that ``rst_fec_n`` abandons.
+View check
+~~~~~~~~~~
 
-Power-up and resets
--------------------
+``make check-views`` runs ``scripts/check_views.py``, which fails unless all of the following hold:
 
-Each reset is active low, asserted asynchronously and released through the block's own synchronizer, so
-you need no synchronizer outside. At power-up, do the following:
+* Every view is present and not empty.
+* The LEF pins and the Liberty pins of every corner equal the netlist's top ports in name and
+  direction.
+* The signal pins lie on Metal2 to Metal5, and the two supply pins on TopMetal1.
+* Every Liberty file parses.
+* The fast model's clock-to-output delay from ``clk_fec`` to ``m_axis_tvalid`` is below the slow model's.
+* The fast SPEF holds less capacitance than the slow one.
+* Each SDC creates the four clocks with a minimum and a maximum latency, and names no file.
+* The GDS has the single top cell ``demod``, with the outline of the LEF.
 
-1. Assert all four resets together.
-2. Start ``clk_core`` and ``clk_cfg``, and keep ``rst_core_n`` and ``rst_cfg_n`` asserted for at least
-   their minimum lengths with both clocks running.
-3. Release ``rst_fec_n`` only after ``rst_core_n`` has been asserted for its minimum length.
-
-The lengths and the reason for the order are in the interface specification, section Minimum reset
-length. If ``rst_fec_n`` is released before the core has ever been reset, the decoder side can read an
-undefined output FIFO pointer and start a frame of undefined length. The four-state simulation of the
-netlist shows this case, and it is listed as a miss in the test plan.
-
-Constraints by mode
--------------------
-
-Both modes use the slow corner (1.08 V, 125 C) for setup and both the slow and fast corners for hold,
-with 5% derating early and late. Port delays count from the mean clock arrival at the port registers,
-which the constraints look up with a helper of the sign-off command, so you must read them where that
-command is installed. Where it is not, use the stand-alone constraints of the hand-off views.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 30 58
-
-   * - Mode
-     - File
-     - Contents
-   * - ``func``
-     - ``constraints/demod_func.sdc``
-     - The four clocks with 3% setup and 50 ps hold uncertainty. ``test_mode``, ``scan_en`` and
-       ``scan_in`` held at 0. Input delay 4.7 ns on ``in_*`` (``clk_adc``), input and output delay
-       5.0 ns on ``m_axis_*`` (``clk_fec``), and 9.0 ns on ``s_axil_*`` (``clk_cfg``). Inputs driven by
-       ``sg13g2_buf_4``, clock ports by ``sg13g2_buf_8``, 20 fF on every output.
-   * - ``shift``
-     - ``constraints/demod_shift.sdc``
-     - One 40 ns clock on all four clock ports, 1.2 ns setup and 50 ps hold uncertainty. ``test_mode``
-       and ``scan_en`` held at 1, so the reset synchronizers are bypassed. A 10 ns budget on every port,
-       and recovery and removal timed from the reset ports.
-
-The functional constraints hold these exceptions, each bounded rather than cut.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Paths
-     - Bound and reason
-   * - Reset ports to the synchronizer stages
-     - ``set_max_delay`` 8.333 ns, hold released. The assertion is asynchronous, and the two stages
-       absorb the release.
-   * - Every clock to the first stage of a bit synchronizer
-     - ``set_max_delay`` 8.333 ns, hold released. Gray pointer bits arrive within one cycle of each
-       other, and the two stages absorb the rest.
-   * - Input FIFO storage to ``clk_core``
-     - ``set_max_delay`` 8.333 ns, hold released. A word is read only once the synchronized write pointer
-       covers it, so it has settled for two core cycles.
+``make test-views`` runs the check on small views in ``tests/cases/views/`` and on ten faulty copies of
+them, and every copy must fail.
 
 Stop and restart results
 ------------------------
 
 The testbench run ``stop_restart`` stops and restarts ``clk_adc``, ``clk_fec`` and ``clk_core`` mid-frame
-on short 32APSK frames in all six orders, with all four resets between orders. The cycles of each order
-are tabulated in the test plan, section Stop and restart run.
+on short 32APSK frames in all six orders, with resets between orders, and compares the first whole frame
+after each restart with the reference model. In the sign-off at RTL freeze it passed in 47,321
+``clk_core`` cycles, against the specification's limit of 50,000.
+
+.. figure-from: RTL freeze
+
+.. pending: stop-restart table (one row for each order, generated from the named run with a few of its
+   log lines)
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Result
-   * - Orders passed
-     - 6 of 6
-   * - ``clk_core`` cycles
-     - 47,321, against the specification's 50,000
-   * - Unknown control outputs
-     - none
-   * - Partial frames
-     - none, other than the 6 frames abandoned by ``rst_fec_n``
-   * - Frames completed with erasures
-     - 6, each with the frame error bit
-   * - First whole frame after each restart
-     - 6 of 6 equal to the reference model
+   * - Order
+     - Cycles
+     - Clocks stopped and restarted
+     - Resets applied
+     - Frames completed with erasures
+     - Frames cut by ``rst_fec_n``
+     - First whole frame equals the model
+   * - 1 to 6
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+     - to come
+
+A frame that is on the stream when ``rst_fec_n`` is asserted is cut at the port: ``m_axis_tvalid`` falls
+at once, and the frame never gets the rest of its words or its ``m_axis_tlast``. The decoder is reset
+with ``rst_fec_n``, so it must discard the partial frame it holds, and the first word after the reset is
+the first word of a new frame. Every other stop or reset completes the frame in flight with erasures
+(``m_axis_tdata`` 0) and the frame error bit, so the decoder always sees whole frames.
 
 Block results
 -------------
 
-The last sign-off run of the routed block gave the figures below. The block is not yet signed off. That
-run failed on the clock slew at the typical corner (150.31 ps against 150 ps, at 6 of 5,674 clock pins),
-and the four-state simulation of the netlist has one listed miss (see Power-up and resets).
+The sign-off command passed every check that applies to the routed block::
+
+  SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the project's own checks, the clock, reset, utilization, floorplan and scan shift checks passed. The
+four-state simulation of the netlist fails one case, which is listed as open (see `Power-up order`_).
 
 .. list-table::
    :header-rows: 1
@@ -358,16 +604,34 @@ and the four-state simulation of the netlist has one listed miss (see Power-up a
    * - Check
      - Result
    * - Setup slack, ``func``, slow corner
-     - 0.622 ns
-   * - Hold slack, ``func``, fast corner
-     - 0.045 ns
-   * - Setup and hold slack, ``shift``
-     - 22.915 ns (slow), 0.045 ns (fast)
-   * - Skew at the port registers
-     - 0.020 ns (``clk_adc``), 0.013 ns (``clk_cfg``), 0.011 ns (``clk_fec``), at most 0.5
-   * - DRC, LVS, antennas
-     - 0 violations, LVS clean
-   * - Equivalence of the final netlist
-     - equal to the synthesized netlist, every register and output
-   * - Utilization after routing
-     - 60.0% (48,349 cells)
+     - +0.628 ns (``pilot_ram0`` read into its capture flop)
+   * - Hold slack, ``func`` and ``shift``, fast corner
+     - +0.024 ns (into ``header_ram`` write data)
+   * - Setup slack, ``shift``, slow corner
+     - +22.868 ns
+   * - Recovery and removal, worst
+     - +0.185 ns (removal, ``shift``, fast, ``rst_adc_n``)
+   * - Clock slew, typical corner
+     - 51.5 ps, against 150 ps
+   * - Slew, capacitance and fanout
+     - 0 pins over at every corner in both modes
+   * - DRC (main rules), antennas, router markers
+     - 0
+   * - LVS
+     - clean, 274,685 instances, 50,623 nets and 183 ports compared
+   * - Equivalence of the final netlist with the synthesized one
+     - 68 of 68 outputs and 5,674 of 5,674 registers proved equal
+   * - Cells
+     - 37,585 synthesized, 44,496 routed without fill (749,712 um2)
+   * - Utilization
+     - 53.1% at synthesis, 58.9% routed
+   * - Static IR drop
+     - VDD 0.083%, VSS 0.050%
+   * - Power, ``workload``, typical corner
+     - 49.3 mW
+
+.. figure-from: RTL freeze
+
+The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
+separate run of them on the same GDS (``make signoff-drc-extra``) found no marker. The hold slack of
++0.024 ns into ``header_ram`` write data at the fast corner is the thinnest margin of the block.

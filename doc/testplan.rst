@@ -336,14 +336,17 @@ They stay listed here as survivors of the draw.
 Unit tests
 ----------
 
-Each unit test in ``tests/unit/`` builds a small Verilator bench of one unit, writes its stimulus into
-the work folder, runs the unit's model on the same stimulus and compares the two. It prints its progress
-and ends with ``N passed, N failed``. You run all of them four at a time with::
+Each unit test in ``tests/unit/`` runs a small bench of one unit in the simulator, writes its stimulus
+into the work folder, runs the unit's model on the same stimulus and compares the two. It prints its
+progress and ends with ``N passed, N failed``. The simulator command comes from make (``SIMULATE_UNIT``
+in ``tools/tools.mk``), and a test run without it fails. You run all of them four at a time with::
 
    make ci-unit CI_OUT=build/<you>/ci
 
-and one of them with ``python3 tests/unit/equalizer/test_equalizer.py --work build/<you>/unit``. The logs
-are written to ``CI_OUT/unit/``. The last run took 55 s.
+and one of them with ``make tests/unit/equalizer/test_equalizer.py CI_OUT=build/<you>/ci``. The logs are
+written to ``CI_OUT/unit/``. The last run took 8 s. The unit tests no longer include a lint build of
+``booth_mult``, and no other lint step runs in CI; the sign-off's design check reads the RTL for its
+portable forms only.
 
 .. list-table::
    :header-rows: 1
