@@ -16,6 +16,11 @@ LAYOUT_STRICT = laypnr --no-guess -exit
 # drawn by OpenROAD on Qt's off-screen platform.
 DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# Parasitics of the hand-off views
+# The layout tool's extraction reads 4% more capacitance than sign-off's from
+# the same rules, so the views are extracted by OpenROAD, as sign-off does.
+EXTRACT = openroad -threads $(VIEW_THREADS) -exit -no_init
+
 # Equivalence
 EQUIVALENCE = eqcheck
 
