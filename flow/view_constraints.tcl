@@ -21,17 +21,18 @@ read_db $flow_out/9_final.odb
 read_sdc constraints/demod_$mode.sdc
 
 # Set the measured tree latencies
-# Every clock port carries the same tree in both modes, so the functional
-# measurement of each corner holds for scan shift too. The slow corner gives
-# the late latency and the fast corner the early one.
+# Each clock's latency is the arrival that the committed budgets count from,
+# late at the slow corner and early at the fast one, each measured in this
+# mode with that corner's libraries and parasitics alone.
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
-  source $views_out/scratch/latency_$corner.tcl
+  source $views_out/scratch/latency_${mode}_$corner.tcl
 }
 foreach clock {clk_core clk_cfg clk_adc clk_fec} {
-  set_clock_latency -max $latency($clock,slow_1p08V_125C) [get_clocks $clock]
-  set_clock_latency -min $latency($clock,fast_1p32V_m40C) [get_clocks $clock]
-  puts [format "constraints: %s %s latency %.3f to %.3f ns" $mode $clock \
-    $latency($clock,fast_1p32V_m40C) $latency($clock,slow_1p08V_125C)]
+  set late $latency($clock,slow_1p08V_125C,late)
+  set early $latency($clock,fast_1p32V_m40C,early)
+  set_clock_latency -max $late [get_clocks $clock]
+  set_clock_latency -min $early [get_clocks $clock]
+  puts [format "constraints: %s %s latency %.3f to %.3f ns" $mode $clock $early $late]
 }
 
 # Write the constraints

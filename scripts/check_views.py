@@ -2,12 +2,21 @@
 """Hand-off view check"""
 
 import argparse
+import os
 import pathlib
 import re
+import shlex
+import subprocess
 import sys
 
 SUPPLY_LAYER = "TopMetal1"
-SIGNAL_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+CHIP_LAYER = "TopMetal2"
+# Pin layer of each edge: Metal2 runs upright to the south and north edges,
+# Metal3 sideways to the west and east edges
+EDGE_LAYERS = {"south": "Metal2", "north": "Metal2", "west": "Metal3", "east": "Metal3"}
+OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CORNER_FACTORS = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.0, "fast_1p32V_m40C": 0.88}
+NOMINAL_CORNER = "typ_1p20V_25C"
 FILE_NAME = re.compile(r"[\w./$-]+\.(?:tcl|sdc|lib|lef|v|sv|spef|gds|def|odb|db)\b")
 
 
@@ -41,7 +50,7 @@ def netlist_ports(path, top):
     return ports
 
 
-# Read the LEF pins of the macro
+# Read the LEF pins and obstructions of the macro
 def lef_pins(path, top):
     lines = path.read_text(errors="replace").splitlines()
     macro = None
@@ -49,7 +58,7 @@ def lef_pins(path, top):
     pin = None
     layer = None
     size = None
-    obstructions = []
+    obstructions = {}
     in_obstruction = False
     for line in lines:
         words = line.replace(";", " ").split()
@@ -63,7 +72,7 @@ def lef_pins(path, top):
         elif keyword == "SIZE":
             size = (float(words[1]), float(words[3]))
         elif keyword == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+            pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": []}
             pins[words[1]] = pin
         elif keyword == "DIRECTION" and pin is not None:
             pin["direction"] = words[1].lower()
@@ -75,16 +84,43 @@ def lef_pins(path, top):
         elif keyword == "LAYER":
             layer = words[1]
             if in_obstruction:
-                obstructions.append(layer)
-        elif keyword in ("RECT", "POLYGON") and pin is not None:
+                obstructions.setdefault(layer, [])
+        elif keyword == "RECT":
+            box = tuple(float(value) for value in words[-4:])
+            if pin is not None:
+                pin["layers"].add(layer)
+                pin["rects"].append((layer, box))
+            elif in_obstruction:
+                obstructions[layer].append(box)
+        elif keyword == "POLYGON" and pin is not None:
             pin["layers"].add(layer)
+        elif keyword == "END" and len(words) > 1 and words[1] == top:
+            macro = None
         elif keyword == "END" and len(words) > 1 and pin is not None and words[1] in pins:
             pin = None
-    if macro is None or not pins:
+        elif keyword == "END" and in_obstruction:
+            in_obstruction = False
+    if not pins:
         raise ViewError(f"{path.name}: no pins of macro {top}")
     if size is None:
         raise ViewError(f"{path.name}: macro {top} has no SIZE")
     return pins, size, obstructions
+
+
+# Name the outline edge that a pin shape lies on
+def pin_edge(box, size):
+    width, height = size
+    left, bottom, right, top = box
+    edges = []
+    if abs(bottom) < 1e-6:
+        edges.append("south")
+    if abs(top - height) < 1e-6:
+        edges.append("north")
+    if abs(left) < 1e-6:
+        edges.append("west")
+    if abs(right - width) < 1e-6:
+        edges.append("east")
+    return edges
 
 
 # Parse Liberty into nested groups
@@ -218,28 +254,65 @@ def liberty_view(path, top, sample_pin, sample_clock):
     return pins, max(sample), area
 
 
-# Sum the SPEF capacitance
-def spef_capacitance(path):
-    scale = None
-    total = 0.0
+# Sum the SPEF capacitance and resistance
+def spef_totals(path):
+    units = {}
+    capacitance = 0.0
+    resistance = 0.0
     nets = 0
-    units = {"FF": 1e-3, "PF": 1.0, "NF": 1e3}
+    section = None
     with path.open(errors="replace") as source:
         for line in source:
-            if line.startswith("*C_UNIT"):
+            if line.startswith(("*C_UNIT", "*R_UNIT")):
                 words = line.split()
-                if len(words) != 3 or words[2].upper() not in units:
+                if len(words) != 3:
                     raise ViewError(f"{path.name}: unreadable {line.strip()}")
-                scale = float(words[1]) * units[words[2].upper()]
+                units[words[0][1:]] = f"{words[1]} {words[2].upper()}"
             elif line.startswith("*D_NET"):
                 words = line.split()
                 if len(words) != 3:
                     raise ViewError(f"{path.name}: unreadable {line.strip()}")
-                total += float(words[2])
+                capacitance += float(words[2])
                 nets += 1
-    if scale is None or nets == 0:
-        raise ViewError(f"{path.name}: no capacitance unit or no net")
-    return total * scale, nets
+            elif line.startswith("*RES"):
+                section = "resistance"
+            elif line.startswith("*"):
+                section = None
+            elif section == "resistance" and line.strip():
+                words = line.split()
+                if len(words) != 4:
+                    raise ViewError(f"{path.name}: unreadable resistor {line.strip()}")
+                resistance += float(words[3])
+    if nets == 0:
+        raise ViewError(f"{path.name}: no net")
+    # Hold every file to the customary units, so that a reader that ignores them still reads the corner
+    for name, expected in (("C_UNIT", "1 PF"), ("R_UNIT", "1 OHM")):
+        if units.get(name) != expected:
+            raise ViewError(f"{path.name}: *{name} is {units.get(name, 'missing')}, expected {expected}")
+    return capacitance, resistance, nets
+
+
+# Read a Liberty file alone in the layout tool
+def layout_reads(layout, work, path, top):
+    if not layout:
+        raise ViewError("no layout tool given (--layout)")
+    work.mkdir(parents=True, exist_ok=True)
+    script = work / f"read_{path.stem}.tcl"
+    script.write_text(f"read_liberty {{{path.resolve()}}}\n"
+                      f"puts \"liberty: [llength [get_lib_cells */{top}]] cell {top}\"\n")
+    try:
+        result = subprocess.run(shlex.split(layout) + [str(script)], capture_output=True, text=True,
+                                timeout=300, env=os.environ)
+    except FileNotFoundError as error:
+        raise ViewError(f"the layout tool is missing ({error})")
+    except subprocess.TimeoutExpired:
+        raise ViewError("the layout tool took over 300 s")
+    output = result.stdout + result.stderr
+    (work / f"read_{path.stem}.log").write_text(output)
+    errors = [line for line in output.splitlines() if "ERROR" in line or line.startswith("Error")]
+    if result.returncode != 0 or errors or f"liberty: 1 cell {top}" not in output:
+        raise ViewError(f"the layout tool does not read it alone (exit {result.returncode}): "
+                        + ("; ".join(errors[:2]) or output.strip()[-200:]))
 
 
 # Check that a constraint file stands alone
@@ -283,7 +356,10 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_cfg", "clk_adc", "clk_fec"])
     parser.add_argument("--sample-pin", default="m_axis_tvalid")
     parser.add_argument("--sample-clock", default="clk_fec")
+    parser.add_argument("--layout", help="layout tool command, to read each Liberty file alone")
+    parser.add_argument("--work", type=pathlib.Path, help="folder for the layout tool's scripts and logs")
     options = parser.parse_args()
+    work = options.work or options.views / "check"
 
     views = options.views
     top = options.top
@@ -296,7 +372,7 @@ def main():
         print(f"check views: {name}", flush=True)
         try:
             return action()
-        except (ViewError, OSError, ValueError) as error:
+        except (ViewError, OSError, ValueError, RuntimeError) as error:
             failures.append(f"{name}: {error}")
             print(f"check views: FAIL {error}", flush=True)
             return None
@@ -331,29 +407,48 @@ def main():
             for name in sorted(set(ports) & set(signal)):
                 if signal[name]["direction"] != ports[name]:
                     problems.append(f"pin {name} is {signal[name]['direction']}, port is {ports[name]}")
+        edges = {}
         for name, pin in signal.items():
-            if not pin["layers"] or not pin["layers"] <= SIGNAL_LAYERS:
+            if not pin["rects"] or len(pin["layers"]) != 1:
                 problems.append(f"pin {name} on {sorted(pin['layers']) or 'no layer'}")
+                continue
+            for layer, box in pin["rects"]:
+                touched = pin_edge(box, size)
+                if not touched:
+                    problems.append(f"pin {name} lies off the outline's edges")
+                elif not any(EDGE_LAYERS[edge] == layer for edge in touched):
+                    problems.append(f"pin {name} on {layer} at the {touched[0]} edge, expected "
+                                    f"{EDGE_LAYERS[touched[0]]}")
+                else:
+                    edges[touched[0]] = edges.get(touched[0], 0) + 1
         uses = sorted(pin["use"] for pin in supply.values())
         if uses != ["GROUND", "POWER"]:
             problems.append(f"supply pins {sorted(supply)} are not one power and one ground pin")
         for name, pin in supply.items():
             if pin["layers"] != {SUPPLY_LAYER}:
                 problems.append(f"supply pin {name} on {sorted(pin['layers']) or 'no layer'}")
-        if not obstructions:
-            problems.append("no obstruction")
+        if sorted(obstructions) != sorted(OBSTRUCTION_LAYERS):
+            problems.append(f"obstructions on {sorted(obstructions) or 'no layer'}, expected {', '.join(OBSTRUCTION_LAYERS)}")
+        outline_box = (0.0, 0.0, size[0], size[1])
+        for layer, boxes in sorted(obstructions.items()):
+            if not any(all(abs(a - b) < 1e-6 for a, b in zip(box, outline_box)) for box in boxes):
+                problems.append(f"obstruction on {layer} does not cover the outline")
+        outline["lef"] = size
+        chip_shapes = [name for name, pin in pins.items() if CHIP_LAYER in pin["layers"]]
+        if chip_shapes or CHIP_LAYER in obstructions:
+            problems.append(f"shapes on {CHIP_LAYER} ({', '.join(chip_shapes) or 'obstruction'})")
         if problems:
             raise ViewError("; ".join(problems[:6]) + (" ..." if len(problems) > 6 else ""))
         layers = {}
         for pin in signal.values():
             for layer in pin["layers"]:
                 layers[layer] = layers.get(layer, 0) + 1
-        outline["lef"] = size
         figures["lef_size_um"] = f"{size[0]:.2f} x {size[1]:.2f}"
         figures["lef_signal_pins"] = len(signal)
+        figures["lef_pins_by_edge"] = ", ".join(f"{edge} {count}" for edge, count in sorted(edges.items()))
         figures["lef_supply_pins"] = ", ".join(sorted(supply))
         figures["lef_pin_layers"] = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
-        figures["lef_obstructions"] = ", ".join(obstructions)
+        figures["lef_obstructions"] = ", ".join(sorted(obstructions))
 
     step("abstract", abstract)
 
@@ -379,6 +474,8 @@ def main():
             figures[f"lib_{corner}_{options.sample_clock}_to_{options.sample_pin}_ns"] = f"{delay:.4f}"
 
         step(f"timing model {corner}", model)
+        step(f"timing model {corner} in the layout tool",
+             lambda corner=corner: layout_reads(options.layout, work, views / f"{top}_{corner}.lib", top))
 
     def corner_order():
         if slow not in delays or fast not in delays:
@@ -390,22 +487,43 @@ def main():
     step("clock-to-output by corner", corner_order)
 
     # Compare the parasitics
-    capacitance = {}
+    totals = {}
     for corner in options.corners:
         def parasitics(corner=corner):
-            total, nets = spef_capacitance(views / f"{top}_{corner}.spef")
-            capacitance[corner] = total
-            figures[f"spef_{corner}"] = f"{nets} nets, {total:.4g} pF"
+            total, resistance, nets = spef_totals(views / f"{top}_{corner}.spef")
+            totals[corner] = (total, resistance)
+            figures[f"spef_{corner}"] = f"{nets} nets, {total:.4g} pF, {resistance / 1e6:.4g} Mohm"
 
         step(f"parasitics {corner}", parasitics)
 
     def parasitic_order():
-        if slow not in capacitance or fast not in capacitance:
+        if slow not in totals or fast not in totals:
             raise ViewError("a parasitics file was not read")
-        if not capacitance[fast] < capacitance[slow]:
-            raise ViewError(f"{capacitance[fast]:.4g} pF at {fast} against {capacitance[slow]:.4g} pF at {slow}")
+        if not totals[fast][0] < totals[slow][0]:
+            raise ViewError(f"{totals[fast][0]:.4g} pF at {fast} against {totals[slow][0]:.4g} pF at {slow}")
 
     step("capacitance by corner", parasitic_order)
+
+    # Hold each corner to the sign-off's factor on capacitance, with resistance unscaled
+    def corner_factors():
+        if NOMINAL_CORNER not in totals:
+            raise ViewError(f"no {NOMINAL_CORNER} parasitics to scale from")
+        nominal_capacitance, nominal_resistance = totals[NOMINAL_CORNER]
+        problems = []
+        for corner, (capacitance, resistance) in totals.items():
+            if corner not in CORNER_FACTORS:
+                problems.append(f"no capacitance factor for {corner}")
+                continue
+            factor = capacitance / nominal_capacitance
+            figures[f"spef_{corner}_factor"] = f"{factor:.4f}"
+            if abs(factor - CORNER_FACTORS[corner]) > 1e-3 * CORNER_FACTORS[corner]:
+                problems.append(f"{corner} capacitance is {factor:.4f} times nominal, expected {CORNER_FACTORS[corner]}")
+            if abs(resistance - nominal_resistance) > 1e-4 * nominal_resistance:
+                problems.append(f"{corner} resistance is {resistance / nominal_resistance:.4f} times nominal, expected 1")
+        if problems:
+            raise ViewError("; ".join(problems))
+
+    step("corner factors", corner_factors)
 
     # Check the stand-alone constraints
     for mode in options.modes:

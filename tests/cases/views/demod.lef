@@ -70,6 +70,12 @@ MACRO demod
      RECT  0 0 60 40 ;
     LAYER Metal2 ;
      RECT  0 0 60 40 ;
+    LAYER Metal3 ;
+     RECT  0 0 60 40 ;
+    LAYER Metal4 ;
+     RECT  0 0 60 40 ;
+    LAYER Metal5 ;
+     RECT  0 0 60 40 ;
   END
 END demod
 
