@@ -110,7 +110,11 @@ place_macro -macro_name [[lindex $out_rams 0] getName] -location [list $east_x $
 place_macro -macro_name [[lindex $out_rams 1] getName] -location [list $east_x $out_high_y] -orientation R0
 
 # Place the header buffer flat on the west edge, facing north to frame_sync
-set header_y [expr {$core_y0 + [snap [expr {0.4 * $core_height}] $row_height]}]
+# At a fifth of the core height the west side above it holds the input FIFO,
+# frame_sync and the equalizer at the placement density, and opens past the
+# header's east end onto the centre. At two fifths that side was closed by
+# the halos of header_ram and pilot_ram2 and had room for only two of them.
+set header_y [expr {$core_y0 + [snap [expr {0.2 * $core_height}] $row_height]}]
 place_macro -macro_name [$header_ram getName] -location [list $core_x0 $header_y] -orientation MX
 
 # Keep cells out of the halos
@@ -131,14 +135,27 @@ foreach inst [concat [list $header_ram] $pilot_rams $out_rams] {
 place_pin -pin_name clk_core -layer Metal2 -location [list [expr {$core_x0 + 5.0}] 0] -force_to_die_boundary
 place_pin -pin_name clk_cfg -layer Metal2 -location [list [expr {$core_x0 + 10.0}] 0] -force_to_die_boundary
 
+# Make a region for the input logic
+# The clk_adc registers and the input FIFO's cells are kept in a column
+# 215 um wide and 400 um tall on the west edge, from the header halo up, and
+# the input pins take the same stretch of the edge. They fill 37% of it, and
+# no other cell is placed there. Left free, the timing-driven placement put
+# the FIFO either beside its pins or 500 um south of them, whichever way
+# small changes to the netlist tipped it.
+set input_start [expr {$header_y + $header_h + $macro_halo}]
+set input_end [expr {$input_start + 400.0}]
+set input_region [odb::dbRegion_create $block input_logic]
+odb::dbBox_create $input_region [expr {round($core_x0 * $dbu)}] [expr {round($input_start * $dbu)}] \
+  [expr {round(($core_x0 + 215.0) * $dbu)}] [expr {round($input_end * $dbu)}]
+puts [format "floorplan: region input_logic %.2f to %.2f um up the west edge, 215 um wide" $input_start $input_end]
+
 # Assign the other pins to their edges
 set axi_end [expr {$core_x0 + 0.30 * $core_width}]
 set reset_end [expr {$core_x0 + 0.50 * $core_width}]
 set test_end [expr {$east_x - $macro_halo}]
-set input_start [expr {$core_y0 + 0.53 * $core_height}]
 set stream_start [expr {$out_low_y + $wide_h}]
 set stream_end [expr {$out_high_y}]
-set_io_pin_constraint -region left:$input_start-$core_y1 \
+set_io_pin_constraint -region left:$input_start-$input_end \
   -pin_names [get_ports {clk_adc in_valid in_i[*] in_q[*]}]
 set_io_pin_constraint -region right:$stream_start-$stream_end \
   -pin_names [get_ports {clk_fec m_axis_*}]

@@ -21,6 +21,7 @@ BUFFERS = re.compile(r"sg13g2_(buf|clkbuf|dlygate)\w*$")
 INVERTERS = re.compile(r"sg13g2_(inv|clkinv)\w*$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d$")
 ROTATED = {"W", "E", "FW", "FE"}
+INPUT_REGION = "input_logic"
 
 
 class CheckError(Exception):
@@ -101,6 +102,28 @@ def def_statements(path, section):
         raise CheckError(f"{path} has no {section} section")
 
 
+def optional_statements(path, section):
+    try:
+        return list(def_statements(path, section))
+    except CheckError:
+        return None
+
+
+def read_regions(path, dbu):
+    regions = {}
+    for words in optional_statements(path, "REGIONS") or []:
+        numbers = [float(word) / dbu for word in words[1:] if word not in ("(", ")", "+") and not word.isalpha()]
+        boxes = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
+        regions[words[0]] = {"boxes": boxes, "members": []}
+    for words in optional_statements(path, "GROUPS") or []:
+        if "REGION" in words:
+            region = words[words.index("REGION") + 1]
+            members = words[1:words.index("+")]
+            if region in regions:
+                regions[region]["members"] += members
+    return regions
+
+
 def read_def(path):
     progress(f"reading {path}")
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
@@ -163,6 +186,7 @@ def read_def(path):
         for position, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(words):
                 design["special_layers"].add(words[position + 1])
+    design["regions"] = read_regions(path, dbu)
     xs = [row[0] / dbu for row in design["rows"]]
     ys = [row[1] / dbu for row in design["rows"]]
     ends = [(row[0] + row[2] * row[3]) / dbu for row in design["rows"]]
@@ -326,6 +350,49 @@ def check_pins(report, design):
             misplaced.append(f"{name} at ({x:.1f}, {y:.1f}) is not {rule}")
     report.result("pin sides", not misplaced,
                   "every port on its edge" if not misplaced else f"{len(misplaced)} wrong, such as {misplaced[0]}")
+
+
+def check_input_region(report, design, lef, macros, settings):
+    region = design["regions"].get(INPUT_REGION)
+    if region is None or not region["boxes"]:
+        report.result("input region", False, f"no region {INPUT_REGION}")
+        return
+    x0 = min(box[0] for box in region["boxes"])
+    y0 = min(box[1] for box in region["boxes"])
+    x1 = max(box[2] for box in region["boxes"])
+    y1 = max(box[3] for box in region["boxes"])
+    problems = []
+    if abs(x0 - design["core"][0]) > 0.01:
+        problems.append(f"starts {x0 - design['core'][0]:.2f} um off the west core edge")
+    header = [macro for name, macro in macros.items() if "header_ram" in name]
+    halo_top = header[0]["box"][3] + float(settings["macro_halo"]) if header else None
+    if halo_top is None or not halo_top - 0.01 <= y0 <= halo_top + 3.78:
+        problems.append(f"starts at y {y0:.2f}, not on the header halo")
+    for name, pin in design["pins"].items():
+        plain = name.replace("\\", "")
+        if (plain == "clk_adc" or plain.startswith("in_")) and pin["location"] is not None:
+            if not y0 - 0.01 <= pin["location"][1] <= y1 + 0.01:
+                problems.append(f"pin {plain} at y {pin['location'][1]:.2f} is not beside it")
+    def outside(name):
+        component = design["components"].get(name)
+        if component is None or component["location"] is None:
+            return True
+        x, y = component["location"]
+        width, height = lef[component["master"]]["size"]
+        if component["orient"] in ROTATED:
+            width, height = height, width
+        return not any(box[0] - 0.01 <= x and x + width <= box[2] + 0.01
+                       and box[1] - 0.01 <= y and y + height <= box[3] + 0.01 for box in region["boxes"])
+    fifo = [name for name in design["components"] if name.replace("\\", "").startswith("u_in_fifo.")]
+    members = set(region["members"])
+    stray = [name for name in fifo if outside(name)] + [name for name in members if outside(name)]
+    if not fifo:
+        problems.append("no input FIFO cell")
+    if stray:
+        problems.append(f"{len(set(stray))} of its cells outside, such as {sorted(set(stray))[0]}")
+    report.result("input region", not problems,
+                  f"{INPUT_REGION} ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) holds {len(fifo)} input FIFO cells "
+                  f"and {len(members)} members, beside the input pins" if not problems else "; ".join(problems))
 
 
 def check_layers(report, design, settings):
@@ -520,10 +587,11 @@ def main():
     parser.add_argument("--placed-def", required=True, help="DEF after detailed placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the flow's")
-    parser.add_argument("--only", help="comma-separated groups: outline, macros, halos, pins, layers, chains, placement")
+    parser.add_argument("--only", help="comma-separated groups: outline, macros, halos, region, pins, layers, chains, placement")
     args = parser.parse_args()
 
-    groups = set(args.only.split(",")) if args.only else {"outline", "macros", "halos", "pins", "layers", "chains", "placement"}
+    groups = set(args.only.split(",")) if args.only else {"outline", "macros", "halos", "region", "pins", "layers", "chains",
+                                                          "placement"}
     lefs = args.lef
     if not lefs:
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -545,10 +613,12 @@ def main():
                 raise CheckError("the outline check needs --floorplan-def")
             check_outline(report, read_def(args.floorplan_def), lef)
         macros = None
-        if "macros" in groups or "halos" in groups:
+        if groups & {"macros", "halos", "region"}:
             macros = check_macros(report, placed, lef, settings)
         if "halos" in groups:
             check_halos(report, placed, lef, macros, settings)
+        if "region" in groups:
+            check_input_region(report, placed, lef, macros, settings)
         if "pins" in groups:
             check_pins(report, placed)
         if "layers" in groups:
