@@ -19,11 +19,11 @@ endif
 
 FUNC_SDC = constraints/demod_func.sdc
 SHIFT_SDC = constraints/demod_shift.sdc
-FLOW_COMMON = flow/libraries.tcl flow/settings.tcl flow/supplies.tcl
+FLOW_COMMON = flow/libraries.tcl flow/settings.tcl flow/supplies.tcl flow/wire_rc.tcl
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(BUILD)/5_detail_place.def
 PICTURE = runs/placement.png
-ROUTE_COMMON = flow/corners.tcl flow/settings.tcl flow/supplies.tcl
+ROUTE_COMMON = flow/corners.tcl flow/settings.tcl flow/supplies.tcl flow/wire_rc.tcl
 FINAL_DEF = $(BUILD)/9_final.def
 FINAL_GDS = $(BUILD)/final.gds
 LAYOUT_PICTURE = runs/layout.png
@@ -67,6 +67,8 @@ $(STAMPS)/shift_hold.sha: FORCE
 	$(call content_stamp,flow/shift_hold.tcl $(ROUTE_COMMON) $(SHIFT_SDC))
 $(STAMPS)/global_route.sha: FORCE
 	$(call content_stamp,flow/global_route.tcl $(ROUTE_COMMON) $(FUNC_SDC))
+$(STAMPS)/route_shift_hold.sha: FORCE
+	$(call content_stamp,flow/route_shift_hold.tcl $(ROUTE_COMMON) $(SHIFT_SDC))
 $(STAMPS)/detail_route.sha: FORCE
 	$(call content_stamp,flow/detail_route.tcl $(ROUTE_COMMON) $(FUNC_SDC))
 $(STAMPS)/finish.sha: FORCE
@@ -141,9 +143,14 @@ $(BUILD)/7_global_route.odb: $(BUILD)/6_shift_hold.odb $(STAMPS)/global_route.sh
 	$(LAYOUT) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
 	@grep '^global route:' $(BUILD)/global_route.log
 
+# Hold repair of the scan shift paths on the global routes
+$(BUILD)/7_route_shift_hold.odb: $(BUILD)/7_global_route.odb $(STAMPS)/route_shift_hold.sha
+	$(LAYOUT) flow/route_shift_hold.tcl > $(BUILD)/route_shift_hold.log 2>&1 || { tail -20 $(BUILD)/route_shift_hold.log; exit 1; }
+	@grep '^route shift hold:' $(BUILD)/route_shift_hold.log
+
 # Detailed routing
 route: $(BUILD)/8_detail_route.odb
-$(BUILD)/8_detail_route.odb: $(BUILD)/7_global_route.odb $(STAMPS)/detail_route.sha
+$(BUILD)/8_detail_route.odb: $(BUILD)/7_route_shift_hold.odb $(STAMPS)/detail_route.sha
 	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -20 $(BUILD)/detail_route.log; exit 1; }
 	@grep '^detailed route:' $(BUILD)/detail_route.log
 

@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_db $flow_out/5_detail_place.odb
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $flow_out/4_scan_stitch.odb
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 # Buffer the ports
 buffer_ports -inputs -outputs

@@ -1,10 +1,10 @@
 # Detailed routing
 
 source flow/corners.tcl
-read_db $flow_out/7_global_route.odb
+read_db $flow_out/7_route_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 file mkdir $flow_out/reports

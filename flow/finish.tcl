@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db $flow_out/8_detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 # Check the finished layout
 check_placement -verbose

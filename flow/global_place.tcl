@@ -3,7 +3,7 @@
 source flow/libraries.tcl
 read_db $flow_out/2_scan_swap.odb
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 # Fill the input logic region
 # Scan swap made the flops anew, so the region's group is filled here from

@@ -4,7 +4,7 @@ source flow/corners.tcl
 read_db $flow_out/6_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/demod_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 # Route on Metal2 to Metal5
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 read_db $flow_out/5_detail_place.odb
 set mode $::env(SIGNOFF_MODE)
 read_sdc constraints/demod_$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 
 # Estimate wires from the placement
 estimate_parasitics -placement

@@ -44,6 +44,10 @@ set cfg_root_limit 0.15
 # hold by 0.15 to 0.2 ns.
 set shift_hold_margin 0.15
 
+# On the global routes the estimate is near the extracted timing, so the
+# second repair of the shift paths needs less margin.
+set route_shift_hold_margin 0.05
+
 # Global and detailed routing
 # Metal2 carries most pin access, so it keeps the most room in reserve.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

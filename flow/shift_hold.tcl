@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 # paths into synchronizer first stages are timed for hold only here, where
 # every clock port carries the one shift clock.
 read_sdc constraints/demod_shift.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 puts [format "shift hold: before repair %.3f ns" [sta::worst_slack -min]]
 
