@@ -210,6 +210,24 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	done; \
 	exit $$status
 
+# Stop and restart results for the hand-off, from the log of a bench check
+# run (the whole sign-off's by default)
+STOP_RESTART_OUT ?= $(SIGNOFF_OUT)
+STOP_RESTART_LOG = $(STOP_RESTART_OUT)/bench/run.test=stop_restart.log
+STOP_RESTART_TABLE ?= doc/stop_restart_table.inc
+.PHONY: stop-restart-table test-stop-restart-table
+stop-restart-table:
+	$(PYTHON) scripts/stop_restart_table.py '$(STOP_RESTART_LOG)' --out $(STOP_RESTART_TABLE) \
+	  --source "make stop-restart-table"
+
+# The table script must refuse a log that was cut short
+test-stop-restart-table:
+	@mkdir -p build/stop_restart
+	head -n 120 '$(STOP_RESTART_LOG)' > build/stop_restart/truncated.log
+	! $(PYTHON) scripts/stop_restart_table.py build/stop_restart/truncated.log \
+	  --out build/stop_restart/truncated.inc
+	$(PYTHON) scripts/stop_restart_table.py '$(STOP_RESTART_LOG)' --out build/stop_restart/table.inc
+
 # The kit's extra DRC rules on the same GDS, which the sign-off configuration
 # leaves out as a release of a block of this size does (about 40 minutes)
 DRC_EXTRA_OUT ?= build/signoff/demod_drc_extra

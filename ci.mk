@@ -29,6 +29,7 @@ ci-model:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run signoff/demod.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff
+	$(MAKE) --no-print-directory test-stop-restart-table STOP_RESTART_OUT=$(CI_OUT)/signoff
 
 # Flow through placement with its checks, early sign-off and equivalence
 ci-flow:

@@ -162,6 +162,7 @@
   int feed_reference = REF_CONT;
   int feed_frames_announced = 0;
   int symbols_sent = 0;
+  int feed_last_sent = -1;
   bit feed_closing = 1'b0;
   int feed_last = 0;
   int adc_period_ps;
@@ -190,6 +191,7 @@
       in_valid = 1'b1;
       in_i = input_words[feed_index][19:10];
       in_q = input_words[feed_index][9:0];
+      feed_last_sent = feed_index;
       feed_index++;
       symbols_sent++;
       if (feed_index >= feed_stop && feed_closing) begin
@@ -256,6 +258,16 @@
     in_q = '0;
     symbols_sent++;
   endtask
+
+  // Give the case frame and symbol of the last symbol sent
+  function automatic string input_position();
+    foreach (frames[f]) begin
+      if (feed_last_sent >= frames[f].input_start &&
+          feed_last_sent < frames[f].input_start + frames[f].length)
+        return $sformatf("input_frame=%0d input_symbol=%0d", f, feed_last_sent - frames[f].input_start);
+    end
+    return "input_frame=none input_symbol=none";
+  endfunction
 
   // Send the whole case from its first line
   task automatic feed_case(input real rate_msps, input int reference);

@@ -48,6 +48,11 @@
     $display("%0t: %s released", $realtime, domain_name(domain));
   endtask
 
+  function automatic void report_released(input int domain);
+    report_event("reset_released", $sformatf("reset=%s length_ns=%0.1f", domain_name(domain),
+                                             $realtime - reset_asserted_at[domain]));
+  endfunction
+
   // Assert every reset, each for at least its own minimum length
   task automatic reset_all();
     wait_ns(0.3 + 0.1 * $urandom_range(40));
@@ -57,22 +62,27 @@
     rst_fec_n = 1'b0;
     foreach (reset_asserted_at[domain]) reset_asserted_at[domain] = $realtime;
     $display("%0t: all resets asserted", $realtime);
+    foreach (reset_asserted_at[domain]) report_event("reset_asserted", {"reset=", domain_name(domain)});
     fork
       begin
         hold_reset(DOMAIN_CORE);
         rst_core_n = 1'b1;
+        report_released(DOMAIN_CORE);
       end
       begin
         hold_reset(DOMAIN_CFG);
         rst_cfg_n = 1'b1;
+        report_released(DOMAIN_CFG);
       end
       begin
         hold_reset(DOMAIN_ADC);
         rst_adc_n = 1'b1;
+        report_released(DOMAIN_ADC);
       end
       begin
         hold_reset(DOMAIN_FEC);
         rst_fec_n = 1'b1;
+        report_released(DOMAIN_FEC);
       end
     join
     $display("%0t: all resets released", $realtime);

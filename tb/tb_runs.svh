@@ -65,6 +65,53 @@
     expect_register(REG_STATUS, 32'h2, 32'h2, "SYNC_LOCKED after the last frame");
   endtask
 
+  // Last rising edge and period of each clock that can stop, and restarts waiting for their first edge
+  real last_edge_at [3] = '{default: 0.0};
+  real edge_period [3] = '{default: 0.0};
+  real edge_before_stop [3] = '{default: 0.0};
+  real period_before_stop [3] = '{default: 0.0};
+  bit restart_waiting [3] = '{default: 1'b0};
+
+  // Report a restart at the clock's first edge
+  // clk_adc and clk_fec come back at the moment they are enabled, so the restart shifts their phase
+  // against the edges they would have had. clk_core comes back on the next clk_cfg edge, rising or
+  // falling. The shift is taken against the period measured before the stop, because the bench
+  // rounds each half period to 1 ps.
+  function automatic void note_edge(input int clock);
+    real period;
+    real gap;
+    real shift;
+    string fields;
+    if (restart_waiting[clock]) begin
+      restart_waiting[clock] = 1'b0;
+      period = period_before_stop[clock];
+      gap = $realtime - edge_before_stop[clock];
+      shift = period > 0.0 ? gap - period * $floor(gap / period + 0.0005) : 0.0;
+      if (shift < 0.0) shift = 0.0;
+      fields = $sformatf("clock=%s stopped_ns=%0.1f phase_shift_ns=%0.3f", clock_name(clock), gap,
+                         shift);
+      if (clock == CLOCK_CORE) begin
+        if (clk_cfg) fields = {fields, " cfg_edge=rising"};
+        else fields = {fields, " cfg_edge=falling"};
+      end
+      report_event("restart", {fields, " ", input_position(), " ", output_position()});
+    end else begin
+      edge_period[clock] = $realtime - last_edge_at[clock];
+    end
+    last_edge_at[clock] = $realtime;
+  endfunction
+
+  always @(posedge clk_adc) note_edge(CLOCK_ADC);
+  always @(posedge clk_fec) note_edge(CLOCK_FEC);
+  always @(posedge clk_core) note_edge(CLOCK_CORE);
+
+  function automatic void report_stop(input int clock);
+    edge_before_stop[clock] = last_edge_at[clock];
+    period_before_stop[clock] = edge_period[clock];
+    report_event("stop", $sformatf("clock=%s last_edge_ns=%0.1f %s %s", clock_name(clock),
+                                   last_edge_at[clock], input_position(), output_position()));
+  endfunction
+
   // Stop one clock, clk_core only through the quiesce handshake
   task automatic stop_clock(input int clock);
     case (clock)
@@ -83,9 +130,11 @@
         $display("%0t: clk_core stopped after QUIESCE_DONE", $realtime);
       end
     endcase
+    report_stop(clock);
   endtask
 
   task automatic restart_clock(input int clock);
+    restart_waiting[clock] = event_order >= 0;
     case (clock)
       CLOCK_ADC: begin
         wait_ns(0.1 * $urandom_range(90));
@@ -188,10 +237,13 @@
     };
     longint order_start;
     int matched_before;
+    string result;
 
+    event_order = 0;
     load_case("stop_restart");
     start_clean();
     order_start = core_cycles;
+    report_event("start", $sformatf("cycles=%0d", core_cycles));
 
     for (int order = 0; order <= 6; order++) begin
       matched_before = frames_matched;
@@ -203,18 +255,27 @@
       // Let the first frame leave whole, except in the first round
       if (order > 0) begin
         wait_frame_progress(frames_out + 1, 0, 200.0);
-        if (frames_matched != matched_before + 1)
+        result = "equal";
+        if (frames_matched != matched_before + 1) begin
+          result = "different";
           fail($sformatf("order %0d: the frame after the restart does not match the model", order));
+        end
+        report_event("compare", $sformatf("frame=%0d reference=%s result=%s", last_closed_frame,
+                                          reference_name(last_closed_reference), result));
         $display("order %0d and the frame after it: %0d clk_core cycles", order,
                  core_cycles - order_start);
+        report_event("order_end", $sformatf("cycles=%0d", core_cycles - order_start));
         order_start = core_cycles;
       end
       if (order == 6) break;
+      event_order = order + 1;
 
       // Stop all three clocks once the output of the next frame has started
       wait_frame_progress(frames_out, 64, 200.0);
       $display("order %0d: %s, %s, %s", order + 1, clock_name(orders[order][0]),
                clock_name(orders[order][1]), clock_name(orders[order][2]));
+      report_event("order", $sformatf("clocks=%s,%s,%s", clock_name(orders[order][0]),
+                                      clock_name(orders[order][1]), clock_name(orders[order][2])));
       feed_halt();
       expect_input_abort("clocks stopping");
       for (int k = 0; k < 3; k++) begin
@@ -238,6 +299,8 @@
     discard_expected();
     $display("stop and restart: %0d clk_core cycles, %0d frames matched, %0d erased, %0d abandoned",
              core_cycles, frames_matched, frames_erased, frames_abandoned);
+    report_event("done", $sformatf("cycles=%0d matched=%0d erased=%0d abandoned=%0d", core_cycles,
+                                   frames_matched, frames_erased, frames_abandoned));
     $display("FIGURE stop_restart_cycles %0d", core_cycles);
     if (core_cycles >= 50000)
       fail($sformatf("stop and restart took %0d clk_core cycles, the limit is 50,000", core_cycles));

@@ -34,6 +34,39 @@
   longint words_out = 0;
   real last_tlast_time = 0.0;
   bit verbose_frames = 1'b1;
+  int last_closed_frame = -1;
+  int last_closed_reference = REF_NONE;
+
+  // Event lines of the stop and restart run
+  // A line holds the order that the event belongs to, 0 before the first order, and the clk_core edges
+  // counted so far. Other runs leave event_order at -1 and print none.
+  int event_order = -1;
+
+  function automatic void report_event(input string kind, input string fields);
+    if (event_order < 0) return;
+    if (fields.len() > 0) fields = {" ", fields};
+    $display("EVENT order=%0d cycle=%0d time_ns=%0.1f event=%s%s", event_order, core_cycles, $realtime,
+             kind, fields);
+  endfunction
+
+  function automatic string reference_name(input int reference);
+    case (reference)
+      REF_CONT: return "expected_cont.hex";
+      REF_FRESH: return "expected_fresh.hex";
+      REF_LATE: return "expected_late.hex";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Give the case frame on the stream and the words of it taken so far
+  function automatic string output_position();
+    if (frame_words.size() == 0) return "output_frame=none output_words=0";
+    foreach (expected[k]) begin
+      if (!expected[k].header_cut && sideband_matches(expected[k]))
+        return $sformatf("output_frame=%0d output_words=%0d", expected[k].frame, frame_words.size());
+    end
+    return $sformatf("output_frame=unknown output_words=%0d", frame_words.size());
+  endfunction
 
   // Queue the expected output of a frame that has started to enter
   function automatic void announce_frame(input int index);
@@ -165,6 +198,7 @@
         end
         frames_dropped++;
         $display("%0t: frame %0d not sent, its first header symbol was dropped", $realtime, entry.frame);
+        report_event("lost", $sformatf("frame=%0d cause=header_cut", entry.frame));
         continue;
       end
 
@@ -172,6 +206,8 @@
       if (sideband_matches(entry)) difference = first_difference(entry, checked);
       if (sideband_matches(entry) && difference < 0) begin
         void'(expected.pop_front());
+        last_closed_frame = entry.frame;
+        last_closed_reference = entry.reference;
         label = $sformatf("frame %0d (MODCOD %0d", entry.frame, entry.modcod);
         if (entry.short_frame) label = {label, " short"};
         if (entry.pilots) label = {label, " pilots"};
@@ -184,6 +220,19 @@
         end else if (!damaged) begin
           frames_matched++;
         end
+        if (abandoned)
+          report_event("cut", $sformatf("frame=%0d words=%0d erased_from=%s", entry.frame,
+                                        frame_words.size(), erasure_start()));
+        else if (frame_error_from >= 0)
+          report_event("erased", $sformatf("frame=%0d words=%0d erased_from=%0d", entry.frame,
+                                           frame_words.size(), frame_error_from));
+        else if (frame_broken)
+          report_event("broken", $sformatf("frame=%0d words=%0d", entry.frame, frame_words.size()));
+        else if (entry.reference == REF_NONE)
+          report_event("unchecked", $sformatf("frame=%0d words=%0d", entry.frame, frame_words.size()));
+        else
+          report_event("matched", $sformatf("frame=%0d words=%0d reference=%s", entry.frame, checked,
+                                            reference_name(entry.reference)));
         if (verbose_frames) begin
           if (abandoned)
             $display("%0t: %s abandoned by the stream reset after %0d symbols", $realtime, label,
@@ -202,6 +251,7 @@
         void'(expected.pop_front());
         frames_dropped++;
         $display("%0t: frame %0d lost after an abort", $realtime, entry.frame);
+        report_event("lost", $sformatf("frame=%0d cause=abort", entry.frame));
         continue;
       end
       if (!sideband_matches(entry)) begin
@@ -212,11 +262,20 @@
         fail($sformatf("frame %0d symbol %0d of %0d: got %07h, model %07h", entry.frame, difference,
                        entry.length, frame_words[difference], reference_word(entry, difference)));
       end
+      report_event("mismatch", $sformatf("frame=%0d words=%0d reference=%s", entry.frame,
+                                         frame_words.size(), reference_name(entry.reference)));
+      last_closed_frame = entry.frame;
+      last_closed_reference = entry.reference;
       void'(expected.pop_front());
       return;
     end
     fail($sformatf("output frame with tuser 0x%03h and %0d symbols was not expected",
                    frame_words[0][24:16], frame_words.size()));
+  endfunction
+
+  function automatic string erasure_start();
+    if (frame_error_from < 0) return "none";
+    return $sformatf("%0d", frame_error_from);
   endfunction
 
   function automatic void reset_frame();
@@ -260,7 +319,10 @@
 
     if (frame_error_from >= 0 && user[8] !== 1'b1)
       fail($sformatf("error bit cleared at symbol %0d of an erased frame", position));
-    if (user[8] === 1'b1 && frame_error_from < 0) frame_error_from = position;
+    if (user[8] === 1'b1 && frame_error_from < 0) begin
+      report_event("erasure", output_position());
+      frame_error_from = position;
+    end
     if (user[8] === 1'b1 && data !== 16'h0000)
       fail($sformatf("erasure at symbol %0d carries data 0x%04h", position, data));
 
@@ -332,10 +394,15 @@
   // Drop the expectations that an abort left behind
   task automatic clear_expected();
     foreach (expected[k]) begin
-      if (!expected[k].may_drop && !expected[k].header_cut)
+      if (!expected[k].may_drop && !expected[k].header_cut) begin
         fail($sformatf("frame %0d never left the block", expected[k].frame));
-      else
+      end else begin
         frames_dropped++;
+        if (expected[k].header_cut)
+          report_event("lost", $sformatf("frame=%0d cause=header_cut", expected[k].frame));
+        else
+          report_event("lost", $sformatf("frame=%0d cause=abort", expected[k].frame));
+      end
     end
     expected.delete();
   endtask
