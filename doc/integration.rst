@@ -157,14 +157,21 @@ removal overall is +0.185 ns in ``shift`` at the fast corner, from the ``rst_adc
 Power-up order
 ~~~~~~~~~~~~~~
 
-.. pending: power-up order (order, its reason and what the block does when it is broken, with the
-   four-state result of the netlist)
-
 At power-up, you must assert all four resets together, start ``clk_core`` and ``clk_cfg``, and release
 ``rst_fec_n`` only after ``rst_core_n`` has been asserted for its minimum length with ``clk_core``
-running. The interface specification, section Minimum reset length, gives the reason. The four-state
-simulation of the final netlist fails the case in which ``rst_fec_n`` is released before ``rst_core_n``
-was ever asserted, and that case is listed as open in the sign-off configuration.
+running. Your reset controller must keep this order at every power-up, also when the decoder leaves its
+own reset early. Once ``rst_core_n`` has been asserted for its minimum length, you may release the
+resets in any order.
+
+If ``rst_fec_n`` is released before the core has ever been reset, the core runs from an arbitrary state
+and the decoder side sends what it writes. Frames with ``m_axis_tuser[8]`` clear, an arbitrary MODCOD
+field and arbitrary data can reach the decoder, and STATUS and the core counters read arbitrary values.
+The next ``rst_core_n`` completes any frame in progress with erasures (up to 32,399 words), and the block
+then behaves as after a correct power-up. No change inside the block can prevent this, because the
+decoder side keeps its frame through ``rst_core_n`` and cannot tell a core that was never reset from one
+that was. If your chip cannot keep the order, the decoder must ignore the stream until the core has been
+reset. The four-state simulation of the netlist shows this case as unknown outputs, and it stays listed
+as open in the sign-off configuration (interface specification, section Minimum reset length).
 
 Quiesce and clock stop
 ----------------------
@@ -280,8 +287,74 @@ The functional constraints hold these exceptions, each bounded rather than cut.
      - ``set_max_delay`` 8.333 ns, hold released. A word is read only once the synchronized write pointer
        covers it, so it has settled for two core cycles.
 
-.. pending: Liberty notes (the constraints that the chip needs in place of the exceptions that the models
-   leave out, for every asynchronous input and output and the reset pins)
+Constraints for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models and the stand-alone constraints carry the block's port budgets. The exceptions that
+end at synchronizer pins inside the block are not in the models, so the chip must constrain the ports
+that they start from. The block has no asynchronous output. Every output is launched by ``clk_fec`` or
+``clk_cfg``, and ``scan_out`` is held at 0 outside test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Ports
+     - Kind
+     - Constraint at the chip
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_adc_n``, ``rst_fec_n``
+     - Asynchronous inputs, asserted low
+     - ``set_false_path -hold`` to the port, and ``set_max_delay`` from the reset source to the port of
+       8.333 ns less the block's own path (below). Release is synchronized inside the block, so the
+       model's setup and hold arcs on these ports need not be met.
+   * - ``test_mode``, ``scan_en``, ``scan_in[*]``
+     - Static in function
+     - Tie low outside test and set case analysis 0, as the block's functional constraints do.
+       In scan shift they are timed against the 40 ns shift clock with a 10 ns budget.
+   * - ``in_valid``, ``in_i[*]``, ``in_q[*]``
+     - Synchronous to ``clk_adc``
+     - Input delay at most 4.7 ns and at least 0 ns
+   * - ``m_axis_tready``
+     - Synchronous to ``clk_fec``
+     - Input delay at most 5.0 ns and at least 0 ns
+   * - ``m_axis_tvalid``, ``m_axis_tdata[*]``, ``m_axis_tlast``, ``m_axis_tuser[*]``
+     - Synchronous to ``clk_fec``
+     - Output delay at most 5.0 ns and at least 0 ns, 20 fF load
+   * - ``s_axil_*`` inputs and outputs
+     - Synchronous to ``clk_cfg``
+     - Input and output delay at most 9.0 ns and at least 0 ns, 20 fF load on outputs
+
+Every budget counts from the clock's arrival at the block's registers (see Stand-alone constraints), with
+``sg13g2_buf_4`` driving each data input and ``sg13g2_buf_8`` each clock port. The block was closed with
+these clock uncertainties for setup: 0.25 ns on ``clk_core``, 0.5 ns on ``clk_cfg``, 0.3125 ns on
+``clk_adc`` and 0.3 ns on ``clk_fec``, and 50 ps for hold on all four.
+
+The block's own path from each reset port to its synchronizer stages, at the slow corner with the slow
+SPEF, leaves this much of the 8.333 ns bound to the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Path inside the block (ns)
+     - Left for the chip (ns)
+   * - ``rst_core_n``
+     - 0.99
+     - 7.11
+   * - ``rst_cfg_n``
+     - 0.88
+     - 7.23
+   * - ``rst_adc_n``
+     - 0.53
+     - 7.58
+   * - ``rst_fec_n``
+     - 1.30
+     - 6.80
+
+Inside the block, the paths into the first stage of every bit synchronizer and from the input FIFO
+storage into ``clk_core`` are bounded by 8.333 ns with hold released. They start and end inside the
+block, so they need nothing from the chip, but note that a flat timing of the chip must read the block's
+committed or stand-alone constraints for them to hold.
 
 Pins
 ----
@@ -378,8 +451,9 @@ The block draws nothing on TopMetal2. The chip must provide:
   TopMetal2 down to the stripes. The IR drop of the block was judged with 5 um straps at a 150 um pitch,
   the first 75 um above the south edge of the die.
 * The drop along those straps within the chip's share of the budget, for 41.1 mA per rail.
-* No signal routing on TopMetal1 over the block. The LEF obstruction covers TopMetal1 over the whole
-  outline, and your grid reaches the stripes only from TopMetal2, onto the pin shapes.
+* Any signal routing on TopMetal1 over the block only between the supply stripes, which are the block's
+  TopMetal1 pins. The LEF obstructs Metal1 to Metal5 over the whole outline and leaves TopMetal1 and
+  TopMetal2 open, so your grid reaches the stripes from TopMetal2, onto the pin shapes.
 
 SRAMs
 -----
@@ -474,15 +548,16 @@ them against each other. The views are never committed.
        fill, and the kit's density rules were not run on it.
    * - ``demod.lef``
      - none
-     - Size, signal pins on their routing layers, the VDD and VSS stripes as supply pins on TopMetal1, and
-       obstructions over the whole outline on Metal1 to TopMetal1.
+     - Size, signal pins on the die edges (Metal2 south, Metal3 west and east), the VDD and VSS stripes
+       as supply pins on TopMetal1, and obstructions over the whole outline on Metal1 to Metal5. Nothing
+       lies on TopMetal2.
    * - ``demod.v``
      - none
      - Final netlist without supply connections. The netlist with them (``9_final_power.v``) stays in
        ``build/flow/``.
    * - ``demod_slow_1p08V_125C.spef``, ``demod_typ_1p20V_25C.spef``, ``demod_fast_1p32V_m40C.spef``
      - slow, typical, fast
-     - Parasitics of the routed layout at each corner.
+     - Parasitics of the routed layout at each corner, in picofarads and ohms (see `Parasitics`_).
    * - ``demod_slow_1p08V_125C.lib``, ``demod_typ_1p20V_25C.lib``, ``demod_fast_1p32V_m40C.lib``
      - slow, typical, fast
      - Timing model of the block as one cell, from the functional constraints and that corner's
@@ -493,45 +568,163 @@ them against each other. The views are never committed.
      - Stand-alone constraints of each mode, with the clock latencies and port budgets as numbers. They
        source no file and name no library file.
 
-.. pending: SPEF and Liberty notes (corner scaling of the SPEF and where it is defined, the kit's
-   nominal extraction rules, the exceptions that the models leave out, and the timing of the routed
-   netlist with the written SPEF and Liberty against sign-off)
+The routed DEF (``9_final.def``) stays in ``build/flow/`` after ``make final``, and ``make picture``
+draws ``runs/layout.png``.
 
-The routed DEF (``9_final.def``) and the nominal SPEF (``9_final.spef``) stay in ``build/flow/`` after
-``make final``, and ``make picture`` draws ``runs/layout.png``.
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted once, nominal, with the kit's extraction rules and the via resistances of
+its technology LEF, by the extractor that the sign-off timing uses. The kit ships these rules for the
+nominal corner only: its flow configuration names them for the nominal corners alone (IHP SG13G2 PDK,
+LibreLane configuration, section OpenRCX Rules File), and they hold a single density model. The kit's
+separate minimum, nominal and maximum rule sets, made with open tools, are left out of that
+configuration and are not used here either.
+
+Each corner's SPEF is that extraction with every capacitance (to ground and coupling, and each net's
+total) multiplied by the corner's factor. Resistance is not scaled, because the sign-off timing does not
+scale it either. Every file has the customary units, ``*C_UNIT 1 PF`` and ``*R_UNIT 1 OHM``, so you can
+read it with any SPEF reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Capacitance factor
+     - Resistance factor
+     - Total capacitance (pF)
+   * - ``slow_1p08V_125C``
+     - 1.12 (maximum RC)
+     - 1
+     - 292.0
+   * - ``typ_1p20V_25C``
+     - 1
+     - 1
+     - 260.8
+   * - ``fast_1p32V_m40C``
+     - 0.88 (minimum RC)
+     - 1
+     - 229.5
+
+The factors of 1.12 and 0.88 are those of the maximum and minimum RC corners of the sign-off timing. They
+are not a figure of the kit. The kit's process specification gives the spread of the metal area
+capacitances as about 17% to 21% from target (SG13G2 Process Specification, Rev. 1.2, section 2.17
+Parasitic Capacitances, for example Metal2 to Metal3 at 54, 68 and 82 aF/um²), so the block's corners
+are narrower than the process limits. If your chip times at other RC corners, scale the typical SPEF
+with your own factors.
+
+The layout tool's own extraction was not used. With the same rules it gave 272.2 pF, 4.4% more than the
+extractor above, and about a fifth of the summed resistance, and it moved the worst shift setup slack by
+35 ps against sign-off (4 ps in ``func``). The cause of the resistance difference was not traced further.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written by the layout tool in a session that has loaded that corner's cell and
+SRAM libraries alone, with that corner's SPEF. With several corners loaded, the fast model can take the
+slow corner's clock-to-output delays and hide hold misses at the chip. The session stops if it finds any
+other library loaded. The model is written from the functional constraints without their
+``set_driving_cell`` lines, so the arcs hold no delay of the block's assumed drivers and you add your own.
+
+Note that the fast model pairs the cells at 1.32 V and -40 C with the kit's SRAM views at 1.32 V and
+-55 C. The kit ships no fast SRAM view at -40 C: its SRAM libraries are characterized at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C`` (``nom_temperature : -55``), while its
+cell library's fast corner is ``fast_1p32V_m40C`` (``nom_temperature : -40``). The SRAM paths of the
+fast model are therefore 15 C colder than the cells', which is the usual direction for a hold corner.
+
+The model leaves out the exceptions that end at synchronizer pins (see Constraints for the chip). The
+reset ports therefore carry ordinary setup and hold arcs to their domain's clock. At the slow corner the
+hold arc of ``rst_core_n`` to ``clk_core`` is about 0.29 to 1.2 ns over the model's slew range. ``test_mode``,
+``scan_en`` and ``scan_in`` have no arcs, because they are held at 0 in the functional mode, and there is
+no model of the shift mode.
+
+The view check reads each Liberty file on its own in the layout tool, as well as parsing it, and fails
+if the tool refuses it.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``demod_func.sdc`` and ``demod_shift.sdc`` are written after the committed constraints are read on ideal
-clocks, so the port delays are the plain budgets. Each clock carries the measured mean arrival as its
-latency, the fast corner's as ``-min`` and the slow corner's as ``-max``. Read them with ideal clocks, so
-that the port budgets count from the block's tree as in the committed constraints. Paths inside the
-block then see the spread between the two corners as skew, so time the inside with the committed
-constraints or the Liberty models. The shift mode takes the functional latencies, because every clock
-pin drives the same tree in both modes.
+The committed constraints count each port budget from the clock's arrival at a register of the block,
+the one nearest the mean arrival, late for the largest delays and early for the least, with the 5%
+derates applied. They look that register up with a helper of the sign-off command. ``demod_func.sdc`` and
+``demod_shift.sdc`` hold the same constraints with the port delays as plain budgets, and give each clock
+that arrival as its latency: the late arrival at the slow corner as ``-max`` and the early arrival at the
+fast corner as ``-min``. They source no file and name no library file.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Latency, fast (ns)
-     - Latency, slow (ns)
+     - Early, fast (ns)
+     - Late, typical (ns)
+     - Late, slow (ns)
    * - ``clk_core``
-     - 0.621
-     - 1.452
+     - 0.671
+     - 1.060
+     - 1.624
    * - ``clk_cfg``
-     - 0.654
-     - 1.577
+     - 0.643
+     - 1.053
+     - 1.686
    * - ``clk_adc``
-     - 0.244
-     - 0.562
+     - 0.269
+     - 0.434
+     - 0.683
    * - ``clk_fec``
-     - 0.281
-     - 0.632
+     - 0.322
+     - 0.516
+     - 0.795
 
-.. pending: views run (the latencies above are from ``make views`` on the routed layout of the RTL
-   freeze run, not from its sign-off, and are refreshed with the views)
+The arrivals are measured in each mode with that corner's views alone, and are equal in both modes.
+
+To time the block flat with its netlist and SPEF, propagate the clocks. The latencies then no longer
+apply, so count each port delay from them yourself: at the slow corner add the ``-max`` latency of the
+delay's clock to every input delay and subtract it from every output delay, and at the fast corner do the
+same with the ``-min`` latency. ``scripts/view_timing.tcl`` does exactly this. If you read the constraints
+with ideal clocks instead, paths inside the block see the spread between the two corners as skew.
+
+``make check-view-timing`` times the routed netlist (``demod.v``) in the layout tool with these
+constraints, the SPEF of each corner and the kit's cell and SRAM libraries of that corner, and compares
+the worst slacks with the sign-off run of the same DEF. It fails if worst setup at the slow corner or
+worst hold at the fast corner differs by more than 5 ps, if the sign-off report is of another DEF, or if
+a session gives no result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Views (ns)
+     - Sign-off (ns)
+     - Difference (ps)
+   * - ``func``
+     - Setup, slow
+     - 0.6276
+     - 0.6280
+     - -0.4
+   * - ``func``
+     - Hold, fast
+     - 0.0243
+     - 0.0242
+     - 0.1
+   * - ``shift``
+     - Setup, slow
+     - 22.8707
+     - 22.8683
+     - 2.4
+   * - ``shift``
+     - Hold, fast
+     - 0.0243
+     - 0.0242
+     - 0.1
+
+Setup at the fast corner and hold at the slow corner are printed but not compared. The ``-min`` latency
+is the fast corner's early arrival and the ``-max`` latency the slow corner's late one, so ports timed at
+the fast corner for setup launch 10% of the latency early (34 ps in ``func`` and 71 ps in ``shift``,
+both on paths from input ports). Hold at the slow corner agreed within 0.5 ps.
+
+With a slow SPEF whose unit was changed to ``*C_UNIT 1 FF``, the check failed as it should, with
+``func`` setup 32.6 ps and ``shift`` setup 1,260.8 ps off.
 
 View check
 ~~~~~~~~~~
@@ -541,15 +734,18 @@ View check
 * Every view is present and not empty.
 * The LEF pins and the Liberty pins of every corner equal the netlist's top ports in name and
   direction.
-* The signal pins lie on Metal2 to Metal5, and the two supply pins on TopMetal1.
-* Every Liberty file parses.
+* Every signal pin is a single shape on the die edge, on Metal2 at the south and north edges and on
+  Metal3 at the west and east edges.
+* The obstructions cover the outline on exactly Metal1 to Metal5, and nothing lies on TopMetal2.
+* Every Liberty file reads on its own in the layout tool.
+* Every SPEF has ``*C_UNIT 1 PF`` and ``*R_UNIT 1 OHM``, its total capacitance is 1.12 (slow), 1 and
+  0.88 (fast) times the typical one, and its total resistance equals the typical one.
 * The fast model's clock-to-output delay from ``clk_fec`` to ``m_axis_tvalid`` is below the slow model's.
-* The fast SPEF holds less capacitance than the slow one.
 * Each SDC creates the four clocks with a minimum and a maximum latency, and names no file.
 * The GDS has the single top cell ``demod``, with the outline of the LEF.
 
-``make test-views`` runs the check on small views in ``tests/cases/views/`` and on ten faulty copies of
-them, and every copy must fail.
+``make test-views`` runs the check on small views in ``tests/cases/views/`` and on 21 faulty copies of
+them, one for each rule and more, and every copy must fail.
 
 Stop and restart results
 ------------------------

@@ -563,8 +563,15 @@ If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared 
 and the ``clk_core`` counters keep their values.
 
 At power-up you must assert all four resets together, and release ``rst_fec_n`` only after ``rst_core_n``
-has been asserted for its minimum length. Until the core has been reset, its output FIFO pointer is
-undefined, and a decoder side released earlier can read it and start a frame of undefined length.
+has been asserted for its minimum length with ``clk_core`` running. Until its first reset the core runs
+from an arbitrary state. A decoder side released earlier completes its flush handshake with that core and
+sends whatever the core writes to the output FIFO. Frames with ``m_axis_tuser[8]`` clear can then reach
+the decoder, with any MODCOD field (reserved values included) and any data, and STATUS and the core
+counters read arbitrary values. The next ``rst_core_n`` completes the frame in progress with erasures, as
+every ``rst_core_n`` does, and the block works normally once that frame has ended. How many erasures are
+sent depends on the state in which the core powered up. No logic in the block can remove this
+dependence, because the decoder side, which keeps its frame through ``rst_core_n`` (single-domain
+resets), cannot tell a core that was never reset from one that was.
 
 Quiesce handshake
 -----------------

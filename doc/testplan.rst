@@ -132,7 +132,7 @@ Each row is one run. The sign-off command names a run after its plusargs, with c
      - 112,585
    * - ``+test=stop_restart``
      - ``stop_restart`` case. The three clocks are stopped and restarted mid-frame in all six orders,
-       with all four resets at their minimum length between orders. ``clk_core`` is stopped only after
+       with all four resets asserted together between orders (see the lengths below). ``clk_core`` is stopped only after
        QUIESCE_DONE, and QUIESCE is cleared after its restart.
      - No unknown control output, no partial frame except those cut by ``rst_fec_n``, no word of a
        stopped frame other than its own model data or an erasure with the error bit, and the first whole
@@ -256,8 +256,23 @@ the check after it.
      -
      - 47,321 of 50,000, including 43 cycles of the initial reset
 
-The run ends with 6 frames matched after the restarts, 6 frames completed with erasures and 6 frames
-abandoned by ``rst_fec_n``.
+The run ends with 6 frames matched after the restarts and 6 frames cut by ``rst_fec_n``. No frame is
+completed with erasures to its end in this run: each frame that a stop interrupts is still sending its
+erasures when the resets cut it. Letting each erasure tail finish would add about 23,000 cycles and take
+the run over 50,000, so the erasure tail to the end of a frame is checked by ``test=counters`` and
+``test=overflow`` instead. The run prints one ``EVENT`` line for each stop, restart, reset and frame end,
+from which ``make stop-restart-table`` writes the table of the integration notes.
+
+Note these limits of the run:
+
+* The resets between orders are pulses measured at 22.3 to 25.2 ns on ``rst_core_n``, 47.3 to 50.2 ns on
+  ``rst_cfg_n``, 2.0 to 11.4 ns on ``rst_adc_n`` and 1.6 to 8.7 ns on ``rst_fec_n``. Some are shorter
+  than the minimum lengths of the interface specification. Each still covers the clock edges that its
+  synchronizer needs, and the block passes, but the run does not hold each reset to exactly its minimum.
+* Every ``clk_core`` restart comes back on a falling ``clk_cfg`` edge. A restart on a rising edge is not
+  run, and no other run stops ``clk_core``.
+* The ``clk_adc`` stop never catches a symbol in transit. The input is halted just before each first
+  stop, and every order stops at symbol 421 to 423 of its frame.
 
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +310,7 @@ The last sign-off run on the current RTL gives these results for the testbench.
    * - Bench
      - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 47,321
    * - Coverage
-     - lines 99.1% (2,348 of 2,369), branches 96.9% (1,294 of 1,335), limit 90%
+     - lines 99.2% (2,350 of 2,369), branches 97.2% (1,298 of 1,335), limit 90%
    * - Mutants
      - 29 of 30 caught (limit 85%), control logic 18 of 20 (limit 70%); three survivors, below
    * - Gate-level runs
@@ -527,12 +542,16 @@ without an error. The design's assertions are switched off until the reset under
      - 0
 
 The figures are unknown samples. The final netlist gives the same figures as the placed netlist. The
-netlist fails scenario core: while ``rst_core_n`` has not yet been asserted, the unknown write pointer of
-the output FIFO reaches the read side through its synchronizers, and the framer takes an unknown word.
-``rst_core_n`` alone then flushes the pointers, but the framer is cleared only by ``rst_fec_n``, so the
-stream outputs stay unknown to the end of the run. This is why the interface specification requires
-``rst_fec_n`` to be held at power-up until ``rst_core_n`` has been asserted. The RTL passes the same
-scenario only because an ``if`` on an unknown condition takes its ``else`` branch in RTL simulation.
+netlist fails scenario core. While ``rst_core_n`` has not been asserted, the core's own flush request and
+the carrier loop's output are unknown, so the output FIFO's write pointer turns unknown after the read
+side's flush and the framer takes an unknown word. ``rst_core_n`` then clears the pointers. The framer
+takes only ``rst_fec_n``, so it keeps a frame that may be open, and its unknown end of frame holds the
+flush handshake unknown to the end of the run. The RTL passes the same scenario only because an ``if``
+on an unknown condition takes neither branch, which leaves the write pointer at 0. The netlist's result
+is the right one: the outcome depends on the state of a core that was never reset, so the interface
+specification requires ``rst_core_n`` before ``rst_fec_n`` is released at power-up, and the case stays
+listed as open. FRAMES_SENT, FRAMES_ERASED and STATUS.FEC_IDLE are unknown in this scenario too, but the
+check does not sample ``s_axil_rdata``.
 
 Failure checks
 ~~~~~~~~~~~~~~
