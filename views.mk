@@ -77,9 +77,9 @@ check-view-timing: views
 	$(PYTHON) scripts/view_timing.py --views $(VIEWS) --signoff $(VIEW_SIGNOFF) --def $(VIEW_DEF) \
 	  --layout "$(LAYOUT)" --modes $(VIEW_MODES) --tolerance-ps $(VIEW_TOLERANCE_PS) --work $(VIEWS)/timing
 
-# Pin table of the routed DEF for the integration notes
-pin-table: $(VIEWS)/pin_table.rst
-$(VIEWS)/pin_table.rst: $(VIEW_DEF) scripts/pin_table.py | $(VIEWS)/scratch
-	$(PYTHON) scripts/pin_table.py --def $(VIEW_DEF) > $@.new
-	mv $@.new $@
-	@grep -c '^   \* - ``' $@ | sed 's/^/pin table: rows /'
+# Pin table of the routed DEF, included by the integration notes
+PIN_TABLE ?= doc/pin_table.inc
+pin-table: $(VIEW_DEF) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(VIEW_DEF) > $(PIN_TABLE).new
+	mv $(PIN_TABLE).new $(PIN_TABLE)
+	@grep -c '^   \* - ``' $(PIN_TABLE) | sed 's/^/pin table: rows /'

@@ -8,11 +8,11 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-Every measured figure in these notes comes from the run recorded as Sign-off at RTL freeze in the run
-records, which rebuilt every stage from the frozen RTL (commit 62aebc8, ``TAPS`` = 4) and ran
-``make signoff`` on the result. Figures from other runs name their run.
-
-.. figure-from: RTL freeze
+Every measured figure in these notes comes from the run recorded as Closure sign-off in the run records.
+It rebuilt every stage of the frozen RTL (commit 62aebc8, ``TAPS`` = 4) from a clean checkout of commit
+d672561, which holds the input region and the flow changes that followed the sign-off at RTL freeze, ran
+``make signoff`` on the result and built the hand-off views of the same layout with ``make views
+check-views check-view-timing pin-table``. Figures from other runs name their run.
 
 Clocks
 ------
@@ -37,14 +37,14 @@ Clocks
        must keep running while ``clk_core`` is stopped.
    * - ``clk_adc``
      - 10.417
-     - West edge, y 895.86, Metal3
+     - West edge, y 569.94, Metal3
      - From the tuner front end, asynchronous to the others. It may stop at any time.
    * - ``clk_fec``
      - 10.000
-     - East edge, y 311.22, Metal3
+     - East edge, y 303.66, Metal3
      - From the decoder, asynchronous to the others. It may stop at any time.
 
-.. figure-from: RTL freeze
+The pin positions are those of the closure sign-off's routed layout (see `Pins`_).
 
 ``clk_cfg`` is specified at exactly twice the ``clk_core`` period, and every path between the two clocks
 is timed as synchronous, so you must not let their phase drift. The block builds the ``clk_cfg`` tree to
@@ -53,9 +53,10 @@ between the two pins adds directly to the difference of their trees below. No bu
 measured.
 
 The insertion delays below are from the clock pin to every sink, without derating, from
-``make check-clocks`` on the routed layout. The mean arrival at the port registers is the sign-off's,
-with derating, and is the reference from which the port budgets count (see `Port budgets`_). For
-``clk_core``, which has no data ports, it is the mean over the scan port registers of the shift mode.
+``make check-clocks`` on the routed layout of the closure sign-off. The mean arrival at the port
+registers is that sign-off's, with derating, and is the reference from which the port budgets count (see
+`Port budgets`_). For ``clk_core``, which has no data ports, it is the mean over the scan port registers
+of the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -68,43 +69,40 @@ with derating, and is the reference from which the port budgets count (see `Port
      - Mean arrival at port registers, slow, typical, fast (ns)
    * - ``clk_core``
      - 4,458
-     - 1.352 to 1.526, mean 1.436
-     - 0.608 to 0.680, mean 0.640
-     - 0.175, 0.072
-     - 1.547, 1.009, 0.706
+     - 1.472 to 1.685, mean 1.567
+     - 0.684 to 0.804, mean 0.722
+     - 0.213, 0.120
+     - 1.682, 1.097, 0.766
    * - ``clk_cfg``
      - 395
-     - 1.532 to 1.587, mean 1.572
-     - 0.646 to 0.667, mean 0.662
-     - 0.055, 0.021
-     - 1.606, 1.003, 0.677
+     - 1.759 to 1.778, mean 1.767
+     - 0.749 to 0.755, mean 0.752
+     - 0.019, 0.005
+     - 1.803, 1.127, 0.762
    * - ``clk_adc``
      - 432
-     - 0.595 to 0.626, mean 0.617
-     - 0.257 to 0.267, mean 0.263
-     - 0.031, 0.010
-     - 0.650, 0.414, 0.283
+     - 0.569 to 0.643, mean 0.609
+     - 0.246 to 0.278, mean 0.264
+     - 0.074, 0.032
+     - 0.640, 0.405, 0.275
    * - ``clk_fec``
      - 417
-     - 0.686 to 0.730, mean 0.710
-     - 0.302 to 0.319, mean 0.313
-     - 0.044, 0.017
-     - 0.757, 0.491, 0.339
+     - 0.669 to 0.735, mean 0.705
+     - 0.297 to 0.323, mean 0.309
+     - 0.066, 0.026
+     - 0.745, 0.474, 0.320
 
-.. figure-from: RTL freeze
-
-The ``clk_cfg`` mean insertion lies 0.136 ns after ``clk_core``'s at the slow corner and 0.022 ns after it
-at the fast corner, against the specification's 0.3 ns. The largest clock slew is 51.5 ps at the
-typical corner, against 150 ps.
-
-.. figure-from: RTL freeze
+In the closure sign-off the ``clk_cfg`` mean insertion lies 0.200 ns after ``clk_core``'s at the slow
+corner and 0.030 ns after it at the fast corner, against the specification's 0.3 ns. The largest clock
+slew is 65.1 ps at the typical corner, against 150 ps.
 
 Resets and power-up
 -------------------
 
 Each reset is active low, asserted asynchronously and released through the block's own two-flop
 synchronizer, so you need no synchronizer outside. A domain leaves reset on the second rising edge of its
-clock after the pin rises. The reset pins are on the south edge on Metal2.
+clock after the pin rises. The reset pins are on the south edge on Metal2, at the positions of the
+closure sign-off's pin table, and the reset flops are counted by ``make check-resets`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -116,13 +114,13 @@ clock after the pin rises. The reset pins are on the south edge on Metal2.
      - Synchronizer
      - Reset flops
    * - ``rst_core_n``
-     - 724.32
+     - 780.00
      - 3 ``clk_core`` cycles (25.0 ns)
      - running
      - ``u_core_reset``, ``u_core_crossing_reset``
      - 2,262 and 77
    * - ``rst_cfg_n``
-     - 723.36
+     - 797.28
      - 3 ``clk_cfg`` cycles (50.0 ns)
      - running
      - ``u_cfg_reset``, ``u_cfg_crossing_reset``
@@ -134,13 +132,11 @@ clock after the pin rises. The reset pins are on the south edge on Metal2.
      - ``u_adc_reset``
      - 74
    * - ``rst_fec_n``
-     - 772.32
+     - 909.60
      - 10.0 ns
      - may be stopped
      - ``u_fec_reset``
      - 261
-
-.. figure-from: RTL freeze
 
 The minimum lengths and what each reset alone does at the ports are given in the interface specification,
 sections Resets and Minimum reset length. ``rst_core_n`` and ``rst_cfg_n`` need three edges of a running
@@ -148,11 +144,10 @@ clock, because the registers that cross between ``clk_cfg`` and ``clk_core`` tak
 that is synchronized without an asynchronous clear. ``rst_adc_n`` and ``rst_fec_n`` act without a clock.
 
 Every one of the 3,024 reset flops is reached from its synchronizer with no register in between, through
-trees of fanout 8 at most (``make check-resets``). The worst recovery is +2.800 ns (``func``, slow, from
-``u_core_reset``), the worst removal in ``func`` is +0.327 ns (fast, from ``u_fec_reset``), and the worst
-removal overall is +0.185 ns in ``shift`` at the fast corner, from the ``rst_adc_n`` pin.
-
-.. figure-from: RTL freeze
+trees of fanout 8 at most (``make check-resets``). In the closure sign-off the worst recovery is
++1.838 ns (``func``, slow, from ``u_core_reset``), the worst removal in ``func`` is +0.294 ns (fast, from
+``u_core_crossing_reset``), and the worst removal overall is +0.116 ns in ``shift`` at the fast corner,
+from the ``rst_core_n`` pin into the first stage of ``u_core_reset``.
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -213,36 +208,51 @@ block's registers. Every minimum delay is 0.
      - Clock
      - Input budget (ns)
      - Output budget (ns)
-     - Port registers, skew at slow (ns)
+     - Port registers, skew at slow in the closure sign-off (ns)
    * - ``in_valid``, ``in_i``, ``in_q``
      - ``clk_adc``
      - 4.7
      -
-     - 21, 0.021
+     - 21, 0.045
    * - ``m_axis_tready`` and ``m_axis_*`` outputs
      - ``clk_fec``
      - 5.0
      - 5.0
-     - 62, 0.028
+     - 62, 0.027
    * - ``s_axil_*``
      - ``clk_cfg``
      - 9.0
      - 9.0
-     - 91, 0.010
+     - 91, 0.009
    * - Resets
      - asynchronous
      - bounded by 8.333 ns to the synchronizers
      -
      -
 
-.. figure-from: RTL freeze
+In the closure sign-off, with these budgets, the worst output setup slack is +3.773 ns
+(``m_axis_tvalid``, slow) and the worst output hold slack +0.152 ns (``m_axis_tuser[4]``, fast). The
+sign-off reports no separate input figure, so the input paths below were taken from its timing of every
+endpoint in ``func``.
 
-With these budgets the worst output setup slack is +3.611 ns (``m_axis_tuser[8]``, slow) and the worst
-output hold slack +0.161 ns (``s_axil_rdata[16]``, fast). The input paths are not reported apart from the
-rest, and the worst setup of the block, +0.628 ns, bounds them. The inputs were timed with a
-``sg13g2_buf_4`` driver, the clock pins with a ``sg13g2_buf_8`` driver and every output with a 20 fF load.
+.. list-table::
+   :header-rows: 1
 
-.. figure-from: RTL freeze
+   * - Inputs
+     - Worst setup, slow (ns)
+     - Worst hold, fast (ns)
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - +4.433 (``in_q[1]``)
+     - +0.150 (``in_i[0]``)
+   * - ``m_axis_tready``
+     - +2.451 (into the ``m_axis_tuser[4]`` register)
+     - +0.184 (into the ``m_axis_tvalid`` register)
+   * - ``s_axil_*``
+     - +4.747 (into ``u_csr.s_axil_rdata[11]``)
+     - +0.133 (into ``u_csr.write_data[17]``)
+
+The inputs were timed with a ``sg13g2_buf_4`` driver, the clock pins with a ``sg13g2_buf_8`` driver and
+every output with a 20 fF load.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -330,7 +340,10 @@ these clock uncertainties for setup: 0.25 ns on ``clk_core``, 0.5 ns on ``clk_cf
 ``clk_adc`` and 0.3 ns on ``clk_fec``, and 50 ps for hold on all four.
 
 The block's own path from each reset port to its synchronizer stages, at the slow corner with the slow
-SPEF, leaves this much of the 8.333 ns bound to the chip:
+SPEF, leaves this much of the 8.333 ns bound to the chip. The slack left for the chip is the closure
+sign-off's, on the port's worst path. The path delay was read from a timing of the hand-off views of the
+same layout with their functional constraints, whose slack on those paths agrees with the sign-off's
+within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -339,17 +352,17 @@ SPEF, leaves this much of the 8.333 ns bound to the chip:
      - Path inside the block (ns)
      - Left for the chip (ns)
    * - ``rst_core_n``
-     - 0.99
-     - 7.11
+     - 0.76, into ``u_core_crossing_reset``
+     - 7.39
    * - ``rst_cfg_n``
-     - 0.88
-     - 7.23
+     - 0.68, into ``u_cfg_crossing_reset``
+     - 7.46
    * - ``rst_adc_n``
-     - 0.53
-     - 7.58
+     - 0.94, into ``u_adc_reset``
+     - 7.18
    * - ``rst_fec_n``
-     - 1.30
-     - 6.80
+     - 1.01, into ``u_fec_reset``
+     - 7.11
 
 Inside the block, the paths into the first stage of every bit synchronizer and from the input FIFO
 storage into ``clk_core`` are bounded by 8.333 ns with hold released. They start and end inside the
@@ -359,13 +372,10 @@ committed or stand-alone constraints for them to hold.
 Pins
 ----
 
-.. pending: pin table (every pin by edge with its layer and coordinates, generated from the routed DEF)
-
 Every signal pin sits on the edge that faces the unit it connects to in the chip. Pins on the south edge
-are vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. There are 181
-signal pins, 105 inputs and 76 outputs, of which 130 are on Metal2 and 51 on Metal3.
-
-.. figure-from: RTL freeze
+are vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. The closure
+sign-off's layout has 181 signal pins, 105 inputs and 76 outputs, of which 130 are on Metal2 and 51 on
+Metal3 (view check of its hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +413,15 @@ signal pins, 105 inputs and 76 outputs, of which 130 are on Metal2 and 51 on Met
 Outside test, you must tie ``test_mode``, ``scan_en`` and ``scan_in`` low. ``scan_out`` is then held at
 0 by the AND with ``test_mode`` that ends each chain.
 
+Pin table
+~~~~~~~~~
+
+The table below gives every signal pin of the closure sign-off's routed DEF (``9_final.def``), written
+by ``scripts/pin_table.py``. The hand-off views' ``make pin-table`` writes the same table into
+``build/views/pin_table.rst``.
+
+.. include:: pin_table.inc
+
 Supplies and IR drop
 --------------------
 
@@ -412,31 +431,30 @@ x = 43.36 + 75.6 k um and VSS stripes at x = 35.36 + 75.6 k um (k = 0 to 27), fr
 SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are joined to VDD and VSS inside the block, so the
 block has one supply and one ground.
 
-The chip feeds the block where its TopMetal2 straps cross the stripes. The block was checked with straps
-5 um wide at a 150 um pitch, the first 75 um above the south edge of the die, which gives 10 straps and
-280 feed points per net. ``make feed-points`` lists the points from the routed DEF into the sign-off
-configuration. If your straps lie elsewhere, change the strap pitch and first position in
-``scripts/feed_points.py``, run ``make feed-points`` and repeat the IR drop check of sign-off.
+The chip feeds the block where its TopMetal2 straps cross the stripes. The block was checked with straps 5
+um wide at a 150 um pitch, the first 75 um above the south edge of the die, which gives 10 straps and 280
+feed points per net, as ``signoff/feed_points.toml`` lists them for the closure sign-off. ``make
+feed-points`` lists the points from the routed DEF into the sign-off configuration. If your straps lie
+elsewhere, change the strap pitch and first position in ``scripts/feed_points.py``, run ``make
+feed-points`` and repeat the IR drop check of sign-off.
 
 The specification gives the block 3% static IR drop per rail, from the feed points to the cells, as its
 share of the chip's budget. The drop along your straps, above the feed points, adds to it and is the
 chip's share.
 
-.. list-table::
+.. list-table:: Power, current and static IR drop in the closure sign-off
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the ``workload`` run, typical corner (1.20 V, 25 C)
-     - 49.32 mW, of which 2.63 mW in the SRAMs and 11.36 mW in the clock trees
+     - 49.67 mW, of which 2.63 mW in the SRAMs and 11.55 mW in the clock trees
    * - Average current, VDD and VSS alike
-     - 49.32 mW / 1.20 V = 41.1 mA, about 0.15 mA per feed point if shared evenly
+     - 49.67 mW / 1.20 V = 41.4 mA, about 0.15 mA per feed point if shared evenly over 280
    * - Block's static drop, VDD
-     - 0.083% of its 3% (0.996 mV), worst at ``rebuffer9966`` (1,396.83, 600.85)
+     - 0.066% of its 3% (0.787 mV), worst at ``_55913_`` (1,385.32, 571.18)
    * - Block's static drop, VSS
-     - 0.050% of its 3% (0.602 mV), worst at ``_52121_`` (1,574.42, 1,051.13)
-
-.. figure-from: RTL freeze
+     - 0.045% of its 3% (0.543 mV), worst at ``_37570_`` (370.05, 650.01)
 
 The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input at
 the core's full rate of 60 Msym/s against the specified 45 Msym/s. Glitch power is left out, so treat the
@@ -450,7 +468,7 @@ The block draws nothing on TopMetal2. The chip must provide:
 * Horizontal TopMetal2 straps of VDD and VSS that cross the TopMetal1 stripes, with the vias from
   TopMetal2 down to the stripes. The IR drop of the block was judged with 5 um straps at a 150 um pitch,
   the first 75 um above the south edge of the die.
-* The drop along those straps within the chip's share of the budget, for 41.1 mA per rail.
+* The drop along those straps within the chip's share of the budget, for 41.4 mA per rail.
 * Any signal routing on TopMetal1 over the block only between the supply stripes, which are the block's
   TopMetal1 pins. The LEF obstructs Metal1 to Metal5 over the whole outline and leaves TopMetal1 and
   TopMetal2 open, so your grid reaches the stripes from TopMetal2, onto the pin shapes.
@@ -512,21 +530,20 @@ from ``scan_in[k]`` to ``scan_out[k]``, and its last flop drives ``scan_out[k]``
      - ``clk_fec``
      - 397
 
-.. figure-from: RTL freeze
+The lengths are those that the floorplan check and ``make scan-sim`` traced in the closure sign-off.
 
 To shift, you hold ``test_mode`` and ``scan_en`` at 1 and drive all four clock pins from one 25 MHz scan
 clock, edge-aligned at the pins. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the
 reset pins act directly on their flops, and you must hold them high while you shift. ``scan_in`` and
 ``scan_out`` have a budget of 10 ns each against the chain's clock. One load of the longest chain takes
 883 x 40 ns = 35.3 us. The shift paths between the domains' trees were repaired for hold with a margin of
-0.2 ns, which assumes the four clock pins aligned. The skew that you may add between them was not
-measured.
+0.15 ns after the clock trees were built and again with 0.05 ns on the global routes, which assumes the
+four clock pins aligned. The skew that you may add between them was not measured.
 
-In ``shift`` the worst setup slack is +22.868 ns (slow), the worst hold slack +0.024 ns (fast) and the
-worst removal +0.185 ns (fast, ``rst_adc_n``). ``make scan-sim`` shifted through all eight chains of the
-final netlist. No test patterns were generated and no fault coverage was measured.
-
-.. figure-from: RTL freeze
+In ``shift`` the closure sign-off's worst setup slack is +22.456 ns (slow, a recovery check from
+``rst_core_n``), the worst hold slack +0.050 ns (fast, into ``header_ram`` write data) and the worst
+removal +0.116 ns (fast, ``rst_core_n``). ``make scan-sim`` shifted through all eight chains of its final
+netlist. No test patterns were generated and no fault coverage was measured.
 
 Hand-off views
 --------------
@@ -586,7 +603,7 @@ total) multiplied by the corner's factor. Resistance is not scaled, because the 
 scale it either. Every file has the customary units, ``*C_UNIT 1 PF`` and ``*R_UNIT 1 OHM``, so you can
 read it with any SPEF reader.
 
-.. list-table::
+.. list-table:: SPEF totals of the closure sign-off's views, from their view check
    :header-rows: 1
 
    * - Corner
@@ -596,15 +613,18 @@ read it with any SPEF reader.
    * - ``slow_1p08V_125C``
      - 1.12 (maximum RC)
      - 1
-     - 292.0
+     - 312.4
    * - ``typ_1p20V_25C``
      - 1
      - 1
-     - 260.8
+     - 279.0
    * - ``fast_1p32V_m40C``
      - 0.88 (minimum RC)
      - 1
-     - 229.5
+     - 245.5
+
+Each SPEF holds 45,324 nets and 7.567 Mohm of summed resistance at every corner. The sign-off's own
+parasitics of the same layout read the same totals (312.4, 279.0 and 245.5 pF).
 
 The factors of 1.12 and 0.88 are those of the maximum and minimum RC corners of the sign-off timing. They
 are not a figure of the kit. The kit's process specification gives the spread of the metal area
@@ -613,9 +633,10 @@ Parasitic Capacitances, for example Metal2 to Metal3 at 54, 68 and 82 aF/um²), 
 are narrower than the process limits. If your chip times at other RC corners, scale the typical SPEF
 with your own factors.
 
-The layout tool's own extraction was not used. With the same rules it gave 272.2 pF, 4.4% more than the
-extractor above, and about a fifth of the summed resistance, and it moved the worst shift setup slack by
-35 ps against sign-off (4 ps in ``func``). The cause of the resistance difference was not traced further.
+The layout tool's own extraction was not used. On the layout of the sign-off at RTL freeze, whose nominal
+extraction held 260.8 pF, it gave 272.2 pF with the same rules, 4.4% more than the extractor above, and
+about a fifth of the summed resistance, and it moved the worst shift setup slack by 35 ps against sign-off
+(4 ps in ``func``). The cause of the resistance difference was not traced further.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -633,8 +654,9 @@ cell library's fast corner is ``fast_1p32V_m40C`` (``nom_temperature : -40``). T
 fast model are therefore 15 C colder than the cells', which is the usual direction for a hold corner.
 
 The model leaves out the exceptions that end at synchronizer pins (see Constraints for the chip). The
-reset ports therefore carry ordinary setup and hold arcs to their domain's clock. At the slow corner the
-hold arc of ``rst_core_n`` to ``clk_core`` is about 0.29 to 1.2 ns over the model's slew range. ``test_mode``,
+reset ports therefore carry ordinary setup and hold arcs to their domain's clock. In the closure
+sign-off's slow model the hold arc of ``rst_core_n`` to ``clk_core`` is about 0.58 to 1.72 ns over the
+model's slew range. ``test_mode``,
 ``scan_en`` and ``scan_in`` have no arcs, because they are held at 0 in the functional mode, and there is
 no model of the shift mode.
 
@@ -651,7 +673,7 @@ derates applied. They look that register up with a helper of the sign-off comman
 that arrival as its latency: the late arrival at the slow corner as ``-max`` and the early arrival at the
 fast corner as ``-min``. They source no file and name no library file.
 
-.. list-table::
+.. list-table:: Latencies of the closure sign-off's stand-alone constraints
    :header-rows: 1
 
    * - Clock
@@ -659,23 +681,25 @@ fast corner as ``-min``. They source no file and name no library file.
      - Late, typical (ns)
      - Late, slow (ns)
    * - ``clk_core``
-     - 0.671
-     - 1.060
-     - 1.624
+     - 0.7282
+     - 1.1518
+     - 1.7661
    * - ``clk_cfg``
-     - 0.643
-     - 1.053
-     - 1.686
+     - 0.7242
+     - 1.1833
+     - 1.8934
    * - ``clk_adc``
-     - 0.269
-     - 0.434
-     - 0.683
+     - 0.2608
+     - 0.4247
+     - 0.6726
    * - ``clk_fec``
-     - 0.322
-     - 0.516
-     - 0.795
+     - 0.3045
+     - 0.4973
+     - 0.7822
 
-The arrivals are measured in each mode with that corner's views alone, and are equal in both modes.
+The early fast and late slow arrivals are the ``-min`` and ``-max`` latencies of ``demod_func.sdc`` and
+``demod_shift.sdc``. The late typical arrival is measured in the same way but goes into no file. The
+arrivals are measured in each mode with that corner's views alone, and are equal in both modes.
 
 To time the block flat with its netlist and SPEF, propagate the clocks. The latencies then no longer
 apply, so count each port delay from them yourself: at the slow corner add the ``-max`` latency of the
@@ -689,7 +713,7 @@ the worst slacks with the sign-off run of the same DEF. It fails if worst setup 
 worst hold at the fast corner differs by more than 5 ps, if the sign-off report is of another DEF, or if
 a session gives no result.
 
-.. list-table::
+.. list-table:: View timing of the closure sign-off's views against its sign-off timing
    :header-rows: 1
 
    * - Mode
@@ -699,31 +723,33 @@ a session gives no result.
      - Difference (ps)
    * - ``func``
      - Setup, slow
-     - 0.6276
-     - 0.6280
-     - -0.4
+     - 0.5830
+     - 0.5845
+     - -1.5
    * - ``func``
      - Hold, fast
-     - 0.0243
-     - 0.0242
-     - 0.1
+     - 0.0503
+     - 0.0500
+     - 0.3
    * - ``shift``
      - Setup, slow
-     - 22.8707
-     - 22.8683
-     - 2.4
+     - 22.4570
+     - 22.4559
+     - 1.1
    * - ``shift``
      - Hold, fast
-     - 0.0243
-     - 0.0242
-     - 0.1
+     - 0.0503
+     - 0.0500
+     - 0.3
 
 Setup at the fast corner and hold at the slow corner are printed but not compared. The ``-min`` latency
 is the fast corner's early arrival and the ``-max`` latency the slow corner's late one, so ports timed at
-the fast corner for setup launch 10% of the latency early (34 ps in ``func`` and 71 ps in ``shift``,
-both on paths from input ports). Hold at the slow corner agreed within 0.5 ps.
+the fast corner for setup launch 10% of the latency early. In the closure sign-off's views that read
+31.8 ps more setup slack than sign-off in ``func`` and 76.6 ps more in ``shift``. Hold at the slow corner
+agreed within 0.9 ps.
 
-With a slow SPEF whose unit was changed to ``*C_UNIT 1 FF``, the check failed as it should, with
+On the views of the sign-off at RTL freeze, with a slow SPEF whose unit was changed to ``*C_UNIT 1 FF``,
+the check failed as it should, with
 ``func`` setup 32.6 ps and ``shift`` setup 1,260.8 ps off.
 
 View check
@@ -752,82 +778,83 @@ Stop and restart results
 
 The testbench run ``stop_restart`` stops and restarts ``clk_adc``, ``clk_fec`` and ``clk_core`` mid-frame
 on short 32APSK frames in all six orders, with resets between orders, and compares the first whole frame
-after each restart with the reference model. In the sign-off at RTL freeze it passed in 47,321
-``clk_core`` cycles, against the specification's limit of 50,000.
+after each restart with the reference model. In the closure sign-off it passed in 47,321 ``clk_core``
+cycles, against the specification's limit of 50,000. The table below is written by ``make
+stop-restart-table`` from that run's log, and the test plan, section Stop and restart run, gives the
+run's limits. Cycle counts are ``clk_core`` cycles from the start of the run.
 
-.. figure-from: RTL freeze
+.. include:: stop_restart_table.inc
 
-.. pending: stop-restart table (one row for each order, generated from the named run with a few of its
-   log lines)
+The log lines of order 1 show the cut and the check of the next frame::
 
-.. list-table::
-   :header-rows: 1
+  EVENT order=1 cycle=1125 time_ns=10570.1 event=reset_asserted reset=rst_fec_n
+  EVENT order=1 cycle=1125 time_ns=10570.1 event=cut frame=0 words=229 erased_from=98
+  10570.1 ns: frame 0 (MODCOD 24 short) abandoned by the stream reset after 229 symbols
+  EVENT order=1 cycle=8352 time_ns=70803.7 event=matched frame=1 words=3240 reference=expected_fresh.hex
+  EVENT order=1 cycle=8352 time_ns=70804.2 event=order_end cycles=8309
 
-   * - Order
-     - Cycles
-     - Clocks stopped and restarted
-     - Resets applied
-     - Frames completed with erasures
-     - Frames cut by ``rst_fec_n``
-     - First whole frame equals the model
-   * - 1 to 6
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
-     - to come
+In every order the clock stops leave the frame in flight sending its erasures, and the resets that
+follow cut it before its last word. No frame in this run is completed with erasures to its end. That
+case is run by ``test=counters`` and ``test=overflow``.
 
 A frame that is on the stream when ``rst_fec_n`` is asserted is cut at the port: ``m_axis_tvalid`` falls
 at once, and the frame never gets the rest of its words or its ``m_axis_tlast``. The decoder is reset
-with ``rst_fec_n``, so it must discard the partial frame it holds, and the first word after the reset is
-the first word of a new frame. Every other stop or reset completes the frame in flight with erasures
-(``m_axis_tdata`` 0) and the frame error bit, so the decoder always sees whole frames.
+with ``rst_fec_n``, so it must discard every word that it has taken since the last word with
+``m_axis_tuser[0]`` set, and start the next frame at the next word with ``m_axis_tuser[0]`` set. That bit
+marks the first data symbol of a frame and no other word (interface specification, section Output
+stream), and the first word that the block sends after ``rst_fec_n`` always has it set (interface
+specification, section Frame completion). Every other stop or reset completes the frame in flight with
+erasures (``m_axis_tdata`` 0) and the frame error bit, so the decoder always sees whole frames.
 
 Block results
 -------------
 
-The sign-off command passed every check that applies to the routed block::
+In the closure sign-off the sign-off command passed every check that applies to the routed block except
+``record``, which compared the main figures with those of the sign-off at RTL freeze. The routed wire
+length had grown by 5.1% with the floorplan and flow changes, beyond the 2% that the record allows, and
+every other figure was within its tolerance. The record holds no limit of the specification. A run with
+``--record`` on the same build then renewed the recorded figures and passed::
 
-  SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Of the project's own checks, the clock, reset, utilization, floorplan and scan shift checks passed. The
-four-state simulation of the netlist fails one case, which is listed as open (see `Power-up order`_).
+Of the project's own checks, the clock, reset, utilization, floorplan and scan shift checks passed, and
+the four-state simulation of the RTL passed all five cases. The four-state simulation of the final
+netlist fails one case, which is listed as open (see `Power-up order`_), and ``make signoff`` ends with
+that failure.
 
-.. list-table::
+.. list-table:: Block results of the closure sign-off
    :header-rows: 1
 
    * - Check
      - Result
    * - Setup slack, ``func``, slow corner
-     - +0.628 ns (``pilot_ram0`` read into its capture flop)
+     - +0.584 ns (``pilot_ram3`` read into ``captured[3][16]``)
    * - Hold slack, ``func`` and ``shift``, fast corner
-     - +0.024 ns (into ``header_ram`` write data)
+     - +0.050 ns (into ``header_ram`` write data)
    * - Setup slack, ``shift``, slow corner
-     - +22.868 ns
+     - +22.456 ns (a recovery check from ``rst_core_n``)
    * - Recovery and removal, worst
-     - +0.185 ns (removal, ``shift``, fast, ``rst_adc_n``)
+     - +0.116 ns (removal, ``shift``, fast, ``rst_core_n``)
    * - Clock slew, typical corner
-     - 51.5 ps, against 150 ps
+     - 65.1 ps, against 150 ps
    * - Slew, capacitance and fanout
      - 0 pins over at every corner in both modes
    * - DRC (main rules), antennas, router markers
      - 0
    * - LVS
-     - clean, 274,685 instances, 50,623 nets and 183 ports compared
+     - clean, 272,215 instances, 51,168 nets and 183 ports compared
    * - Equivalence of the final netlist with the synthesized one
      - 68 of 68 outputs and 5,674 of 5,674 registers proved equal
    * - Cells
-     - 37,585 synthesized, 44,496 routed without fill (749,712 um2)
+     - 37,585 synthesized, 45,046 routed without fill (758,521 um2)
    * - Utilization
-     - 53.1% at synthesis, 58.9% routed
+     - 53.1% at synthesis, 59.2% routed
    * - Static IR drop
-     - VDD 0.083%, VSS 0.050%
+     - VDD 0.066%, VSS 0.045%
    * - Power, ``workload``, typical corner
-     - 49.3 mW
-
-.. figure-from: RTL freeze
+     - 49.7 mW
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
-separate run of them on the same GDS (``make signoff-drc-extra``) found no marker. The hold slack of
-+0.024 ns into ``header_ram`` write data at the fast corner is the thinnest margin of the block.
+separate run of them (``make signoff-drc-extra``) found no marker on the GDS of the sign-off at RTL
+freeze. It was not repeated on the closure sign-off's GDS. The hold slack of +0.050 ns into
+``header_ram`` write data at the fast corner is the thinnest margin of the block.

@@ -1787,6 +1787,10 @@ taken from the LEF sizes (run record Sign-off at RTL freeze).
 
 .. figure-from: RTL freeze
 
+The closure sign-off synthesizes the same RTL to the same cell area and gets the same outline. After
+clock trees, repair and routing its cells fill 59.2% of the core (45,046 cells and 758,521 um2 without
+fill, with the SRAMs), 6.2 points above the start (``make checks``, utilization check).
+
 Until the outline is frozen, each synthesis moves it. The first placement, with ``TAPS`` at 8, had
 670,377 um2 of cells and a core of 2,174.40 x 1,447.74 um (run record First placement). To freeze the
 outline at RTL freeze, you pass the cell area of that synthesis as ``FLOOR_CELL_AREA``, and the floorplan
@@ -1938,7 +1942,8 @@ Pins
 ~~~~
 
 Vertical pins are on Metal2 and horizontal pins on Metal3. Signals route on Metal1 to Metal5, with global
-routing from Metal2 up. Ranges are along the edge from the die origin.
+routing from Metal2 up. Ranges are along the edge from the die origin, and the placed ranges are those of
+the closure sign-off's routed layout (integration notes, section Pins).
 
 .. list-table::
    :header-rows: 1
@@ -1959,7 +1964,7 @@ routing from Metal2 up. Ranges are along the edge from the die origin.
    * - ``clk_fec``, ``m_axis_*``
      - East
      - the output channel, 234.89 to 434.70
-     - 284.34 to 381.78
+     - 284.34 to 382.62
    * - ``s_axil_*``
      - South
      - 30 um from the core corner to 30% of the width (45.36 to 648.82)
@@ -1967,7 +1972,7 @@ routing from Metal2 up. Ranges are along the edge from the die origin.
    * - Resets
      - South
      - 30% to 50% of the width (648.82 to 1,071.12)
-     - 649.44 to 772.32
+     - 649.44 to 909.60
    * - ``test_mode``, ``scan_en``, ``scan_*``
      - South
      - 50% of the width to 40 um short of the SRAM columns (1,071.12 to 1,401.04)
@@ -1996,11 +2001,13 @@ own beside the pin, a copy of its clock's nearest leaf buffer on the net one lev
 Every path between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so their mean insertions must lie
 within 0.3 ns of each other. The ``clk_cfg`` tree is built at its own depth, and ``sg13g2_buf_4`` delay
 buffers are then added at its port, one at a time, until it is no longer early by more than 0.06 ns. The
-flow stops if the estimate is more than 0.15 ns late, because routing moves ``clk_cfg`` about 0.1 ns
-later. ``clk_adc`` and ``clk_fec`` have trees of their own from their edge pins.
+flow stops if the estimate is more than 0.15 ns late, because routing moves ``clk_cfg`` later. In the
+closure sign-off the clock tree stage estimated the ``clk_cfg`` mean 0.008 ns after ``clk_core``'s, and
+the routed layout has it 0.200 ns after at the slow corner. ``clk_adc`` and ``clk_fec`` have trees of
+their own from their edge pins.
 
 The figures below are from ``make check-clocks`` on the routed layout of the frozen RTL, without
-derating (run record Sign-off at RTL freeze). The corner pin is 2,111.52 + 1,406.16 = 3,518 um Manhattan from the far corner of the core.
+derating (run record Closure sign-off). The corner pin is 2,111.52 + 1,406.16 = 3,518 um Manhattan from the far corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -2012,31 +2019,31 @@ derating (run record Sign-off at RTL freeze). The corner pin is 2,111.52 + 1,406
      - Limits (ns)
    * - ``clk_core``
      - 4,458
-     - 1.352 to 1.526, mean 1.436
-     - 0.175, 0.072
+     - 1.472 to 1.685, mean 1.567
+     - 0.213, 0.120
      - insertion 2.7, skew 0.6
    * - ``clk_cfg``
      - 395
-     - 1.532 to 1.587, mean 1.572
-     - 0.055, 0.021
+     - 1.759 to 1.778, mean 1.767
+     - 0.019, 0.005
      - skew 0.5, mean within 0.3 of ``clk_core``
    * - ``clk_adc``
      - 432
-     - 0.595 to 0.626
-     - 0.031, 0.010
+     - 0.569 to 0.643
+     - 0.074, 0.032
      - skew 0.5
    * - ``clk_fec``
      - 417
-     - 0.686 to 0.730
-     - 0.044, 0.017
+     - 0.669 to 0.735
+     - 0.066, 0.026
      - skew 0.5
 
-.. figure-from: RTL freeze
-
-The ``clk_cfg`` mean lies 0.136 ns after the ``clk_core`` mean at the slow corner and 0.022 ns after it at
-the fast corner. A first trunk of four buffers, with the clock gates as ordinary quadrant sinks, reached
-2.98 ns of insertion and 1.38 ns of skew, because the trees behind the gates ended a level deeper than the
-rest (run record Clock trunk from the corner pin).
+In the closure sign-off the ``clk_cfg`` mean lies 0.200 ns after the ``clk_core`` mean at the slow corner
+and 0.030 ns after it at the fast corner. In the sign-off at RTL freeze, before the ``header_ram`` move
+and the second shift hold repair, it lay 0.136 ns and 0.022 ns after it, with a ``clk_core`` skew of 0.175
+ns at the slow corner. A first trunk of four buffers, with the clock gates as ordinary quadrant sinks,
+reached 2.98 ns of insertion and 1.38 ns of skew, because the trees behind the gates ended a level deeper
+than the rest (run record Clock trunk from the corner pin).
 
 Reset trees
 ~~~~~~~~~~~
@@ -2046,7 +2053,7 @@ and its reset net is buffered again from there with a fanout of at most 8. For t
 ``clk_core`` that takes four levels, since 8^4 = 4,096. The copies synchronized on both edges that clear
 the registers read across the ``clk_cfg`` and ``clk_core`` boundary have trees of their own.
 
-.. list-table::
+.. list-table:: Reset synchronizers as the clock tree stage of the closure sign-off placed them
    :header-rows: 1
 
    * - Synchronizer
@@ -2056,32 +2063,32 @@ the registers read across the ``clk_cfg`` and ``clk_core`` boundary have trees o
    * - ``u_core_reset``
      - ``clk_core``
      - 2,262
-     - 812.0, 549.3
+     - 797.5, 567.1
    * - ``u_core_crossing_reset``
      - ``clk_core``
      - 77
-     - 683.3, 167.2
+     - 667.0, 154.6
    * - ``u_cfg_reset``
      - ``clk_cfg``
      - 276
-     - 678.5, 145.1
+     - 638.4, 128.3
    * - ``u_cfg_crossing_reset``
      - ``clk_cfg``
      - 74
-     - 608.8, 204.1
+     - 536.2, 162.1
    * - ``u_adc_reset``
      - ``clk_adc``
      - 74
-     - 341.4, 275.4
+     - 156.8, 514.4
    * - ``u_fec_reset``
      - ``clk_fec``
      - 261
-     - 1,588.7, 305.5
+     - 1,581.2, 293.6
 
 Recovery and removal from each synchronizer are timed in its own clock, so release reaches every reset
 flop of a domain in the cycle after the synchronizer. ``make check-resets`` traces the final netlist and
 passes when each of the 3,024 reset flops is reached from its synchronizer with no register in between.
-The largest fanout of the 636 reset tree nets is 8.
+In the closure sign-off the largest fanout of the 720 reset tree nets is 8.
 
 Power grid
 ~~~~~~~~~~
@@ -2142,4 +2149,5 @@ Five ``clk_core`` chains bring the longest chain to 883 flops, so one load takes
 the 25 MHz shift clock. In ``shift`` every clock port carries that clock, so the paths between the
 domains' trees, including those into the synchronizer first stages that ``func`` releases, are timed for
 hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
-0.2 ns.
+0.15 ns, after the clock trees are built. Routing moves the ``clk_cfg`` tree later than the placement
+estimate foresees, so a second repair on the global routes adds a margin of 0.05 ns (run record Input path).

@@ -93,7 +93,8 @@ Runs
 ~~~~
 
 Each row is one run. The sign-off command names a run after its plusargs, with commas for the spaces
-(``test=modcod,rate=45``). The cycle counts are those of a passing run at ``+period_ns=8.333``.
+(``test=modcod,rate=45``). The cycle counts are those of a passing run at ``+period_ns=8.333``, as
+the closure sign-off's bench check ran them.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,7 @@ After orders 2, 4 and 6 the case starts at its first line, and its first frame i
 ``expected_cont.hex``. After orders 1, 3 and 5 it starts at frame 1, 3 or 5, and that frame is compared
 with ``expected_fresh.hex``. Order 1 stops the clocks in the first frame after the initial reset, so that
 six whole frames are checked after the six restarts. Each count runs from the check before the order to
-the check after it.
+the check after it. The counts and the reset lengths below are from the run in the closure sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +301,10 @@ The build takes about 75 s on one thread. The twelve runs then take 10.4 s toget
 Results
 ~~~~~~~
 
-The last sign-off run on the current RTL gives these results for the testbench.
+The closure sign-off (run record Closure sign-off, a clean checkout of commit d672561 on the frozen RTL)
+gives these results for the testbench. They equal those of the sign-off at RTL freeze.
 
-.. list-table::
+.. list-table:: Testbench results of the closure sign-off
    :header-rows: 1
 
    * - Check
@@ -320,7 +322,7 @@ The last sign-off run on the current RTL gives these results for the testbench.
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the sign-off draw change no behaviour at the ports, so no run can catch them.
+Three mutants of the sign-off draw, the same in the closure sign-off, change no behaviour at the ports, so no run can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +443,7 @@ each ``scan_out`` is compared with the bit that entered its chain exactly the tr
 chain passes when every compared bit matches and none is unknown. The cells, the clock gates included,
 are simulated with the kit's models, and the SRAMs with the kit's behavioural models.
 
-.. list-table::
+.. list-table:: Scan shift simulation of the closure sign-off's final netlist
    :header-rows: 1
 
    * - Chain
@@ -481,8 +483,10 @@ are simulated with the kit's models, and the SRAMs with the kit's behavioural mo
      - 0
      - pass
 
-All 5,572 scan flops of the placed netlist are in the chains, and the final netlist gives the same
-lengths and results.
+The table gives the closure sign-off's ``make signoff``, which traced and shifted the final netlist
+(``build/flow/9_final.v``). All 5,572 scan flops are in the chains, and the floorplan check of the same
+run stitched the same lengths, each chain on one clock with no inverting hop. The placed netlist, which ``make scan-sim``
+takes when run alone, was not simulated in that run.
 
 Four-state simulation
 ---------------------
@@ -513,7 +517,7 @@ cycles after the last release. The checked outputs are ``m_axis_tvalid``, ``m_ax
 and ``rresp``, and ``scan_out``. A scenario passes when no sample is unknown and the simulator exits
 without an error. The design's assertions are switched off until the reset under test has been released.
 
-.. list-table::
+.. list-table:: Four-state simulation in the closure sign-off
    :header-rows: 1
 
    * - Run and outputs
@@ -528,21 +532,23 @@ without an error. The design's assertions are switched off until the reset under
      - 0
      - 0
      - 0
-   * - Placed netlist, ``m_axis_*``
+   * - Final netlist, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
      - 0
      - 771
      - 0
      - 0
      - 0
-   * - Placed netlist, other outputs
+   * - Final netlist, other outputs
      - 0
      - 0
      - 0
      - 0
      - 0
 
-The figures are unknown samples. The final netlist gives the same figures as the placed netlist. The
-netlist fails scenario core. While ``rst_core_n`` has not been asserted, the core's own flush request and
+The figures are unknown samples of each output, from the ``make xcheck`` and ``make xcheck-netlist``
+steps of the closure sign-off's ``make signoff``, which runs the netlist check on the final netlist. They
+equal those of the sign-off at RTL freeze. The placed netlist, which ``make xcheck-netlist`` takes when
+run alone, was not simulated in the closure sign-off. The netlist fails scenario core. While ``rst_core_n`` has not been asserted, the core's own flush request and
 the carrier loop's output are unknown, so the output FIFO's write pointer turns unknown after the read
 side's flush and the framer takes an unknown word. ``rst_core_n`` then clears the pointers. The framer
 takes only ``rst_fec_n``, so it keeps a frame that may be open, and its unknown end of frame holds the
@@ -667,7 +673,8 @@ Open items
    * - Item
      - Figure
    * - Four-state simulation of the placed and final netlists, scenario core
-     - ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 771 samples. Listed in
+     - ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 771 samples (final netlist
+       of the closure sign-off). Listed in
        ``signoff/pending`` as ``xcheck_netlist_core_alone``.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of

@@ -28,6 +28,15 @@ Shift margin 0.15     routed_flow          4 taps   sign-off, FAIL          0.65
 Clock trunk, second   clock_trunk,         4 taps   sign-off, PASS          0.628  0    0.024, shift 0.024  0         0           749,712
                       routed_flow
 RTL freeze            rtl_freeze_signoff   4 taps   make signoff, PASS      0.628  0    0.024, shift 0.024  0         0           749,712
+Input region          input_path           4 taps   sign-off slack, FAIL    0.492  0    -0.006 (shift)      0         0 router    749,717
+                                                    (shift hold)
+Modes at global       closure_signoff      4 taps   sign-off slack, PASS    0.436  0    0.002 (shift)       0         not run     not run
+route
+Shift hold on         closure_signoff      4 taps   sign-off slack, PASS    0.506  0    0.013, shift 0.013  0         not run     not run
+global routes
+Corner wire RC        closure_signoff      4 taps   sign-off slack, PASS    0.584  0    0.050, shift 0.050  0         not run     not run
+Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.584  0    0.050, shift 0.050  0         0           758,521
+                                                    (record only)
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off and is

@@ -80,27 +80,31 @@ y 574.56 to 711.53 to y 294.84 to 431.81. Pins, ``in_fifo``, ``frame_sync`` and 
 now follow one another down the west edge. The correlator history of ``frame_sync`` (267 registers) still lies
 south of the header buffer, where it has room.
 
-Slack in ns. "Before" is the sign-off at RTL freeze, "after" this run. Placement figures are at the slow corner
-with ideal clocks and wires estimated from placement, sign-off figures on extracted parasitics.
+Slack in ns. "Before" is the sign-off at RTL freeze, "after" this run, and "closure" the closure sign-off
+(run record Closure sign-off), which holds this run's floorplan and the two flow changes below. Placement
+figures are at the slow corner with ideal clocks and wires estimated from placement, sign-off figures on
+extracted parasitics. The closure figures were read from the sign-off's timing of every endpoint, and
+its placement was not timed apart.
 
-===========================================================  ==========  ==========
-Figure                                                       Before      After
-===========================================================  ==========  ==========
-Worst ``in_*`` setup, placement                              4.472       4.605
-Worst ``in_*`` hold, placement                               0.276       0.450
-Worst ``clk_adc`` setup, placement                           4.472       4.268
-Worst ``in_*`` setup, sign-off, func slow                    4.321       4.478
-Worst ``in_*`` hold, sign-off, func fast                     0.131       0.102
-Worst ``clk_adc`` setup, sign-off, func slow                 4.321       3.150
-Removal on ``rst_adc_n``, shift fast                         0.185       0.319
-Recovery on the ``clk_adc`` reset, func slow                 6.042       7.170
-Setup on the ``pilot_ram`` reads, func slow                  0.628       0.643
-Hold into ``header_ram`` write data, func fast               0.024       0.077
-Worst setup, func slow                                       0.628       0.492
-Worst hold, func fast                                        0.024       0.026
-Worst hold, shift fast                                       0.024       -0.006
-Sign-off items run                                           all pass    slack fails
-===========================================================  ==========  ==========
+===========================================================  ========  ===========  ==================
+Figure                                                       Before    After        Closure
+===========================================================  ========  ===========  ==================
+Worst ``in_*`` setup, placement                              4.472     4.605        not timed
+Worst ``in_*`` hold, placement                               0.276     0.450        not timed
+Worst ``clk_adc`` setup, placement                           4.472     4.268        not timed
+Worst ``in_*`` setup, sign-off, func slow                    4.321     4.478        4.433
+Worst ``in_*`` hold, sign-off, func fast                     0.131     0.102        0.150
+Worst ``clk_adc`` setup, sign-off, func slow                 4.321     3.150        2.702
+Removal on ``rst_adc_n``, shift fast                         0.185     0.319        0.320
+Recovery on the ``clk_adc`` reset, func slow                 6.042     7.170        7.182
+Setup on the ``pilot_ram`` reads, func slow                  0.628     0.643        0.584
+Hold into ``header_ram`` write data, func fast               0.024     0.077        0.050
+Worst setup, func slow                                       0.628     0.492        0.584
+Worst hold, func fast                                        0.024     0.026        0.050
+Worst hold, shift fast                                       0.024     -0.006       0.050
+Worst removal, shift fast                                    0.185     0.113        0.116
+Sign-off items run                                           all pass  slack fails  all but ``record``
+===========================================================  ========  ===========  ==================
 
 After the move the worst ``clk_adc`` path is the write flush request into the FIFO's storage enables
 (``u_in_fifo.u_write_flush.request`` to ``storage[11][1]``), with 3.15 ns to spare on a 10.417 ns clock. The
@@ -108,6 +112,67 @@ worst setup path of the block is now inside ``carrier_loop`` (``s0_q[0]`` to ``e
 the equalizer (``y_i[0]`` to ``hold_distance[1]``, 0.496 ns). Both met with more than 0.8 ns at placement, so
 they lose their margin in the clock tree steps, and the cause was not found in this run. The worst hold at the
 fast corner is now on the ``out_ram0`` write data (0.026 ns).
+
+Closure
+-------
+
+Two flow changes followed this run, and the closure sign-off rebuilt every stage with them from a clean
+checkout of commit d672561.
+
+The shift hold miss came from the ``clk_cfg`` tree, which ends later after routing than the shift hold
+repair after the clock trees foresaw. ``flow/route_shift_hold.tcl`` repairs shift hold a second time on
+the global routes, with a margin of 0.05 ns, where the wires are known. ``flow/wire_rc.tcl`` scales the
+wire capacitance of every estimate in the flow to the sign-off corners, 1.12 at the slow corner and 0.88
+at the fast one, with the resistance kept. From the nominal values alone the flow's fast-corner hold read
+about 37 ps better than sign-off at an SRAM data pin, so the repairs stopped short.
+
+======================================  ============  ============  ================
+Sign-off run                            Setup, slow   Hold, fast    Result
+======================================  ============  ============  ================
+This run                                0.492         -0.0057       FAIL, shift hold
+Second shift hold repair only           0.506         +0.013        slack met      
+Both changes (closure sign-off)         0.584         +0.050        all pass but
+                                                                    ``record``
+======================================  ============  ============  ================
+
+Some lines of the closure sign-off's flow and report::
+
+  route shift hold: before repair 0.065 ns
+  route shift hold: after repair 0.097 ns, setup 21.515 ns
+  setup/func/slow_1p08V_125C pass 0.58446 ns (at least 0), u_pilot_phase.pilot_ram3.u_macro/B_DOUT[16] to u_pilot_phase.captured[3][16]$_DFF_P_/D
+  removal/shift/fast_1p32V_m40C pass 0.11638 ns (at least 0), rst_core_n to u_core_reset.sync_stage1$_DFF_PN0_/RESET_B
+  hold/shift/fast_1p32V_m40C pass 0.050036 ns (at least 0), u_frame_sync.take_q[4]$_DFFE_PP_/Q to u_frame_sync.header_ram.u_macro/A_DIN[4]
+
+Against the sign-off at RTL freeze the closure sign-off lost 44 ps of setup (0.628 to 0.584 ns). The worst
+path is now the ``pilot_ram3`` read into ``captured[3][16]``. The read clock pin of ``pilot_ram3``
+gets its buffer as a copy of the nearest ``clk_core`` leaf, which is now a leaf of the southeast tap 299 um
+away (a northeast leaf 180 um away at RTL freeze). The pin takes its edge at 1.927 ns at the slow corner,
+0.312 ns after the capture flop on the northeast tap, so the macro's 6.93 ns read leaves 0.584 ns. It is
+also the latest ``clk_core`` sink at the fast corner, where the ``clk_core`` skew grew from 0.072 to
+0.120 ns.
+
+The worst removal fell from +0.185 ns (``rst_adc_n``) to +0.116 ns, in ``shift`` at the fast corner, from
+``rst_core_n`` into the first stage of ``u_core_reset``. The pin moved from x 724.32 to x 780.00 um and the
+synchronizer from (812.0, 549.3) to (797.5, 567.1) um, so the distance between them barely changed. The
+buffers between them did:
+
+======================================  ============================================  ==============
+Layout                                  Cells from the pin to ``sync_stage1``          Removal (ns)
+======================================  ============================================  ==============
+Sign-off at RTL freeze                  ``buf_1``, five ``buf_2``                     0.270
+Second shift hold repair only           ``dlygate4sd3_1``, ``buf_8``, ``buf_2``,      0.408
+                                        ``buf_4``
+Closure sign-off                        ``buf_8``, ``buf_4``, ``buf_16``              0.116
+======================================  ============================================  ==============
+
+The reset arrives 0.173 ns after the pin, while the synchronizer's clock comes 0.072 ns after the port
+register that the input delay counts from. Neither shift hold repair added delay to the path. Which step
+of the flow chose the stronger buffers was not traced, but the change came with the scaled wire
+capacitance, since the layout with the second repair alone still had a delay cell on it.
+
+The worst ``clk_adc`` path is still the write flush request into the input FIFO storage
+(``storage[14][2]``), with 2.702 ns to spare in the closure sign-off against 3.150 ns in this run. The
+input ports themselves kept their margin (4.433 ns setup, 0.150 ns hold).
 
 Failed and not checked
 ----------------------
@@ -120,6 +185,8 @@ Failed and not checked
   layout is not signed off.
 * Only the slack, electrical, clocks, placement, routing and antenna items of the sign-off were run. DRC, LVS,
   IR drop, power, the benches and the project's own checks other than the floorplan check were not run.
+* The ``rst_core_n`` removal of the closure sign-off, +0.116 ns, is now the second thinnest margin of the
+  block after the +0.050 ns hold into ``header_ram`` write data.
 * The figures above are from one placement seed. In trial layouts, with the header buffer at 40% and at 20% of
   the core height and before the read-flop step was added, the region held the FIFO at its pins over three
   seeds. Only the first seed of the final scripts was placed and routed.
