@@ -97,6 +97,20 @@ Check                       Result
 ``make check-view-timing``  the views time the netlist within 1.5 ps of the sign-off
 ==========================  ==========================================================
 
+Weaknesses found
+----------------
+
+* The SRAM clock pins get a leaf buffer copied from the nearest register leaf whose parent net has room.
+  For ``pilot_ram3`` that leaf is 296 um (``A_CLK``) and 299 um (``B_CLK``) away, on the southeast tap,
+  so the read port is clocked 0.312 ns after its capture flops, and that read is the worst setup path.
+  Choosing the leaf by the tap of the capture flops rather than by distance would win setup back. It was
+  not changed, because the path meets timing by 0.584 ns.
+* The reset tree from ``u_core_reset`` holds about 30 buffers in series after repair, and the recovery
+  margin fell from +2.800 to +1.838 ns.
+* The path from ``rst_adc_n`` to its synchronizer grew from 0.53 to 0.94 ns, because ``u_adc_reset`` now
+  sits in the input region. The chip keeps 7.18 ns of the 8.333 ns bound on that reset (integration
+  notes, section Constraints for the chip).
+
 Not checked
 -----------
 
