@@ -779,7 +779,7 @@ Stop and restart results
 The testbench run ``stop_restart`` stops and restarts ``clk_adc``, ``clk_fec`` and ``clk_core`` mid-frame
 on short 32APSK frames in all six orders, with resets between orders, and compares the first whole frame
 after each restart with the reference model. In the closure sign-off it passed in 47,321 ``clk_core``
-cycles, against the specification's limit of 50,000. The table below is written by ``make
+cycles, under the specification's goal of at most 49,999. The table below is written by ``make
 stop-restart-table`` from that run's log, and the test plan, section Stop and restart run, gives the
 run's limits. Cycle counts are ``clk_core`` cycles from the start of the run.
 
