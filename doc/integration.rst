@@ -626,8 +626,11 @@ read it with any SPEF reader.
 Each SPEF holds 45,324 nets and 7.567 Mohm of summed resistance at every corner. The sign-off's own
 parasitics of the same layout read the same totals (312.4, 279.0 and 245.5 pF).
 
-The factors of 1.12 and 0.88 are those of the maximum and minimum RC corners of the sign-off timing. They
-are not a figure of the kit. The kit's process specification gives the spread of the metal area
+The factors of 1.12 and 0.88 are those of the maximum and minimum RC corners of the sign-off timing,
+which the sign-off command's documentation defines (its help on timing, item corners and parasitics, about
+11% from nominal for this kit) and which its corners check states for this layout ("IHP_rcx_patterns.rules
+is nominal only: max and min RC are its capacitance times 1.12 and 0.88"). They are not a figure of the
+kit. The kit's process specification gives the spread of the metal area
 capacitances as about 17% to 21% from target (SG13G2 Process Specification, Rev. 1.2, section 2.17
 Parasitic Capacitances, for example Metal2 to Metal3 at 54, 68 and 82 aF/um²), so the block's corners
 are narrower than the process limits. If your chip times at other RC corners, scale the typical SPEF
@@ -635,8 +638,8 @@ with your own factors.
 
 The layout tool's own extraction was not used. On the layout of the sign-off at RTL freeze, whose nominal
 extraction held 260.8 pF, it gave 272.2 pF with the same rules, 4.4% more than the extractor above, and
-about a fifth of the summed resistance, and it moved the worst shift setup slack by 35 ps against sign-off
-(4 ps in ``func``). The cause of the resistance difference was not traced further.
+it moved the worst shift setup slack by 35 ps against sign-off (4 ps in ``func``). The cause of the
+difference was not traced further.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -855,6 +858,7 @@ that failure.
      - 49.7 mW
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
-separate run of them (``make signoff-drc-extra``) found no marker on the GDS of the sign-off at RTL
-freeze. It was not repeated on the closure sign-off's GDS. The hold slack of +0.050 ns into
+separate run of them (``make signoff-drc-extra``, 862 rules) found no marker on the closure sign-off's
+GDS. The density rules were not run, because the block has no metal fill, so the chip's fill must meet
+them. The hold slack of +0.050 ns into
 ``header_ram`` write data at the fast corner is the thinnest margin of the block.

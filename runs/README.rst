@@ -37,6 +37,8 @@ global routes
 Corner wire RC        closure_signoff      4 taps   sign-off slack, PASS    0.584  0    0.050, shift 0.050  0         not run     not run
 Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.584  0    0.050, shift 0.050  0         0           758,521
                                                     (record only)
+Release 1.0           release_1_0          4 taps   signoff --release,      0.584  0    0.050, shift 0.050  0         0, extra    758,521
+                                                    PASS                                                          rules 0
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off and is
