@@ -1879,7 +1879,7 @@ same stretch of the edge. Every cell of ``in_fifo`` and every register on ``clk_
 in it, and no other cell. They fill 37% of it. Without it, timing-driven placement put the input FIFO
 either beside its pins or 500 um south of them, whichever way small changes to the netlist tipped it,
 because ``header_ram`` at two fifths of the core height closed the west side into a pocket too small for
-both ``in_fifo`` and ``frame_sync`` (run record Input path along the data flow). ``header_ram`` now sits at
+both ``in_fifo`` and ``frame_sync`` (run record Input path). ``header_ram`` now sits at
 a fifth of the core height, so the side above it opens onto the centre, and the 198 SRAM read flops are
 put back beside the DOUT pins of their macro after global placement.
 

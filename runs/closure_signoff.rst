@@ -3,7 +3,7 @@ Closure sign-off
 
 This run rebuilt every stage from a clean checkout of commit d672561 with ``build/`` empty and ran
 ``make signoff`` on the result. It is the first whole sign-off after the input logic was given its own
-placement region beside its pins (run record Input path along the data flow), the wire capacitance of
+placement region beside its pins (run record Input path), the wire capacitance of
 the flow was scaled to the sign-off corners, and the shift hold repair was repeated on the global routes.
 The RTL is the frozen one (commit 62aebc8, ``TAPS`` = 4), and the flow pins four threads in every stage.
 
@@ -69,8 +69,8 @@ Runs that led here
 ------------------
 
 The first routed layout with the input region failed shift hold by 5.7 ps, from
-``u_out_fifo.read_idle`` into ``u_fec_idle_sync.sync_stage1`` (run record Input path along the data
-flow). The shift paths were repaired only on the placement estimate after the clock tree, and routing
+``u_out_fifo.read_idle`` into ``u_fec_idle_sync.sync_stage1`` (run record Input
+path). The shift paths were repaired only on the placement estimate after the clock tree, and routing
 ends the clk_cfg tree later against the others. A first try read both modes' constraints into the global
 route session, so that its repair would mend both. The session's reports showed the functional paths
 only, the repair did not reach that path, and sign-off gave +0.002 ns on it, so the change was dropped. A stage of
