@@ -54,9 +54,11 @@ $(STAMPS)/floorplan.sha: FORCE
 $(STAMPS)/scan_swap.sha: FORCE
 	$(call content_stamp,flow/scan_swap.tcl $(FLOW_COMMON))
 $(STAMPS)/global_place.sha: FORCE
-	$(call content_stamp,flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call content_stamp,flow/global_place.tcl flow/reset_roots.tcl $(FLOW_COMMON) $(FUNC_SDC))
 $(STAMPS)/scan_stitch.sha: FORCE
 	$(call content_stamp,flow/scan_stitch.tcl $(FLOW_COMMON))
+$(STAMPS)/reset_tree.sha: FORCE
+	$(call content_stamp,flow/reset_tree.tcl flow/reset_roots.tcl $(FLOW_COMMON))
 $(STAMPS)/detail_place.sha: FORCE
 	$(call content_stamp,flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
 $(STAMPS)/report_placed.sha: FORCE
@@ -117,7 +119,12 @@ $(BUILD)/4_scan_stitch.odb: $(BUILD)/3_global_place.odb $(STAMPS)/scan_stitch.sh
 	$(LAYOUT) flow/scan_stitch.tcl > $(BUILD)/scan_stitch.log 2>&1 || { tail -20 $(BUILD)/scan_stitch.log; exit 1; }
 	@grep '^scan stitch:' $(BUILD)/scan_stitch.log
 
-$(PLACED_DEF): $(BUILD)/4_scan_stitch.odb $(STAMPS)/detail_place.sha
+# Reset trees, built by placement from each synchronizer
+$(BUILD)/4_reset_tree.odb: $(BUILD)/4_scan_stitch.odb $(STAMPS)/reset_tree.sha
+	$(LAYOUT) flow/reset_tree.tcl > $(BUILD)/reset_tree.log 2>&1 || { tail -20 $(BUILD)/reset_tree.log; exit 1; }
+	@grep '^reset tree:' $(BUILD)/reset_tree.log
+
+$(PLACED_DEF): $(BUILD)/4_reset_tree.odb $(STAMPS)/detail_place.sha
 	$(LAYOUT) flow/detail_place.tcl > $(BUILD)/detail_place.log 2>&1 || { tail -20 $(BUILD)/detail_place.log; exit 1; }
 	@grep '^detailed placement:' $(BUILD)/detail_place.log
 

@@ -40,47 +40,6 @@ proc is_register {inst} {
   return [string match {sg13g2_*df*} [[$inst getMaster] getName]]
 }
 
-# Place each reset synchronizer at the centroid of its flops
-# The synchronizer drives its domain's reset tree through the test mode
-# multiplexer. Both stages and the multiplexer move together, and the
-# tree below is buffered again from there.
-foreach stage [get_cells -hierarchical *_reset.sync_stage2*] {
-  set name [get_full_name $stage]
-  set prefix [string range $name 0 [expr {[string first .sync_stage2 $name] - 1}]]
-  set clear_pins {}
-  foreach pin [get_fanout -from [get_pins $name/Q] -endpoints_only] {
-    if {[string match */RESET_B [get_full_name $pin]]} {
-      lappend clear_pins $pin
-    }
-  }
-  if {[llength $clear_pins] == 0} {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $clear_pins {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set count [llength $clear_pins]
-  set centre_x [expr {round($sum_x / $count)}]
-  set centre_y [expr {round($sum_y / $count)}]
-  set movers [list [$block findInst $name] [$block findInst [get_full_name [get_cells $prefix.sync_stage1*]]]]
-  foreach iterm [[[[$block findInst $name] findITerm Q] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      lappend movers [$iterm getInst]
-    }
-  }
-  foreach inst [lsort -unique $movers] {
-    $inst setLocation $centre_x $centre_y
-  }
-  puts [format "clock tree: %s drives %d reset flops, placed at %.1f %.1f" \
-    $prefix $count [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
-}
-detailed_placement
-
 # Take the SRAM clock pins off their nets
 # The tree builder would give the macros a tree of their own that arrives
 # about 0.4 ns before the registers. Each pin joins a leaf of the register

@@ -1,7 +1,7 @@
 # Design repair and detailed placement
 
 source flow/libraries.tcl
-read_db $flow_out/4_scan_stitch.odb
+read_db $flow_out/4_reset_tree.odb
 read_sdc constraints/demod_func.sdc
 source flow/wire_rc.tcl
 

@@ -46,6 +46,14 @@ foreach macro [$block getInsts] {
   }
 }
 
+# Keep the reset trees' roots from repair
+# The placer's timing repair would buffer each root net as chains of small
+# buffers. The trees are built by their own stage after placement.
+source flow/reset_roots.tcl
+foreach root [reset_roots] {
+  set_dont_touch [get_nets [[lindex $root 4] getName]]
+}
+
 # Spread the cells
 # A density of 0.6 leaves each region at most 60% full, so that the clock
 # tree and repair still find room near their loads.

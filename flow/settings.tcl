@@ -22,6 +22,15 @@ set scan_cell sg13g2_sdfrbp_1
 set scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set scan_core_chains 5
 
+# Reset trees
+# Buffers by level from the flops up. The root drives at most 8 buffers
+# spread over its whole domain. A leaf takes flops within 60 um (Manhattan)
+# of its first flop, about twice the mean spacing of the core's reset flops.
+set reset_tree_fanout 8
+set reset_tree_leaf_radius 60.0
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set reset_tree_root_buffer sg13g2_buf_16
+
 # Clock tree
 set trunk_buffer sg13g2_buf_16
 set branch_delay_cell sg13g2_buf_4
