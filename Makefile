@@ -191,6 +191,18 @@ check-clocks: $(FINAL_DEF)
 	  > $(BUILD)/check_clocks.log 2>&1 || { grep '^check clocks' $(BUILD)/check_clocks.log; tail -3 $(BUILD)/check_clocks.log; exit 1; }
 	@grep '^check clocks:' $(BUILD)/check_clocks.log
 
+# SRAM clock arrivals against their capture and launch flops, on the routed
+# DEF with a sign-off run's parasitics, or on any saved stage with
+# MACRO_CLOCKS_PARASITICS empty, which times it on placement estimates
+MACRO_CLOCKS_LAYOUT ?= $(FINAL_DEF)
+MACRO_CLOCKS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+.PHONY: macro-clocks
+macro-clocks:
+	MACRO_CLOCKS_LAYOUT=$(MACRO_CLOCKS_LAYOUT) MACRO_CLOCKS_PARASITICS=$(MACRO_CLOCKS_PARASITICS) \
+	  $(LAYOUT) scripts/macro_clocks.tcl > $(BUILD)/macro_clocks.log 2>&1 \
+	  || { tail -3 $(BUILD)/macro_clocks.log; exit 1; }
+	@sed -n '/^macro clocks: /,$$p' $(BUILD)/macro_clocks.log
+
 check-resets: $(FINAL_DEF)
 	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY)
 

@@ -140,75 +140,193 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_siz
   -buf_list $cts_buffers -root_buf $cts_root_buffer -no_tree_balance
 
 # Give each SRAM clock pin a leaf buffer of its own
-# The new buffer copies the leaf buffer of its clock nearest to the pin and
-# hangs on the same net one level up, if that net has fewer than 8 loads.
-# The pin then sees the leaves' depth through a short wire, since the nearest
-# register leaves are often full or hundreds of microns away.
-set candidates {}
-set parent_loads {}
+# A port that is read joins the branch of most of its capture flops, since
+# the reads have the least setup slack of the block, and a port that is only
+# written joins the branch of most of its launch flops. The buffer is placed
+# beside the pin and hangs on the net with room nearest to it among that
+# branch's nets at the depth of those flops' leaf parents. Branches with
+# equal votes compete on distance. A leaf of the next quadrant can lie
+# nearer, but the read then shares its clock path with the flops only down
+# to the half tap, and loses a tenth of a nanosecond or more to skew.
+set quadrant_tap_names [lmap quadrant [dict keys $tap_nets] { string cat clk_core_tap_ $quadrant }]
+
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $depth]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver getName] in $::quadrant_tap_names || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+      return [list [$driver getName] $depth]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_parent {register} {
+  set leaf [[$register findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index the nets that drive register leaves
+set parents {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} {
     continue
   }
-  set leaf [[$inst findITerm CLK] getNet]
-  if {$leaf eq "NULL"} {
+  set parent [leaf_parent $inst]
+  if {$parent eq "" || [dict exists $parents [$parent getName]]} {
     continue
   }
-  foreach iterm [$leaf getITerms] {
+  set loads 0
+  set points {}
+  set master ""
+  foreach iterm [$parent getITerms] {
+    lappend points [centre [$iterm getInst]]
     if {![$iterm isOutputSignal]} {
-      continue
+      incr loads
+      set master [[$iterm getInst] getMaster]
     }
-    set buffer [$iterm getInst]
-    if {![string match {sg13g2_buf_*} [[$buffer getMaster] getName]] || [dict exists $candidates [$buffer getName]]} {
-      continue
-    }
-    set parent [[$buffer findITerm A] getNet]
-    set loads 0
-    foreach load [$parent getITerms] {
-      if {![$load isOutputSignal]} {
-        incr loads
-      }
-    }
-    dict set parent_loads [$parent getName] $loads
-    lassign [$buffer getLocation] x y
-    dict set candidates [$buffer getName] [list $parent [clock_root $parent] [$buffer getMaster] $x $y]
   }
+  lassign [clock_branch $parent] branch depth
+  dict set parents [$parent getName] [dict create net $parent root [clock_root $parent] \
+    branch $branch depth $depth loads $loads points $points master $master]
 }
+
+set fanout_limit 8
 set index 0
 foreach entry $sram_clocks {
   lassign $entry inst pin port
+  set side [string index $pin 0]
+  set macro [$inst getName]
+
+  # Find the flops that capture the port's read data and drive its inputs
+  set outputs {}
+  set inputs {}
+  foreach macro_pin [get_pins $macro/${side}_*] {
+    set direction [get_property $macro_pin direction]
+    if {$direction eq "output"} {
+      lappend outputs $macro_pin
+    } elseif {$direction eq "input" && [get_full_name $macro_pin] ne "$macro/$pin"} {
+      lappend inputs $macro_pin
+    }
+  }
+  set flops {}
+  foreach {role pins} [list capture [get_fanout -from $outputs -endpoints_only -flat] \
+                            launch [get_fanin -to $inputs -startpoints_only -flat]] {
+    foreach flop_pin $pins {
+      set cell [get_cells -quiet -of_objects $flop_pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set flop [$block findInst [get_full_name $cell]]
+      if {$flop eq "NULL" || ![is_register $flop] || [dict exists $flops [$flop getName]]} {
+        continue
+      }
+      set parent [leaf_parent $flop]
+      if {$parent eq "" || [dict get $parents [$parent getName] root] ne $port} {
+        continue
+      }
+      dict set flops [$flop getName] [list $flop $role [$parent getName]]
+    }
+  }
+  if {[dict size $flops] == 0} {
+    error "clock tree: no flop of $port captures from or launches into $macro/$pin"
+  }
+
+  # Let the capture flops vote where the port is read, else the launch flops
+  set role launch
+  dict for {name flop} $flops {
+    if {[lindex $flop 1] eq "capture"} {
+      set role capture
+    }
+  }
+  set votes {}
+  set depths {}
+  dict for {name flop} $flops {
+    lassign $flop flop flop_role parent
+    if {$flop_role eq $role} {
+      set branch [dict get $parents $parent branch]
+      dict incr votes $branch
+      dict incr depths [list $branch [dict get $parents $parent depth]]
+    }
+  }
+
+  # Take the leading branches, each at the depth of most of its voters' leaf parents
+  set most [tcl::mathfunc::max {*}[dict values $votes]]
+  set levels {}
+  foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $depths] {
+    lassign $key branch depth
+    if {[dict get $votes $branch] == $most && ![dict exists $levels $branch]} {
+      dict set levels $branch $depth
+    }
+  }
+
+  # Pick the net of those branches and depths with room nearest to the pin
   set iterm [$inst findITerm $pin]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 1e18
-  dict for {name candidate} $candidates {
-    lassign $candidate parent root master x y
-    if {$root ne $port || [dict get $parent_loads [$parent getName]] >= 8} {
+  dict for {name parent} $parents {
+    set branch [dict get $parent branch]
+    if {![dict exists $levels $branch] || [dict get $parent depth] != [dict get $levels $branch]
+        || [dict get $parent loads] >= $fanout_limit} {
       continue
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $name
-      set best_distance $distance
+    foreach point [dict get $parent points] {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
-    error "clock tree: no net of $port has room for a buffer to [$inst getName]/$pin"
+    error "clock tree: no net of [join [dict keys $levels] { or }] has room for a buffer to $macro/$pin"
   }
-  lassign [dict get $candidates $best] parent root master x y
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+
+  # Insert the buffer beside the pin
+  set parent [dict get $parents $best]
+  set buffer [odb::dbInst_create $block [dict get $parent master] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [dict get $parent net]
   [$buffer findITerm X] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  dict incr parent_loads [$parent getName]
-  puts [format "clock tree: %s/%s on its own buffer beside %s of %s, %.0f um away" \
-    [$inst getName] $pin $best $port [expr {$best_distance / double($dbu)}]]
+  dict set parents $best loads [expr {[dict get $parent loads] + 1}]
+  set branch [dict get $parent branch]
+  puts [format "clock tree: %s/%s joins %s on %s at depth %d, with %d of %d %s flops, %.0f um away" \
+    $macro $pin $best $branch [dict get $parent depth] [dict get $votes $branch] \
+    [tcl::mathop::+ {*}[dict values $votes]] $role [expr {$best_distance / double($dbu)}]]
   incr index
 }
 detailed_placement
