@@ -183,8 +183,8 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
-.PHONY: checks check-clocks check-resets check-utilization feed-points signoff signoff-drc-extra
-checks: check-clocks check-resets check-utilization
+.PHONY: checks check-clocks check-resets check-reset-trees test-reset-trees check-utilization feed-points signoff signoff-drc-extra
+checks: check-clocks check-resets check-reset-trees check-utilization
 
 check-clocks: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef $(LAYOUT) scripts/check_clocks.tcl \
@@ -205,6 +205,20 @@ macro-clocks:
 
 check-resets: $(FINAL_DEF)
 	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY)
+
+# Reset tree depth and release timing, by default of this build's routed layout
+RESET_TREE_DEF ?= $(FINAL_DEF)
+RESET_TREE_SPEF ?= $(BUILD)/9_final.spef
+RESET_TREE_LOG ?= $(BUILD)/check_reset_trees.log
+check-reset-trees: $(RESET_TREE_DEF)
+	@mkdir -p $(dir $(RESET_TREE_LOG))
+	CHECK_DEF=$(RESET_TREE_DEF) CHECK_SPEF=$(RESET_TREE_SPEF) $(LAYOUT) scripts/check_reset_trees.tcl \
+	  > $(RESET_TREE_LOG) 2>&1 || { grep '^check reset trees' $(RESET_TREE_LOG); tail -3 $(RESET_TREE_LOG); exit 1; }
+	@grep '^check reset trees:' $(RESET_TREE_LOG)
+	@grep -q '^check reset trees: passed' $(RESET_TREE_LOG)
+
+test-reset-trees:
+	$(PYTHON) tests/reset_trees/test_check_reset_trees.py --work build/reset_trees/test --layout "$(LAYOUT)"
 
 check-utilization: $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py --lef $(LAYOUT_LEFS) --netlist $(NETLIST) \

@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -44,3 +44,7 @@ ci-dft: ci-flow
 # Check of the hand-off views, on its own bad inputs
 ci-views:
 	$(MAKE) --no-print-directory test-views
+
+# Reset tree check, on its own bad inputs
+ci-checks:
+	$(MAKE) --no-print-directory test-reset-trees

@@ -1995,8 +1995,15 @@ latest one.
 
 The SRAM clock pins are taken off their nets before the trees are built. Left on them, the macros got a
 branch of their own that arrived 0.37 ns before the registers, which costs that much setup on every write
-and as much hold on every read. After the trees are built, each SRAM clock pin gets a leaf buffer of its
-own beside the pin, a copy of its clock's nearest leaf buffer on the net one level above it.
+and as much hold on every read. After the trees are built, each SRAM clock pin gets a buffer of its own
+beside the pin, on the branch of the flops it works with. A port that is read joins the branch (quadrant
+tap, clock gate or clock port) of most of the flops that capture its DOUT, since the reads have the least
+setup slack of the block, and a port that is only written joins the branch of most of the flops that
+launch into it. The buffer copies the leaf buffer of that branch, at the depth of those flops' leaf parents,
+and hangs on the net with room nearest to the pin. A leaf of the next quadrant can lie nearer, but the read
+then shares its clock path with its flops only down to the half tap and loses 0.1 ns or more to skew, as
+``pilot_ram3`` did in release 1.0. ``make macro-clocks`` reports each SRAM clock pin's arrival against its
+capture and launch flops.
 
 Every path between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so their mean insertions must lie
 within 0.3 ns of each other. The ``clk_cfg`` tree is built at its own depth, and ``sg13g2_buf_4`` delay
@@ -2048,47 +2055,123 @@ than the rest (run record Clock trunk from the corner pin).
 Reset trees
 ~~~~~~~~~~~
 
-Each reset synchronizer is moved, with its test mode multiplexer, to the centroid of the flops it clears,
-and its reset net is buffered again from there with a fanout of at most 8. For the 2,262 flops of
-``clk_core`` that takes four levels, since 8^4 = 4,096. The copies synchronized on both edges that clear
-the registers read across the ``clk_cfg`` and ``clk_core`` boundary have trees of their own.
+Each reset synchronizer drives its domain's flops through its test mode multiplexer and a tree of its own,
+which the reset tree stage of the flow (``flow/reset_tree.tcl``) builds after global placement. The
+synchronizer's two stages and the multiplexer are placed at the centroid of the flops they clear. The flops
+are grouped by placement, each group holding at most 8 flops within 60 um of its first one, and a buffer is
+placed at the centre of each group. The buffers are grouped again by 8, level by level, until one root
+buffer is left beside the multiplexer. Drive strength follows the level: ``sg13g2_buf_2`` at the flops,
+then ``sg13g2_buf_4`` and ``sg13g2_buf_8``, and ``sg13g2_buf_16`` at the root. The tree's nets and buffers
+are kept from the later repair passes, so that they can neither rebuffer it nor size it down. Timing-driven
+placement would otherwise buffer each root net as chains of small buffers, as in release 1.0, whose core
+tree held flops at 25 different depths. The copies synchronized on both edges that clear the registers read
+across the ``clk_cfg`` and ``clk_core`` boundary have trees of their own. The two stages of each
+synchronizer are cleared from the reset pin directly and belong to no tree.
 
-.. list-table:: Reset synchronizers as the clock tree stage of the closure sign-off placed them
+Each buffer level multiplies the reach of a tree by 8, so a domain of N reset flops needs ceil(log8 N)
+levels, counted as the buffers between the multiplexer and a flop's RESET_B pin. For the 2,262 flops of
+``u_core_reset`` that is four levels, since 8^3 = 512 < 2,262 <= 8^4 = 4,096, and the other domains, of 74
+to 276 flops, need three. The flops of a domain may lie at two depths at most.
+
+No delay stage is needed at the roots. In scan shift the release is timed from the reset port, whose input
+delay starts at the mean arrival of the domain's clock. A flop's removal then needs the path from the port
+to its RESET_B pin to take no less than its clock's lead over the mean (under 0.07 ns at the fast corner),
+plus the 0.05 ns of hold uncertainty, less the removal time of the flop (-0.07 ns for ``sg13g2_sdfrbp_1``),
+which is under 0.1 ns in all. The port buffer, the multiplexer and the levels take more than 0.5 ns at the
+fast corner.
+
+The release of ``u_core_reset`` must reach its last flop no more than 2.2 ns after the latest ``clk_core``
+insertion at those flops, at the slow corner with the constraints' derating. That is the second stage's
+clock to output (0.38 ns), the multiplexer (0.24 ns) and 0.40 ns for each of the four levels. A release this
+late still leaves more than 5 ns of recovery slack in the 8.333 ns cycle.
+
+.. list-table:: Reset trees of the release 1.1 sign-off
    :header-rows: 1
 
    * - Synchronizer
      - Clock
      - Reset flops
+     - Levels
+     - Buffers
      - Placed at (um)
    * - ``u_core_reset``
      - ``clk_core``
      - 2,262
-     - 797.5, 567.1
+     - 4
+     - 390
+     - 792.2, 563.6
    * - ``u_core_crossing_reset``
      - ``clk_core``
      - 77
-     - 667.0, 154.6
+     - 3
+     - 15
+     - 670.6, 160.5
    * - ``u_cfg_reset``
      - ``clk_cfg``
      - 276
-     - 638.4, 128.3
+     - 3
+     - 44
+     - 636.6, 142.2
    * - ``u_cfg_crossing_reset``
      - ``clk_cfg``
      - 74
-     - 536.2, 162.1
+     - 3
+     - 16
+     - 542.2, 159.2
    * - ``u_adc_reset``
      - ``clk_adc``
      - 74
-     - 156.8, 514.4
+     - 3
+     - 13
+     - 150.8, 512.4
    * - ``u_fec_reset``
      - ``clk_fec``
      - 261
-     - 1,581.2, 293.6
+     - 3
+     - 43
+     - 1,597.9, 310.3
 
-Recovery and removal from each synchronizer are timed in its own clock, so release reaches every reset
-flop of a domain in the cycle after the synchronizer. ``make check-resets`` traces the final netlist and
-passes when each of the 3,024 reset flops is reached from its synchronizer with no register in between.
-In the closure sign-off the largest fanout of the 720 reset tree nets is 8.
+``u_core_reset`` also drives one logic gate, which its tree reaches at the flops' depth.
+
+Two checks of the routed layout hold the trees to these targets. ``make check-resets`` traces the final
+netlist and passes when each of the 3,024 reset flops is reached from its synchronizer with no register in
+between and no reset net has a fanout above 8. ``make check-reset-trees`` reads the routed DEF and the
+flow's SPEF into the layout tool with the functional constraints and walks each tree down from its
+multiplexer. Both are part of ``make checks``. To check another layout, you set ``RESET_TREE_DEF`` and
+``RESET_TREE_SPEF``.
+
+.. list-table:: Results of ``make check-reset-trees``
+   :header-rows: 1
+
+   * - Result
+     - How it is taken
+   * - Reset flops
+     - The RESET_B pins that the walk reaches through buffers, delay cells and inverters
+   * - Levels
+     - The buffers, delay cells and inverters between the multiplexer output and a flop's RESET_B pin,
+       with the number of flops at each level
+   * - Delay stages
+     - The buffers after the multiplexer that are each the only load of the net before them, less the
+       root buffer that ends such a chain
+   * - Buffers
+     - The tree's buffers by master, and the buffers between the second stage and the multiplexer
+   * - Release
+     - The earliest and latest rising arrival at RESET_B from the domain's clock, with the propagated
+       clock latency and the constraints' derating, at the slow and fast corners
+   * - Insertion
+     - The earliest and latest arrival of the domain's clock at the clock pins of the same flops, taken
+       the same way
+   * - Recovery and removal
+     - The worst slack of the domain's flops at both corners, for information
+
+The check fails when the flops of a domain lie at more than two depths, when a tree is deeper than
+ceil(log8 N) levels, or when the release of ``u_core_reset`` misses its margin. It also fails when it
+cannot find or read what it needs: a synchronizer, its clock or its multiplexer, an arrival, or a line of
+an arrival report. Every RESET_B pin that is neither tied high nor a synchronizer stage must be reached
+from exactly one tree, without inversion. ``make test-reset-trees`` runs the check on a small netlist with
+the six synchronizers and on spoiled copies of it, one fault at a time. On the routed layout of release 1.0
+the check fails on every domain, with 13 faults: the core tree holds flops at levels 5 to 29, and its
+release reaches the last flop 5.725 ns after the latest ``clk_core`` insertion.
 
 Power grid
 ~~~~~~~~~~
