@@ -253,12 +253,16 @@ stop-restart-table:
 	$(PYTHON) scripts/stop_restart_table.py '$(STOP_RESTART_LOG)' --out $(STOP_RESTART_TABLE) \
 	  --source "make stop-restart-table"
 
-# The table script must refuse a log that was cut short
+# The table script must refuse a log that was cut short, and one in which
+# rst_fec_n cut a frame on the stream
 test-stop-restart-table:
 	@mkdir -p build/stop_restart
 	head -n 120 '$(STOP_RESTART_LOG)' > build/stop_restart/truncated.log
 	! $(PYTHON) scripts/stop_restart_table.py build/stop_restart/truncated.log \
 	  --out build/stop_restart/truncated.inc
+	sed '0,/event=lost frame=\([0-9]*\) cause=abort/s//event=cut frame=\1 words=229 erased_from=none/' \
+	  '$(STOP_RESTART_LOG)' > build/stop_restart/cut.log
+	! $(PYTHON) scripts/stop_restart_table.py build/stop_restart/cut.log --out build/stop_restart/cut.inc
 	$(PYTHON) scripts/stop_restart_table.py '$(STOP_RESTART_LOG)' --out build/stop_restart/table.inc
 
 # The kit's extra DRC rules on the same GDS, which the sign-off configuration

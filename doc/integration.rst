@@ -188,7 +188,7 @@ specification, section Control registers.
 stop longer than 32 ``clk_core`` cycles sets ADC_CLOCK_STOPPED and completes the frame in flight with
 erasures. A ``clk_fec`` stop stalls the stream, and the output FIFO absorbs 1,023 words before it cuts a
 frame. The full rules are in the interface specification, section Clock stop. No partial frame leaves the
-block, except the frame that ``rst_fec_n`` cuts (see `Stop and restart results`_).
+block, except the frame that ``rst_fec_n`` cuts (see `When to assert rst_fec_n`_).
 
 Port budgets
 ------------
@@ -780,34 +780,45 @@ Stop and restart results
 ------------------------
 
 The testbench run ``stop_restart`` stops and restarts ``clk_adc``, ``clk_fec`` and ``clk_core`` mid-frame
-on short 32APSK frames in all six orders, with resets between orders, and compares the first whole frame
-after each restart with the reference model. In the closure sign-off it passed in 47,321 ``clk_core``
-cycles, under the specification's goal of at most 49,999. The table below is written by ``make
-stop-restart-table`` from that run's log, and the test plan, section Stop and restart run, gives the
-run's limits. Cycle counts are ``clk_core`` cycles from the start of the run.
+on short 32APSK frames in all six orders, with every reset held for exactly its minimum length between
+orders, and compares the first whole frame after each restart with the reference model. In the release
+1.1 sign-off it passed in 45,437 ``clk_core`` cycles, under the specification's goal of at most 49,999.
+Every frame that started on the stream ended at its full length with ``m_axis_tlast``, and no frame was
+cut by ``rst_fec_n``. The table below is written by ``make stop-restart-table`` from that run's log, and
+the test plan, section Stop and restart run, gives how each stop point was chosen. Cycle counts are
+``clk_core`` cycles from the start of the run.
 
 .. include:: stop_restart_table.inc
 
-The log lines of order 1 show the cut and the check of the next frame::
+In order 5, ``clk_core`` is stopped while frame 1 is on the stream. The decoder side completes the frame
+with erasures from word 82 to its last word while ``clk_core`` stands, and the next frame after the
+restart matches the model::
 
-  EVENT order=1 cycle=1125 time_ns=10570.1 event=reset_asserted reset=rst_fec_n
-  EVENT order=1 cycle=1125 time_ns=10570.1 event=cut frame=0 words=229 erased_from=98
-  10570.1 ns: frame 0 (MODCOD 24 short) abandoned by the stream reset after 229 symbols
-  EVENT order=1 cycle=8352 time_ns=70803.7 event=matched frame=1 words=3240 reference=expected_fresh.hex
-  EVENT order=1 cycle=8352 time_ns=70804.2 event=order_end cycles=8309
+  EVENT order=5 cycle=30563 time_ns=259555.1 event=stop clock=clk_core last_edge_ns=259554.1 input_frame=1 input_symbol=421 output_frame=1 output_words=83
+  EVENT order=5 cycle=30563 time_ns=291122.3 event=erased frame=1 words=3240 erased_from=82
+  EVENT order=5 cycle=30563 time_ns=292340.1 event=restart clock=clk_core stopped_ns=32786.0 phase_shift_ns=0.000 cfg_edge=rising input_frame=1 input_symbol=421 output_frame=none output_words=0
+  EVENT order=5 cycle=37947 time_ns=353877.4 event=matched frame=5 words=3240 reference=expected_fresh.hex
 
-In every order the clock stops leave the frame in flight sending its erasures, and the resets that
-follow cut it before its last word. No frame in this run is completed with erasures to its end. That
-case is run by ``test=counters`` and ``test=overflow``.
+In the other orders the clocks stop while the next frame is still inside the block, and that frame leaves
+nothing.
+
+When to assert rst_fec_n
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A frame that is on the stream when ``rst_fec_n`` is asserted is cut at the port: ``m_axis_tvalid`` falls
-at once, and the frame never gets the rest of its words or its ``m_axis_tlast``. The decoder is reset
-with ``rst_fec_n``, so it must discard every word that it has taken since the last word with
+at once, and the frame never gets the rest of its words or its ``m_axis_tlast`` (interface
+specification, section Frame completion). Every other stop or reset completes the frame in flight with
+erasures (``m_axis_tdata`` 0) and the frame error bit, so you must assert ``rst_fec_n`` only
+
+* while the stream is between frames, that is after the decoder has taken a word with ``m_axis_tlast``
+  and before it takes the next word, or
+* together with the decoder's own reset, so that the decoder discards the frame it was taking.
+
+In the second case the decoder must discard every word that it has taken since the last word with
 ``m_axis_tuser[0]`` set, and start the next frame at the next word with ``m_axis_tuser[0]`` set. That bit
 marks the first data symbol of a frame and no other word (interface specification, section Output
-stream), and the first word that the block sends after ``rst_fec_n`` always has it set (interface
-specification, section Frame completion). Every other stop or reset completes the frame in flight with
-erasures (``m_axis_tdata`` 0) and the frame error bit, so the decoder always sees whole frames.
+stream), and the first word that the block sends after ``rst_fec_n`` always has it set. The testbench
+runs ``resets`` and ``reset_sweep`` assert ``rst_fec_n`` while frames leave and check this behaviour.
 
 Block results
 -------------

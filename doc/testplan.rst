@@ -133,13 +133,16 @@ the closure sign-off's bench check ran them.
      - 112,585
    * - ``+test=stop_restart``
      - ``stop_restart`` case. The three clocks are stopped and restarted mid-frame in all six orders,
-       with all four resets asserted together between orders (see the lengths below). ``clk_core`` is stopped only after
-       QUIESCE_DONE, and QUIESCE is cleared after its restart.
-     - No unknown control output, no partial frame except those cut by ``rst_fec_n``, no word of a
-       stopped frame other than its own model data or an erasure with the error bit, and the first whole
-       frame after every restart against the model. Prints ``FIGURE stop_restart_cycles`` and fails at
-       50,000.
-     - 47,321
+       with the four resets between orders held for exactly their minimum lengths, together after
+       orders 1, 3 and 5 and one at a time after orders 2, 4 and 6. ``clk_core`` is stopped only after
+       QUIESCE_DONE, restarts on a rising ``clk_cfg`` edge in orders 1, 3 and 5 and on a falling one in
+       orders 2, 4 and 6, and QUIESCE is cleared after its restart.
+     - No unknown control output and no partial frame: every frame that starts on the stream ends at its
+       full length with ``m_axis_tlast``, and the run fails if ``rst_fec_n`` cuts one. No word of a stopped
+       frame other than its own model data or an erasure with the error bit, the frame on the stream in
+       order 5 completed with erasures, and the first whole frame after every restart against the model.
+       Prints ``FIGURE stop_restart_cycles`` and fails at 50,000.
+     - 45,437
    * - ``+test=resets``
      - ``stop_restart`` case at full rate with 20% random drops of ``m_axis_tready``. ``rst_core_n``
        alone at output symbols 1, 1,000 and 3,239
@@ -220,60 +223,97 @@ use it to time a write against the decode.
 Stop and restart run
 ~~~~~~~~~~~~~~~~~~~~
 
-Each order stops the three clocks, 24 ``clk_cfg`` cycles apart, once 64 words of the current frame have
-left. It restarts them in the same order and spacing, waits 64 cycles, asserts all four resets at their
-minimum length, waits 16 ``clk_cfg`` cycles for the FIFO flushes to close, and sends the case again.
-After orders 2, 4 and 6 the case starts at its first line, and its first frame is compared with
-``expected_cont.hex``. After orders 1, 3 and 5 it starts at frame 1, 3 or 5, and that frame is compared
-with ``expected_fresh.hex``. Order 1 stops the clocks in the first frame after the initial reset, so that
-six whole frames are checked after the six restarts. Each count runs from the check before the order to
-the check after it. The counts and the reset lengths below are from the run in the closure sign-off.
+Each order stops the three clocks one after another, 24 ``clk_cfg`` cycles apart, restarts them in the
+same order and spacing, resets every domain, waits 16 ``clk_cfg`` cycles for the FIFO flushes to close,
+and sends the case again. After orders 2, 4 and 6 the case starts at its first line, and its first frame
+is compared with ``expected_cont.hex``. After orders 1, 3 and 5 it starts at frame 1, 3 or 5, and that
+frame is compared with ``expected_fresh.hex``. Each count runs from the check before the order to the
+check after it.
+
+Where an order stops decides what the decoder sees, so each stop point is chosen as follows.
+
+* Orders 2, 3, 4 and 6 stop the input as soon as the compared frame has left the block whole. The next
+  frame is then about 270 symbols into the input, with its header taken and its first data symbols in
+  the header delay line, about 90 symbols before the first of them reaches the output FIFO. The stop
+  aborts that frame inside the block, and it leaves nothing. Order 1 has no frame before and stops 200
+  symbols into the first frame.
+* Order 5 waits until 64 words of the next frame have left, then stops ``clk_core`` through the quiesce
+  handshake while the frame is on the stream. The decoder side completes the frame with erasures to its
+  ``m_axis_tlast`` while ``clk_core`` stands, so the 3,158-word erasure tail costs no ``clk_core``
+  cycles. The run fails unless that frame ends completed with erasures, and fails if a frame of any other
+  order reaches the stream before its clocks stop.
+* Orders 1 and 2 start with ``clk_adc``, which is stopped just after an edge that took a symbol, with
+  the feed halted before it drives the next one. The last ``clk_adc`` cycle so writes a word into the
+  input FIFO that the core has not yet seen (interface specification, section Simultaneous requests). The
+  other orders halt the input first.
+* The resets are held for exactly 25.0, 50.0, 10.4 and 10.0 ns (``rst_core_n``, ``rst_cfg_n``,
+  ``rst_adc_n``, ``rst_fec_n``), each from 2 ns after a ``clk_core`` edge, and no shorter pulse occurs in
+  the run. The power-up reset is held from time 0 and released after the same lengths, so it lasts 2 ns
+  longer. ``rst_fec_n`` is asserted only while the stream is between frames.
 
 .. list-table::
    :header-rows: 1
 
    * - Order
      - Clocks stopped, then restarted, in turn
+     - Stop
+     - ``clk_core`` restart
+     - Resets
      - ``clk_core`` cycles
    * - 1
      - ``clk_adc``, ``clk_fec``, ``clk_core``
-     - 8,309 (from the initial reset)
+     - Input symbol 199 of frame 0, a symbol in transit
+     - rising ``clk_cfg`` edge
+     - together
+     - 7,796 (from the power-up reset)
    * - 2
      - ``clk_adc``, ``clk_core``, ``clk_fec``
-     - 7,786
+     - Input symbol 268 of frame 2, a symbol in transit
+     - falling
+     - one at a time
+     - 7,488
    * - 3
      - ``clk_fec``, ``clk_adc``, ``clk_core``
-     - 7,788
+     - Input symbol 268 of frame 1
+     - rising
+     - together
+     - 7,403
    * - 4
      - ``clk_fec``, ``clk_core``, ``clk_adc``
-     - 7,798
+     - Input symbol 268 of frame 4
+     - falling
+     - one at a time
+     - 7,486
    * - 5
      - ``clk_core``, ``clk_adc``, ``clk_fec``
-     - 7,798
+     - Frame 1 on the stream at word 83, completed with erasures
+     - rising
+     - together
+     - 7,734
    * - 6
      - ``clk_core``, ``clk_fec``, ``clk_adc``
-     - 7,799
+     - Input symbol 268 of frame 6
+     - falling
+     - one at a time
+     - 7,487
    * - Total
      -
-     - 47,321 of 50,000, including 43 cycles of the initial reset
+     -
+     -
+     -
+     - 45,437 of 50,000, including 43 cycles of the power-up reset
 
-The run ends with 6 frames matched after the restarts and 6 frames cut by ``rst_fec_n``. No frame is
-completed with erasures to its end in this run: each frame that a stop interrupts is still sending its
-erasures when the resets cut it. Letting each erasure tail finish would add about 23,000 cycles and take
-the run over 50,000, so the erasure tail to the end of a frame is checked by ``test=counters`` and
-``test=overflow`` instead. The run prints one ``EVENT`` line for each stop, restart, reset and frame end,
-from which ``make stop-restart-table`` writes the table of the integration notes.
+The run ends with 6 frames matched after the restarts, one frame completed with erasures, five frames
+that left nothing, and no frame cut. Each order costs about 7,500 cycles, of which 6,660 are the compared
+frame's 3,330 input symbols at one symbol every two cycles, so a second erasure tail with ``clk_core``
+running (about 3,800 cycles) would not fit in the 50,000. The interface specification's rule that
+``rst_fec_n`` abandons the frame on the stream is tested by ``test=resets`` and ``test=reset_sweep``,
+the only two runs that accept a cut frame. The run prints one ``EVENT`` line for each stop, restart,
+reset and frame end, from which ``make stop-restart-table`` writes the table of the integration notes.
+The table script fails on a reset shorter than its minimum and on a frame cut by ``rst_fec_n``.
 
-Note these limits of the run:
-
-* The resets between orders are pulses measured at 22.3 to 25.2 ns on ``rst_core_n``, 47.3 to 50.2 ns on
-  ``rst_cfg_n``, 2.0 to 11.4 ns on ``rst_adc_n`` and 1.6 to 8.7 ns on ``rst_fec_n``. Some are shorter
-  than the minimum lengths of the interface specification. Each still covers the clock edges that its
-  synchronizer needs, and the block passes, but the run does not hold each reset to exactly its minimum.
-* Every ``clk_core`` restart comes back on a falling ``clk_cfg`` edge. A restart on a rising edge is not
-  run, and no other run stops ``clk_core``.
-* The ``clk_adc`` stop never catches a symbol in transit. The input is halted just before each first
-  stop, and every order stops at symbol 421 to 423 of its frame.
+Note that the run stops ``clk_adc`` for about 1,400 ns in every order, well over the 32 ``clk_core``
+cycles that make a stop an input restart, so it runs no ``clk_adc`` stop short enough to be a stall.
 
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +350,7 @@ gives these results for the testbench. They equal those of the sign-off at RTL f
    * - Check
      - Result
    * - Bench
-     - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 47,321
+     - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 45,437
    * - Coverage
      - lines 99.2% (2,350 of 2,369), branches 97.2% (1,298 of 1,335), limit 90%
    * - Mutants
@@ -616,7 +656,7 @@ sign-off command prints them.
        taken exactly once), ``test=resets`` and ``test=overflow`` (20% ``tready`` drops), stream and
        control bus checkers in every run
    * - R4
-     - ``test=stop_restart`` (47,321 cycles, fails at 50,000)
+     - ``test=stop_restart`` (45,437 cycles, fails at 50,000)
    * - R5
      - ``test=modcod,rate=45``, ``test=modcod,rate=60,adc_phase=0.0`` and
        ``test=modcod,rate=60,adc_phase=5.3`` against one expected file

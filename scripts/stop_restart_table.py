@@ -8,6 +8,8 @@ import sys
 
 CLOCKS = ("clk_adc", "clk_fec", "clk_core")
 RESETS = ("rst_core_n", "rst_cfg_n", "rst_adc_n", "rst_fec_n")
+# Minimum reset lengths of the interface specification, in ns
+MINIMUM_NS = {"rst_core_n": 25.0, "rst_cfg_n": 50.0, "rst_adc_n": 10.4, "rst_fec_n": 10.0}
 ORDERS = 6
 KNOWN_EVENTS = {
     "start", "order", "stop", "restart", "reset_asserted", "reset_released", "erasure", "erased",
@@ -65,15 +67,20 @@ def only(events, kind, **match):
 
 
 def check_resets(events, order):
+    """Reset lengths of one order, and whether the four were asserted together."""
     resets = {}
     for reset in RESETS:
         asserted = only(events, "reset_asserted", reset=reset)
         released = only(events, "reset_released", reset=reset)
-        resets[reset] = (asserted, float(released["length_ns"]))
-    starts = {resets[r][0]["cycle"] for r in RESETS}
-    if len(starts) != 1:
-        raise LogError(f"order {order}: the four resets were not asserted together")
-    return starts.pop(), {r: resets[r][1] for r in RESETS}
+        length = float(released["length_ns"])
+        if length < MINIMUM_NS[reset] - 0.05:
+            raise LogError(f"order {order}: {reset} held {length:.1f} ns, under its minimum of "
+                           f"{MINIMUM_NS[reset]:.1f} ns")
+        resets[reset] = (asserted, length)
+    starts = {resets[r][0]["time_ns"] for r in RESETS}
+    together = len(starts) == 1
+    first = min(resets[r][0]["cycle"] for r in RESETS)
+    return first, together, {r: resets[r][1] for r in RESETS}
 
 
 def read_orders(events, figure):
@@ -83,8 +90,10 @@ def read_orders(events, figure):
     if sorted(by_order) != list(range(ORDERS + 1)):
         raise LogError(f"events for orders {sorted(by_order)}, expected 0 to {ORDERS}")
 
-    # Initial reset and the cycles before the first order
-    check_resets(by_order[0], 0)
+    # Power-up reset and the cycles before the first order
+    _, together, _ = check_resets(by_order[0], 0)
+    if not together:
+        raise LogError("order 0: the four resets were not asserted together at power-up")
     total = int(only(by_order[0], "start")["cycles"])
 
     rows = []
@@ -100,7 +109,7 @@ def read_orders(events, figure):
         if [e["clock"] for e in restarts] != clocks:
             raise LogError(f"order {order}: clocks restarted as {[e['clock'] for e in restarts]}, "
                            f"not {clocks}")
-        reset_cycle, lengths = check_resets(events, order)
+        reset_cycle, together, lengths = check_resets(events, order)
         compare = only(events, "compare")
         cycles = int(only(events, "order_end")["cycles"])
         total += cycles
@@ -111,6 +120,7 @@ def read_orders(events, figure):
             "stops": {e["clock"]: e for e in stops},
             "restarts": {e["clock"]: e for e in restarts},
             "reset_cycle": reset_cycle,
+            "together": together,
             "lengths": lengths,
             "erased": [e for e in events if e["event"] == "erased"],
             "lost": [e for e in events if e["event"] == "lost"],
@@ -119,6 +129,11 @@ def read_orders(events, figure):
         })
         print(f"stop-restart table: order {order} ({', '.join(clocks)}): {cycles} cycles, "
               f"{len(rows[-1]['cut'])} cut, {len(rows[-1]['erased'])} erased, first frame {compare['result']}")
+        if rows[-1]["cut"]:
+            raise LogError(f"order {order}: rst_fec_n cut frame {rows[-1]['cut'][0]['frame']} on the stream "
+                           f"after {rows[-1]['cut'][0]['words']} words")
+        if compare["result"] != "equal":
+            raise LogError(f"order {order}: frame {compare['frame']} after the restart differs from the model")
 
     # Orders must cover every permutation and add up to the figure
     if sorted(tuple(r["clocks"]) for r in rows) != sorted(itertools.permutations(CLOCKS)):
@@ -132,9 +147,14 @@ def read_orders(events, figure):
 def clock_cell(row, clock):
     stop = row["stops"][clock]
     restart = row["restarts"][clock]
-    text = (f"Stopped at {stop['cycle']:,}, input at frame {stop['input_frame']} symbol "
-            f"{stop['input_symbol']}, output at frame {stop['output_frame']} word {stop['output_words']}. "
-            f"Restarted at {restart['cycle']:,}")
+    text = f"Stopped at {stop['cycle']:,}, input at frame {stop['input_frame']} symbol {stop['input_symbol']}, "
+    if stop["output_frame"] == "none":
+        text += "no frame on the stream"
+    else:
+        text += f"output at frame {stop['output_frame']} word {stop['output_words']}"
+    if clock == "clk_adc" and stop.get("last_in_valid") == "1":
+        text += ", a symbol in transit"
+    text += f". Restarted at {restart['cycle']:,}"
     if clock == "clk_core":
         return text + f" on a {restart['cfg_edge']} ``clk_cfg`` edge."
     return text + f", phase moved {float(restart['phase_shift_ns']):.2f} ns."
@@ -142,11 +162,13 @@ def clock_cell(row, clock):
 
 def reset_cell(row):
     lengths = ", ".join(f"``{r}`` {row['lengths'][r]:.1f} ns" for r in RESETS)
-    return f"All four at {row['reset_cycle']:,}: {lengths}."
+    when = "together" if row["together"] else "one at a time"
+    return f"All four {when} from {row['reset_cycle']:,}: {lengths}."
 
 
 def erased_cell(row):
-    parts = [f"frame {e['frame']}, erased from word {e['erased_from']}" for e in row["erased"]]
+    parts = [f"frame {e['frame']}, completed with erasures from word {e['erased_from']} to its last"
+             for e in row["erased"]]
     parts += [f"frame {e['frame']} left nothing" for e in row["lost"]]
     return ", ".join(parts) if parts else "none"
 
@@ -170,7 +192,7 @@ def compare_cell(row):
 def write_table(rows, header, figure, source, out):
     seed, period = header.group(1), header.group(2)
     columns = ["Order", "Clocks in turn", "``clk_core`` cycles", "``clk_adc``", "``clk_fec``",
-               "``clk_core``", "Resets", "Frames completed with erasures", "Frames cut by ``rst_fec_n``",
+               "``clk_core``", "Resets", "Frame at the stop", "Frames cut by ``rst_fec_n``",
                "First whole frame after the restart"]
     lines = [
         ".. Generated by scripts/stop_restart_table.py from the log of bench run test=stop_restart",

@@ -17,8 +17,18 @@
   // Time at which each reset was last asserted
   real reset_asserted_at [4] = '{default: 0.0};
 
+  // A reset that is already asserted, as at power-up, keeps the time it was asserted at
+  function automatic logic reset_level(input int domain);
+    case (domain)
+      DOMAIN_CORE: return rst_core_n;
+      DOMAIN_CFG: return rst_cfg_n;
+      DOMAIN_ADC: return rst_adc_n;
+      default: return rst_fec_n;
+    endcase
+  endfunction
+
   task automatic drive_reset(input int domain, input logic value);
-    if (value == 1'b0) reset_asserted_at[domain] = $realtime;
+    if (value == 1'b0 && reset_level(domain) !== 1'b0) reset_asserted_at[domain] = $realtime;
     case (domain)
       DOMAIN_CORE: rst_core_n = value;
       DOMAIN_CFG: rst_cfg_n = value;
@@ -88,9 +98,79 @@
     $display("%0t: all resets released", $realtime);
   endtask
 
+  // Minimum reset lengths of the interface specification, in ns
+  localparam real RESET_CORE_NS = 25.0;
+  localparam real RESET_CFG_NS = 50.0;
+  localparam real RESET_ADC_NS = 10.4;
+  localparam real RESET_FEC_NS = 10.0;
+
+  function automatic real minimum_length(input int domain);
+    case (domain)
+      DOMAIN_CORE: return RESET_CORE_NS;
+      DOMAIN_CFG: return RESET_CFG_NS;
+      DOMAIN_ADC: return RESET_ADC_NS;
+      default: return RESET_FEC_NS;
+    endcase
+  endfunction
+
+  // Assert one reset for exactly its minimum length
+  // It starts 2 ns after a clk_core edge, so that no release meets a clk_core or clk_cfg edge.
+  task automatic exact_reset(input int domain);
+    @(posedge clk_core);
+    wait_ns(2.0);
+    drive_reset(domain, 1'b0);
+    report_event("reset_asserted", {"reset=", domain_name(domain)});
+    wait_ns(minimum_length(domain));
+    drive_reset(domain, 1'b1);
+    report_released(domain);
+  endtask
+
+  // Assert every reset for exactly its minimum length, together or one after another
+  task automatic exact_resets(input bit together);
+    if (!together) begin
+      for (int domain = DOMAIN_CORE; domain <= DOMAIN_FEC; domain++) begin
+        exact_reset(domain);
+        wait_cfg(8);
+      end
+      $display("%0t: each reset asserted alone for its minimum length", $realtime);
+      return;
+    end
+    @(posedge clk_core);
+    wait_ns(2.0);
+    for (int domain = DOMAIN_CORE; domain <= DOMAIN_FEC; domain++) begin
+      drive_reset(domain, 1'b0);
+      report_event("reset_asserted", {"reset=", domain_name(domain)});
+    end
+    fork
+      begin
+        wait_ns(RESET_CORE_NS);
+        drive_reset(DOMAIN_CORE, 1'b1);
+        report_released(DOMAIN_CORE);
+      end
+      begin
+        wait_ns(RESET_CFG_NS);
+        drive_reset(DOMAIN_CFG, 1'b1);
+        report_released(DOMAIN_CFG);
+      end
+      begin
+        wait_ns(RESET_ADC_NS);
+        drive_reset(DOMAIN_ADC, 1'b1);
+        report_released(DOMAIN_ADC);
+      end
+      begin
+        wait_ns(RESET_FEC_NS);
+        drive_reset(DOMAIN_FEC, 1'b1);
+        report_released(DOMAIN_FEC);
+      end
+    join
+    $display("%0t: all resets asserted together for their minimum lengths", $realtime);
+  endtask
+
   // Start from reset with the case's settings written, once the FIFO flushes have closed
-  task automatic start_clean();
-    reset_all();
+  // With exact set, the power-up reset is released after each minimum length, as exact_resets does.
+  task automatic start_clean(input bit exact = 1'b0);
+    if (exact) exact_resets(1'b1);
+    else reset_all();
     wait_cfg(16);
     wait_fec(4);
     x_check_on = 1'b1;

@@ -105,11 +105,18 @@
   always @(posedge clk_fec) note_edge(CLOCK_FEC);
   always @(posedge clk_core) note_edge(CLOCK_CORE);
 
+  // in_valid as the last clk_adc edge took it
+  logic valid_at_adc_edge = 1'b0;
+
+  always @(posedge clk_adc) valid_at_adc_edge = in_valid;
+
   function automatic void report_stop(input int clock);
+    string fields;
     edge_before_stop[clock] = last_edge_at[clock];
     period_before_stop[clock] = edge_period[clock];
-    report_event("stop", $sformatf("clock=%s last_edge_ns=%0.1f %s %s", clock_name(clock),
-                                   last_edge_at[clock], input_position(), output_position()));
+    fields = $sformatf("clock=%s last_edge_ns=%0.1f", clock_name(clock), last_edge_at[clock]);
+    if (clock == CLOCK_ADC) fields = $sformatf("%s last_in_valid=%b", fields, valid_at_adc_edge);
+    report_event("stop", {fields, " ", input_position(), " ", output_position()});
   endfunction
 
   // Stop one clock, clk_core only through the quiesce handshake
@@ -133,7 +140,22 @@
     report_stop(clock);
   endtask
 
-  task automatic restart_clock(input int clock);
+  // Restart one clock, clk_core on the rising or the falling clk_cfg edge
+  // The generator raises clk_core on the next clk_cfg edge after it is enabled, so enabling it just
+  // after a falling edge restarts it on a rising one.
+  // Stop clk_adc just after an edge that took a symbol
+  // The feed stops before it drives the next symbol, so the last clk_adc cycle writes a word into the
+  // input FIFO that the core has not yet seen.
+  task automatic stop_adc_in_transit();
+    do @(posedge clk_adc); while (in_valid !== 1'b1);
+    wait_ns(DRIVE_DELAY / 2.0);
+    adc_enable = 1'b0;
+    feed_halt();
+    $display("%0t: clk_adc stopped with a symbol in transit", $realtime);
+    report_stop(CLOCK_ADC);
+  endtask
+
+  task automatic restart_clock(input int clock, input bit cfg_rising = 1'b0);
     restart_waiting[clock] = event_order >= 0;
     case (clock)
       CLOCK_ADC: begin
@@ -147,6 +169,8 @@
         $display("%0t: clk_fec restarted", $realtime);
       end
       default: begin
+        if (cfg_rising) @(negedge clk_cfg);
+        else @(posedge clk_cfg);
         core_enable = 1'b1;
         wait_cfg(2);
         write_register(REG_CONTROL, 32'h0);
@@ -226,6 +250,12 @@
   endtask
 
   // Stop and restart the three clocks mid-frame in all six orders
+  // Every order stops once the frame before has left whole, with the next frame in the core and not yet
+  // in the output FIFO, so that it leaves nothing, except order 5. That order stops clk_core while its
+  // frame is on the stream, and the frame is completed with erasures while clk_core stands. An order
+  // that starts with clk_adc stops it with a symbol in transit. clk_core restarts on a rising clk_cfg
+  // edge in odd orders and on a falling one in even orders, and the resets between orders are
+  // asserted together in odd orders and one at a time in even orders, each for its minimum length.
   task automatic run_stop_restart();
     int orders [6][3] = '{
       '{CLOCK_ADC, CLOCK_FEC, CLOCK_CORE},
@@ -235,13 +265,18 @@
       '{CLOCK_CORE, CLOCK_ADC, CLOCK_FEC},
       '{CLOCK_CORE, CLOCK_FEC, CLOCK_ADC}
     };
+    localparam int ERASED_ORDER = 4;
+    localparam int STOP_GAP_CFG = 24;
     longint order_start;
     int matched_before;
+    int erased_before;
+    int closed_before;
+    bit on_stream;
     string result;
 
     event_order = 0;
     load_case("stop_restart");
-    start_clean();
+    start_clean(1'b1);
     order_start = core_cycles;
     report_event("start", $sformatf("cycles=%0d", core_cycles));
 
@@ -270,26 +305,45 @@
       if (order == 6) break;
       event_order = order + 1;
 
-      // Stop all three clocks once the output of the next frame has started
-      wait_frame_progress(frames_out, 64, 200.0);
+      // Pick the point to stop at
+      // The frame before leaves the block about 270 input symbols into the next frame, whose first data
+      // symbol reaches the output FIFO about 90 symbols later, so the input stops as soon as the frame
+      // before has left. The first round has no frame before and stops 200 symbols into its frame.
+      on_stream = order == ERASED_ORDER;
+      if (on_stream) wait_frame_progress(frames_out, 64, 200.0);
+      else if (order == 0) wait (feed_index >= frames[0].input_start + 200);
+      erased_before = frames_erased;
+      closed_before = frames_out;
       $display("order %0d: %s, %s, %s", order + 1, clock_name(orders[order][0]),
                clock_name(orders[order][1]), clock_name(orders[order][2]));
       report_event("order", $sformatf("clocks=%s,%s,%s", clock_name(orders[order][0]),
                                       clock_name(orders[order][1]), clock_name(orders[order][2])));
-      feed_halt();
+      if (orders[order][0] != CLOCK_ADC) feed_halt();
       expect_input_abort("clocks stopping");
-      for (int k = 0; k < 3; k++) begin
-        stop_clock(orders[order][k]);
-        wait_cfg(24);
-      end
-      for (int k = 0; k < 3; k++) begin
-        restart_clock(orders[order][k]);
-        wait_cfg(24);
-      end
 
-      // Let erasures flow, then reset every domain and wait for the FIFO flushes to close
-      wait_core(64);
-      reset_all();
+      // Stop the clocks one after another, then restart them in the same order
+      for (int k = 0; k < 3; k++) begin
+        if (k == 0 && orders[order][k] == CLOCK_ADC) stop_adc_in_transit();
+        else stop_clock(orders[order][k]);
+        if (on_stream && orders[order][k] == CLOCK_CORE) begin
+          wait_frame_progress(closed_before + 1, 0, 100.0);
+          if (frames_erased != erased_before + 1)
+            fail($sformatf("order %0d: the frame on the stream was not completed with erasures",
+                           order + 1));
+        end
+        wait_cfg(STOP_GAP_CFG);
+      end
+      for (int k = 0; k < 3; k++) begin
+        restart_clock(orders[order][k], order % 2 == 0);
+        wait_cfg(STOP_GAP_CFG);
+      end
+      if (!on_stream && frames_erased != erased_before)
+        fail($sformatf("order %0d: a frame reached the stream before the clocks stopped", order + 1));
+      if (frame_open()) fail($sformatf("order %0d: a frame is still on the stream before the resets",
+                                       order + 1));
+
+      // Reset every domain for its minimum length and wait for the FIFO flushes to close
+      exact_resets(order % 2 == 0);
       clear_expected();
       wait_cfg(16);
       write_case_registers();
@@ -302,6 +356,8 @@
     report_event("done", $sformatf("cycles=%0d matched=%0d erased=%0d abandoned=%0d", core_cycles,
                                    frames_matched, frames_erased, frames_abandoned));
     $display("FIGURE stop_restart_cycles %0d", core_cycles);
+    if (frames_abandoned != 0)
+      fail($sformatf("%0d frames were cut on the stream", frames_abandoned));
     if (core_cycles >= 50000)
       fail($sformatf("stop and restart took %0d clk_core cycles, the limit is 50,000", core_cycles));
   endtask
@@ -607,6 +663,7 @@
     start_clean();
     axis_random_ready = 1'b1;
     axis_drop_percent = 20;
+    stream_cut_expected = 1'b1;
 
     // rst_core_n while the framer sends output symbol 1, 1,000 and the last of a frame
     foreach (positions[k]) begin
@@ -703,6 +760,7 @@
     int order [4] = '{DOMAIN_CORE, DOMAIN_CFG, DOMAIN_ADC, DOMAIN_FEC};
 
     load_case("stop_restart");
+    stream_cut_expected = 1'b1;
 
     // Release the resets one at a time in a random order from the power-up state
     order.shuffle();

@@ -356,9 +356,16 @@
   end
 
   // A stream reset abandons the frame in flight on both sides
+  // Every frame that starts on the stream must end at its full length, so a run fails on an abandoned
+  // frame unless cutting frames with rst_fec_n is what it tests.
+  bit stream_cut_expected = 1'b0;
+
   always @(negedge rst_fec_n) begin
     axis_take_seen = 1'b0;
     if (setup_done && frame_words.size() > 0) begin
+      if (!stream_cut_expected)
+        fail($sformatf("rst_fec_n cut a frame on the stream after %0d of %0d words", frame_words.size(),
+                       frame_length));
       close_frame(1'b1);
       reset_frame();
     end
