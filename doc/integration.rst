@@ -8,10 +8,10 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-Every measured figure in these notes comes from the run recorded as Closure sign-off in the run records.
-It rebuilt every stage of the frozen RTL (commit 62aebc8, ``TAPS`` = 4) from a clean checkout of commit
-d672561, which holds the input region and the flow changes that followed the sign-off at RTL freeze, ran
-``make signoff`` on the result and built the hand-off views of the same layout with ``make views
+Every measured figure in these notes comes from the run recorded as Release 1.1 sign-off in the run
+records. It rebuilt every stage from a clean checkout of the release commit, whose RTL is the frozen RTL
+of commit 62aebc8 (``TAPS`` = 4) and whose flow, constraints and testbench are those of commit 40e475f.
+It ran ``make signoff`` on the result and built the hand-off views of the same layout with ``make views
 check-views check-view-timing pin-table``. Figures from other runs name their run.
 
 Clocks
@@ -44,7 +44,7 @@ Clocks
      - East edge, y 303.66, Metal3
      - From the decoder, asynchronous to the others. It may stop at any time.
 
-The pin positions are those of the closure sign-off's routed layout (see `Pins`_).
+The pin positions are those of the release 1.1 sign-off's routed layout (see `Pins`_).
 
 ``clk_cfg`` is specified at exactly twice the ``clk_core`` period, and every path between the two clocks
 is timed as synchronous, so you must not let their phase drift. The block builds the ``clk_cfg`` tree to
@@ -53,7 +53,7 @@ between the two pins adds directly to the difference of their trees below. No bu
 measured.
 
 The insertion delays below are from the clock pin to every sink, without derating, from
-``make check-clocks`` on the routed layout of the closure sign-off. The mean arrival at the port
+``make check-clocks`` on the routed layout of the release 1.1 sign-off. The mean arrival at the port
 registers is that sign-off's, with derating, and is the reference from which the port budgets count (see
 `Port budgets`_). For ``clk_core``, which has no data ports, it is the mean over the scan port registers
 of the shift mode.
@@ -69,32 +69,32 @@ of the shift mode.
      - Mean arrival at port registers, slow, typical, fast (ns)
    * - ``clk_core``
      - 4,458
-     - 1.472 to 1.685, mean 1.567
-     - 0.684 to 0.804, mean 0.722
-     - 0.213, 0.120
-     - 1.682, 1.097, 0.766
+     - 1.481 to 1.617, mean 1.544
+     - 0.674 to 0.730, mean 0.699
+     - 0.136, 0.056
+     - 1.654, 1.071, 0.743
    * - ``clk_cfg``
      - 395
-     - 1.759 to 1.778, mean 1.767
-     - 0.749 to 0.755, mean 0.752
-     - 0.019, 0.005
-     - 1.803, 1.127, 0.762
+     - 1.793 to 1.805, mean 1.799
+     - 0.765 to 0.770, mean 0.767
+     - 0.013, 0.005
+     - 1.839, 1.149, 0.777
    * - ``clk_adc``
      - 432
-     - 0.569 to 0.643, mean 0.609
-     - 0.246 to 0.278, mean 0.264
-     - 0.074, 0.032
-     - 0.640, 0.405, 0.275
+     - 0.544 to 0.626, mean 0.596
+     - 0.238 to 0.271, mean 0.259
+     - 0.081, 0.032
+     - 0.630, 0.400, 0.273
    * - ``clk_fec``
      - 417
-     - 0.669 to 0.735, mean 0.705
-     - 0.297 to 0.323, mean 0.309
-     - 0.066, 0.026
-     - 0.745, 0.474, 0.320
+     - 0.660 to 0.730, mean 0.704
+     - 0.299 to 0.320, mean 0.313
+     - 0.070, 0.021
+     - 0.757, 0.490, 0.338
 
-In the closure sign-off the ``clk_cfg`` mean insertion lies 0.200 ns after ``clk_core``'s at the slow
-corner and 0.030 ns after it at the fast corner, against the specification's 0.3 ns. The largest clock
-slew is 65.1 ps at the typical corner, against 150 ps.
+In the release 1.1 sign-off the ``clk_cfg`` mean insertion lies 0.255 ns after ``clk_core``'s at the
+slow corner and 0.068 ns after it at the fast corner, against the specification's 0.3 ns. The largest
+clock slew is 64.0 ps at the typical corner, against 150 ps.
 
 Resets and power-up
 -------------------
@@ -102,7 +102,8 @@ Resets and power-up
 Each reset is active low, asserted asynchronously and released through the block's own two-flop
 synchronizer, so you need no synchronizer outside. A domain leaves reset on the second rising edge of its
 clock after the pin rises. The reset pins are on the south edge on Metal2, at the positions of the
-closure sign-off's pin table, and the reset flops are counted by ``make check-resets`` in the same run.
+release 1.1 sign-off's pin table, and the reset flops are counted by ``make check-resets`` in the same
+run.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +144,18 @@ sections Resets and Minimum reset length. ``rst_core_n`` and ``rst_cfg_n`` need 
 clock, because the registers that cross between ``clk_cfg`` and ``clk_core`` take a copy of the reset
 that is synchronized without an asynchronous clear. ``rst_adc_n`` and ``rst_fec_n`` act without a clock.
 
-Every one of the 3,024 reset flops is reached from its synchronizer with no register in between, through
-trees of fanout 8 at most (``make check-resets``). In the closure sign-off the worst recovery is
-+1.838 ns (``func``, slow, from ``u_core_reset``), the worst removal in ``func`` is +0.294 ns (fast, from
-``u_core_crossing_reset``), and the worst removal overall is +0.116 ns in ``shift`` at the fast corner,
-from the ``rst_core_n`` pin into the first stage of ``u_core_reset``.
+Every one of the 3,024 reset flops is reached from its synchronizer with no register in between
+(``make check-resets``). Each synchronizer drives its flops through its test mode multiplexer and a buffer
+tree of its own (specification, section Reset trees). In the release 1.1 sign-off ``make
+check-reset-trees`` found every flop of a domain at the same depth, four buffer levels below
+``u_core_reset`` and three below each of the other synchronizers. The release of ``u_core_reset`` reaches
+its last flop 1.838 ns after the latest ``clk_core`` insertion at those flops, at the slow corner on the
+flow's parasitics, against the specification's 2.2 ns.
+
+In the same run the worst recovery is +5.730 ns (``func``, slow, from ``u_core_reset``), the worst removal
+in ``func`` is +0.435 ns (fast, from ``u_core_crossing_reset``), and the worst removal overall is
++0.163 ns in ``shift`` at the fast corner, from the ``rst_core_n`` pin into the first stage of
+``u_core_reset``.
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -208,30 +216,30 @@ block's registers. Every minimum delay is 0.
      - Clock
      - Input budget (ns)
      - Output budget (ns)
-     - Port registers, skew at slow in the closure sign-off (ns)
+     - Port registers, skew at slow in the release 1.1 sign-off (ns)
    * - ``in_valid``, ``in_i``, ``in_q``
      - ``clk_adc``
      - 4.7
      -
-     - 21, 0.045
+     - 21, 0.051
    * - ``m_axis_tready`` and ``m_axis_*`` outputs
      - ``clk_fec``
      - 5.0
      - 5.0
-     - 62, 0.027
+     - 62, 0.015
    * - ``s_axil_*``
      - ``clk_cfg``
      - 9.0
      - 9.0
-     - 91, 0.009
+     - 91, 0.008
    * - Resets
      - asynchronous
      - bounded by 8.333 ns to the synchronizers
      -
      -
 
-In the closure sign-off, with these budgets, the worst output setup slack is +3.773 ns
-(``m_axis_tvalid``, slow) and the worst output hold slack +0.152 ns (``m_axis_tuser[4]``, fast). The
+In the release 1.1 sign-off, with these budgets, the worst output setup slack is +3.759 ns
+(``m_axis_tuser[8]``, slow) and the worst output hold slack +0.149 ns (``m_axis_tdata[1]``, fast). The
 sign-off reports no separate input figure, so the input paths below were taken from its timing of every
 endpoint in ``func``.
 
@@ -242,14 +250,14 @@ endpoint in ``func``.
      - Worst setup, slow (ns)
      - Worst hold, fast (ns)
    * - ``in_valid``, ``in_i``, ``in_q``
-     - +4.433 (``in_q[1]``)
-     - +0.150 (``in_i[0]``)
+     - +4.439 (``in_q[6]``)
+     - +0.142 (``in_q[5]``)
    * - ``m_axis_tready``
-     - +2.451 (into the ``m_axis_tuser[4]`` register)
-     - +0.184 (into the ``m_axis_tvalid`` register)
+     - +2.214 (into ``u_frames_erased.count[11]``)
+     - +0.192 (into the ``m_axis_tvalid`` register)
    * - ``s_axil_*``
-     - +4.747 (into ``u_csr.s_axil_rdata[11]``)
-     - +0.133 (into ``u_csr.write_data[17]``)
+     - +4.543 (into ``u_csr.s_axil_rdata[29]``)
+     - +0.134 (into ``u_csr.write_data[10]``)
 
 The inputs were timed with a ``sg13g2_buf_4`` driver, the clock pins with a ``sg13g2_buf_8`` driver and
 every output with a 20 fF load.
@@ -340,7 +348,7 @@ these clock uncertainties for setup: 0.25 ns on ``clk_core``, 0.5 ns on ``clk_cf
 ``clk_adc`` and 0.3 ns on ``clk_fec``, and 50 ps for hold on all four.
 
 The block's own path from each reset port to its synchronizer stages, at the slow corner with the slow
-SPEF, leaves this much of the 8.333 ns bound to the chip. The slack left for the chip is the closure
+SPEF, leaves this much of the 8.333 ns bound to the chip. The slack left for the chip is the release 1.1
 sign-off's, on the port's worst path. The path delay was read from a timing of the hand-off views of the
 same layout with their functional constraints, whose slack on those paths agrees with the sign-off's
 within 0.1 ps.
@@ -352,17 +360,17 @@ within 0.1 ps.
      - Path inside the block (ns)
      - Left for the chip (ns)
    * - ``rst_core_n``
-     - 0.76, into ``u_core_crossing_reset``
-     - 7.39
+     - 0.66, into ``u_core_crossing_reset``
+     - 7.49
    * - ``rst_cfg_n``
-     - 0.68, into ``u_cfg_crossing_reset``
-     - 7.46
+     - 0.95, into ``u_cfg_reset``
+     - 7.17
    * - ``rst_adc_n``
-     - 0.94, into ``u_adc_reset``
-     - 7.18
+     - 0.67, into ``u_adc_reset``
+     - 7.46
    * - ``rst_fec_n``
-     - 1.01, into ``u_fec_reset``
-     - 7.11
+     - 0.66, into ``u_fec_reset``
+     - 7.46
 
 Inside the block, the paths into the first stage of every bit synchronizer and from the input FIFO
 storage into ``clk_core`` are bounded by 8.333 ns with hold released. They start and end inside the
@@ -373,7 +381,7 @@ Pins
 ----
 
 Every signal pin sits on the edge that faces the unit it connects to in the chip. Pins on the south edge
-are vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. The closure
+are vertical on Metal2, and pins on the west and east edges are horizontal on Metal3. The release 1.1
 sign-off's layout has 181 signal pins, 105 inputs and 76 outputs, of which 130 are on Metal2 and 51 on
 Metal3 (view check of its hand-off views).
 
@@ -416,7 +424,7 @@ Outside test, you must tie ``test_mode``, ``scan_en`` and ``scan_in`` low. ``sca
 Pin table
 ~~~~~~~~~
 
-The table below gives every signal pin of the closure sign-off's routed DEF (``9_final.def``), written
+The table below gives every signal pin of the release 1.1 sign-off's routed DEF (``9_final.def``), written
 by ``scripts/pin_table.py``. The hand-off views' ``make pin-table`` writes the same table into
 ``build/views/pin_table.rst``.
 
@@ -433,7 +441,7 @@ block has one supply and one ground.
 
 The chip feeds the block where its TopMetal2 straps cross the stripes. The block was checked with straps 5
 um wide at a 150 um pitch, the first 75 um above the south edge of the die, which gives 10 straps and 280
-feed points per net, as ``signoff/feed_points.toml`` lists them for the closure sign-off. ``make
+feed points per net, as ``signoff/feed_points.toml`` lists them for the release 1.1 sign-off. ``make
 feed-points`` lists the points from the routed DEF into the sign-off configuration. If your straps lie
 elsewhere, change the strap pitch and first position in ``scripts/feed_points.py``, run ``make
 feed-points`` and repeat the IR drop check of sign-off.
@@ -442,19 +450,20 @@ The specification gives the block 3% static IR drop per rail, from the feed poin
 share of the chip's budget. The drop along your straps, above the feed points, adds to it and is the
 chip's share.
 
-.. list-table:: Power, current and static IR drop in the closure sign-off
+.. list-table:: Power, current and static IR drop in the release 1.1 sign-off
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the ``workload`` run, typical corner (1.20 V, 25 C)
-     - 49.67 mW, of which 2.63 mW in the SRAMs and 11.55 mW in the clock trees
+     - 49.61 mW, of which 2.63 mW in the SRAMs and 11.67 mW in the clock trees
    * - Average current, VDD and VSS alike
-     - 49.67 mW / 1.20 V = 41.4 mA, about 0.15 mA per feed point if shared evenly over 280
+     - 49.61 mW / 1.20 V = 41.3 mA, about 0.15 mA per feed point if shared evenly over 280
    * - Block's static drop, VDD
-     - 0.066% of its 3% (0.787 mV), worst at ``_55913_`` (1,385.32, 571.18)
+     - 0.114% of its 3% (1.372 mV), worst at ``_33737_`` (1,391.31, 464.61)
    * - Block's static drop, VSS
-     - 0.045% of its 3% (0.543 mV), worst at ``_37570_`` (370.05, 650.01)
+     - 0.037% of its 3% (0.449 mV), worst at ``clkbuf_leaf_29_clk_core_tap_northeast_net``
+       (1,594.32, 726.15)
 
 The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input at
 the core's full rate of 60 Msym/s against the specified 45 Msym/s. Glitch power is left out, so treat the
@@ -468,7 +477,7 @@ The block draws nothing on TopMetal2. The chip must provide:
 * Horizontal TopMetal2 straps of VDD and VSS that cross the TopMetal1 stripes, with the vias from
   TopMetal2 down to the stripes. The IR drop of the block was judged with 5 um straps at a 150 um pitch,
   the first 75 um above the south edge of the die.
-* The drop along those straps within the chip's share of the budget, for 41.4 mA per rail.
+* The drop along those straps within the chip's share of the budget, for 41.3 mA per rail.
 * Any signal routing on TopMetal1 over the block only between the supply stripes, which are the block's
   TopMetal1 pins. The LEF obstructs Metal1 to Metal5 over the whole outline and leaves TopMetal1 and
   TopMetal2 open, so your grid reaches the stripes from TopMetal2, onto the pin shapes.
@@ -495,6 +504,11 @@ and port B reads in every macro.
      - unconnected
    * - ``A_BIST_*``, ``B_BIST_*`` (CLK, EN, MEN, WEN, REN, ADDR, DIN, BM)
      - 0, their inactive values
+
+Each SRAM clock pin has a clock buffer of its own beside the pin, on the branch of the flops that capture
+its read data, or of the flops that launch into it for a port that is only written (specification,
+section Clock trees). In the release 1.1 sign-off every SRAM clock pin arrives within 0.042 ns of the mean
+arrival at those flops at the slow corner (``make macro-clocks``).
 
 The BIST pins are not brought out to block pins, so the chip cannot run a memory test through them, and
 the scan chains do not reach inside the macros. The memories are tested only through the functional
@@ -530,7 +544,7 @@ from ``scan_in[k]`` to ``scan_out[k]``, and its last flop drives ``scan_out[k]``
      - ``clk_fec``
      - 397
 
-The lengths are those that the floorplan check and ``make scan-sim`` traced in the closure sign-off.
+The lengths are those that the floorplan check and ``make scan-sim`` traced in the release 1.1 sign-off.
 
 To shift, you hold ``test_mode`` and ``scan_en`` at 1 and drive all four clock pins from one 25 MHz scan
 clock, edge-aligned at the pins. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the
@@ -540,10 +554,11 @@ reset pins act directly on their flops, and you must hold them high while you sh
 0.15 ns after the clock trees were built and again with 0.05 ns on the global routes, which assumes the
 four clock pins aligned. The skew that you may add between them was not measured.
 
-In ``shift`` the closure sign-off's worst setup slack is +22.456 ns (slow, a recovery check from
-``rst_core_n``), the worst hold slack +0.050 ns (fast, into ``header_ram`` write data) and the worst
-removal +0.116 ns (fast, ``rst_core_n``). ``make scan-sim`` shifted through all eight chains of its final
-netlist. No test patterns were generated and no fault coverage was measured.
+In ``shift`` the release 1.1 sign-off's worst setup slack is +25.657 ns (slow, from ``rst_core_n`` into
+the enable of the clock gate ``u_equalizer.u_tap_gate``) and its worst recovery +26.139 ns (slow, from
+``rst_core_n``). The worst hold slack is +0.053 ns (fast, from ``scan_in[5]`` into the first flop of chain
+5) and the worst removal +0.163 ns (fast, ``rst_core_n``). ``make scan-sim`` shifted through all eight
+chains of its final netlist. No test patterns were generated and no fault coverage was measured.
 
 Hand-off views
 --------------
@@ -603,7 +618,7 @@ total) multiplied by the corner's factor. Resistance is not scaled, because the 
 scale it either. Every file has the customary units, ``*C_UNIT 1 PF`` and ``*R_UNIT 1 OHM``, so you can
 read it with any SPEF reader.
 
-.. list-table:: SPEF totals of the closure sign-off's views, from their view check
+.. list-table:: SPEF totals of the release 1.1 sign-off's views, from their view check
    :header-rows: 1
 
    * - Corner
@@ -613,18 +628,18 @@ read it with any SPEF reader.
    * - ``slow_1p08V_125C``
      - 1.12 (maximum RC)
      - 1
-     - 312.4
+     - 306.8
    * - ``typ_1p20V_25C``
      - 1
      - 1
-     - 279.0
+     - 273.9
    * - ``fast_1p32V_m40C``
      - 0.88 (minimum RC)
      - 1
-     - 245.5
+     - 241.1
 
-Each SPEF holds 45,324 nets and 7.567 Mohm of summed resistance at every corner. The sign-off's own
-parasitics of the same layout read the same totals (312.4, 279.0 and 245.5 pF).
+Each SPEF holds 45,067 nets and 7.559 Mohm of summed resistance at every corner. The sign-off's own
+parasitics of the same layout read the same totals (306.8, 273.9 and 241.1 pF).
 
 The factors of 1.12 and 0.88 are those of the maximum and minimum RC corners of the sign-off timing,
 which the sign-off command's documentation defines (its help on timing, item corners and parasitics, about
@@ -657,11 +672,10 @@ cell library's fast corner is ``fast_1p32V_m40C`` (``nom_temperature : -40``). T
 fast model are therefore 15 C colder than the cells', which is the usual direction for a hold corner.
 
 The model leaves out the exceptions that end at synchronizer pins (see Constraints for the chip). The
-reset ports therefore carry ordinary setup and hold arcs to their domain's clock. In the closure
-sign-off's slow model the hold arc of ``rst_core_n`` to ``clk_core`` is about 0.58 to 1.72 ns over the
-model's slew range. ``test_mode``,
-``scan_en`` and ``scan_in`` have no arcs, because they are held at 0 in the functional mode, and there is
-no model of the shift mode.
+reset ports therefore carry ordinary setup and hold arcs to their domain's clock. In the release 1.1
+sign-off's slow model the hold arc of ``rst_core_n`` to ``clk_core`` is about 0.62 to 1.65 ns over the
+model's slew range. ``test_mode``, ``scan_en`` and ``scan_in`` have no arcs, because they are held at 0
+in the functional mode, and there is no model of the shift mode.
 
 The view check reads each Liberty file on its own in the layout tool, as well as parsing it, and fails
 if the tool refuses it.
@@ -676,7 +690,7 @@ derates applied. They look that register up with a helper of the sign-off comman
 that arrival as its latency: the late arrival at the slow corner as ``-max`` and the early arrival at the
 fast corner as ``-min``. They source no file and name no library file.
 
-.. list-table:: Latencies of the closure sign-off's stand-alone constraints
+.. list-table:: Latencies of the release 1.1 sign-off's stand-alone constraints
    :header-rows: 1
 
    * - Clock
@@ -684,21 +698,21 @@ fast corner as ``-min``. They source no file and name no library file.
      - Late, typical (ns)
      - Late, slow (ns)
    * - ``clk_core``
-     - 0.7282
-     - 1.1518
-     - 1.7661
+     - 0.7061
+     - 1.1244
+     - 1.7365
    * - ``clk_cfg``
-     - 0.7242
-     - 1.1833
-     - 1.8934
+     - 0.7384
+     - 1.2061
+     - 1.9314
    * - ``clk_adc``
-     - 0.2608
-     - 0.4247
-     - 0.6726
+     - 0.2597
+     - 0.4197
+     - 0.6612
    * - ``clk_fec``
-     - 0.3045
-     - 0.4973
-     - 0.7822
+     - 0.3204
+     - 0.5144
+     - 0.7952
 
 The early fast and late slow arrivals are the ``-min`` and ``-max`` latencies of ``demod_func.sdc`` and
 ``demod_shift.sdc``. The late typical arrival is measured in the same way but goes into no file. The
@@ -716,7 +730,7 @@ the worst slacks with the sign-off run of the same DEF. It fails if worst setup 
 worst hold at the fast corner differs by more than 5 ps, if the sign-off report is of another DEF, or if
 a session gives no result.
 
-.. list-table:: View timing of the closure sign-off's views against its sign-off timing
+.. list-table:: View timing of the release 1.1 sign-off's views against its sign-off timing
    :header-rows: 1
 
    * - Mode
@@ -726,30 +740,32 @@ a session gives no result.
      - Difference (ps)
    * - ``func``
      - Setup, slow
-     - 0.5830
-     - 0.5845
-     - -1.5
+     - 0.7404
+     - 0.7411
+     - -0.7
    * - ``func``
      - Hold, fast
-     - 0.0503
-     - 0.0500
-     - 0.3
+     - 0.0734
+     - 0.0733
+     - 0.1
    * - ``shift``
      - Setup, slow
-     - 22.4570
-     - 22.4559
-     - 1.1
+     - 25.6585
+     - 25.6569
+     - 1.7
    * - ``shift``
      - Hold, fast
-     - 0.0503
-     - 0.0500
-     - 0.3
+     - 0.0535
+     - 0.0534
+     - 0.1
 
 Setup at the fast corner and hold at the slow corner are printed but not compared. The ``-min`` latency
 is the fast corner's early arrival and the ``-max`` latency the slow corner's late one, so ports timed at
-the fast corner for setup launch 10% of the latency early. In the closure sign-off's views that read
-31.8 ps more setup slack than sign-off in ``func`` and 76.6 ps more in ``shift``. Hold at the slow corner
-agreed within 0.9 ps.
+the fast corner for setup launch 10% of the latency early, and inputs timed at the slow corner for hold
+arrive 10% of it late. In the release 1.1 sign-off's views that read 33.5 ps more setup slack than
+sign-off at the fast corner in ``func`` and 74.3 ps more in ``shift``. Hold at the slow corner read 3.7 ps
+less than sign-off in ``func``, where the worst path lies inside the block, and 48.7 ps more in
+``shift``, where sign-off's worst path starts at ``scan_in[5]``.
 
 On the views of the sign-off at RTL freeze, with a slow SPEF whose unit was changed to ``*C_UNIT 1 FF``,
 the check failed as it should, with
@@ -823,53 +839,57 @@ runs ``resets`` and ``reset_sweep`` assert ``rst_fec_n`` while frames leave and 
 Block results
 -------------
 
-In the closure sign-off the sign-off command passed every check that applies to the routed block except
-``record``, which compared the main figures with those of the sign-off at RTL freeze. The routed wire
-length had grown by 5.1% with the floorplan and flow changes, beyond the 2% that the record allows, and
-every other figure was within its tolerance. The record holds no limit of the specification. A run with
-``--record`` on the same build then renewed the recorded figures and passed::
+In the release 1.1 sign-off the sign-off command passed every check that applies to the routed block.
+The checks ``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply to it.
 
-  SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+Of the project's own checks, the clock, reset, reset tree, utilization, floorplan and scan shift checks
+passed, and the four-state simulation of the RTL passed all five cases. The four-state simulation of the
+final netlist fails one case, which is listed as open (see `Power-up order`_), and ``make signoff`` ends
+with that failure.
 
-Of the project's own checks, the clock, reset, utilization, floorplan and scan shift checks passed, and
-the four-state simulation of the RTL passed all five cases. The four-state simulation of the final
-netlist fails one case, which is listed as open (see `Power-up order`_), and ``make signoff`` ends with
-that failure.
-
-.. list-table:: Block results of the closure sign-off
+.. list-table:: Block results of the release 1.1 sign-off
    :header-rows: 1
 
    * - Check
      - Result
    * - Setup slack, ``func``, slow corner
-     - +0.584 ns (``pilot_ram3`` read into ``captured[3][16]``)
-   * - Hold slack, ``func`` and ``shift``, fast corner
-     - +0.050 ns (into ``header_ram`` write data)
+     - +0.741 ns (``pilot_ram2`` read into ``captured[2][31]``)
+   * - Hold slack, ``func``, fast corner
+     - +0.073 ns (into the ``pilot_ram2`` read address)
    * - Setup slack, ``shift``, slow corner
-     - +22.456 ns (a recovery check from ``rst_core_n``)
+     - +25.657 ns (``rst_core_n`` into the enable of ``u_equalizer.u_tap_gate``)
+   * - Hold slack, ``shift``, fast corner
+     - +0.053 ns (``scan_in[5]`` into chain 5)
    * - Recovery and removal, worst
-     - +0.116 ns (removal, ``shift``, fast, ``rst_core_n``)
+     - +0.163 ns (removal, ``shift``, fast, ``rst_core_n``)
+   * - Reset trees
+     - every flop of a domain at one depth, 4 levels below ``u_core_reset`` and 3 below the others
+   * - SRAM clock pins against their flops, slow corner
+     - within 0.042 ns
    * - Clock slew, typical corner
-     - 65.1 ps, against 150 ps
+     - 64.0 ps, against 150 ps
    * - Slew, capacitance and fanout
      - 0 pins over at every corner in both modes
    * - DRC (main rules), antennas, router markers
      - 0
    * - LVS
-     - clean, 272,215 instances, 51,168 nets and 183 ports compared
+     - clean, 272,710 instances, 50,911 nets and 183 ports compared
    * - Equivalence of the final netlist with the synthesized one
      - 68 of 68 outputs and 5,674 of 5,674 registers proved equal
    * - Cells
-     - 37,585 synthesized, 45,046 routed without fill (758,521 um2)
+     - 37,585 synthesized, 44,790 routed without fill (756,079 um2)
    * - Utilization
      - 53.1% at synthesis, 59.2% routed
    * - Static IR drop
-     - VDD 0.066%, VSS 0.045%
+     - VDD 0.114%, VSS 0.037%
    * - Power, ``workload``, typical corner
-     - 49.7 mW
+     - 49.6 mW
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
-separate run of them (``make signoff-drc-extra``, 862 rules) found no marker on the closure sign-off's
-GDS. The density rules were not run, because the block has no metal fill, so the chip's fill must meet
-them. The hold slack of +0.050 ns into
-``header_ram`` write data at the fast corner is the thinnest margin of the block.
+separate run of them (``make signoff-drc-extra``, 862 rules) found no marker on the GDS of the closure
+sign-off, which is the release 1.0 layout. It was not repeated on the release 1.1 GDS. The density rules
+were not run, because the block has no metal fill, so the chip's fill must meet them.
+
+The thinnest margins of the block are both hold slacks at the fast corner. In ``shift`` the path from
+``scan_in[5]`` into its chain holds +0.053 ns with the port's minimum delay of 0, and in ``func`` the
+``pilot_ram2`` read address holds +0.073 ns.

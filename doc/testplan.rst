@@ -341,10 +341,11 @@ The build takes about 75 s on one thread. The twelve runs then take 10.4 s toget
 Results
 ~~~~~~~
 
-The closure sign-off (run record Closure sign-off, a clean checkout of commit d672561 on the frozen RTL)
-gives these results for the testbench. They equal those of the sign-off at RTL freeze.
+The release 1.1 sign-off (run record Release 1.1 sign-off, a clean checkout of the release commit on the
+frozen RTL) gives these results for the testbench. They equal those of the closure sign-off of release
+1.0 but for the stop and restart run, which was rebuilt (47,321 cycles there).
 
-.. list-table:: Testbench results of the closure sign-off
+.. list-table:: Testbench results of the release 1.1 sign-off
    :header-rows: 1
 
    * - Check
@@ -362,7 +363,7 @@ gives these results for the testbench. They equal those of the sign-off at RTL f
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the sign-off draw, the same in the closure sign-off, change no behaviour at the ports, so no run can catch them.
+Three mutants of the sign-off draw, the same in the closure and release 1.1 sign-offs, change no behaviour at the ports, so no run can catch them.
 
 .. list-table::
    :header-rows: 1

@@ -39,6 +39,8 @@ Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.58
                                                     (record only)
 Release 1.0           release_1_0          4 taps   signoff --release,      0.584  0    0.050, shift 0.050  0         0, extra    758,521
                                                     PASS                                                          rules 0
+Reset trees, first     release_1_1          4 taps   sign-off slack, PASS    0.683  0    0.054, shift 0.054  0         not run     not run
+Release 1.1 sign-off  release_1_1          4 taps   make signoff, PASS      0.741  0    0.073, shift 0.053  0         0           756,079
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off and is
