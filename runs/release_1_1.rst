@@ -83,7 +83,7 @@ stop and restart count::
           fail bench_stop_restart_cycles: 45437, recorded as 47321 (within 946)
 
 ``signoff run signoff/demod.toml --record`` renewed ``runs/signoff.csv``, and the clean checkout of the
-release commit then gave::
+release commit (af242f9) then gave the same figures, the same routed DEF, and::
 
   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -130,7 +130,10 @@ No margin that release 1.0 listed was lost. The hold into ``header_ram`` write d
 thinnest margins are now the hold of ``scan_in[5]`` in shift (+0.053 ns at fast), which the second shift
 hold repair holds at its margin of 0.05 ns on the global routes, and the hold into the ``pilot_ram2`` read
 address (+0.073 ns). The ``clk_cfg`` mean moved 0.055 ns later against ``clk_core``'s and lies 0.255 ns
-after it at slow, against the limit of 0.3 ns. The VDD drop rose to 0.114%, still far below 3%.
+after it at slow, against the limit of 0.3 ns. The VDD drop rose to 0.114%, still far below 3%. The
+``rst_cfg_n`` path from its pin to its synchronizer grew from 0.68 to 0.95 ns at slow with the new
+placement, whose cause was not traced, so the chip has 7.17 ns of the cycle left for it (integration
+notes, section Constraints for the chip).
 
 The four-state case of the netlist at power-up stays listed, the kit's density rules were not run, and
 the three surviving mutants remain. The clock stop in the stop and restart run is always longer than the
