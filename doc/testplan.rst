@@ -29,8 +29,12 @@ Every input is driven 1.0 ns after the edge of its own clock, and the ready inpu
 stream monitor samples 2.0 ns after each ``clk_fec`` edge. The AXI4-Lite monitor samples 0.5 ns before
 each ``clk_cfg`` edge, because an access that follows a reset may start in the middle of a ``clk_cfg``
 cycle. Resets are asserted at a random point of a cycle and released 1.1 ns after an edge of their own
-clock, after the lengths of the interface specification, section Minimum reset length. Between symbols
-the driver puts random values on ``in_i`` and ``in_q``.
+clock, once both the edge count and the length in ns of the interface specification (section Minimum
+reset length) have passed, so no pulse is shorter than its minimum. At the start of every run the four
+resets are asserted together and ``rst_fec_n`` is released only once ``rst_core_n`` has been held for
+its minimum, as the power-up order of the interface specification requires. Only ``test=reset_sweep``
+releases the resets from power-up in a random order on purpose. Between symbols the driver puts random
+values on ``in_i`` and ``in_q``.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +156,8 @@ the closure sign-off's bench check ran them.
        mid-traffic, and ``rst_cfg_n`` alone while QUIESCE holds the core
      - A symbol on ``in_*`` in the first ``clk_adc`` cycle after ``rst_adc_n`` and ``rst_core_n``
        end, a read in the first ``clk_cfg`` cycle after ``rst_cfg_n`` (ID) and ``rst_core_n``
-       (FRAMES_DECODED reads 0). The framer completes the frame in flight with erasures, FRAMES_SENT
+       (FRAMES_DECODED reads 0). Each ``rst_fec_n`` abandons the frame on the stream, or the run fails.
+       After ``rst_core_n`` the framer completes the frame in flight with erasures, FRAMES_SENT
        reads 0 once four ``clk_cfg`` cycles have passed after ``rst_fec_n`` was asserted in either
        mode, the frames after each reset match the model, FRAMES_DECODED keeps counting across ``rst_cfg_n`` and reads
        exactly the headers sent after ``rst_core_n``, QUIESCE falls with ``rst_cfg_n`` and the core

@@ -37,8 +37,26 @@
     endcase
   endtask
 
+  // Minimum reset lengths of the interface specification, in ns
+  localparam real RESET_CORE_NS = 25.0;
+  localparam real RESET_CFG_NS = 50.0;
+  localparam real RESET_ADC_NS = 10.4;
+  localparam real RESET_FEC_NS = 10.0;
+
+  function automatic real minimum_length(input int domain);
+    case (domain)
+      DOMAIN_CORE: return RESET_CORE_NS;
+      DOMAIN_CFG: return RESET_CFG_NS;
+      DOMAIN_ADC: return RESET_ADC_NS;
+      default: return RESET_FEC_NS;
+    endcase
+  endfunction
+
   // Hold a reset for its minimum length in its own clock, then release it between two edges
+  // The release waits on until the minimum length in ns has passed as well, which the edge count alone
+  // can miss by up to a period.
   task automatic hold_reset(input int domain);
+    real held;
     case (domain)
       DOMAIN_CORE: wait_core(RESET_CORE_CYCLES);
       DOMAIN_CFG: wait_cfg(RESET_CFG_CYCLES);
@@ -46,6 +64,8 @@
       default: wait_fec(RESET_FEC_CYCLES);
     endcase
     wait_ns(1.1);
+    held = $realtime - reset_asserted_at[domain];
+    if (held < minimum_length(domain)) wait_ns(minimum_length(domain) - held);
   endtask
 
   // Assert one reset asynchronously, hold it for its minimum length and release it
@@ -64,7 +84,9 @@
   endfunction
 
   // Assert every reset, each for at least its own minimum length
-  task automatic reset_all();
+  // At power-up rst_fec_n is released only once rst_core_n has been held for its minimum, as the
+  // interface specification requires.
+  task automatic reset_all(input bit power_up = 1'b0);
     wait_ns(0.3 + 0.1 * $urandom_range(40));
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -91,27 +113,13 @@
       end
       begin
         hold_reset(DOMAIN_FEC);
+        if (power_up) wait (rst_core_n === 1'b1);
         rst_fec_n = 1'b1;
         report_released(DOMAIN_FEC);
       end
     join
     $display("%0t: all resets released", $realtime);
   endtask
-
-  // Minimum reset lengths of the interface specification, in ns
-  localparam real RESET_CORE_NS = 25.0;
-  localparam real RESET_CFG_NS = 50.0;
-  localparam real RESET_ADC_NS = 10.4;
-  localparam real RESET_FEC_NS = 10.0;
-
-  function automatic real minimum_length(input int domain);
-    case (domain)
-      DOMAIN_CORE: return RESET_CORE_NS;
-      DOMAIN_CFG: return RESET_CFG_NS;
-      DOMAIN_ADC: return RESET_ADC_NS;
-      default: return RESET_FEC_NS;
-    endcase
-  endfunction
 
   // Assert one reset for exactly its minimum length
   // It starts 2 ns after a clk_core edge, so that no release meets a clk_core or clk_cfg edge.
@@ -126,7 +134,7 @@
   endtask
 
   // Assert every reset for exactly its minimum length, together or one after another
-  task automatic exact_resets(input bit together);
+  task automatic exact_resets(input bit together, input bit power_up = 1'b0);
     if (!together) begin
       for (int domain = DOMAIN_CORE; domain <= DOMAIN_FEC; domain++) begin
         exact_reset(domain);
@@ -159,6 +167,7 @@
       end
       begin
         wait_ns(RESET_FEC_NS);
+        if (power_up) wait (rst_core_n === 1'b1);
         drive_reset(DOMAIN_FEC, 1'b1);
         report_released(DOMAIN_FEC);
       end
@@ -169,8 +178,8 @@
   // Start from reset with the case's settings written, once the FIFO flushes have closed
   // With exact set, the power-up reset is released after each minimum length, as exact_resets does.
   task automatic start_clean(input bit exact = 1'b0);
-    if (exact) exact_resets(1'b1);
-    else reset_all();
+    if (exact) exact_resets(1'b1, 1'b1);
+    else reset_all(1'b1);
     wait_cfg(16);
     wait_fec(4);
     x_check_on = 1'b1;

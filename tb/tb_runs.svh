@@ -657,6 +657,7 @@
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] earlier;
+    int abandoned_before;
     int positions [3] = '{1, 1000, 3239};
 
     load_case("stop_restart");
@@ -692,7 +693,10 @@
     feed_start(0, 3, RATE_FULL, 8, REF_CONT);
     wait_frame_progress(frames_out, 800, 200.0);
     expect_abort("rst_fec_n");
+    abandoned_before = frames_abandoned;
     reset_alone(DOMAIN_FEC);
+    if (frames_abandoned != abandoned_before + 1)
+      fail("rst_fec_n did not abandon the frame on the stream");
     wait_counter_lag(reset_asserted_at[DOMAIN_FEC]);
     $display("%0t: FRAMES_SENT read from %0.1f ns after rst_fec_n was asserted", $realtime,
              $realtime - reset_asserted_at[DOMAIN_FEC]);
@@ -704,7 +708,10 @@
     $display("%0t: test_mode set", $realtime);
     wait_fec(2);
     expect_abort("rst_fec_n in test mode");
+    abandoned_before = frames_abandoned;
     reset_alone(DOMAIN_FEC);
+    if (frames_abandoned != abandoned_before + 1)
+      fail("rst_fec_n in test mode did not abandon the frame on the stream");
     wait_fec(2);
     test_mode = 1'b0;
     $display("%0t: test_mode cleared", $realtime);
