@@ -10,7 +10,8 @@ the ports and registers is in the interface specification.
 
 Every measured figure in these notes comes from the run recorded as Release 1.1 sign-off in the run
 records. It rebuilt every stage from a clean checkout of the release commit, whose RTL is the frozen RTL
-of commit 62aebc8 (``TAPS`` = 4) and whose flow, constraints and testbench are those of commit 40e475f.
+of commit 62aebc8 (``TAPS`` = 4), whose flow and constraints are those of commit 40e475f and whose
+testbench is that of commit e334a29.
 It ran ``make signoff`` on the result and built the hand-off views of the same layout with ``make views
 check-views check-view-timing pin-table``. Figures from other runs name their run.
 
@@ -886,9 +887,9 @@ with that failure.
      - 49.6 mW
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
-separate run of them (``make signoff-drc-extra``, 862 rules) found no marker on the GDS of the closure
-sign-off, which is the release 1.0 layout. It was not repeated on the release 1.1 GDS. The density rules
-were not run, because the block has no metal fill, so the chip's fill must meet them.
+separate run of them (``make signoff-drc-extra``, 862 rules in 41 minutes) found no marker on the release
+1.1 GDS, as on release 1.0's. The density rules were not run, because the block has no metal fill, so the
+chip's fill must meet them.
 
 The thinnest margins of the block are both hold slacks at the fast corner. In ``shift`` the path from
 ``scan_in[5]`` into its chain holds +0.053 ns with the port's minimum delay of 0, and in ``func`` the

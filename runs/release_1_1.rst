@@ -5,7 +5,8 @@ Release 1.1 revises the layout scripts and the testbench of release 1.0. The RTL
 (commit 62aebc8, ``TAPS`` = 4), and the outline is unchanged. This run rebuilt every stage from a clean
 checkout of the release commit with ``build/`` empty and four threads in every stage, ran ``make
 signoff`` and then ``make views check-views check-view-timing``. The flow, constraints and testbench are
-those of commit 40e475f; the commits after it change documents and run records only.
+those of commit 40e475f, and the testbench that of commit e334a29. Later commits change documents and
+run records only.
 
 Reset trees
 -----------
@@ -73,6 +74,12 @@ resets are held for exactly their minimum lengths, ``clk_core`` restarts three t
 edge, and orders 1 and 2 stop ``clk_adc`` with a symbol in transit (test plan, section Stop and restart
 run). It takes 45,437 ``clk_core`` cycles, against 47,321 in release 1.0 and the goal of 49,999.
 
+The testbench's other runs released ``rst_fec_n`` 12 ns into the power-up reset, before ``rst_core_n``
+had been held for its minimum, against the interface specification's power-up order, and could release
+a reset after its edge count but short of its minimum in ns (``rst_fec_n`` down to 1.6 ns). Both were
+fixed in commit e334a29, and ``test=resets`` now fails unless each ``rst_fec_n`` abandons the frame on
+the stream. Every run passes as before, with the same coverage and mutant scores.
+
 Result
 ------
 
@@ -83,13 +90,15 @@ stop and restart count::
           fail bench_stop_restart_cycles: 45437, recorded as 47321 (within 946)
 
 ``signoff run signoff/demod.toml --record`` renewed ``runs/signoff.csv``, and the clean checkout of the
-release commit (af242f9) then gave the same figures, the same routed DEF, and::
+release commit (e334a29) then gave the same figures, the same routed DEF, a GDS that differs only in
+its time stamps, and::
 
   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every project check passed (clocks, resets, reset trees, utilization, floorplan and chains, scan shift,
 four-state simulation of the RTL) but the four-state case of the netlist that stays listed in
-``signoff/pending``. The views timed the routed netlist within 0.7 ps (setup, slow) and 0.1 ps (hold,
+``signoff/pending``. ``make signoff-drc-extra`` ran the kit's 862 extra DRC rules on the GDS of commit af242f9, whose
+records equal this one's but for the time stamps, in 41 minutes and found no marker. The views timed the routed netlist within 0.7 ps (setup, slow) and 0.1 ps (hold,
 fast) of the sign-off.
 
 =========================================  ======================================  ======================================
@@ -136,5 +145,6 @@ placement, whose cause was not traced, so the chip has 7.17 ns of the cycle left
 notes, section Constraints for the chip).
 
 The four-state case of the netlist at power-up stays listed, the kit's density rules were not run, and
-the three surviving mutants remain. The clock stop in the stop and restart run is always longer than the
+the three surviving mutants remain. ``test=reset_sweep`` still releases the resets from power-up in a
+random order on purpose. The clock stop in the stop and restart run is always longer than the
 32-cycle stall limit.
