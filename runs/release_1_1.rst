@@ -97,9 +97,9 @@ its time stamps, and::
 
 Every project check passed (clocks, resets, reset trees, utilization, floorplan and chains, scan shift,
 four-state simulation of the RTL) but the four-state case of the netlist that stays listed in
-``signoff/pending``. ``make signoff-drc-extra`` ran the kit's 862 extra DRC rules on the GDS of commit af242f9, whose
-records equal this one's but for the time stamps, in 41 minutes and found no marker. The views timed the routed netlist within 0.7 ps (setup, slow) and 0.1 ps (hold,
-fast) of the sign-off.
+``signoff/pending``. ``make signoff-drc-extra`` ran the kit's 862 extra DRC rules on the GDS of commit
+af242f9, whose records equal this one's but for the time stamps, in 41 minutes and found no marker. The
+views timed the routed netlist within 0.7 ps (setup, slow) and 0.1 ps (hold, fast) of the sign-off.
 
 =========================================  ======================================  ======================================
 Figure                                     Release 1.0                             Release 1.1
