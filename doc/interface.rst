@@ -272,7 +272,7 @@ Bits not listed read 0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
-     - [0] QUIESCE_DONE, [1] SYNC_LOCKED, [2] ADC_CLOCK_STOPPED, [3] FEC_IDLE
+     - [0] QUIESCE_DONE, [1] SYNC_LOCKED, [2] ADC_CLOCK_STOPPED, [3] FEC_IDLE, [4] CARRIER_LOCKED
      - 0, then FEC_IDLE follows the decoder side
    * - 0x00C
      - COUNTER_CLEAR
@@ -305,6 +305,17 @@ Bits not listed read 0 and ignore writes.
      - RW
      - [17:0] x-register state of the Gold code 131,072 steps on, Q branch
      - 0x01008
+   * - 0x024
+     - LOCK_CONFIG
+     - RW
+     - [11:0] THRESHOLD of the lock measure, [14:12] WINDOW, 2^(WINDOW + 6) data symbols (64 to
+       8,192)
+     - THRESHOLD 1,024, WINDOW 4
+   * - 0x028
+     - LOCK_METRIC
+     - RO
+     - [11:0] mean lock measure of the last completed window
+     - 4,095
    * - 0x030
      - LAST_HEADER
      - RO
@@ -367,9 +378,48 @@ STATUS bits
    * - FEC_IDLE
      - The decoder side is between frames and its FIFO, read pipeline and output register are empty,
        synchronized into ``clk_cfg``
+   * - CARRIER_LOCKED
+     - The carrier loop follows the signal: two windows in a row had a lock measure at or below
+       THRESHOLD. It is 0 whenever SYNC_LOCKED is 0, see `Carrier lock`_.
 
 LAST_HEADER changes when the frame synchronizer starts to send a frame, which is 224 input symbols
 after its first header symbol was taken, not when the header decodes. Dummy frames update it too.
+
+Carrier lock
+~~~~~~~~~~~~
+
+The lock measure of a data symbol is its phase error from the nearest point of its ring as a fraction
+of the decision sector (2 pi / N on a ring of N points), in units of 1/8192 of the sector, limited to
+4,095. A loop that follows the carrier keeps it small: on the nominal channel of the testbench the
+window means are about 110 for QPSK, 220 for 8PSK, 300 for 16APSK and 430 for 32APSK. A loop that cannot
+follow spreads the error evenly over the sector, and the mean is then about 2,048 for every
+constellation. LOCK_METRIC is the mean over one window of 2^(WINDOW + 6) data symbols. Header, pilot and
+dummy-frame symbols are not counted, and a window may span two or more frames.
+
+CARRIER_LOCKED rises after two windows in a row with LOCK_METRIC at or below THRESHOLD and falls after
+two windows in a row above it. Each window takes THRESHOLD and WINDOW at its first symbol, so a
+LOCK_CONFIG write applies from the first window that starts after its response. LOCK_METRIC and
+CARRIER_LOCKED take a window's result before the window's last data symbol enters the output FIFO, so a
+read whose address is taken after that symbol's word has left on ``m_axis`` returns that window's
+result or a later one.
+
+The indicator is cleared on every event that reloads the loop or drops the frame synchronizer's lock: a
+dropped input symbol, an input restart (``rst_adc_n`` or a ``clk_adc`` stop), QUIESCE, ``rst_core_n``, a
+reserved MODCOD and a missing header. CARRIER_LOCKED then falls in the same ``clk_core`` cycle as
+SYNC_LOCKED, so no STATUS read shows CARRIER_LOCKED 1 with SYNC_LOCKED 0, and the window in progress is
+discarded. The next window starts at the first data symbol of the next frame, so CARRIER_LOCKED can rise
+again two windows after that frame starts. LOCK_METRIC keeps the last completed window until then.
+QUIESCE clears the indicator before QUIESCE_DONE rises, and it stays 0 with an empty window while
+``clk_core`` is stopped. A cut at the full output FIFO and ``rst_fec_n`` leave the loop alone, and the
+indicator, LOCK_METRIC and the window as well.
+
+``rst_core_n`` sets LOCK_METRIC to 4,095 and CARRIER_LOCKED to 0 and leaves LOCK_CONFIG alone.
+``rst_cfg_n`` alone sets LOCK_CONFIG to its reset values and leaves CARRIER_LOCKED, LOCK_METRIC and the
+window in progress as they are.
+
+You choose THRESHOLD between the worst locked mean of the constellations that you receive and the
+unlocked mean less the spread of a window. The spread of one window's mean is 1,182 / sqrt(2^(WINDOW +
+6)) when the loop does not follow: 37 for the reset window of 1,024 symbols.
 
 Counters
 ~~~~~~~~

@@ -92,8 +92,10 @@ every clock port carries the 25 MHz scan clock, ``test_mode`` and ``scan_en`` ar
 synchronizers are bypassed, so each reset port drives its flip-flops directly. Setup uncertainty is 3% of
 the period and hold uncertainty 50 ps in both modes.
 
-Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous. Every other pair of clocks meets only
-through the crossings below.
+Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous, with no exception. They carry the
+settings, QUIESCE and the clear requests into ``clk_core``, LOCK_CONFIG among the settings, and STATUS
+with CARRIER_LOCKED, LAST_HEADER, the core counters and LOCK_METRIC into ``clk_cfg``. Every other pair of
+clocks meets only through the crossings below.
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +772,142 @@ Errors are in output LSBs against the rounded product. The unit test runs ``WIDT
 and 12 on 200,000 random pairs and the range corners, and fails above a mean error of 0.1 LSB or a maximum
 of 1 LSB. Synthesized alone at the slow corner, ``WIDTH`` 10 is 344 cells with a period estimate of 3.4 ns
 (an estimate before placement), so a product and one adder fit in one cycle.
+
+Carrier lock indicator
+----------------------
+
+``carrier_lock`` tells software whether the carrier loop follows the signal. SYNC_LOCKED only says
+that headers are found, and a loop that cannot follow a frequency offset still gets headers. The unit
+was added in release 1.2 by a functional ECO on the routed block. It watches the slicer of
+``carrier_loop`` and changes nothing on the data path.
+
+Measure
+~~~~~~~
+
+For every data symbol that the slicer writes into an error slot, the unit takes the slicer remainder r
+(`Slicer and loop filter`_) before the loop scales it by 4096 / N. r is N times the angle from the
+symbol to its nearest point, 16384 to a turn, so r / 16384 is the phase error as a fraction of the
+decision sector 2 pi / N, whatever the ring. The symbol's figure is
+
+   m = min(\|r\| >> 1, 4095)
+
+in units of 1/8192 of the sector. Over a window of 2\ :sup:`WINDOW + 6` data symbols the unit sums m in
+25 bits and takes the mean as the sum shifted right by WINDOW + 6. That mean is LOCK_METRIC. Header,
+pilot and dummy-frame symbols never reach the slicer, so they are not counted.
+
+A loop that cannot follow spreads r evenly over the sector, so m is spread evenly over 0 to 4096 and the
+mean is 2,048 for every constellation. The phase error after the 4096 / N scaling is no measure of lock:
+unlocked, its mean is about 22.5 degrees for QPSK and 8.4 degrees for 32APSK, so a threshold that
+separates locked from unlocked QPSK would read unlocked 32APSK as locked, and MODCOD changing every
+frame would toggle the bit.
+
+The reference model measured the window means below over single frames of each modulation, with the
+reset settings and 1,024-symbol windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Channel
+     - Modulation
+     - Mean of m
+     - Window means
+   * - Nominal testbench channel (``MILD``)
+     - QPSK
+     - 109
+     - 104 to 116
+   * -
+     - 8PSK
+     - 221
+     - 209 to 231
+   * -
+     - 16APSK
+     - 294 to 313
+     - 276 to 333
+   * -
+     - 32APSK
+     - 406 to 433
+     - 404 to 449
+   * - Offset of 0.02 of the symbol rate
+     - QPSK
+     - 2,034
+     - 1,976 to 2,183
+   * -
+     - 32APSK
+     - 2,120
+     - 2,093 to 2,171
+   * -
+     - QPSK and 32APSK alternating
+     - 2,039
+     - 1,908 to 2,190
+
+With m spread evenly, one symbol has a standard deviation of 4096 / sqrt(12) = 1,182, so a window of
+1,024 symbols has 37 and the shortest window of 64 symbols has 148. THRESHOLD's reset value 1,024 lies
+575 above the worst locked window (449, 32APSK) and 1,024 below the unlocked mean, which is 27 standard
+deviations of a 1,024-symbol window and 6.9 of a 64-symbol one. The lowest unlocked window seen, 1,899
+over 256 symbols, is 875 above it.
+
+At the reset gains the loop follows a carrier offset of 0.01 of the symbol rate on QPSK and loses
+32APSK at 0.002. The unlocked channel of the testbench, an offset of 0.02 of the symbol rate, is beyond
+the pull-in range of every modulation, while the frame synchronizer still finds every header.
+
+Windows and hysteresis
+~~~~~~~~~~~~~~~~~~~~~~
+
+A window starts at a frame's first data symbol after a clear, and then every window starts with the
+symbol after the last one of the window before, so windows run across frame boundaries. Each window
+takes THRESHOLD and WINDOW from LOCK_CONFIG at its first symbol. At its last symbol the unit writes the
+mean into LOCK_METRIC and compares it with THRESHOLD:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Window mean
+     - Effect
+   * - At or below THRESHOLD
+     - CARRIER_LOCKED rises after the second such window in a row
+   * - Above THRESHOLD
+     - CARRIER_LOCKED falls after the second such window in a row
+
+One window against the bit is remembered, and a window that agrees with the bit forgets it.
+
+Clearing
+~~~~~~~~
+
+The unit is cleared while SYNC_LOCKED is 0 in ``clk_core``, in the cycle of an abort marker at the
+loop's entry, and by ``rst_core_n``. A clear makes CARRIER_LOCKED 0, forgets the remembered window,
+empties the window and makes the unit wait for the first data symbol of a frame that arrives while
+SYNC_LOCKED is 1. LOCK_METRIC keeps the last completed window. Every input abort (a dropped input
+symbol, an input restart from ``rst_adc_n`` or a ``clk_adc`` stop, and QUIESCE) makes SYNC_LOCKED fall
+as it starts, and so do a reserved MODCOD and a missing header, so each of these clears the unit at
+once. The symbols of the frame in flight that reach the slicer after the clear are not counted. A cut
+at the full output FIFO and ``rst_fec_n`` leave the frame synchronizer and the loop alone, and the unit
+as well.
+
+CARRIER_LOCKED and LOCK_METRIC are read by ``clk_cfg``, so they take the copy of ``rst_core_n`` that
+asserts on a ``clk_core`` edge, as STATUS does. The window, its sum and count, the sampled settings and
+the remembered window take the core reset. LOCK_CONFIG is a setting in ``clk_cfg`` and takes the copy of
+``rst_cfg_n`` that the other settings take.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step for data symbol n
+   * - T + 1
+     - The slicer writes r into the slot of symbol n (`Loop delay and frames`_)
+   * - T + 2
+     - Register m, the frame's first flag and the clear
+   * - T + 3
+     - Add m to the sum and count the symbol; at the window's last symbol, write LOCK_METRIC and
+       CARRIER_LOCKED
+
+The window's last symbol leaves the loop at T + 4, so both registers hold the window's result before
+its word enters the output FIFO.
 
 Input FIFO
 ----------
