@@ -262,8 +262,8 @@ Bits not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - [31:0] block identifier
-     - 0x564D_4431
+     - [31:0] block identifier and release
+     - 0x564D_4432 (release 1.2; 0x564D_4431 before)
    * - 0x004
      - CONTROL
      - RW
@@ -314,8 +314,8 @@ Bits not listed read 0 and ignore writes.
    * - 0x028
      - LOCK_METRIC
      - RO
-     - [11:0] mean lock measure of the last completed window
-     - 4,095
+     - [11:0] mean lock measure of the last completed window, 4,095 after a clear
+     - 4,095 (``rst_core_n``)
    * - 0x030
      - LAST_HEADER
      - RO
@@ -390,36 +390,54 @@ Carrier lock
 
 The lock measure of a data symbol is its phase error from the nearest point of its ring as a fraction
 of the decision sector (2 pi / N on a ring of N points), in units of 1/8192 of the sector, limited to
-4,095. A loop that follows the carrier keeps it small: on the nominal channel of the testbench the
-window means are about 110 for QPSK, 220 for 8PSK, 300 for 16APSK and 430 for 32APSK. A loop that cannot
-follow spreads the error evenly over the sector, and the mean is then about 2,048 for every
-constellation. LOCK_METRIC is the mean over one window of 2^(WINDOW + 6) data symbols. Header, pilot and
-dummy-frame symbols are not counted, and a window may span two or more frames.
+4,095. A loop that follows the carrier keeps it small: at an Es/N0 of 30 dB the window means are about
+110 for QPSK, 220 for 8PSK, 300 for 16APSK and 430 for 32APSK. A loop that cannot follow spreads the
+error evenly over the sector, and the mean is then about 2,060 for every constellation. Noise raises
+the locked figures (for QPSK 1,155 at 9 dB, for 32APSK 1,279 at 20 dB), so the reset THRESHOLD of 1,024
+suits strong signals only. For a weaker link you set THRESHOLD between the locked mean at its Es/N0 and
+the unlocked mean, as the specification's figures show, and near the lowest code rates the two cannot be
+told apart. LOCK_METRIC is the mean over one window of 2^(WINDOW + 6) data symbols. Header, pilot and
+dummy-frame symbols are not counted, and a window may span two or more frames. Windows of fewer than
+1,024 symbols (WINDOW below 4) are for tests.
 
 CARRIER_LOCKED rises after two windows in a row with LOCK_METRIC at or below THRESHOLD and falls after
-two windows in a row above it. Each window takes THRESHOLD and WINDOW at its first symbol, so a
-LOCK_CONFIG write applies from the first window that starts after its response. LOCK_METRIC and
-CARRIER_LOCKED take a window's result before the window's last data symbol enters the output FIFO, so a
-read whose address is taken after that symbol's word has left on ``m_axis`` returns that window's
-result or a later one.
+two windows in a row above it. With SYNC_LOCKED steady it thus changes two to three windows after the
+signal does, and after a clear it rises no earlier than two windows after the first data symbol of the
+next frame. Each window takes THRESHOLD and WINDOW at its first symbol. A LOCK_CONFIG write applies no
+later than the first window that starts after its response, and a window that starts between the write
+and its response can take either value. Both fields share byte 1, so you change them in one write.
+
+A window's result reaches LOCK_METRIC and CARRIER_LOCKED at most four ``clk_core`` cycles after the loop
+has sliced its last data symbol, before that symbol's word enters the output FIFO. A read whose address
+is taken after that word has left on ``m_axis`` therefore returns that window's result, a later one or a
+clear. Words cut at the full output FIFO or abandoned by ``rst_fec_n`` never leave, but their windows are
+counted all the same.
 
 The indicator is cleared on every event that reloads the loop or drops the frame synchronizer's lock: a
 dropped input symbol, an input restart (``rst_adc_n`` or a ``clk_adc`` stop), QUIESCE, ``rst_core_n``, a
-reserved MODCOD and a missing header. CARRIER_LOCKED then falls in the same ``clk_core`` cycle as
-SYNC_LOCKED, so no STATUS read shows CARRIER_LOCKED 1 with SYNC_LOCKED 0, and the window in progress is
-discarded. The next window starts at the first data symbol of the next frame, so CARRIER_LOCKED can rise
-again two windows after that frame starts. LOCK_METRIC keeps the last completed window until then.
-QUIESCE clears the indicator before QUIESCE_DONE rises, and it stays 0 with an empty window while
-``clk_core`` is stopped. A cut at the full output FIFO and ``rst_fec_n`` leave the loop alone, and the
-indicator, LOCK_METRIC and the window as well.
+reserved MODCOD and a missing header. A clear sets CARRIER_LOCKED to 0 and LOCK_METRIC to 4,095 and
+discards the window in progress, also one that ends in the same cycle. CARRIER_LOCKED falls on the same
+``clk_core`` edge as the SYNC_LOCKED flag of STATUS, so no STATUS read shows CARRIER_LOCKED 1 with
+SYNC_LOCKED 0. The next window starts at the first data symbol of the next frame with data that reaches
+the loop while SYNC_LOCKED is 1, so dummy frames alone start none. QUIESCE clears the indicator before
+QUIESCE_DONE rises, and it stays 0 with an empty window while ``clk_core`` is stopped. A cut at the full
+output FIFO and ``rst_fec_n`` leave the loop alone, and the indicator, LOCK_METRIC and the window as
+well.
 
 ``rst_core_n`` sets LOCK_METRIC to 4,095 and CARRIER_LOCKED to 0 and leaves LOCK_CONFIG alone.
 ``rst_cfg_n`` alone sets LOCK_CONFIG to its reset values and leaves CARRIER_LOCKED, LOCK_METRIC and the
-window in progress as they are.
+window in progress as they are. The window in progress keeps the settings it took.
 
-You choose THRESHOLD between the worst locked mean of the constellations that you receive and the
-unlocked mean less the spread of a window. The spread of one window's mean is 1,182 / sqrt(2^(WINDOW +
-6)) when the loop does not follow: 37 for the reset window of 1,024 symbols.
+Note these limits when you use the bit:
+
+* With MODCODs mixed on one stream, one modulation can be locked and another not (for example 32APSK at
+  the edge of its pull-in range). The bit then follows the windows and can toggle, so you wait for it to
+  stay 1 over a whole cycle of the MODCODs before you enable the decoder.
+* The frame synchronizer can lock on a false header, rarely, since its threshold lies above the noise
+  metric. The loop can then lock on the false frame's data, and CARRIER_LOCKED can rise before the
+  missing header drops SYNC_LOCKED and clears it.
+* Release 1.1 reads 0 in STATUS[4] and answers SLVERR at 0x024 and 0x028. You tell the releases apart
+  by ID.
 
 Counters
 ~~~~~~~~
@@ -458,8 +476,8 @@ after its address is taken, or later while two read responses wait behind the on
 returns the value that the register holds in that cycle. Responses on each channel come in the order of
 the requests.
 
-Settings, QUIESCE and the clear requests cross into ``clk_core`` on timed paths. A new THRESHOLD acts
-one ``clk_core`` cycle after the write. The other settings are taken per frame, see `Settings`_.
+Settings, QUIESCE and the clear requests cross into ``clk_core`` on timed paths. A new SYNC_CONFIG
+THRESHOLD acts one ``clk_core`` cycle after the write, and LOCK_CONFIG from the next lock window. The other settings are taken per frame, see `Settings`_.
 
 Settings
 ~~~~~~~~
@@ -552,7 +570,8 @@ clock.
      - The frame in flight is completed with erasures, and the core searches for the next header.
        If the reset lasts longer than 32 ``clk_core`` cycles, ADC_CLOCK_STOPPED is 1 until it ends.
    * - ``rst_core_n``
-     - SYNC_LOCKED, ADC_CLOCK_STOPPED, LAST_HEADER and the ``clk_core`` counters read 0.
+     - SYNC_LOCKED, ADC_CLOCK_STOPPED, CARRIER_LOCKED, LAST_HEADER and the ``clk_core`` counters read
+       0, and LOCK_METRIC 4,095. LOCK_CONFIG keeps its value.
      - Input symbols are dropped and counted until the input FIFO flush closes. The frame on the
        stream is completed with erasures, and frames in the output FIFO that had not started are
        dropped. The core writes to the output FIFO again only after that frame has ended.
@@ -563,10 +582,11 @@ clock.
        writing and resumes at the next first data symbol.
    * - ``rst_cfg_n``
      - The ready outputs and ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. The registers return to their
-       reset values. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
+       reset values, LOCK_CONFIG included. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
        reset, then their counts.
      - QUIESCE falls, so a quiesced core takes input again. The next header takes the reset values of
-       the settings. A clear request still in its handshake is withdrawn and may or may not have
+       the settings, and the next lock window those of LOCK_CONFIG. CARRIER_LOCKED and LOCK_METRIC
+       keep their values. A clear request still in its handshake is withdrawn and may or may not have
        taken effect.
 
 The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
@@ -585,8 +605,8 @@ Minimum reset length
 
 ``rst_adc_n`` and ``rst_fec_n`` clear their domains and set their flush requests asynchronously, so they
 need no clock edge and work while their clock is stopped. The registers that cross between ``clk_cfg``
-and ``clk_core`` (settings, QUIESCE and clear requests in ``clk_cfg``, and STATUS, LAST_HEADER and the
-core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
+and ``clk_core`` (settings with LOCK_CONFIG, QUIESCE and clear requests in ``clk_cfg``, and STATUS with
+CARRIER_LOCKED, LAST_HEADER, LOCK_METRIC and the core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
 clear, so they change only on a clock edge. That copy asserts on the second or third edge after the
 port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a running clock.
 
@@ -609,8 +629,8 @@ port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a runni
      - 10.0 ns (one ``clk_fec`` period)
      - may be stopped
 
-If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS, LAST_HEADER
-and the ``clk_core`` counters keep their values.
+If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS, LAST_HEADER,
+LOCK_METRIC and the ``clk_core`` counters keep their values.
 
 At power-up you must assert all four resets together, and release ``rst_fec_n`` only after ``rst_core_n``
 has been asserted for its minimum length with ``clk_core`` running. Until its first reset the core runs

@@ -796,23 +796,28 @@ in units of 1/8192 of the sector. Over a window of 2\ :sup:`WINDOW + 6` data sym
 pilot and dummy-frame symbols never reach the slicer, so they are not counted.
 
 A loop that cannot follow spreads r evenly over the sector, so m is spread evenly over 0 to 4096 and the
-mean is 2,048 for every constellation. The phase error after the 4096 / N scaling is no measure of lock:
-unlocked, its mean is about 22.5 degrees for QPSK and 8.4 degrees for 32APSK, so a threshold that
-separates locked from unlocked QPSK would read unlocked 32APSK as locked, and MODCOD changing every
-frame would toggle the bit.
+mean is 2,048 for every constellation. The normalization to the sector gives that one unlocked level. The
+phase error after the 4096 / N scaling has none: unlocked, its mean is about 22.5 degrees for QPSK and
+8.4 degrees for 32APSK, so a threshold set for QPSK would read unlocked 32APSK as locked, and MODCOD
+changing every frame would toggle the bit.
 
-The reference model measured the window means below over single frames of each modulation, with the
-reset settings and 1,024-symbol windows.
+The reference model measured the window means below over frames without pilots, with windows of 1,024
+symbols (64 where marked). The nominal channel is the testbench's ``MILD`` channel (Es/N0 30 dB, offset
+2 x 10\ :sup:`-5` of the symbol rate). At the reset gains the loop follows an offset of 0.01 of the
+symbol rate on QPSK, beyond the header decoder's limit of 0.002 (`Header decode`_), so no offset that
+still gives headers makes QPSK unlocked. The unlocked rows therefore take ``MILD`` with an offset of
+0.002 and the loop gains at their least (LOOP_CONFIG KP 15, KI 15), where every header is still found and
+the loop cannot follow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 14 26
 
-   * - Channel
+   * - Channel and loop
      - Modulation
      - Mean of m
      - Window means
-   * - Nominal testbench channel (``MILD``)
+   * - Nominal, reset gains
      - QPSK
      - 109
      - 104 to 116
@@ -828,28 +833,54 @@ reset settings and 1,024-symbol windows.
      - 32APSK
      - 406 to 433
      - 404 to 449
-   * - Offset of 0.02 of the symbol rate
+   * - Offset 0.002, KP 15, KI 15
      - QPSK
-     - 2,034
-     - 1,976 to 2,183
+     - 2,064
+     - 2,022 to 2,119
    * -
      - 32APSK
-     - 2,120
-     - 2,093 to 2,171
+     - 2,064
+     - 1,997 to 2,098
    * -
      - QPSK and 32APSK alternating
-     - 2,039
-     - 1,908 to 2,190
+     - 2,059
+     - 1,975 to 2,122; 1,084 (64)
+   * - Offset 0.002, reset gains
+     - 32APSK
+     - 872
+     - 425 to 1,387
 
-With m spread evenly, one symbol has a standard deviation of 4096 / sqrt(12) = 1,182, so a window of
-1,024 symbols has 37 and the shortest window of 64 symbols has 148. THRESHOLD's reset value 1,024 lies
-575 above the worst locked window (449, 32APSK) and 1,024 below the unlocked mean, which is 27 standard
-deviations of a 1,024-symbol window and 6.9 of a 64-symbol one. The lowest unlocked window seen, 1,899
-over 256 symbols, is 875 above it.
+THRESHOLD's reset value 1,024 lies 575 above the worst locked window (449, 32APSK) and 951 below the
+lowest unlocked window of 1,024 symbols (1,975). The spread of unlocked windows is larger than
+independent symbols would give (1,182 / sqrt(1,024) = 37), because a loop that does not follow drifts
+steadily across the sector: over 1,024 symbols the standard deviation of the window means was 22 to 38,
+and over 64 symbols 158 to 583, with windows down to 1,073. The reset value thus keeps more than 20
+measured spreads from the unlocked mean at the reset window of 1,024 symbols. Windows of fewer than 1,024
+symbols (WINDOW below 4) are for tests, not for lock detection.
 
-At the reset gains the loop follows a carrier offset of 0.01 of the symbol rate on QPSK and loses
-32APSK at 0.002. The unlocked channel of the testbench, an offset of 0.02 of the symbol rate, is beyond
-the pull-in range of every modulation, while the frame synchronizer still finds every header.
+The last row shows a loop that slips: 32APSK at the edge of its pull-in range reads between the locked
+and the unlocked figures and can toggle the bit.
+
+The measure comes from decisions, so noise raises it. On the nominal channel with only the Es/N0
+lowered, the model measured these means with the loop locked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Es/N0 (dB) and mean of m
+   * - QPSK
+     - 3: 2,036, 6: 1,618, 9: 1,155
+   * - 8PSK
+     - 8: 2,051, 11: 1,718
+   * - 16APSK
+     - 11: 2,045, 14: 1,908
+   * - 32APSK
+     - 14: 2,060, 17: 1,955, 20: 1,279
+
+At the reset THRESHOLD the indicator therefore reads lock only where the locked mean falls below 1,024:
+QPSK needs more than 9 dB and 32APSK more than 20 dB, well above their working Es/N0. Below that, software must set THRESHOLD for the
+link, and near each modulation's lowest code rate the locked and unlocked means cannot be told apart.
 
 Windows and hysteresis
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -877,8 +908,9 @@ Clearing
 
 The unit is cleared while SYNC_LOCKED is 0 in ``clk_core``, in the cycle of an abort marker at the
 loop's entry, and by ``rst_core_n``. A clear makes CARRIER_LOCKED 0, forgets the remembered window,
-empties the window and makes the unit wait for the first data symbol of a frame that arrives while
-SYNC_LOCKED is 1. LOCK_METRIC keeps the last completed window. Every input abort (a dropped input
+empties the window, sets LOCK_METRIC to 4,095 and makes the unit wait for the first data symbol of a
+frame that arrives while SYNC_LOCKED is 1. A clear wins over a window that ends in the same cycle, which
+is then discarded. Every input abort (a dropped input
 symbol, an input restart from ``rst_adc_n`` or a ``clk_adc`` stop, and QUIESCE) makes SYNC_LOCKED fall
 as it starts, and so do a reserved MODCOD and a missing header, so each of these clears the unit at
 once. The symbols of the frame in flight that reach the slicer after the clear are not counted. A cut
@@ -886,7 +918,8 @@ at the full output FIFO and ``rst_fec_n`` leave the frame synchronizer and the l
 as well.
 
 CARRIER_LOCKED and LOCK_METRIC are read by ``clk_cfg``, so they take the copy of ``rst_core_n`` that
-asserts on a ``clk_core`` edge, as STATUS does. The window, its sum and count, the sampled settings and
+asserts on a ``clk_core`` edge, as the SYNC_LOCKED flag of STATUS does. Both flags register the frame
+synchronizer's lock on the same edge, so CARRIER_LOCKED is never 1 while SYNC_LOCKED reads 0. The window, its sum and count, the sampled settings and
 the remembered window take the core reset. LOCK_CONFIG is a setting in ``clk_cfg`` and takes the copy of
 ``rst_cfg_n`` that the other settings take.
 
@@ -1079,8 +1112,9 @@ Settings snapshot
 hit, six cycles after it takes the header's symbol 89. The values travel with the frame tag, so every unit
 works on one frame with one set of settings. ``frame_sync`` uses the scrambling states, ``equalizer`` MU and
 FREEZE, and ``carrier_loop`` KP and KI. The frame is released long after its decode and before the next
-header can be decoded, so the snapshot of one frame is never overwritten by the next. THRESHOLD is not
-part of the snapshot and acts one cycle after a write. The timing rule that software and the testbench
+header can be decoded, so the snapshot of one frame is never overwritten by the next. SYNC_CONFIG's
+THRESHOLD is not part of the snapshot and acts one cycle after a write. LOCK_CONFIG is not part of it
+either: ``carrier_lock`` takes it at the start of each window. The timing rule that software and the testbench
 use is in the interface specification, section Settings.
 
 Reference model
