@@ -99,6 +99,17 @@ unit-size:
 	  --work $(SIZE_BUILD) --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)/unit_size.rst
 	@echo "unit-size: tables in $(SIZE_BUILD)/unit_size.rst"
 
+# Size of the units that the ECO changes, each synthesized alone before and
+# after the change, and of the flat block
+ECO_DESIGN_JSON = designs/demod_eco.json
+.PHONY: unit-size-eco
+unit-size-eco: eco-source
+	@mkdir -p $(SIZE_BUILD)_eco
+	$(PYTHON) scripts/unit_size.py --before $(DESIGN_JSON) --design $(ECO_DESIGN_JSON) --sdc $(FUNC_SDC) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --work $(SIZE_BUILD)_eco --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_eco/unit_size_eco.rst
+	@cat $(SIZE_BUILD)_eco/unit_size_eco.rst
+
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/1_floorplan.odb
 $(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
