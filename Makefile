@@ -342,27 +342,5 @@ early: $(PLACED_DEF)
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-# Release 1.2: the carrier lock ECO
-# The frozen sources stay as they are; the ECO's RTL, model and testbench
-# changes are patches applied to a copy under the build folder, which
-# designs/demod_eco.json names.
-ECO_BUILD ?= build/eco
-ECO_SOURCE = $(ECO_BUILD)/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCE_DIRS = rtl tb model tests
-
-$(STAMPS)/eco_source.sha: FORCE
-	$(call content_stamp,$(ECO_PATCHES) $(shell git ls-files $(ECO_SOURCE_DIRS) 2>/dev/null || find $(ECO_SOURCE_DIRS) -type f))
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/applied
-$(ECO_SOURCE)/applied: $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_SOURCE_DIRS) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco source: $$patch"; \
-	  patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	@find $(ECO_SOURCE) -name '*.orig' -delete
-	@touch $@
+# Functional ECO of release 1.2
+include eco/eco.mk
