@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -48,3 +48,20 @@ ci-views:
 # Reset tree check, on its own bad inputs
 ci-checks:
 	$(MAKE) --no-print-directory test-reset-trees
+
+# The ECO's patched copy: its unit tests, model tests and testbench with mutants
+ECO_UNIT_TESTS = tests/unit/carrier_lock/test_carrier_lock.py tests/unit/infra/test_infra.py \
+  tests/unit/carrier_loop/test_carrier_loop.py
+ECO_MODEL_TESTS = tests/model/test_carrier_lock.py tests/model/test_cases.py
+CI_ECO_CHECKS ?= lock,design,bench,mutants
+ci-eco:
+	$(MAKE) --no-print-directory eco-source
+	@mkdir -p $(CI_OUT)/eco
+	@for test in $(ECO_UNIT_TESTS); do \
+	  echo "eco unit: $$test"; \
+	  $(PYTHON) $(ECO_SOURCE)/$$test --work $(CI_OUT)/eco/$$(basename $$test .py) --simulator "$(SIMULATE_UNIT)" \
+	    > $(CI_OUT)/eco/$$(basename $$test .py).log 2>&1 || { tail -30 $(CI_OUT)/eco/$$(basename $$test .py).log; exit 1; }; \
+	  tail -1 $(CI_OUT)/eco/$$(basename $$test .py).log; \
+	done
+	@for test in $(ECO_MODEL_TESTS); do echo "eco model: $$test"; (cd $(ECO_SOURCE) && $(PYTHON) $$test) || exit 1; done
+	signoff run signoff/demod_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/signoff_eco
