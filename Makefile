@@ -108,7 +108,8 @@ unit-size-eco: eco-source
 	$(PYTHON) scripts/unit_size.py --before $(DESIGN_JSON) --design $(ECO_DESIGN_JSON) --sdc $(FUNC_SDC) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --work $(SIZE_BUILD)_eco --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_eco/unit_size_eco.rst
-	@cat $(SIZE_BUILD)_eco/unit_size_eco.rst
+	cp $(SIZE_BUILD)_eco/unit_size_eco.rst doc/unit_size_eco.inc
+	@cat doc/unit_size_eco.inc
 
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/1_floorplan.odb
@@ -245,6 +246,9 @@ feed-points: $(FINAL_DEF)
 SIGNOFF_OUT ?= build/signoff/demod
 # The sign-off command runs first; every own check then runs even if one fails,
 # and the target fails if any of them did.
+# Release 1.1's layout is signed off first, then the ECO of release 1.2 is
+# built on it and signed off under its own configuration.
+SIGNOFF_ECO_OUT ?= build/signoff/demod_eco
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	@status=0; \
 	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
@@ -252,6 +256,14 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/9_final.v || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: make eco"; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; exit 1; }; \
+	signoff run signoff/demod_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
+	echo "signoff: make eco-checks"; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
+	echo "signoff: make xcheck (ECO)"; \
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DESIGN) DFT_BUILD=$(ECO_BUILD)/dft \
+	  || { echo "signoff: xcheck (ECO) failed"; status=1; }; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check

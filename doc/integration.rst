@@ -199,6 +199,31 @@ erasures. A ``clk_fec`` stop stalls the stream, and the output FIFO absorbs 1,02
 frame. The full rules are in the interface specification, section Clock stop. No partial frame leaves the
 block, except the frame that ``rst_fec_n`` cuts (see `When to assert rst_fec_n`_).
 
+Carrier lock before decoding
+----------------------------
+
+From release 1.2 (ID 0x564D_4432) STATUS[4] CARRIER_LOCKED tells your software that the carrier loop
+follows the signal, which SYNC_LOCKED (STATUS[1]) alone does not. After a retune or a reset you enable the
+decoder as follows:
+
+1. Read ID (address 0x000). 0x564D_4431 is release 1.1, which has no lock indicator.
+2. Set LOCK_CONFIG (address 0x024) in one write if the reset values do not suit the link: THRESHOLD in
+   bits 11 to 0 (reset 1,024) and WINDOW in bits 14 to 12, a window of 2^(WINDOW + 6) data symbols (reset
+   4, 1,024 symbols). Keep WINDOW at 4 or more.
+3. Read STATUS until SYNC_LOCKED and CARRIER_LOCKED are both 1. At 45 Msym/s two windows of 1,024 symbols
+   take 46 us of data after the first frame's header. With MODCODs mixed on the stream, wait until
+   CARRIER_LOCKED has stayed 1 over a whole cycle of them.
+4. Enable the decoder. If CARRIER_LOCKED later falls, the block lost the frame synchronizer's lock or the
+   loop stopped following, and you treat the stream as you would after a retune.
+
+The reset THRESHOLD suits strong signals: on the nominal test channel (Es/N0 30 dB) the window means are
+about 110 for QPSK and 430 for 32APSK, against about 2,060 for a loop that does not follow. Noise raises the
+locked figures (QPSK 1,155 at 9 dB, 32APSK 1,279 at 20 dB), so for a weaker link you read LOCK_METRIC
+(address 0x028) on the locked link and set THRESHOLD between it and the unlocked level, as the interface
+specification, section Carrier lock, explains. LOCK_METRIC reads 4,095 until a window has completed after
+the last clear. ``rst_cfg_n`` returns LOCK_CONFIG to its reset values, so you write it again after that
+reset.
+
 Port budgets
 ------------
 

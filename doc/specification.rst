@@ -1923,6 +1923,22 @@ four registers with a constant input are the first stages of the reset synchroni
 constant 1 by design. No register of the flat netlist goes unread. The tables were not searched for
 redundant logic beyond these register checks.
 
+Size of the lock ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The carrier lock change of release 1.2 touches ``csr``, ``carrier_loop`` and ``demod`` and adds
+``carrier_lock``. ``make unit-size-eco`` synthesizes each changed unit alone before and after the change,
+and the flat block, in the same way as above:
+
+.. include:: unit_size_eco.inc
+
+``carrier_loop`` grows only because its new outputs keep the slicer remainder visible when the unit is
+synthesized alone. The flat block gains 796 cells and 97 registers, which is the size of the change
+itself. The ECO adds more, because it copies whole cones: each changed read-data bit of ``csr`` brings its
+whole read multiplexer of about fifteen sources, and the old one is swept. The ECO's own lists therefore
+give 982 copied gates, 97 flops and 17 clock and reset leaf buffers, 220 swept gates, and the buffers and
+sizing of the repair of the new nets (run record Release 1.2 sign-off).
+
 Floorplan
 ---------
 
@@ -2383,25 +2399,41 @@ repair may insert buffers or inverter pairs between flops, which the floorplan c
 
    * - Chain
      - Clock
-     - Flops
-   * - 0 to 3
+     - Flops, release 1.1
+     - Flops, release 1.2
+   * - 0, 1
      - ``clk_core``
      - 882 each
+     - 882 each
+   * - 2
+     - ``clk_core``
+     - 882
+     - 906
+   * - 3
+     - ``clk_core``
+     - 882
+     - 940
    * - 4
      - ``clk_core``
+     - 883
      - 883
    * - 5
      - ``clk_cfg``
      - 341
+     - 356
    * - 6
      - ``clk_adc``
+     - 423
      - 423
    * - 7
      - ``clk_fec``
      - 397
+     - 397
 
 Five ``clk_core`` chains bring the longest chain to 883 flops, so one load takes 883 x 40 ns = 35.3 us at
-the 25 MHz shift clock. In ``shift`` every clock port carries that clock, so the paths between the
+the 25 MHz shift clock. The ECO of release 1.2 puts each of its 97 new flops after the nearest chain flop
+of its clock, so the 82 flops of ``carrier_lock`` join chains 2 and 3, which pass beside it, and the 15 of
+LOCK_CONFIG join chain 5. The longest chain then holds 940 flops, and one load takes 37.6 us. In ``shift`` every clock port carries that clock, so the paths between the
 domains' trees, including those into the synchronizer first stages that ``func`` releases, are timed for
 hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
 0.15 ns, after the clock trees are built. Routing moves the ``clk_cfg`` tree later than the placement
