@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the requirements by engineers who had no part in it. Each finding below came
 with a concrete failing case, and the specification carries its fix. A second reading of the plan later
-added cases S1 to S6. The last column names the testbench run (see the test plan) or the check that shows the fix.
+added cases S1 to S6. The carrier lock indicator of release 1.2 was reviewed the same way before its
+patch, from the requirements, the specification and the interface alone, which added cases L1 to L15.
+The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +149,101 @@ added cases S1 to S6. The last column names the testbench run (see the test plan
      - Requests are levels held until acknowledged. The core acts on a rising level, and both sides reset
        to 0.
      - runs ``test=reset_sweep`` and ``test=resets``
+   * - L1
+     - At a working Es/N0 (QPSK 1/4 near -2.4 dB, 32APSK 9/10 near 16 dB) noise alone spreads the slicer
+       error, so a locked loop reads near the unlocked 2,048 and never reaches the reset THRESHOLD.
+     - high
+     - The measure is the one the chip team asked for. The specification gives the locked means
+       against Es/N0 from the model, the interface tells software to set THRESHOLD for its link, and
+       the limit of the reset value stands in both.
+     - model figures in the specification (Measure); not a testbench case
+   * - L2
+     - The unlocked figures came from an offset of 0.02 of the symbol rate, ten times the header decoder's
+       limit, so headers were garbled there and QPSK cannot be unlocked by an offset that still gives
+       headers.
+     - high
+     - The unlocked channel is an offset of 0.002 with the loop gains at their least (KP 15, KI 15),
+       where every header is found. Figures and THRESHOLD margins were measured again on it.
+     - runs ``test=modcod`` (cases ``lock_qpsk``, ``lock_32apsk``, ``lock_alternate``)
+   * - L3
+     - The spread of unlocked windows follows from independent symbols, but a loop that drifts gives
+       correlated errors, and a margin of one spread lets CARRIER_LOCKED rise on an unlocked loop.
+     - medium
+     - The specification gives the measured spread of unlocked windows (22 to 38 over 1,024 symbols,
+       up to 583 over 64) and keeps windows below 1,024 symbols for tests.
+     - runs ``test=modcod``, every unlocked window above THRESHOLD
+   * - L4
+     - The reason given for the normalization to the sector does not hold at the nominal channel.
+     - low
+     - The specification names its real benefit, one unlocked level for every constellation.
+     - specification (Measure)
+   * - L5
+     - Two fields called THRESHOLD follow different timing rules.
+     - low
+     - The documents name SYNC_CONFIG's THRESHOLD where they mean it, and give LOCK_CONFIG's rule.
+     - interface (Bus timing, Carrier lock)
+   * - L6
+     - A LOCK_CONFIG write whose response is late applies to a window that starts between the write and
+       the response, which the first wording did not allow.
+     - medium
+     - The interface gives the latest window a write applies to and allows either value for a window
+       that starts in between.
+     - run ``test=normal`` (LOCK_CONFIG writes in mid-window)
+   * - L7
+     - THRESHOLD[11:8] and WINDOW share byte 1, so a change split over two writes can pair a threshold
+       with the wrong window.
+     - low
+     - The interface tells software to write both fields in one write.
+     - run ``test=stop_restart`` (byte strobes of LOCK_CONFIG), ``csr`` unit test
+   * - L8
+     - A window that ends one cycle after SYNC_LOCKED falls could set CARRIER_LOCKED while STATUS shows
+       SYNC_LOCKED 0.
+     - high
+     - The clear acts in the cycle of the event on every stage and wins over a window that ends then.
+       CARRIER_LOCKED and the SYNC_LOCKED flag register the same lock on the same edge and take the
+       same reset copy.
+     - lock checker in every run (no read with CARRIER_LOCKED 1 and SYNC_LOCKED 0), ``carrier_lock``
+       unit test
+   * - L9
+     - After a retune LOCK_METRIC keeps the old channel's figure, so software cannot tell a current value
+       from an old one.
+     - medium
+     - Every clear sets LOCK_METRIC to 4,095.
+     - runs ``test=normal`` (case ``lock_clears``), ``test=resets`` and ``test=overflow``
+   * - L10
+     - The reset tables and the list of registers on the edge-timed reset copy leave out the new
+       registers, and a ``rst_core_n`` with ``clk_core`` stopped keeps LOCK_METRIC.
+     - low
+     - The interface lists them, with the clock-stopped case.
+     - run ``test=resets`` (``rst_core_n`` and ``rst_cfg_n`` alone at their minimum length, an access in
+       the first cycle after each)
+   * - L11
+     - With MODCODs mixed, one modulation can be locked and another not, and the bit toggles.
+     - low
+     - The interface tells software to wait for the bit to stay 1 over a whole cycle of the MODCODs.
+     - interface (Carrier lock); no testbench case of a half-locked stream
+   * - L12
+     - A false header lock can let CARRIER_LOCKED rise before the missing header drops SYNC_LOCKED.
+     - low
+     - Kept as it is, since the header threshold lies above the noise metric. The interface states it.
+     - interface (Carrier lock); no testbench case
+   * - L13
+     - The latencies that a testbench or software can rely on were incomplete, for windows whose words
+       never leave and for rise and fall times.
+     - medium
+     - The interface bounds the result to four ``clk_core`` cycles after the last symbol is sliced, gives
+       the rise and fall in windows, and covers cut and abandoned words.
+     - lock checker in every run with the indicator on (a read after the window's last word returns it
+       or a later result), run ``test=overflow``
+   * - L14
+     - The documents give no figures for the new paths between ``clk_cfg`` and ``clk_core`` after the ECO,
+       and the flop and chain counts are of release 1.1.
+     - low
+     - The run record of release 1.2 gives the paths' slack, and the specification the new chain
+       lengths.
+     - ECO sign-off configuration (timing), run record Release 1.2 sign-off
+   * - L15
+     - Software cannot tell release 1.2 from release 1.1, which reads 0 in STATUS[4].
+     - low
+     - ID reads 0x564D_4432 in release 1.2.
+     - run ``test=stop_restart`` (ID), ``csr`` unit test

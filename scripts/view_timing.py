@@ -74,7 +74,11 @@ def main():
         print(f"view timing: FAIL, no sign-off figures ({error})")
         return 1
     digest = hashlib.sha256(options.layout_def.read_bytes()).hexdigest()
-    signed = [value for name, value in inputs.items() if name.endswith(options.layout_def.name)]
+    # A frozen check lists its start layout too, so the path must match in full where it can
+    signed = [value for name, value in inputs.items()
+              if os.path.normpath(name) == os.path.normpath(str(options.layout_def))]
+    if not signed:
+        signed = [value for name, value in inputs.items() if name.endswith(options.layout_def.name)]
     if signed != [digest]:
         print(f"view timing: FAIL, the sign-off report is not of {options.layout_def}")
         return 1
