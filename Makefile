@@ -356,3 +356,10 @@ tool-versions:
 
 # Functional ECO of release 1.2
 include eco/eco.mk
+
+# Hand-off views of the ECO's layout, checked and timed against its sign-off
+ECO_VIEWS ?= build/views_eco
+.PHONY: views-eco
+views-eco:
+	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(ECO_BUILD) ECO_AS_RELEASE=1 \
+	  -o $(ECO_BUILD)/9_final.def -o $(ECO_BUILD)/final.gds VIEWS=$(ECO_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_ECO_OUT)
