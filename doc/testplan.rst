@@ -11,7 +11,8 @@ Top-level testbench
 -------------------
 
 ``demod_tb`` is in ``tb/demod_tb.sv`` and the files it includes from ``tb/``. It holds one instance of
-``demod``, named ``dut``, and reads the case files in ``tests/cases/``. Each run is selected by plusargs
+``demod``, named ``dut``, and reads the case files in ``tests/cases/``, or in the folder that ``+cases``
+names. Each run is selected by plusargs
 and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every error is printed as a ``BENCH ERROR`` line with its
 time, and a run stops after 20 errors. A failed run calls ``$fatal`` after its ``BENCH FAIL`` line, so
 the simulator exits with status 1. A passing run ends with ``$finish`` and status 0.
@@ -79,7 +80,8 @@ Checkers
        ``m_axis_tvalid`` is 0 while ``rst_fec_n`` is asserted. A frame cut by ``rst_fec_n`` is the only
        partial frame allowed.
    * - Control bus protocol
-     - Each write gets exactly one response and each read one data beat. ``bvalid`` with ``bresp``, and
+     - Each write gets exactly one response and each read one data beat, with at most four reads open
+       (three responses and one held address). ``bvalid`` with ``bresp``, and
        ``rvalid`` with ``rdata`` and ``rresp``, hold until taken. ``awready``, ``wready`` and ``arready``
        are 0 while ``rst_cfg_n`` is asserted. Each handshake of an access has a watchdog of 64
        ``clk_cfg`` cycles, ``rvalid`` included.
@@ -90,6 +92,12 @@ Checkers
      - After the first reset, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, every AXI4-Lite
        valid and ready, and ``tdata``, ``bresp``, ``rresp`` and ``rdata`` while valid, are never unknown.
        ``scan_out`` stays 0.
+   * - Lock status
+     - Every STATUS read in every run shows CARRIER_LOCKED at 0 when SYNC_LOCKED is 0 or QUIESCE_DONE
+       is 1.
+   * - Lock indicator
+     - In the runs that check it, every read of LOCK_METRIC and of STATUS[4] is compared with the windows
+       of the model, see `Carrier lock checks`_.
    * - Watchdog
      - Each run has a time limit and fails when it passes.
 
@@ -115,32 +123,40 @@ the closure sign-off's bench check ran them.
        symbols wait in the input FIFO at either read.
      - Prints ``FIGURE cycles_per_symbol`` (limit 2.0) over at least 10,000 symbols with the input FIFO
        never empty. STATUS shows SYNC_LOCKED and not FEC_IDLE while a frame leaves. Every frame against
-       the model and every counter at the end. This run gives the activity for power.
-     - 59,107
+       the model and every counter at the end. The lock indicator against the model, CARRIER_LOCKED
+       rising once. This run gives the activity for power.
+     - 59,131
    * - ``+test=modcod +rate=45``
      - ``modcod_mix`` case (MODCOD changes every frame, pilots on and off, short, normal and dummy
-       frames) at 45 Msym/s
+       frames) at 45 Msym/s, then the ``lock_qpsk`` case
      - Every frame against the model, the counters, LAST_HEADER after the closing dummy frame, FEC_IDLE
-       and SYNC_LOCKED once the output has drained
-     - 145,367
+       and SYNC_LOCKED once the output has drained, for both cases. The lock indicator against the
+       model, rising once on ``modcod_mix`` and never on ``lock_qpsk``.
+     - 206,995
    * - ``+test=modcod +rate=60 +adc_phase=0.0``
-     - The same case at full rate
+     - The same case at full rate, then ``lock_32apsk``
      - As above, against the same expected file, so the output is identical at both rates
-     - 109,057
+     - 142,529
    * - ``+test=modcod +rate=60 +adc_phase=5.3``
-     - The same case at full rate from another ``clk_adc`` phase
+     - The same case at full rate from another ``clk_adc`` phase, then ``lock_alternate``
      - As above
-     - 109,059
+     - 168,629
    * - ``+test=normal``
-     - ``normal_frames`` case (normal QPSK with pilots, normal 16APSK) at full rate
-     - As for ``modcod``
-     - 112,585
+     - ``normal_frames`` case (normal QPSK with pilots, normal 16APSK) at full rate, with fifteen
+       LOCK_CONFIG writes that move the locked stream across THRESHOLD and six that set every other
+       WINDOW, then the ``lock_clears`` case
+     - As for ``modcod``. The lock indicator against the model: on ``normal_frames`` it rises three
+       times and falls twice, and single windows against the bit are remembered and forgotten both ways.
+       On ``lock_clears`` it falls at the reserved MODCOD and at the lost header and rises again after
+       each.
+     - 159,385
    * - ``+test=stop_restart``
      - ``stop_restart`` case. The three clocks are stopped and restarted mid-frame in all six orders,
        with the four resets between orders held for exactly their minimum lengths, together after
        orders 1, 3 and 5 and one at a time after orders 2, 4 and 6. ``clk_core`` is stopped only after
        QUIESCE_DONE, restarts on a rising ``clk_cfg`` edge in orders 1, 3 and 5 and on a falling one in
-       orders 2, 4 and 6, and QUIESCE is cleared after its restart.
+       orders 2, 4 and 6, and QUIESCE is cleared after its restart. The lock indicator is held to the
+       lock status rule only, so the run adds no cycles.
      - No unknown control output and no partial frame: every frame that starts on the stream ends at its
        full length with ``m_axis_tlast``, and the run fails if ``rst_fec_n`` cuts one. No word of a stopped
        frame other than its own model data or an erasure with the error bit, the frame on the stream in
@@ -161,8 +177,14 @@ the closure sign-off's bench check ran them.
        reads 0 once four ``clk_cfg`` cycles have passed after ``rst_fec_n`` was asserted in either
        mode, the frames after each reset match the model, FRAMES_DECODED keeps counting across ``rst_cfg_n`` and reads
        exactly the headers sent after ``rst_core_n``, QUIESCE falls with ``rst_cfg_n`` and the core
-       takes input again.
-     - 125,907
+       takes input again. The lock indicator against the model from every reset and abort. LOCK_METRIC
+       reads 4,095 in the first cycle after the ``rst_core_n`` at output symbol 3,239, where
+       CARRIER_LOCKED was 1, and a LOCK_CONFIG written before it keeps its value. LOCK_CONFIG reads its
+       reset value in the first cycle after the ``rst_cfg_n`` in mid-traffic, while CARRIER_LOCKED stays
+       1. Then a QUIESCE stop and restart of ``clk_core`` at output symbol 2,600 of a frame (CARRIER_LOCKED
+       0 in every read until the next frame, rising two windows into it), and 100 symbols sent back to
+       back at the ``clk_adc`` rate, which overrun the input FIFO, drop symbols and clear the indicator.
+     - 152,126
    * - ``+test=reset_sweep``
      - Resets released one at a time in a random order from the power-up state. Then ``rst_cfg_n`` and
        ``rst_core_n`` 0 to 5 ``clk_core`` cycles after a QUIESCE write is taken, ``rst_core_n`` 0 to 5
@@ -175,18 +197,23 @@ the closure sign-off's bench check ran them.
        must not change afterwards. A frame whose first header symbol was dropped must not leave, and the
        frames whose headers were taken whole match the model. Once the input FIFO has drained,
        SYMBOLS_IN plus SYMBOLS_DROPPED equals the symbols sent.
-     - 32,309
+     - 32,311
    * - ``+test=stalls``
      - ``phase_large`` case (carrier phase 100 degrees, frames with and without pilots) at 45 Msym/s,
        with 25% random drops of ``m_axis_tready`` and 40% of ``bready`` and ``rready``, mostly single
        cycles. Register reads and writes run while frames flow.
-     - Register reset values, SLVERR on an unmapped address, byte strobes, a write to a read-only
-       register, a read and a write of one register taken together (the read returns the old value),
-       every symbol and response taken exactly once, every frame against the model
-     - 75,047
+     - Register reset values (LOCK_CONFIG and LOCK_METRIC included), SLVERR on an unmapped address,
+       byte strobes (EQ_CONFIG and LOCK_CONFIG byte by byte), every bit of SYNC_CONFIG and SCRAMBLE_X1,
+       a write to a read-only register (ID and LOCK_METRIC), a
+       read and a write of one register taken together (the read returns the old value), four reads
+       taken with ``rready`` held low and a write after them that waits for the held read (every read
+       returns the old value), every symbol and response taken exactly once, every frame against the
+       model
+     - 75,377
    * - ``+test=overflow``
      - ``stop_restart`` case at full rate with 20% random drops of ``m_axis_tready``, after a clear
-       of FRAMES_SENT and FRAMES_ERASED. ``clk_fec`` is stopped for 3,000 cycles, and later stopped
+       of FRAMES_SENT and FRAMES_ERASED. ``clk_fec`` is stopped for 3,000 cycles from output symbol
+       2,200, where CARRIER_LOCKED is 1, and later stopped
        again with QUIESCE written 2,500 cycles into the stop. Then the header of frame 1 is sent
        alone, with the 120 symbols before it, 21 times, and QUIESCE is written 48 to 208 cycles
        after its last symbol in steps of 8, so that it also meets the end of the header decode in
@@ -199,8 +226,10 @@ the closure sign-off's bench check ran them.
        counters read 0 after the clear. After each lone header, a STATUS read presented in the
        cycle after the QUIESCE write is taken shows QUIESCE_DONE at 0, because the abort marker
        of the rising QUIESCE needs at least seven ``clk_core`` cycles through the core units, three
-       of them in the equalizer. No frame leaves.
-     - 61,526
+       of them in the equalizer. No frame leaves. The lock indicator against the model until the lone
+       headers. Ten STATUS reads during the first stop show SYNC_LOCKED and CARRIER_LOCKED at 1, the
+       QUIESCE clears the indicator, and it rises again two windows into frame 2.
+     - 61,626
    * - ``+test=counters``
      - ``stop_restart`` case at full rate. ``clk_adc`` is stopped mid-frame, then ``clk_fec`` is stopped
        and ``rst_adc_n`` and ``rst_fec_n`` are held. After a counter clear, 20 headers are sent, once
@@ -320,6 +349,129 @@ The table script fails on a reset shorter than its minimum and on a frame cut by
 Note that the run stops ``clk_adc`` for about 1,400 ns in every order, well over the 32 ``clk_core``
 cycles that make a stop an input restart, so it runs no ``clk_adc`` stop short enough to be a stall.
 
+Carrier lock checks
+~~~~~~~~~~~~~~~~~~~
+
+The receiver model carries the lock indicator beside the carrier loop's slicer (``model/carrier_lock.py``),
+and the case writer lists its windows in ``lock.txt`` of every case that a run checks it on. Each list
+starts from a receiver reset at one start frame, the first frame that the bench feeds after a reset or
+an input abort, and runs to the end of the case. A window line gives the index of the window's last
+data symbol in the output stream from the start frame, the input line from the start frame at which
+the model slices it, LOCK_METRIC and CARRIER_LOCKED after it. The file format is in
+``tests/cases/README.rst``.
+
+While a run checks the indicator, a process reads STATUS and LOCK_METRIC in turn with 8 ``clk_cfg``
+cycles between pairs, and it pauses around resets and test mode so that the accesses in the first cycle
+after a reset keep their timing. Every read of either register, also those of the run itself, must show
+a state of the list between two bounds:
+
+* the last window whose last symbol's word had left on ``m_axis`` when the read address was taken
+  (interface specification, section Carrier lock), and
+* the last window whose last symbol's input line had been sent when the read data returned.
+
+The state must also be no earlier than the one that the previous read matched, so each rise and fall of
+CARRIER_LOCKED has to come at the window where the model has it, within that latency. A clear shows
+CARRIER_LOCKED 0 and LOCK_METRIC 4,095. Before the first word of the start frame has left, the bench
+knows no output position and uses the input bound alone. Words cut at the full output FIFO or abandoned
+by ``rst_fec_n`` never leave, so after such a cut the output bound lags and the input bound decides.
+
+Feeds that stop after frame *b* and close with the case's dummy frame leave the windows after frame *b*
+out of the list. A window that ends on the last three symbols of frame *b* may read any value, because
+those symbols differ from the model (see the frame data checker). A feed that continues a stream that
+the lists do not follow, such as a second pass of a case without a reset, stops the checks until the
+next clear.
+
+Tolerance around clears
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The model clears the indicator in the frame synchronizer's token order, while the RTL clears it when
+SYNC_LOCKED falls in ``clk_core``, and symbols released before that may still be in the pilot buffer or
+the loop. A window that ends in that gap may or may not complete in the RTL. The model bounds the time
+at which the RTL slices each symbol: a released segment leaves at one symbol every two cycles, and its
+first symbol reaches the slicer within 64 cycles of the token that released it. A window whose bound
+ends less than 64 cycles before the clear is marked optional in ``lock.txt``, and the bench accepts it
+completed or not. A reserved MODCOD drops SYNC_LOCKED only when the header decode ends, up to about 230
+cycles after the header's last symbol, so the list requires that clear only once the symbols of the next
+128 input symbols have left, and the case writer fails if a window could close in that time. The
+missing header drops SYNC_LOCKED 6 cycles after the symbol at which it was expected, which the model's
+token order already gives.
+
+For a clear that the bench causes (``rst_adc_n``, QUIESCE, the input overrun) the bench accepts the
+state before it in reads within 2 us of the event, until a read shows SYNC_LOCKED at 0. From then on
+every read must show the cleared state, until the next frame's windows. ``rst_core_n`` clears it at once.
+
+LOCK_CONFIG writes
+^^^^^^^^^^^^^^^^^^
+
+The ``normal`` run writes LOCK_CONFIG 21 times. The case writer places each write after a window k
+whose next window starts within one input symbol, and the bench writes as soon as the word of window k's
+last symbol has left, so window k + 1 is in progress and the write applies from window k + 2. The ``S``
+lines of ``lock.txt`` give k and the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After window
+     - LOCK_CONFIG
+     - Effect from two windows later
+   * - 2
+     - THRESHOLD 50, WINDOW 2
+     - Windows of 256 symbols, written in mid-window, and a locked mean above THRESHOLD: the bit falls
+       after the second window
+   * - 6
+     - THRESHOLD 1,024, WINDOW 2
+     - The bit rises after the second window
+   * - 10 to 13
+     - 50, 1,024, 50, 1,024
+     - One window against the bit, one that agrees, one against and one that agrees: the bit stays 1
+   * - 17
+     - 50
+     - The bit falls after the second window
+   * - 22 to 25
+     - 1,024, 50, 1,024, 50
+     - The same with the bit at 0: it stays 0
+   * - 29
+     - THRESHOLD 1,024, WINDOW 0
+     - Windows of 64 symbols, and the bit rises after the second
+   * - 34 to 36
+     - 50, 115, 1,024
+     - One window against the bit, then window 37, whose mean is exactly 115: it counts as at or below
+       THRESHOLD, so it agrees and the bit stays 1
+   * - 39 to 44
+     - THRESHOLD 1,024 with WINDOW 5, 7, 1, 6, 3 and 4
+     - Windows of 2,048, 8,192, 128, 4,096, 512 and 1,024 symbols, the bit staying 1
+
+The case writer takes THRESHOLD 115 from a first pass of the model, because THRESHOLD moves no window
+boundary, and fails if that window's mean is even.
+
+Lock cases
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Frames and channel
+     - Window means (1,024 symbols)
+   * - ``lock_qpsk``
+     - Two short QPSK frames without pilots, ``MILD`` with a carrier offset of 0.002 of the symbol rate
+       and LOOP_CONFIG KP 15, KI 15 (the specification's unlocked channel)
+     - 2,009 to 2,113, never locked
+   * - ``lock_32apsk``
+     - Three short 32APSK frames, the same channel
+     - 2,002 to 2,108, never locked
+   * - ``lock_alternate``
+     - Short QPSK and 32APSK frames alternating, the same channel
+     - 2,002 to 2,118, never locked
+   * - ``lock_clears``
+     - Short 32APSK frames on ``MILD``: a locked frame, a header with the reserved MODCOD 29, a locked
+       frame, a frame whose header is replaced by random symbols, and a locked frame
+     - 394 to 437, locked in each of the three data frames
+
+The frames of ``lock_clears`` with the reserved MODCOD and the lost header leave nothing, so their
+``cont_line`` in ``frames.txt`` is -1 and the bench expects no output and no header decode from them.
+
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -329,7 +481,8 @@ entry of ``bench.plusargs`` in ``design.json``, with ``+period_ns=8.333`` added 
 
    signoff run signoff/demod.toml --only bench --out build/<you>/so
 
-To run one case by hand, build the RTL files of ``design.json`` in their order with the clock gate model
+To run one case by hand, build the RTL files of ``design.json`` (for release 1.2 those of the ECO's
+design file, which adds ``carrier_lock``) in their order with the clock gate model
 ``tb/models/sg13g2_slgcp_1.sv``, the kit's two-port SRAM models and ``tb/demod_tb.sv``::
 
    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -340,8 +493,9 @@ To run one case by hand, build the RTL files of ``design.json`` in their order w
      $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/demod_tb.sv
    build/<you>/bench/Vdemod_tb +test=stalls +period_ns=8.333
 
-The build takes about 75 s on one thread. The twelve runs then take 10.4 s together, the longest
-(``counters``) 2.1 s.
+The build takes about 160 s with four build jobs (``-j 4``). On the release 1.2 ECO the twelve runs
+take 23 s together in the sign-off's bench check, of its limit of 40 s, the longest (``counters``)
+3.6 s with a second run beside it.
 
 Results
 ~~~~~~~
@@ -364,6 +518,31 @@ frozen RTL) gives these results for the testbench. They equal those of the closu
    * - Gate-level runs
      - all twelve runs pass on the synthesized and the final netlist, from three random start states and
        from all ones
+
+The testbench of the release 1.2 ECO, run against the ECO's RTL with ``--only design,bench`` and
+``--only mutants``, gives the results below. The second mutant draw keeps every module that the ECO
+leaves alone free of mutants (``[[mutants.keep]]``), so that all 50 mutants fall in ``carrier_lock``,
+``carrier_loop``, ``csr`` and ``demod``, and in the modules that the sign-off cannot keep because they
+sit inside others.
+
+.. list-table:: Testbench results of the release 1.2 ECO
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 45,437 (limit 50,000)
+   * - Mutants, sign-off draw
+     - 28 of 30 caught (limit 85%), control logic 18 of 20 (limit 70%). Survivors 26, 93 and 101 are
+       the three of the table below. Survivor 23, ``u_fec_reset.async_rst_n`` stuck at 1 in the test-mode
+       path of the reset synchronizer that feeds the output FIFO's write-pointer synchronizer, is new to
+       this draw and has no run yet.
+   * - Mutants, changed modules
+     - 29 of 30 caught, control logic 19 of 20. Survivors: 13, a bit of ``v.y + x_shifted`` in a late
+       CORDIC step of ``carrier_loop`` stuck at 0, and 99, bit 12 of the FRAMES_DECODED counter, which
+       needs 4,096 headers
+   * - Coverage and gate-level runs
+     - not run on the ECO
 
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +629,7 @@ portable forms only.
        0.65 degrees rms with pilots
      - 18 passed, 0 failed
 
-The reference model has tests of its own, which you run with ``make ci-model`` (29 s).
+The reference model has tests of its own, which you run with ``make ci-model`` (31 s).
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +643,16 @@ The reference model has tests of its own, which you run with ``make ci-model`` (
        definition, bit mapping, header decode through the channel, quantizer and channel
      - 15 passed, 0 failed
    * - ``tests/model/test_cases.py``
-     - Every committed case is current, input restarts give ``expected_fresh.hex``, and the Gold code
-       case
-     - 17 passed, 0 failed
+     - Every committed case is current, input restarts give ``expected_fresh.hex``, the Gold code case,
+       every ``lock.txt`` complete, and the lock windows of ``lock_clears`` recomputed (``--full``: of
+       every case)
+     - 33 passed, 0 failed
+   * - ``tests/model/test_carrier_lock.py``
+     - The lock indicator on hand-made symbol streams: the measure and its limit, truncated means, the
+       first symbol of a frame, hysteresis both ways, THRESHOLD inclusive, settings taken at a window's
+       first symbol, the longest window, clears by an abort marker and by SYNC_LOCKED, and LOCK_CONFIG
+       as a register of the receiver
+     - 13 passed, 0 failed
    * - ``tests/model/test_taps.py``
      - ``TAPS`` in ``rtl/demod.sv`` equals the model's
      - 1 passed, 0 failed
@@ -722,6 +908,13 @@ Open items
      - ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 771 samples (final netlist
        of the closure sign-off). Listed in
        ``signoff/pending`` as ``xcheck_netlist_core_alone``.
+   * - Mutant 13 of the changed-module draw (``carrier_loop`` CORDIC)
+     - Survives all twelve runs with every frame equal to the model. No run reaches a late CORDIC step
+       with that bit of y set, and no proof has been made that none can.
+   * - Mutant 99 of the changed-module draw (FRAMES_DECODED bit 12)
+     - Needs 4,096 headers, about 13 s of simulation, which the 40 s limit of the runs does not leave.
+   * - Mutant 23 of the sign-off draw (``u_fec_reset`` in test mode)
+     - No run yet.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
