@@ -14,3 +14,18 @@ demod,setup_slack_ns,0.741061
 demod,synth_cells,37585
 demod,timed_endpoints,29392
 demod,wire_length_um,2.03291e+06
+demod_eco,bench_cycles_per_symbol,2
+demod_eco,bench_stop_restart_cycles,45437
+demod_eco,cell_area_um2,773417
+demod_eco,core_area_um2,2.96913e+06
+demod_eco,die_area_um2,3.07711e+06
+demod_eco,excepted_endpoints,256
+demod_eco,exceptions,11
+demod_eco,hold_slack_ns,0.056208
+demod_eco,max_delays_ns,8.333
+demod_eco,period_ns,8.333
+demod_eco,power_mw,50.7041
+demod_eco,setup_slack_ns,0.635674
+demod_eco,synth_cells,38381
+demod_eco,timed_endpoints,29950
+demod_eco,wire_length_um,2.16972e+06
