@@ -45,9 +45,9 @@ ci-dft: ci-flow
 ci-views:
 	$(MAKE) --no-print-directory test-views
 
-# Reset tree check, on its own bad inputs
+# Reset tree check and the ECO's cone comparison, on their own bad inputs
 ci-checks:
-	$(MAKE) --no-print-directory test-reset-trees
+	$(MAKE) --no-print-directory test-reset-trees test-eco
 
 # The ECO's patched copy: its unit tests, model tests and testbench with mutants
 ECO_UNIT_TESTS = tests/unit/carrier_lock/test_carrier_lock.py tests/unit/infra/test_infra.py \

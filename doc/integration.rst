@@ -8,12 +8,45 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-Every measured figure in these notes comes from the run recorded as Release 1.1 sign-off in the run
-records. It rebuilt every stage from a clean checkout of the release commit, whose RTL is the frozen RTL
-of commit 62aebc8 (``TAPS`` = 4), whose flow and constraints are those of commit 40e475f and whose
-testbench is that of commit e334a29.
-It ran ``make signoff`` on the result and built the hand-off views of the same layout with ``make views
-check-views check-view-timing pin-table``. Figures from other runs name their run.
+You receive release 1.2, which is release 1.1's routed block with the carrier lock indicator added by
+a functional ECO (see `Carrier lock before decoding`_). The ECO keeps release 1.1's ports, pins, pin
+order, outline, placement and clock tree, so the pins, supplies, budgets and constraints below hold for
+both releases. You build release 1.2's hand-off views with ``make views-eco``.
+
+The measured figures in these notes come from the run recorded as Release 1.1 sign-off in the run
+records, a clean checkout of release 1.1's commit with ``make signoff`` and ``make views check-views
+check-view-timing pin-table``. The figures that the ECO moves are given here from the run recorded as
+Release 1.2 sign-off, and that record compares every figure of the two releases. Figures from other runs
+name their run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, func, slow
+     - +0.741 ns
+     - +0.636 ns
+   * - Hold slack, func and shift, fast
+     - +0.073 ns, +0.053 ns
+     - +0.072 ns, +0.056 ns
+   * - ``clk_core`` insertion, slow, and skew
+     - 1.481 to 1.617 ns, 0.136 ns
+     - 1.502 to 1.647 ns, 0.145 ns
+   * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
+     - 0.255 ns
+     - 0.248 ns
+   * - Core reset release after the latest ``clk_core`` insertion, slow
+     - 1.838 ns
+     - 1.996 ns
+   * - Longest scan chain, one load at 25 MHz
+     - 883 flops, 35.3 us
+     - 940 flops, 37.6 us
+   * - Power (workload run), IR drop VDD
+     - 49.6 mW, 0.114%
+     - 50.7 mW, 0.117%
+
 
 Clocks
 ------
@@ -553,30 +586,36 @@ from ``scan_in[k]`` to ``scan_out[k]``, and its last flop drives ``scan_out[k]``
 
    * - Chain
      - Clock
-     - Flops
-   * - 0 to 3
+     - Flops, release 1.2 (release 1.1)
+   * - 0, 1
      - ``clk_core``
-     - 882 each
+     - 882 each (882)
+   * - 2
+     - ``clk_core``
+     - 906 (882)
+   * - 3
+     - ``clk_core``
+     - 940 (882)
    * - 4
      - ``clk_core``
-     - 883
+     - 883 (883)
    * - 5
      - ``clk_cfg``
-     - 341
+     - 356 (341)
    * - 6
      - ``clk_adc``
-     - 423
+     - 423 (423)
    * - 7
      - ``clk_fec``
-     - 397
+     - 397 (397)
 
-The lengths are those that the floorplan check and ``make scan-sim`` traced in the release 1.1 sign-off.
+The lengths are those that the floorplan check and ``make scan-sim`` traced in the release 1.2 and 1.1 sign-offs.
 
 To shift, you hold ``test_mode`` and ``scan_en`` at 1 and drive all four clock pins from one 25 MHz scan
 clock, edge-aligned at the pins. With ``test_mode`` at 1 the reset synchronizers are bypassed, so the
 reset pins act directly on their flops, and you must hold them high while you shift. ``scan_in`` and
 ``scan_out`` have a budget of 10 ns each against the chain's clock. One load of the longest chain takes
-883 x 40 ns = 35.3 us. The shift paths between the domains' trees were repaired for hold with a margin of
+940 x 40 ns = 37.6 us in release 1.2 (883 x 40 ns = 35.3 us in release 1.1). The shift paths between the domains' trees were repaired for hold with a margin of
 0.15 ns after the clock trees were built and again with 0.05 ns on the global routes, which assumes the
 four clock pins aligned. The skew that you may add between them was not measured.
 

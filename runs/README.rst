@@ -38,12 +38,16 @@ Corner wire RC        closure_signoff      4 taps   sign-off slack, PASS    0.58
 Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.584  0    0.050, shift 0.050  0         0           758,521
                                                     (record only)
 Release 1.0           release_1_0          4 taps   signoff --release,      0.584  0    0.050, shift 0.050  0         0, extra    758,521
-                                                    PASS                                                          rules 0
-Reset trees, first     release_1_1          4 taps   sign-off slack, PASS    0.683  0    0.054, shift 0.054  0         not run     not run
+                                                    PASS                                                              rules 0
+Reset trees, first    release_1_1          4 taps   sign-off slack, PASS    0.683  0    0.054, shift 0.054  0         not run     not run
 Release 1.1 sign-off  release_1_1          4 taps   make signoff, PASS      0.741  0    0.073, shift 0.053  0         0           756,079
+Release 1.2 sign-off  release_1_2          4 taps,  make signoff, PASS      0.636  0    0.072, shift 0.056  0         0           773,417
+                                           ECO      (both configurations)
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
-``signoff.csv`` holds the main figures of the last recorded sign-off and is
-written by ``signoff run signoff/demod.toml --record``. ``layout.png`` is the
-routed layout and ``placement.png`` the placed one, both drawn by
-``make picture``.
+``signoff.csv`` holds the main figures of the last recorded sign-off of each
+configuration and is written by ``signoff run signoff/NAME.toml --record``.
+``layout.png`` is release 1.1's routed layout and ``placement.png`` its placed
+one, both drawn by ``make picture``. ``layout_eco.png`` is release 1.2's routed
+layout and ``eco_cells.png`` the same with the ECO's new cells marked, both
+drawn by ``make eco-pictures`` in the run Release 1.2 sign-off.

@@ -47,6 +47,8 @@ Stand-alone constraints).
 Tag
 ---
 
-``v1.0`` is an annotated tag on the commit whose clean checkout, with ``build/`` empty, gave SIGNOFF PASS
+Release 1.0 was tagged ``v1.0`` in the working repository, and the tag did not travel with it, so the
+release is named by its hash, 0f81375de52f5b1ab41e25e4308a359a1636e78d: the commit whose clean checkout,
+with ``build/`` empty, gave SIGNOFF PASS
 with the figures of the README under ``make signoff``. The project's own checks of that run pass but the
 listed four-state case.
