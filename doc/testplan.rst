@@ -536,13 +536,14 @@ sit inside others.
      - 28 of 30 caught (limit 85%), control logic 18 of 20 (limit 70%). Survivors 26, 93 and 101 are
        the three of the table below. Survivor 23, ``u_fec_reset.async_rst_n`` stuck at 1 in the test-mode
        path of the reset synchronizer that feeds the output FIFO's write-pointer synchronizer, is new to
-       this draw and has no run yet.
+       this draw. The ``resets`` run's ``rst_fec_n`` in test mode does not catch it (table below).
    * - Mutants, changed modules
      - 29 of 30 caught, control logic 19 of 20. Survivors: 13, a bit of ``v.y + x_shifted`` in a late
        CORDIC step of ``carrier_loop`` stuck at 0, and 99, bit 12 of the FRAMES_DECODED counter, which
        needs 4,096 headers
    * - Coverage and gate-level runs
-     - not run on the ECO
+     - lines 99.4%, branches 97.6%; every run passes on the ECO's synthesized and final netlists (run
+       record Release 1.2 sign-off)
 
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,7 +915,9 @@ Open items
    * - Mutant 99 of the changed-module draw (FRAMES_DECODED bit 12)
      - Needs 4,096 headers, about 13 s of simulation, which the 40 s limit of the runs does not leave.
    * - Mutant 23 of the sign-off draw (``u_fec_reset`` in test mode)
-     - No run yet.
+     - The ``resets`` run pulses ``rst_fec_n`` in test mode and passes with the mutant, which leaves one
+       bit synchronizer of the output FIFO's write pointer without its reset in test mode. No run shows
+       a difference at the ports, and no proof has been made that none can.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
