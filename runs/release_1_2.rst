@@ -167,7 +167,8 @@ Not run or open
 
 * The mutant draw of the ECO's bench leaves four survivors (23, 26, 93 and 101), three of them known
   from release 1.1. Survivor 23, the test mode path of the ``rst_fec_n`` synchronizer stuck, is new to
-  this draw and has no test, because no run drives ``test_mode``. A draw from the changed modules alone
+  this draw: it leaves one bit synchronizer of the output FIFO's write pointer unreset in test mode, and
+  the ``resets`` run's ``rst_fec_n`` in test mode does not catch it. A draw from the changed modules alone
   leaves two: a CORDIC step bit of ``carrier_loop`` and bit 12 of FRAMES_DECODED (test plan).
 * The new chain links had no hold repair of their own in ``shift``. Sign-off's worst shift hold is still
   the old path of ``scan_in[5]``.
