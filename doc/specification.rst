@@ -2438,3 +2438,116 @@ domains' trees, including those into the synchronizer first stages that ``func``
 hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
 0.15 ns, after the clock trees are built. Routing moves the ``clk_cfg`` tree later than the placement
 estimate foresees, so a second repair on the global routes adds a margin of 0.05 ns (run record Input path).
+
+Spare cells
+-----------
+
+Release 1.3 places spare cells in the base layers of release 1.2's routed block, so that a fix found after
+the base layers go to mask can be made in metal alone. The spares change no function, and no start cell
+moves for them. The ECO's scripts in ``spare/`` place them (run record Release 1.3 sign-off).
+
+Mix
+~~~
+
+Every cluster holds the same ten cells, all of them masters that the flow already places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a metal-only fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverting a signal, or an inverter pair as a short delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - gating a signal with a new condition
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one level, the commonest gates of the netlist after the inverter
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selecting between an old and a new value
+   * - ``sg13g2_xor2_1``
+     - 1
+     - inverting a bit under a condition, or a comparison
+   * - ``sg13g2_buf_8``
+     - 1
+     - driving a long or heavily loaded net, as the reset trees' third level does
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new register, with scan and an asynchronous reset like every flop of the block
+
+The cluster covers 168.7 um2 of sites. Its inputs are tied through three ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` of its own, each driving at most 8 pins, the library's fanout limit.
+
+Distance and count
+~~~~~~~~~~~~~~~~~~
+
+A metal-only fix of a path takes a signal from its driver to a spare in the nearest cluster and back to
+the sink. That detour must fit within half the setup slack that most paths of the unit keep, taken as
+the tenth percentile of the setup slack of the unit's registers at the slow corner on release 1.2's
+routed database. The detour is timed from the slow library for a drive-1 ``sg13g2_nand2_1`` as the
+unit's driver and as the spare, each driving the wire of one leg and one gate load, with the wire's
+resistance and capacitance of the flow's slow corner (2.07 ohm and 0.194 fF per um) and the slower slew
+at the sink. A detour of 2 x 100 um then costs 0.54 ns and one of 2 x 141 um 0.71 ns. The tightest unit
+of 50 registers or more sets the distance:
+
+.. include:: spare_plan.inc
+
+So no standard cell may lie farther than 141 um (Manhattan) from the centre of a cluster. The reach is
+measured from the cluster's centre, the mean position of its ten spares.
+
+Clusters go first where a late change is most likely: ``csr`` with its read multiplexer, ``carrier_lock``,
+``carrier_loop``, the header decoder of ``frame_sync``, the output framer, the control of both FIFOs, the
+reset synchronizers and the flush handshakes of both FIFOs. Each of these groups gets one cluster for
+every 300 of its registers, at least one, spread over its registers. Elsewhere the clusters stand on a
+staggered grid: rows 129 um apart with points 258 um apart, alternate rows offset by half of that, so
+that no point lies farther than 129 um from a grid point. That is the distance less 12 um, which the
+placement of the cells around each centre may move it. A grid point is used only where a standard cell
+within reach is not yet served, and one that falls inside a macro or its halo moves to the nearest cell.
+Where that move leaves cells unserved, a further cluster goes to the cell that serves most of them. Of the
+grid's offsets, in steps of a quarter of the pitch, the one that needs the fewest clusters is kept. The
+units come from the registers' instance names and the free sites from the rows of the database, so no
+coordinate is typed into the scripts.
+
+The plan gives 97 clusters: 13 in the focus groups, 70 on the grid and 14 in its gaps. They hold 970
+spares (16,368 um2) and 388 ties (2,816 um2), 2.1% of the 46,057 placed cells of release 1.2. The count
+follows from the distance: a grid whose reach fits the equalizer's slack needs about 80 clusters on its
+own, because the rows lie in channels between the SRAMs. The placed utilization, counted as for the
+routed block (the cells without fill, with the SRAMs, over the core), goes from 59.7% to 60.4%.
+
+Placement and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fill taken out and every start cell locked, each spare, the widest first, takes the free run
+of sites nearest its cluster's centre in any row. The rows stop at the macro halos and the floorplan's
+placement blockages, so no cluster enters them, and clusters may stand in the rows of the pilot and
+output channels. A cluster inside the input logic region joins the region's group.
+
+Every input of a spare is tied: the flop's clock, data, scan data and scan enable low and its active-low
+reset high, every gate input low. Every output is left open. Spares, ties and tie nets are marked
+dont_touch, so that no repair or routing step takes one. A spare flop whose clock is tied is no sink of
+a clock tree and adds no load or skew to it. One hung on a leaf now would load the tree and still need no
+clock change later, but it would also take a leaf slot and a scan position that the fix may want
+elsewhere. The spare flops are on no scan chain and on no reset tree. The project's clock, reset, reset
+tree, floorplan and scan shift checks read the spare list of the ECO and hold each listed spare to this
+rule, and judge every other cell as before.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix made after the base layers go to mask may change only Metal1 to Metal5 and the vias between
+them (Via1 to Via4). TopMetal1 carries the supply grid and TopMetal2 belongs to the chip, so TopVia1,
+TopMetal1, TopVia2 and TopMetal2 stay as they are, as do the cells, their places and the fill. Its
+sign-off configuration starts from release 1.3's final DEF with a ``[frozen]`` table whose ``keep`` holds
+``base_layers`` (the same cells in the same places, fill too) with the ports, pins, pin order and outline,
+and whose ``layers`` names ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``, the masks that it
+must not touch.
+
+A spare takes part by cutting its inputs from their ties and joining them and its output to the fix's
+nets. A spare flop joins the nearest clock leaf of its domain with fewer than 8 loads, a leaf of its
+domain's reset tree at that tree's depth with room, and the nearest chain of its domain after the flop
+that it follows, as release 1.2's flops did. Its scan enable joins the nearest ``scan_en`` net with room.
+The scripts of such a change are written when a change needs them.

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Spare cell plan of the routed block."""
+
+import argparse
+import csv
+import json
+import math
+import re
+import sys
+
+import numpy
+
+# Cells of one cluster, from those that the flow already uses
+CLUSTER_MIX = [
+    ("sg13g2_inv_1", 2),
+    ("sg13g2_nand2_1", 1),
+    ("sg13g2_nor2_1", 1),
+    ("sg13g2_a21oi_1", 1),
+    ("sg13g2_o21ai_1", 1),
+    ("sg13g2_mux2_1", 1),
+    ("sg13g2_xor2_1", 1),
+    ("sg13g2_buf_8", 1),
+    ("sg13g2_sdfrbp_1", 1),
+]
+
+# Units where a late change is most likely, by register name
+FOCUS_GROUPS = [
+    ("csr", [r"u_csr\."]),
+    ("carrier_lock", [r"u_carrier_lock\."]),
+    ("carrier_loop", [r"u_carrier_loop\."]),
+    ("header_decoder", [r"u_frame_sync\.u_plsc_decoder\."]),
+    ("framer", [r"u_out_fifo\.u_framer\."]),
+    ("in_fifo_control", [r"u_in_fifo\.(?!storage)(?!u_\w+_flush)"]),
+    ("out_fifo_control", [r"u_out_fifo\.(?!u_framer)(?!u_\w+_flush)"]),
+    ("reset_synchronizers", [r"u_\w+_reset\."]),
+    ("in_fifo_flush", [r"u_in_fifo\.u_\w+_flush\."]),
+    ("out_fifo_flush", [r"u_out_fifo\.u_\w+_flush\."]),
+]
+
+# Registers a focus cluster serves at most
+FOCUS_REGISTERS = 300
+
+# Share of the distance kept for the legalizer, which moves each cluster to
+# free sites near its planned centre
+LEGALIZE_ALLOWANCE_UM = 12.0
+
+# A grid point this near a cell stays where it is
+ROW_SNAP_UM = 10.0
+
+# Units smaller than this do not set the distance
+UNIT_MINIMUM = 50
+
+# Detour of a changed path
+# The unit's drive-1 NAND2 drives the wire to the cluster, whose NAND2 drives
+# the wire back to the sink, one gate load each. Input slew of the driver.
+DETOUR_CELL = "sg13g2_nand2_1"
+DETOUR_SLEW_NS = 0.15
+WIRE_RESISTANCE_KOHM_UM = 2.07259e-3
+WIRE_CAPACITANCE_PF_UM = 1.73072e-4 * 1.12
+
+FILL_PATTERN = re.compile(r"sg13g2_(fill|decap)_\d+$")
+
+
+def log(text):
+    print(f"spare plan: {text}", flush=True)
+
+
+def read_tsv(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def liberty_cell(text, name):
+    start = text.find(f"cell ({name})")
+    if start < 0:
+        sys.exit(f"spare plan: no cell {name} in the Liberty file")
+    end = text.find("\n  cell (", start + 10)
+    return text[start:end if end > 0 else len(text)]
+
+
+def liberty_table(cell, pin, kind):
+    pattern = (r'related_pin : "%s";.*?%s \(\w+\) \{\s*index_1 \("([^"]+)"\);\s*'
+               r'index_2 \("([^"]+)"\);\s*values \((.*?)\);') % (pin, kind)
+    match = re.search(pattern, cell, re.S)
+    if not match:
+        sys.exit(f"spare plan: no {kind} table from pin {pin}")
+    slews = [float(value) for value in match.group(1).split(",")]
+    loads = [float(value) for value in match.group(2).split(",")]
+    values = [[float(value) for value in row.split(",")]
+              for row in re.findall(r'"([^"]+)"', match.group(3))]
+    return slews, loads, values
+
+
+def lookup(table, slew, load):
+    slews, loads, values = table
+
+    def bracket(axis, value):
+        for index in range(len(axis) - 2):
+            if value < axis[index + 1]:
+                return index
+        return len(axis) - 2
+
+    row = bracket(slews, slew)
+    column = bracket(loads, load)
+    row_part = (slew - slews[row]) / (slews[row + 1] - slews[row])
+    column_part = (load - loads[column]) / (loads[column + 1] - loads[column])
+    return (values[row][column] * (1 - row_part) * (1 - column_part)
+            + values[row + 1][column] * row_part * (1 - column_part)
+            + values[row][column + 1] * (1 - row_part) * column_part
+            + values[row + 1][column + 1] * row_part * column_part)
+
+
+class Gate:
+    def __init__(self, liberty_path, name):
+        text = open(liberty_path).read()
+        cell = liberty_cell(text, name)
+        self.tables = {kind: liberty_table(cell, "A", kind)
+                       for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+        match = re.search(r"pin \(A\) \{.*?capacitance : ([0-9.]+);", cell, re.S)
+        self.input_pf = float(match.group(1))
+
+    def delay(self, slew, load):
+        delay = max(lookup(self.tables["cell_rise"], slew, load), lookup(self.tables["cell_fall"], slew, load))
+        out_slew = max(lookup(self.tables["rise_transition"], slew, load),
+                       lookup(self.tables["fall_transition"], slew, load))
+        return delay, out_slew
+
+
+def detour_ns(gate, distance):
+    """Added delay of a detour to a cluster at this distance and back."""
+    wire_pf = WIRE_CAPACITANCE_PF_UM * distance
+    wire_ns = (0.5 * WIRE_RESISTANCE_KOHM_UM * WIRE_CAPACITANCE_PF_UM * distance * distance
+               + WIRE_RESISTANCE_KOHM_UM * distance * gate.input_pf)
+    before, before_slew = gate.delay(DETOUR_SLEW_NS, gate.input_pf)
+    driver, driver_slew = gate.delay(DETOUR_SLEW_NS, gate.input_pf + wire_pf + gate.input_pf)
+    spare, spare_slew = gate.delay(driver_slew, wire_pf + gate.input_pf)
+    sink_before, _ = gate.delay(before_slew, gate.input_pf)
+    sink_after, _ = gate.delay(spare_slew, gate.input_pf)
+    return (driver - before) + wire_ns + spare + wire_ns + (sink_after - sink_before)
+
+
+def reach_um(gate, budget_ns):
+    low, high = 0.0, 5000.0
+    if detour_ns(gate, high) <= budget_ns:
+        return high
+    for _ in range(60):
+        middle = (low + high) / 2
+        if detour_ns(gate, middle) <= budget_ns:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[int(fraction * (len(ordered) - 1))]
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def centres_within(points, radius, count):
+    """At least count farthest-point centres, and more while a point lies beyond the radius."""
+    ordered = sorted(points)
+    centres = [ordered[len(ordered) // 2]]
+    while True:
+        nearest = [min(manhattan(point, centre) for centre in centres) for point in points]
+        farthest = max(range(len(points)), key=lambda index: nearest[index])
+        if len(centres) >= count and nearest[farthest] <= radius or len(centres) >= len(points):
+            break
+        centres.append(points[farthest])
+    members = [[] for _ in centres]
+    for point in points:
+        members[min(range(len(centres)), key=lambda index: manhattan(point, centres[index]))].append(point)
+    return centres, members
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--survey", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--table", help="reStructuredText table of the plan")
+    arguments = parser.parse_args()
+
+    cells = read_tsv(f"{arguments.survey}/cells.tsv")
+    endpoints = read_tsv(f"{arguments.survey}/endpoints.tsv")
+    if not cells or not endpoints:
+        sys.exit("spare plan: the survey is empty")
+    standard = [cell for cell in cells if not FILL_PATTERN.match(cell["master"])]
+    log(f"{len(standard)} placed standard cells, {len(endpoints)} registers with setup slack")
+
+    # Reach of a detour in each unit
+    gate = Gate(arguments.liberty, DETOUR_CELL)
+    units = {}
+    for endpoint in endpoints:
+        units.setdefault(endpoint["unit"] or "demod", []).append(float(endpoint["slack_ns"]))
+    unit_rows = []
+    for unit, slacks in sorted(units.items()):
+        tenth = percentile(slacks, 0.1)
+        reach = reach_um(gate, tenth / 2)
+        unit_rows.append({"unit": unit, "registers": len(slacks), "slack_p10_ns": round(tenth, 3),
+                          "budget_ns": round(tenth / 2, 3), "reach_um": round(reach, 1)})
+    binding = min((row for row in unit_rows if row["registers"] >= UNIT_MINIMUM), key=lambda row: row["reach_um"])
+    distance = math.floor(binding["reach_um"])
+    log(f"distance {distance} um, set by {binding['unit']} (tenth percentile of setup slack "
+        f"{binding['slack_p10_ns']:.3f} ns, detour budget {binding['budget_ns']:.3f} ns)")
+
+    # Focus clusters
+    # Each group takes one cluster for every 300 of its registers, or part of
+    # that, at centres spread over its registers.
+    registers = [cell for cell in standard if cell["register"] == "1"]
+    clusters = []
+    for group_name, patterns in FOCUS_GROUPS:
+        expressions = [re.compile(pattern) for pattern in patterns]
+        points = [(float(cell["x"]), float(cell["y"])) for cell in registers
+                  if any(expression.match(cell["name"].replace("\\", "")) for expression in expressions)]
+        if not points:
+            sys.exit(f"spare plan: focus group {group_name} matches no register")
+        centres, members = centres_within(points, math.inf, math.ceil(len(points) / FOCUS_REGISTERS))
+        count = len(centres)
+        farthest = max(manhattan(point, centres[index]) for index, group in enumerate(members) for point in group)
+        for index, centre in enumerate(centres):
+            clusters.append({"name": f"spare_{group_name}_{index}", "kind": "focus", "group": group_name,
+                             "x": round(centre[0], 2), "y": round(centre[1], 2), "registers": len(members[index])})
+        log(f"focus {group_name}: {len(points)} registers, {count} clusters, farthest {farthest:.0f} um")
+
+    # Grid clusters
+    # A staggered grid of rows one distance apart, with points two distances
+    # apart along a row and offset by one in alternate rows, leaves no point
+    # farther than the distance from its nearest grid point (Manhattan). A
+    # point is kept only if a standard cell within reach is not yet served,
+    # and one that falls in a macro or halo moves to the nearest cell. Gaps
+    # left by those moves get a cluster at the cell that serves most of them.
+    # The grid's phase that needs the fewest clusters is kept.
+    core = next(row for row in read_tsv(f"{arguments.survey}/blockages.tsv") if row["kind"] == "core")
+    x0, y0, x1, y1 = (float(core[key]) for key in ("x0", "y0", "x1", "y1"))
+    positions = numpy.array([(float(cell["x"]), float(cell["y"])) for cell in standard])
+    planned = distance - LEGALIZE_ALLOWANCE_UM
+    focus_centres = [(cluster["x"], cluster["y"]) for cluster in clusters]
+
+    def reach(centre):
+        return numpy.abs(positions[:, 0] - centre[0]) + numpy.abs(positions[:, 1] - centre[1])
+
+    def grid_plan(phase_x, phase_y):
+        served = numpy.zeros(len(positions), dtype=bool)
+        for centre in focus_centres:
+            served |= reach(centre) <= planned
+        grid, gaps = [], []
+        row_index = 0
+        y = y0 + phase_y
+        while y < y1 + planned:
+            x = x0 + phase_x - 2 * planned + (planned if row_index % 2 else 0.0)
+            while x < x1 + planned:
+                lengths = reach((x, y))
+                if numpy.any((lengths <= planned) & ~served):
+                    nearest = int(numpy.argmin(lengths))
+                    anchor = (x, y) if lengths[nearest] <= ROW_SNAP_UM else tuple(positions[nearest])
+                    grid.append(anchor)
+                    served |= reach(anchor) <= planned
+                x += 2 * planned
+            y += planned
+            row_index += 1
+        while not numpy.all(served):
+            left = positions[~served]
+            keys = numpy.floor(left / (planned / 4)).astype(int)
+            _, first = numpy.unique(keys, axis=0, return_index=True)
+            candidates = left[numpy.sort(first)]
+            counts = [int(numpy.sum(numpy.abs(left[:, 0] - c[0]) + numpy.abs(left[:, 1] - c[1]) <= planned))
+                      for c in candidates]
+            best = tuple(candidates[int(numpy.argmax(counts))])
+            gaps.append(best)
+            served |= reach(best) <= planned
+        return grid, gaps
+
+    best_plan = None
+    for phase_x in numpy.arange(0.0, 2 * planned, planned / 4):
+        for phase_y in numpy.arange(0.0, planned, planned / 4):
+            grid, gaps = grid_plan(phase_x, phase_y)
+            if best_plan is None or len(grid) + len(gaps) < len(best_plan[2]) + len(best_plan[3]):
+                best_plan = (phase_x, phase_y, grid, gaps)
+    phase_x, phase_y, grid, gaps = best_plan
+    for index, anchor in enumerate(grid):
+        clusters.append({"name": f"spare_grid_{index}", "kind": "grid", "group": "grid",
+                         "x": round(float(anchor[0]), 2), "y": round(float(anchor[1]), 2), "registers": 0})
+    for index, anchor in enumerate(gaps):
+        clusters.append({"name": f"spare_gap_{index}", "kind": "gap", "group": "grid",
+                         "x": round(float(anchor[0]), 2), "y": round(float(anchor[1]), 2), "registers": 0})
+    log(f"grid: {len(grid)} clusters, rows {planned:.0f} um apart, points {2 * planned:.0f} um apart, "
+        f"phase {phase_x:.0f} um and {phase_y:.0f} um; {len(gaps)} gap clusters")
+    centres = [(cluster["x"], cluster["y"]) for cluster in clusters]
+    farthest = float(max(numpy.min(numpy.abs(positions[:, None, 0] - numpy.array(centres)[None, :, 0])
+                                   + numpy.abs(positions[:, None, 1] - numpy.array(centres)[None, :, 1]), axis=1)))
+    log(f"farthest standard cell {farthest:.1f} um from a cluster centre")
+
+    cluster_cells = sum(count for _, count in CLUSTER_MIX)
+    log(f"{len(clusters)} clusters of {cluster_cells} spare cells, {len(clusters) * cluster_cells} spares, "
+        f"{100.0 * len(clusters) * cluster_cells / len(standard):.2f}% of the placed cells")
+
+    plan = {
+        "distance_um": distance,
+        "planned_um": planned,
+        "binding_unit": binding["unit"],
+        "detour_cell": DETOUR_CELL,
+        "mix": [{"master": master, "count": count} for master, count in CLUSTER_MIX],
+        "units": unit_rows,
+        "clusters": clusters,
+        "placed_cells": len(standard),
+        "planned_farthest_um": round(farthest, 1),
+    }
+    with open(arguments.out, "w") as handle:
+        json.dump(plan, handle, indent=1)
+    clusters_path = arguments.out.rsplit(".", 1)[0] + "_clusters.tsv"
+    with open(clusters_path, "w") as handle:
+        handle.write("# Spare clusters and their cells, written by spare/plan.py\n")
+        for cluster in clusters:
+            cells = " ".join(master for master, count in CLUSTER_MIX for _ in range(count))
+            handle.write(f"{cluster['name']}\t{cluster['kind']}\t{cluster['x']:.2f}\t{cluster['y']:.2f}\t{cells}\n")
+    log(f"wrote {arguments.out} and {clusters_path}")
+    if arguments.table:
+        write_table(arguments.table, unit_rows, clusters, binding)
+
+
+def write_table(path, unit_rows, clusters, binding):
+    lines = [
+        ".. Generated by spare/plan.py (make spare-plan-table) from release 1.2's routed database",
+        "",
+        ".. list-table:: Setup slack by unit and the reach of a detour, slow corner",
+        "   :header-rows: 1",
+        "",
+        "   * - Unit",
+        "     - Registers",
+        "     - Tenth percentile of setup slack (ns)",
+        "     - Detour budget (ns)",
+        "     - Reach (um)",
+    ]
+    for row in sorted(unit_rows, key=lambda row: row["reach_um"]):
+        if row["registers"] < UNIT_MINIMUM:
+            continue
+        name = f"``{row['unit']}``" + (" (sets the distance)" if row is binding else "")
+        lines += [f"   * - {name}", f"     - {row['registers']:,}", f"     - {row['slack_p10_ns']:.3f}",
+                  f"     - {row['budget_ns']:.3f}", f"     - {math.floor(row['reach_um']):,}"]
+    lines += [
+        "",
+        ".. list-table:: Spare clusters",
+        "   :header-rows: 1",
+        "",
+        "   * - Where",
+        "     - Clusters",
+    ]
+    counts = {}
+    for cluster in clusters:
+        key = cluster["group"] if cluster["kind"] == "focus" else {"grid": "grid", "gap": "gaps in the grid"}[cluster["kind"]]
+        counts[key] = counts.get(key, 0) + 1
+    for key, count in counts.items():
+        label = key if key in ("grid", "gaps in the grid") else f"focus: {key.replace('_', ' ')}"
+        lines += [f"   * - {label}", f"     - {count}"]
+    lines += [f"   * - all", f"     - {len(clusters)}", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    log(f"wrote {path}")
+
+
+if __name__ == "__main__":
+    main()
