@@ -357,6 +357,9 @@ tool-versions:
 # Functional ECO of release 1.2
 include eco/eco.mk
 
+# Spare cell ECO of release 1.3
+include spare/spare.mk
+
 # Hand-off views of the ECO's layout, checked and timed against its sign-off
 ECO_VIEWS ?= build/views_eco
 .PHONY: views-eco

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Spare clusters of a routed layout against the plan's distance."""
+
+import argparse
+import json
+import re
+import sys
+
+import numpy
+
+PLACED = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+LEFT_OUT = re.compile(r"sg13g2_(fill|decap)_\d+$|^RM_")
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", required=True, help="spare list of the ECO")
+    parser.add_argument("--plan", required=True, help="plan of the ECO (json)")
+    arguments = parser.parse_args()
+
+    plan = json.load(open(arguments.plan))
+    distance = plan["distance_um"]
+    sizes = read_sizes(arguments.lef)
+    spares = {}
+    with open(arguments.spares) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in ("spare", "tie"):
+                spares[fields[1].replace("\\", "")] = (fields[0], fields[2], fields[3])
+    if not spares:
+        sys.exit("spare measure: the spare list is empty")
+
+    units = 1000
+    cells = []
+    members = {}
+    area = {"spare": 0.0, "tie": 0.0}
+    in_components = False
+    with open(arguments.def_file) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            match = PLACED.match(line)
+            if not match:
+                continue
+            name, master = match.group(1).replace("\\", ""), match.group(2)
+            if LEFT_OUT.search(master):
+                continue
+            width, height = sizes[master]
+            x = int(match.group(3)) / units + width / 2
+            y = int(match.group(4)) / units + height / 2
+            if name in spares:
+                kind, _, cluster = spares[name]
+                area[kind] += width * height
+                if kind == "spare":
+                    members.setdefault(cluster, []).append((x, y))
+            else:
+                cells.append((x, y))
+    found = sum(len(points) for points in members.values())
+    expected = sum(1 for kind, _, _ in spares.values() if kind == "spare")
+    if found != expected:
+        sys.exit(f"spare measure: {found} of the {expected} listed spares are placed in the layout")
+
+    centres = numpy.array([numpy.mean(points, axis=0) for points in members.values()])
+    spread = max(float(numpy.max(numpy.sum(numpy.abs(numpy.array(points) - numpy.mean(points, axis=0)), axis=1)))
+                 for points in members.values())
+    positions = numpy.array(cells)
+    nearest = numpy.full(len(positions), numpy.inf)
+    for centre in centres:
+        nearest = numpy.minimum(nearest, numpy.abs(positions[:, 0] - centre[0]) + numpy.abs(positions[:, 1] - centre[1]))
+    farthest = float(numpy.max(nearest))
+    print(f"spare measure: {len(members)} clusters, {expected} spares ({area['spare']:,.0f} um2) and "
+          f"{len(spares) - expected} ties ({area['tie']:,.0f} um2)")
+    print(f"spare measure: spares lie up to {spread:.1f} um from their cluster centre")
+    print(f"spare measure: {len(positions)} other standard cells, the farthest {farthest:.1f} um from a cluster "
+          f"centre, {float(numpy.percentile(nearest, 99)):.1f} um at the 99th percentile; planned at most {distance} um")
+    if farthest > distance:
+        print(f"spare measure: FAIL a standard cell lies {farthest:.1f} um from its nearest cluster, over {distance} um")
+        sys.exit(1)
+    print("spare measure: PASS")
+
+
+if __name__ == "__main__":
+    main()
