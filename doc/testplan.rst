@@ -168,8 +168,9 @@ the closure sign-off's bench check ran them.
        alone at output symbols 1, 1,000 and 3,239
        of a frame, ``rst_adc_n`` alone in the middle of an input frame, ``rst_fec_n`` alone while a
        frame leaves, then again in test mode (``test_mode`` 1, ``scan_en`` 0) while the next frame
-       leaves, three counter clears followed by ``rst_core_n`` alone, ``rst_cfg_n`` alone in
-       mid-traffic, and ``rst_cfg_n`` alone while QUIESCE holds the core
+       leaves, with test mode held until the frame after it has started, three counter clears followed
+       by ``rst_core_n`` alone, ``rst_cfg_n`` alone in mid-traffic, and ``rst_cfg_n`` alone while
+       QUIESCE holds the core
      - A symbol on ``in_*`` in the first ``clk_adc`` cycle after ``rst_adc_n`` and ``rst_core_n``
        end, a read in the first ``clk_cfg`` cycle after ``rst_cfg_n`` (ID) and ``rst_core_n``
        (FRAMES_DECODED reads 0). Each ``rst_fec_n`` abandons the frame on the stream, or the run fails.
@@ -177,14 +178,16 @@ the closure sign-off's bench check ran them.
        reads 0 once four ``clk_cfg`` cycles have passed after ``rst_fec_n`` was asserted in either
        mode, the frames after each reset match the model, FRAMES_DECODED keeps counting across ``rst_cfg_n`` and reads
        exactly the headers sent after ``rst_core_n``, QUIESCE falls with ``rst_cfg_n`` and the core
-       takes input again. The lock indicator against the model from every reset and abort. LOCK_METRIC
+       takes input again. In test mode ``m_axis_tvalid`` is 0 0.5 ns after ``rst_fec_n`` falls, and
+       before ``test_mode`` returns to 0 FRAMES_SENT reads 0 (1 before the reset) and the first word
+       after the reset starts a frame. The lock indicator against the model from every reset and abort. LOCK_METRIC
        reads 4,095 in the first cycle after the ``rst_core_n`` at output symbol 3,239, where
        CARRIER_LOCKED was 1, and a LOCK_CONFIG written before it keeps its value. LOCK_CONFIG reads its
        reset value in the first cycle after the ``rst_cfg_n`` in mid-traffic, while CARRIER_LOCKED stays
        1. Then a QUIESCE stop and restart of ``clk_core`` at output symbol 2,600 of a frame (CARRIER_LOCKED
        0 in every read until the next frame, rising two windows into it), and 100 symbols sent back to
        back at the ``clk_adc`` rate, which overrun the input FIFO, drop symbols and clear the indicator.
-     - 152,126
+     - 152,180
    * - ``+test=reset_sweep``
      - Resets released one at a time in a random order from the power-up state. Then ``rst_cfg_n`` and
        ``rst_core_n`` 0 to 5 ``clk_core`` cycles after a QUIESCE write is taken, ``rst_core_n`` 0 to 5
@@ -397,8 +400,10 @@ missing header drops SYNC_LOCKED 6 cycles after the symbol at which it was expec
 token order already gives.
 
 For a clear that the bench causes (``rst_adc_n``, QUIESCE, the input overrun) the bench accepts the
-state before it in reads within 2 us of the event, until a read shows SYNC_LOCKED at 0. From then on
-every read must show the cleared state, until the next frame's windows. ``rst_core_n`` clears it at once.
+state before it in reads within 2 us of the event, until a read shows SYNC_LOCKED at 0. When the checks
+were stopped before such a clear, that state is not known, and those reads may show any value. From then
+on every read must show the cleared state, until the next frame's windows. ``rst_core_n`` clears it at
+once.
 
 LOCK_CONFIG writes
 ^^^^^^^^^^^^^^^^^^
@@ -494,8 +499,8 @@ design file, which adds ``carrier_lock``) in their order with the clock gate mod
    build/<you>/bench/Vdemod_tb +test=stalls +period_ns=8.333
 
 The build takes about 160 s with four build jobs (``-j 4``). On the release 1.2 ECO the twelve runs
-take 23 s together in the sign-off's bench check, of its limit of 40 s, the longest (``counters``)
-3.6 s with a second run beside it.
+take 23.5 s together in the sign-off's bench check with four cores (``-j 4``), of its limit of 40 s,
+the longest (``settings``) 4.0 s and ``resets`` 1.9 s. The release testbench's runs take 13.8 s.
 
 Results
 ~~~~~~~
@@ -533,10 +538,10 @@ sit inside others.
    * - Bench
      - 12 of 12 runs pass, ``cycles_per_symbol`` 2.0000, ``stop_restart_cycles`` 45,437 (limit 50,000)
    * - Mutants, sign-off draw
-     - 28 of 30 caught (limit 85%), control logic 18 of 20 (limit 70%). Survivors 26, 93 and 101 are
-       the three of the table below. Survivor 23, ``u_fec_reset.async_rst_n`` stuck at 1 in the test-mode
-       path of the reset synchronizer that feeds the output FIFO's write-pointer synchronizer, is new to
-       this draw. The ``resets`` run's ``rst_fec_n`` in test mode does not catch it (table below).
+     - 29 of 30 caught (limit 85%), control logic 18 of 20 (limit 70%). Survivors 26, 93 and 101 are
+       the three of the table below. Mutant 23, ``u_fec_reset.async_rst_n`` stuck at 1 in the test-mode
+       path of the ``rst_fec_n`` synchronizer, is new to this draw and is caught by ``test=resets``
+       (below).
    * - Mutants, changed modules
      - 29 of 30 caught, control logic 19 of 20. Survivors: 13, a bit of ``v.y + x_shifted`` in a late
        CORDIC step of ``carrier_loop`` stuck at 0, and 99, bit 12 of the FRAMES_DECODED counter, which
@@ -544,6 +549,18 @@ sit inside others.
    * - Coverage and gate-level runs
      - lines 99.4%, branches 97.6%; every run passes on the ECO's synthesized and final netlists (run
        record Release 1.2 sign-off)
+
+Mutant 23 takes the test-mode path of ``u_fec_reset`` away. The sign-off names it after one reader of
+the net, the first write-pointer synchronizer of the output FIFO, but the net clears all 261 reset flops
+of the ``clk_fec`` domain: the output FIFO's read side, the framer and the ``clk_fec`` side of
+FRAMES_SENT and FRAMES_ERASED. With the mutant, ``rst_fec_n`` in test mode clears none of them. The
+``resets`` run used to clear ``test_mode`` on the second ``clk_fec`` edge after the reset, the edge on
+which the synchronizer's output rises. The simulator still passed its old 0 in that time step and cleared
+the domain, so the run passed with the mutant. The run now stays in test mode until the next frame has
+started and leaves it between two edges. On the mutant, ``m_axis_tvalid`` stays 1 through the reset,
+the framer goes on with the abandoned frame (``symbol outside a frame``) and FRAMES_SENT still reads 1,
+and the run stops after 20 errors. The full draw run after that change gives the figures of the table,
+and every mutant that was caught before is still caught.
 
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,10 +931,6 @@ Open items
        with that bit of y set, and no proof has been made that none can.
    * - Mutant 99 of the changed-module draw (FRAMES_DECODED bit 12)
      - Needs 4,096 headers, about 13 s of simulation, which the 40 s limit of the runs does not leave.
-   * - Mutant 23 of the sign-off draw (``u_fec_reset`` in test mode)
-     - The ``resets`` run pulses ``rst_fec_n`` in test mode and passes with the mutant, which leaves one
-       bit synchronizer of the output FIFO's write pointer without its reset in test mode. No run shows
-       a difference at the ports, and no proof has been made that none can.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.

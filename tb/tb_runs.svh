@@ -704,19 +704,36 @@
 
     // Repeat rst_fec_n in test mode, where the port must clear the decoder side without its synchronizer
     wait_frame_progress(frames_out + 1, 800, 200.0);
+    expect_register(REG_FRAMES_SENT, 32'hFFFF, 1, "FRAMES_SENT before rst_fec_n in test mode");
     test_mode = 1'b1;
     $display("%0t: test_mode set", $realtime);
     wait_fec(2);
     expect_abort("rst_fec_n in test mode");
     abandoned_before = frames_abandoned;
-    reset_alone(DOMAIN_FEC);
+    fork
+      reset_alone(DOMAIN_FEC);
+      begin
+        @(negedge rst_fec_n);
+        wait_ns(0.5);
+        if (m_axis_tvalid !== 1'b0) fail("tvalid still asserted 0.5 ns into rst_fec_n in test mode");
+      end
+    join
     if (frames_abandoned != abandoned_before + 1)
       fail("rst_fec_n in test mode did not abandon the frame on the stream");
-    wait_fec(2);
-    test_mode = 1'b0;
-    $display("%0t: test_mode cleared", $realtime);
+
+    // Stay in test mode until the counter has been read and the next frame has started. Leaving it
+    // while the synchronizer still holds its reset would clear the decoder side through the
+    // synchronizer and hide a flop that the bypass missed.
     wait_counter_lag(reset_asserted_at[DOMAIN_FEC]);
     expect_register(REG_FRAMES_SENT, 32'hFFFF, 0, "FRAMES_SENT after rst_fec_n in test mode");
+    wait_frame_progress(frames_out, 1, 200.0);
+    $display("%0t: first word after rst_fec_n in test mode starts a frame", $realtime);
+
+    // Leave test mode between clk_fec edges
+    wait_fec(1);
+    wait_ns(DRIVE_DELAY);
+    test_mode = 1'b0;
+    $display("%0t: test_mode cleared", $realtime);
     feed_wait();
     wait_output_done(200.0);
     clear_expected();
