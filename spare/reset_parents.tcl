@@ -1,8 +1,11 @@
 # Spare ECO: reset leaf buffers of release 1.2 driven from parents near them
 
-source flow/libraries.tcl
+source flow/corners.tcl
 set spare_out $::env(SPARE_OUT)
 read_db $spare_out/spare_3_tie.odb
+set ::clock_tree_built 1
+read_sdc constraints/demod_func.sdc
+read_spef -corner slow $::env(SPARE_BASE)/9_final.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -126,6 +129,72 @@ proc nearest_with_room {nets point room} {
   return [list $best $best_distance]
 }
 
+# Worst recovery slack of the reset flops below a tree net, at the slow corner
+proc subtree_slack {net} {
+  set worst 1e9
+  set frontier [list $net]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          set slack [get_property [get_pins -of_objects [get_cells [string map {\\ \\\\} [$inst getName]]] -filter "name == RESET_B"] slack_max]
+          if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+          }
+        } elseif {[$inst findITerm X] ne "NULL"} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $worst
+}
+
+# Add a parent of one level at a point, hung from a net one level up with
+# room, so the tree keeps its depth
+# Of those nets, the one whose flops keep the most recovery slack takes it,
+# since the new load delays its whole subtree, and the nearest of equals.
+# The new parent copies the template's buffer. Returns the net and a note.
+proc new_parent {prefix level point template} {
+  set block [ord::get_db_block]
+  set up_level [expr {$level + 1}]
+  set grandparent ""
+  set best {}
+  foreach net [level_nets $prefix $up_level] {
+    if {[load_count $net] >= $::reset_tree_fanout} {
+      continue
+    }
+    set rank [list [expr {-round([subtree_slack $net] * 100)}] [distance_um [centre [net_driver $net]] $point]]
+    if {$grandparent eq "" || [lindex $rank 0] < [lindex $best 0] \
+        || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+      set grandparent $net
+      set best $rank
+    }
+  }
+  if {$grandparent eq ""} {
+    error "spare reset parents: no net of $prefix level $up_level has room"
+  }
+  set up_distance [lindex $best 1]
+  set name eco_reset_parent_r13_[llength $::added]
+  set buffer [odb::dbInst_create $block [$template getMaster] $name]
+  set parent [odb::dbNet_create $block ${name}_net]
+  join_net [$buffer findITerm A] $grandparent
+  [$buffer findITerm X] connect $parent
+  $buffer setDoNotTouch [$template isDoNotTouch]
+  $parent setDoNotTouch [[[$template findITerm X] getNet] isDoNotTouch]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend ::added [list $name [[$template getMaster] getName] reset_parent_buffer]
+  lappend ::changed_nets [$grandparent getName]
+  return [list $parent [format "on new parent %s, hung from %s %.1f um away" $name [$grandparent getName] $up_distance]]
+}
+
 set added {}
 set changed_nets {}
 dict for {place members} $groups {
@@ -155,24 +224,7 @@ dict for {place members} $groups {
   if {$parent ne "" && $parent_distance <= $parent_reach} {
     set how "on [$parent getName], [format %.1f $parent_distance] um away"
   } else {
-    set up_level [expr {$level + 1}]
-    lassign [nearest_with_room [level_nets $prefix $up_level] $point 1] grandparent up_distance
-    if {$grandparent eq ""} {
-      error "spare reset parents: no net of $prefix level $up_level has room"
-    }
-    set template [net_driver [[[lindex $members 0] findITerm A] getNet]]
-    set name eco_reset_parent_[llength $added]
-    set buffer [odb::dbInst_create $block [$template getMaster] $name]
-    set parent [odb::dbNet_create $block ${name}_net]
-    join_net [$buffer findITerm A] $grandparent
-    [$buffer findITerm X] connect $parent
-    $buffer setDoNotTouch [$template isDoNotTouch]
-    $parent setDoNotTouch [[[$template findITerm X] getNet] isDoNotTouch]
-    $buffer setLocation {*}$point
-    $buffer setPlacementStatus PLACED
-    lappend added [list $name [[$template getMaster] getName] reset_parent_buffer]
-    lappend changed_nets [$grandparent getName]
-    set how [format "on new parent %s, hung from %s %.1f um away" $name [$grandparent getName] $up_distance]
+    lassign [new_parent $prefix $level $point [net_driver [[[lindex $members 0] findITerm A] getNet]]] parent how
   }
   foreach leaf $members {
     lappend changed_nets [[[$leaf findITerm A] getNet] getName]
@@ -181,6 +233,123 @@ dict for {place members} $groups {
   lappend changed_nets [$parent getName]
   puts [format "spare reset parents: %s level %d, %d leaves from %s (up to %.1f um) %s" \
     $prefix $level [llength $members] [join $old_parents {, }] $old_distance $how]
+}
+
+# Give release 1.2's flops that hang far from their leaf a leaf of their own
+# Their leaf buffers were full near them, so they joined leaves up to 150 um
+# away, whose long wires delay every flop of those leaves. Flops farther
+# than the tree's leaf radius from their leaf buffer are grouped as the tree
+# stage groups them, at most 8 within the radius of the group's first flop,
+# and each group gets a copy of its leaf buffer at its centre, on the
+# nearest parent of the same level with room.
+set leaf_radius $reset_tree_leaf_radius
+
+# Tree and level of a leaf's parent, found by walking up to a tree buffer
+proc parent_place {leaf} {
+  set inst [net_driver [[$leaf findITerm A] getNet]]
+  for {set steps 0} {$steps < 4} {incr steps} {
+    set place [tree_level $inst]
+    if {[llength $place]} {
+      return [list [lindex $place 0] [expr {[lindex $place 1] - $steps}]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set inst [net_driver [$input getNet]]
+  }
+  error "spare reset parents: no tree above [$leaf getName]"
+}
+
+set far {}
+set handle [open $::env(SPARE_ECO)/patch_cells.tsv]
+foreach text_line [split [read $handle] "\n"] {
+  set fields [split $text_line "\t"]
+  if {[lindex $fields 0] ne "added" || [lindex $fields 3] ne "flop"} {
+    continue
+  }
+  set flop [$block findInst [lindex $fields 1]]
+  if {$flop eq "NULL"} {
+    error "spare reset parents: no flop [lindex $fields 1]"
+  }
+  set leaf [net_driver [[$flop findITerm RESET_B] getNet]]
+  if {$leaf eq "" || [[$leaf getMaster] isSequential] || [$leaf findITerm A] eq "NULL"} {
+    continue
+  }
+  if {[distance_um [centre $flop] [centre $leaf]] > $leaf_radius} {
+    dict lappend far [list {*}[parent_place $leaf] [[$leaf getMaster] getName]] $flop
+  }
+}
+close $handle
+
+set leaf_groups {}
+dict for {key flops} $far {
+  set left $flops
+  while {[llength $left]} {
+    set first [lindex $left 0]
+    set group [list $first]
+    set rest {}
+    foreach flop [lrange $left 1 end] {
+      if {[llength $group] < $reset_tree_fanout && [distance_um [centre $first] [centre $flop]] <= $leaf_radius} {
+        lappend group $flop
+      } else {
+        lappend rest $flop
+      }
+    }
+    set left $rest
+    lappend leaf_groups [list {*}$key $group]
+  }
+}
+
+foreach entry $leaf_groups {
+  lassign $entry prefix level master_name group
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set point [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+  # Parents of that level, the new ones of this step among them
+  set candidates [level_nets $prefix $level]
+  foreach added_entry $added {
+    set added_inst [$block findInst [lindex $added_entry 0]]
+    if {[lindex $added_entry 2] eq "reset_parent_buffer" && [lindex [parent_place $added_inst] 0] eq $prefix} {
+      lappend candidates [[$added_inst findITerm X] getNet]
+    }
+  }
+  set template [net_driver [[[lindex $group 0] findITerm RESET_B] getNet]]
+  lassign [nearest_with_room $candidates $point 1] parent parent_distance
+  if {$parent eq "" || $parent_distance > $parent_reach} {
+    set parent_template [net_driver [[$template findITerm A] getNet]]
+    if {[llength [tree_level $parent_template]] == 0} {
+      set parent_template [net_driver [[[lindex $leaves 0] findITerm A] getNet]]
+    }
+    lassign [new_parent $prefix $level $point $parent_template] parent note
+    set parent_distance 0.0
+  }
+  set name eco_reset_leaf_r13_[llength $added]
+  set buffer [odb::dbInst_create $block [$template getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  join_net [$buffer findITerm A] $parent
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch [$template isDoNotTouch]
+  $net setDoNotTouch [[[$template findITerm X] getNet] isDoNotTouch]
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  lappend added [list $name $master_name reset_leaf_buffer]
+  lappend changed_nets [$parent getName] [$net getName]
+  set longest 0.0
+  foreach flop $group {
+    set old [[$flop findITerm RESET_B] getNet]
+    lappend changed_nets [$old getName]
+    set longest [expr {max($longest, [distance_um [centre $flop] [centre [net_driver $old]]])}]
+    move_input [$flop findITerm RESET_B] $net
+  }
+  puts [format "spare reset parents: %s leaf %s for %d flops up to %.1f um from their old leaf, on %s %.1f um away" \
+    $prefix $name [llength $group] $longest [$parent getName] $parent_distance]
 }
 
 # Legalize the new parents alone
