@@ -249,6 +249,7 @@ SIGNOFF_OUT ?= build/signoff/demod
 # Release 1.1's layout is signed off first, then the ECO of release 1.2 is
 # built on it and signed off under its own configuration.
 SIGNOFF_ECO_OUT ?= build/signoff/demod_eco
+SIGNOFF_SPARE_OUT ?= build/signoff/demod_spare
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	@status=0; \
 	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
@@ -264,6 +265,13 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	echo "signoff: make xcheck (ECO)"; \
 	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DESIGN) DFT_BUILD=$(ECO_BUILD)/dft \
 	  || { echo "signoff: xcheck (ECO) failed"; status=1; }; \
+	echo "signoff: make spare"; \
+	$(MAKE) --no-print-directory spare || { echo "signoff: spare failed"; exit 1; }; \
+	signoff run signoff/demod_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	for check in spare-checks spare-link-hold; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check LINK_SIGNOFF=$(SIGNOFF_SPARE_OUT) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check
@@ -359,6 +367,15 @@ include eco/eco.mk
 
 # Spare cell ECO of release 1.3
 include spare/spare.mk
+
+# Hand-off views of the spare ECO's layout, release 1.3, checked and timed
+# against its sign-off
+SPARE_VIEWS ?= build/views_spare
+.PHONY: views-spare
+views-spare:
+	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(SPARE_BUILD) SPARE_AS_RELEASE=1 \
+	  ECO_AS_RELEASE=1 -o $(SPARE_BUILD)/9_final.def -o $(SPARE_BUILD)/final.gds VIEWS=$(SPARE_VIEWS) \
+	  VIEW_SIGNOFF=$(SIGNOFF_SPARE_OUT)
 
 # Hand-off views of the ECO's layout, checked and timed against its sign-off
 ECO_VIEWS ?= build/views_eco

@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -65,3 +65,11 @@ ci-eco:
 	done
 	@for test in $(ECO_MODEL_TESTS); do echo "eco model: $$test"; (cd $(ECO_SOURCE) && $(PYTHON) $$test) || exit 1; done
 	signoff run signoff/demod_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_OUT)/signoff_eco
+
+# The spare ECO built on release 1.2's routed block, its cluster measure and
+# the own checks on their bad inputs, and its frozen check
+CI_SPARE_CHECKS ?= lock,design,frozen
+ci-spare:
+	$(MAKE) --no-print-directory spare
+	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
+	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare

@@ -98,3 +98,25 @@ spare-check-frozen: $(SPARE_LISTS) spare/frozen.py
 	@echo "spare frozen: $(SPARE_FROZEN) matches this build's lists"
 
 endif
+
+# The kit's extra DRC rules on this release's GDS, which the sign-off leaves out
+SPARE_DRC_EXTRA_OUT ?= $(SPARE_BUILD)/drc_extra
+.PHONY: spare-drc-extra
+spare-drc-extra: $(SPARE_BUILD)/final.gds
+	@mkdir -p $(SPARE_DRC_EXTRA_OUT)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "demod_spare"' signoff/demod_spare.toml \
+	  > $(SPARE_DRC_EXTRA_OUT).toml
+	signoff run $(SPARE_DRC_EXTRA_OUT).toml --only drc --out $(SPARE_DRC_EXTRA_OUT) -D spare=$(SPARE_BUILD)
+
+# Shift hold of release 1.2's chain links, from a sign-off run of this layout
+LINK_SIGNOFF ?= build/signoff/demod_spare
+.PHONY: spare-link-hold
+spare-link-hold:
+	LINK_SIGNOFF=$(LINK_SIGNOFF) LINK_ECO=$(ECO_BUILD) $(LAYOUT) spare/link_hold.tcl > $(SPARE_BUILD)/link_hold.log 2>&1 \
+	  || { tail -5 $(SPARE_BUILD)/link_hold.log; exit 1; }
+	@grep '^link hold:' $(SPARE_BUILD)/link_hold.log
+
+# Cluster measure on its own bad inputs
+.PHONY: test-spare-measure
+test-spare-measure: $(SPARE_BUILD)/9_final.def
+	$(PYTHON) tests/spare/test_spare_measure.py --build $(SPARE_BUILD) --lef $(LAYOUT_LEFS) --work $(SPARE_BUILD)/test_measure
