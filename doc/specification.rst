@@ -2240,6 +2240,9 @@ ns at the slow corner. A first trunk of four buffers, with the clock gates as or
 reached 2.98 ns of insertion and 1.38 ns of skew, because the trees behind the gates ended a level deeper
 than the rest (run record Clock trunk from the corner pin).
 
+With a spare list ``make check-clocks`` holds the listed cells to the spare rule (section Spare cells) and
+leaves the clock pins of the listed spare flops out of the sinks.
+
 Reset trees
 ~~~~~~~~~~~
 
@@ -2326,7 +2329,8 @@ netlist and passes when each of the 3,024 reset flops is reached from its synchr
 between and no reset net has a fanout above 8. ``make check-reset-trees`` reads the routed DEF and the
 flow's SPEF into the layout tool with the functional constraints and walks each tree down from its
 multiplexer. Both are part of ``make checks``. To check another layout, you set ``RESET_TREE_DEF`` and
-``RESET_TREE_SPEF``.
+``RESET_TREE_SPEF``. With a spare list both hold the listed cells to the spare rule (section Spare cells),
+count no listed spare flop as a reset flop, and fail if a tree reaches one.
 
 .. list-table:: Results of ``make check-reset-trees``
    :header-rows: 1
@@ -2393,6 +2397,9 @@ and returns down the east half, so both ends lie near the test pins on the south
 drives the first flop's scan data input, and the last flop drives ``scan_out[k]`` through an AND with
 ``test_mode``. Every port has a buffer, and those of the test ports are kept from later repair. Timing
 repair may insert buffers or inverter pairs between flops, which the floorplan check traces through.
+That check (``make check-floorplan``) fails when a scan flop is on no chain. With a spare list it holds the
+listed cells to the spare rule (section Spare cells) on the placed DEF and leaves the listed spare flops
+out of the chain coverage.
 
 .. list-table::
    :header-rows: 1
@@ -2531,9 +2538,93 @@ reset high, every gate input low. Every output is left open. Spares, ties and ti
 dont_touch, so that no repair or routing step takes one. A spare flop whose clock is tied is no sink of
 a clock tree and adds no load or skew to it. One hung on a leaf now would load the tree and still need no
 clock change later, but it would also take a leaf slot and a scan position that the fix may want
-elsewhere. The spare flops are on no scan chain and on no reset tree. The project's clock, reset, reset
-tree, floorplan and scan shift checks read the spare list of the ECO and hold each listed spare to this
-rule, and judge every other cell as before.
+elsewhere. The spare flops are on no scan chain and on no reset tree.
+
+Checks of the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO writes ``build/spare/spare_list.tsv``, one line for each spare and each tie with its kind
+(``spare`` or ``tie``), instance name, master and cluster. The clock, reset, reset tree, floorplan and scan
+shift checks take this list and hold every listed cell to the spare rule:
+
+- The cell is in the layout, with the listed master, and a listed tie is a ``sg13g2_tielo`` or
+  ``sg13g2_tiehi``.
+- Every input of a spare is driven by one listed tie of its own cluster and by nothing else, a
+  ``sg13g2_tiehi`` for a flop's RESET_B and a ``sg13g2_tielo`` for every other input (a flop's CLK, D, SCD
+  and SCE, every gate input).
+- Every output of a spare is open: it has no net, or a net with no other pin and no port.
+- Every listed spare and tie stands in a row, on the row's site grid and in its orientation, and overlaps
+  neither a macro halo nor a placement blockage of the floorplan.
+
+A check fails on any fault of the rule, so a listed name that the layout does not hold fails. Each prints
+how many spares and ties it held to the rule. The listed spare flops are then no clock sinks, reset flops
+or chain flops, and every other cell is judged as before, so a check of release 1.3's layout judges
+exactly the sinks, reset flops and chain flops of release 1.2's. A check fails if a reset tree or a scan
+chain reaches a listed spare. Without the list every check runs as in release 1.2.
+
+The checks that read the routed DEF into the layout tool take the list from the environment variable
+``SPARE_LIST``. The Python checks take ``--spares LIST``, and those that read the netlist also take
+``--spare-def DEF`` for the places of the cells. Both options default to ``SPARE_LIST`` and ``SPARE_DEF``
+from the environment, so a check's make target takes the list as a make variable. ``make spare-checks``
+runs all the release's own checks on ``build/spare`` with its list, as ``make eco-checks`` does on the ECO
+of release 1.2. It passes but for the listed four-state case of the netlist (test plan, section Open
+items).
+
+``make test-spare-checks`` runs the five checks on a built spare layout and on spoiled copies of it, which
+a script in the layout tool writes from a copy of the final database, one fault each. The unspoiled layout
+passes every check. The floorplan check runs there without its outline group, which reads the floorplan's
+DEF and no spare. The test takes about a minute, three checks at a time.
+
+.. list-table:: Results of ``make test-spare-checks``
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Copy
+     - Clocks
+     - Resets
+     - Reset trees
+     - Floorplan
+     - Scan shift
+   * - Unspoiled
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - D of a spare flop left open
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - Output of a spare buffer moved onto a working flop's D
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - Spare inverter moved into the halo of ``out_ram0``
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - Spare flop taken off the list
+     - fail
+     - pass
+     - pass
+     - fail
+     - fail
+   * - Name listed that the layout does not hold
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+
+A spare flop taken off the list is judged as a working flop. Its clock reaches no sink and it is on no
+chain, so the clock, floorplan and scan shift checks fail. Its reset is tied high, so it is no reset flop,
+and both reset checks pass, as they would on any flop with a constant reset.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

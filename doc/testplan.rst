@@ -684,7 +684,10 @@ It starts at ``scan_out[k]``, passes the port buffer and the AND with ``test_mod
 scan data input back to the driving flop, through any buffers and inverter pairs that repair has
 inserted, until it reaches ``scan_in[k]``. The trace stops with an error on a loop, a constant, a port
 other than the chain's own, or any other cell between two flops. It counts the inversions on the way and
-fails if a scan flop lies outside every chain.
+fails if a scan flop lies outside every chain. On the layout of release 1.3 you give it the spare list
+with ``--spares`` and ``--spare-def`` (or ``SPARE_LIST`` and ``SPARE_DEF``). It then holds the listed
+cells to the spare rule of the specification (section Spare cells) before the trace, leaves the listed
+spare flops out of that count and fails if a chain holds one.
 
 The testbench then drives the 40 ns shift clock on all four clock ports, holds ``test_mode``,
 ``scan_en`` and every reset port at 1, and keeps the functional inputs idle. Every ``scan_in`` receives
@@ -766,6 +769,8 @@ cycles after the last release. The checked outputs are ``m_axis_tvalid``, ``m_ax
 ``m_axis_tuser``, the AXI4-Lite ``awready``, ``wready``, ``bvalid``, ``bresp``, ``arready``, ``rvalid``
 and ``rresp``, and ``scan_out``. A scenario passes when no sample is unknown and the simulator exits
 without an error. The design's assertions are switched off until the reset under test has been released.
+The run reads no spare list. A spare flop stays unknown, because its clock is tied low, but every spare
+output is open, so no unknown of a spare can reach an output.
 
 .. list-table:: Four-state simulation in the closure sign-off
    :header-rows: 1

@@ -17,17 +17,40 @@ read_sdc constraints/demod_func.sdc
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
+set failures {}
+
+# Hold the listed spares to their rule
+# A spare flop's clock is tied low, so it is no sink.
+set spares {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  source scripts/spare_rule.tcl
+  set result [spare_rule_judge $::env(SPARE_LIST)]
+  set spares [dict get $result spares]
+  set faults [dict get $result faults]
+  puts "check clocks: [spare_rule_summary $result], [llength $faults] faults"
+  foreach fault [lrange $faults 0 9] {
+    puts "check clocks: FAIL spare rule: $fault"
+  }
+  if {[llength $faults]} {
+    lappend failures "[llength $faults] faults of the spare rule"
+  }
+}
+
 # Collect the sinks
 # Every edge-triggered register and every SRAM clock pin counts. Clock gates
 # are no sinks and are left out.
-set sinks [all_registers -edge_triggered -clock_pins]
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $spares [get_full_name [get_property $pin instance]]]} {
+    lappend sinks $pin
+  }
+}
 foreach pin [get_pins -quiet {*.u_macro/A_CLK *.u_macro/B_CLK}] {
   lappend sinks $pin
 }
 puts "check clocks: [llength $sinks] sinks"
 
 # Read each sink's rising-edge arrival at both corners
-set failures {}
 set arrivals {}
 set unclocked 0
 foreach pin $sinks {

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_rule
+
 TARGETS = {
     "core_utilization": 0.53,
     "core_aspect": 1.5,
@@ -416,7 +418,27 @@ def check_layers(report, design, settings):
                   f"grid on {', '.join(sorted(design['special_layers']))}")
 
 
-def check_chains(report, design, lef, settings):
+def check_spares(report, design, lefs, settings, list_path, def_path):
+    """Holds the listed spares and ties to the spare rule, on the placed DEF's nets."""
+    cells = {spare_rule.plain(name): (component["master"], {}) for name, component in design["components"].items()}
+    port_nets = set()
+    for net_name, net in design["nets"].items():
+        for owner, pin in net["connections"]:
+            if owner == "PIN":
+                port_nets.add(spare_rule.plain(net_name))
+            elif spare_rule.plain(owner) in cells:
+                cells[spare_rule.plain(owner)][1][pin] = spare_rule.plain(net_name)
+    result = spare_rule.hold(list_path, cells, lambda net: net in port_nets, def_path, lefs,
+                             float(settings["macro_halo"]))
+    for fault in result.faults[:10]:
+        progress(f"spare rule: {fault}")
+    report.result("spare rule", not result.faults,
+                  result.summary() if not result.faults
+                  else f"{len(result.faults)} faults in {result.summary()}, such as {result.faults[0]}")
+    return result.spares
+
+
+def check_chains(report, design, lef, settings, spares=frozenset()):
     scan_cells = settings["scan_cells"] if isinstance(settings["scan_cells"], list) else [settings["scan_cells"]]
     components = design["components"]
     pin_net = {}
@@ -495,7 +517,8 @@ def check_chains(report, design, lef, settings):
             net_name = pin_net[(owner, "A")]
         return False
 
-    scan_flops = {name for name, component in components.items() if component["master"] in scan_cells}
+    scan_flops = {name for name, component in components.items()
+                  if component["master"] in scan_cells and spare_rule.plain(name) not in spares}
     plain = [name for name, component in components.items()
              if PLAIN_FLOPS.match(component["master"]) and "sync_stage1" not in name]
     report.result("scan swap", not plain,
@@ -588,6 +611,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the flow's")
     parser.add_argument("--only", help="comma-separated groups: outline, macros, halos, region, pins, layers, chains, placement")
+    spare_rule.options(parser, placement=False)
     args = parser.parse_args()
 
     groups = set(args.only.split(",")) if args.only else {"outline", "macros", "halos", "region", "pins", "layers", "chains",
@@ -608,6 +632,9 @@ def main():
             report.result(f"setting {key}", abs(float(settings[key]) - TARGETS[key]) < 1e-6,
                           f"{settings[key]} (target {TARGETS[key]})")
         placed = read_def(args.placed_def)
+        spares = set()
+        if args.spares:
+            spares = check_spares(report, placed, lefs, settings, args.spares, args.placed_def)
         if "outline" in groups:
             if not args.floorplan_def:
                 raise CheckError("the outline check needs --floorplan-def")
@@ -624,10 +651,10 @@ def main():
         if "layers" in groups:
             check_layers(report, placed, settings)
         if "chains" in groups:
-            check_chains(report, placed, lef, settings)
+            check_chains(report, placed, lef, settings, spares)
         if "placement" in groups:
             check_placement(report, placed, lef)
-    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+    except (CheckError, spare_rule.SpareError, OSError, KeyError, ValueError, IndexError) as error:
         progress(f"FAIL cannot check: {type(error).__name__}: {error}")
         print(f"{report.passed} passed, {report.failed + 1} failed")
         return 1

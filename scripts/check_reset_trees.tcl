@@ -42,6 +42,23 @@ proc fail {text} {
   puts "check reset trees: FAIL $text"
 }
 
+# Hold the listed spares to their rule
+# A spare flop's reset is tied high, so it belongs to no tree.
+set spares {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  source scripts/spare_rule.tcl
+  set result [spare_rule_judge $::env(SPARE_LIST)]
+  set spares [dict get $result spares]
+  set faults [dict get $result faults]
+  puts "check reset trees: [spare_rule_summary $result], [llength $faults] faults"
+  foreach fault [lrange $faults 0 9] {
+    puts "check reset trees: FAIL spare rule: $fault"
+  }
+  if {[llength $faults]} {
+    lappend failures "[llength $faults] faults of the spare rule"
+  }
+}
+
 # Read one arrival report
 # Every line must be a clock edge, or no clock, with its rise and fall
 # arrivals, so a changed report format fails here instead of reading as no
@@ -225,6 +242,10 @@ foreach name [dict keys $synchronizers] {
         set instance [get_property $pin instance]
         if {[get_property $pin name] eq "RESET_B"} {
           set pin_name [get_full_name $pin]
+          if {[dict exists $spares [get_full_name $instance]]} {
+            fail "spare $pin_name is reached from $name"
+            continue
+          }
           if {[dict exists $reached $pin_name]} {
             fail "$pin_name is reached from both $name and [dict get $reached $pin_name]"
             continue
@@ -270,6 +291,9 @@ set orphans {}
 foreach pin [get_pins -quiet */RESET_B] {
   set pin_name [get_full_name $pin]
   if {[dict exists $reached $pin_name] || [sta::pin_sim_logic_value $pin] eq "1"} {
+    continue
+  }
+  if {[dict exists $spares [get_full_name [get_property $pin instance]]]} {
     continue
   }
   if {[regexp {^u_\w+_reset\.sync_stage[12]} $pin_name]} {

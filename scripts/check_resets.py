@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict, deque
 
+import spare_rule
+
 MAX_FANOUT = 8
 ALLOWED_PORTS = {"rst_core_n", "rst_cfg_n", "rst_adc_n", "rst_fec_n", "test_mode"}
 SYNCHRONOUS_PAIRS = {frozenset(("clk_core", "clk_cfg"))}
@@ -76,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    spare_rule.options(parser)
     args = parser.parse_args()
 
     library = Library()
@@ -113,6 +116,17 @@ def main():
         print(f"check resets: FAIL no Liberty view for {sorted(unknown)[:5]}")
         return 1
 
+    # Hold the listed spares to their rule
+    failures = []
+    spares = set()
+    if args.spares:
+        cells = {name: (master, {pin: find(net) for pin, net in pins.items()})
+                 for name, (master, pins) in instances.items()}
+        result = spare_rule.hold(args.spares, cells, lambda net: base_port(net) in ports, args.spare_def)
+        spares = result.spares
+        failures += result.faults
+        print(f"check resets: {result.summary()}, {len(result.faults)} faults")
+
     # Trace each clock pin back to its port
     def clock_port(net):
         for _ in range(64):
@@ -132,13 +146,12 @@ def main():
         return instances[name][0] in library.sequential
 
     # Walk back from each clear pin to the registers and ports that drive it
-    failures = []
     served = defaultdict(list)
     reset_flops = 0
     for name, (master, pins) in instances.items():
         if "RESET_B" not in pins or not is_register(name):
             continue
-        if SYNCHRONIZER_STAGE.match(name):
+        if SYNCHRONIZER_STAGE.match(name) or name in spares:
             continue
         start = find(pins["RESET_B"])
         sources = set()
@@ -211,6 +224,8 @@ def main():
             tree_nets.add(net)
             for cell, _pin in loads[net]:
                 cell_master, cell_pins = instances[cell]
+                if cell in spares:
+                    failures.append(f"spare {cell} is on the {source} reset tree")
                 if is_register(cell):
                     continue
                 for cell_pin, cell_net in cell_pins.items():
@@ -236,6 +251,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, spare_rule.SpareError) as error:
         print(f"check resets: FAIL {error}")
         sys.exit(1)

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_rule
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|\d+'[bh][0-9a-fA-FxXzZ]+|[\w\[\]]+)?\s*\)")
 
@@ -39,21 +41,21 @@ def read_liberty(path):
 
 
 def read_netlist(path):
-    """Returns the instances as (cell, name, pins) and the input port names."""
+    """Returns the instances as (cell, name, pins) and the input and output port names."""
     text = Path(path).read_text()
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.M)
     if len(modules) != 1:
         raise TraceError(f"{path}: expected one flat module, found {len(modules)}")
     body = text[text.index(";") + 1:]
-    ports = set()
-    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
-        name = match.group(3)
-        if match.group(1) is None:
-            ports.add(name)
+    ports = {"input": set(), "output": set()}
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
+        direction, name = match.group(1), match.group(4)
+        if match.group(2) is None:
+            ports[direction].add(name)
         else:
-            high, low = int(match.group(1)), int(match.group(2))
+            high, low = int(match.group(2)), int(match.group(3))
             for bit in range(min(high, low), max(high, low) + 1):
-                ports.add(f"{name}[{bit}]")
+                ports[direction].add(f"{name}[{bit}]")
     instances = []
     for match in INSTANCE.finditer(body):
         cell, name, connections = match.groups()
@@ -73,14 +75,14 @@ def read_netlist(path):
         if not re.fullmatch(r"\\\S+|[\w\[\]]+", target) or not re.fullmatch(r"\\\S+|[\w\[\]]+", source):
             raise TraceError(f"{path}: cannot trace assignment {match.group(0).strip()}")
         instances.append(("assign", f"assign{number}", {"A": source, "X": target}))
-    return instances, ports
+    return instances, ports["input"], ports["output"]
 
 
 class Netlist:
     def __init__(self, netlist_path, liberty_path):
         self.cell_outputs = read_liberty(liberty_path)
         self.cell_outputs["assign"] = {"X": "A"}
-        instances, self.ports = read_netlist(netlist_path)
+        instances, self.ports, self.output_ports = read_netlist(netlist_path)
         self.instances = {}
         self.driver = {}
         for cell, name, pins in instances:
@@ -104,8 +106,22 @@ class Netlist:
             return "and"
         return cell
 
-    def scan_flops(self):
-        return [name for name, (_, pins) in self.instances.items() if "SCD" in pins and "SCE" in pins]
+    def scan_flops(self, spares=()):
+        """Returns the scan flops, less the listed spares."""
+        return [name for name, (_, pins) in self.instances.items()
+                if "SCD" in pins and "SCE" in pins and spare_rule.verilog_plain(name) not in spares]
+
+    def hold_spares(self, list_path, def_path):
+        """Holds the listed spares and ties to the spare rule."""
+        plain = spare_rule.verilog_plain
+        cells = {plain(name): (cell, {pin: plain(net) for pin, net in pins.items()})
+                 for name, (cell, pins) in self.instances.items()}
+        ports = self.ports | self.output_ports
+        return spare_rule.hold(list_path, cells, lambda net: net in ports, def_path)
+
+    def chained_spares(self, chains, spares):
+        """Returns the listed spares that a traced chain holds."""
+        return [name for flops, _ in chains for name in flops if spare_rule.verilog_plain(name) in spares]
 
     def back_through_buffers(self, net):
         """Follows a net back through buffers and inverters."""
@@ -177,6 +193,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--chains", type=int, default=8)
+    spare_rule.options(parser)
     arguments = parser.parse_args()
 
     try:
@@ -185,18 +202,32 @@ def main():
                 raise TraceError(f"{path} not found")
         print(f"scan chains: reading {arguments.netlist}", flush=True)
         netlist = Netlist(arguments.netlist, arguments.liberty)
-        chained = 0
+        spares = set()
+        if arguments.spares:
+            result = netlist.hold_spares(arguments.spares, arguments.spare_def)
+            spares = result.spares
+            print(f"scan chains: {result.summary()}, {len(result.faults)} faults", flush=True)
+            for fault in result.faults[:10]:
+                print(f"scan chains: FAIL {fault}")
+            if result.faults:
+                return 1
+        chains = []
         for chain in range(arguments.chains):
             flops, inverted = netlist.trace(chain)
-            chained += len(flops)
+            chains.append((flops, inverted))
             print(f"scan chains: chain {chain} has {len(flops)} flops{', inverting' if inverted else ''}"
                   f" from {flops[0] if flops else '-'} to {flops[-1] if flops else '-'}", flush=True)
-    except TraceError as error:
+    except (TraceError, spare_rule.SpareError) as error:
         print(f"scan chains: FAIL, {error}")
         return 1
 
     # Flag scan flops that no chain reaches
-    total = len(netlist.scan_flops())
+    chained = sum(len(flops) for flops, _ in chains)
+    total = len(netlist.scan_flops(spares))
+    listed = netlist.chained_spares(chains, spares)
+    if listed:
+        print(f"scan chains: FAIL, {len(listed)} listed spares are in chains, such as {listed[0]}")
+        return 1
     print(f"scan chains: {chained} of {total} scan flops are in chains")
     return 0 if chained == total else 1
 

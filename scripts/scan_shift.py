@@ -9,6 +9,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent
 sys.path.insert(0, str(HERE))
 
+import spare_rule  # noqa: E402
 from scan_chains import Netlist, TraceError  # noqa: E402
 from sim_run import RunError, cell_library, parse, simulate, sram_models, write_file_list  # noqa: E402
 
@@ -31,6 +32,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--margin", type=int, default=128)
     parser.add_argument("--timeout", type=float, default=1200.0)
+    spare_rule.options(parser)
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
@@ -43,6 +45,18 @@ def main():
         # Trace the chains
         print(f"scan-sim: tracing the chains of {arguments.netlist}", flush=True)
         netlist = Netlist(arguments.netlist, arguments.liberty)
+
+        # Hold the listed spares to their rule
+        spares = set()
+        if arguments.spares:
+            result = netlist.hold_spares(arguments.spares, arguments.spare_def)
+            spares = result.spares
+            print(f"scan-sim: {result.summary()}, {len(result.faults)} faults", flush=True)
+            for fault in result.faults[:10]:
+                print(f"scan-sim: spare rule: {fault}", flush=True)
+            if result.faults:
+                raise RunError(f"{len(result.faults)} faults of the spare rule")
+
         chains = [netlist.trace(chain) for chain in range(arguments.chains)]
         for chain, (flops, inverted) in enumerate(chains):
             print(f"scan-sim: chain {chain} traced, {len(flops)} flops{', inverting' if inverted else ''}",
@@ -50,7 +64,10 @@ def main():
             if not flops:
                 raise RunError(f"chain {chain} has no flops")
         chained = sum(len(flops) for flops, _ in chains)
-        total = len(netlist.scan_flops())
+        total = len(netlist.scan_flops(spares))
+        listed = netlist.chained_spares(chains, spares)
+        if listed:
+            raise RunError(f"{len(listed)} listed spares are in the chains, such as {listed[0]}")
         print(f"scan-sim: {chained} of {total} scan flops are in the chains", flush=True)
         if chained != total:
             raise RunError(f"{total - chained} scan flops are outside every chain")
@@ -68,7 +85,7 @@ def main():
         code, lines = simulate(arguments.simulator, work / "files.f", "scan_shift_tb", plusargs, log, PREFIX,
                                arguments.timeout)
         parsed = parse(lines, PATTERNS, PREFIX)
-    except (RunError, TraceError) as error:
+    except (RunError, TraceError, spare_rule.SpareError) as error:
         print(f"scan-sim: FAIL, {error}")
         return 1
 

@@ -120,3 +120,30 @@ spare-link-hold:
 .PHONY: test-spare-measure
 test-spare-measure: $(SPARE_BUILD)/9_final.def
 	$(PYTHON) tests/spare/test_spare_measure.py --build $(SPARE_BUILD) --lef $(LAYOUT_LEFS) --work $(SPARE_BUILD)/test_measure
+
+# The project's own checks on the spare layout
+# The release's rules run on the spare ECO's build folder with its final
+# files taken as they are, as eco-checks does for the ECO of release 1.2.
+# The spare ECO synthesizes nothing, so the utilization check reads the
+# ECO's netlist. Each check that a spare affects reads the spare list.
+SPARE_AS_BUILT = -o $(SPARE_BUILD)/9_final.def -o $(ECO_BUILD)/synth/demod.v
+SPARE_CHECK_LIST = SPARE_LIST=$(SPARE_BUILD)/spare_list.tsv SPARE_DEF=$(SPARE_BUILD)/9_final.def
+$(SPARE_BUILD)/1_floorplan.def: $(ECO_BUILD)/1_floorplan.def
+	cp $< $@
+
+spare-checks: $(SPARE_BUILD)/9_final.def $(SPARE_BUILD)/1_floorplan.def
+	@status=0; \
+	for check in check-clocks check-resets check-reset-trees check-utilization check-floorplan scan-sim xcheck-netlist; do \
+	  echo "spare checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SPARE_AS_BUILT) ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 BUILD=$(SPARE_BUILD) \
+	    DESIGN_JSON=$(ECO_DESIGN) NETLIST=$(ECO_BUILD)/synth/demod.v PLACED_DEF=$(SPARE_BUILD)/9_final.def \
+	    SCAN_NETLIST=$(SPARE_BUILD)/9_final.v DFT_BUILD=$(SPARE_BUILD)/dft $(SPARE_CHECK_LIST) \
+	    || { echo "spare checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The spare checks on spoiled copies of a built spare layout
+.PHONY: test-spare-checks
+test-spare-checks:
+	$(PYTHON) tests/spare/test_spare_checks.py $(SPARE_BUILD) --work $(SPARE_BUILD)/test_checks --layout "$(LAYOUT)" \
+	  --simulator "$(SIMULATE_FILELIST)" --liberty $(SLOW_LIBERTY) --cell-liberty $(CELL_LIBERTY)
