@@ -24,7 +24,7 @@ endef
 ifndef SPARE_AS_RELEASE
 
 # Slack and places of the start, and the plan drawn from them
-$(SPARE_BUILD)/survey/cells.tsv $(SPARE_BUILD)/survey/endpoints.tsv: $(SPARE_BASE)/9_final.odb spare/survey.tcl constraints/demod_func.sdc
+$(SPARE_BUILD)/survey/cells.tsv $(SPARE_BUILD)/survey/endpoints.tsv: $(SPARE_BASE)/9_final.def spare/survey.tcl constraints/demod_func.sdc
 	$(call spare_step,survey)
 
 spare-plan: $(SPARE_BUILD)/plan_clusters.tsv
@@ -40,7 +40,7 @@ spare-plan-table: $(SPARE_BUILD)/survey/cells.tsv spare/plan.py
 	  --out $(SPARE_BUILD)/plan_table.json --table $(SPARE_PLAN_TABLE)
 
 # One database for each step
-$(SPARE_BUILD)/spare_1_unfill.odb: $(SPARE_BASE)/9_final.odb spare/unfill.tcl
+$(SPARE_BUILD)/spare_1_unfill.odb: $(SPARE_BASE)/9_final.def spare/unfill.tcl
 	$(call spare_step,unfill)
 $(SPARE_BUILD)/spare_2_place.odb: $(SPARE_BUILD)/spare_1_unfill.odb $(SPARE_BUILD)/plan_clusters.tsv spare/place.tcl
 	$(call spare_step,place)
