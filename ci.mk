@@ -70,6 +70,7 @@ ci-eco:
 # the own checks on their bad inputs, and its frozen check
 CI_SPARE_CHECKS ?= lock,design,frozen
 ci-spare:
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
 	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare
