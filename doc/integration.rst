@@ -8,16 +8,18 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-You receive release 1.2, which is release 1.1's routed block with the carrier lock indicator added by
-a functional ECO (see `Carrier lock before decoding`_). The ECO keeps release 1.1's ports, pins, pin
-order, outline, placement and clock tree, so the pins, supplies, budgets and constraints below hold for
-both releases. You build release 1.2's hand-off views with ``make views-eco``.
+You receive release 1.3, which is release 1.2's routed block with spare cells added to its base layers by
+a second ECO (see `Spare cells and metal-only fixes`_). Release 1.2 is release 1.1's routed block with the
+carrier lock indicator added by a functional ECO (see `Carrier lock before decoding`_). Both ECOs keep
+release 1.1's ports, pins, pin order, outline, placement and clock tree, so the pins, supplies, budgets and
+constraints below hold for all three releases. You build release 1.3's hand-off views with ``make
+views-spare`` and release 1.2's with ``make views-eco``.
 
 The measured figures in these notes come from the run recorded as Release 1.1 sign-off in the run
 records, a clean checkout of release 1.1's commit with ``make signoff`` and ``make views check-views
-check-view-timing pin-table``. The figures that the ECO moves are given here from the run recorded as
-Release 1.2 sign-off, and that record compares every figure of the two releases. Figures from other runs
-name their run.
+check-view-timing pin-table``. The figures that the ECOs move are given here from the runs recorded as
+Release 1.2 sign-off and Release 1.3 sign-off, and those records compare every figure of the releases.
+Figures from other runs name their run.
 
 .. list-table::
    :header-rows: 1
@@ -25,26 +27,34 @@ name their run.
    * - Figure
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Setup slack, func, slow
      - +0.741 ns
      - +0.636 ns
+     - +0.644 ns
    * - Hold slack, func and shift, fast
      - +0.073 ns, +0.053 ns
+     - +0.072 ns, +0.056 ns
      - +0.072 ns, +0.056 ns
    * - ``clk_core`` insertion, slow, and skew
      - 1.481 to 1.617 ns, 0.136 ns
      - 1.502 to 1.647 ns, 0.145 ns
+     - 1.502 to 1.646 ns, 0.144 ns
    * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
      - 0.255 ns
      - 0.248 ns
+     - 0.250 ns
    * - Core reset release after the latest ``clk_core`` insertion, slow
      - 1.838 ns
      - 1.996 ns
+     - 1.870 ns
    * - Longest scan chain, one load at 25 MHz
      - 883 flops, 35.3 us
      - 940 flops, 37.6 us
+     - 940 flops, 37.6 us
    * - Power (workload run), IR drop VDD
      - 49.6 mW, 0.114%
+     - 50.7 mW, 0.117%
      - 50.7 mW, 0.117%
 
 
@@ -625,6 +635,35 @@ the enable of the clock gate ``u_equalizer.u_tap_gate``) and its worst recovery 
 5) and the worst removal +0.163 ns (fast, ``rst_core_n``). ``make scan-sim`` shifted through all eight
 chains of its final netlist. No test patterns were generated and no fault coverage was measured.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.3 adds 97 clusters of spare cells to the base layers, so that a fault found after the base
+layers go to mask can be mended by a change of Metal1 to Metal5 and the vias between them. Each cluster
+holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a two-input multiplexer, an XOR2, a
+``sg13g2_buf_8`` and a scan flop with reset (``sg13g2_sdfrbp_1``), with their inputs tied through three
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` of the cluster and their outputs open. No standard cell lies
+farther than 141 um (Manhattan) from the centre of a cluster, a detour that a drive-1 gate of the
+tightest unit, the equalizer, can take within half of the setup slack that most of its paths keep. The
+specification, section Spare cells, derives the distance and gives the mix and the placement.
+
+Every spare's name begins with ``spare_`` and its cluster's name, and the ECO's spare list gives each spare
+and tie with its master and cluster. The spares and ties are marked dont_touch in the database, so that
+no repair step of a later ECO takes one. The spare flops have their clock, data, scan data and scan enable
+tied low and their reset tied high: they are no sink of a clock tree, on no reset tree and on no scan
+chain, so your clock, reset and test plans see the same sinks, reset flops and chains as in release 1.2.
+
+To make a metal-only fix, you start from release 1.3's final DEF and change only Metal1 to Metal5 and Via1
+to Via4. TopMetal1 carries the grid and TopMetal2 is yours, so TopVia1, TopMetal1, TopVia2 and TopMetal2
+stay as they are, as do the cells, their places and the fill. The fix's sign-off configuration keeps
+``base_layers``, ports, pins, pin order and outline in its ``[frozen]`` table, and names TopVia1,
+TopMetal1, TopVia2 and TopMetal2 under ``layers``. A spare takes part by cutting its inputs from their
+ties and joining them and its output to the fix's nets. A spare flop that is used joins the nearest
+clock leaf of its domain with fewer than 8 loads, a leaf of its domain's reset tree at that tree's depth
+with room, and the nearest chain of its domain, as release 1.2's new flops did. Each such join changes the
+leaf's skew and the chain's length, and the fix's sign-off must time it in both modes. No metal-only fix
+has been made, and its scripts are written when a fix needs one.
+
 Hand-off views
 --------------
 
@@ -952,8 +991,10 @@ with that failure.
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
 separate run of them (``make signoff-drc-extra``, 862 rules in 41 minutes) found no marker on the release
-1.1 GDS, as on release 1.0's. The density rules were not run, because the block has no metal fill, so the
-chip's fill must meet them.
+1.1 GDS, as on release 1.0's, and ``make spare-drc-extra`` found none on release 1.3's (862 rules in 48
+minutes). The block carries no metal or active fill, only filler cells in its rows, so the kit's density
+rules do not apply to it alone: they apply to the chip once its fill is in. Your chip flow fills the block's
+area together with the rest of the die and runs the density rules on the filled chip.
 
 The thinnest margins of the block are both hold slacks at the fast corner. In ``shift`` the path from
 ``scan_in[5]`` into its chain holds +0.053 ns with the port's minimum delay of 0, and in ``func`` the
