@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by engineers who had no part in it. Each finding below came
 with a concrete failing case, and the specification carries its fix. A second reading of the plan later
 added cases S1 to S6. The carrier lock indicator of release 1.2 was reviewed the same way before its
-patch, from the requirements, the specification and the interface alone, which added cases L1 to L15.
+patch, from the requirements, the specification and the interface alone, which added cases L1 to L15. The spare
+cell plan of release 1.3 was reviewed from the requirements, the specification and the floorplan before
+its layout was released, which added cases P1 to P10.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -247,3 +249,72 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - ID reads 0x564D_4432 in release 1.2.
      - run ``test=stop_restart`` (ID), ``csr`` unit test
+   * - P1
+     - The detour delay left out the sign-off's 5% late derate: at 2 x 141 um it costs 0.746 ns against
+       the equalizer's budget of 0.708 ns.
+     - medium
+     - The detour takes the derate. The distance falls to 133 um and the grid to a 121 um reach.
+     - ``spare/plan.py`` (specification, section Spare cells); ``make spare-measure``
+   * - P2
+     - The reach was measured to a cluster's centre, while a fix wires to one spare that can lie 10 to 20
+       um from it, which costs another 0.04 ns.
+     - medium
+     - Every standard cell must lie within the distance of a spare gate of each kind, on the placed
+       layout. Where one does not, a single spare of the missing kind is added.
+     - ``make spare-measure`` (farthest 132.2 um to a ``sg13g2_nor2_1``); its test on a 100 um plan fails
+   * - P3
+     - A spare flop joined to the nearest clock leaf with room can land behind a clock gate or on another
+       quadrant's branch.
+     - medium
+     - The metal-only procedure joins the branch of the flops that the register exchanges data with,
+       behind the same gate if they are gated, as the SRAM clock pins do.
+     - specification (Metal-only changes); sign-off of the fix, when made
+   * - P4
+     - A spare flop joined to its domain's main reset tree breaks the crossing copies' rule for registers
+       read across ``clk_cfg`` and ``clk_core``, and a register without reset needs none.
+     - medium
+     - The procedure chooses the crossing copy for such registers, the main tree for other reset
+       registers, and a tied RESET_B for registers with no reset.
+     - specification (Metal-only changes); ``make check-reset-trees`` of the fix
+   * - P5
+     - One flop a cluster cannot serve a fix that adds a register of several bits within reach (four flops
+       around an equalizer cell need 258 um).
+     - medium
+     - Focus clusters hold three flops. The specification states the limit: a wider register takes flops
+       from farther clusters with its new paths timed, and a wide one is beyond a metal-only fix.
+     - plan (17 focus clusters, 145 spare flops); specification (Mix)
+   * - P6
+     - The detour model let the driver drive only the detour leg and one gate, though it keeps its own
+       net.
+     - low
+     - The driver keeps two gate loads and 40 um of wire of its own. Its other sinks see only the driver's
+       part of the detour.
+     - ``spare/plan.py``
+   * - P7
+     - The one focus cluster of the reset synchronizers fell inside the ``header_ram`` halo and served
+       none of them, which lie up to 1,649 um apart.
+     - low
+     - The reset synchronizers and the flush handshakes take as many clusters as leave each of their flops
+       within reach (5 for the synchronizers).
+     - ``make spare-plan`` (farthest synchronizer flop 65 um from its cluster)
+   * - P8
+     - A cluster beside the input logic region could spill across its edge, so that cells outside the
+       group stand inside the region and group members outside it.
+     - low
+     - Region membership is decided for each spare from its own place, and no free run straddles the
+       region's edge.
+     - placement step (it stops if the legalizer moves a spare); the sign-off's placement check
+   * - P9
+     - The metal-only ``layers`` list names only the top masks, so a shape of a base mask in the GDS
+       outside the cells would go unseen.
+     - low
+     - The fix also compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release
+       1.3's by an XOR.
+     - specification (Metal-only changes); not yet written, as no fix has been made
+   * - P10
+     - Three figures were wrong: 2.1% of placed cells leaves out the ties (2.9%), the scan section's 5,572
+       scan flops is an old count (5,669), and the closure utilization's cell area was said to include the
+       SRAMs.
+     - low
+     - The figures are corrected, and the new plan gives both shares (2.5% and 3.5%).
+     - specification

@@ -1976,8 +1976,8 @@ taken from the LEF sizes (run record Sign-off at RTL freeze).
 .. figure-from: RTL freeze
 
 The closure sign-off synthesizes the same RTL to the same cell area and gets the same outline. After
-clock trees, repair and routing its cells fill 59.2% of the core (45,046 cells and 758,521 um2 without
-fill, with the SRAMs), 6.2 points above the start (``make checks``, utilization check).
+clock trees, repair and routing its cells fill 59.2% of the core (45,046 cells of 758,521 um2 without
+fill, and the SRAMs' 1,000,167 um2), 6.2 points above the start (``make checks``, utilization check).
 
 Until the outline is frozen, each synthesis moves it. The first placement, with ``TAPS`` at 8, had
 670,377 um2 of cells and a core of 2,174.40 x 1,447.74 um (run record First placement). To freeze the
@@ -2387,7 +2387,7 @@ Scan
 
 After the floorplan every flip-flop is swapped for ``sg13g2_sdfrbp_1`` with its scan enable on
 ``scan_en``, except the first stage of each synchronizer (``sync_stage1``), which stays out of the chains
-because it may go metastable. The current netlist has 5,572 scan flops and 102 such first stages. The
+because it may go metastable. Release 1.2's netlist has 5,669 scan flops and 102 such first stages. The
 clock gates take ``scan_en`` as their test enable, so every gated register shifts.
 
 After global placement the scan flops are stitched by location into eight chains, each within one clock
@@ -2483,55 +2483,71 @@ Every cluster holds the same ten cells, all of them masters that the flow alread
      - 1
      - driving a long or heavily loaded net, as the reset trees' third level does
    * - ``sg13g2_sdfrbp_1``
-     - 1
+     - 1, 3 in a focus cluster
      - a new register, with scan and an asynchronous reset like every flop of the block
 
-The cluster covers 168.7 um2 of sites. Its inputs are tied through three ``sg13g2_tielo`` and one
-``sg13g2_tiehi`` of its own, each driving at most 8 pins, the library's fanout limit.
+The cluster covers 168.7 um2 of sites, and a focus cluster 306.6 um2. Its inputs are tied through
+``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of its own, each driving at most 8 pins, the library's fanout
+limit: three and one for a cluster, four and one for a focus cluster. A fix that adds a register of more
+bits than the nearest clusters hold takes flops from farther clusters, and its new paths must then be
+timed; a wide new register is beyond a metal-only fix.
 
 Distance and count
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only fix of a path takes a signal from its driver to a spare in the nearest cluster and back to
-the sink. That detour must fit within half the setup slack that most paths of the unit keep, taken as
-the tenth percentile of the setup slack of the unit's registers at the slow corner on release 1.2's
-routed database. The detour is timed from the slow library for a drive-1 ``sg13g2_nand2_1`` as the
-unit's driver and as the spare, each driving the wire of one leg and one gate load, with the wire's
-resistance and capacitance of the flow's slow corner (2.07 ohm and 0.194 fF per um) and the slower slew
-at the sink. A detour of 2 x 100 um then costs 0.54 ns and one of 2 x 141 um 0.71 ns. The tightest unit
-of 50 registers or more sets the distance:
+A metal-only fix of a path takes a signal from its driver to a spare and back to the sink. That detour
+must fit within half the setup slack that most paths of the unit keep, taken as the tenth percentile of
+the setup slack of the unit's registers at the slow corner on release 1.2's routed database. The detour is
+timed from the slow library for a drive-1 ``sg13g2_nand2_1`` as the unit's driver and as the spare. The
+driver keeps its own net, two gate loads and 40 um of wire, and also drives one leg of the detour and the
+spare's input, and the spare drives the other leg and the sink. The wire has the resistance and
+capacitance of the flow's slow corner (2.07 ohm and 0.194 fF per um), the sink sees the slower slew, and
+the sign-off's late derate of 5% applies to the whole. A detour of 2 x 100 um then costs 0.567 ns and one
+of 2 x 133 um 0.708 ns. The driver's other sinks see only the driver's part of that, which is less. The
+tightest unit of 50 registers or more sets the distance:
 
 .. include:: spare_plan.inc
 
-So no standard cell may lie farther than 141 um (Manhattan) from the centre of a cluster. The reach is
-measured from the cluster's centre, the mean position of its ten spares.
+So no standard cell may lie farther than 133 um (Manhattan) from a spare gate of each kind, since a fix
+wires to one particular cell. The spare flops are placed with their clusters and their reach is reported,
+not held to that distance: a new register starts a new register stage rather than lengthening a path,
+and in the crowded middle of the block the nearest run of free sites as wide as the flop (18.24 um) lies
+up to 148 um from some cells, so no placement of a flop can hold them all within 133 um.
 
 Clusters go first where a late change is most likely: ``csr`` with its read multiplexer, ``carrier_lock``,
-``carrier_loop``, the header decoder of ``frame_sync``, the output framer, the control of both FIFOs, the
-reset synchronizers and the flush handshakes of both FIFOs. Each of these groups gets one cluster for
-every 300 of its registers, at least one, spread over its registers. Elsewhere the clusters stand on a
-staggered grid: rows 129 um apart with points 258 um apart, alternate rows offset by half of that, so
-that no point lies farther than 129 um from a grid point. That is the distance less 12 um, which the
-placement of the cells around each centre may move it. A grid point is used only where a standard cell
-within reach is not yet served, and one that falls inside a macro or its halo moves to the nearest cell.
-Where that move leaves cells unserved, a further cluster goes to the cell that serves most of them. Of the
-grid's offsets, in steps of a quarter of the pitch, the one that needs the fewest clusters is kept. The
-units come from the registers' instance names and the free sites from the rows of the database, so no
-coordinate is typed into the scripts.
+``carrier_loop``, the header decoder of ``frame_sync``, the output framer and the control of both FIFOs
+each get one cluster for every 300 of their registers, at least one, spread over their registers. The
+reset synchronizers and the flush handshakes of both FIFOs, a few flops each along the edges, get as many
+clusters as leave every one of their flops within reach. These focus clusters hold two more flops.
+Elsewhere the clusters stand on a staggered grid: rows 121 um apart with points 242 um apart, alternate
+rows offset by half of that, so that no point lies farther than 121 um from a grid point. That is the
+distance less 12 um, which the cells of a cluster may lie from its centre on the free sites around it. A
+grid point is used only where a standard cell within reach is not yet served, and one that falls inside
+a macro or its halo moves to the nearest cell. Where that move leaves cells unserved, a further cluster
+goes to the cell that serves most of them. Of the grid's offsets, in steps of a quarter of the pitch, the
+one that needs the fewest clusters is kept.
 
-The plan gives 97 clusters: 13 in the focus groups, 70 on the grid and 14 in its gaps. They hold 970
-spares (16,368 um2) and 388 ties (2,816 um2), 2.1% of the 46,057 placed cells of release 1.2. The count
-follows from the distance: a grid whose reach fits the equalizer's slack needs about 80 clusters on its
-own, because the rows lie in channels between the SRAMs. The placed utilization, counted as for the
-routed block (the cells without fill, with the SRAMs, over the core), goes from 59.7% to 60.4%.
+The plan then places every spare on the free sites of the rows, found from the rows and the placed cells
+of the database: each cell of a cluster, the widest first, takes the free run of sites nearest the
+cluster's centre, and no run straddles the edge of the input logic region. Where a cell is then out of
+reach of a spare gate of some kind, a single spare of the kind missing most goes to the free run nearest
+the cell that it serves most of. The units come from the registers' instance names and the free sites
+from the rows, so no coordinate is typed into the scripts.
+
+The plan gives 111 clusters, 17 focus clusters, 85 on the grid and 9 in its gaps, and 4 single spares.
+They hold 1,148 spares (21,145 um2) and 465 ties (3,375 um2). The spares are 2.5% of the 46,057 placed
+cells of release 1.2, 3.5% with their ties. The count follows from the distance: a grid whose reach fits
+the equalizer's slack needs about 90 clusters on its own, because the rows lie in channels between the
+SRAMs. The placed utilization, counted as for the routed block (the cells without fill, with the SRAMs,
+over the core), goes from 59.7% to 60.6%.
 
 Placement and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fill taken out and every start cell locked, each spare, the widest first, takes the free run
-of sites nearest its cluster's centre in any row. The rows stop at the macro halos and the floorplan's
-placement blockages, so no cluster enters them, and clusters may stand in the rows of the pilot and
-output channels. A cluster inside the input logic region joins the region's group.
+With the fill taken out and every start cell locked, each spare is put on the sites that the plan found,
+and the legalizer only checks them. The rows stop at the macro halos and the floorplan's placement
+blockages, so no spare enters them, and spares may stand in the rows of the pilot and output channels. A
+spare inside the input logic region joins the region's group, decided for each cell from its own place.
 
 Every input of a spare is tied: the flop's clock, data, scan data and scan enable low and its active-low
 reset high, every gate input low. Every output is left open. Spares, ties and tie nets are marked
@@ -2637,8 +2653,19 @@ sign-off configuration starts from release 1.3's final DEF with a ``[frozen]`` t
 and whose ``layers`` names ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``, the masks that it
 must not touch.
 
+The base masks (Activ, GatPoly, Cont, the wells and implants) come from the cells, which ``base_layers``
+compares in the DEF. A shape that reaches the GDS by another route would escape it, so the fix also
+compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release 1.3's, by an XOR in
+KLayout, and must find no difference.
+
 A spare takes part by cutting its inputs from their ties and joining them and its output to the fix's
-nets. A spare flop joins the nearest clock leaf of its domain with fewer than 8 loads, a leaf of its
-domain's reset tree at that tree's depth with room, and the nearest chain of its domain after the flop
-that it follows, as release 1.2's flops did. Its scan enable joins the nearest ``scan_en`` net with room.
-The scripts of such a change are written when a change needs them.
+nets. A spare flop that is used joins the clock as the SRAM clock pins do (section Clock trees): the
+branch of the flops that it exchanges data with, behind the same clock gate if those flops are gated, and
+on that branch the nearest leaf with fewer than 8 loads. Its reset follows what the register does: a
+register read or written across the ``clk_cfg`` and ``clk_core`` boundary takes a leaf of the crossing
+copy of its domain (``u_core_crossing_reset`` or ``u_cfg_crossing_reset``), any other reset register a
+leaf of its domain's main tree, each at that tree's depth and with room, and a register with no reset in
+the RTL keeps RESET_B tied high. The flop joins the nearest chain of its domain after the flop that it
+follows, as release 1.2's flops did, and its scan enable joins the nearest ``scan_en`` net with room.
+Each join changes a leaf's skew and a chain's length, so the fix's sign-off times hold in both modes, and
+the router's antenna repair runs on the changed nets. The scripts of such a change are written when a change needs them.

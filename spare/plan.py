@@ -23,26 +23,37 @@ CLUSTER_MIX = [
     ("sg13g2_sdfrbp_1", 1),
 ]
 
+# Extra flops of a focus cluster, for a fix that adds a register of a few bits
+FOCUS_EXTRA = [("sg13g2_sdfrbp_1", 2)]
+
 # Units where a late change is most likely, by register name
+# The reset synchronizers and flush handshakes are a few flops each, spread
+# along the edges, so those groups take a cluster within reach of each.
 FOCUS_GROUPS = [
-    ("csr", [r"u_csr\."]),
-    ("carrier_lock", [r"u_carrier_lock\."]),
-    ("carrier_loop", [r"u_carrier_loop\."]),
-    ("header_decoder", [r"u_frame_sync\.u_plsc_decoder\."]),
-    ("framer", [r"u_out_fifo\.u_framer\."]),
-    ("in_fifo_control", [r"u_in_fifo\.(?!storage)(?!u_\w+_flush)"]),
-    ("out_fifo_control", [r"u_out_fifo\.(?!u_framer)(?!u_\w+_flush)"]),
-    ("reset_synchronizers", [r"u_\w+_reset\."]),
-    ("in_fifo_flush", [r"u_in_fifo\.u_\w+_flush\."]),
-    ("out_fifo_flush", [r"u_out_fifo\.u_\w+_flush\."]),
+    ("csr", [r"u_csr\."], False),
+    ("carrier_lock", [r"u_carrier_lock\."], False),
+    ("carrier_loop", [r"u_carrier_loop\."], False),
+    ("header_decoder", [r"u_frame_sync\.u_plsc_decoder\."], False),
+    ("framer", [r"u_out_fifo\.u_framer\."], False),
+    ("in_fifo_control", [r"u_in_fifo\.(?!storage)(?!u_\w+_flush)"], False),
+    ("out_fifo_control", [r"u_out_fifo\.(?!u_framer)(?!u_\w+_flush)"], False),
+    ("reset_synchronizers", [r"u_\w+_reset\."], True),
+    ("in_fifo_flush", [r"u_in_fifo\.u_\w+_flush\."], True),
+    ("out_fifo_flush", [r"u_out_fifo\.u_\w+_flush\."], True),
 ]
 
 # Registers a focus cluster serves at most
 FOCUS_REGISTERS = 300
 
-# Share of the distance kept for the legalizer, which moves each cluster to
-# free sites near its planned centre
+# Share of the distance that the grid keeps for the cells of a cluster, which
+# land on free sites around its centre
 LEGALIZE_ALLOWANCE_UM = 12.0
+
+# Spare kinds that are registers
+FLOP_KINDS = ["sg13g2_sdfrbp_1"]
+
+# Spares that placement may add where a kind is out of reach
+MOST_FILL_SPARES = 400
 
 # A grid point this near a cell stays where it is
 ROW_SNAP_UM = 10.0
@@ -51,10 +62,15 @@ ROW_SNAP_UM = 10.0
 UNIT_MINIMUM = 50
 
 # Detour of a changed path
-# The unit's drive-1 NAND2 drives the wire to the cluster, whose NAND2 drives
-# the wire back to the sink, one gate load each. Input slew of the driver.
+# The unit's drive-1 NAND2 keeps its own net (two gate loads and 40 um of
+# wire) and also drives the wire to the cluster, whose NAND2 drives the wire
+# back to the sink, one gate load. Input slew of the driver. The delay takes
+# the sign-off's 5% late derate.
 DETOUR_CELL = "sg13g2_nand2_1"
 DETOUR_SLEW_NS = 0.15
+DRIVER_LOADS = 2
+DRIVER_WIRE_UM = 40.0
+LATE_DERATE = 1.05
 WIRE_RESISTANCE_KOHM_UM = 2.07259e-3
 WIRE_CAPACITANCE_PF_UM = 1.73072e-4 * 1.12
 
@@ -131,12 +147,14 @@ def detour_ns(gate, distance):
     wire_pf = WIRE_CAPACITANCE_PF_UM * distance
     wire_ns = (0.5 * WIRE_RESISTANCE_KOHM_UM * WIRE_CAPACITANCE_PF_UM * distance * distance
                + WIRE_RESISTANCE_KOHM_UM * distance * gate.input_pf)
-    before, before_slew = gate.delay(DETOUR_SLEW_NS, gate.input_pf)
-    driver, driver_slew = gate.delay(DETOUR_SLEW_NS, gate.input_pf + wire_pf + gate.input_pf)
+    own_pf = DRIVER_LOADS * gate.input_pf + WIRE_CAPACITANCE_PF_UM * DRIVER_WIRE_UM
+    before, before_slew = gate.delay(DETOUR_SLEW_NS, own_pf)
+    driver, driver_slew = gate.delay(DETOUR_SLEW_NS, own_pf + wire_pf + gate.input_pf)
     spare, spare_slew = gate.delay(driver_slew, wire_pf + gate.input_pf)
     sink_before, _ = gate.delay(before_slew, gate.input_pf)
     sink_after, _ = gate.delay(spare_slew, gate.input_pf)
-    return (driver - before) + wire_ns + spare + wire_ns + (sink_after - sink_before)
+    added = (driver - before) + wire_ns + spare + wire_ns + (sink_after - sink_before)
+    return LATE_DERATE * added
 
 
 def reach_um(gate, budget_ns):
@@ -177,6 +195,71 @@ def centres_within(points, radius, count):
     return centres, members
 
 
+class FreeRows:
+    """Free runs of sites in the rows, in database units, from the survey."""
+
+    def __init__(self, rows, cells, units, regions=()):
+        self.units = units
+        self.rows = []
+        occupied = {}
+        for cell in cells:
+            left = round((float(cell["x"]) - float(cell["width"]) / 2) * units)
+            bottom = round((float(cell["y"]) - float(cell["height"]) / 2) * units)
+            occupied.setdefault(bottom, []).append((left, left + round(float(cell["width"]) * units)))
+        self.row_height = round(float(rows[0]["y1"]) * units) - round(float(rows[0]["y0"]) * units)
+        for row in rows:
+            x0, y0, x1 = (round(float(row[key]) * units) for key in ("x0", "y0", "x1"))
+            site = round(float(row["site_width"]) * units)
+            stretches = []
+            start = x0
+            for left, right in sorted(occupied.get(y0, [])):
+                if right <= x0 or left >= x1:
+                    continue
+                if left > start:
+                    stretches.append([start, left])
+                start = max(start, right)
+            if x1 > start:
+                stretches.append([start, x1])
+
+            # Split runs at the edges of a region, which no cell may straddle
+            for region in regions:
+                rx0, ry0, rx1, ry1 = (round(float(region[key]) * units) for key in ("x0", "y0", "x1", "y1"))
+                if ry0 < y0 + 1 and ry1 > y0:
+                    split = []
+                    for begin, finish in stretches:
+                        cuts = [edge for edge in (rx0, rx1) if begin < edge < finish]
+                        edges = [begin] + cuts + [finish]
+                        split += [[edges[i], edges[i + 1]] for i in range(len(edges) - 1)]
+                    stretches = split
+            self.rows.append({"x0": x0, "y0": y0, "site": site, "stretches": stretches})
+
+    def take_nearest(self, x, y, width):
+        """Take the free run nearest a point that holds a width; return its left edge and row."""
+        best = None
+        best_cost = math.inf
+        for row in sorted(self.rows, key=lambda row: abs(row["y0"] + self.row_height / 2 - y)):
+            row_distance = abs(row["y0"] + self.row_height / 2 - y)
+            if row_distance >= best_cost:
+                break
+            for index, (start, end) in enumerate(row["stretches"]):
+                if end - start < width:
+                    continue
+                left = min(max(x - width / 2, start), end - width)
+                left = row["x0"] + math.ceil((left - row["x0"]) / row["site"]) * row["site"]
+                if left + width > end:
+                    continue
+                cost = abs(left + width / 2 - x) + row_distance
+                if cost < best_cost:
+                    best_cost = cost
+                    best = (row, index, left)
+        if best is None:
+            sys.exit(f"spare plan: no free run of {width / self.units} um near ({x / self.units}, {y / self.units})")
+        row, index, left = best
+        start, end = row["stretches"][index]
+        row["stretches"][index:index + 1] = [part for part in ([start, left], [left + width, end]) if part[1] > part[0]]
+        return left, row["y0"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--survey", required=True)
@@ -213,13 +296,14 @@ def main():
     # that, at centres spread over its registers.
     registers = [cell for cell in standard if cell["register"] == "1"]
     clusters = []
-    for group_name, patterns in FOCUS_GROUPS:
+    for group_name, patterns, within_reach in FOCUS_GROUPS:
         expressions = [re.compile(pattern) for pattern in patterns]
         points = [(float(cell["x"]), float(cell["y"])) for cell in registers
                   if any(expression.match(cell["name"].replace("\\", "")) for expression in expressions)]
         if not points:
             sys.exit(f"spare plan: focus group {group_name} matches no register")
-        centres, members = centres_within(points, math.inf, math.ceil(len(points) / FOCUS_REGISTERS))
+        radius = distance - LEGALIZE_ALLOWANCE_UM if within_reach else math.inf
+        centres, members = centres_within(points, radius, math.ceil(len(points) / FOCUS_REGISTERS))
         count = len(centres)
         farthest = max(manhattan(point, centres[index]) for index, group in enumerate(members) for point in group)
         for index, centre in enumerate(centres):
@@ -290,14 +374,70 @@ def main():
                          "x": round(float(anchor[0]), 2), "y": round(float(anchor[1]), 2), "registers": 0})
     log(f"grid: {len(grid)} clusters, rows {planned:.0f} um apart, points {2 * planned:.0f} um apart, "
         f"phase {phase_x:.0f} um and {phase_y:.0f} um; {len(gaps)} gap clusters")
-    centres = [(cluster["x"], cluster["y"]) for cluster in clusters]
-    farthest = float(max(numpy.min(numpy.abs(positions[:, None, 0] - numpy.array(centres)[None, :, 0])
-                                   + numpy.abs(positions[:, None, 1] - numpy.array(centres)[None, :, 1]), axis=1)))
-    log(f"farthest standard cell {farthest:.1f} um from a cluster centre")
+    # Place the clusters on the free sites of the rows
+    # Each cell, the widest first, takes the free run nearest the cluster's
+    # centre. In a crowded spot a wide cell may land far from it, so every
+    # standard cell must then lie within the distance of a spare of each kind.
+    # Where one does not, a spare of the kind missing most goes to the free
+    # run nearest the cell that it serves most of, until none is missing.
+    units = 1000
+    widths = {cell["master"]: round(float(cell["width"]) * units) for cell in cells}
+    regions = [row for row in read_tsv(f"{arguments.survey}/blockages.tsv") if row["kind"] == "region"]
+    free = FreeRows(read_tsv(f"{arguments.survey}/rows.tsv"), standard, units, regions)
+    # A spare flop starts a new register stage rather than a detour in a path,
+    # and an 18.24 um run of free sites lies up to 148 um from some cells of
+    # the crowded middle, so the flops are placed with their clusters and
+    # their reach is reported, not held to the distance.
+    every_kind = sorted({master for master, _ in CLUSTER_MIX + FOCUS_EXTRA})
+    kinds = [master for master in every_kind if master not in FLOP_KINDS]
+    nearest = {master: numpy.full(len(positions), numpy.inf) for master in every_kind}
+    placed = []
+
+    def place_cell(cluster_name, master, x, y):
+        left, bottom = free.take_nearest(x * units, y * units, widths[master])
+        placed.append((cluster_name, master, left / units, bottom / units))
+        centre = ((left + widths[master] / 2) / units, (bottom + free.row_height / 2) / units)
+        nearest[master] = numpy.minimum(nearest[master], reach(centre))
+        return centre
+
+    for cluster in clusters:
+        mix = CLUSTER_MIX + (FOCUS_EXTRA if cluster["kind"] == "focus" else [])
+        masters = sorted((master for master, count in mix for _ in range(count)), key=lambda m: -widths[m])
+        for master in masters:
+            place_cell(cluster["name"], master, cluster["x"], cluster["y"])
+    extra = 0
+    while True:
+        missing = {master: nearest[master] > distance for master in kinds}
+        master = max(kinds, key=lambda kind: int(numpy.sum(missing[kind])))
+        if not numpy.any(missing[master]):
+            break
+        if extra >= MOST_FILL_SPARES:
+            sys.exit(f"spare plan: {int(numpy.sum(missing[master]))} cells still out of reach of a {master} "
+                     f"after {extra} more spares")
+        left = positions[missing[master]]
+        keys = numpy.floor(left / (planned / 4)).astype(int)
+        _, first = numpy.unique(keys, axis=0, return_index=True)
+        candidates = left[numpy.sort(first)]
+        counts = [int(numpy.sum(numpy.abs(left[:, 0] - c[0]) + numpy.abs(left[:, 1] - c[1]) <= planned))
+                  for c in candidates]
+        best = candidates[int(numpy.argmax(counts))]
+        cluster = {"name": f"spare_fill_{extra}", "kind": "fill", "group": "grid",
+                   "x": round(float(best[0]), 2), "y": round(float(best[1]), 2), "registers": 0, "cells": [master]}
+        clusters.append(cluster)
+        place_cell(cluster["name"], master, cluster["x"], cluster["y"])
+        extra += 1
+    log(f"placed: {extra} more spares where a kind was out of reach")
+    farthest = float(numpy.max(numpy.max(numpy.array([nearest[master] for master in kinds]), axis=0)))
+    flop_reach = float(numpy.max(numpy.max(numpy.array([nearest[master] for master in FLOP_KINDS]), axis=0)))
+    log(f"farthest standard cell {farthest:.1f} um from a spare gate of each kind, {flop_reach:.1f} um from a spare flop")
+
 
     cluster_cells = sum(count for _, count in CLUSTER_MIX)
-    log(f"{len(clusters)} clusters of {cluster_cells} spare cells, {len(clusters) * cluster_cells} spares, "
-        f"{100.0 * len(clusters) * cluster_cells / len(standard):.2f}% of the placed cells")
+    focus_count = sum(1 for cluster in clusters if cluster["kind"] == "focus")
+    spare_count = len(placed)
+    log(f"{len(clusters) - extra} clusters of {cluster_cells} spare cells, {focus_count} of them with "
+        f"{sum(count for _, count in FOCUS_EXTRA)} more flops, and {extra} single spares: {spare_count} spares, "
+        f"{100.0 * spare_count / len(standard):.2f}% of the placed cells")
 
     plan = {
         "distance_um": distance,
@@ -309,6 +449,7 @@ def main():
         "clusters": clusters,
         "placed_cells": len(standard),
         "planned_farthest_um": round(farthest, 1),
+        "planned_flop_reach_um": round(flop_reach, 1),
     }
     with open(arguments.out, "w") as handle:
         json.dump(plan, handle, indent=1)
@@ -316,9 +457,15 @@ def main():
     with open(clusters_path, "w") as handle:
         handle.write("# Spare clusters and their cells, written by spare/plan.py\n")
         for cluster in clusters:
-            cells = " ".join(master for master, count in CLUSTER_MIX for _ in range(count))
+            mix = CLUSTER_MIX + (FOCUS_EXTRA if cluster["kind"] == "focus" else [])
+            cells = " ".join(master for master, count in mix for _ in range(count))
             handle.write(f"{cluster['name']}\t{cluster['kind']}\t{cluster['x']:.2f}\t{cluster['y']:.2f}\t{cells}\n")
-    log(f"wrote {arguments.out} and {clusters_path}")
+    cells_path = arguments.out.rsplit(".", 1)[0] + "_cells.tsv"
+    with open(cells_path, "w") as handle:
+        handle.write("# Spare cells on free sites, written by spare/plan.py: cluster, master, left and bottom (um)\n")
+        for cluster_name, master, left, bottom in placed:
+            handle.write(f"{cluster_name}\t{master}\t{left:.3f}\t{bottom:.3f}\n")
+    log(f"wrote {arguments.out}, {clusters_path} and {cells_path}")
     if arguments.table:
         write_table(arguments.table, unit_rows, clusters, binding)
 
@@ -352,12 +499,15 @@ def write_table(path, unit_rows, clusters, binding):
     ]
     counts = {}
     for cluster in clusters:
-        key = cluster["group"] if cluster["kind"] == "focus" else {"grid": "grid", "gap": "gaps in the grid"}[cluster["kind"]]
+        key = cluster["group"] if cluster["kind"] == "focus" else {
+            "grid": "grid", "gap": "gaps in the grid", "fill": "single spares where a kind was out of reach"}[cluster["kind"]]
         counts[key] = counts.get(key, 0) + 1
     for key, count in counts.items():
-        label = key if key in ("grid", "gaps in the grid") else f"focus: {key.replace('_', ' ')}"
+        label = key if key in ("grid", "gaps in the grid", "single spares where a kind was out of reach") \
+            else f"focus: {key.replace('_', ' ')}"
         lines += [f"   * - {label}", f"     - {count}"]
-    lines += [f"   * - all", f"     - {len(clusters)}", ""]
+    singles = sum(1 for cluster in clusters if cluster["kind"] == "fill")
+    lines += [f"   * - clusters in all", f"     - {len(clusters) - singles}", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     log(f"wrote {path}")
