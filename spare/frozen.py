@@ -64,12 +64,14 @@ def main():
     lines += [
         "]",
         "",
-        "# No start cell moves: spares, ties and reset parents are placed around the locked start.",
+        "# No start cell moves: spares, ties and reset buffers are placed around the locked start.",
         "[[goal]]",
         'figure = "cells_moved"',
         "max = 0",
         "",
-        f"# Cells added: {len(spare_cells)} spares + {len(ties)} ties + {len(reset_cells)} reset parent buffers"
+        f"# Cells added: {len(spare_cells)} spares + {len(ties)} ties"
+        f" + {sum(1 for row in reset_cells if row[3] == 'reset_parent_buffer')} reset parent and"
+        f" {sum(1 for row in reset_cells if row[3] == 'reset_leaf_buffer')} reset leaf buffers"
         f" + {len(route_cells)} antenna diodes",
         "[[goal]]",
         'figure = "cells_added"',

@@ -9,6 +9,7 @@ import sys
 import numpy
 
 PLACED = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+FLOP_KINDS = ("sg13g2_sdfrbp_1",)
 LEFT_OUT = re.compile(r"sg13g2_(fill|decap)_\d+$|^RM_")
 
 
@@ -49,6 +50,7 @@ def main():
     units = 1000
     cells = []
     members = {}
+    by_master = {}
     area = {"spare": 0.0, "tie": 0.0}
     in_components = False
     with open(arguments.def_file) as handle:
@@ -76,6 +78,7 @@ def main():
                 area[kind] += width * height
                 if kind == "spare":
                     members.setdefault(cluster, []).append((x, y))
+                    by_master.setdefault(master, []).append((x, y))
             else:
                 cells.append((x, y))
     found = sum(len(points) for points in members.values())
@@ -91,13 +94,28 @@ def main():
     for centre in centres:
         nearest = numpy.minimum(nearest, numpy.abs(positions[:, 0] - centre[0]) + numpy.abs(positions[:, 1] - centre[1]))
     farthest = float(numpy.max(nearest))
+
+    # Distance to the nearest spare of each kind, since a fix wires to one cell
+    kinds = {}
+    for master, points in sorted(by_master.items()):
+        points = numpy.array(points)
+        reach = numpy.full(len(positions), numpy.inf)
+        for point in points:
+            reach = numpy.minimum(reach, numpy.abs(positions[:, 0] - point[0]) + numpy.abs(positions[:, 1] - point[1]))
+        kinds[master] = float(numpy.max(reach))
+    gate_kinds = {master: length for master, length in kinds.items() if master not in FLOP_KINDS}
+    worst_kind = max(gate_kinds, key=gate_kinds.get)
     print(f"spare measure: {len(members)} clusters, {expected} spares ({area['spare']:,.0f} um2) and "
           f"{len(spares) - expected} ties ({area['tie']:,.0f} um2)")
     print(f"spare measure: spares lie up to {spread:.1f} um from their cluster centre")
     print(f"spare measure: {len(positions)} other standard cells, the farthest {farthest:.1f} um from a cluster "
           f"centre, {float(numpy.percentile(nearest, 99)):.1f} um at the 99th percentile; planned at most {distance} um")
-    if farthest > distance:
-        print(f"spare measure: FAIL a standard cell lies {farthest:.1f} um from its nearest cluster, over {distance} um")
+    for master, length in kinds.items():
+        held = "held to the distance" if master not in FLOP_KINDS else "reported"
+        print(f"spare measure: farthest standard cell from a {master}: {length:.1f} um ({held})")
+    if kinds[worst_kind] > distance:
+        print(f"spare measure: FAIL a standard cell lies {kinds[worst_kind]:.1f} um from its nearest {worst_kind}, "
+              f"over {distance} um")
         sys.exit(1)
     print("spare measure: PASS")
 

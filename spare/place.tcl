@@ -7,22 +7,21 @@ read_db $spare_out/spare_1_unfill.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clusters {}
-set handle [open $spare_out/plan_clusters.tsv]
+set placements {}
+set handle [open $spare_out/plan_cells.tsv]
 foreach text_line [split [read $handle] "\n"] {
   if {$text_line eq "" || [string match "#*" $text_line]} {
     continue
   }
-  lassign [split $text_line "\t"] cluster_name kind x y cells
-  lappend clusters [dict create name $cluster_name kind $kind x $x y $y cells [split $cells]]
+  lappend placements [split $text_line "\t"]
 }
 close $handle
-if {[llength $clusters] == 0} {
-  error "spare place: the plan has no cluster"
+if {[llength $placements] == 0} {
+  error "spare place: the plan places no spare"
 }
 
-# Find the region that each cluster centre falls in
-# A cluster inside a region joins the region's group, so that the legalizer
+# Find the region that a cell falls in
+# A spare inside a region joins the region's group, so that the legalizer
 # keeps it there.
 proc region_group {x y} {
   set block [ord::get_db_block]
@@ -40,102 +39,15 @@ proc region_group {x y} {
   return ""
 }
 
-# Find the free stretches of every row
-# Rows stop at the macro halos, so a stretch is a run of sites that no
-# placed cell covers. Each cell is one row tall.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows {}
-set occupied {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set free {}
-foreach row $rows {
-  lassign $row row_x0 row_y row_x1 site orient
-  set start $row_x0
-  set stretches {}
-  if {[dict exists $occupied $row_y]} {
-    foreach span [lsort -integer -index 0 [dict get $occupied $row_y]] {
-      lassign $span x0 x1
-      if {$x1 <= $row_x0 || $x0 >= $row_x1} {
-        continue
-      }
-      if {$x0 > $start} {
-        lappend stretches [list $start $x0]
-      }
-      set start [expr {max($start, $x1)}]
+# Row of a placement, for its orientation
+proc row_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && $x >= [$box xMin] && $x < [$box xMax]} {
+      return $row
     }
   }
-  if {$row_x1 > $start} {
-    lappend stretches [list $start $row_x1]
-  }
-  lappend free [list $row_x0 $row_y $site $orient $stretches]
-}
-
-# Pick the free stretch nearest a centre that holds a width
-# Returns the row's index, the left edge on the site grid and the orientation.
-proc nearest_stretch {x y width} {
-  set best {}
-  set best_cost 1e18
-  set half_row [expr {$::row_height / 2}]
-  set order {}
-  set index 0
-  foreach row $::free {
-    lappend order [list $index [expr {abs([lindex $row 1] + $half_row - $y)}]]
-    incr index
-  }
-  foreach entry [lsort -real -index 1 $order] {
-    lassign $entry index row_distance
-    if {$row_distance >= $best_cost} {
-      break
-    }
-    lassign [lindex $::free $index] row_x0 row_y site orient stretches
-    foreach stretch $stretches {
-      lassign $stretch x0 x1
-      if {$x1 - $x0 < $width} {
-        continue
-      }
-      set left [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
-      set left [expr {$row_x0 + int(ceil(double($left - $row_x0) / $site)) * $site}]
-      if {$left + $width > $x1} {
-        continue
-      }
-      set cost [expr {abs($left + $width / 2 - $x) + $row_distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $index $left $orient]
-      }
-    }
-  }
-  return $best
-}
-
-# Take a stretch out of a row's free list
-proc take_stretch {index left width} {
-  set row [lindex $::free $index]
-  set stretches {}
-  foreach stretch [lindex $row 4] {
-    lassign $stretch x0 x1
-    if {$left >= $x0 && $left + $width <= $x1} {
-      if {$left > $x0} {
-        lappend stretches [list $x0 $left]
-      }
-      if {$left + $width < $x1} {
-        lappend stretches [list [expr {$left + $width}] $x1]
-      }
-    } else {
-      lappend stretches $stretch
-    }
-  }
-  lset ::free $index 4 $stretches
+  error "spare place: no row at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
 # Lock the start cells
@@ -145,44 +57,35 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-# Place each cluster around its centre
-# Each cell, the widest first, takes the free stretch nearest the centre, so
-# the cluster spreads over the rows above and below it. The ties are placed
-# beside it in the next step.
+# Put each spare on the free sites that the plan found in the rows
 set spares {}
-foreach cluster $clusters {
-  set cluster_name [dict get $cluster name]
-  set x [expr {round([dict get $cluster x] * $dbu)}]
-  set y [expr {round([dict get $cluster y] * $dbu)}]
-  set cells {}
-  foreach master_name [dict get $cluster cells] {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spare place: no master $master_name"
-    }
-    lappend cells [list $master_name [$master getWidth]]
+set clusters {}
+set planned_at {}
+foreach placement $placements {
+  lassign $placement cluster_name master_name left bottom
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spare place: no master $master_name"
   }
-  foreach entry [lsort -integer -decreasing -index 1 $cells] {
-    lassign $entry master_name width
-    set stretch [nearest_stretch $x $y $width]
-    if {[llength $stretch] == 0} {
-      error "spare place: no free stretch of [expr {double($width) / $dbu}] um for $cluster_name"
-    }
-    lassign $stretch index left orient
-    take_stretch $index $left $width
-    set row_y [lindex $free $index 1]
-    set name ${cluster_name}_[llength $spares]
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    $inst setOrient $orient
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
-    set group [region_group [expr {$left + $width / 2}] [expr {$row_y + $row_height / 2}]]
-    if {$group ne ""} {
-      $group addInst $inst
-    }
-    lappend spares [list $name $master_name $cluster_name]
+  set x [expr {round($left * $dbu)}]
+  set y [expr {round($bottom * $dbu)}]
+  set name ${cluster_name}_[llength $spares]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [[row_at $x $y] getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [region_group [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  if {$group ne ""} {
+    $group addInst $inst
+  }
+  lappend spares [list $name $master_name $cluster_name]
+  dict set planned_at $name [list $x $y]
+  if {$cluster_name ni $clusters} {
+    lappend clusters $cluster_name
   }
 }
+puts "spare place: [llength $spares] spare cells in [llength $clusters] clusters"
+
 # Legalize the spares alone
 # They stand on free sites already, so this only checks them.
 detailed_placement
@@ -191,13 +94,23 @@ dict for {name status} $start_status {
 }
 check_placement -verbose
 
-# Report how far the legalizer moved each cluster
-set worst_move 0.0
+# Stop if the legalizer moved a spare off the plan's sites
+set moved {}
+dict for {name place} $planned_at {
+  if {[[$block findInst $name] getLocation] ne $place} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  foreach name $moved { puts "moved $name from [dict get $planned_at $name] to [[$block findInst $name] getLocation] [[[$block findInst $name] getMaster] getName]" }
+  error "spare place: the legalizer moved [llength $moved] spares, such as [lindex $moved 0]"
+}
+
+# Write the spares with their cluster centres
 set worst_spread 0.0
 set handle [open $spare_out/spare_cells.tsv w]
 puts $handle "# Spare cells of the spare ECO, written by spare/place.tcl"
-foreach cluster $clusters {
-  set cluster_name [dict get $cluster name]
+foreach cluster_name $clusters {
   set members [lsearch -all -inline -index 2 $spares $cluster_name]
   set sum_x 0.0
   set sum_y 0.0
@@ -208,8 +121,6 @@ foreach cluster $clusters {
   }
   set centre_x [expr {$sum_x / [llength $members]}]
   set centre_y [expr {$sum_y / [llength $members]}]
-  set move [expr {abs($centre_x - [dict get $cluster x]) + abs($centre_y - [dict get $cluster y])}]
-  set worst_move [expr {max($worst_move, $move)}]
   foreach member $members {
     set box [[$block findInst [lindex $member 0]] getBBox]
     set spread [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $centre_y)}]
@@ -218,8 +129,8 @@ foreach cluster $clusters {
   }
 }
 close $handle
-puts [format "spare place: cluster centres %.1f um at most from the plan, cells %.1f um at most from their centre" \
-  $worst_move $worst_spread]
+puts [format "spare place: every spare on its planned site, cells %.1f um at most from their cluster's centre" \
+  $worst_spread]
 
 source flow/supplies.tcl
 write_db $spare_out/spare_2_place.odb
