@@ -31,16 +31,16 @@ demod_eco,timed_endpoints,29950
 demod_eco,wire_length_um,2.16972e+06
 demod_spare,bench_cycles_per_symbol,2
 demod_spare,bench_stop_restart_cycles,45437
-demod_spare,cell_area_um2,792824
+demod_spare,cell_area_um2,798160
 demod_spare,core_area_um2,2.96913e+06
 demod_spare,die_area_um2,3.07711e+06
 demod_spare,excepted_endpoints,256
 demod_spare,exceptions,11
-demod_spare,hold_slack_ns,0.056251
+demod_spare,hold_slack_ns,0.056259
 demod_spare,max_delays_ns,8.333
 demod_spare,period_ns,8.333
-demod_spare,power_mw,50.7148
-demod_spare,setup_slack_ns,0.643828
+demod_spare,power_mw,50.7179
+demod_spare,setup_slack_ns,0.641602
 demod_spare,synth_cells,38381
 demod_spare,timed_endpoints,29950
-demod_spare,wire_length_um,2.18227e+06
+demod_spare,wire_length_um,2.18652e+06
