@@ -31,7 +31,7 @@ Figures from other runs name their run.
    * - Setup slack, func, slow
      - +0.741 ns
      - +0.636 ns
-     - +0.644 ns
+     - +0.642 ns
    * - Hold slack, func and shift, fast
      - +0.073 ns, +0.053 ns
      - +0.072 ns, +0.056 ns
@@ -39,15 +39,15 @@ Figures from other runs name their run.
    * - ``clk_core`` insertion, slow, and skew
      - 1.481 to 1.617 ns, 0.136 ns
      - 1.502 to 1.647 ns, 0.145 ns
-     - 1.502 to 1.646 ns, 0.144 ns
+     - 1.501 to 1.646 ns, 0.144 ns
    * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
      - 0.255 ns
      - 0.248 ns
-     - 0.250 ns
+     - 0.249 ns
    * - Core reset release after the latest ``clk_core`` insertion, slow
      - 1.838 ns
      - 1.996 ns
-     - 1.870 ns
+     - 1.871 ns
    * - Longest scan chain, one load at 25 MHz
      - 883 flops, 35.3 us
      - 940 flops, 37.6 us
@@ -638,14 +638,16 @@ chains of its final netlist. No test patterns were generated and no fault covera
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 1.3 adds 97 clusters of spare cells to the base layers, so that a fault found after the base
-layers go to mask can be mended by a change of Metal1 to Metal5 and the vias between them. Each cluster
-holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a two-input multiplexer, an XOR2, a
-``sg13g2_buf_8`` and a scan flop with reset (``sg13g2_sdfrbp_1``), with their inputs tied through three
-``sg13g2_tielo`` and one ``sg13g2_tiehi`` of the cluster and their outputs open. No standard cell lies
-farther than 141 um (Manhattan) from the centre of a cluster, a detour that a drive-1 gate of the
-tightest unit, the equalizer, can take within half of the setup slack that most of its paths keep. The
-specification, section Spare cells, derives the distance and gives the mix and the placement.
+Release 1.3 adds 111 clusters of spare cells and 4 single spares to the base layers, so that a fault found
+after the base layers go to mask can be mended by a change of Metal1 to Metal5 and the vias between them.
+Each cluster holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a two-input multiplexer, an XOR2, a
+``sg13g2_buf_8`` and a scan flop with reset (``sg13g2_sdfrbp_1``), three flops in the 17 clusters beside
+the units where a late change is most likely, with their inputs tied through ``sg13g2_tielo`` and
+``sg13g2_tiehi`` cells of the cluster and their outputs open. No standard cell lies farther than 133 um
+(Manhattan) from a spare gate of each kind, a detour that a drive-1 gate of the tightest unit, the
+equalizer, can take within half of the setup slack that most of its paths keep, with the sign-off's
+derate. A spare flop lies within 160.4 um of every cell. The specification, section Spare cells, derives
+the distance and gives the mix and the placement.
 
 Every spare's name begins with ``spare_`` and its cluster's name, and the ECO's spare list gives each spare
 and tie with its master and cluster. The spares and ties are marked dont_touch in the database, so that
@@ -656,13 +658,14 @@ chain, so your clock, reset and test plans see the same sinks, reset flops and c
 To make a metal-only fix, you start from release 1.3's final DEF and change only Metal1 to Metal5 and Via1
 to Via4. TopMetal1 carries the grid and TopMetal2 is yours, so TopVia1, TopMetal1, TopVia2 and TopMetal2
 stay as they are, as do the cells, their places and the fill. The fix's sign-off configuration keeps
-``base_layers``, ports, pins, pin order and outline in its ``[frozen]`` table, and names TopVia1,
-TopMetal1, TopVia2 and TopMetal2 under ``layers``. A spare takes part by cutting its inputs from their
-ties and joining them and its output to the fix's nets. A spare flop that is used joins the nearest
-clock leaf of its domain with fewer than 8 loads, a leaf of its domain's reset tree at that tree's depth
-with room, and the nearest chain of its domain, as release 1.2's new flops did. Each such join changes the
-leaf's skew and the chain's length, and the fix's sign-off must time it in both modes. No metal-only fix
-has been made, and its scripts are written when a fix needs one.
+``base_layers``, ports, pins, pin order and outline in its ``[frozen]`` table and names TopVia1,
+TopMetal1, TopVia2 and TopMetal2 under ``layers``, and an XOR of every other layer but Metal1 to Metal5 and
+Via1 to Via4 against release 1.3's GDS must find nothing. A spare takes part by cutting its inputs from
+their ties and joining them and its output to the fix's nets. A spare flop that is used joins the clock
+branch of the flops that it exchanges data with, its reset tree by what the register does (the crossing
+copy for a register read across ``clk_cfg`` and ``clk_core``), and the nearest chain of its domain. Each
+such join changes a leaf's skew and a chain's length, and the fix's sign-off must time it in both modes.
+No metal-only fix has been made, and its scripts are written when a fix needs one.
 
 Hand-off views
 --------------
@@ -991,7 +994,7 @@ with that failure.
 
 The kit's extra DRC rules are left out of the sign-off, as a release of a block of this size does. A
 separate run of them (``make signoff-drc-extra``, 862 rules in 41 minutes) found no marker on the release
-1.1 GDS, as on release 1.0's, and ``make spare-drc-extra`` found none on release 1.3's (862 rules in 48
+1.1 GDS, as on release 1.0's, and ``make spare-drc-extra`` found none on release 1.3's (862 rules in 47
 minutes). The block carries no metal or active fill, only filler cells in its rows, so the kit's density
 rules do not apply to it alone: they apply to the chip once its fill is in. Your chip flow fills the block's
 area together with the rest of the die and runs the density rules on the filled chip.

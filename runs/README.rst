@@ -43,6 +43,10 @@ Reset trees, first    release_1_1          4 taps   sign-off slack, PASS    0.68
 Release 1.1 sign-off  release_1_1          4 taps   make signoff, PASS      0.741  0    0.073, shift 0.053  0         0           756,079
 Release 1.2 sign-off  release_1_2          4 taps,  make signoff, PASS      0.636  0    0.072, shift 0.056  0         0           773,417
                                            ECO      (both configurations)
+Spare plan, first     release_1_3          4 taps,  sign-off, PASS          0.644  0    0.072, shift 0.056  0         0           792,824
+                                           ECO
+Release 1.3 sign-off  release_1_3          4 taps,  make signoff, PASS      0.642  0    0.072, shift 0.056  0         0, extra    798,160
+                                           ECO      (three configurations)                                            rules 0
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -51,3 +55,5 @@ configuration and is written by ``signoff run signoff/NAME.toml --record``.
 one, both drawn by ``make picture``. ``layout_eco.png`` is release 1.2's routed
 layout and ``eco_cells.png`` the same with the ECO's new cells marked, both
 drawn by ``make eco-pictures`` in the run Release 1.2 sign-off.
+``spare_cells.png`` is release 1.3's routed layout with its spare cells
+marked, drawn by ``make spare-pictures`` in the run Release 1.3 sign-off.
