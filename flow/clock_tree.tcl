@@ -101,15 +101,43 @@ set tap_nets [dict create \
 
 # Move each sink to the tap of its quadrant
 # Clock gates hang on the half taps, one level up, so that the trees behind
-# them start level with the quadrant trees.
+# them start level with the quadrant trees. A half tap drives its two
+# quadrant taps and at most six gates within the fanout limit of 8. A half
+# with more gates gets a tier: a buffer ahead of each quadrant tap, and a
+# buffer for each group of up to 8 nearby gates.
+proc is_gate {inst} {
+  return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+}
+
+set clock_fanout_limit 8
+set gate_limit [expr {$clock_fanout_limit - 2}]
+set side_gates {}
+foreach sink $sinks {
+  lassign $sink iterm location
+  if {[is_gate [$iterm getInst]]} {
+    dict lappend side_gates [expr {[lindex $location 0] < $centre_x ? "west" : "east"}] $iterm
+  }
+}
+set tiered {}
+dict for {side gates} $side_gates {
+  if {[llength $gates] > $gate_limit} {
+    lappend tiered $side
+  }
+}
+
 set moved {}
+set tier_gates {}
 foreach sink $sinks {
   lassign $sink iterm location
   lassign $location x y
   set side [expr {$x < $centre_x ? "west" : "east"}]
   $iterm disconnect
-  if {[string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect [dict get $half_nets $side]
+  if {[is_gate [$iterm getInst]]} {
+    if {$side in $tiered} {
+      dict lappend tier_gates $side $iterm
+    } else {
+      $iterm connect [dict get $half_nets $side]
+    }
     dict incr moved "$side half"
     continue
   }
@@ -119,6 +147,117 @@ foreach sink $sinks {
 }
 dict for {quadrant count} $moved {
   puts "clock tree: clk_core $quadrant tap takes $count sinks"
+}
+
+# Split gate pins into compact groups of at most the fanout limit
+# Each cut runs across the wider side of the group's box.
+proc pin_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set groups [expr {([llength $iterms] + $size - 1) / $size}]
+  set first [expr {(($groups / 2) * [llength $iterms] + $groups - 1) / $groups}]
+  set first [expr {min($first, ($groups / 2) * $size)}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [pin_groups [lrange $sorted $first end] $size]]
+}
+
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Build the tier of each crowded half
+# The buffer ahead of a quadrant tap stands halfway to it, and a gate
+# group's buffer at its gates' centre, so that both drive about as much
+# wire.
+set tier_names {}
+dict for {side gates} $tier_gates {
+  set half_net [dict get $half_nets $side]
+  foreach quadrant [list south$side north$side] {
+    set tap [$block findInst clk_core_tap_$quadrant]
+    set input [$tap findITerm A]
+    lassign [$tap getLocation] tap_x tap_y
+    set tap_x_half [expr {$side eq "west" ? $west_x : $east_x}]
+    $input disconnect
+    set net [trunk_buffer clk_core_tier_$quadrant $half_net $tap_x_half [expr {($centre_y + $tap_y) / 2}]]
+    $input connect $net
+    lappend tier_names clk_core_tier_$quadrant
+  }
+  set index 0
+  foreach group [pin_groups $gates $clock_fanout_limit] {
+    lassign [pins_centre $group] x y
+    set net [trunk_buffer clk_core_tier_${side}_$index $half_net $x $y]
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lappend tier_names clk_core_tier_${side}_$index
+    incr index
+  }
+  puts "clock tree: clk_core $side half drives [llength $gates] gates through $index tier buffers"
+}
+
+# Give each other domain with gates a tap for its free sinks
+# The tap stands at its sinks' centre and starts level with the gates,
+# which hang on the port net, or on a tier as above when there are more
+# than seven.
+set domain_taps {}
+foreach port {clk_cfg clk_adc clk_fec} {
+  set root [[$block findBTerm $port] getNet]
+  set gates {}
+  set free {}
+  foreach iterm [$root getITerms] {
+    if {[is_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    } else {
+      lappend free $iterm
+    }
+  }
+  if {[llength $gates] == 0} {
+    continue
+  }
+  foreach iterm $free {
+    $iterm disconnect
+  }
+  lassign [pins_centre $free] x y
+  if {[llength $gates] + 1 <= $clock_fanout_limit} {
+    set tap_net [trunk_buffer ${port}_tap $root $x $y]
+  } else {
+    foreach iterm $gates {
+      $iterm disconnect
+    }
+    set tap_x [expr {([lindex [pins_centre $gates] 0] + $x) / 2}]
+    set tier_net [trunk_buffer ${port}_tier_free $root $tap_x $y]
+    set tap_net [trunk_buffer ${port}_tap $tier_net $x $y]
+    set index 0
+    foreach group [pin_groups $gates $clock_fanout_limit] {
+      lassign [pins_centre $group] group_x group_y
+      set net [trunk_buffer ${port}_tier_$index $root $group_x $group_y]
+      foreach iterm $group {
+        $iterm connect $net
+      }
+      incr index
+    }
+  }
+  foreach iterm $free {
+    $iterm connect $tap_net
+  }
+  dict set domain_taps $port ${port}_tap
+  puts "clock tree: $port tap takes [llength $free] sinks beside [llength $gates] gates"
 }
 detailed_placement
 
@@ -132,7 +271,11 @@ foreach gate [get_cells -hierarchical *_gate.u_cell] {
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 foreach port {clk_cfg clk_adc clk_fec} {
-  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  if {[dict exists $domain_taps $port]} {
+    lappend tree_nets [dict get $domain_taps $port]_net
+  } else {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
 }
 set_cts_config -sink_clustering_size $cts_cluster_size \
   -buf_list $cts_buffers -root_buf $cts_root_buffer
@@ -340,14 +483,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner slow
 
-# Level the quadrant and gated branches
+# Level the quadrant, tap and gated branches of each domain
 # The tree builder balances each listed net on its own, so the branches end
 # at different depths. A branch whose mean arrival lies more than the
-# tolerance before the latest one gets a buffer ahead of its tap or gate,
-# round by round. The tolerance is set near one buffer's delay, because a
-# tighter one makes the branches overtake each other and the whole tree
-# creep later.
-set quadrant_taps {clk_core_tap_southwest clk_core_tap_northwest clk_core_tap_southeast clk_core_tap_northeast}
+# tolerance before the latest one of its domain gets a buffer ahead of its
+# tap or gate, round by round. The tolerance is set near one buffer's delay,
+# because a tighter one makes the branches overtake each other and the whole
+# tree creep later.
+set quadrant_taps [concat {clk_core_tap_southwest clk_core_tap_northwest clk_core_tap_southeast clk_core_tap_northeast} \
+  [dict values $domain_taps]]
 
 proc branch_of {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -381,34 +525,42 @@ proc branch_means {} {
       continue
     }
     with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-    if {[regexp {\(clk_core \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-      dict lappend sums [$branch getName] [expr {($early + $late) / 2.0}]
+    if {[regexp {\((clk_\w+) \^\) r ([0-9.]+):([0-9.]+)} $text -> clock early late]} {
+      dict lappend sums [list $clock [$branch getName]] [expr {($early + $late) / 2.0}]
     }
   }
   set means {}
-  dict for {name values} $sums {
-    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {key values} $sums {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
 }
 
 for {set round 0} {$round < $branch_rounds} {incr round} {
   set means [branch_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest {}
+  dict for {key mean} $means {
+    set clock [lindex $key 0]
+    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+      dict set latest $clock $mean
+    }
+  }
   set early {}
-  dict for {name mean} $means {
+  dict for {key mean} $means {
+    lassign $key clock name
     puts [format "clock tree: round %d branch %s mean %.3f ns" $round $name $mean]
-    if {$mean < $latest - $branch_tolerance} {
-      lappend early $name
+    if {$mean < [dict get $latest $clock] - $branch_tolerance} {
+      lappend early $key
     }
   }
   if {[llength $early] == 0} {
     break
   }
-  foreach name $early {
-    set pin [get_pins $name/[expr {[string match clk_core_tap_* $name] ? "A" : "CLK"}]]
+  foreach key $early {
+    lassign $key clock name
+    set pin [get_pins $name/[expr {$name in $quadrant_taps ? "A" : "CLK"}]]
     set buffer [insert_buffer -buffer_cell $branch_delay_cell -load_pins $pin \
-      -buffer_name clk_core_branch_delay -net_name clk_core_branch_delay_net]
+      -buffer_name ${clock}_branch_delay -net_name ${clock}_branch_delay_net]
     set_dont_touch $buffer
   }
   estimate_parasitics -placement
@@ -416,7 +568,7 @@ for {set round 0} {$round < $branch_rounds} {incr round} {
 
 # Keep the trunk and taps from later repair
 foreach inst [$block getInsts] {
-  if {[string match clk_core_t* [$inst getName]]} {
+  if {[string match clk_core_t* [$inst getName]] || [regexp {^clk_\w+_t(ap|ier)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -11,9 +11,15 @@ LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/flow DESIGN_JSON=$(LP_D
   PICTURE=$(LP_BUILD)/flow/placement.png LAYOUT_PICTURE=$(LP_BUILD)/flow/layout.png \
   ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1
 
-.PHONY: lp lp-source lp-synth lp-place lp-route
+# Spares placed on the routed layout by release 1.3's steps
+LP_SPARE_BUILD = $(LP_BUILD)/spare
+LP_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(LP_SPARE_BUILD) SPARE_BASE=$(LP_BUILD)/flow \
+  SPARE_RESET_STEP=keep_resets
+
+.PHONY: lp lp-source lp-synth lp-place lp-route lp-spare
 lp: lp-source
 	$(LP_FLOW) all
+	$(LP_SPARE) $(LP_SPARE_BUILD)/final.gds spare-measure
 
 lp-synth: lp-source
 	$(LP_FLOW) synth

@@ -3,6 +3,8 @@
 SPARE_BUILD ?= build/spare
 SPARE_BASE ?= $(ECO_BUILD)
 SPARE_THREADS ?= 8
+# Release 1.2's far reset leaves get parents; a layout of the release flow keeps its trees
+SPARE_RESET_STEP ?= reset_parents
 SPARE_FROZEN = signoff/demod_spare_frozen.toml
 SPARE_ENV = SPARE_OUT=$(SPARE_BUILD) SPARE_BASE=$(SPARE_BASE) SPARE_ECO=$(ECO_BUILD) \
   SPARE_THREADS=$(SPARE_THREADS) FLOW_OUT=$(SPARE_BUILD)
@@ -46,8 +48,8 @@ $(SPARE_BUILD)/spare_2_place.odb: $(SPARE_BUILD)/spare_1_unfill.odb $(SPARE_BUIL
 	$(call spare_step,place)
 $(SPARE_BUILD)/spare_3_tie.odb $(SPARE_BUILD)/spare_list.tsv $(SPARE_BUILD)/added_cells.tsv $(SPARE_BUILD)/tie_nets.txt: $(SPARE_BUILD)/spare_2_place.odb spare/tie.tcl
 	$(call spare_step,tie)
-$(SPARE_BUILD)/spare_4_reset.odb $(SPARE_BUILD)/reset_cells.tsv $(SPARE_BUILD)/reset_nets.txt: $(SPARE_BUILD)/spare_3_tie.odb spare/reset_parents.tcl
-	$(call spare_step,reset_parents)
+$(SPARE_BUILD)/spare_4_reset.odb $(SPARE_BUILD)/reset_cells.tsv $(SPARE_BUILD)/reset_nets.txt: $(SPARE_BUILD)/spare_3_tie.odb spare/$(SPARE_RESET_STEP).tcl
+	$(call spare_step,$(SPARE_RESET_STEP))
 # Nets whose wiring the new cells sit under, which the router may move
 $(SPARE_BUILD)/crossing_nets.txt: $(SPARE_BUILD)/spare_4_reset.odb spare/crossing.py
 	$(PYTHON) spare/crossing.py --def $(SPARE_BUILD)/spare_4_reset.def --lef $(LAYOUT_LEFS) \
