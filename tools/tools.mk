@@ -41,3 +41,8 @@ SIMULATE_FILELIST = poppy sim --threads 2 -f {files} --top {top}
 SIMULATE_UNIT = poppy sim --threads 1 --build-threads 2 --seed {seed} -f {files} --top {top}
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Workload run with a monitor beside the bench, on two threads
+# The power scripts fill in {files}, {top} and {monitor}. The SRAM models'
+# timing checks fire on every access of a run without delays, so they are off.
+SIMULATE_MONITORED = poppy sim --threads 2 -notimingchecks -f {files} --top {top} --top {monitor}
