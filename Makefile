@@ -368,6 +368,9 @@ include eco/eco.mk
 # Spare cell ECO of release 1.3
 include spare/spare.mk
 
+# Power tables of release 1.3
+include power/power.mk
+
 # Hand-off views of the spare ECO's layout, release 1.3, checked and timed
 # against its sign-off
 SPARE_VIEWS ?= build/views_spare
