@@ -371,6 +371,9 @@ include spare/spare.mk
 # Low-power layout of release 2.0
 include lp/lp.mk
 
+# Power tables of release 1.3
+include power/power.mk
+
 # Hand-off views of the spare ECO's layout, release 1.3, checked and timed
 # against its sign-off
 SPARE_VIEWS ?= build/views_spare
