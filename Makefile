@@ -198,8 +198,17 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 .PHONY: checks check-clocks check-resets check-reset-trees test-reset-trees check-utilization feed-points signoff signoff-drc-extra
 checks: check-clocks check-resets check-reset-trees check-utilization
 
+# Spare list of the checks
+# Only the command line of spare-checks sets these. Every recipe passes the
+# list on, empty when there are no spares, so that a list left in the
+# environment never turns the spare rule on.
+CHECK_SPARE_LIST =
+CHECK_SPARE_DEF =
+CHECK_SPARES = $(if $(CHECK_SPARE_LIST),--spares $(CHECK_SPARE_LIST) --spare-def $(CHECK_SPARE_DEF))
+
 check-clocks: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef $(LAYOUT) scripts/check_clocks.tcl \
+	CHECK_SPARE_LIST='$(CHECK_SPARE_LIST)' CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD)/9_final.spef \
+	  $(LAYOUT) scripts/check_clocks.tcl \
 	  > $(BUILD)/check_clocks.log 2>&1 || { grep '^check clocks' $(BUILD)/check_clocks.log; tail -3 $(BUILD)/check_clocks.log; exit 1; }
 	@grep '^check clocks:' $(BUILD)/check_clocks.log
 
@@ -216,7 +225,7 @@ macro-clocks:
 	@sed -n '/^macro clocks: /,$$p' $(BUILD)/macro_clocks.log
 
 check-resets: $(FINAL_DEF)
-	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY)
+	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY) $(CHECK_SPARES)
 
 # Reset tree depth and release timing, by default of this build's routed layout
 RESET_TREE_DEF ?= $(FINAL_DEF)
@@ -224,7 +233,8 @@ RESET_TREE_SPEF ?= $(BUILD)/9_final.spef
 RESET_TREE_LOG ?= $(BUILD)/check_reset_trees.log
 check-reset-trees: $(RESET_TREE_DEF)
 	@mkdir -p $(dir $(RESET_TREE_LOG))
-	CHECK_DEF=$(RESET_TREE_DEF) CHECK_SPEF=$(RESET_TREE_SPEF) $(LAYOUT) scripts/check_reset_trees.tcl \
+	CHECK_SPARE_LIST='$(CHECK_SPARE_LIST)' CHECK_DEF=$(RESET_TREE_DEF) CHECK_SPEF=$(RESET_TREE_SPEF) \
+	  $(LAYOUT) scripts/check_reset_trees.tcl \
 	  > $(RESET_TREE_LOG) 2>&1 || { grep '^check reset trees' $(RESET_TREE_LOG); tail -3 $(RESET_TREE_LOG); exit 1; }
 	@grep '^check reset trees:' $(RESET_TREE_LOG)
 	@grep -q '^check reset trees: passed' $(RESET_TREE_LOG)
@@ -307,7 +317,8 @@ signoff-drc-extra: $(FINAL_GDS)
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(BUILD)/1_floorplan.def --placed-def $(PLACED_DEF) --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(BUILD)/1_floorplan.def --placed-def $(PLACED_DEF) --settings flow/settings.tcl \
+	  $(if $(CHECK_SPARE_LIST),--spares $(CHECK_SPARE_LIST))
 
 test-floorplan:
 	$(PYTHON) tests/floorplan/test_check_floorplan.py
@@ -340,7 +351,7 @@ CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 .PHONY: scan-sim xcheck xcheck-netlist test-dft
 scan-sim:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(CELL_LIBERTY) \
-	  --work $(DFT_BUILD)/scan --simulator "$(SIMULATE_FILELIST)"
+	  --work $(DFT_BUILD)/scan --simulator "$(SIMULATE_FILELIST)" $(CHECK_SPARES)
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py --design $(DESIGN_JSON) --spec doc/interface.rst \

@@ -2579,12 +2579,21 @@ exactly the sinks, reset flops and chain flops of release 1.2's. A check fails i
 chain reaches a listed spare. Without the list every check runs as in release 1.2.
 
 The checks that read the routed DEF into the layout tool take the list from the environment variable
-``SPARE_LIST``. The Python checks take ``--spares LIST``, and those that read the netlist also take
-``--spare-def DEF`` for the places of the cells. Both options default to ``SPARE_LIST`` and ``SPARE_DEF``
-from the environment, so a check's make target takes the list as a make variable. ``make spare-checks``
-runs all the release's own checks on ``build/spare`` with its list, as ``make eco-checks`` does on the ECO
-of release 1.2. It passes but for the listed four-state case of the netlist (test plan, section Open
-items).
+``CHECK_SPARE_LIST``, which their make targets always set, empty when there is no list. Started without
+it, they fail. The Python checks take ``--spares LIST`` from their command line alone, and those that read
+the netlist also take ``--spare-def DEF`` for the places of the cells. Only ``make spare-checks`` sets the
+make variables ``CHECK_SPARE_LIST`` and ``CHECK_SPARE_DEF``, on the command line of each check that it
+runs, so a list left in the environment never turns the spare rule on. Without a list the layout tool's
+checks print that no spare list is read. ``make spare-checks`` runs all the release's own checks on
+``build/spare`` with its list, as ``make eco-checks`` does on the ECO of release 1.2, and
+``SPARE_CHECK_TARGETS`` can name fewer of them. It passes but for the listed four-state case of the netlist
+(test plan, section Open items).
+
+``make test-stray-spare-list`` leaves release 1.3's list in the environment under both names and runs the
+clock, reset and reset tree checks on release 1.2's layout, which pass and read no list. It then runs those
+checks through ``make spare-checks`` with the name of a missing list in the environment, and each still
+holds the spares to the rule. On the checks as they read the environment before, the first part fails with
+1,613 faults of the spare rule, one for each listed cell, since release 1.2's layout holds none of them.
 
 ``make test-spare-checks`` runs the five checks on a built spare layout and on spoiled copies of it, which
 a script in the layout tool writes from a copy of the final database, one fault each. The unspoiled layout

@@ -685,7 +685,7 @@ scan data input back to the driving flop, through any buffers and inverter pairs
 inserted, until it reaches ``scan_in[k]``. The trace stops with an error on a loop, a constant, a port
 other than the chain's own, or any other cell between two flops. It counts the inversions on the way and
 fails if a scan flop lies outside every chain. On the layout of release 1.3 you give it the spare list
-with ``--spares`` and ``--spare-def`` (or ``SPARE_LIST`` and ``SPARE_DEF``). It then holds the listed
+with ``--spares`` and ``--spare-def``, which ``make spare-checks`` passes. It then holds the listed
 cells to the spare rule of the specification (section Spare cells) before the trace, leaves the listed
 spare flops out of that count and fails if a chain holds one.
 

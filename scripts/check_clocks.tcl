@@ -20,11 +20,19 @@ set_timing_derate -late 1.0
 set failures {}
 
 # Hold the listed spares to their rule
-# A spare flop's clock is tied low, so it is no sink.
+# A spare flop's clock is tied low, so it is no sink. The make target sets
+# the list, empty for a layout without spares, so that a list left in the
+# environment is never read.
+if {![info exists ::env(CHECK_SPARE_LIST)]} {
+  puts "check clocks: FAIL CHECK_SPARE_LIST is not set (the make target sets it, empty without spares)"
+  exit 1
+}
 set spares {}
-if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+if {$::env(CHECK_SPARE_LIST) eq ""} {
+  puts "check clocks: no spare list is read"
+} else {
   source scripts/spare_rule.tcl
-  set result [spare_rule_judge $::env(SPARE_LIST)]
+  set result [spare_rule_judge $::env(CHECK_SPARE_LIST)]
   set spares [dict get $result spares]
   set faults [dict get $result faults]
   puts "check clocks: [spare_rule_summary $result], [llength $faults] faults"

@@ -43,11 +43,19 @@ proc fail {text} {
 }
 
 # Hold the listed spares to their rule
-# A spare flop's reset is tied high, so it belongs to no tree.
+# A spare flop's reset is tied high, so it belongs to no tree. The make
+# target sets the list, empty for a layout without spares, so that a list
+# left in the environment is never read.
+if {![info exists ::env(CHECK_SPARE_LIST)]} {
+  fail "CHECK_SPARE_LIST is not set (the make target sets it, empty without spares)"
+  exit 1
+}
 set spares {}
-if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+if {$::env(CHECK_SPARE_LIST) eq ""} {
+  puts "check reset trees: no spare list is read"
+} else {
   source scripts/spare_rule.tcl
-  set result [spare_rule_judge $::env(SPARE_LIST)]
+  set result [spare_rule_judge $::env(CHECK_SPARE_LIST)]
   set spares [dict get $result spares]
   set faults [dict get $result faults]
   puts "check reset trees: [spare_rule_summary $result], [llength $faults] faults"

@@ -28,12 +28,11 @@ def verilog_plain(name):
 
 
 def options(parser, placement=True):
-    """Adds the spare list options, which default to the environment as make passes it."""
-    parser.add_argument("--spares", default=os.environ.get("SPARE_LIST") or None,
-                        help="spare list of the spare ECO (default $SPARE_LIST)")
+    """Adds the spare list options, which only the command line sets, so that a list left in
+    the environment never turns the spare rule on."""
+    parser.add_argument("--spares", help="spare list of the spare ECO")
     if placement:
-        parser.add_argument("--spare-def", default=os.environ.get("SPARE_DEF") or None,
-                            help="DEF of the same layout, for the places of the listed cells (default $SPARE_DEF)")
+        parser.add_argument("--spare-def", help="DEF of the same layout, for the places of the listed cells")
 
 
 class SpareList:

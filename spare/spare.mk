@@ -125,15 +125,17 @@ test-spare-measure: $(SPARE_BUILD)/9_final.def
 # The release's rules run on the spare ECO's build folder with its final
 # files taken as they are, as eco-checks does for the ECO of release 1.2.
 # The spare ECO synthesizes nothing, so the utilization check reads the
-# ECO's netlist. Each check that a spare affects reads the spare list.
+# ECO's netlist. Each check that a spare affects reads the spare list, which
+# reaches it only from this command line.
 SPARE_AS_BUILT = -o $(SPARE_BUILD)/9_final.def -o $(ECO_BUILD)/synth/demod.v
-SPARE_CHECK_LIST = SPARE_LIST=$(SPARE_BUILD)/spare_list.tsv SPARE_DEF=$(SPARE_BUILD)/9_final.def
+SPARE_CHECK_LIST = CHECK_SPARE_LIST=$(SPARE_BUILD)/spare_list.tsv CHECK_SPARE_DEF=$(SPARE_BUILD)/9_final.def
+SPARE_CHECK_TARGETS ?= check-clocks check-resets check-reset-trees check-utilization check-floorplan scan-sim xcheck-netlist
 $(SPARE_BUILD)/1_floorplan.def: $(ECO_BUILD)/1_floorplan.def
 	cp $< $@
 
 spare-checks: $(SPARE_BUILD)/9_final.def $(SPARE_BUILD)/1_floorplan.def
 	@status=0; \
-	for check in check-clocks check-resets check-reset-trees check-utilization check-floorplan scan-sim xcheck-netlist; do \
+	for check in $(SPARE_CHECK_TARGETS); do \
 	  echo "spare checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check $(SPARE_AS_BUILT) ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 BUILD=$(SPARE_BUILD) \
 	    DESIGN_JSON=$(ECO_DESIGN) NETLIST=$(ECO_BUILD)/synth/demod.v PLACED_DEF=$(SPARE_BUILD)/9_final.def \
@@ -141,6 +143,14 @@ spare-checks: $(SPARE_BUILD)/9_final.def $(SPARE_BUILD)/1_floorplan.def
 	    || { echo "spare checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# A spare list left in the environment: the checks of release 1.2's layout
+# ignore it, and spare-checks still reads the list that it passes
+STRAY_TEST_WORK ?= build/spare_list/test
+.PHONY: test-stray-spare-list
+test-stray-spare-list:
+	$(PYTHON) tests/spare/test_stray_spare_list.py --plain-build $(ECO_BUILD) --spare-build $(SPARE_BUILD) \
+	  --layout "$(LAYOUT)" --work $(STRAY_TEST_WORK) --make "$(MAKE)"
 
 # The spare checks on spoiled copies of a built spare layout
 .PHONY: test-spare-checks

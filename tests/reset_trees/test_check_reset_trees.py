@@ -97,7 +97,7 @@ def main():
         shutil.copytree(CASE, folder)
         if change is not None:
             change(folder)
-        environment = dict(os.environ, FLOW_OUT=str(folder), CASE_NETLIST=str(folder / "demod.v"),
+        environment = dict(os.environ, FLOW_OUT=str(folder), CHECK_SPARE_LIST="", CASE_NETLIST=str(folder / "demod.v"),
                            CASE_DEF=str(folder / "demod.def"), CHECK_DEF=str(folder / "demod.def"),
                            CHECK_SPEF=str(folder / "demod.spef"), CHECK_SDC=str(folder / "demod_func.sdc"))
         conversion = subprocess.run(layout + [str(TO_DEF)], capture_output=True, text=True, cwd=ROOT, env=environment)

@@ -67,12 +67,14 @@ def expected_texts(case, check, name, summary):
 
 def command(check, layout, folder, arguments):
     """Returns the command and environment of one check on one copy."""
-    environment = {key: value for key, value in os.environ.items() if key not in ("SPARE_LIST", "SPARE_DEF")}
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("SPARE_LIST", "SPARE_DEF", "CHECK_SPARE_LIST", "CHECK_SPARE_DEF")}
     environment["FLOW_OUT"] = str(folder)
     spares = ["--spares", str(layout["list"])]
     if check in ("clocks", "reset trees"):
         script = "check_clocks.tcl" if check == "clocks" else "check_reset_trees.tcl"
-        environment.update(CHECK_DEF=str(layout["def"]), CHECK_SPEF=str(layout["spef"]), SPARE_LIST=str(layout["list"]))
+        environment.update(CHECK_DEF=str(layout["def"]), CHECK_SPEF=str(layout["spef"]),
+                           CHECK_SPARE_LIST=str(layout["list"]))
         return shlex.split(arguments.layout) + [str(SCRIPTS / script)], environment
     if check == "resets":
         return ([sys.executable, str(SCRIPTS / "check_resets.py"), "--netlist", str(layout["netlist"]),
