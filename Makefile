@@ -212,6 +212,13 @@ check-clocks: $(FINAL_DEF)
 	  > $(BUILD)/check_clocks.log 2>&1 || { grep '^check clocks' $(BUILD)/check_clocks.log; tail -3 $(BUILD)/check_clocks.log; exit 1; }
 	@grep '^check clocks:' $(BUILD)/check_clocks.log
 
+# The clock check's reading of gated sinks, on spoiled copies of release
+# 1.2's routed layout
+GATED_SINKS_WORK ?= build/clocks/test
+.PHONY: test-gated-sinks
+test-gated-sinks:
+	$(PYTHON) tests/clocks/test_gated_sinks.py --build $(ECO_BUILD) --layout "$(LAYOUT)" --work $(GATED_SINKS_WORK)
+
 # SRAM clock arrivals against their capture and launch flops, on the routed
 # DEF with a sign-off run's parasitics, or on any saved stage with
 # MACRO_CLOCKS_PARASITICS empty, which times it on placement estimates

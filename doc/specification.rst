@@ -2243,6 +2243,14 @@ than the rest (run record Clock trunk from the corner pin).
 With a spare list ``make check-clocks`` holds the listed cells to the spare rule (section Spare cells) and
 leaves the clock pins of the listed spare flops out of the sinks.
 
+A sink behind a clock gate counts in its domain with its own arrival. The check follows each gate's output
+through buffers and inverters to the sinks that it clocks, and prints their number for each gate and each
+domain. A gated sink passes when the clock reaches it at both corners no earlier than it leaves the gate.
+The check fails when no clock leaves a gate, when a gate clocks no sink, and when a gated sink has no
+arrival. On the layouts of releases 1.1 to 1.3 the tap gate clocks 144 sinks and the estimator gate 183,
+all of ``clk_core``. ``make test-gated-sinks`` runs the check on release 1.2's routed DEF and on two copies
+of it, one with the tap gate's clock input open and one with its output open, and both copies fail.
+
 Reset trees
 ~~~~~~~~~~~
 
