@@ -196,7 +196,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
 .PHONY: checks check-clocks check-resets check-reset-trees test-reset-trees check-utilization feed-points signoff signoff-drc-extra
-checks: check-clocks check-resets check-reset-trees check-utilization
+checks: check-clocks check-resets check-reset-trees check-utilization check-gate-resets-final
 
 # Spare list of the checks
 # Only the command line of spare-checks sets these. Every recipe passes the
@@ -233,6 +233,24 @@ macro-clocks:
 
 check-resets: $(FINAL_DEF)
 	$(PYTHON) scripts/check_resets.py --netlist $(BUILD)/9_final.v --liberty $(SLOW_LIBERTY) $(CHECK_SPARES)
+
+# Clock gate enables against the resets of the flops behind them, on the
+# synthesized netlist unless GATE_NETLIST names another
+GATE_NETLIST ?= $(NETLIST)
+.PHONY: check-gate-resets check-gate-resets-final test-gate-resets
+check-gate-resets: $(GATE_NETLIST)
+	$(PYTHON) scripts/check_gate_resets.py --netlist $(GATE_NETLIST) --liberty $(SLOW_LIBERTY)
+
+check-gate-resets-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-gate-resets GATE_NETLIST=$(BUILD)/9_final.v
+
+# The gate check on its own bad inputs, and on release 1.3, whose estimator
+# gate opens without the reset
+GATE_TEST_NETLIST ?= $(SPARE_BUILD)/9_final.v
+GATE_TEST_WORK ?= build/gates/test
+test-gate-resets:
+	$(PYTHON) tests/gates/test_check_gate_resets.py --netlist $(GATE_TEST_NETLIST) --liberty $(SLOW_LIBERTY) \
+	  --work $(GATE_TEST_WORK)
 
 # Reset tree depth and release timing, by default of this build's routed layout
 RESET_TREE_DEF ?= $(FINAL_DEF)

@@ -2373,6 +2373,48 @@ the six synchronizers and on spoiled copies of it, one fault at a time. On the r
 the check fails on every domain, with 13 faults: the core tree holds flops at levels 5 to 29, and its
 release reaches the last flop 5.725 ns after the latest ``clk_core`` insertion.
 
+Clock gates and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate that opens only on its load condition lets no reset value into its flops in simulation. The
+testbench holds every reset asserted from time 0 with no falling edge, so the flops behind a closed gate see
+neither a reset event nor a clock edge and keep their initial value. Every clock gate must therefore open
+while the reset of its flops is asserted, or clock no flop that has a reset.
+
+``make check-gate-resets`` holds every gate of the synthesized netlist to this rule, and ``make checks``
+runs it on the final netlist. To check another netlist, you set ``GATE_NETLIST``. The check reports each
+gate as below and fails on any gate with a fault.
+
+.. list-table:: Results of ``make check-gate-resets``
+   :header-rows: 1
+
+   * - Result
+     - How it is taken
+   * - Domain
+     - The clock port that the gate's clock input reaches back through buffers and inverters
+   * - Flops
+     - The flops whose clock pin the gate's output reaches through buffers, inverters and lower gates
+   * - Reset flops
+     - The flops among them whose RESET_B is not tied inactive
+   * - Reset in enable
+     - Whether the combinational cone of the gate's enable holds a net of the reset tree of those flops,
+       and the pins at which the reset enters it
+
+The cone stops at register and SRAM outputs and at ports. The reset tree holds every net between the
+synchronizer's second stage and the RESET_B pins of the gated flops, and every net that buffers and
+inverters drive from those nets. Where the flops take resets from several synchronizers, the cone must hold
+a net of each of their trees. Besides a missing reset, the check fails on a gate that clocks no flop, a
+test enable that is not ``scan_en`` through buffers, a gated reset flop that no synchronizer drives, a net
+of an enable cone that nothing drives, and a cell without a Liberty view.
+
+On releases 1.1 to 1.3 the check fails on the estimator gate. Of the 183 flops behind
+``u_pilot_phase.u_estimator_gate``, 104 have a reset, and its enable cone holds no net of the core reset
+tree. The tap gate passes, because the core reset enters its enable at one NAND input. ``make
+test-gate-resets`` runs the check on a small netlist with three gates (``tests/cases/gates``) and on
+spoiled copies of it, one fault each, and on release 1.3's routed netlist. A copy of that netlist whose
+estimator enable is ORed with the core reset passes, and the same copy with the tap gate's reset input
+tied low fails.
+
 Power grid
 ~~~~~~~~~~
 
