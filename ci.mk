@@ -6,7 +6,7 @@ MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/t
 
 .PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -45,9 +45,12 @@ ci-dft: ci-flow
 ci-views:
 	$(MAKE) --no-print-directory test-views
 
-# Reset tree check and the ECO's cone comparison, on their own bad inputs
+# Reset tree, clock gate and clock checks and the ECO's cone comparison, on
+# their own bad inputs, and the spare list left in the environment
+# The gate, clock and spare list tests read the layouts of releases 1.2 and
+# 1.3, so this stage runs after ci-spare.
 ci-checks:
-	$(MAKE) --no-print-directory test-reset-trees test-eco
+	$(MAKE) --no-print-directory test-reset-trees test-eco test-gate-resets test-gated-sinks test-stray-spare-list
 
 # The ECO's patched copy: its unit tests, model tests and testbench with mutants
 ECO_UNIT_TESTS = tests/unit/carrier_lock/test_carrier_lock.py tests/unit/infra/test_infra.py \
