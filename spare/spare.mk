@@ -150,7 +150,7 @@ STRAY_TEST_WORK ?= build/spare_list/test
 .PHONY: test-stray-spare-list
 test-stray-spare-list:
 	$(PYTHON) tests/spare/test_stray_spare_list.py --plain-build $(ECO_BUILD) --spare-build $(SPARE_BUILD) \
-	  --layout "$(LAYOUT)" --work $(STRAY_TEST_WORK) --make "$(MAKE)"
+	  --layout "$(LAYOUT)" --work $(STRAY_TEST_WORK)
 
 # The spare checks on spoiled copies of a built spare layout
 .PHONY: test-spare-checks
