@@ -2243,6 +2243,14 @@ than the rest (run record Clock trunk from the corner pin).
 With a spare list ``make check-clocks`` holds the listed cells to the spare rule (section Spare cells) and
 leaves the clock pins of the listed spare flops out of the sinks.
 
+A sink behind a clock gate counts in its domain with its own arrival. The check follows each gate's output
+through buffers and inverters to the sinks that it clocks, and prints their number for each gate and each
+domain. A gated sink passes when the clock reaches it at both corners no earlier than it leaves the gate.
+The check fails when no clock leaves a gate, when a gate clocks no sink, and when a gated sink has no
+arrival. On the layouts of releases 1.1 to 1.3 the tap gate clocks 144 sinks and the estimator gate 183,
+all of ``clk_core``. ``make test-gated-sinks`` runs the check on release 1.2's routed DEF and on two copies
+of it, one with the tap gate's clock input open and one with its output open, and both copies fail.
+
 Reset trees
 ~~~~~~~~~~~
 
@@ -2364,6 +2372,48 @@ from exactly one tree, without inversion. ``make test-reset-trees`` runs the che
 the six synchronizers and on spoiled copies of it, one fault at a time. On the routed layout of release 1.0
 the check fails on every domain, with 13 faults: the core tree holds flops at levels 5 to 29, and its
 release reaches the last flop 5.725 ns after the latest ``clk_core`` insertion.
+
+Clock gates and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate that opens only on its load condition lets no reset value into its flops in simulation. The
+testbench holds every reset asserted from time 0 with no falling edge, so the flops behind a closed gate see
+neither a reset event nor a clock edge and keep their initial value. Every clock gate must therefore open
+while the reset of its flops is asserted, or clock no flop that has a reset.
+
+``make check-gate-resets`` holds every gate of the synthesized netlist to this rule, and ``make checks``
+runs it on the final netlist. To check another netlist, you set ``GATE_NETLIST``. The check reports each
+gate as below and fails on any gate with a fault.
+
+.. list-table:: Results of ``make check-gate-resets``
+   :header-rows: 1
+
+   * - Result
+     - How it is taken
+   * - Domain
+     - The clock port that the gate's clock input reaches back through buffers and inverters
+   * - Flops
+     - The flops whose clock pin the gate's output reaches through buffers, inverters and lower gates
+   * - Reset flops
+     - The flops among them whose RESET_B is not tied inactive
+   * - Reset in enable
+     - Whether the combinational cone of the gate's enable holds a net of the reset tree of those flops,
+       and the pins at which the reset enters it
+
+The cone stops at register and SRAM outputs and at ports. The reset tree holds every net between the
+synchronizer's second stage and the RESET_B pins of the gated flops, and every net that buffers and
+inverters drive from those nets. Where the flops take resets from several synchronizers, the cone must hold
+a net of each of their trees. Besides a missing reset, the check fails on a gate that clocks no flop, a
+test enable that is not ``scan_en`` through buffers, a gated reset flop that no synchronizer drives, a net
+of an enable cone that nothing drives, and a cell without a Liberty view.
+
+On releases 1.1 to 1.3 the check fails on the estimator gate. Of the 183 flops behind
+``u_pilot_phase.u_estimator_gate``, 104 have a reset, and its enable cone holds no net of the core reset
+tree. The tap gate passes, because the core reset enters its enable at one NAND input. ``make
+test-gate-resets`` runs the check on a small netlist with three gates (``tests/cases/gates``) and on
+spoiled copies of it, one fault each, and on release 1.3's routed netlist. A copy of that netlist whose
+estimator enable is ORed with the core reset passes, and the same copy with the tap gate's reset input
+tied low fails.
 
 Power grid
 ~~~~~~~~~~
@@ -2701,12 +2751,21 @@ exactly the sinks, reset flops and chain flops of release 1.2's. A check fails i
 chain reaches a listed spare. Without the list every check runs as in release 1.2.
 
 The checks that read the routed DEF into the layout tool take the list from the environment variable
-``SPARE_LIST``. The Python checks take ``--spares LIST``, and those that read the netlist also take
-``--spare-def DEF`` for the places of the cells. Both options default to ``SPARE_LIST`` and ``SPARE_DEF``
-from the environment, so a check's make target takes the list as a make variable. ``make spare-checks``
-runs all the release's own checks on ``build/spare`` with its list, as ``make eco-checks`` does on the ECO
-of release 1.2. It passes but for the listed four-state case of the netlist (test plan, section Open
-items).
+``CHECK_SPARE_LIST``, which their make targets always set, empty when there is no list. Started without
+it, they fail. The Python checks take ``--spares LIST`` from their command line alone, and those that read
+the netlist also take ``--spare-def DEF`` for the places of the cells. Only ``make spare-checks`` sets the
+make variables ``CHECK_SPARE_LIST`` and ``CHECK_SPARE_DEF``, on the command line of each check that it
+runs, so a list left in the environment never turns the spare rule on. Without a list the layout tool's
+checks print that no spare list is read. ``make spare-checks`` runs all the release's own checks on
+``build/spare`` with its list, as ``make eco-checks`` does on the ECO of release 1.2, and
+``SPARE_CHECK_TARGETS`` can name fewer of them. It passes but for the listed four-state case of the netlist
+(test plan, section Open items).
+
+``make test-stray-spare-list`` leaves release 1.3's list in the environment under both names and runs the
+clock, reset and reset tree checks on release 1.2's layout, which pass and read no list. It then runs those
+checks through ``make spare-checks`` with the name of a missing list in the environment, and each still
+holds the spares to the rule. On the checks as they read the environment before, the first part fails with
+1,613 faults of the spare rule, one for each listed cell, since release 1.2's layout holds none of them.
 
 ``make test-spare-checks`` runs the five checks on a built spare layout and on spoiled copies of it, which
 a script in the layout tool writes from a copy of the final database, one fault each. The unspoiled layout
