@@ -196,7 +196,7 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 
 .PHONY: checks check-clocks check-resets check-reset-trees test-reset-trees check-utilization feed-points signoff signoff-drc-extra
-checks: check-clocks check-resets check-reset-trees check-utilization check-gate-resets-final
+checks: check-clocks check-resets check-reset-trees check-utilization
 
 # Spare list of the checks
 # Only the command line of spare-checks sets these. Every recipe passes the

@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -77,3 +77,15 @@ ci-spare:
 	$(MAKE) --no-print-directory spare
 	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
 	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare
+
+# Release 2.0: the gated RTL's testbench, the flow to the routed layout with
+# its spares, early sign-off and equivalence of the placed netlist, and the
+# frozen pins and outline against release 1.3
+CI_LP_CHECKS ?= lock,design,bench
+ci-lp:
+	$(MAKE) --no-print-directory lp-source
+	signoff run signoff/demod_lp.toml --only $(CI_LP_CHECKS) --out $(CI_OUT)/signoff_lp
+	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory lp-early EARLY_OUT=$(CI_OUT)/early_lp
+	$(MAKE) --no-print-directory lp-equivalence
+	signoff run signoff/demod_lp.toml --only frozen --out $(CI_OUT)/signoff_lp_frozen

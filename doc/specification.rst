@@ -2251,6 +2251,49 @@ arrival. On the layouts of releases 1.1 to 1.3 the tap gate clocks 144 sinks and
 all of ``clk_core``. ``make test-gated-sinks`` runs the check on release 1.2's routed DEF and on two copies
 of it, one with the tap gate's clock input open and one with its output open, and both copies fail.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 gates the clock of every bank that the budget of section Power plans for, each through the
+``clock_gate`` wrapper (``sg13g2_slgcp_1``), whose test enable is ``scan_en``. The placer puts each gate
+beside its flops, since its output net holds them all and its input net holds thousands of pins, and the
+clock tree stage reports each gate's distance from its flops' centre. The tree behind a gate is built by
+the tree builder like a quadrant's, with clusters of 8.
+
+In ``clk_core`` a half tap drives its two quadrant taps and at most six gates within the fanout limit of 8.
+A half with more gates gets a tier of ``sg13g2_buf_16``: one buffer ahead of each quadrant tap, halfway to
+it, and one for each group of up to 8 nearby gates, at the group's centre. Both kinds of branch then start
+one buffer below the half tap. A half tap so holds up to 48 gates. The tier's buffers cost about 40 uW,
+which the budget carries as part of the trunk.
+
+In ``clk_cfg``, ``clk_adc`` and ``clk_fec`` a domain with gates gets a tap for its free sinks at their
+centre, beside the gates on the port net, or, with more than seven gates, a tier as in ``clk_core``. The
+tap's tree and the gates' trees are then levelled like ``clk_core``'s branches.
+
+The levelling step works on every domain. Each branch (quadrant tap, domain tap or gate) whose mean
+arrival at the slow corner lies more than 0.1 ns before the latest branch of its domain gets a
+``sg13g2_buf_4`` ahead of its tap or gate, in up to six rounds. The targets stay those of the
+specification: ``clk_core`` insertion at most 2.7 ns from the corner pin and skew at most 0.6 ns, skew at
+most 0.5 ns in the other domains, and the ``clk_cfg`` mean within 0.3 ns after ``clk_core``'s. The port
+registers of ``clk_adc``, ``clk_fec`` and ``clk_cfg`` stay ungated and must lie within the sign-off's rule
+of their domain's mean (2% of the period or 300 ps) at every corner. Because the gated branches are
+levelled with the tap's, the mean stays at the port registers' branch.
+
+A gate's clock arrives ahead of its flops' clocks by the delay of the tree behind it, about 0.6 ns at the
+slow corner, so its enable has the period less that lead, the gate's setup and the uncertainty. The
+enable is a register's output or a short cone of a few gates after registers of the same domain, never an
+SRAM output or an input port. Every gate opens while its bank's reset is asserted, since the testbench and
+the chip can hold a reset from power-up with no falling edge, and a flop behind a closed gate would never
+see a clock edge in reset. The reset input of a gate's enable logic is a leaf of its domain's reset tree,
+at the depth of the flops it clears. ``make check-gate-resets`` checks that every gate's enable cone holds
+the reset of the flops behind it.
+
+The SRAM clock pins stay ungated, and so do the banks that capture an SRAM's read data or launch into its
+address, data or enables. The SRAM clock step joins each pin to the branch of most of its ungated capture
+or launch flops, as before, and stops if none is left. The 4 x 32 capture registers and the read address of
+``pilot_phase`` are of this kind: the hold into ``pilot_ram2``'s read address was +0.072 ns in release 1.3,
+and a read clock that shared its path only down to the half tap lost 0.1 ns or more in release 1.0.
+
 Reset trees
 ~~~~~~~~~~~
 
@@ -2381,8 +2424,8 @@ testbench holds every reset asserted from time 0 with no falling edge, so the fl
 neither a reset event nor a clock edge and keep their initial value. Every clock gate must therefore open
 while the reset of its flops is asserted, or clock no flop that has a reset.
 
-``make check-gate-resets`` holds every gate of the synthesized netlist to this rule, and ``make checks``
-runs it on the final netlist. To check another netlist, you set ``GATE_NETLIST``. The check reports each
+``make check-gate-resets`` holds every gate of the synthesized netlist to this rule, and ``make lp`` runs
+it on release 2.0's final netlist. To check another netlist, you set ``GATE_NETLIST``. The check reports each
 gate as below and fails on any gate with a fault.
 
 .. list-table:: Results of ``make check-gate-resets``
@@ -2407,7 +2450,8 @@ a net of each of their trees. Besides a missing reset, the check fails on a gate
 test enable that is not ``scan_en`` through buffers, a gated reset flop that no synchronizer drives, a net
 of an enable cone that nothing drives, and a cell without a Liberty view.
 
-On releases 1.1 to 1.3 the check fails on the estimator gate. Of the 183 flops behind
+On releases 1.1 to 1.3, whose layouts stay as they were signed off, the check fails on the estimator gate,
+so their ``make checks`` leaves it out. Of the 183 flops behind
 ``u_pilot_phase.u_estimator_gate``, 104 have a reset, and its enable cone holds no net of the core reset
 tree. The tap gate passes, because the core reset enters its enable at one NAND input. ``make
 test-gate-resets`` runs the check on a small netlist with three gates (``tests/cases/gates``) and on

@@ -18,7 +18,7 @@ LP_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(LP_SPARE_BUILD) SPARE_BASE
 
 .PHONY: lp lp-source lp-synth lp-place lp-route lp-spare
 lp: lp-source
-	$(LP_FLOW) all
+	$(LP_FLOW) all check-gate-resets-final
 	$(LP_SPARE) $(LP_SPARE_BUILD)/final.gds spare-measure
 
 lp-synth: lp-source
@@ -29,6 +29,15 @@ lp-place: lp-source
 
 lp-route: lp-source
 	$(LP_FLOW) final
+
+# Early sign-off of the placed layout and equivalence of the placed netlist
+.PHONY: lp-early lp-equivalence
+lp-early: lp-source
+	$(LP_FLOW) place
+	signoff run signoff/demod_lp.toml --early $(LP_BUILD)/flow/5_detail_place.def $(if $(EARLY_OUT),--out $(EARLY_OUT))
+
+lp-equivalence: lp-source
+	$(LP_FLOW) equivalence
 
 ifndef LP_AS_RELEASE
 
