@@ -109,13 +109,44 @@ proc is_gate {inst} {
   return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
 }
 
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Centre of the flops that a gate clocks
+# The placer leaves out nets as large as a gated bank's clock, so a gate
+# may stand far from its flops.
+proc gated_centre {gate} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock tree: gate [$gate getName] clocks nothing"
+  }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
 set clock_fanout_limit 8
 set gate_limit [expr {$clock_fanout_limit - 2}]
 set side_gates {}
 foreach sink $sinks {
   lassign $sink iterm location
   if {[is_gate [$iterm getInst]]} {
-    dict lappend side_gates [expr {[lindex $location 0] < $centre_x ? "west" : "east"}] $iterm
+    dict lappend side_gates [expr {[lindex [gated_centre [$iterm getInst]] 0] < $centre_x ? "west" : "east"}] $iterm
   }
 }
 set tiered {}
@@ -123,6 +154,23 @@ dict for {side gates} $side_gates {
   if {[llength $gates] > $gate_limit} {
     lappend tiered $side
   }
+}
+
+# Place each gate of a tiered half at its flops' centre
+# The two gates of release 1.1 keep the placer's places.
+set gate_moves {}
+foreach side $tiered {
+  foreach iterm [dict get $side_gates $side] {
+    set gate [$iterm getInst]
+    lassign [gated_centre $gate] x y
+    set box [$gate getBBox]
+    lappend gate_moves [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  }
+}
+if {[llength $gate_moves]} {
+  puts [format "clock tree: %d gates moved to their flops' centres, by up to %.0f um" \
+    [llength $gate_moves] [tcl::mathfunc::max {*}$gate_moves]]
 }
 
 set moved {}
@@ -133,6 +181,9 @@ foreach sink $sinks {
   set side [expr {$x < $centre_x ? "west" : "east"}]
   $iterm disconnect
   if {[is_gate [$iterm getInst]]} {
+    if {[llength $tiered]} {
+      set side [expr {[lindex [gated_centre [$iterm getInst]] 0] < $centre_x ? "west" : "east"}]
+    }
     if {$side in $tiered} {
       dict lappend tier_gates $side $iterm
     } else {
@@ -229,6 +280,11 @@ foreach port {clk_cfg clk_adc clk_fec} {
   }
   if {[llength $gates] == 0} {
     continue
+  }
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    lassign [gated_centre $gate] gate_x gate_y
+    $gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth] / 2}] [expr {$gate_y - [[$gate getMaster] getHeight] / 2}]
   }
   foreach iterm $free {
     $iterm disconnect
@@ -536,13 +592,65 @@ proc branch_means {} {
   return $means
 }
 
+# Lift the latest gates of a tiered half onto the half tap
+# A gate whose flops spread over a large area ends a level or two deeper
+# than the quadrant trees. While a half tap has room under the fanout limit,
+# its latest gate that ends more than the tolerance after every quadrant tap
+# leaves its tier buffer and hangs on the half tap itself, one buffer
+# earlier.
+if {[llength $tiered]} {
+  set means [branch_means]
+  set quadrant_latest 0.0
+  dict for {key mean} $means {
+    if {[string match clk_core_tap_* [lindex $key 1]]} {
+      set quadrant_latest [expr {max($quadrant_latest, $mean)}]
+    }
+  }
+  foreach side $tiered {
+    set half_net [dict get $half_nets $side]
+    set late {}
+    dict for {key mean} $means {
+      lassign $key clock name
+      set gate [$block findInst $name]
+      if {$clock ne "clk_core" || ![is_gate $gate] || $mean <= $quadrant_latest + $branch_tolerance} {
+        continue
+      }
+      set driver [net_driver_inst [[$gate findITerm CLK] getNet]]
+      if {$driver ne "" && [string match clk_core_tier_${side}_* [$driver getName]]} {
+        lappend late [list $mean $gate $driver]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 0 $late] {
+      lassign $entry mean gate tier
+      if {[llength [$half_net getITerms]] - 1 >= $clock_fanout_limit} {
+        break
+      }
+      set input [$gate findITerm CLK]
+      $input disconnect
+      $input connect $half_net
+      puts [format "clock tree: %s ends %.3f ns, after the quadrant taps' %.3f ns, and moves up to the %s half tap" \
+        [$gate getName] $mean $quadrant_latest $side]
+      if {[llength [[[$tier findITerm X] getNet] getITerms]] == 1} {
+        set net [[$tier findITerm X] getNet]
+        odb::dbInst_destroy $tier
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Each domain's target is its latest branch before the first round, so that
+# a branch that overshoots by a little moves no target.
+set latest {}
 for {set round 0} {$round < $branch_rounds} {incr round} {
   set means [branch_means]
-  set latest {}
-  dict for {key mean} $means {
-    set clock [lindex $key 0]
-    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-      dict set latest $clock $mean
+  if {$round == 0} {
+    dict for {key mean} $means {
+      set clock [lindex $key 0]
+      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+        dict set latest $clock $mean
+      }
     }
   }
   set early {}

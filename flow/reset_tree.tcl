@@ -105,6 +105,33 @@ foreach root [reset_roots] {
   lassign $root prefix stage1 stage2 mux root_net
   set name [string map {. _} $prefix]
   unset_dont_touch [get_nets [$root_net getName]]
+
+  # Take out the buffers that synthesis put on the root net
+  # Synthesis buffers a root whose reset also feeds clock gate enables. Their
+  # loads join the root net, so that the tree holds every pin at one depth.
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$root_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal]} {
+          $load disconnect
+          $load connect $root_net
+        }
+      }
+      puts "reset tree: $prefix loses synthesis buffer [$inst getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set found 1
+      break
+    }
+  }
+
   set points {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {

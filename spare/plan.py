@@ -222,8 +222,15 @@ class FreeRows:
                 stretches.append([start, x1])
 
             # Split runs at the edges of a region, which no cell may straddle
+            # A row that a region's top or bottom edge crosses loses the
+            # region's width, since a cell there lies half inside it.
             for region in regions:
                 rx0, ry0, rx1, ry1 = (round(float(region[key]) * units) for key in ("x0", "y0", "x1", "y1"))
+                if any(y0 < edge < y0 + self.row_height for edge in (ry0, ry1)):
+                    stretches = [part for begin, finish in stretches
+                                 for part in ([begin, min(finish, rx0)], [max(begin, rx1), finish])
+                                 if part[1] > part[0]]
+                    continue
                 if ry0 < y0 + 1 and ry1 > y0:
                     split = []
                     for begin, finish in stretches:
