@@ -36,6 +36,9 @@ export FLOW_OUT = $(BUILD)
 # Outline frozen at RTL freeze (RTL of commit 62aebc8): its synthesized cell area
 export FLOOR_CELL_AREA ?= 574978
 
+# Pins of a frozen layout to keep, for a layout built again (release 2.0)
+export FLOOR_PIN_DEF ?=
+
 .PHONY: all synth floorplan place cts route final gds check-floorplan test-floorplan picture equivalence early tool-versions FORCE
 all: place gds checks $(LAYOUT_PICTURE)
 
@@ -50,7 +53,7 @@ endef
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DESIGN_JSON))
 $(STAMPS)/floorplan.sha: FORCE
-	$(call content_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC),FLOOR_CELL_AREA=$(FLOOR_CELL_AREA))
+	$(call content_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOOR_PIN_DEF),FLOOR_CELL_AREA=$(FLOOR_CELL_AREA) FLOOR_PIN_DEF=$(FLOOR_PIN_DEF))
 $(STAMPS)/scan_swap.sha: FORCE
 	$(call content_stamp,flow/scan_swap.tcl $(FLOW_COMMON))
 $(STAMPS)/global_place.sha: FORCE

@@ -167,6 +167,35 @@ set_io_pin_constraint -region bottom:$reset_end-$test_end \
   -pin_names [get_ports {test_mode scan_en scan_in[*] scan_out[*]}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# Keep the pins of a frozen layout
+# The pin placer follows the netlist, so a layout built again for a changed
+# netlist takes every signal pin's layer, place and size from the layout
+# whose pins it must keep.
+if {[info exists ::env(FLOOR_PIN_DEF)] && $::env(FLOOR_PIN_DEF) ne ""} {
+  set handle [open $::env(FLOOR_PIN_DEF)]
+  set text [read $handle]
+  close $handle
+  set pins_text [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set kept 0
+  foreach entry [lrange [split [string map [list "\n    - " \x01] $pins_text] \x01] 1 end] {
+    if {[string match "*SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;} \
+        $entry -> name layer x0 y0 x1 y1 x y]} {
+      error "floorplan: cannot read the pin entry '[string range $entry 0 80]' of $::env(FLOOR_PIN_DEF)"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    incr kept
+  }
+  if {$kept != [llength [$block getBTerms]]} {
+    error "floorplan: $::env(FLOOR_PIN_DEF) places $kept pins of the [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $kept pins kept from $::env(FLOOR_PIN_DEF)"
+}
+
 # Connect supplies
 source flow/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS

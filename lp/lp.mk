@@ -9,7 +9,7 @@ LP_RTL_FILES = $(if $(wildcard $(LP_DESIGN)),$(shell $(PYTHON) -c "import json; 
 # The release flow on the gated netlist, in a build folder of its own
 LP_FLOW = $(MAKE) --no-print-directory BUILD=$(LP_BUILD)/flow DESIGN_JSON=$(LP_DESIGN) \
   PICTURE=$(LP_BUILD)/flow/placement.png LAYOUT_PICTURE=$(LP_BUILD)/flow/layout.png \
-  ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1
+  ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 FLOOR_PIN_DEF=$(SPARE_BUILD)/9_final.def
 
 # Spares placed on the routed layout by release 1.3's steps
 LP_SPARE_BUILD = $(LP_BUILD)/spare
@@ -17,14 +17,14 @@ LP_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(LP_SPARE_BUILD) SPARE_BASE
   SPARE_RESET_STEP=keep_resets
 
 .PHONY: lp lp-source lp-synth lp-place lp-route lp-spare
-lp: lp-source
+lp: lp-source $(SPARE_BUILD)/9_final.def
 	$(LP_FLOW) all check-gate-resets-final
 	$(LP_SPARE) $(LP_SPARE_BUILD)/final.gds spare-measure
 
 lp-synth: lp-source
 	$(LP_FLOW) synth
 
-lp-place: lp-source
+lp-place: lp-source $(SPARE_BUILD)/9_final.def
 	$(LP_FLOW) place check-floorplan
 
 lp-route: lp-source
@@ -59,3 +59,34 @@ $(LP_SOURCE)/applied: $(STAMPS)/lp_source.sha $(ECO_SOURCE)/applied
 	@touch $@
 
 endif
+
+# The project's own checks on release 2.0's routed layout with its spares
+# The spare list reaches the checks only from this command line.
+LP_AS_BUILT = -o $(LP_SPARE_BUILD)/9_final.def -o $(LP_BUILD)/flow/synth/demod.v
+LP_CHECK_TARGETS ?= check-clocks check-resets check-reset-trees check-utilization check-floorplan check-gate-resets \
+  scan-sim xcheck-netlist
+.PHONY: lp-checks
+$(LP_SPARE_BUILD)/1_floorplan.def: $(LP_BUILD)/flow/1_floorplan.def
+	cp $< $@
+
+lp-checks: $(LP_SPARE_BUILD)/1_floorplan.def
+	@status=0; \
+	for check in $(LP_CHECK_TARGETS); do \
+	  echo "lp checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check $(LP_AS_BUILT) ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 \
+	    BUILD=$(LP_SPARE_BUILD) DESIGN_JSON=$(LP_DESIGN) NETLIST=$(LP_BUILD)/flow/synth/demod.v \
+	    PLACED_DEF=$(LP_SPARE_BUILD)/9_final.def SCAN_NETLIST=$(LP_SPARE_BUILD)/9_final.v \
+	    GATE_NETLIST=$(LP_SPARE_BUILD)/9_final.v DFT_BUILD=$(LP_SPARE_BUILD)/dft \
+	    CHECK_SPARE_LIST=$(LP_SPARE_BUILD)/spare_list.tsv CHECK_SPARE_DEF=$(LP_SPARE_BUILD)/9_final.def \
+	    || { echo "lp checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of release 2.0, checked and timed against its sign-off
+SIGNOFF_LP_OUT ?= build/signoff/demod_lp
+LP_VIEWS ?= build/views_lp
+.PHONY: views-lp
+views-lp:
+	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(LP_SPARE_BUILD) ECO_AS_RELEASE=1 \
+	  SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 -o $(LP_SPARE_BUILD)/9_final.def -o $(LP_SPARE_BUILD)/final.gds \
+	  VIEWS=$(LP_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_LP_OUT)

@@ -82,7 +82,7 @@ reason = "the clk_adc watchdog toggle is synchronized into clk_core, where 32 cy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_in_fifo.storage"]
+from = ["u_in_fifo.g_pair*.g_word*.storage_word"]
 reason = "an input FIFO word is read in clk_core only once the synchronized write pointer covers it, so it has been stable for two core cycles"
 
 [[crossing]]
