@@ -90,3 +90,14 @@ views-lp:
 	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(LP_SPARE_BUILD) ECO_AS_RELEASE=1 \
 	  SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 -o $(LP_SPARE_BUILD)/9_final.def -o $(LP_SPARE_BUILD)/final.gds \
 	  VIEWS=$(LP_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_LP_OUT)
+
+# Size of the units that the power patch changes, each synthesized alone
+# before and after it, and of the flat block
+.PHONY: unit-size-lp
+unit-size-lp: lp-source
+	@mkdir -p $(SIZE_BUILD)_lp
+	$(PYTHON) scripts/unit_size.py --before $(ECO_DESIGN_JSON) --design $(LP_DESIGN) --sdc $(FUNC_SDC) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --work $(SIZE_BUILD)_lp --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_lp/unit_size_lp.rst
+	cp $(SIZE_BUILD)_lp/unit_size_lp.rst doc/unit_size_lp.inc
+	@cat doc/unit_size_lp.inc

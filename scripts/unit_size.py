@@ -454,8 +454,28 @@ def compare(args, cells):
         log(f"{module} ({label}): {figures['cells']} cells, {figures['registers']} registers")
         return figures
 
+    # Size a changed module inside another changed unit with that unit,
+    # since it may not synthesize alone
+    def parents(module):
+        found = []
+        for path in after["files"]:
+            for parent in re.finditer(r"^module\s+(\w+)\b.*?^endmodule", open(path).read(), re.S | re.M):
+                if re.search(r"^\s*" + module + r"\s*(?:#\s*\(|\w+\s*\()", parent.group(0), re.M):
+                    found.append(parent.group(1))
+        return found
+
+    units = []
+    for module in changed:
+        inside = [parent for parent in parents(module) if parent in changed and parent != TOP]
+        if module == TOP:
+            continue
+        if inside:
+            log(f"{module} is sized within {', '.join(inside)}")
+            continue
+        units.append(module)
+
     rows = []
-    for module in [module for module in changed if module != TOP] + [TOP]:
+    for module in units + [TOP]:
         old = None
         try:
             module_text(before["files"], module)
