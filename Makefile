@@ -285,9 +285,11 @@ SIGNOFF_OUT ?= build/signoff/demod
 # The sign-off command runs first; every own check then runs even if one fails,
 # and the target fails if any of them did.
 # Release 1.1's layout is signed off first, then the ECO of release 1.2 is
-# built on it and signed off under its own configuration.
+# built on it and signed off under its own configuration, then release 1.3's
+# spares, and last release 2.0, laid out again from the gated RTL.
 SIGNOFF_ECO_OUT ?= build/signoff/demod_eco
 SIGNOFF_SPARE_OUT ?= build/signoff/demod_spare
+SIGNOFF_LP_OUT ?= build/signoff/demod_lp
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	@status=0; \
 	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
@@ -310,6 +312,11 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check LINK_SIGNOFF=$(SIGNOFF_SPARE_OUT) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: make lp"; \
+	$(MAKE) --no-print-directory lp || { echo "signoff: lp failed"; exit 1; }; \
+	signoff run signoff/demod_lp.toml --out $(SIGNOFF_LP_OUT) || status=1; \
+	echo "signoff: make lp-checks"; \
+	$(MAKE) --no-print-directory lp-checks || { echo "signoff: lp-checks failed"; status=1; }; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check

@@ -83,7 +83,6 @@ lp-checks: $(LP_SPARE_BUILD)/1_floorplan.def
 	exit $$status
 
 # Hand-off views of release 2.0, checked and timed against its sign-off
-SIGNOFF_LP_OUT ?= build/signoff/demod_lp
 LP_VIEWS ?= build/views_lp
 .PHONY: views-lp
 views-lp:
