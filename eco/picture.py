@@ -107,7 +107,8 @@ def main():
                 left, bottom, right, top = left - 1, bottom - 1, right + 1, top + 1
             image[max(bottom, 0):top, max(left, 0):right] = colour
             drawn += layer == "new"
-    write_png(args.out, image)
+    # Rows run from the top of the die down, as a picture is read
+    write_png(args.out, image[::-1])
     print(f"eco picture: {len(components)} cells, {drawn} new ones highlighted, wrote {args.out}")
 
 

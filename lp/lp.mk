@@ -100,3 +100,15 @@ unit-size-lp: lp-source
 	  --work $(SIZE_BUILD)_lp --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_lp/unit_size_lp.rst
 	cp $(SIZE_BUILD)_lp/unit_size_lp.rst doc/unit_size_lp.inc
 	@cat doc/unit_size_lp.inc
+
+# Picture of the routed layout with the clock gates marked red and the
+# tier and tap buffers yellow
+.PHONY: lp-picture
+lp-picture: $(LP_SPARE_BUILD)/pictures/gates.png
+$(LP_SPARE_BUILD)/pictures/gates.png: $(LP_SPARE_BUILD)/9_final.def eco/picture.py
+	@mkdir -p $(@D)
+	{ echo "# Clock gates and the clock tier and tap buffers of release 2.0, listed from its routed DEF"; \
+	  awk '/^COMPONENTS/,/^END COMPONENTS/' $< | \
+	  awk '$$1 == "-" && $$3 ~ /^sg13g2_slgcp_/ { print "added\t" $$2 "\t" $$3 "\tgate" } \
+	       $$1 == "-" && $$2 ~ /^clk_[a-z]+_(tier|tap)/ { print "added\t" $$2 "\t" $$3 "\tflop" }'; } > $(@D)/gate_cells.tsv
+	$(PYTHON) eco/picture.py --def $< --lef $(LAYOUT_LEFS) --resolution 2.5 --out $@ --cells $(@D)/gate_cells.tsv
