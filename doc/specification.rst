@@ -2255,10 +2255,12 @@ Clock gates
 ~~~~~~~~~~~
 
 Release 2.0 gates the clock of every bank that the budget of section Power plans for, each through the
-``clock_gate`` wrapper (``sg13g2_slgcp_1``), whose test enable is ``scan_en``. The placer puts each gate
-beside its flops, since its output net holds them all and its input net holds thousands of pins, and the
-clock tree stage reports each gate's distance from its flops' centre. The tree behind a gate is built by
-the tree builder like a quadrant's, with clusters of 8.
+``clock_gate`` wrapper (``sg13g2_slgcp_1``), whose test enable is ``scan_en``. The placer leaves out nets
+as large as a gated bank's clock, so it may leave a gate far from its flops. The clock tree stage
+therefore places each gate of a tiered half, and each gate of the other domains, at the centre of the
+flops it clocks before the trees are built. The two gates of release 1.1 keep the placer's places, so
+that release rebuilds as it was signed off. The tree behind a gate is built by the tree builder like a
+quadrant's, with clusters of 8.
 
 In ``clk_core`` a half tap drives its two quadrant taps and at most six gates within the fanout limit of 8.
 A half with more gates gets a tier of ``sg13g2_buf_16``: one buffer ahead of each quadrant tap, halfway to
@@ -2270,9 +2272,14 @@ In ``clk_cfg``, ``clk_adc`` and ``clk_fec`` a domain with gates gets a tap for i
 centre, beside the gates on the port net, or, with more than seven gates, a tier as in ``clk_core``. The
 tap's tree and the gates' trees are then levelled like ``clk_core``'s branches.
 
-The levelling step works on every domain. Each branch (quadrant tap, domain tap or gate) whose mean
-arrival at the slow corner lies more than 0.1 ns before the latest branch of its domain gets a
-``sg13g2_buf_4`` ahead of its tap or gate, in up to six rounds. The targets stay those of the
+A gate whose flops spread over a large area ends a level or two deeper than the quadrant trees. Once the
+trees are built, the latest gates of a tiered half that end more than 0.1 ns after every quadrant tap
+leave their tier buffer and hang on the half tap itself, one buffer earlier, while the half tap has room
+under the fanout limit. The levelling step then works on every domain. Each branch (quadrant tap, domain
+tap or gate) whose mean arrival at the slow corner lies more than 0.1 ns before its domain's latest
+branch, as measured before the first round, gets a ``sg13g2_buf_4`` ahead of its tap or gate, in up to
+six rounds. Holding the target fixed keeps a branch that overshoots by a little from dragging the whole
+tree later round by round. The targets stay those of the
 specification: ``clk_core`` insertion at most 2.7 ns from the corner pin and skew at most 0.6 ns, skew at
 most 0.5 ns in the other domains, and the ``clk_cfg`` mean within 0.3 ns after ``clk_core``'s. The port
 registers of ``clk_adc``, ``clk_fec`` and ``clk_cfg`` stay ungated and must lie within the sign-off's rule
@@ -2287,6 +2294,43 @@ the chip can hold a reset from power-up with no falling edge, and a flop behind 
 see a clock edge in reset. The reset input of a gate's enable logic is a leaf of its domain's reset tree,
 at the depth of the flops it clears. ``make check-gate-resets`` checks that every gate's enable cone holds
 the reset of the flops behind it.
+
+In release 2.0 the west half holds 23 gates and the east half 10, moved by up to 551 um to their flops'
+centres, behind 3 and 2 tier buffers. Seven gates (three west, four east) move up to the half taps, and
+levelling adds 47 delay buffers in ``clk_core``, 16 in ``clk_adc``, 10 in ``clk_fec`` and 3 in ``clk_cfg``.
+The table gives ``make check-clocks`` on the routed layout with its spares, without derating.
+
+.. list-table:: Clock trees of release 2.0
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Gates
+     - Insertion, slow (ns)
+     - Skew, slow and fast (ns)
+   * - ``clk_core``
+     - 4,540
+     - 33
+     - 1.641 to 1.793, mean 1.713
+     - 0.152, 0.082
+   * - ``clk_cfg``
+     - 410
+     - 5
+     - 1.525 to 1.639, mean 1.567
+     - 0.114, 0.051
+   * - ``clk_adc``
+     - 433
+     - 9
+     - 0.873 to 1.072
+     - 0.200, 0.085
+   * - ``clk_fec``
+     - 419
+     - 7
+     - 0.688 to 1.032
+     - 0.345, 0.114
+
+The ``clk_cfg`` mean lies 0.147 ns before the ``clk_core`` mean at the slow corner and 0.109 ns before it
+at the fast corner, within the 0.3 ns that the synchronous paths allow.
 
 The SRAM clock pins stay ungated, and so do the banks that capture an SRAM's read data or launch into its
 address, data or enables. The SRAM clock step joins each pin to the branch of most of its ungated capture
@@ -2502,39 +2546,47 @@ out of the chain coverage.
      - Clock
      - Flops, release 1.1
      - Flops, release 1.2
+     - Flops, release 2.0
    * - 0, 1
      - ``clk_core``
      - 882 each
      - 882 each
+     - 898, 899
    * - 2
      - ``clk_core``
      - 882
      - 906
+     - 898
    * - 3
      - ``clk_core``
      - 882
      - 940
+     - 899
    * - 4
      - ``clk_core``
      - 883
      - 883
+     - 899
    * - 5
      - ``clk_cfg``
      - 341
+     - 356
      - 356
    * - 6
      - ``clk_adc``
      - 423
      - 423
+     - 424
    * - 7
      - ``clk_fec``
      - 397
      - 397
+     - 399
 
 Five ``clk_core`` chains bring the longest chain to 883 flops, so one load takes 883 x 40 ns = 35.3 us at
 the 25 MHz shift clock. The ECO of release 1.2 puts each of its 97 new flops after the nearest chain flop
 of its clock, so the 82 flops of ``carrier_lock`` join chains 2 and 3, which pass beside it, and the 15 of
-LOCK_CONFIG join chain 5. The longest chain then holds 940 flops, and one load takes 37.6 us. In ``shift`` every clock port carries that clock, so the paths between the
+LOCK_CONFIG join chain 5. The longest chain then holds 940 flops, and one load takes 37.6 us. Release 2.0 is stitched again by the release flow from its own placement. Its 5,672 scan flops (three more, one for each Gray counter's load delay) give five ``clk_core`` chains of 898 or 899 flops, and one load takes 36.0 us. In ``shift`` every clock port carries that clock, so the paths between the
 domains' trees, including those into the synchronizer first stages that ``func`` releases, are timed for
 hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
 0.15 ns, after the clock trees are built. Routing moves the ``clk_cfg`` tree later than the placement
