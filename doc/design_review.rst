@@ -6,7 +6,11 @@ with a concrete failing case, and the specification carries its fix. A second re
 added cases S1 to S6. The carrier lock indicator of release 1.2 was reviewed the same way before its
 patch, from the requirements, the specification and the interface alone, which added cases L1 to L15. The spare
 cell plan of release 1.3 was reviewed from the requirements, the specification and the floorplan before
-its layout was released, which added cases P1 to P10.
+its layout was released, which added cases P1 to P10. The power plan of release 2.0 was read from the
+requirements, the specification, the flow, the RTL and the run records, which gave cases G1 to G5, and
+the plan with its power tables was then reviewed from the requirements, the specification and the tables,
+working a gated bank through clock stops, scan, aborts, settings writes, resets and the budget, which
+added cases W1 to W3.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -318,3 +322,72 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - The figures are corrected, and the new plan gives both shares (2.5% and 3.5%).
      - specification
+   * - G1
+     - A gate that opens only on its load condition lets no reset value in. The testbench holds every reset
+       low from time 0 with no falling edge, and the ``csr`` settings (MU 6, KP 4, KI 9, THRESHOLD 96, the
+       scrambler seeds) load only through clock edges seen in reset, so behind a ``write_go`` gate they keep
+       their initial value in simulation and a random one in the gate-level runs, and the workload fails.
+     - high
+     - Every gate opens while its flops' reset is asserted, or clocks no reset flop. The reset input of its
+       enable logic is a leaf of the reset tree at its flops' depth. Release 1.1's estimator gate lacked
+       it and gets it in release 2.0.
+     - sign-off design, bench and gatesim on the gated RTL and netlist; ``make check-gate-resets`` (54 gates
+       pass, seen failing on release 1.3's estimator gate)
+   * - G2
+     - The SRAM clock step lets only flops rooted at the clock port vote. With ``pilot_phase``'s 4 x 32
+       capture registers and read address gated, a read clock would follow one ungated flop, or the stage
+       would stop, on the paths with the least setup and +0.072 ns of hold.
+     - high
+     - SRAM clock pins and every bank that captures SRAM data or launches into an SRAM address, data or
+       enable stay ungated, and the step stops when a port has no ungated voter.
+     - the clock stage's join line for each port; sign-off setup into the capture registers (+0.772 ns,
+       the worst path) and hold into the SRAM inputs
+   * - G3
+     - A half tap holds at most six gates under the fanout limit of 8, its buffers are kept from repair,
+       and a gate hung one level deeper ended 0.8 ns late in the first trunk. A rule that gates every bank
+       that pays gives dozens.
+     - high
+     - A half with more than six gates gets a tier: a buffer ahead of each quadrant tap and one for each
+       group of up to 8 gates. Gates stand at their flops' centres, the latest move up to the half tap,
+       and the branches are levelled.
+     - sign-off electrical check (fanout at most 8); ``make check-clocks`` (``clk_core`` skew 0.152 ns)
+   * - G4
+     - Gates in ``clk_adc``, ``clk_fec`` and ``clk_cfg`` move each domain's mean away from its port registers.
+       The input FIFO's words are 336 of ``clk_adc``'s 432 sinks, and gated they pull the mean about
+       0.25 ns from ``in_i``, ``in_q`` and ``in_valid`` against the sign-off's 0.208 ns.
+     - high
+     - Port registers stay ungated. A domain with gates gets a tap for its free sinks beside its gates, and
+       its branches are levelled like ``clk_core``'s.
+     - sign-off clocks (port registers within 0.145 ns of their mean at every corner); ``make
+       check-clocks`` per domain at both corners
+   * - G5
+     - A budget from the clock tree by level looks for the saving in the wrong group. The flops' clock pins
+       take most of the sequential group beside the tree's 11.7 mW, and enable rates taken from Q toggles
+       overstate the saving of banks whose high bits rarely change.
+     - medium
+     - Each bank's row gives its clock-pin power and leaf-tree share, its enable rate is its load
+       condition counted over the workload, and the rows add up to the sign-off's groups.
+     - ``make power-tables`` (fails beyond 1%); ``make test-power-tables`` (seen failing on a wrong total)
+   * - W1
+     - The tier's cost was stated as 40 uW and then left out of the budget, which is exactly the sum of
+       the savings. The tier needs 4 buffers ahead of the quadrant taps and 5 for the gate groups, and the
+       domain taps and levelling buffers come on top, 0.4 to 0.5 mW in all.
+     - medium
+     - The release 2.0 power tables give the tier, tap, levelling and gate cells rows of their own from the
+       release 2.0 power run, and the script fails when one of those kinds has no row.
+     - ``make power-tables-lp``
+   * - W2
+     - The budget took each bank at its own load condition, but gates share enables. The pending-frame
+       bank, planned at a rate of 0.000, sits behind the search gate, which is open in 0.499 of the cycles,
+       and saves 341 uW less than planned.
+     - medium
+     - The budget states, for each planned change, the rate of the gate that took it, counted over the
+       workload, and the script fails when a bank planned as gated has no gate.
+     - ``make power-tables-lp``; ``make test-power-tables``
+   * - W3
+     - The held-operand saving of carrier loop stage 0 (255 uW) does not exist. The estimate assumed toggles
+       spread over all cycles, but stage 0 changes in none of the 37,281 cycles without a valid symbol.
+     - medium
+     - Held savings are estimated from the counted cycles in which a register's input differs from its
+       output while its valid is low, times the measured energy per change.
+     - ``make power-tables``
