@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Load conditions and SRAM accesses counted over the workload"""
+"""Load conditions, clock gate enables and SRAM accesses counted over the workload"""
 
 import argparse
 import csv
@@ -16,6 +16,7 @@ BENCH_TOP = "demod_tb"
 DUT = f"{BENCH_TOP}.dut"
 COLUMNS = ["unit", "bank", "clock", "scope", "registers", "condition", "copies", "reset", "sram", "port", "valid"]
 CLOCKS = ["clk_core", "clk_cfg", "clk_adc", "clk_fec"]
+GATE_COLUMNS = ["gate", "domain", "unit", "banks", "flops", "enable"]
 
 # SRAM ports: macro wrapper, its write clock and its read clock
 SRAM_PORTS = [
@@ -56,10 +57,34 @@ def read_banks(path):
                 raise CountError(f"{path}:{line}: {key} must be yes or no")
         if not bank["condition"].strip() or not bank["registers"].strip():
             raise CountError(f"{path}:{line}: empty registers or condition")
+        if held(bank) and any(not re.fullmatch(r"[\w.]+", name) for name in bank["registers"].split()):
+            raise CountError(f"{path}:{line}: a bank with a valid names its registers in full")
     names = [(bank["unit"], bank["bank"]) for bank in banks]
     if len(set(names)) != len(names):
         raise CountError(f"{path}: a unit names a bank twice")
     return banks
+
+
+def held(bank):
+    """Whether a bank loads in every cycle and is used only with its valid, so that holding it can pay."""
+    return bool(bank["valid"].strip()) and bank["sram"] == "no" and bank["port"] == "no"
+
+
+def read_gates(path):
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if not reader.fieldnames or not set(GATE_COLUMNS) <= set(reader.fieldnames):
+            raise CountError(f"{path}: columns {GATE_COLUMNS} expected, found {reader.fieldnames}")
+        gates = list(reader)
+    for line, gate in enumerate(gates, start=2):
+        if gate["domain"] not in CLOCKS:
+            raise CountError(f"{path}:{line}: unknown domain {gate['domain']}")
+        if not re.fullmatch(r"[\w.\[\]]+", gate["gate"]):
+            raise CountError(f"{path}:{line}: unreadable gate instance {gate['gate']}")
+    names = [gate["gate"] for gate in gates]
+    if len(set(names)) != len(names):
+        raise CountError(f"{path}: a gate is listed twice")
+    return gates
 
 
 def qualify(expression, scope):
@@ -78,8 +103,8 @@ def counter_name(index, copy):
     return f"bank_{index}_{copy}"
 
 
-def write_monitor(banks, path):
-    lines = ["// Workload counts of bank load conditions and SRAM accesses", "",
+def write_monitor(banks, gates, path):
+    lines = ["// Workload counts of load conditions, gate enables and SRAM accesses", "",
              "module power_monitor;", ""]
 
     # Declare counters
@@ -91,9 +116,27 @@ def write_monitor(banks, path):
             lines.append(f"  longint {counter_name(index, copy)} = 0;")
             if bank["valid"].strip():
                 lines.append(f"  longint {counter_name(index, copy)}_valid = 0;")
+        if held(bank):
+            lines.append(f"  longint change_{index}_valid = 0;")
+            lines.append(f"  longint change_{index}_idle = 0;")
+            lines.append(f"  bit change_{index} = 0;")
+            lines.append(f"  bit change_{index}_was_valid = 0;")
+    for number, _ in enumerate(gates):
+        lines.append(f"  longint gate_{number} = 0;")
     for number, _ in enumerate(SRAM_PORTS):
         lines.append(f"  longint sram_{number}_a = 0;")
         lines.append(f"  longint sram_{number}_b = 0;")
+    lines.append("")
+
+    # Mark a change of a held bank's registers
+    # The registers change in the update region after a clock edge, so the
+    # next edge finds the mark together with the valid of the cycle that
+    # formed the new value, which the previous edge stored.
+    for index, bank in enumerate(banks):
+        if not held(bank):
+            continue
+        names = " or ".join(f"{DUT}.{name}" for name in bank["registers"].split())
+        lines.append(f"  always @({names}) change_{index} = 1'b1;")
     lines.append("")
 
     # Count per clock
@@ -112,6 +155,15 @@ def write_monitor(banks, path):
                 if bank["valid"].strip():
                     valid = qualify(bank["valid"].replace("$k", str(copy)), bank["scope"])
                     lines.append(f"    if (({valid}) === 1'b1) {name}_valid <= {name}_valid + 1;")
+            if held(bank):
+                valid = qualify(bank["valid"], bank["scope"])
+                lines.append(f"    if (change_{index} && change_{index}_was_valid) change_{index}_valid <= change_{index}_valid + 1;")
+                lines.append(f"    if (change_{index} && !change_{index}_was_valid) change_{index}_idle <= change_{index}_idle + 1;")
+                lines.append(f"    change_{index} = 1'b0;")
+                lines.append(f"    change_{index}_was_valid = (({valid}) === 1'b1);")
+        for number, gate in enumerate(gates):
+            if gate["domain"] == clock:
+                lines.append(f"    if ({DUT}.{gate['gate']}.enable === 1'b1) gate_{number} <= gate_{number} + 1;")
         for number, (wrapper, write_clock, read_clock) in enumerate(SRAM_PORTS):
             if write_clock == clock:
                 lines.append(f"    if ({DUT}.{wrapper}.wr_en === 1'b1) sram_{number}_a <= sram_{number}_a + 1;")
@@ -131,6 +183,10 @@ def write_monitor(banks, path):
             lines.append(f'    $display("POWER bank {index} {copy} %0d", {name});')
             if bank["valid"].strip():
                 lines.append(f'    $display("POWER valid {index} {copy} %0d", {name}_valid);')
+        if held(bank):
+            lines.append(f'    $display("POWER change {index} %0d %0d", change_{index}_valid, change_{index}_idle);')
+    for number, _ in enumerate(gates):
+        lines.append(f'    $display("POWER gate {number} %0d", gate_{number});')
     for number, _ in enumerate(SRAM_PORTS):
         lines.append(f'    $display("POWER sram {number} %0d %0d", sram_{number}_a, sram_{number}_b);')
     lines.append("  end")
@@ -179,8 +235,8 @@ def run(template, files, plusargs, log):
     return text
 
 
-def parse(text, banks):
-    counts = {"cycles": {}, "symbols": None, "banks": {}, "valid": {}, "sram": {}}
+def parse(text, banks, gates):
+    counts = {"cycles": {}, "symbols": None, "banks": {}, "valid": {}, "changes": {}, "gates": {}, "sram": {}}
     for line in text.splitlines():
         words = line.split()
         if not words or words[0] != "POWER":
@@ -193,6 +249,11 @@ def parse(text, banks):
             bank = banks[int(words[2])]
             key = f"{bank['unit']}/{bank['bank']}"
             counts["banks" if words[1] == "bank" else "valid"].setdefault(key, []).append(int(words[4]))
+        elif words[1] == "change":
+            bank = banks[int(words[2])]
+            counts["changes"][f"{bank['unit']}/{bank['bank']}"] = {"valid": int(words[3]), "idle": int(words[4])}
+        elif words[1] == "gate":
+            counts["gates"][gates[int(words[2])]["gate"]] = int(words[3])
         elif words[1] == "sram":
             wrapper = SRAM_PORTS[int(words[2])][0]
             counts["sram"][wrapper] = {"a": int(words[3]), "b": int(words[4])}
@@ -203,6 +264,11 @@ def parse(text, banks):
         key = f"{bank['unit']}/{bank['bank']}"
         if len(counts["banks"].get(key, [])) != int(bank["copies"]):
             raise CountError(f"no count for bank {key}")
+        if held(bank) and key not in counts["changes"]:
+            raise CountError(f"no change count for bank {key}")
+    missing = [gate["gate"] for gate in gates if gate["gate"] not in counts["gates"]]
+    if missing:
+        raise CountError(f"no count for gate {missing[0]}")
     if len(counts["sram"]) != len(SRAM_PORTS):
         raise CountError("an SRAM port was not counted")
     return counts
@@ -210,7 +276,8 @@ def parse(text, banks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--banks", required=True)
+    parser.add_argument("--banks", help="bank list whose load conditions are counted")
+    parser.add_argument("--gates", help="gate list whose enables are counted")
     parser.add_argument("--design", required=True)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {monitor}")
     parser.add_argument("--work", required=True)
@@ -220,17 +287,21 @@ def main():
     try:
         work = Path(arguments.work)
         work.mkdir(parents=True, exist_ok=True)
-        banks = read_banks(arguments.banks)
-        print(f"workload counts: {len(banks)} banks", flush=True)
+        banks = read_banks(arguments.banks) if arguments.banks else []
+        gates = read_gates(arguments.gates) if arguments.gates else []
+        if not banks and not gates:
+            raise CountError("neither banks nor gates to count")
+        print(f"workload counts: {len(banks)} banks, {sum(held(bank) for bank in banks)} of them held on a valid, "
+              f"{len(gates)} gates", flush=True)
 
         # Build the monitor and its file list
         monitor = work / "power_monitor.sv"
-        write_monitor(banks, monitor)
+        write_monitor(banks, gates, monitor)
         plusargs = file_list(arguments.design, monitor, work / "files.f")
 
         # Run the workload and keep its counts
         text = run(arguments.simulator, work / "files.f", plusargs, work / "workload.log")
-        counts = parse(text, banks)
+        counts = parse(text, banks, gates)
         Path(arguments.out).write_text(json.dumps(counts, indent=1) + "\n")
         print(f"workload counts: {counts['cycles']['clk_core']} clk_core cycles, {counts['symbols']} symbols, "
               f"written to {arguments.out}", flush=True)
