@@ -315,8 +315,10 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	echo "signoff: make lp"; \
 	$(MAKE) --no-print-directory lp || { echo "signoff: lp failed"; exit 1; }; \
 	signoff run signoff/demod_lp.toml --out $(SIGNOFF_LP_OUT) || status=1; \
-	echo "signoff: make lp-checks"; \
-	$(MAKE) --no-print-directory lp-checks || { echo "signoff: lp-checks failed"; status=1; }; \
+	for check in lp-checks test-power-tables test-power-tables-lp; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check
