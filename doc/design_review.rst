@@ -374,16 +374,19 @@ The last column names the testbench run (see the test plan) or the check that sh
        domain taps and levelling buffers come on top, 0.4 to 0.5 mW in all.
      - medium
      - The release 2.0 power tables give the tier, tap, levelling and gate cells rows of their own from the
-       release 2.0 power run, and the script fails when one of those kinds has no row.
-     - ``make power-tables-lp``
+       release 2.0 power run, and the script fails when one of those kinds has no row. They take 0.75 mW
+       there (12 tier buffers 0.331 mW, 3 domain taps 0.046 mW, 76 levelling buffers 0.376 mW).
+     - ``make power-tables-lp``; ``make test-power-tables-lp`` (seen failing on a stray tier buffer)
    * - W2
      - The budget took each bank at its own load condition, but gates share enables. The pending-frame
        bank, planned at a rate of 0.000, sits behind the search gate, which is open in 0.499 of the cycles,
        and saves 341 uW less than planned.
      - medium
      - The budget states, for each planned change, the rate of the gate that took it, counted over the
-       workload, and the script fails when a bank planned as gated has no gate.
-     - ``make power-tables-lp``; ``make test-power-tables``
+       workload, and the script fails when a bank planned as gated has no gate. At their gates' rates the
+       planned changes save 12.01 mW, 0.41 mW less than planned.
+     - ``make power-tables-lp``; ``make test-power-tables-lp`` (seen failing on a gate list without the
+       close count gate)
    * - W3
      - The held-operand saving of carrier loop stage 0 (255 uW) does not exist. The estimate assumed toggles
        spread over all cycles, but stage 0 changes in none of the 37,281 cycles without a valid symbol.
