@@ -2803,6 +2803,12 @@ Release 1.3 places spare cells in the base layers of release 1.2's routed block,
 the base layers go to mask can be made in metal alone. The spares change no function, and no start cell
 moves for them. The ECO's scripts in ``spare/`` place them (run record Release 1.3 sign-off).
 
+Release 2.0 takes the same plan on its own routed layout (``make lp``). The plan derives the distance
+again from that layout's slack, and the tightest unit is then ``u_carrier_loop``, whose tenth-percentile
+setup slack of 1.307 ns gives a detour budget of 0.654 ns and a distance of 120 um. 140 clusters hold
+1,355 spares and 551 ties. A layout of the release flow has its reset trees built whole, so the reset
+parents step keeps them (``spare/keep_resets.tcl``). The tables below are release 1.3's.
+
 Mix
 ~~~
 
