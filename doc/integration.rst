@@ -8,17 +8,22 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-You receive release 1.3, which is release 1.2's routed block with spare cells added to its base layers by
-a second ECO (see `Spare cells and metal-only fixes`_). Release 1.2 is release 1.1's routed block with the
-carrier lock indicator added by a functional ECO (see `Carrier lock before decoding`_). Both ECOs keep
-release 1.1's ports, pins, pin order, outline, placement and clock tree, so the pins, supplies, budgets and
-constraints below hold for all three releases. You build release 1.3's hand-off views with ``make
-views-spare`` and release 1.2's with ``make views-eco``.
+You receive release 2.0, the block laid out again for power. Its function, ports, pins, pin order and
+outline are release 1.3's, and its registers are clock-gated from the data flow, so it takes 35.3 mW at the
+workload against release 1.3's 50.7 mW. Its placement, clock trees, routing and spares are new, so its
+timing views differ from release 1.3's: you build them with ``make views-lp``. Release 1.3 is release
+1.2's routed block with spare cells added to its base layers by a second ECO (see `Spare cells and
+metal-only fixes`_), and release 1.2 is release 1.1's routed block with the carrier lock indicator added by
+a functional ECO (see `Carrier lock before decoding`_). Both ECOs keep release 1.1's ports, pins, pin
+order, outline, placement and clock tree. The pins, supplies, budgets and constraints below hold for all
+four releases. You build release 1.3's hand-off views with ``make views-spare`` and release 1.2's with
+``make views-eco``.
 
 The measured figures in these notes come from the run recorded as Release 1.1 sign-off in the run
 records, a clean checkout of release 1.1's commit with ``make signoff`` and ``make views check-views
 check-view-timing pin-table``. The figures that the ECOs move are given here from the runs recorded as
-Release 1.2 sign-off and Release 1.3 sign-off, and those records compare every figure of the releases.
+Release 1.2 sign-off, Release 1.3 sign-off and Release 2.0 sign-off, and those records compare every
+figure of the releases.
 Figures from other runs name their run.
 
 .. list-table::
@@ -28,34 +33,42 @@ Figures from other runs name their run.
      - Release 1.1
      - Release 1.2
      - Release 1.3
+     - Release 2.0
    * - Setup slack, func, slow
      - +0.741 ns
      - +0.636 ns
      - +0.642 ns
+     - +0.772 ns
    * - Hold slack, func and shift, fast
      - +0.073 ns, +0.053 ns
      - +0.072 ns, +0.056 ns
      - +0.072 ns, +0.056 ns
+     - +0.054 ns, +0.054 ns
    * - ``clk_core`` insertion, slow, and skew
      - 1.481 to 1.617 ns, 0.136 ns
      - 1.502 to 1.647 ns, 0.145 ns
      - 1.501 to 1.646 ns, 0.144 ns
+     - 1.641 to 1.793 ns, 0.152 ns
    * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
      - 0.255 ns
      - 0.248 ns
      - 0.249 ns
+     - -0.147 ns (before)
    * - Core reset release after the latest ``clk_core`` insertion, slow
      - 1.838 ns
      - 1.996 ns
      - 1.871 ns
+     - 1.794 ns
    * - Longest scan chain, one load at 25 MHz
      - 883 flops, 35.3 us
      - 940 flops, 37.6 us
      - 940 flops, 37.6 us
+     - 899 flops, 36.0 us
    * - Power (workload run), IR drop VDD
      - 49.6 mW, 0.114%
      - 50.7 mW, 0.117%
      - 50.7 mW, 0.117%
+     - 35.3 mW, 0.053%
 
 
 Clocks
@@ -534,6 +547,10 @@ chip's share.
      - 0.037% of its 3% (0.449 mV), worst at ``clkbuf_leaf_29_clk_core_tap_northeast_net``
        (1,594.32, 726.15)
 
+In release 2.0 the same run takes 35.25 mW, of which 2.63 mW in the SRAMs, 9.20 mW in the clock trees and
+15.76 mW in the registers, an average current of 29.4 mA, and the block's static drop is 0.053% (VDD) and
+0.051% (VSS) (run record Release 2.0 sign-off).
+
 The activity comes from a zero-delay simulation of the testbench run ``workload``, which carries input at
 the core's full rate of 60 Msym/s against the specified 45 Msym/s. Glitch power is left out, so treat the
 current as an estimate. Peak current, dynamic IR drop and electromigration were not measured.
@@ -647,7 +664,9 @@ the units where a late change is most likely, with their inputs tied through ``s
 (Manhattan) from a spare gate of each kind, a detour that a drive-1 gate of the tightest unit, the
 equalizer, can take within half of the setup slack that most of its paths keep, with the sign-off's
 derate. A spare flop lies within 160.4 um of every cell. The specification, section Spare cells, derives
-the distance and gives the mix and the placement.
+the distance and gives the mix and the placement. Release 2.0 places the same mix on its own layout, 140
+clusters of 1,355 spares, with a distance of 120 um set by the carrier loop's slack, and a spare flop
+within 135.4 um of every cell.
 
 Every spare's name begins with ``spare_`` and its cluster's name, and the ECO's spare list gives each spare
 and tie with its master and cluster. The spares and ties are marked dont_touch in the database, so that
