@@ -29,6 +29,21 @@ demod_eco,setup_slack_ns,0.635674
 demod_eco,synth_cells,38381
 demod_eco,timed_endpoints,29950
 demod_eco,wire_length_um,2.16972e+06
+demod_lp,bench_cycles_per_symbol,2
+demod_lp,bench_stop_restart_cycles,45437
+demod_lp,cell_area_um2,821083
+demod_lp,core_area_um2,2.96913e+06
+demod_lp,die_area_um2,3.07711e+06
+demod_lp,excepted_endpoints,256
+demod_lp,exceptions,11
+demod_lp,hold_slack_ns,0.054437
+demod_lp,max_delays_ns,8.333
+demod_lp,period_ns,8.333
+demod_lp,power_mw,35.2508
+demod_lp,setup_slack_ns,0.772419
+demod_lp,synth_cells,38553
+demod_lp,timed_endpoints,30072
+demod_lp,wire_length_um,2.16861e+06
 demod_spare,bench_cycles_per_symbol,2
 demod_spare,bench_stop_restart_cycles,45437
 demod_spare,cell_area_um2,798160
