@@ -47,6 +47,10 @@ Spare plan, first     release_1_3          4 taps,  sign-off, PASS          0.64
                                            ECO
 Release 1.3 sign-off  release_1_3          4 taps,  make signoff, PASS      0.642  0    0.072, shift 0.056  0         0, extra    798,160
                                            ECO      (three configurations)                                            rules 0
+Gated layout, first   release_2_0          4 taps,  sign-off, FAIL (rtl,    0.643  0    0.065, shift 0.065  0         0           819,310
+                                           gated    frozen pins)
+Gated layout          release_2_0          4 taps,  sign-off, PASS          0.772  0    0.054, shift 0.054  0         0           821,083
+                                           gated
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -57,3 +61,5 @@ layout and ``eco_cells.png`` the same with the ECO's new cells marked, both
 drawn by ``make eco-pictures`` in the run Release 1.2 sign-off.
 ``spare_cells.png`` is release 1.3's routed layout with its spare cells
 marked, drawn by ``make spare-pictures`` in the run Release 1.3 sign-off.
+``layout_lp.png`` is release 2.0's routed layout with its clock gates marked,
+drawn by ``make lp-picture`` in the run Gated layout.
