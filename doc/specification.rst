@@ -1939,6 +1939,18 @@ whole read multiplexer of about fifteen sources, and the old one is swept. The E
 give 982 copied gates, 97 flops and 17 clock and reset leaf buffers, 220 swept gates, and the buffers and
 sizing of the repair of the new nets (run record Release 1.2 sign-off).
 
+The power patch of release 2.0 touches thirteen modules. ``make unit-size-lp`` synthesizes each changed
+unit alone before and after the patch, and the flat block. A changed module inside another changed unit
+(``equalizer_tap``, ``plsc_decoder``, ``stream_framer``) is sized with that unit, since it may not
+synthesize alone:
+
+.. include:: unit_size_lp.inc
+
+The flat block gains 172 cells and 3 registers, the load delay of each Gray counter, because a gate and its
+enable logic take about as many cells as the enable multiplexers that the gated banks no longer need.
+``frame_sync``, ``csr`` and ``pilot_phase`` even shrink for that reason. The carrier loop and the equalizer
+grow by about 220 cells each, for the enables of their held operand registers and their gates.
+
 Floorplan
 ---------
 
