@@ -2274,6 +2274,33 @@ flops it clocks before the trees are built. The two gates of release 1.1 keep th
 that release rebuilds as it was signed off. The tree behind a gate is built by the tree builder like a
 quadrant's, with clusters of 8.
 
+The power patch follows these rules, and ``lp/gates.tsv`` lists every gate with its banks, flop count,
+enable, enable depth and workload rate:
+
+* A bank gets a gate when it takes a new value only on a symbol valid, a frame or pilot window, a register
+  write or a counter event, and banks of one unit with the same load condition share a gate. A gate
+  clocks at least 16 flops in ``clk_core`` and 8 in the other domains (the smallest are ``frame_sync``'s
+  sums, 18, and the Gray counters' read values, 16). The Power section shows that a gate pays for itself
+  from 8 flops even at an enable rate of 0.9, so the bound keeps the gate count within what the tree
+  holds.
+* The enable is a register's output or a cone of at most 7 logic levels after registers of the same
+  domain, counted without buffers and inverters. The core counters' gates take ``clear_request`` from
+  ``clk_cfg``, which is synchronous with ``clk_core`` and timed with it.
+* A register that loads in every cycle but is used only with its valid is changed to load with its valid
+  and then gated: the carrier loop's stages 0 to 6, its loop terms and rotator vectors, ``frame_sync``'s
+  emitted words and read counts, and ``pilot_phase``'s interpolation stages. Every reader of a held value
+  is qualified by the same valid.
+* Ungated stay the SRAM-facing banks, the registers that drive the header SRAM's address or read enable
+  (``frame_sync``'s take, position and release registers), the port registers (``input_i``, ``input_q``,
+  ``input_valid``, the ``m_axis_*`` registers and the framer's skid buffer, the AXI4-Lite registers),
+  every synchronizer stage, and small or always-loading banks.
+* Every SRAM read enable already fired only when its data is used, so no read changed.
+
+The equivalence checker, given release 1.2's RTL and the gated netlist with each gate taken as an enable,
+proves a single gate equal to its enable but gives no answer on the block, because the held registers take
+other values than release 1.2's in cycles without a valid symbol (``tools/``). The locked testbench holds
+the two to one function.
+
 In ``clk_core`` a half tap drives its two quadrant taps and at most six gates within the fanout limit of 8.
 A half with more gates gets a tier of ``sg13g2_buf_16``: one buffer ahead of each quadrant tap, halfway to
 it, and one for each group of up to 8 nearby gates, at the group's centre. Both kinds of branch then start
