@@ -917,6 +917,20 @@ sign-off command prints them.
    * - S6
      - ``test=reset_sweep`` (``rst_cfg_n`` and ``rst_core_n`` 0 to 5 cycles after a QUIESCE write,
        QUIESCE and QUIESCE_DONE agree), ``test=resets``
+   * - G1
+     - every run on release 2.0's RTL and its synthesized and final netlists (the resets held from time 0),
+       ``make check-gate-resets`` (54 gates, seen failing on release 1.3's estimator gate)
+   * - G2
+     - the clock stage's join line for each SRAM port, sign-off setup into ``pilot_phase``'s capture
+       registers and hold into the SRAM inputs of release 2.0
+   * - G3
+     - sign-off electrical check (fanout), ``make check-clocks`` on release 2.0
+   * - G4
+     - sign-off port skew of release 2.0's ``clk_adc``, ``clk_fec`` and ``clk_cfg`` port registers at
+       every corner, ``make check-clocks``
+   * - G5, W1, W2, W3
+     - ``make test-power-tables`` and ``make test-power-tables-lp`` (wrong total, a planned bank without a
+       gate, a tier buffer without a row)
 
 Open items
 ----------
