@@ -150,7 +150,7 @@ spare-checks: $(SPARE_BUILD)/9_final.def $(SPARE_BUILD)/1_floorplan.def
 # ignore it, and spare-checks still reads the list that it passes
 STRAY_TEST_WORK ?= build/spare_list/test
 .PHONY: test-stray-spare-list
-test-stray-spare-list:
+test-stray-spare-list: $(SPARE_BUILD)/1_floorplan.def
 	$(PYTHON) tests/spare/test_stray_spare_list.py --plain-build $(ECO_BUILD) --spare-build $(SPARE_BUILD) \
 	  --layout "$(LAYOUT)" --work $(STRAY_TEST_WORK)
 
