@@ -78,14 +78,15 @@ ci-spare:
 	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
 	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare
 
-# Release 2.0: the gated RTL's testbench, the flow to the routed layout with
-# its spares, early sign-off and equivalence of the placed netlist, and the
-# frozen pins and outline against release 1.3
+# Release 2.0: the gated RTL's testbench, its flow through detailed placement
+# with the floorplan check, the gate reset check of its synthesized netlist,
+# early sign-off and equivalence of the placed netlist. Routing, spares and
+# the frozen check of its pins are left to make signoff, to keep CI short.
 CI_LP_CHECKS ?= lock,design,bench
 ci-lp:
 	$(MAKE) --no-print-directory lp-source
 	signoff run signoff/demod_lp.toml --only $(CI_LP_CHECKS) --out $(CI_OUT)/signoff_lp
-	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory lp-place
+	$(MAKE) --no-print-directory lp-gate-resets
 	$(MAKE) --no-print-directory lp-early EARLY_OUT=$(CI_OUT)/early_lp
 	$(MAKE) --no-print-directory lp-equivalence
-	signoff run signoff/demod_lp.toml --only frozen --out $(CI_OUT)/signoff_lp_frozen

@@ -30,6 +30,11 @@ lp-place: lp-source $(SPARE_BUILD)/9_final.def
 lp-route: lp-source
 	$(LP_FLOW) final
 
+# Gate reset check of the synthesized netlist
+.PHONY: lp-gate-resets
+lp-gate-resets: lp-source
+	$(LP_FLOW) check-gate-resets
+
 # Early sign-off of the placed layout and equivalence of the placed netlist
 .PHONY: lp-early lp-equivalence
 lp-early: lp-source
