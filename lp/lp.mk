@@ -39,6 +39,16 @@ lp-early: lp-source
 lp-equivalence: lp-source
 	$(LP_FLOW) equivalence
 
+# Mutant draw in the modules that the power patch changes, run by hand
+# Every unchanged module is kept free of mutants in a copy of the configuration.
+LP_MUTANTS = $(LP_BUILD)/mutants_changed
+LP_MUTANT_JOBS ?= 4
+.PHONY: lp-mutants-changed
+lp-mutants-changed: lp-source
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_lp.toml --design $(LP_DESIGN) --source $(LP_SOURCE) \
+	  --out $(LP_MUTANTS)/demod_lp_changed.toml $(LP_PATCHES)
+	signoff run $(LP_MUTANTS)/demod_lp_changed.toml --only mutants -j $(LP_MUTANT_JOBS) --out $(LP_MUTANTS)/signoff
+
 ifndef LP_AS_RELEASE
 
 # Gated source folder: release 1.2's patched RTL with the power patch
