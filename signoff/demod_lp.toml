@@ -5,6 +5,12 @@ design = "designs/demod_lp.json"
 # rising edges aligned, and every path between the two is timed.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# Header correlator and decoder at the edges of their arithmetic
+[[extra_bench]]
+top = "demod_header_tb"
+files = ["tests/lp/demod_header_tb.sv"]
+plusargs = ["+test=threshold", "+test=reference"]
+
 # Release 2.0 is laid out again by the release flow from the gated RTL, and
 # its spares are placed on the routed layout. The layout is read from its
 # build folder unless -D lp=FOLDER names a copy of it.
