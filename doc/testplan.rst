@@ -593,6 +593,211 @@ Three mutants of the sign-off draw, the same in the closure and release 1.1 sign
 
 They stay listed here as survivors of the draw.
 
+Release 2.0 mutants
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is release 1.2's RTL with the power patch, which adds 54 clock gates and held operand
+registers, and it keeps release 1.2's testbench. Two mutant draws judge it. The sign-off draw is the
+mutant check of ``signoff/demod_lp.toml`` over all modules. The changed-module draw is run by hand with
+``make lp-mutants-changed``, which is not part of CI. It writes a copy of the configuration to
+``build/lp/mutants_changed/`` with a ``[[mutants.keep]]`` entry for every module that the power patch
+leaves unchanged, and runs the mutant check on that copy, so that all 50 mutants fall in the 13 changed
+modules. A module whose instances all sit inside kept modules (``cordic_atan2`` in ``phase_estimator``)
+gets no entry, because the sign-off fails an entry that matches no instance. Note that ``clock_gate`` is
+kept, so this draw puts no mutant on a gate cell's pins. The enables are drawn where they are formed, in
+the changed modules.
+
+Header testbench
+^^^^^^^^^^^^^^^^
+
+Two survivors of the first changed-module draw can change the outputs, but only for headers that no
+case contains. The header testbench ``demod_header_tb`` (``tests/lp/demod_header_tb.sv``) sends such
+headers. It is an ``[[extra_bench]]`` of ``signoff/demod_lp.toml``, so its runs count in the
+coverage and mutant checks of release 2.0, and the bench entry of the design file stays that of
+release 1.2. It drives ``demod`` through its ports, builds each pi/2-BPSK header from the SOF, the PLS
+code of MODCOD 28 with short frames and no pilots, and the PLSC scrambling sequence (ETSI EN 302 307-1,
+sections 5.5.2.1 and 5.5.2.4), follows it with 3,240 zero symbols, and sends one symbol every third
+``clk_adc`` cycle. The reference model decodes every header of both runs to MODCOD 28 with short frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Stimulus
+     - Passes when
+   * - ``test=threshold``
+     - THRESHOLD 168 and three headers at radius 400, then THRESHOLD 112 and three headers at radius
+       180, all at 0 degrees. The correlator's 57 terms are all 3 (metric 171) at radius 400 and all 2
+       (metric 114) at radius 180, so a partial sum that is 3 or more too small misses the header.
+     - FRAMES_DECODED reads 3, then 6
+   * - ``test=reference``
+     - THRESHOLD 40 and two headers. SOF symbols 10 to 15 are at radius 450 and 90 degrees, the other
+       20 at radius 200 and 0 degrees, and the PLS code at radius 20 and 45 degrees. The reference lies
+       on the diagonal only when all 26 SOF symbols count. On the diagonal each PLSC pair projects to
+       about 80, which the shift by 6 leaves as +1 or -2. On the real axis it would project to about
+       40, which leaves 0 or -1, and the sent word would tie with word 0. The header gives a metric of
+       51 and no other position more than 19.
+     - LAST_HEADER reads 0x3C after each frame, FRAMES_DECODED reads 2
+
+Both runs take 1.0 s together. In the changed-module draw run after the testbench was added,
+``test=threshold`` catches mutant 30 (FRAMES_DECODED stays at 3) and ``test=reference`` catches mutant
+28 (LAST_HEADER reads 0x20, MODCOD 0 with short frames). Note that an ``[[extra_bench]]`` does not count
+at a release, and by release 1.2's testbench alone the changed-module draw stays at 24 of 30. With the
+header testbench the coverage of release 2.0 rises from 99.4% to 99.6% of lines and from 96.2% to 96.3%
+of branches.
+
+Draw results
+^^^^^^^^^^^^
+
+.. list-table:: Mutant results of release 2.0 (limits 85% of all, 70% of control)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Draw
+     - Release 1.2 testbench
+     - With the header testbench
+   * - Sign-off draw, all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * - Sign-off draw, control
+     - 17 of 20 (85%), 3 more proved equivalent
+     - 17 of 20 (85%), 3 more proved equivalent
+   * - Changed modules, all
+     - 24 of 30 (80%, fails), 1 more proved equivalent
+     - 26 of 30 (86.7%), 1 more proved equivalent
+   * - Changed modules, control
+     - 14 of 20 (70%)
+     - 14 of 20 (70%)
+
+Survivors of the draws
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every survivor but mutants 28 and 30 of the changed-module draw leaves every output unchanged for
+every input sequence that the interface specification allows. Most of them widen a gate's enable in
+front of registers that keep their own load condition, or that nothing reads in the extra cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 18
+     - ``u_carrier_loop.u_entry_gate`` enable stuck at 1
+     - No output can change. ``nco_phase``, ``nco_frequency`` and ``symbol_count`` load only on
+       ``stage_abort[5]`` or ``stage_valid[5]``, and ``out_i`` only on ``stage_valid[7]``. The stage 6
+       registers (``s6_theta``, ``s6_magnitude``, ``s6_points``, ``s6_half``, ``s6_slot``) load on every
+       edge of the gated clock, and they are read only in a cycle in which ``stage_valid[6]`` is 1: by
+       ``slot_remainder`` and ``slot_points`` (``slot_write``), by ``s7_sine``, ``s7_cosine`` and
+       ``s7_magnitude``, and by ``carrier_lock``, whose measure counts only with ``measure_valid``, the
+       registered ``slot_write``. ``stage_valid[6]`` in cycle n means ``stage_valid[5]`` in cycle n-1,
+       so the gate is open at the edge that starts cycle n and the design and the mutant load the same
+       symbol. The extra edges come after that read.
+   * - 96
+     - ``sync_stage2`` of ``u_in_fifo.u_read_flush.u_request_sync`` never reset
+     - No output can change. The power patch leaves the flush handshake on the ungated ``clk_core``.
+       The flop loads ``sync_stage1``, which the reset holds at 0, on every edge, and ``rst_core_n``
+       must span three running ``clk_core`` edges, so the flop is 0 from the first edge of the reset
+       on. Before that edge its readers (``ack``, ``remote_request_seen`` and the frame synchronizer's
+       restart registers) are held in reset, and ``flushing`` is 1 through ``request``. This is
+       mutant 92 of release 1.2's sign-off draw.
+   * - 99 and 101
+     - ``pair_valid`` stuck at 1 in the update of ``term_index``, ``term_re`` and ``term_im``
+       (``plsc_decoder``)
+     - No output can change. The terms load on every edge of the decode clock and are read only by
+       ``projection`` and ``projection_index`` in a cycle in which ``term_valid`` is 1. ``term_valid``
+       in cycle n is ``pair_valid`` of cycle n-1, so the design and the mutant load the terms read in
+       cycle n from the same pair at the edge that starts it. Pairs are at least four cycles apart.
+   * - 102 and 103
+     - ``result_valid`` stuck at 1 in the update of ``best_negative`` (``plsc_decoder``)
+     - No output can change. The 32 results arrive in consecutive cycles, on flush ticks 35 to 66, and
+       result 0 always loads ``best_negative``. ``frame_sync`` reads ``short_frame`` only in the cycle
+       in which ``done`` is 1, which follows result 31, and the register then holds what result 31
+       left in the design and the mutant. Loads after ``done`` are overwritten before the next
+       ``done``, because a start sets ``result_word`` to 0. This is mutant 100 of release 1.2's
+       sign-off draw.
+   * - 105
+     - ``symbol_valid`` stuck at 1 in the update of ``pair_index``, ``pair_re`` and ``pair_im``
+       (``plsc_decoder``)
+     - No output can change. The pair registers are read only by the terms in a cycle in which
+       ``pair_valid`` is 1, which follows a cycle with ``symbol_valid`` 1, so the design and the mutant
+       load the read pair at the edge before. ``even_re`` and ``even_im`` keep their own condition.
+   * - 4 and 95
+     - ``u_frames_erased.u_count_gate`` enable stuck at 1 (4), and ``m_axis_tlast`` stuck at 1 in the
+       event window of FRAMES_ERASED (95)
+     - No output can change. ``count`` changes only on a clear or on ``frame_erased``
+       (``m_axis_tvalid & m_axis_tready & m_axis_tlast & m_axis_tuser[8]``), which lies inside the
+       event window, so the gate is open at every edge that changes it in the design and the mutant.
+       ``count_gray`` copies ``count`` in the cycle after each load (``count_loaded``), and the extra
+       edges copy the same value again.
+   * - 8
+     - ``scan_en`` stuck at 1 at the test enable of ``u_equalizer.u_ring_gate``
+     - No output can change. The gate is always open, and ``out_tag``, ``threshold`` and
+       ``ring_square`` load only on ``phase_b && send_valid && send_first``, the gate's own enable.
+   * - 19
+     - ``accept`` stuck at 1 in the enable of ``u_in_fifo.g_pair[6].u_storage_gate``
+     - No output can change. The gate opens whenever the write pointer is on pair 6, and each of its
+       two words loads only on ``accept`` with the write pointer on its own index.
+   * - 29
+     - ``u_frame_count_gate`` enable stuck at 1 (``demod``)
+     - No output can change. FRAMES_DECODED and FRAMES_ABORTED change only on their clears,
+       ``event_frame`` and ``event_abort``, and LAST_HEADER only on the first symbol of a header.
+   * - 93
+     - ``~read_rst_n`` term stuck at 0 in the enable of ``u_symbols_dropped.u_value_gate``
+     - No output can change. On silicon ``value`` is cleared asynchronously by ``read_rst_n`` and
+       needs no edge. In a simulation that holds the reset from time 0 it keeps its start value through
+       the reset, but ``count_gray_sync`` is then 0, so a start value other than 0 opens the gate at the
+       first ``clk_cfg`` edge after the release and ``value`` loads 0 there, before a read can return
+       it. From then on the other terms open the gate as before.
+   * - 98
+     - ``~rst_n`` inverted in the enable of ``u_frame_sync.u_out_gate`` (the sign-off names the net
+       after another reader, ``u_equalizer.g_tap[0].u_tap.rst_n``)
+     - No output can change. The gate is open on every edge outside reset and closed in reset. The
+       flops behind it load only on ``emit2_valid`` (``out_tag`` on ``emit2_valid && emit2_first``).
+       On silicon they are cleared asynchronously. In a simulation that holds the reset from time 0
+       they keep their start values up to the first symbol, and their readers (the equalizer's delay
+       line and tag, LAST_HEADER) take them only with ``out_valid``, which has its own reset on the
+       ungated clock.
+   * - 28
+     - Bit 4 of ``symbol_index`` stuck at 1 in ``symbol_index < 26``, the accumulate condition of
+       ``reference_re`` and ``reference_im`` (``plsc_decoder``), so SOF symbols 10 to 15 are left out
+     - Caught by ``test=reference``
+   * - 30
+     - Bit 3 of partial sum 3 of the header correlator stuck at 0 (``u_frame_sync.partial``)
+     - Caught by ``test=threshold``
+
+Mutants 93 and 98 show that the reset term of a gate whose flops all have an asynchronous reset
+changes nothing at the ports. It is kept because every gate opens while its bank's reset is asserted
+(VERONICA-DEMOD specification, section Clock gates and resets), and ``make check-gate-resets`` checks
+it in the netlist.
+
+Stuck-at-0 enables
+^^^^^^^^^^^^^^^^^^
+
+A gate enable stuck at 0 must be caught by the workload run. Three were planted in a copy of the gated
+source, one at a time, and ``test=workload`` of the testbench was run on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Gate stuck at 0
+     - Domain
+     - Workload run
+   * - ``u_carrier_loop.u_entry_gate``
+     - ``clk_core``
+     - fails, 20 errors from 48.0 us on (LOCK_METRIC 0 against the model)
+   * - ``u_in_fifo.g_pair[3].u_storage_gate``
+     - ``clk_adc``
+     - fails, 20 errors from 48.0 us on (LOCK_METRIC 732 against the model)
+   * - ``u_out_fifo.u_framer.u_state_gate``
+     - ``clk_fec``
+     - fails, 16 errors from 101.2 us on (start of frame at symbol 1 of 4,050)
+
+Without a planted fault the same build passes the run.
+
 Unit tests
 ----------
 
