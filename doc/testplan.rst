@@ -562,6 +562,25 @@ the framer goes on with the abandoned frame (``symbol outside a frame``) and FRA
 and the run stops after 20 errors. The full draw run after that change gives the figures of the table,
 and every mutant that was caught before is still caught.
 
+The testbench of release 2.0, run against its gated RTL and netlists in the release sign-off (run record
+Release 2.0 sign-off), gives the results below.
+
+.. list-table:: Testbench results of release 2.0
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs and both runs of the header testbench pass, ``cycles_per_symbol`` 2.0000,
+       ``stop_restart_cycles`` 45,437 (limit 50,000)
+   * - Coverage
+     - lines 99.6% (2,489 of 2,500), branches 96.3% (1,370 of 1,422)
+   * - Mutants
+     - sign-off draw 29 of 30 and 17 of 20 (three more proved to change no output); changed-module draw
+       26 of 30 and 14 of 20 (section Release 2.0 mutants)
+   * - Gate-level runs
+     - every run passes on the synthesized and the final netlist
+
 Mutants without a port test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -51,6 +51,8 @@ Gated layout, first   release_2_0          4 taps,  sign-off, FAIL (rtl,    0.64
                                            gated    frozen pins)
 Gated layout          release_2_0          4 taps,  sign-off, PASS          0.772  0    0.054, shift 0.054  0         0           821,083
                                            gated
+Release 2.0 sign-off  release_2_0          4 taps,  make signoff, PASS      0.772  0    0.054, shift 0.054  0         0           821,083
+                                           gated    (four configurations)
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
