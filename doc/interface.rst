@@ -263,7 +263,7 @@ Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:0] block identifier and release
-     - 0x564D_4432 (release 1.2; 0x564D_4431 before)
+     - 0x564D_4433 (release 2.1; 0x564D_4432 in releases 1.2 to 2.0; 0x564D_4431 before)
    * - 0x004
      - CONTROL
      - RW
@@ -272,13 +272,14 @@ Bits not listed read 0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
-     - [0] QUIESCE_DONE, [1] SYNC_LOCKED, [2] ADC_CLOCK_STOPPED, [3] FEC_IDLE, [4] CARRIER_LOCKED
+     - [0] QUIESCE_DONE, [1] SYNC_LOCKED, [2] ADC_CLOCK_STOPPED, [3] FEC_IDLE, [4] CARRIER_LOCKED,
+       [5] LOCK_LOST
      - 0, then FEC_IDLE follows the decoder side
    * - 0x00C
      - COUNTER_CLEAR
      - WO
      - Write 1 to clear [0] FRAMES_DECODED, [1] FRAMES_ABORTED, [2] SYMBOLS_IN,
-       [3] SYMBOLS_DROPPED, [4] FRAMES_SENT, [5] FRAMES_ERASED. Reads 0.
+       [3] SYMBOLS_DROPPED, [4] FRAMES_SENT, [5] FRAMES_ERASED, [6] LOCK_LOST in STATUS. Reads 0.
      - 0
    * - 0x010
      - EQ_CONFIG
@@ -381,6 +382,9 @@ STATUS bits
    * - CARRIER_LOCKED
      - The carrier loop follows the signal: two windows in a row had a lock measure at or below
        THRESHOLD. It is 0 whenever SYNC_LOCKED is 0, see `Carrier lock`_.
+   * - LOCK_LOST
+     - CARRIER_LOCKED has fallen since LOCK_LOST was last cleared through COUNTER_CLEAR[6], for whatever
+       reason, see `Loss of lock`_. Release 2.1 and later.
 
 LAST_HEADER changes when the frame synchronizer starts to send a frame, which is 224 input symbols
 after its first header symbol was taken, not when the header decodes. Dummy frames update it too.
@@ -438,6 +442,35 @@ Note these limits when you use the bit:
   missing header drops SYNC_LOCKED and clears it.
 * Release 1.1 reads 0 in STATUS[4] and answers SLVERR at 0x024 and 0x028. You tell the releases apart
   by ID.
+
+Loss of lock
+~~~~~~~~~~~~
+
+Software waits until CARRIER_LOCKED has stayed 1 over a whole cycle of the MODCODs before it enables the
+decoder, and a window lasts 1,024 data symbols by default, about 23 us at 45 Msym/s, so a STATUS read
+every few milliseconds cannot see CARRIER_LOCKED fall and rise again between two reads. LOCK_LOST, bit 5
+of STATUS, holds that fall:
+
+* LOCK_LOST rises on the ``clk_core`` edge after the one on which CARRIER_LOCKED falls, whatever made it
+  fall: two windows above THRESHOLD, or any event that clears the indicator (a dropped input symbol, an
+  input restart, QUIESCE, a reserved MODCOD, a missing header). Every QUIESCE while CARRIER_LOCKED is 1
+  sets it. A STATUS read can thus show CARRIER_LOCKED 0 with LOCK_LOST still 0 for one ``clk_core``
+  cycle. ``rst_core_n`` clears CARRIER_LOCKED without setting LOCK_LOST.
+* LOCK_LOST stays 1 until you write 1 to COUNTER_CLEAR[6]. The write raises a seventh clear request,
+  held in ``clk_cfg`` until ``clk_core`` acknowledges it, as for the ``clk_core`` counters. The bit is
+  cleared on the first ``clk_core`` edge after the write executes, before the write's response, and it
+  reads its old value until then, as those counters do. A fall of CARRIER_LOCKED in the cycle that the
+  clear takes effect, or later, leaves the bit 1: no fall is lost to a clear.
+* While ``clk_core`` is stopped, LOCK_LOST keeps its value and reads it. A clear written then is held,
+  and carried out on the first ``clk_core`` edge when the clock runs again. A clear written while an
+  earlier clear of LOCK_LOST is still in its handshake is carried out after that handshake closes.
+* ``rst_core_n`` sets LOCK_LOST to 0 where it sets CARRIER_LOCKED to 0, with the same exception for a
+  ``clk_core`` stopped through the whole reset (`Minimum reset length`_). ``rst_cfg_n`` alone leaves it
+  as it is, and withdraws a clear still in its handshake, which may or may not have taken effect.
+
+To use it, you write 1 to COUNTER_CLEAR[6] when CARRIER_LOCKED has risen, wait your cycle of the
+MODCODs, and enable the decoder if STATUS then reads CARRIER_LOCKED 1 and LOCK_LOST 0. Releases 2.0 and
+earlier read 0 in STATUS[5] and ignore COUNTER_CLEAR[6]; you tell them apart by ID.
 
 Counters
 ~~~~~~~~
@@ -523,7 +556,9 @@ Simultaneous requests
    * - A counter clear and an event of that counter in the same cycle of its clock
      - The clear wins and the counter reads 0. Events in later cycles are counted from 0.
    * - A read of a counter taken in the same cycle as the write to COUNTER_CLEAR
-     - The read returns the value before the clear.
+     - The read returns the value before the clear. The same holds for LOCK_LOST and COUNTER_CLEAR[6].
+   * - CARRIER_LOCKED falls in the ``clk_core`` cycle in which a clear of LOCK_LOST takes effect
+     - The fall wins: LOCK_LOST is 1 one cycle later and stays 1.
    * - QUIESCE set while a frame aborts (dropped symbol, input restart, full output FIFO)
      - One frame is completed with erasures. FRAMES_ABORTED and FRAMES_ERASED each count it at most
        once. QUIESCE_DONE rises when the core is empty.
@@ -570,8 +605,8 @@ clock.
      - The frame in flight is completed with erasures, and the core searches for the next header.
        If the reset lasts longer than 32 ``clk_core`` cycles, ADC_CLOCK_STOPPED is 1 until it ends.
    * - ``rst_core_n``
-     - SYNC_LOCKED, ADC_CLOCK_STOPPED, CARRIER_LOCKED, LAST_HEADER and the ``clk_core`` counters read
-       0, and LOCK_METRIC 4,095. LOCK_CONFIG keeps its value.
+     - SYNC_LOCKED, ADC_CLOCK_STOPPED, CARRIER_LOCKED, LOCK_LOST, LAST_HEADER and the ``clk_core``
+       counters read 0, and LOCK_METRIC 4,095. LOCK_CONFIG keeps its value.
      - Input symbols are dropped and counted until the input FIFO flush closes. The frame on the
        stream is completed with erasures, and frames in the output FIFO that had not started are
        dropped. The core writes to the output FIFO again only after that frame has ended.
@@ -585,8 +620,8 @@ clock.
        reset values, LOCK_CONFIG included. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
        reset, then their counts.
      - QUIESCE falls, so a quiesced core takes input again. The next header takes the reset values of
-       the settings, and the next lock window those of LOCK_CONFIG. CARRIER_LOCKED and LOCK_METRIC
-       keep their values. A clear request still in its handshake is withdrawn and may or may not have
+       the settings, and the next lock window those of LOCK_CONFIG. CARRIER_LOCKED, LOCK_LOST and
+       LOCK_METRIC keep their values. A clear request still in its handshake is withdrawn and may or may not have
        taken effect.
 
 The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
@@ -606,7 +641,7 @@ Minimum reset length
 ``rst_adc_n`` and ``rst_fec_n`` clear their domains and set their flush requests asynchronously, so they
 need no clock edge and work while their clock is stopped. The registers that cross between ``clk_cfg``
 and ``clk_core`` (settings with LOCK_CONFIG, QUIESCE and clear requests in ``clk_cfg``, and STATUS with
-CARRIER_LOCKED, LAST_HEADER, LOCK_METRIC and the core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
+CARRIER_LOCKED, LOCK_LOST, LAST_HEADER, LOCK_METRIC and the core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
 clear, so they change only on a clock edge. That copy asserts on the second or third edge after the
 port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a running clock.
 
@@ -629,7 +664,8 @@ port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a runni
      - 10.0 ns (one ``clk_fec`` period)
      - may be stopped
 
-If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS, LAST_HEADER,
+If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS (LOCK_LOST
+included), LAST_HEADER,
 LOCK_METRIC and the ``clk_core`` counters keep their values.
 
 At power-up you must assert all four resets together, and release ``rst_fec_n`` only after ``rst_core_n``

@@ -26,7 +26,7 @@ ifndef ECO_AS_RELEASE
 
 # Patched source folder from the release's files and the ECO's patches
 # The copy is made again only when a patch or a copied file changes.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/model.patch eco/rtl.patch eco/tb.patch
 ECO_SOURCE_DIRS = rtl tb model tests
 
 $(STAMPS)/eco_source.sha: FORCE
