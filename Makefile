@@ -419,6 +419,9 @@ include spare/spare.mk
 # Low-power layout of release 2.0
 include lp/lp.mk
 
+# Metal-only change of release 2.1
+include metal/metal.mk
+
 # Power tables of release 1.3
 include power/power.mk
 

@@ -1,0 +1,111 @@
+# Release 2.1: the sticky loss-of-lock flag and a new ID, made in release
+# 2.0's metal layers alone from its spare cells
+
+METAL_BUILD ?= build/metal
+METAL_SOURCE ?= $(METAL_BUILD)/source
+METAL_DESIGN ?= designs/demod_metal.json
+METAL_PATCHES = eco/lock_lost_rtl.patch eco/lock_lost_model.patch eco/lock_lost_tb.patch
+METAL_RTL_FILES = $(if $(wildcard $(METAL_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))"))
+
+METAL_BASE ?= $(LP_SPARE_BUILD)
+METAL_THREADS ?= 8
+METAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+METAL_ENV = METAL_OUT=$(METAL_BUILD) METAL_BASE=$(METAL_BASE) METAL_THREADS=$(METAL_THREADS) FLOW_OUT=$(METAL_BUILD)
+METAL_FLOW_FILES = flow/libraries.tcl flow/corners.tcl flow/settings.tcl flow/supplies.tcl flow/wire_rc.tcl
+
+.PHONY: metal metal-source metal-synth metal-plan metal-route metal-final metal-unchanged
+metal: $(METAL_BUILD)/final.gds metal-unchanged metal-paths
+
+# One step of the metal stage, its log kept and its summary lines shown
+define metal_step
+	$(METAL_ENV) $(LAYOUT) metal/$(1).tcl > $(METAL_BUILD)/$(1).log 2>&1 || { tail -20 $(METAL_BUILD)/$(1).log; exit 1; }
+	@grep '^metal [a-z ]*:' $(METAL_BUILD)/$(1).log | grep -v 'new net' | tail -12
+endef
+
+# Nets, spares, leaves and chain places of the change, from release 2.0's
+# netlist and DEF
+metal-plan: $(METAL_BUILD)/plan.tsv
+$(METAL_BUILD)/plan.tsv: metal/plan.py $(METAL_BASE)/9_final.v $(METAL_BASE)/9_final.def $(METAL_BASE)/spare_list.tsv
+	@mkdir -p $(@D)
+	$(PYTHON) metal/plan.py --netlist $(METAL_BASE)/9_final.v --def $(METAL_BASE)/9_final.def \
+	  --spares $(METAL_BASE)/spare_list.tsv --liberty $(METAL_LIBERTY) --out $@.new --nets $(METAL_BUILD)/plan_nets.txt \
+	  --used $(METAL_BUILD)/used_spares.tsv \
+	  > $(METAL_BUILD)/plan.log 2>&1 || { tail -20 $(METAL_BUILD)/plan.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^metal plan: (cell|clock|reset|scan|[0-9])' $(METAL_BUILD)/plan.log
+
+# Goals of the frozen check, from the change's own lists before the run
+# The router may move the routed nets whose Metal1 or Metal2 wiring crosses a
+# used spare, to reach its pins, and neighbours along the new wires.
+.PHONY: metal-frozen
+metal-frozen: $(METAL_BUILD)/plan.tsv spare/crossing.py metal/frozen.py
+	$(PYTHON) spare/crossing.py --def $(METAL_BASE)/9_final.def --lef $(LAYOUT_LEFS) \
+	  --cells $(METAL_BUILD)/used_spares.tsv --out $(METAL_BUILD)/crossing_nets.txt
+	$(PYTHON) metal/frozen.py --build $(METAL_BUILD) --out signoff/demod_metal_frozen.toml
+
+# Connections and global routes, detailed routes, final views
+$(METAL_BUILD)/metal_1_patch.odb: $(METAL_BUILD)/plan.tsv $(METAL_BASE)/9_final.odb metal/patch.tcl $(METAL_FLOW_FILES)
+	$(call metal_step,patch)
+$(METAL_BUILD)/metal_2_detail_route.odb: $(METAL_BUILD)/metal_1_patch.odb metal/detail_route.tcl
+	$(call metal_step,detail_route)
+$(METAL_BUILD)/9_final.def: $(METAL_BUILD)/metal_2_detail_route.odb metal/finish.tcl
+	$(call metal_step,finish)
+metal-route: $(METAL_BUILD)/metal_2_detail_route.odb
+metal-final: $(METAL_BUILD)/9_final.def
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/9_final.def flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(METAL_BUILD)/9_final.def --top demod --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(LAYOUT_LEFS) \
+	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds) \
+	  --out $@
+
+# No instance added, removed, moved or resized against release 2.0's DEF
+metal-unchanged: $(METAL_BUILD)/9_final.def
+	$(PYTHON) metal/unchanged.py --before $(METAL_BASE)/9_final.def --after $(METAL_BUILD)/9_final.def
+
+ifndef METAL_AS_RELEASE
+
+# Patched source folder: release 2.0's RTL with release 1.2's model, bench and
+# cases, each with the change's patch. Made again only when a patch or a
+# copied file changes.
+$(STAMPS)/metal_source.sha: FORCE
+	$(call content_stamp,$(METAL_PATCHES) $(wildcard $(LP_SOURCE)/rtl/*.sv) \
+	  $(shell find $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests/cases -type f 2>/dev/null | sort))
+
+metal-source: $(METAL_SOURCE)/applied
+$(METAL_SOURCE)/applied: $(STAMPS)/metal_source.sha $(LP_SOURCE)/applied $(ECO_SOURCE)/applied
+	rm -rf $(METAL_SOURCE)
+	@mkdir -p $(METAL_SOURCE)/tests
+	cp -r $(LP_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(METAL_SOURCE)/
+	cp -r $(ECO_SOURCE)/tests/cases $(METAL_SOURCE)/tests/
+	@for patch in $(METAL_PATCHES); do \
+	  echo "metal source: $$patch"; \
+	  patch -p1 -s --forward -d $(METAL_SOURCE) < $$patch || exit 1; \
+	done
+	@find $(METAL_SOURCE) -name '*.orig' -delete
+	@touch $@
+
+$(METAL_RTL_FILES): $(METAL_SOURCE)/applied
+
+# Release 2.1's RTL synthesized by the release's script: the netlist that the
+# sign-off's equivalence proves the metal netlist against
+metal-synth: $(METAL_BUILD)/synth/demod.v
+$(METAL_BUILD)/synth/demod.v: $(METAL_RTL_FILES) $(METAL_DESIGN) constraints/demod_func.sdc tools/synth.tcl
+	@test -n "$(METAL_RTL_FILES)" || { echo "metal synth: no RTL file list in $(METAL_DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
+	DESIGN_TOP=demod SYNTH_OUT=$(@D) SYNTH_THREADS=4 SYNTH_SDC=constraints/demod_func.sdc \
+	  RTL_FILES="$(METAL_RTL_FILES)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log | sed 's/^/metal synth: /'
+
+endif
+
+# Slack through every net that the change joins, in both modes and corners
+.PHONY: metal-paths
+metal-paths: $(METAL_BUILD)/9_final.def
+	@for mode in func shift; do \
+	  $(METAL_ENV) METAL_MODE=$$mode $(LAYOUT) metal/new_paths.tcl > $(METAL_BUILD)/new_paths_$$mode.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/new_paths_$$mode.log; exit 1; }; \
+	  grep '^metal new paths:' $(METAL_BUILD)/new_paths_$$mode.log; \
+	done
