@@ -3051,15 +3051,15 @@ Metal-only changes
 
 A fix made after the base layers go to mask may change only Metal1 to Metal5 and the vias between
 them (Via1 to Via4). TopMetal1 carries the supply grid and TopMetal2 belongs to the chip, so TopVia1,
-TopMetal1, TopVia2 and TopMetal2 stay as they are, as do the cells, their places and the fill. Its
-sign-off configuration starts from release 1.3's final DEF with a ``[frozen]`` table whose ``keep`` holds
-``base_layers`` (the same cells in the same places, fill too) with the ports, pins, pin order and outline,
-and whose ``layers`` names ``TopVia1``, ``TopMetal1``, ``TopVia2`` and ``TopMetal2``, the masks that it
-must not touch.
+TopMetal1, TopVia2 and TopMetal2 stay as they are, as do the cells, their places and the fill. The base
+layers that went to mask are release 2.0's, so a fix starts from release 2.0's final DEF and GDS. Its
+sign-off configuration has a ``[frozen]`` table whose ``keep`` holds ``base_layers`` (the same cells in the
+same places, fill too) with the ports, pins, pin order and outline, and whose ``layers`` names ``TopVia1``,
+``TopMetal1``, ``TopVia2`` and ``TopMetal2``, the masks that it must not touch.
 
 The base masks (Activ, GatPoly, Cont, the wells and implants) come from the cells, which ``base_layers``
 compares in the DEF. A shape that reaches the GDS by another route would escape it, so the fix also
-compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release 1.3's, by an XOR in
+compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release 2.0's, by an XOR in
 KLayout, and must find no difference.
 
 A spare takes part by cutting its inputs from their ties and joining them and its output to the fix's
@@ -3071,5 +3071,140 @@ copy of its domain (``u_core_crossing_reset`` or ``u_cfg_crossing_reset``), any 
 leaf of its domain's main tree, each at that tree's depth and with room, and a register with no reset in
 the RTL keeps RESET_B tied high. The flop joins the nearest chain of its domain after the flop that it
 follows, as release 1.2's flops did, and its scan enable joins the nearest ``scan_en`` net with room.
-Each join changes a leaf's skew and a chain's length, so the fix's sign-off times hold in both modes, and
-the router's antenna repair runs on the changed nets. The scripts of such a change are written when a change needs them.
+Each join changes a leaf's skew and a chain's length, so the fix's sign-off times hold in both modes.
+
+The metal stage runs no repair, placement, fill or legalization command, because each of them can add,
+move or resize a cell, and the spare mix holds no antenna diode. Hold on a new path is mended with spare
+inverter pairs or buffers, or a longer route, never a new or resized cell. Antennas are checked after
+detailed routing, and a violation is mended by a jump to a higher metal near the gate or by splitting the
+net at a spare buffer. The stage stops if any instance was added, removed, moved or resized against the
+start DEF.
+
+Spares in use are working cells. They leave the spare list, and the own checks judge them as every other
+cell. The distance of the spare plan is a rule of the spares as placed in the base layers, which a metal
+fix keeps unchanged, and a cluster holds one gate of most kinds, so a fix leaves the cells near the spares
+it used farther from a spare of that kind. The own checks of a fix report the reach that it leaves for a
+later fix (``spare/measure.py --report``) and do not hold it to the distance.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 adds LOCK_LOST and the new ID (interface specification, section Loss of lock) to release
+2.0's routed block in metal alone. The RTL of the change is release 2.0's with one patch
+(``eco/lock_lost_rtl.patch``): a seventh clear request and its re-arm in ``csr``, and beside the
+``clk_core`` counters' acknowledges an acknowledge of that request, a register of CARRIER_LOCKED's last
+value and LOCK_LOST itself, which loads a fall of CARRIER_LOCKED with priority over the clear. Synthesis
+of that RTL gives 5 registers more than release 2.0's. The metal stage (``make metal``, scripts in
+``metal/``) makes the same function from spares:
+
+.. list-table:: Logic of the change
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cell
+     - Function
+     - Inputs
+   * - ``clear_request``, ``clear_again`` (``clk_cfg``)
+     - request 6 and its re-arm, as ``u_csr.clear_request`` and ``u_csr.clear_again``
+     - ``clear_next``, ``again_next``
+   * - ``clear_ack``, ``locked_last``, ``lock_lost`` (``clk_core``)
+     - acknowledge, last CARRIER_LOCKED, LOCK_LOST
+     - ``clear_request``, CARRIER_LOCKED, ``lost_next``
+   * - ``clear_term`` (a21oi)
+     - not (clear written with bit 6, or re-armed)
+     - clear write term, ``u_csr.write_data[6]``, ``clear_again``
+   * - ``clear_next``, ``again_next`` (a21oi)
+     - next request and re-arm, as the synthesized bits 0 to 5
+     - ``clear_term``, both flops' inverted outputs
+   * - ``lock_clear`` (nor2)
+     - request and not acknowledged: the clear's one ``clk_core`` cycle
+     - ``clear_request`` inverted, ``clear_ack``
+   * - ``no_fall`` (nand2)
+     - not (last value 1 and CARRIER_LOCKED 0)
+     - ``locked_last``, the inverted output of ``u_carrier_lock.locked``
+   * - ``lost_next`` (o21ai)
+     - a fall, or LOCK_LOST held and no clear
+     - ``lock_lost`` inverted, ``lock_clear``, ``no_fall``
+   * - ``read_status`` (mux2)
+     - read value bit 5: LOCK_LOST at the STATUS address, else the old bit
+     - STATUS decode, ``lock_lost``, old bit 5
+   * - ``read_id`` (mux2)
+     - read value bit 0: 1 at the ID address, else the old bit
+     - ID decode and its inverse, old bit 0
+   * - ``hold_first``, ``hold_second`` (inv)
+     - the request into ``clear_ack``, delayed for hold
+     - ``clear_request``
+
+The fall is taken from flop outputs, CARRIER_LOCKED now and one cycle before, so nothing hangs on the D
+input of ``u_carrier_lock.locked``, which ends the unit's deepest path. The inverted CARRIER_LOCKED comes
+from that flop's unused Q_N pin.
+
+The nets that the change reaches are found in release 2.0's netlist by their function, from the cells'
+Liberty functions, and each is checked before anything is joined: the ID and STATUS decodes by every
+value of the ten read address bits, the read value bits 0 and 5 as the only nets of both read entries'
+data cones that each entry loads, and read 0 at their address over 4,000 random values, and the clear
+write term of COUNTER_CLEAR as the net with which every one of the six request flops' next state is
+``not ack and (request or re-arm or (term and data bit))`` over random values. Synthesis kept each of them
+as a net of its own, so none is built from spares:
+
+.. list-table:: Existing nets of the change
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Role
+     - Net
+     - Loads before, and what the change adds
+   * - read address is ID / is not ID
+     - ``_05195_``, ``_05194_``
+     - 6 and 2, one each for ``read_id``
+   * - read address is STATUS
+     - ``_05136_``
+     - 5, one for ``read_status``
+   * - read value bit 0 / bit 5
+     - ``_05185_``, ``_05269_``
+     - the two read entries' load pins move to ``read_id`` and ``read_status``, which they then drive
+   * - clear write term of COUNTER_CLEAR
+     - ``_06146_``
+     - 6, one for ``clear_term``
+   * - write data bit 6, CARRIER_LOCKED
+     - ``u_csr.write_data[6]``, ``u_carrier_lock.locked``
+     - 6 and 4, one each
+
+Each new cell takes a spare of its master nearest to the pins it joins. The new cells are first put at
+the centres of their pins, the working cells' pins fixed and the new cells' moved in turn until they
+settle. The flops then take spares first, since a cluster holds fewest of them, and then the gates with
+the most working pins, each the free spare of its master nearest to its centre. The five flops count
+against the six flops of the focus clusters of ``csr`` and ``carrier_lock``, three each. The rule takes
+one from ``csr``'s cluster and none from ``carrier_lock``'s, which stands 240 um east of
+``u_carrier_lock.locked`` among the unit's window registers, and takes the rest from the focus clusters
+of the reset synchronizers beside ``csr``'s read multiplexer and from a grid cluster beside the locked
+flop. The tables below give each pick and its distance from the centre of the pins it joins.
+
+The two ``clk_cfg`` flops join free ``clk_cfg`` leaves, as ``csr``'s clear requests do. ``clear_ack``
+joins a free ``clk_core`` leaf, as the counters' acknowledges do. ``locked_last`` and ``lock_lost`` are the
+exception to the rule above. They exchange data with ``u_carrier_lock.locked``, which sits behind the lock
+window's gate, but that gate opens only on the unit's own clears and measured symbols. LOCK_LOST must load
+a clear from ``clk_cfg`` while the gate is closed, and the last value must follow CARRIER_LOCKED every
+cycle, or a fall would read as a fall until the next measured symbol and win over every clear in between.
+Both join the free ``clk_core`` branch near the carrier lock unit. No leaf buffer can be added, so the
+rule's fallback, should no leaf have room within reach, is a leaf farther away with its skew stated, and
+next a used spare ``sg13g2_buf_8`` as a leaf on a parent with room. The nearest free ``clk_core`` leaf with
+room lies 126.8 um from ``locked_last``, since most flops around the locked flop are gated.
+
+.. include:: metal_plan.inc
+
+Every new flop is read or written across the ``clk_cfg`` and ``clk_core`` boundary, or holds a value that
+such a flop takes, so all five take the crossing copies of their domains' resets. That gives LOCK_LOST
+CARRIER_LOCKED's reset, with the same exception for a stopped ``clk_core``, and clears the last value with
+CARRIER_LOCKED, so a reset reads as no fall. A new flop takes the scan data net of the flop that followed
+its predecessor, with any buffers on it, and drives that flop's scan data pin.
+
+The first routed run missed hold by 10 ps at the fast corner on one new path, from ``clear_request`` to
+``clear_ack``, whose ``clk_cfg`` leaf runs 0.24 ns ahead of the acknowledge's ``clk_core`` leaf there
+(run record Release 2.1 sign-off). That path now takes a spare inverter pair (``hold_first`` and
+``hold_second``), picked by the same rule, and the later gates took their spares with the pair in the
+plan. The change then joins or cuts 61 nets, among them the tie nets of the 15 used spares. The frozen
+check's goals come from this list before the run (``make metal-frozen`` writes
+``signoff/demod_metal_frozen.toml``): no cell added, removed, moved or resized, and at most 172 nets
+rerouted, the 61 nets with the 50 routed nets whose Metal1 or Metal2 wiring crosses a used spare, which
+the router may move to reach its pins, and as many neighbours along the new wires as the change has nets.

@@ -109,3 +109,28 @@ metal-paths: $(METAL_BUILD)/9_final.def
 	    || { tail -20 $(METAL_BUILD)/new_paths_$$mode.log; exit 1; }; \
 	  grep '^metal new paths:' $(METAL_BUILD)/new_paths_$$mode.log; \
 	done
+
+# Spare list of release 2.1: release 2.0's without the spares that the change
+# uses, which are now working cells
+.PHONY: metal-spare-measure
+$(METAL_BUILD)/spare_list.tsv: $(METAL_BASE)/spare_list.tsv $(METAL_BUILD)/plan.tsv
+	@echo "# Spare cells and their ties left after release 2.1's change, from release 2.0's list" > $@
+	@awk -F'\t' 'FNR == NR { if ($$1 == "added") used[$$2] = 1; next } !/^#/ && !($$2 in used)' \
+	  $(METAL_BUILD)/used_spares.tsv $< >> $@
+	@echo "metal spares: $$(grep -c '^spare' $<) spares before, $$(grep -c '^spare' $@) left"
+
+# Reach of the spares left, reported and held to no distance, since the
+# distance rule belongs to the spares as placed in the base layers
+metal-spare-measure: $(METAL_BUILD)/9_final.def $(METAL_BUILD)/spare_list.tsv spare/measure.py
+	$(PYTHON) spare/measure.py --def $(METAL_BUILD)/9_final.def --lef $(LAYOUT_LEFS) \
+	  --spares $(METAL_BUILD)/spare_list.tsv --plan $(METAL_BASE)/plan.json --report
+
+# Tables of the plan for the specification
+.PHONY: metal-plan-table
+metal-plan-table: $(METAL_BUILD)/plan.tsv
+	$(PYTHON) metal/plan.py --netlist $(METAL_BASE)/9_final.v --def $(METAL_BASE)/9_final.def \
+	  --spares $(METAL_BASE)/spare_list.tsv --liberty $(METAL_LIBERTY) --out $(METAL_BUILD)/plan_table.tsv \
+	  --nets $(METAL_BUILD)/plan_table_nets.txt --used $(METAL_BUILD)/plan_table_used.tsv --table doc/metal_plan.inc \
+	  > $(METAL_BUILD)/plan_table.log 2>&1 || { tail -20 $(METAL_BUILD)/plan_table.log; exit 1; }
+	@cmp -s $(METAL_BUILD)/plan_table.tsv $< || { echo "metal plan table: the plan differs from $<"; exit 1; }
+	@echo "metal plan table: wrote doc/metal_plan.inc"

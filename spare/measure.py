@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spares", required=True, help="spare list of the ECO")
     parser.add_argument("--plan", required=True, help="plan of the ECO (json)")
+    parser.add_argument("--report", action="store_true",
+                        help="report the reach left after a fix, held to no distance")
     arguments = parser.parse_args()
 
     plan = json.load(open(arguments.plan))
@@ -111,8 +113,12 @@ def main():
     print(f"spare measure: {len(positions)} other standard cells, the farthest {farthest:.1f} um from a cluster "
           f"centre, {float(numpy.percentile(nearest, 99)):.1f} um at the 99th percentile; planned at most {distance} um")
     for master, length in kinds.items():
-        held = "held to the distance" if master not in FLOP_KINDS else "reported"
+        held = "held to the distance" if master not in FLOP_KINDS and not arguments.report else "reported"
         print(f"spare measure: farthest standard cell from a {master}: {length:.1f} um ({held})")
+    if arguments.report:
+        print(f"spare measure: reach left reported, the farthest {kinds[worst_kind]:.1f} um from a {worst_kind}; "
+              f"the base layers' spares kept every cell within {distance} um")
+        return
     if kinds[worst_kind] > distance:
         print(f"spare measure: FAIL a standard cell lies {kinds[worst_kind]:.1f} um from its nearest {worst_kind}, "
               f"over {distance} um")
