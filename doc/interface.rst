@@ -465,7 +465,7 @@ of STATUS, holds that fall:
   and carried out on the first ``clk_core`` edge when the clock runs again. A clear written while an
   earlier clear of LOCK_LOST is still in its handshake is carried out after that handshake closes.
 * ``rst_core_n`` sets LOCK_LOST to 0 where it sets CARRIER_LOCKED to 0, with the same exception for a
-  ``clk_core`` stopped through the whole reset (`Minimum reset length`_). ``rst_cfg_n`` alone leaves it
+  ``clk_core`` stopped through the whole reset (see the section on the minimum reset length). ``rst_cfg_n`` alone leaves it
   as it is, and withdraws a clear still in its handshake, which may or may not have taken effect.
 
 To use it, you write 1 to COUNTER_CLEAR[6] when CARRIER_LOCKED has risen, wait your cycle of the

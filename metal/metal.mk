@@ -13,8 +13,12 @@ METAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 METAL_ENV = METAL_OUT=$(METAL_BUILD) METAL_BASE=$(METAL_BASE) METAL_THREADS=$(METAL_THREADS) FLOW_OUT=$(METAL_BUILD)
 METAL_FLOW_FILES = flow/libraries.tcl flow/corners.tcl flow/settings.tcl flow/supplies.tcl flow/wire_rc.tcl
 
+# The checks below run the release's rules on this build folder, whose file
+# rules are then left out so that the two never meet.
+ifndef METAL_AS_RELEASE
+
 .PHONY: metal metal-source metal-synth metal-plan metal-route metal-final metal-unchanged
-metal: $(METAL_BUILD)/final.gds metal-unchanged metal-paths
+metal: $(METAL_BUILD)/final.gds metal-unchanged metal-paths metal-picture
 
 # One step of the metal stage, its log kept and its summary lines shown
 define metal_step
@@ -64,7 +68,6 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/9_final.def flow/merge_gds.py
 metal-unchanged: $(METAL_BUILD)/9_final.def
 	$(PYTHON) metal/unchanged.py --before $(METAL_BASE)/9_final.def --after $(METAL_BUILD)/9_final.def
 
-ifndef METAL_AS_RELEASE
 
 # Patched source folder: release 2.0's RTL with release 1.2's model, bench and
 # cases, each with the change's patch. Made again only when a patch or a
@@ -99,7 +102,6 @@ $(METAL_BUILD)/synth/demod.v: $(METAL_RTL_FILES) $(METAL_DESIGN) constraints/dem
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log | sed 's/^/metal synth: /'
 
-endif
 
 # Slack through every net that the change joins, in both modes and corners
 .PHONY: metal-paths
@@ -134,3 +136,37 @@ metal-plan-table: $(METAL_BUILD)/plan.tsv
 	  > $(METAL_BUILD)/plan_table.log 2>&1 || { tail -20 $(METAL_BUILD)/plan_table.log; exit 1; }
 	@cmp -s $(METAL_BUILD)/plan_table.tsv $< || { echo "metal plan table: the plan differs from $<"; exit 1; }
 	@echo "metal plan table: wrote doc/metal_plan.inc"
+
+# The project's own checks on release 2.1's routed layout, with the spares
+# that are left; the used spares are judged as working cells
+METAL_AS_BUILT = -o $(METAL_BUILD)/9_final.def -o $(METAL_BUILD)/synth/demod.v
+METAL_CHECK_TARGETS ?= check-clocks check-resets check-reset-trees check-utilization check-floorplan check-gate-resets \
+  scan-sim xcheck-netlist
+.PHONY: metal-checks
+$(METAL_BUILD)/1_floorplan.def: $(LP_BUILD)/flow/1_floorplan.def
+	cp $< $@
+
+metal-checks: $(METAL_BUILD)/1_floorplan.def $(METAL_BUILD)/spare_list.tsv
+	@status=0; \
+	for check in $(METAL_CHECK_TARGETS); do \
+	  echo "metal checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check $(METAL_AS_BUILT) ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 \
+	    METAL_AS_RELEASE=1 BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/synth/demod.v \
+	    PLACED_DEF=$(METAL_BUILD)/9_final.def SCAN_NETLIST=$(METAL_BUILD)/9_final.v \
+	    GATE_NETLIST=$(METAL_BUILD)/9_final.v DFT_BUILD=$(METAL_BUILD)/dft \
+	    CHECK_SPARE_LIST=$(METAL_BUILD)/spare_list.tsv CHECK_SPARE_DEF=$(METAL_BUILD)/9_final.def \
+	    || { echo "metal checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Picture of the fix: the region of the used spares in release 2.0 and in
+# release 2.1, with the spares used and the new wiring marked
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/pictures/fix.png
+$(METAL_BUILD)/pictures/fix.png: $(METAL_BUILD)/9_final.def metal/picture.py eco/picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) metal/picture.py --before $(METAL_BASE)/9_final.def --after $< --lef $(LAYOUT_LEFS) \
+	  --used $(METAL_BUILD)/used_spares.tsv --spares $(METAL_BASE)/spare_list.tsv \
+	  --nets $(METAL_BUILD)/touched_nets.txt --out $@
+
+endif

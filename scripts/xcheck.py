@@ -31,10 +31,10 @@ RESETS = ["core", "cfg", "adc", "fec"]
 def minimum_lengths(spec):
     """Reads the minimum assertion of each reset from the interface specification."""
     text = Path(spec).read_text()
-    start = text.find("Minimum reset length")
-    if start < 0:
+    heading = re.search(r"^Minimum reset length\n[~=^-]+\n", text, re.M)
+    if not heading:
         raise RunError(f"{spec} has no section 'Minimum reset length'")
-    section = text[start:]
+    section = text[heading.start():]
     lengths = {}
     for reset in RESETS:
         match = re.search(rf"\* - ``rst_{reset}_n``\s*\n\s*- ([^\n]+)", section)
