@@ -286,10 +286,12 @@ SIGNOFF_OUT ?= build/signoff/demod
 # and the target fails if any of them did.
 # Release 1.1's layout is signed off first, then the ECO of release 1.2 is
 # built on it and signed off under its own configuration, then release 1.3's
-# spares, and last release 2.0, laid out again from the gated RTL.
+# spares, then release 2.0, laid out again from the gated RTL, and last
+# release 2.1, made in release 2.0's metal layers.
 SIGNOFF_ECO_OUT ?= build/signoff/demod_eco
 SIGNOFF_SPARE_OUT ?= build/signoff/demod_spare
 SIGNOFF_LP_OUT ?= build/signoff/demod_lp
+SIGNOFF_METAL_OUT ?= build/signoff/demod_metal
 signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	@status=0; \
 	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
@@ -316,6 +318,13 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	$(MAKE) --no-print-directory lp || { echo "signoff: lp failed"; exit 1; }; \
 	signoff run signoff/demod_lp.toml --out $(SIGNOFF_LP_OUT) || status=1; \
 	for check in lp-checks test-power-tables test-power-tables-lp; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	echo "signoff: make metal"; \
+	$(MAKE) --no-print-directory metal || { echo "signoff: metal failed"; exit 1; }; \
+	signoff run signoff/demod_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
+	for check in metal-checks metal-gds-compare metal-spare-measure; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

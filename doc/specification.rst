@@ -2586,46 +2586,54 @@ out of the chain coverage.
      - Flops, release 1.1
      - Flops, release 1.2
      - Flops, release 2.0
+     - Flops, release 2.1
    * - 0, 1
      - ``clk_core``
      - 882 each
      - 882 each
+     - 898, 899
      - 898, 899
    * - 2
      - ``clk_core``
      - 882
      - 906
      - 898
+     - 901
    * - 3
      - ``clk_core``
      - 882
      - 940
+     - 899
      - 899
    * - 4
      - ``clk_core``
      - 883
      - 883
      - 899
+     - 899
    * - 5
      - ``clk_cfg``
      - 341
      - 356
      - 356
+     - 358
    * - 6
      - ``clk_adc``
      - 423
      - 423
+     - 424
      - 424
    * - 7
      - ``clk_fec``
      - 397
      - 397
      - 399
+     - 399
 
 Five ``clk_core`` chains bring the longest chain to 883 flops, so one load takes 883 x 40 ns = 35.3 us at
 the 25 MHz shift clock. The ECO of release 1.2 puts each of its 97 new flops after the nearest chain flop
 of its clock, so the 82 flops of ``carrier_lock`` join chains 2 and 3, which pass beside it, and the 15 of
-LOCK_CONFIG join chain 5. The longest chain then holds 940 flops, and one load takes 37.6 us. Release 2.0 is stitched again by the release flow from its own placement. Its 5,672 scan flops (three more, one for each Gray counter's load delay) give five ``clk_core`` chains of 898 or 899 flops, and one load takes 36.0 us. In ``shift`` every clock port carries that clock, so the paths between the
+LOCK_CONFIG join chain 5. The longest chain then holds 940 flops, and one load takes 37.6 us. Release 2.0 is stitched again by the release flow from its own placement. Its 5,672 scan flops (three more, one for each Gray counter's load delay) give five ``clk_core`` chains of 898 or 899 flops, and one load takes 36.0 us. Release 2.1's five new flops join the chains by the rule of section Metal-only changes: the three in ``clk_core`` all join chain 2, which passes beside them, and the two in ``clk_cfg`` chain 5, so the longest chain holds 901 flops and one load takes 36.04 us. In ``shift`` every clock port carries that clock, so the paths between the
 domains' trees, including those into the synchronizer first stages that ``func`` releases, are timed for
 hold. They are repaired in a stage of their own that reads the shift constraints alone, with a margin of
 0.15 ns, after the clock trees are built. Routing moves the ``clk_cfg`` tree later than the placement
@@ -3113,9 +3121,12 @@ of that RTL gives 5 registers more than release 2.0's. The metal stage (``make m
    * - ``clear_term`` (a21oi)
      - not (clear written with bit 6, or re-armed)
      - clear write term, ``u_csr.write_data[6]``, ``clear_again``
-   * - ``clear_next``, ``again_next`` (a21oi)
-     - next request and re-arm, as the synthesized bits 0 to 5
-     - ``clear_term``, both flops' inverted outputs
+   * - ``clear_next`` (a21oi)
+     - next request, as the synthesized bits 0 to 5
+     - ``clear_term``, ``clear_request`` inverted, ``clear_ack``
+   * - ``again_next`` (a21oi)
+     - next re-arm, as the synthesized bits 0 to 5
+     - ``clear_term``, ``clear_request`` and ``clear_ack`` inverted
    * - ``lock_clear`` (nor2)
      - request and not acknowledged: the clear's one ``clk_core`` cycle
      - ``clear_request`` inverted, ``clear_ack``

@@ -95,8 +95,11 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
      .lock_metric       (lock_metric),
      .last_header       (last_header),
      .frames_decoded    (frames_decoded),
-@@ -489,7 +491,7 @@
+@@ -487,9 +489,10 @@
+   logic [2:0] core_clear;
+   logic [2:0] core_clear_ack;
    logic [2:0] async_clear_ack;
++  logic       lock_lost_clear_ack;
  
    assign core_clear = clear_request[2:0] & ~core_clear_ack;
 -  assign clear_ack = {async_clear_ack, core_clear_ack};
@@ -104,7 +107,7 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
  
    always_ff @(posedge clk_core or negedge core_crossing_rst_n) begin
      if (!core_crossing_rst_n) begin
-@@ -499,6 +501,30 @@
+@@ -499,6 +502,29 @@
      end
    end
  
@@ -113,7 +116,6 @@ diff -ru a/rtl/demod.sv b/rtl/demod.sv
 +  // its flops run on the free clk_core, since a clear from clk_cfg can come
 +  // while the lock window's gate is closed.
 +  logic carrier_locked_last;
-+  logic lock_lost_clear_ack;
 +  logic lock_lost_clear;
 +  logic lock_fall;
 +

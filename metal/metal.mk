@@ -18,7 +18,8 @@ METAL_FLOW_FILES = flow/libraries.tcl flow/corners.tcl flow/settings.tcl flow/su
 ifndef METAL_AS_RELEASE
 
 .PHONY: metal metal-source metal-synth metal-plan metal-route metal-final metal-unchanged
-metal: $(METAL_BUILD)/final.gds metal-unchanged metal-paths metal-picture
+metal: $(METAL_BUILD)/synth/demod.v $(METAL_BUILD)/final.gds metal-unchanged metal-paths metal-picture \
+  metal-check-frozen
 
 # One step of the metal stage, its log kept and its summary lines shown
 define metal_step
@@ -46,6 +47,16 @@ metal-frozen: $(METAL_BUILD)/plan.tsv spare/crossing.py metal/frozen.py
 	$(PYTHON) spare/crossing.py --def $(METAL_BASE)/9_final.def --lef $(LAYOUT_LEFS) \
 	  --cells $(METAL_BUILD)/used_spares.tsv --out $(METAL_BUILD)/crossing_nets.txt
 	$(PYTHON) metal/frozen.py --build $(METAL_BUILD) --out signoff/demod_metal_frozen.toml
+
+.PHONY: metal-check-frozen
+metal-check-frozen: $(METAL_BUILD)/plan.tsv spare/crossing.py metal/frozen.py
+	$(PYTHON) spare/crossing.py --def $(METAL_BASE)/9_final.def --lef $(LAYOUT_LEFS) \
+	  --cells $(METAL_BUILD)/used_spares.tsv --out $(METAL_BUILD)/crossing_nets.txt
+	$(PYTHON) metal/frozen.py --build $(METAL_BUILD) --out $(METAL_BUILD)/demod_metal_frozen.toml
+	@cmp -s $(METAL_BUILD)/demod_metal_frozen.toml signoff/demod_metal_frozen.toml \
+	  || { diff signoff/demod_metal_frozen.toml $(METAL_BUILD)/demod_metal_frozen.toml | head -20; \
+	       echo "metal frozen: signoff/demod_metal_frozen.toml differs from this build's plan (make metal-frozen)"; exit 1; }
+	@echo "metal frozen: signoff/demod_metal_frozen.toml matches this build's plan"
 
 # Connections and global routes, detailed routes, final views
 $(METAL_BUILD)/metal_1_patch.odb: $(METAL_BUILD)/plan.tsv $(METAL_BASE)/9_final.odb metal/patch.tcl $(METAL_FLOW_FILES)
@@ -170,3 +181,22 @@ $(METAL_BUILD)/pictures/fix.png: $(METAL_BUILD)/9_final.def metal/picture.py eco
 	  --nets $(METAL_BUILD)/touched_nets.txt --out $@
 
 endif
+
+# Hand-off views of release 2.1, checked and timed against its sign-off
+
+METAL_VIEWS ?= build/views_metal
+.PHONY: views-metal
+views-metal:
+	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(METAL_BUILD) ECO_AS_RELEASE=1 \
+	  SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 METAL_AS_RELEASE=1 -o $(METAL_BUILD)/9_final.def -o $(METAL_BUILD)/final.gds \
+	  VIEWS=$(METAL_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_METAL_OUT)
+
+# Mutant draw in the modules that the change's RTL patch touches, run by hand
+# Every other module is kept free of mutants in a copy of the configuration.
+METAL_MUTANTS = $(METAL_BUILD)/mutants_changed
+METAL_MUTANT_JOBS ?= 4
+.PHONY: metal-mutants-changed
+metal-mutants-changed: metal-source
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_metal.toml --design $(METAL_DESIGN) --source $(METAL_SOURCE) \
+	  --out $(METAL_MUTANTS)/demod_metal_changed.toml eco/lock_lost_rtl.patch
+	signoff run $(METAL_MUTANTS)/demod_metal_changed.toml --only mutants -j $(METAL_MUTANT_JOBS) --out $(METAL_MUTANTS)/signoff

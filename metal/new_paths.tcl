@@ -33,12 +33,14 @@ foreach name $names {
   }
   set row [list $name]
   foreach {delay corner} {max slow max fast min slow min fast} {
-    set paths [find_timing_paths -through $net -path_delay $delay -corner $corner]
+    # Each path group gives its own worst path, so take the least of them
+    set paths [find_timing_paths -through $net -path_delay $delay -corner $corner -sort_by_slack \
+      -group_path_count 100]
     if {[llength $paths] == 0} {
       lappend row none
       continue
     }
-    set slack [get_property [lindex $paths 0] slack]
+    set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
     lappend row [format %.3f $slack]
     if {$delay eq "max"} {
       set worst_setup [expr {min($worst_setup, $slack)}]
