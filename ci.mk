@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -78,11 +78,13 @@ ci-spare:
 	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
 	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare
 
-# Release 2.0: the gated RTL's testbench, its flow through detailed placement
-# with the floorplan check, the gate reset check of its synthesized netlist,
-# early sign-off and equivalence of the placed netlist. Routing, spares and
-# the frozen check of its pins are left to make signoff, to keep CI short.
-CI_LP_CHECKS ?= lock,design,bench
+# Release 2.0: the gated RTL's lock and design checks, its flow through
+# detailed placement with the floorplan check, the gate reset check of its
+# synthesized netlist, early sign-off and equivalence of the placed netlist.
+# Routing, spares and the frozen check of its pins are left to make signoff,
+# to keep CI short. Its testbench runs there too: release 2.1's bench in
+# ci-metal runs the same twelve runs on its RTL with one patch more.
+CI_LP_CHECKS ?= lock,design
 ci-lp:
 	$(MAKE) --no-print-directory lp-source
 	signoff run signoff/demod_lp.toml --only $(CI_LP_CHECKS) --out $(CI_OUT)/signoff_lp
@@ -90,3 +92,15 @@ ci-lp:
 	$(MAKE) --no-print-directory lp-gate-resets
 	$(MAKE) --no-print-directory lp-early EARLY_OUT=$(CI_OUT)/early_lp
 	$(MAKE) --no-print-directory lp-equivalence
+
+# Release 2.1: lock, design and testbench of its patched copy, and the GDS
+# comparison on its own bad inputs. The metal stage, its frozen check and the
+# comparison of the real layouts need release 2.0's routed block, so they are
+# left to make signoff.
+CI_METAL_CHECKS ?= lock,design,bench
+METAL_MODEL_TESTS = tests/model/test_lock_lost.py tests/model/test_carrier_lock.py tests/model/test_cases.py
+ci-metal:
+	$(MAKE) --no-print-directory metal-source
+	@for test in $(METAL_MODEL_TESTS); do echo "metal model: $$test"; (cd $(METAL_SOURCE) && $(PYTHON) $$test) || exit 1; done
+	signoff run signoff/demod_metal.toml --only $(CI_METAL_CHECKS) --out $(CI_OUT)/signoff_metal
+	$(MAKE) --no-print-directory test-metal-gds-compare

@@ -85,14 +85,14 @@ metal-unchanged: $(METAL_BUILD)/9_final.def
 # copied file changes.
 $(STAMPS)/metal_source.sha: FORCE
 	$(call content_stamp,$(METAL_PATCHES) $(wildcard $(LP_SOURCE)/rtl/*.sv) \
-	  $(shell find $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests/cases -type f 2>/dev/null | sort))
+	  $(shell find $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests/cases $(ECO_SOURCE)/tests/model -type f 2>/dev/null | sort))
 
 metal-source: $(METAL_SOURCE)/applied
 $(METAL_SOURCE)/applied: $(STAMPS)/metal_source.sha $(LP_SOURCE)/applied $(ECO_SOURCE)/applied
 	rm -rf $(METAL_SOURCE)
 	@mkdir -p $(METAL_SOURCE)/tests
 	cp -r $(LP_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(METAL_SOURCE)/
-	cp -r $(ECO_SOURCE)/tests/cases $(METAL_SOURCE)/tests/
+	cp -r $(ECO_SOURCE)/tests/cases $(ECO_SOURCE)/tests/model $(METAL_SOURCE)/tests/
 	@for patch in $(METAL_PATCHES); do \
 	  echo "metal source: $$patch"; \
 	  patch -p1 -s --forward -d $(METAL_SOURCE) < $$patch || exit 1; \
@@ -200,3 +200,13 @@ metal-mutants-changed: metal-source
 	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_metal.toml --design $(METAL_DESIGN) --source $(METAL_SOURCE) \
 	  --out $(METAL_MUTANTS)/demod_metal_changed.toml eco/lock_lost_rtl.patch
 	signoff run $(METAL_MUTANTS)/demod_metal_changed.toml --only mutants -j $(METAL_MUTANT_JOBS) --out $(METAL_MUTANTS)/signoff
+
+# Equivalence of release 2.1's routed netlist with its RTL
+.PHONY: metal-equivalence
+metal-equivalence: $(METAL_BUILD)/synth/demod.v
+	$(PYTHON) tools/equivalence_job.py --top demod --netlist $(METAL_BUILD)/9_final.v \
+	  --stages $(METAL_BUILD)/synth/stages --work $(METAL_BUILD)/equivalence --reference "$(SYNTH_REFERENCE)" \
+	  --checker "$(EQUIVALENCE)" $(METAL_RTL_FILES)
+
+# GDS comparison with release 2.0 and the kit's extra DRC rules
+include metal/gds.mk
