@@ -10,7 +10,13 @@ its layout was released, which added cases P1 to P10. The power plan of release 
 requirements, the specification, the flow, the RTL and the run records, which gave cases G1 to G5, and
 the plan with its power tables was then reviewed from the requirements, the specification and the tables,
 working a gated bank through clock stops, scan, aborts, settings writes, resets and the budget, which
-added cases W1 to W3.
+added cases W1 to W3. Release 2.1, a loss-of-lock flag and a new ID made in release 2.0's metal layers,
+was read before its layout from the requirements, the interface, the specification, the RTL, spare and
+ECO scripts, CI and the run records, which gave cases M1 to M5, and the change was then reviewed from the
+requirements, the interface and specification, release 2.0's netlist, the spare list and the change's
+plan, working a fall in each cycle of a clear's handshake, a clear written with ``clk_core`` stopped,
+QUIESCE with the flag set, the gated clock of the lock window and scan shift and capture of the new flops,
+which added cases T1 to T6.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -394,3 +400,85 @@ The last column names the testbench run (see the test plan) or the check that sh
      - Held savings are estimated from the counted cycles in which a register's input differs from its
        output while its valid is low, times the measured energy per change.
      - ``make power-tables``
+   * - M1
+     - A clear taken from the ``clk_cfg`` write decode lasts two ``clk_core`` edges: a window end that drops
+       CARRIER_LOCKED during a COUNTER_CLEAR[6] write sets the flag on the first edge and the clear wipes it
+       on the second, and a clear written while ``clk_core`` is stopped is lost (rows R8 and R10).
+     - high
+     - The clear is a seventh clear request held in ``csr`` until ``clk_core`` acknowledges it, as for the
+       core counters. The flag loads a fall with priority over the clear, and a clear written with
+       ``clk_core`` stopped acts when it runs.
+     - ``reset_sweep`` (14 trials, a fall one ``clk_core`` cycle later each time against a clear);
+       ``resets`` (clear with ``clk_core`` stopped, withdrawn by ``rst_cfg_n``); the STATUS checker of
+       every run
+   * - M2
+     - Release 2.0 keeps every cell within 119.9 um of a spare gate of each kind against 120 um, and a
+       cluster holds one gate of most kinds, so using spares leaves cells out of reach, and release 2.0's
+       spare measure fails on release 2.1.
+     - medium
+     - The distance is the rule of the spares as placed in the base layers, which release 2.1 keeps.
+       Release 2.1 reports the reach left for each kind and is not held to 120 um.
+     - ``make metal-spare-measure`` (report mode); sign-off frozen check, ``base_layers``
+   * - M3
+     - A fall taken as the locked flop's output and not its D input hangs the detour on the D input that
+       ends the lock unit's deepest path.
+     - medium
+     - The fall comes from flop outputs, CARRIER_LOCKED and its value one cycle before, and the inverted
+       CARRIER_LOCKED from the locked flop's unused Q_N.
+     - ``make metal-paths``; sign-off setup at the slow corner
+   * - M4
+     - The flow's antenna repair inserts diodes and legalizes, and its repair and fill steps add or move
+       cells, which breaks ``cells_added`` 0 and ``base_layers``. The spare mix holds no diode.
+     - medium
+     - The metal stage runs no repair, placement, fill or legalization command, checks antennas after
+       detailed routing, and stops if an instance was added, removed, moved or resized.
+     - ``make metal-unchanged``; the stage's antenna check; sign-off frozen and antenna checks
+   * - M5
+     - The README said that CI routes release 2.0 with its spares and checks its frozen pins, which CI
+       leaves to ``make signoff``, and the metal stage needs release 2.0's routed DEF, which CI does not
+       build.
+     - medium
+     - The README's CI paragraph is corrected. CI adds release 2.1's lock, design and bench checks on its
+       patched copy, its model tests and the GDS comparison's failing-input test, and leaves release
+       2.0's bench to ``make signoff``. The metal stage, its frozen check and the GDS comparison run in
+       ``make signoff``.
+     - CI from a clean clone
+   * - T1
+     - Release 2.1's bench and model patches were not yet in the project, so its patched copy could not be
+       built from a checkout, and the copy's bench still expected the old ID.
+     - high
+     - Both patches are part of the release, and ``make metal-source`` applies all three.
+     - CI (``make metal-source``, lock, design and bench of ``signoff/demod_metal.toml``)
+   * - T2
+     - ``make signoff`` and CI did not build or judge release 2.1, and the README still named release 2.0's
+       thinnest hold, while the new path from ``clear_request`` to ``clear_ack`` is now the thinnest.
+     - medium
+     - ``make signoff`` builds release 2.1 and runs its sign-off, own checks, GDS comparison and spare
+       reach. The README gives the new path's hold.
+     - ``make signoff``; CI
+   * - T3
+     - The RTL patch used ``lock_lost_clear_ack`` before its declaration, which a strict elaboration
+       refuses, though synthesis and the simulator accept it.
+     - low
+     - The declaration stands with the other acknowledges, ahead of its use.
+     - a strict elaboration of release 2.1's RTL, run by hand (no error but the kit's cells and SRAMs,
+       which it does not read)
+   * - T4
+     - The new-path report took the first path group's slack for each net, not the least, and the layout
+       tool's hold on the request path reads 0.100 ns where the sign-off reads 0.052 ns.
+     - low
+     - The report takes the least slack over every path group. A hold fix is judged by the sign-off's
+       figure.
+     - ``make metal-paths``; sign-off hold at the fast corner
+   * - T5
+     - The scan chain table and the load time stopped at release 2.0, while chain 2 grows to 901 flops.
+     - low
+     - The specification gives release 2.1's chain lengths and its load time of 36.04 us.
+     - ``make metal-checks`` (scan shift through every chain)
+   * - T6
+     - The logic table gave ``clear_next`` the inverted output of ``clear_ack``, and the section cited a run
+       record that was not yet written.
+     - low
+     - The table gives each gate its own inputs, and the run record Release 2.1 sign-off stands in
+       ``runs/``.
+     - sign-off equivalence of the metal netlist with release 2.1's RTL
