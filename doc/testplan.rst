@@ -477,6 +477,181 @@ Lock cases
 The frames of ``lock_clears`` with the reserved MODCOD and the lost header leave nothing, so their
 ``cont_line`` in ``frames.txt`` is -1 and the bench expects no output and no header decode from them.
 
+Release 2.1 loss-of-lock checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds LOCK_LOST in STATUS[5], its clear in COUNTER_CLEAR[6] and the ID 0x564D_4433
+(interface specification, sections Loss of lock, Simultaneous requests and Resets). Its testbench is the
+release 1.2 testbench with one more file, ``tb/tb_lock_lost.svh``. It keeps the twelve runs and their
+names, and the new checks are phases added to the runs whose setup fits. Every read of ID expects
+0x564D_4433. No other compare of the earlier testbench covers STATUS[5], so no other expectation
+changed. The stop and restart run is left as it was, and the workload run reads STATUS once more only
+after it has printed its figure, so ``cycles_per_symbol`` and ``stop_restart_cycles`` keep their values.
+
+Flag checker
+^^^^^^^^^^^^
+
+Every STATUS read of every run passes through a checker that applies these rules:
+
+* Once a read shows LOCK_LOST at 1, every later read shows 1 until the testbench writes COUNTER_CLEAR[6]
+  or asserts ``rst_core_n``.
+* A read that first shows CARRIER_LOCKED at 0 after a read with 1 may still show LOCK_LOST at 0, since
+  the flag rises one ``clk_core`` cycle after the fall. The next read must show 1.
+* The first read after a clear written with CARRIER_LOCKED at 0 shows LOCK_LOST at 0.
+
+Reads whose address is taken within 8 ``clk_core`` cycles after ``rst_core_n`` falls are skipped,
+because the reset copy of STATUS acts on the second or third edge. A clear written while ``clk_core`` is
+stopped waits for the clock, so the reads until it runs are skipped too, and ``rst_cfg_n`` drops the
+expectation of a clear that it withdraws. ``rst_core_n`` clears CARRIER_LOCKED without a fall, so the
+checker forgets the last value it read.
+
+In the runs that follow the model's lock lists (``workload``, the three ``modcod`` runs and ``normal``),
+the polling process writes COUNTER_CLEAR[6] after every read that shows the flag set. Each fall is then
+seen alone, and at the end of each case the number of times the flag was seen set must equal the falls
+of CARRIER_LOCKED in the list. On ``normal_frames`` the two falls come from two windows above
+THRESHOLD after a LOCK_CONFIG write, on ``lock_clears`` from the reserved MODCOD and from the missing
+header. The other cases have no fall, and the flag must stay 0 through them.
+
+Clear race
+^^^^^^^^^^
+
+The ``reset_sweep`` run ends with a fall of CARRIER_LOCKED in each ``clk_core`` cycle around a clear of
+LOCK_LOST. Each of 14 trials locks on frame 1 of ``stop_restart`` with 64-symbol windows (LOCK_CONFIG
+0x0400), lets the core go idle, clears the flag, and then writes COUNTER_CLEAR[6] together with a STATUS
+read taken in the same cycle. ``rst_adc_n`` is asserted 3 to 16 ``clk_core`` cycles after a fixed
+``clk_cfg`` edge, one cycle later in each trial, and the write is presented 6 ``clk_cfg`` cycles after
+that edge. An input restart is used rather than QUIESCE, because QUIESCE and the clear both come from
+``clk_cfg`` and their offsets would cover only every second ``clk_core`` cycle.
+
+The read taken with the clear returns both bits from before it (interface specification, section
+Simultaneous requests), so the last trial whose read shows CARRIER_LOCKED at 0 places the fall at that
+read. The run then requires the following:
+
+* In every earlier trial the read shows LOCK_LOST at 1, because the flag rises one cycle after the fall,
+  and the clear leaves 0.
+* In every later trial the fall comes in the clear's cycle or after it, and the flag reads 1 after the
+  race. A STATUS read taken in the cycle after a clear shows the cleared flag, which the run checks at
+  the end, so the clear acts no later than one cycle after that read.
+* No read shows LOCK_LOST at 1 before the indicator has fallen, CARRIER_LOCKED reads 0 after every race,
+  and the trials span at least two cycles before the fall at the read and four after it.
+
+The trial whose fall the read just catches may end either way. Release 2.1's RTL shows the fall at the
+read up to shift 8 and keeps the flag from shift 9 on.
+
+Runs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - Plusargs
+     - LOCK_LOST and ID checks added
+     - ``clk_core`` cycles
+   * - ``+test=workload``
+     - ID 0x564D_4433. The flag stays 0 while CARRIER_LOCKED rises once.
+     - 59,141
+   * - ``+test=modcod`` (three runs)
+     - The flag stays 0 on ``modcod_mix`` and on the unlocked case of each run.
+     - 207,013, 142,549, 168,651
+   * - ``+test=normal``
+     - The flag is seen set twice on ``normal_frames`` (two windows above THRESHOLD) and twice on
+       ``lock_clears`` (reserved MODCOD, missing header), and cleared after each.
+     - 159,417
+   * - ``+test=stop_restart``
+     - The flag checker only
+     - 45,437
+   * - ``+test=resets``
+     - 0 while CARRIER_LOCKED is 1 with no fall since ``rst_core_n``. 1 after ``rst_adc_n``, and 0
+       again after ``rst_core_n``. QUIESCE with CARRIER_LOCKED at 1 sets it, and it reads 1 in four
+       reads while ``clk_core`` is stopped, also after a clear written then. That clear acts once
+       ``clk_core`` runs. Dropped input symbols set it. At the end, with CARRIER_LOCKED and the flag at
+       1, ``rst_cfg_n`` alone keeps both. A clear written with ``clk_core`` stopped and withdrawn by
+       ``rst_cfg_n`` leaves the flag at 1 once the clock runs. ``rst_cfg_n`` 0 to 5 ``clk_core``
+       cycles after a clear's write data is taken leaves the flag at 0 or 1 (it stayed 1 at 0 and 1
+       cycles), and the flag does not change in the 40 ``clk_cfg`` cycles after. A last clear gives 0.
+     - 153,052
+   * - ``+test=reset_sweep``
+     - ID 0x564D_4433 after the power-up resets. The clear race, and a STATUS read taken in the cycle
+       after a clear shows the flag at 0.
+     - 47,605
+   * - ``+test=stalls``
+     - ID 0x564D_4433 in the register map and the bus loop, and LOCK_LOST reads 0 after reset.
+     - 75,437
+   * - ``+test=overflow``
+     - The flag checker, which sees the QUIESCE with ``clk_fec`` stopped set the flag
+     - 61,626
+   * - ``+test=counters``
+     - 0 after a ``clk_adc`` stop before any lock. At the end, after ``rst_core_n`` with 64-symbol
+       windows: 0 once CARRIER_LOCKED is 1, 1 after THRESHOLD 0 makes two windows fail, still 1 after a
+       clear of the six counters (COUNTER_CLEAR 0x3F) and after the indicator rises again, 0 after
+       COUNTER_CLEAR[6], and 1 after a ``clk_adc`` stop.
+     - 277,047
+   * - ``+test=settings``
+     - None
+     - 169,095
+
+Reference model
+^^^^^^^^^^^^^^^
+
+``CarrierLock`` in ``model/carrier_lock.py`` keeps the flag as ``lost``. It is set whenever ``locked``
+falls, at a window or at a clear, and only ``clear_lost()`` or a new instance (``rst_core_n``) sets it
+back to 0. The receiver gives it as ``lock_lost``, clears it with ``clear_lock_lost()``, and records the
+flag after every window and clear in its lock events. The model has no ``rst_cfg_n``, so a clear is
+never withdrawn there. The case files are unchanged, since the testbench takes the falls from
+CARRIER_LOCKED in ``lock.txt``. ``tests/model/test_lock_lost.py`` checks the flag on hand-made
+windows, clears and resets, and against the lock events of ``lock_clears`` (11 tests). The model tests
+of release 1.2 pass unchanged, and the committed cases equal a fresh generation.
+
+Results
+^^^^^^^
+
+.. list-table:: Testbench results of release 2.1
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench
+     - 12 of 12 runs and both runs of the header testbench pass, ``cycles_per_symbol`` 2.0000,
+       ``stop_restart_cycles`` 45,437
+   * - Coverage
+     - lines 99.6% (2,498 of 2,509), branches 96.3% (1,372 of 1,424), 99.4% and 96.2% by the
+       testbench alone
+   * - Run time
+     - 13.09 ms simulated against 12.91 ms for release 2.0, 41 to 54 s in all on a shared machine
+       where release 2.0's testbench on its own RTL took 48 s
+
+With the release 2.1 testbench on release 2.0's RTL, seven runs fail and five pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - First failures
+   * - ``workload``, ``stalls``
+     - ID reads 0x564D_4432
+   * - ``reset_sweep``
+     - ID, then LOCK_LOST at 0 in the read taken with the clear in every trial that fell before it,
+       and a fall after the clear wiped in every later trial
+   * - ``resets``
+     - ID after ``rst_cfg_n``, LOCK_LOST at 0 after ``rst_adc_n``, QUIESCE, dropped symbols and
+       ``rst_cfg_n``, and the flag checker
+   * - ``normal``, ``counters``, ``overflow``
+     - The flag checker (CARRIER_LOCKED fell and LOCK_LOST stayed 0), the counts against the model, and
+       the phases of ``counters``
+   * - ``modcod`` (three runs), ``stop_restart``, ``settings``
+     - Pass, since they have no fall that a read sees or read the flag only where it is 0
+
+Four faulty copies of release 2.1's RTL each fail ``reset_sweep`` alone: a clear that wins over a fall
+in its cycle, and a clear that acts on both ``clk_core`` edges of its request (both keep the flag only
+from shift 10), a flag that rises two cycles after the fall (LOCK_LOST at 0 in the read taken with the
+clear at shift 7), and a clear one cycle late (the read taken in the cycle after the clear still shows
+1, and the fall at shift 9 is wiped).
+
+The testbench does not cover a second clear written while the first is still in its handshake, or
+``rst_core_n`` with ``clk_core`` stopped through the whole reset.
+
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1174,6 +1349,14 @@ Open items
        with that bit of y set, and no proof has been made that none can.
    * - Mutant 99 of the changed-module draw (FRAMES_DECODED bit 12)
      - Needs 4,096 headers, about 13 s of simulation, which the 40 s limit of the runs does not leave.
+   * - Release 2.1 cases not in the testbench
+     - A second clear of LOCK_LOST written while the first is still in its handshake, and ``rst_core_n``
+       with ``clk_core`` stopped through the whole reset, are not run by the testbench. Both were worked
+       through the RTL in the design review (cases M1 and T1 to T6).
+   * - Release 2.1 clear race
+     - The sweep's bound on the clear rests on two readings of the interface: a fall in the cycle that
+       ends at the clear's edge leaves the flag 1, and a STATUS read taken the cycle after the clear shows
+       it cleared. The trial whose fall the read just catches may end either way.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
