@@ -324,7 +324,7 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	echo "signoff: make metal"; \
 	$(MAKE) --no-print-directory metal || { echo "signoff: metal failed"; exit 1; }; \
 	signoff run signoff/demod_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
-	for check in metal-checks metal-gds-compare metal-spare-measure; do \
+	for check in metal-checks metal-gds-compare metal-spare-measure metal-signoff-slack; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -8,22 +8,27 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
-You receive release 2.0, the block laid out again for power. Its function, ports, pins, pin order and
-outline are release 1.3's, and its registers are clock-gated from the data flow, so it takes 35.3 mW at the
-workload against release 1.3's 50.7 mW. Its placement, clock trees, routing and spares are new, so its
-timing views differ from release 1.3's: you build them with ``make views-lp``. Release 1.3 is release
+You receive release 2.1, release 2.0's routed block with a loss-of-lock flag and a new ID made in its
+metal layers alone (see `Loss of lock`_). Every base mask and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+release 2.0's; only Metal1 to Metal5 and Via1 to Via4 change, so a chip that has taken release 2.0's base
+masks takes release 2.1 by a new metal set. Its ports, pins, pin order, outline, cells and their places are
+release 2.0's, and you build its timing views with ``make views-metal``. Release 2.0 is the block laid out
+again for power. Its function, ports, pins, pin order and outline are release 1.3's, and its registers are
+clock-gated from the data flow, so it takes 35.3 mW at the workload against release 1.3's 50.7 mW. Its
+placement, clock trees, routing and spares are new, so its timing views differ from release 1.3's: you
+build them with ``make views-lp``. Release 1.3 is release
 1.2's routed block with spare cells added to its base layers by a second ECO (see `Spare cells and
 metal-only fixes`_), and release 1.2 is release 1.1's routed block with the carrier lock indicator added by
 a functional ECO (see `Carrier lock before decoding`_). Both ECOs keep release 1.1's ports, pins, pin
 order, outline, placement and clock tree. The pins, supplies, budgets and constraints below hold for all
-four releases. You build release 1.3's hand-off views with ``make views-spare`` and release 1.2's with
+five releases. You build release 1.3's hand-off views with ``make views-spare`` and release 1.2's with
 ``make views-eco``.
 
 The measured figures in these notes come from the run recorded as Release 1.1 sign-off in the run
 records, a clean checkout of release 1.1's commit with ``make signoff`` and ``make views check-views
 check-view-timing pin-table``. The figures that the ECOs move are given here from the runs recorded as
-Release 1.2 sign-off, Release 1.3 sign-off and Release 2.0 sign-off, and those records compare every
-figure of the releases.
+Release 1.2 sign-off, Release 1.3 sign-off, Release 2.0 sign-off and Release 2.1 sign-off, and those
+records compare every figure of the releases.
 Figures from other runs name their run.
 
 .. list-table::
@@ -34,40 +39,48 @@ Figures from other runs name their run.
      - Release 1.2
      - Release 1.3
      - Release 2.0
+     - Release 2.1
    * - Setup slack, func, slow
      - +0.741 ns
      - +0.636 ns
      - +0.642 ns
+     - +0.772 ns
      - +0.772 ns
    * - Hold slack, func and shift, fast
      - +0.073 ns, +0.053 ns
      - +0.072 ns, +0.056 ns
      - +0.072 ns, +0.056 ns
      - +0.054 ns, +0.054 ns
+     - +0.052 ns, +0.052 ns
    * - ``clk_core`` insertion, slow, and skew
      - 1.481 to 1.617 ns, 0.136 ns
      - 1.502 to 1.647 ns, 0.145 ns
      - 1.501 to 1.646 ns, 0.144 ns
+     - 1.641 to 1.793 ns, 0.152 ns
      - 1.641 to 1.793 ns, 0.152 ns
    * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
      - 0.255 ns
      - 0.248 ns
      - 0.249 ns
      - -0.147 ns (before)
+     - -0.133 ns (before)
    * - Core reset release after the latest ``clk_core`` insertion, slow
      - 1.838 ns
      - 1.996 ns
      - 1.871 ns
      - 1.794 ns
+     - 1.795 ns
    * - Longest scan chain, one load at 25 MHz
      - 883 flops, 35.3 us
      - 940 flops, 37.6 us
      - 940 flops, 37.6 us
      - 899 flops, 36.0 us
+     - 901 flops, 36.0 us
    * - Power (workload run), IR drop VDD
      - 49.6 mW, 0.114%
      - 50.7 mW, 0.117%
      - 50.7 mW, 0.117%
+     - 35.3 mW, 0.053%
      - 35.3 mW, 0.053%
 
 
@@ -652,6 +665,24 @@ the enable of the clock gate ``u_equalizer.u_tap_gate``) and its worst recovery 
 5) and the worst removal +0.163 ns (fast, ``rst_core_n``). ``make scan-sim`` shifted through all eight
 chains of its final netlist. No test patterns were generated and no fault coverage was measured.
 
+Loss of lock
+------------
+
+Release 2.1 (ID 0x564D_4433) adds LOCK_LOST in STATUS[5]. It reads 1 once CARRIER_LOCKED has fallen since
+you last cleared it, for any reason, so a fall and a rise between two of your STATUS reads is not lost. You
+clear it by writing 1 to COUNTER_CLEAR[6]. With it, step 3 above becomes:
+
+3. Once SYNC_LOCKED and CARRIER_LOCKED are both 1, write 0x40 to COUNTER_CLEAR, wait your cycle of the
+   MODCODs, and read STATUS. Enable the decoder if CARRIER_LOCKED is 1 and LOCK_LOST is 0, and start the
+   wait again if LOCK_LOST is 1.
+
+The flag rises one ``clk_core`` cycle after CARRIER_LOCKED falls, a fall in the cycle of a clear wins over
+the clear, and a clear written while ``clk_core`` is stopped acts when the clock runs again. Every QUIESCE
+while CARRIER_LOCKED is 1 sets it, so you clear it after a clock stop. ``rst_core_n`` clears it as it
+clears CARRIER_LOCKED, and ``rst_cfg_n`` leaves it. Releases 2.0 and earlier read 0 in STATUS[5] and
+ignore COUNTER_CLEAR[6]; you tell them apart by ID. The interface specification, section Loss of lock,
+gives the full rules.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -674,17 +705,25 @@ no repair step of a later ECO takes one. The spare flops have their clock, data,
 tied low and their reset tied high: they are no sink of a clock tree, on no reset tree and on no scan
 chain, so your clock, reset and test plans see the same sinks, reset flops and chains as in release 1.2.
 
-To make a metal-only fix, you start from release 1.3's final DEF and change only Metal1 to Metal5 and Via1
+To make a metal-only fix, you start from the final DEF of the release whose base masks you hold and change only Metal1 to Metal5 and Via1
 to Via4. TopMetal1 carries the grid and TopMetal2 is yours, so TopVia1, TopMetal1, TopVia2 and TopMetal2
 stay as they are, as do the cells, their places and the fill. The fix's sign-off configuration keeps
 ``base_layers``, ports, pins, pin order and outline in its ``[frozen]`` table and names TopVia1,
 TopMetal1, TopVia2 and TopMetal2 under ``layers``, and an XOR of every other layer but Metal1 to Metal5 and
-Via1 to Via4 against release 1.3's GDS must find nothing. A spare takes part by cutting its inputs from
+Via1 to Via4 against that release's GDS must find nothing. A spare takes part by cutting its inputs from
 their ties and joining them and its output to the fix's nets. A spare flop that is used joins the clock
 branch of the flops that it exchanges data with, its reset tree by what the register does (the crossing
 copy for a register read across ``clk_cfg`` and ``clk_core``), and the nearest chain of its domain. Each
 such join changes a leaf's skew and a chain's length, and the fix's sign-off must time it in both modes.
-No metal-only fix has been made, and its scripts are written when a fix needs one.
+
+Release 2.1 is such a fix, made on release 2.0's final DEF and GDS. It uses 15 spares (5 flops, 2
+multiplexers, 3 AOI21, a NOR2, a NAND2, an OAI21 and 2 inverters) in 6 clusters around ``csr`` and the
+carrier lock unit, changes 61 nets, and changes only Metal2 to Metal5 and Via1 to Via4 (Metal1 not at
+all). The XOR of every other layer against release 2.0's GDS finds no difference, and the placed cells are
+equal in name, master and place. The used spares are working cells, so release 2.1's spare list holds
+1,342 spares, and the reach that it leaves for a later fix is reported, not held to the distance: the
+farthest standard cell lies 187.8 um from a spare ``sg13g2_mux2_1`` and 142.2 um from an
+``sg13g2_a21oi_1``, against 120 um before (specification, section Metal-only changes).
 
 Hand-off views
 --------------

@@ -210,3 +210,28 @@ metal-equivalence: $(METAL_BUILD)/synth/demod.v
 
 # GDS comparison with release 2.0 and the kit's extra DRC rules
 include metal/gds.mk
+
+# Mutants of the change's new logic, each of which must fail the testbench,
+# with the unchanged copy as the control that must pass
+METAL_NEW_MUTANT_JOBS ?= 3
+.PHONY: metal-mutants-new
+metal-mutants-new: metal-source
+	$(PYTHON) metal/new_mutants.py --mutants tests/cases/metal_mutants/mutants.tsv --source $(METAL_SOURCE) \
+	  --design $(METAL_DESIGN) --config signoff/demod_metal.toml --work $(METAL_BUILD)/mutants_new \
+	  --jobs $(METAL_NEW_MUTANT_JOBS) --out $(METAL_BUILD)/mutants_new/results.tsv
+
+# Clock leaves of the new flops before and after the change, at both corners
+.PHONY: metal-leaves
+metal-leaves: $(METAL_BUILD)/9_final.def
+	@mkdir -p $(METAL_BUILD)/reports
+	@for layout in $(METAL_BASE)/9_final $(METAL_BUILD)/9_final; do \
+	  $(METAL_ENV) METAL_LAYOUT=$$layout $(LAYOUT) metal/leaves.tcl > $(METAL_BUILD)/leaves_$$(basename $$(dirname $$layout)).log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/leaves_$$(basename $$(dirname $$layout)).log; exit 1; }; \
+	  echo "metal leaves: $$layout"; grep '^metal leaves:' $(METAL_BUILD)/leaves_$$(basename $$(dirname $$layout)).log; \
+	done
+
+# Sign-off slack at the endpoints that the change reaches, per mode and corner
+.PHONY: metal-signoff-slack
+metal-signoff-slack:
+	$(PYTHON) metal/signoff_slack.py --signoff $(SIGNOFF_METAL_OUT) --plan $(METAL_BUILD)/plan.tsv \
+	  --netlist $(METAL_BUILD)/9_final.v
