@@ -44,6 +44,21 @@ demod_lp,setup_slack_ns,0.772419
 demod_lp,synth_cells,38553
 demod_lp,timed_endpoints,30072
 demod_lp,wire_length_um,2.16861e+06
+demod_metal,bench_cycles_per_symbol,2
+demod_metal,bench_stop_restart_cycles,45437
+demod_metal,cell_area_um2,821083
+demod_metal,core_area_um2,2.96913e+06
+demod_metal,die_area_um2,3.07711e+06
+demod_metal,excepted_endpoints,256
+demod_metal,exceptions,11
+demod_metal,hold_slack_ns,0.052477
+demod_metal,max_delays_ns,8.333
+demod_metal,period_ns,8.333
+demod_metal,power_mw,35.2737
+demod_metal,setup_slack_ns,0.772419
+demod_metal,synth_cells,38551
+demod_metal,timed_endpoints,30102
+demod_metal,wire_length_um,2.17068e+06
 demod_spare,bench_cycles_per_symbol,2
 demod_spare,bench_stop_restart_cycles,45437
 demod_spare,cell_area_um2,798160
