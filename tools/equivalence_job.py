@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--reference", required=True, help="command that writes the reference")
     parser.add_argument("--checker", required=True, help="command that runs the job")
     parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--from-reset", action="append", default=[], metavar="PORT",
+                        help="start both designs from this active-low reset, held with the others at once")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -89,7 +91,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{path}'" for path in libraries) + "]",
-        "mode: replace",
+        "mode: reset" if args.from_reset else "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(CLOCKS) + "]",
@@ -100,6 +102,9 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.from_reset:
+        lines.append("reset: {" + ", ".join(f"{port}: 0" for port in args.from_reset) + "}")
+        lines.append("reset_cycles: 4")
     if hints:
         lines.append("hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]")
     job.write_text("\n".join(lines) + "\n")
