@@ -201,12 +201,15 @@ metal-mutants-changed: metal-source
 	  --out $(METAL_MUTANTS)/demod_metal_changed.toml eco/lock_lost_rtl.patch
 	signoff run $(METAL_MUTANTS)/demod_metal_changed.toml --only mutants -j $(METAL_MUTANT_JOBS) --out $(METAL_MUTANTS)/signoff
 
-# Equivalence of release 2.1's routed netlist with its RTL
+# Equivalence of release 2.1's routed netlist with its RTL, both started from
+# the four resets: with free starts the checker found no relation between
+# the registers and asked for the reset
 .PHONY: metal-equivalence
 metal-equivalence: $(METAL_BUILD)/synth/demod.v
 	$(PYTHON) tools/equivalence_job.py --top demod --netlist $(METAL_BUILD)/9_final.v \
 	  --stages $(METAL_BUILD)/synth/stages --work $(METAL_BUILD)/equivalence --reference "$(SYNTH_REFERENCE)" \
-	  --checker "$(EQUIVALENCE)" $(METAL_RTL_FILES)
+	  --checker "$(EQUIVALENCE)" --from-reset rst_core_n --from-reset rst_cfg_n --from-reset rst_adc_n \
+	  --from-reset rst_fec_n $(METAL_RTL_FILES)
 
 # GDS comparison with release 2.0 and the kit's extra DRC rules
 include metal/gds.mk
