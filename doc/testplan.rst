@@ -573,8 +573,12 @@ Runs
      - 153,052
    * - ``+test=reset_sweep``
      - ID 0x564D_4433 after the power-up resets. The clear race, and a STATUS read taken in the cycle
-       after a clear shows the flag at 0.
-     - 47,605
+       after a clear shows the flag at 0. At the end, ``rst_core_n`` with CARRIER_LOCKED at 1 leaves it
+       and the flag at 0, after a clear of the flag, with the flag set and with ``test_mode`` at 1. In
+       functional mode the core's own clear drops CARRIER_LOCKED an edge before the synchronized reset
+       reaches STATUS, so only the test-mode reset finds a missing reset of the register that holds
+       CARRIER_LOCKED's last value.
+     - 51,882
    * - ``+test=stalls``
      - ID 0x564D_4433 in the register map and the bus loop, and LOCK_LOST reads 0 after reset.
      - 75,437
@@ -618,7 +622,7 @@ Results
      - lines 99.6% (2,498 of 2,509), branches 96.3% (1,372 of 1,424), 99.4% and 96.2% by the
        testbench alone
    * - Run time
-     - 13.09 ms simulated against 12.91 ms for release 2.0, 41 to 54 s in all on a shared machine
+     - 13.13 ms simulated against 12.91 ms for release 2.0, 41 to 54 s in all on a shared machine
        where release 2.0's testbench on its own RTL took 48 s
 
 With the release 2.1 testbench on release 2.0's RTL, seven runs fail and five pass:
@@ -651,6 +655,91 @@ clear at shift 7), and a clear one cycle late (the read taken in the cycle after
 
 The testbench does not cover a second clear written while the first is still in its handshake, or
 ``rst_core_n`` with ``clk_core`` stopped through the whole reset.
+
+Mutants of the new logic
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off command's draw seldom falls on the few new lines, so ``make metal-mutants-new`` runs 16
+mutants of them, written in ``tests/cases/metal_mutants/mutants.tsv`` (each new operator and condition
+inverted or stuck, each new flop's reset lost, the new read bits and the ID), against the whole testbench,
+with the unchanged copy as the control. The target fails while any mutant survives.
+
+.. list-table:: Mutants of the new logic (``make metal-mutants-new``)
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Mutant
+     - Bench
+     - Failing runs
+   * - ``control``
+     - pass
+     - none
+   * - ``fall_stuck_0``
+     - fail
+     - normal, resets, reset_sweep, overflow, counters
+   * - ``fall_on_rise``
+     - fail
+     - workload, modcod,rate=45, modcod,rate=60,adc_phase=0.0, modcod,rate=60,adc_phase=5.3, normal, resets, reset_sweep, counters
+   * - ``clear_stuck_0``
+     - fail
+     - normal, resets, reset_sweep, counters
+   * - ``clear_stuck_1``
+     - fail
+     - normal, resets, reset_sweep, overflow, counters
+   * - ``clear_whole_request``
+     - fail
+     - reset_sweep
+   * - ``clear_wins``
+     - fail
+     - reset_sweep
+   * - ``last_reset_lost``
+     - fail
+     - reset_sweep
+   * - ``lost_reset_lost``
+     - fail
+     - modcod,rate=45, modcod,rate=60,adc_phase=0.0, modcod,rate=60,adc_phase=5.3, normal, resets, reset_sweep, counters
+   * - ``ack_reset_lost``
+     - pass
+     - none
+   * - ``ack_stuck_0``
+     - fail
+     - normal, resets, reset_sweep, counters
+   * - ``ack_not_returned``
+     - fail
+     - normal, reset_sweep
+   * - ``write_bit6_ignored``
+     - fail
+     - normal, resets, reset_sweep, counters
+   * - ``again6_stuck_0``
+     - pass
+     - none
+   * - ``status_bit5_0``
+     - fail
+     - normal, resets, reset_sweep, overflow, counters
+   * - ``status_bit5_locked``
+     - fail
+     - workload, modcod,rate=45, modcod,rate=60,adc_phase=0.0, modcod,rate=60,adc_phase=5.3, normal, resets, reset_sweep, overflow, counters
+   * - ``id_bit0``
+     - fail
+     - workload, resets, reset_sweep, stalls
+
+The mutant whose last-value register loses its reset first survived: in ``func`` the indicator's own clear
+drops CARRIER_LOCKED one ``clk_core`` edge before the reset copy reaches the STATUS flops, so the register
+has already followed it to 0. ``reset_sweep`` now ends with three resets of a locked core, the last with
+``test_mode`` at 1, where the port resets those flops at once, and that pass catches it.
+
+Two mutants survive and stay listed:
+
+* ``ack_reset_lost``: the acknowledge of the seventh clear keeps its value through ``rst_core_n``. The
+  acknowledge follows the request on every ``clk_core`` edge, and the reset copy asserts only on edges, so
+  the two differ only on the first edge after the reset, where they can repeat or delay by a cycle the
+  clear of a flag that the reset has just cleared. No run shows an output that changes, and no proof was
+  made.
+* ``again6_stuck_0``: the re-arm of the seventh clear never sets, so a second COUNTER_CLEAR[6] written
+  while the first is still in its handshake is lost. With ``clk_core`` running the handshake closes before
+  the next write can execute; with it stopped (after QUIESCE, as the quiesce handshake requires) both
+  clears act within a few cycles of the restart, while CARRIER_LOCKED is 0 and cannot fall. The testbench
+  has no case that tells the two apart.
 
 Running the testbench
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1349,6 +1438,9 @@ Open items
        with that bit of y set, and no proof has been made that none can.
    * - Mutant 99 of the changed-module draw (FRAMES_DECODED bit 12)
      - Needs 4,096 headers, about 13 s of simulation, which the 40 s limit of the runs does not leave.
+   * - Release 2.1 mutants of the new logic
+     - ``make metal-mutants-new`` catches 14 of 16; ``ack_reset_lost`` and ``again6_stuck_0`` survive (section
+       Mutants of the new logic).
    * - Release 2.1 cases not in the testbench
      - A second clear of LOCK_LOST written while the first is still in its handshake, and ``rst_core_n``
        with ``clk_core`` stopped through the whole reset, are not run by the testbench. Both were worked

@@ -97,7 +97,7 @@ diff -ruN a/tb/tb_lock.svh b/tb/tb_lock.svh
 diff -ruN a/tb/tb_lock_lost.svh b/tb/tb_lock_lost.svh
 --- a/tb/tb_lock_lost.svh
 +++ b/tb/tb_lock_lost.svh
-@@ -0,0 +1,333 @@
+@@ -0,0 +1,402 @@
 +// Loss-of-lock flag checks
 +
 +  localparam logic [31:0] CLEAR_LOCK_LOST = 32'h40;
@@ -381,6 +381,75 @@ diff -ruN a/tb/tb_lock_lost.svh b/tb/tb_lock_lost.svh
 +    else if (data[STATUS_LOCK_LOST] !== 1'b0) fail("LOCK_LOST still 1 in a read taken the cycle after its clear");
 +  endtask
 +
++  // rst_core_n with the indicator set, after a clear of LOCK_LOST, with the flag set, and in test mode
++  // rst_core_n clears CARRIER_LOCKED without a fall, so LOCK_LOST must read 0 after it either way. The
++  // second pass sets the flag with THRESHOLD 0 and locks again before the reset. Through the reset
++  // synchronizer the core's clear of the indicator can come an edge before the reset reaches STATUS and
++  // hide a STATUS flop that the reset misses. The third pass therefore sets test_mode, so that the port
++  // resets those flops at once.
++  task automatic lost_core_reset_locked();
++    logic [31:0] data;
++    real settled;
++    string mode;
++
++    for (int pass = 0; pass < 3; pass++) begin
++
++      // Lock on frame 1 and let the core go idle with the indicator set
++      feed_start(1, 1, RATE_FULL, 8, REF_NONE);
++      wait_status(STATUS_CARRIER_LOCKED, 1'b1, 400, "CARRIER_LOCKED before rst_core_n");
++      if (pass == 1) begin
++        write_register(REG_LOCK_CONFIG, 32'h0);
++        wait_status(STATUS_CARRIER_LOCKED, 1'b0, 400, "CARRIER_LOCKED at THRESHOLD 0");
++        write_register(REG_LOCK_CONFIG, LOCK_CONFIG_SHORT);
++        wait_status(STATUS_CARRIER_LOCKED, 1'b1, 400, "CARRIER_LOCKED back at THRESHOLD 1,024");
++      end
++      feed_halt();
++      wait_core(100);
++      if (pass == 1) begin
++        expect_register(REG_STATUS, 32'h30, 32'h30, "CARRIER_LOCKED and LOCK_LOST before rst_core_n");
++      end else begin
++        clear_lock_lost();
++        expect_register(REG_STATUS, 32'h30, 32'h10, "LOCK_LOST cleared before rst_core_n");
++      end
++
++      // Enter test mode between clk_core edges
++      mode = "";
++      if (pass == 2) begin
++        mode = " in test mode";
++        wait_core(1);
++        wait_ns(DRIVE_DELAY);
++        test_mode = 1'b1;
++        $display("%0t: test_mode set", $realtime);
++      end
++
++      // Reset the core and read STATUS once the checker takes reads again, and once more later
++      expect_abort("rst_core_n with the indicator set");
++      pulse_reset(DOMAIN_CORE);
++      settled = reset_asserted_at[DOMAIN_CORE] + LOST_RESET_SETTLE_CYCLES * core_period;
++      if ($realtime < settled) wait_ns(settled - $realtime);
++      read_register(REG_STATUS, data);
++      $display("%0t: rst_core_n with CARRIER_LOCKED 1 and LOCK_LOST %0d%s, then CARRIER_LOCKED %0d and LOCK_LOST %0d",
++               $realtime, pass == 1, mode, data[STATUS_CARRIER_LOCKED], data[STATUS_LOCK_LOST]);
++      if (data[STATUS_LOCK_LOST] !== 1'b0 || data[STATUS_CARRIER_LOCKED] !== 1'b0)
++        fail($sformatf("STATUS 0x%02h after rst_core_n, CARRIER_LOCKED and LOCK_LOST must read 0", data[7:0]));
++      wait_cfg(16);
++      expect_register(REG_STATUS, 32'h30, 32'h00, "CARRIER_LOCKED and LOCK_LOST settled after rst_core_n");
++
++      if (pass == 2) begin
++        wait_core(1);
++        wait_ns(DRIVE_DELAY);
++        test_mode = 1'b0;
++        $display("%0t: test_mode cleared", $realtime);
++      end
++
++      // Cut the erasures short and wait for the flushes
++      pulse_reset(DOMAIN_FEC);
++      wait_output_done(100.0);
++      clear_expected();
++      wait_cfg(16);
++    end
++  endtask
++
 +  // rst_cfg_n keeps LOCK_LOST and withdraws a clear in its handshake
 +  // The resets run ends with the indicator and the flag set. A clear written while clk_core stands
 +  // waits for its first edge, so rst_cfg_n withdraws it before it can act and the flag must still read
@@ -641,11 +710,12 @@ diff -ruN a/tb/tb_runs.svh b/tb/tb_runs.svh
    endtask
  
    // Resets at their minimum length, alone and together, across transfers between clocks
-@@ -1139,6 +1190,7 @@
+@@ -1139,6 +1190,8 @@
      if (dropped[15:0] != early_dropped[15:0])
        fail($sformatf("SYMBOLS_DROPPED rose from %0d to %0d after the flushes closed",
                       early_dropped[15:0], dropped[15:0]));
 +    lost_clear_sweep();
++    lost_core_reset_locked();
    endtask
  
    task automatic run_test(input string name);
