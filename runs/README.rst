@@ -53,6 +53,12 @@ Gated layout          release_2_0          4 taps,  sign-off, PASS          0.77
                                            gated
 Release 2.0 sign-off  release_2_0          4 taps,  make signoff, PASS      0.772  0    0.054, shift 0.054  0         0           821,083
                                            gated    (four configurations)
+Metal change, first   release_2_1          4 taps,  sign-off slack, FAIL    0.772  0    -0.010, shift       0         not run     821,083
+                                           metal    (hold, new path)                -0.010
+Metal change          release_2_1          4 taps,  sign-off, PASS          0.772  0    0.052, shift 0.052  0         0           821,083
+                                           metal
+Release 2.1 sign-off  release_2_1          4 taps,  make signoff, PASS      0.772  0    0.052, shift 0.052  0         0, extra    821,083
+                                           metal    (five configurations)                                             rules 0
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -64,4 +70,6 @@ drawn by ``make eco-pictures`` in the run Release 1.2 sign-off.
 ``spare_cells.png`` is release 1.3's routed layout with its spare cells
 marked, drawn by ``make spare-pictures`` in the run Release 1.3 sign-off.
 ``layout_lp.png`` is release 2.0's routed layout with its clock gates marked,
-drawn by ``make lp-picture`` in the run Gated layout.
+drawn by ``make lp-picture`` in the run Gated layout. ``metal_fix.png`` is the
+region of release 2.1's change in release 2.0 and in release 2.1, drawn by
+``make metal-picture`` in the run Metal change.
