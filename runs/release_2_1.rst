@@ -88,7 +88,7 @@ IR drop, VDD and VSS                                   0.053%, 0.051%      0.053
 DRC main rules, extra rules; LVS; antennas             0, 0; 0; 0          0, 0; 0; 0
 Coverage, lines and branches                           99.6%, 96.3%        99.6%, 96.3%
 Mutants, all and control                               29 of 30, 17 of 20  29 of 30, 17 of 20
-Mutants of the changed modules, all and control        26 of 30, 14 of 20  MUTANTS_CHANGED
+Mutants of the changed modules, all and control        26 of 30, 14 of 20  27 of 30, 17 of 20
 Mutants of the new logic (``make metal-mutants-new``)  none                14 of 16
 Farthest cell from a spare gate of each kind           119.9 um (held)     187.8 um (mux2), reported
 =====================================================  ==================  ==================
