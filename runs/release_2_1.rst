@@ -7,7 +7,14 @@ release 2.0's spare cells. Its RTL is release 2.0's with ``eco/lock_lost_rtl.pat
 (``make metal``, scripts in ``metal/``) makes the same function on release 2.0's routed database from
 15 spares, by the plan that the specification, section Metal-only changes, gives before the run.
 
-RUN_DESCRIPTION
+This run is a clean checkout of commit 8b8da51 with ``build/`` empty: ``make signoff`` rebuilt and
+signed off releases 1.1, 1.2, 1.3 and 2.0 as before, made release 2.1's change on release 2.0's routed
+block (``make metal``), signed it off under ``signoff/demod_metal.toml`` and ran the own checks on all
+five layouts, in 60 minutes. The routed DEFs of releases 1.1, 1.2, 1.3 and 2.0 keep the SHA-256 of their
+records (e0c95fe7..., 180a3b51..., 40c1c326... and da12da33...), and release 2.1's is
+e9b5ecd21acff4ff..., the same as the working tree's. The hand-off views were built from release 2.1's
+database with ``make views-metal``, and the kit's extra DRC rules were run on release 2.0's and release
+2.1's GDS (``make signoff-drc-extra-lp``, ``make signoff-drc-extra-metal``, 41 and 37 minutes).
 
 Metal stage
 -----------
@@ -44,7 +51,20 @@ added, removed, moved or resized.
 Results
 -------
 
-RESULTS_PARAGRAPH
+All five configurations gave SIGNOFF PASS: ``demod`` with 30 checks, ``demod_eco``, ``demod_spare``,
+``demod_lp`` and ``demod_metal`` with 31 each, its recorded figures in ``runs/signoff.csv`` among them.
+``signoff/demod_metal.toml`` passed in ``func`` and ``shift`` at the slow and the fast corner with every
+goal: ``power_mw`` 35.27 (at most 40.5), ``bench_cycles_per_symbol`` 2.0, ``bench_stop_restart_cycles``
+45,437, no cell added, removed, moved or resized, 62 nets rerouted against at most 172, base layers,
+ports, pins, pin order, outline and TopVia1 to TopMetal2 unchanged, and the equivalence of the metal
+netlist with release 2.1's synthesized RTL. The own checks (``make metal-checks``) passed on release 2.1
+with its 1,342 remaining spares on the list and the 15 used ones judged as working cells, but the listed
+four-state case of the netlist (``xcheck_netlist_core_alone``, as on every release). The GDS comparison
+found every layer but Metal1 to Metal5 and Via1 to Via4 equal and the 266,078 placed cells equal in name
+and transformation. The view check passed, and the views time the routed netlist within 1.5 ps of this
+sign-off (setup, slow) and 0.1 ps (hold, fast). The kit's extra DRC rules (862) gave 0 markers on both
+GDS files. The team's equivalence checker proved the routed netlist equal to release 2.1's RTL from the four
+resets (``make metal-equivalence``, 8 minutes).
 
 =====================================================  ==================  ==================
 Figure                                                 Release 2.0         Release 2.1
@@ -68,8 +88,8 @@ Layers changed, shapes added / removed                 none                Metal
                                                                            none
 New paths, func, slow: setup, hold (ns)                none                +5.416, +0.361
 New paths, func, fast: setup, hold (ns)                none                +6.834, +0.052
-New paths, shift, slow: setup, hold (ns)               none                +34.547, +0.361
-New paths, shift, fast: setup, hold (ns)               none                +37.211, +0.052
+New paths, shift, slow: setup, hold (ns)               none                +33.952, +0.361
+New paths, shift, fast: setup, hold (ns)               none                +36.976, +0.052
 Setup slack, func, slow (ns)                           +0.772              +0.772
 Hold slack, func and shift, fast (ns)                  +0.054, +0.054      +0.052, +0.052
 Hold into ``pilot_ram3`` write data, fast (ns)         +0.054              +0.054
@@ -104,7 +124,7 @@ with its new loads, and ``clk_core``'s insertion and skew over its 4,543 sinks s
 so one scan load takes 36.04 us. The scan shift simulation passes through all eight chains.
 
 The margins to watch from release 2.0 stay where they were: the hold of the write data into
-``pilot_ram3`` (+0.054 ns), the removal of ``rst_core_n`` in shift (+0.163 ns, the same path) and the
+``pilot_ram3`` (+0.054 ns), the removal of ``rst_core_n`` in shift (+0.163 ns on the same path, 0.4 ps more) and the
 ``clk_fec`` skew (0.345 ns), since the change touches neither ``pilot_phase``, the reset trees' roots nor
 ``clk_fec``. The new request path is now the thinnest hold, 2 ps under ``pilot_ram3``'s.
 
