@@ -278,14 +278,16 @@ The last column names the testbench run (see the test plan) or the check that sh
      - medium
      - The metal-only procedure joins the branch of the flops that the register exchanges data with,
        behind the same gate if they are gated, as the SRAM clock pins do.
-     - specification (Metal-only changes); sign-off of the fix, when made
+     - specification (Metal-only changes); sign-off clocks and equivalence of release 2.1 (clocks proved
+       equal to its RTL's)
    * - P4
      - A spare flop joined to its domain's main reset tree breaks the crossing copies' rule for registers
        read across ``clk_cfg`` and ``clk_core``, and a register without reset needs none.
      - medium
      - The procedure chooses the crossing copy for such registers, the main tree for other reset
        registers, and a tied RESET_B for registers with no reset.
-     - specification (Metal-only changes); ``make check-reset-trees`` of the fix
+     - specification (Metal-only changes); ``make check-reset-trees`` and ``make check-resets`` of release
+       2.1 (``make metal-checks``)
    * - P5
      - One flop a cluster cannot serve a fix that adds a register of several bits within reach (four flops
        around an equalizer cell need 258 um).
@@ -319,8 +321,9 @@ The last column names the testbench run (see the test plan) or the check that sh
        outside the cells would go unseen.
      - low
      - The fix also compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release
-       1.3's by an XOR.
-     - specification (Metal-only changes); not yet written, as no fix has been made
+       the start release's (release 2.0's for release 2.1) by an XOR.
+     - ``make metal-gds-compare`` on release 2.1 (no difference); ``make test-metal-gds-compare`` (a moved
+       cell, a swapped master, a base layer and a TopMetal1 shape fail)
    * - P10
      - Three figures were wrong: 2.1% of placed cells leaves out the ties (2.9%), the scan section's 5,572
        scan flops is an old count (5,669), and the closure utilization's cell area was said to include the
