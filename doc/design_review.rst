@@ -320,7 +320,7 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The metal-only ``layers`` list names only the top masks, so a shape of a base mask in the GDS
        outside the cells would go unseen.
      - low
-     - The fix also compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with release
+     - The fix also compares every layer but Metal1 to Metal5 and Via1 to Via4 of its GDS with
        the start release's (release 2.0's for release 2.1) by an XOR.
      - ``make metal-gds-compare`` on release 2.1 (no difference); ``make test-metal-gds-compare`` (a moved
        cell, a swapped master, a base layer and a TopMetal1 shape fail)
