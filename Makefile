@@ -17,7 +17,8 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error no RTL file list in $(DESIGN_JSON))
 endif
 
-FUNC_SDC = constraints/demod_func.sdc
+FUNC_SDC ?= constraints/demod_func.sdc
+export FUNC_SDC
 SHIFT_SDC = constraints/demod_shift.sdc
 FLOW_COMMON = flow/libraries.tcl flow/settings.tcl flow/supplies.tcl flow/wire_rc.tcl
 NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -449,3 +450,6 @@ ECO_VIEWS ?= build/views_eco
 views-eco:
 	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(ECO_BUILD) ECO_AS_RELEASE=1 \
 	  -o $(ECO_BUILD)/9_final.def -o $(ECO_BUILD)/final.gds VIEWS=$(ECO_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_ECO_OUT)
+
+# The 150 MHz speed grade, release 3.0
+include speed/speed.mk

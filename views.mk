@@ -41,7 +41,7 @@ $(VIEWS)/scratch/nominal.spef: $(VIEW_DEF) flow/view_extract.tcl | $(VIEWS)/scra
 	@grep '^extract:' $(VIEWS)/extract.log
 
 # Parasitics and timing model, one session a corner
-$(VIEWS)/demod_%.lib $(VIEWS)/demod_%.spef: $(VIEWS)/scratch/nominal.spef $(VIEW_DEF) flow/views.tcl constraints/demod_func.sdc
+$(VIEWS)/demod_%.lib $(VIEWS)/demod_%.spef: $(VIEWS)/scratch/nominal.spef $(VIEW_DEF) flow/views.tcl $(FUNC_SDC)
 	VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	@grep '^views:' $(VIEWS)/timing_$*.log

@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 read_db $flow_out/5_detail_place.odb
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
 
 set block [ord::get_db_block]
@@ -534,7 +534,7 @@ detailed_placement
 # Port budgets follow the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -corner slow

@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_db $flow_out/7_route_shift_hold.odb
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 
 read_verilog $::env(NETLIST)
 link_design demod
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,7 +2,7 @@
 
 source flow/libraries.tcl
 read_db $flow_out/2_scan_swap.odb
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
 
 # Fill the input logic region

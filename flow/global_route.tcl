@@ -3,7 +3,7 @@
 source flow/corners.tcl
 read_db $flow_out/6_shift_hold.odb
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
 
 # Route on Metal2 to Metal5

@@ -3,7 +3,11 @@
 source flow/libraries.tcl
 read_db $flow_out/5_detail_place.odb
 set mode $::env(SIGNOFF_MODE)
-read_sdc constraints/demod_$mode.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/demod_$mode.sdc
+}
 source flow/wire_rc.tcl
 
 # Estimate wires from the placement

@@ -167,7 +167,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 source flow/supplies.tcl
 
 # Time the stitched design
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # Stop on an unconstrained endpoint
 # Only the reset ports go without an input delay, and endpoints that they

@@ -101,7 +101,7 @@ read_spef $spef
 # Drop the boundary drivers from the functional constraints
 # The drivers would name this corner's buffer and add its delay to every
 # arc of the model, which the chip then counts a second time.
-set source [open constraints/demod_func.sdc]
+set source [open $::env(FUNC_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set model_sdc $views_out/scratch/model_$corner.sdc

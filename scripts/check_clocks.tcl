@@ -9,7 +9,7 @@ source flow/corners.tcl
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # Measure the tree alone
 # The constraints derate every delay by 5% for variation. Insertion and skew

@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(CHECK_SDC)]} {
   read_sdc $::env(CHECK_SDC)
 } else {
-  read_sdc constraints/demod_func.sdc
+  read_sdc $::env(FUNC_SDC)
 }
 
 # Time the design once

@@ -15,7 +15,7 @@ if {[file extension $layout] eq ".odb"} {
   read_def $layout
 }
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set parasitics [expr {[info exists ::env(MACRO_CLOCKS_PARASITICS)] ? $::env(MACRO_CLOCKS_PARASITICS) : ""}]
 if {$parasitics eq ""} {

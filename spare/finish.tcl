@@ -5,7 +5,7 @@ set spare_out $::env(SPARE_OUT)
 set_thread_count $::env(SPARE_THREADS)
 read_db $spare_out/spare_7_detail_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/wire_rc.tcl
 
 # Check the finished layout

@@ -4,7 +4,7 @@ source flow/corners.tcl
 set spare_out $::env(SPARE_OUT)
 read_db $spare_out/spare_3_tie.odb
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 read_spef -corner slow $::env(SPARE_BASE)/9_final.spef
 
 set block [ord::get_db_block]

@@ -26,7 +26,7 @@ endef
 ifndef SPARE_AS_RELEASE
 
 # Slack and places of the start, and the plan drawn from them
-$(SPARE_BUILD)/survey/cells.tsv $(SPARE_BUILD)/survey/endpoints.tsv: $(SPARE_BASE)/9_final.def spare/survey.tcl constraints/demod_func.sdc
+$(SPARE_BUILD)/survey/cells.tsv $(SPARE_BUILD)/survey/endpoints.tsv: $(SPARE_BASE)/9_final.def spare/survey.tcl $(FUNC_SDC)
 	$(call spare_step,survey)
 
 spare-plan: $(SPARE_BUILD)/plan_clusters.tsv
@@ -55,7 +55,7 @@ $(SPARE_BUILD)/crossing_nets.txt: $(SPARE_BUILD)/spare_4_reset.odb spare/crossin
 	$(PYTHON) spare/crossing.py --def $(SPARE_BUILD)/spare_4_reset.def --lef $(LAYOUT_LEFS) \
 	  --cells $(SPARE_BUILD)/added_cells.tsv $(SPARE_BUILD)/reset_cells.tsv --out $@
 
-$(SPARE_BUILD)/spare_5_global_route.odb $(SPARE_BUILD)/route_cells.tsv: $(SPARE_BUILD)/spare_4_reset.odb spare/global_route.tcl constraints/demod_func.sdc
+$(SPARE_BUILD)/spare_5_global_route.odb $(SPARE_BUILD)/route_cells.tsv: $(SPARE_BUILD)/spare_4_reset.odb spare/global_route.tcl $(FUNC_SDC)
 	$(call spare_step,global_route)
 $(SPARE_BUILD)/spare_6_fill.odb: $(SPARE_BUILD)/spare_5_global_route.odb spare/fill.tcl
 	$(call spare_step,fill)

@@ -5,7 +5,7 @@ set spare_out $::env(SPARE_OUT)
 set_thread_count $::env(SPARE_THREADS)
 read_db $::env(SPARE_BASE)/9_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/demod_func.sdc
+read_sdc $::env(FUNC_SDC)
 read_spef -corner slow $::env(SPARE_BASE)/9_final.spef
 read_spef -corner fast $::env(SPARE_BASE)/9_final.spef
 
