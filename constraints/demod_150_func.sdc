@@ -113,3 +113,19 @@ set_false_path -hold -to $sync_first_stages
 set input_storage [get_cells {*u_in_fifo*storage*}]
 set_max_delay $core_period -ignore_clock_latency -from $input_storage -to [get_clocks clk_core]
 set_false_path -hold -from $input_storage -to [get_clocks clk_core]
+
+# Pilot buffer reads
+# A pilot_ram read takes 6.6 ns at the slow corner, so each clk_core read is
+# spread over two cycles: the capture register loads only on the second-stage
+# flag of its macro's read enable, two edges after the macro samples the read,
+# and the read enable and address stay still in between. An assertion in
+# pilot_phase checks this in every testbench run. Hold is checked against the
+# launching edge, since the capture register does not load at the edge after.
+# The first placement of release 2.1's RTL, whose reads are single-cycle, is
+# timed without these lines.
+if {![info exists single_cycle_reads] || !$single_cycle_reads} {
+  set pilot_macros [get_cells {u_pilot_phase.pilot_ram*.u_macro}]
+  set pilot_capture [get_cells {u_pilot_phase.captured*}]
+  set_multicycle_path -setup 2 -from $pilot_macros -to $pilot_capture
+  set_multicycle_path -hold 1 -from $pilot_macros -to $pilot_capture
+}

@@ -3,13 +3,19 @@
 # Limits of the specification, in ns
 set insertion_limits {clk_core 2.7}
 set skew_limits {clk_core 0.6 clk_cfg 0.5 clk_adc 0.5 clk_fec 0.5}
-set cfg_to_core_mean 0.3
 
 source flow/corners.tcl
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+
+# Bound the clk_cfg mean by the core period
+# The synchronous paths between clk_cfg and clk_core allow their means 0.3 ns
+# apart at 8.333 ns, which is 3.6% of the period, and the bound follows it.
+set core_period [get_property [get_clocks clk_core] period]
+set cfg_to_core_mean [expr {0.036 * $core_period}]
+puts [format "check clocks: clk_core period %.3f ns, clk_cfg mean within %.3f ns" $core_period $cfg_to_core_mean]
 
 # Measure the tree alone
 # The constraints derate every delay by 5% for variation. Insertion and skew
