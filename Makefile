@@ -329,6 +329,13 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: make speed"; \
+	$(MAKE) --no-print-directory speed || { echo "signoff: speed failed"; exit 1; }; \
+	signoff run signoff/demod_150.toml --out $(SIGNOFF_SPEED_OUT) || status=1; \
+	for check in speed-checks speed-first; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check

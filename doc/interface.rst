@@ -28,12 +28,13 @@ or sent twice when a ready input drops for a single cycle.
      - in
      - 1
      -
-     - Core clock, 120 MHz (8.333 ns)
+     - Core clock, 120 MHz (8.333 ns), or 150 MHz (6.666 ns) in the 150 MHz grade (see `Speed grades`_)
    * - ``clk_cfg``
      - in
      - 1
      -
-     - Register clock, 60 MHz, ``clk_core`` divided by 2, edge-aligned and synchronous
+     - Register clock, 60 MHz (75 MHz in the 150 MHz grade), ``clk_core`` divided by 2, edge-aligned and
+       synchronous
    * - ``clk_adc``
      - in
      - 1
@@ -141,7 +142,7 @@ Input
 You present a symbol by asserting ``in_valid`` for one ``clk_adc`` cycle with ``in_i`` and ``in_q``. Any
 pattern of ``in_valid`` is allowed, including short bursts in consecutive cycles, but the average
 symbol rate must stay at or below 45 Msym/s. The block sustains 60 Msym/s (one symbol every two
-``clk_core`` cycles), and a 16-entry FIFO absorbs the difference between the clocks. A symbol that finds the FIFO full is dropped and counted in
+``clk_core`` cycles, 75 Msym/s in the 150 MHz grade), and a 16-entry FIFO absorbs the difference between the clocks. A symbol that finds the FIFO full is dropped and counted in
 SYMBOLS_DROPPED, and the frame in flight is aborted (see `Frame completion`_).
 
 The input must be scaled so that a symbol of the constellation's mean energy has a radius near 256,
@@ -374,7 +375,8 @@ STATUS bits
      - A header was decoded and the next one is expected at a known position. It falls when the
        expected header is missing, on a reserved MODCOD and on every abort.
    * - ADC_CLOCK_STOPPED
-     - No ``clk_adc`` edge was seen for 32 ``clk_core`` cycles (267 ns). It falls within four
+     - No ``clk_adc`` edge was seen for 32 ``clk_core`` cycles (267 ns, 213 ns in the 150 MHz grade). It
+       falls within four
        ``clk_core`` cycles after ``clk_adc`` returns.
    * - FEC_IDLE
      - The decoder side is between frames and its FIFO, read pipeline and output register are empty,
@@ -726,3 +728,50 @@ Clock stop
 
 Clocks may stop and restart in any order, with any resets in between, provided ``clk_core`` follows
 the quiesce handshake. No partial frame leaves the block, except the frame that ``rst_fec_n`` abandons.
+
+Speed grades
+------------
+
+The block comes in two grades with the same ports, registers, ID (0x564D_4433) and function, bit for bit
+at the ports. The 150 MHz grade (release 3.0) is release 2.1 laid out for a faster clock generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz grade
+     - 150 MHz grade
+   * - ``clk_core``
+     - 120 MHz (8.333 ns)
+     - 150 MHz (6.666 ns)
+   * - ``clk_cfg``
+     - 60 MHz (16.666 ns)
+     - 75 MHz (13.332 ns)
+   * - ``clk_adc``, ``clk_fec``, scan shift
+     - 96 MHz, 100 MHz, 25 MHz
+     - the same
+   * - AXI4-Lite budget outside the block, each way
+     - 9.0 ns
+     - 9.0 ns
+   * - Core's ceiling, at two ``clk_core`` cycles a symbol
+     - 60 Msym/s
+     - 75 Msym/s
+   * - Specified input rate
+     - 45 Msym/s
+     - 45 Msym/s
+   * - Output FIFO fill time at the core's own rate (1,023 words)
+     - 17.0 us
+     - 13.6 us
+   * - ``clk_adc`` watchdog, 32 ``clk_core`` cycles
+     - 267 ns
+     - 213 ns
+   * - Minimum assertion of ``rst_core_n`` and ``rst_cfg_n``
+     - 25.0 ns and 50.0 ns
+     - 25.0 ns and 50.0 ns
+
+The watchdog counts ``clk_core`` cycles in both grades, so a ``clk_adc`` stop of 240 ns in the middle of
+a frame is a stall at 120 MHz and an input restart at 150 MHz. The minimum reset lengths stay as the
+table in `Minimum reset length`_ gives them. They span more than three cycles of a running clock at
+150 MHz (20 ns and 40 ns), which is what the reset copies need. Everything else in this document holds
+for both grades. The AXI4-Lite budget does not shrink with the clock, because the fabric is far away, so
+at 75 MHz the block's own share of a ``clk_cfg`` cycle is 3.93 ns.

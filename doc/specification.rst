@@ -150,6 +150,10 @@ so read data goes straight into a flip-flop placed at the DOUT pins. The margin 
 
    8.333 - 0.250 (uncertainty) - 6.56 x 1.05 (derate) - 0.15 (setup) = 1.05 ns.
 
+At the 150 MHz grade the same sum gives 6.666 - 0.2 - 6.56 x 1.05 - 0.15 = -0.57 ns, so the grade spreads
+every ``clk_core`` read of the 512x32s over two cycles (section Two-cycle pilot reads). A 256x32 read
+keeps 6.666 - 0.2 - 5.25 x 1.05 - 0.15 = 0.80 ns and stays in one cycle.
+
 Frame synchronization
 ---------------------
 
@@ -1331,7 +1335,7 @@ Output FIFO
 The FIFO takes 1,023 data words before it counts as full. At the highest input rate of 45 Msym/s,
 counting every input symbol as a data symbol, it fills in 1,023 / 45 Msym/s = 22.7 us, which is the
 decoder stall that it absorbs without cutting a frame. At the core's own 60 Msym/s it would fill in
-17.0 us.
+17.0 us, and at the 150 MHz grade's 75 Msym/s in 13.6 us.
 
 Size by unit
 ------------
@@ -3219,3 +3223,199 @@ check's goals come from this list before the run (``make metal-frozen`` writes
 ``signoff/demod_metal_frozen.toml``): no cell added, removed, moved or resized, and at most 172 nets
 rerouted, the 61 nets with the 50 routed nets whose Metal1 or Metal2 wiring crosses a used spare, which
 the router may move to reach its pins, and as many neighbours along the new wires as the change has nets.
+
+150 MHz speed grade
+-------------------
+
+The faster version of the chip runs its clock generator so that ``clk_core`` is 150 MHz (6.666 ns) and
+``clk_cfg`` 75 MHz (13.332 ns), still divided by two with rising edges aligned. ``clk_adc`` (96 MHz),
+``clk_fec`` (100 MHz), scan shift (25 MHz), the ports, the registers, the ID and the function are those of
+release 2.1, so the core's ceiling rises from 60 to 75 Msym/s at two cycles a symbol. Release 3.0 is that
+grade, laid out again by the release flow in release 2.0's outline with its ports, pins and pin order. Its
+limits are the specification's for the grade (``signoff/demod_150.limits.toml``), and its functional
+constraints (``constraints/demod_150_func.sdc``) derive every bound that follows the core clock from its
+period: ``clk_cfg`` is twice it, each clock's setup uncertainty is 3% of its own period, and the reset
+ports, the synchronizers' first stages and the input FIFO's storage are bounded by the shortest period in
+the block, now ``clk_core``'s. The AXI4-Lite budget stays 9.0 ns, because the fabric is far away and its
+delay does not shrink with the clock, which leaves 3.93 ns inside the block at 13.332 ns.
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+
+   * - Clock
+     - 120 MHz grade (ns)
+     - 150 MHz grade (ns)
+     - Setup uncertainty at 150 MHz (ns)
+   * - ``clk_core``
+     - 8.333
+     - 6.666
+     - 0.2
+   * - ``clk_cfg``
+     - 16.666
+     - 13.332
+     - 0.4
+   * - ``clk_adc``
+     - 10.417
+     - 10.417
+     - 0.3125
+   * - ``clk_fec``
+     - 10.0
+     - 10.0
+     - 0.3
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``make speed-first`` places release 2.1's RTL by the release flow at the grade's period, with scan flops,
+clock gates, the constraints' derating and uncertainty, and its pilot reads timed as release 2.1 makes
+them, in one cycle (``constraints/demod_150_first.sdc``). It then lists the worst path into every setup
+and recovery endpoint and groups them by class, beside release 2.0's own placement at 8.333 ns. Clocks are
+ideal at this stage, so a class is closed only with room for the tree's skew, about 0.15 ns.
+
+.. include:: speed_first_placement.inc
+
+The classes with failing endpoints, and every class within 0.5 ns of failing, have these causes and fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - Cause
+     - Fix
+   * - ``pilot_ram0`` to ``pilot_ram3`` reads (128 endpoints, -0.797 ns)
+     - The 512x32's read takes 6.56 to 6.63 ns at the slow corner, 6.96 ns with the 5% derate. With 0.2 ns
+       of uncertainty and 0.15 ns of setup a read into a flop at its DOUT pins needs about 7.3 ns. A read
+       clock delivered 0.85 ns early would break the ``clk_core`` skew of 0.6 ns.
+     - Every ``clk_core`` read of these macros is spread over two cycles (section Two-cycle pilot reads).
+   * - ``carrier_loop`` logic (16, -0.293 ns), ``equalizer`` logic (81, -0.277 ns), ``pilot_phase``
+       logic (1, -0.087 ns), ``carrier_lock`` (+0.023 ns), ``frame_sync`` (+0.240 ns)
+     - Paths of 27 to 35 cells through the CORDIC steps, the equalizer's sums and the lock measure. The
+       placer's timing-driven repair spends itself on the pilot reads, which no sizing can mend, and leaves
+       these paths as synthesis made them. With the reads two cycles long, the same RTL places with these
+       classes at +0.54 ns or better.
+     - None in the RTL: the two-cycle reads. No register is added to any loop.
+   * - ``header_ram`` reads (+0.434 ns)
+     - The 256x32's read takes about 5.3 ns at the tree's slew, which leaves about 0.75 ns for wire and
+       skew in 6.666 ns.
+     - Kept in one cycle, with its clock pin on the branch of its 20 capture flops; the sign-off times it
+       at both corners.
+
+Every other class keeps 0.6 ns or more at this stage: the ``clk_cfg`` and ``clk_core`` paths +4.0 ns and
++4.6 ns, the core's reset release +3.6 ns of recovery, the ports +1.7 ns and more, and the other domains,
+whose clocks do not change, as in release 2.0.
+
+Two-cycle pilot reads
+~~~~~~~~~~~~~~~~~~~~~
+
+``pilot_phase`` registers each macro's read enable and read address one edge after a read is issued, and
+the macro samples them at the next edge. Release 2.1 captured the read data at the edge after that and
+used it one edge later, with every capture register loading on every edge. A two-cycle constraint on those
+registers would time an edge that the RTL does not use, and the testbench's macro model, which answers at
+once, would still pass.
+
+In the grade each capture register loads only on a second-stage flag of its macro's read enable. The
+first-stage flag is set at the edge at which the macro samples the read, the second-stage flag at the edge
+after, and the capture register loads at the edge after that, two edges after the macro sampled the read.
+The read pipeline's later stages take one more register stage, so the word leaves ``pilot_phase`` one
+cycle later than in release 2.1. ``pilot_phase``'s output is outside every loop, so this only moves
+latency.
+
+The read issue rules give the macro two quiet cycles. A word holds two symbols, so a read is issued at most
+every second symbol, and symbols come at most every second cycle. No read enable and no change of the
+read address can fall at the edge between a read and its capture. An assertion in ``pilot_phase`` checks
+this for every macro in every testbench run: each load of a capture register comes exactly two edges after
+its macro sampled a read enable, with no read enable of that macro and no change of the read address at the
+edge between. The constraints give these paths, from the four macros to the 128 capture flops, two cycles
+for setup, and take hold at the launching edge, since the capture register does not load at the edge
+after. An abort clears both flags with the rest of the read pipeline, so no aborted read loads a capture
+register.
+
+Budgets at 150 MHz
+~~~~~~~~~~~~~~~~~~
+
+The budgets hold in core cycles, so they stand as section Budgets gives them. The phase loop from
+derotator input to NCO output still takes exactly 7 cycles, so no register can be added to it, and the
+closed loops of the carrier, the equalizer's update, the pilot estimator and the lock measure keep their
+registers. The core takes one symbol every second cycle, 75 Msym/s, against the specified input of
+45 Msym/s, which leaves 67% in hand. The output FIFO's 1,023 words fill in 13.6 us at the core's own rate.
+The ``clk_adc`` watchdog counts 32 ``clk_core`` cycles, 213 ns at 150 MHz against 267 ns at 120 MHz.
+
+Reset release must reach every reset flop within the cycle after its synchronizer. The target for the
+release of ``u_core_reset`` comes from the tree, not the period: the second stage's clock to output, the
+multiplexer and four levels, 2.2 ns after the latest ``clk_core`` insertion at its flops. At 6.666 ns
+that leaves 6.666 - 0.2 - 0.27 - 2.2 = 4.0 ns of recovery slack at the slow corner, so the target stays.
+
+The ``clk_cfg`` mean insertion must lie within 3.6% of the ``clk_core`` period of ``clk_core``'s mean, the
+0.3 ns of the 120 MHz grade, which is 0.24 ns at 6.666 ns. ``make check-clocks`` takes the period from the
+constraints. Each SRAM clock pin keeps its place by the rule of section Clock trees, on the branch of most
+of the flops it exchanges data with. The pilot macros' read clocks keep that rule although their reads now
+have two cycles, because the shared branch also keeps their hold, which is timed at the launching edge.
+
+Spares at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The spare rule of section Distance and count sets the grid distance from the setup slack of the tightest
+unit, and its reach falls to zero near 0.3 ns of slack, because a detour to a spare and back then costs
+more than half of it. Closure leaves the grade's tightest units just above that, and at 0.6 ns the grid
+would need about 33,000 spares and ties against the ceiling of 62,000 cells. Release 3.0 therefore keeps
+release 2.0's grid, 120 um apart (``spare/plan.py --distance 120``), about 1,355 spares with their ties.
+A metal fix in the grade's tightest units must be timed on its own before it is made, since the distance
+no longer promises that a detour fits.
+
+Floorplan at 150 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+The outline, ports, pins and pin order are release 2.0's, taken from its final DEF. The macros keep their
+places of section Macros and channels: the pilot macros in a column beside ``pilot_phase``'s read logic,
+with their pins facing it, ``header_ram`` beside ``frame_sync``, and the two output macros near the
+``clk_fec`` pins. The two-cycle reads take the pilot reads off the critical list, and the
+``header_ram`` reads keep 0.43 ns at the first placement, so no read path asks for a move.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+The workload takes one symbol every second core cycle, 75 Msym/s at 150 MHz, so the same run takes 0.8
+times as long, and every energy that goes with a ``clk_core`` or ``clk_cfg`` cycle or with a symbol is
+spent 1.25 times as often. Release 2.1's 35.27 mW scales to 44.09 mW. The ``clk_adc`` and ``clk_fec``
+trees and their ungated flops run at the same frequency in both grades and do not scale, which takes about
+0.6 mW off. The grade adds the repair of the tighter period (larger and more cells on the deepest paths,
+about 3% of the logic) and the pilot read stage (about 40 flops behind the output gate, loaded only on
+reads).
+
+.. list-table:: Power estimate of release 3.0 at the workload
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1 (mW)
+     - Scaled to 75 Msym/s (mW)
+     - Grade adds (mW)
+     - Estimate (mW)
+   * - Clock tree
+     - 9.204
+     - 11.505 less 0.334 for ``clk_adc`` and ``clk_fec``
+     - 0.05
+     - 11.22
+   * - Sequential
+     - 15.778
+     - 19.723 less 0.31 for the ungated ``clk_adc`` and ``clk_fec`` flops
+     - 0.05
+     - 19.46
+   * - Combinational
+     - 7.661
+     - 9.576
+     - 0.30
+     - 9.88
+   * - Macro
+     - 2.631
+     - 3.289
+     - 0
+     - 3.29
+   * - Total
+     - 35.274
+     - 43.45
+     - 0.40
+     - 43.85
+
+The limit of 48.0 mW is 0.640 nJ a symbol, against 0.585 nJ for this estimate and 0.675 nJ for the
+120 MHz grade's limit.

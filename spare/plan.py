@@ -273,6 +273,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", help="reStructuredText table of the plan")
+    parser.add_argument("--distance", type=int,
+                        help="grid distance in um in place of the one that the slack gives")
     arguments = parser.parse_args()
 
     cells = read_tsv(f"{arguments.survey}/cells.tsv")
@@ -297,6 +299,11 @@ def main():
     distance = math.floor(binding["reach_um"])
     log(f"distance {distance} um, set by {binding['unit']} (tenth percentile of setup slack "
         f"{binding['slack_p10_ns']:.3f} ns, detour budget {binding['budget_ns']:.3f} ns)")
+    if arguments.distance is not None:
+        if arguments.distance <= LEGALIZE_ALLOWANCE_UM:
+            sys.exit(f"spare plan: a distance of {arguments.distance} um leaves no room to legalize")
+        distance = arguments.distance
+        log(f"distance {distance} um as given, in place of the slack's")
 
     # Focus clusters
     # Each group takes one cluster for every 300 of its registers, or part of

@@ -5,6 +5,8 @@ SPARE_BASE ?= $(ECO_BUILD)
 SPARE_THREADS ?= 8
 # Release 1.2's far reset leaves get parents; a layout of the release flow keeps its trees
 SPARE_RESET_STEP ?= reset_parents
+# The plan's grid distance comes from the slack unless these options give one
+SPARE_PLAN_OPTIONS ?=
 SPARE_FROZEN = signoff/demod_spare_frozen.toml
 SPARE_ENV = SPARE_OUT=$(SPARE_BUILD) SPARE_BASE=$(SPARE_BASE) SPARE_ECO=$(ECO_BUILD) \
   SPARE_THREADS=$(SPARE_THREADS) FLOW_OUT=$(SPARE_BUILD)
@@ -31,14 +33,14 @@ $(SPARE_BUILD)/survey/cells.tsv $(SPARE_BUILD)/survey/endpoints.tsv: $(SPARE_BAS
 
 spare-plan: $(SPARE_BUILD)/plan_clusters.tsv
 $(SPARE_BUILD)/plan_clusters.tsv: $(SPARE_BUILD)/survey/cells.tsv spare/plan.py
-	$(PYTHON) spare/plan.py --survey $(SPARE_BUILD)/survey --liberty $(SPARE_LIBERTY) \
+	$(PYTHON) spare/plan.py --survey $(SPARE_BUILD)/survey --liberty $(SPARE_LIBERTY) $(SPARE_PLAN_OPTIONS) \
 	  --out $(SPARE_BUILD)/plan.json > $(SPARE_BUILD)/plan.log 2>&1 || { tail -20 $(SPARE_BUILD)/plan.log; exit 1; }
 	@cat $(SPARE_BUILD)/plan.log
 
 # Tables of the plan, included by the specification
 SPARE_PLAN_TABLE ?= doc/spare_plan.inc
 spare-plan-table: $(SPARE_BUILD)/survey/cells.tsv spare/plan.py
-	$(PYTHON) spare/plan.py --survey $(SPARE_BUILD)/survey --liberty $(SPARE_LIBERTY) \
+	$(PYTHON) spare/plan.py --survey $(SPARE_BUILD)/survey --liberty $(SPARE_LIBERTY) $(SPARE_PLAN_OPTIONS) \
 	  --out $(SPARE_BUILD)/plan_table.json --table $(SPARE_PLAN_TABLE)
 
 # One database for each step

@@ -15,7 +15,26 @@ SPEED_FLOW = $(MAKE) --no-print-directory BUILD=$(SPEED_BUILD)/flow DESIGN_JSON=
   PICTURE=$(SPEED_BUILD)/flow/placement.png LAYOUT_PICTURE=$(SPEED_BUILD)/flow/layout.png \
   $(SPEED_AS_RELEASE_FLAGS) FLOOR_PIN_DEF=$(LP_SPARE_BUILD)/9_final.def
 
-.PHONY: speed-source speed-synth speed-place speed-early
+# Spares by release 2.0's grid, 120 um apart: at this grade the slack gives
+# the spare rule no distance
+SPEED_SPARE_BUILD = $(SPEED_BUILD)/spare
+SPEED_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(SPEED_SPARE_BUILD) SPARE_BASE=$(SPEED_BUILD)/flow \
+  SPARE_RESET_STEP=keep_resets FUNC_SDC=$(SPEED_SDC) SPARE_PLAN_OPTIONS="--distance 120"
+
+.PHONY: speed speed-source speed-synth speed-place speed-early speed-route speed-gate-resets speed-equivalence
+speed: speed-source $(LP_SPARE_BUILD)/9_final.def
+	$(SPEED_FLOW) all check-gate-resets-final
+	$(SPEED_SPARE) $(SPEED_SPARE_BUILD)/final.gds spare-measure spare-plan-table SPARE_PLAN_TABLE=$(SPEED_SPARE_BUILD)/plan_table.inc
+
+speed-route: speed-source $(LP_SPARE_BUILD)/9_final.def
+	$(SPEED_FLOW) final
+
+speed-gate-resets: speed-source
+	$(SPEED_FLOW) check-gate-resets
+
+speed-equivalence: speed-source
+	$(SPEED_FLOW) equivalence
+
 speed-synth: speed-source
 	$(SPEED_FLOW) synth
 
@@ -49,6 +68,86 @@ speed-first: metal-source lp-place
 	    --compare-label "release 2.0 at 8.333 ns"; } > $(SPEED_FIRST)/classes.inc
 	cp $(SPEED_FIRST)/classes.inc doc/speed_first_placement.inc
 	@head -12 doc/speed_first_placement.inc
+
+# The project's own checks on release 3.0's routed layout with its spares
+# The spare list reaches the checks only from this command line.
+SPEED_AS_BUILT = -o $(SPEED_SPARE_BUILD)/9_final.def -o $(SPEED_BUILD)/flow/synth/demod.v
+SPEED_CHECK_TARGETS ?= check-clocks check-resets check-reset-trees check-utilization check-floorplan check-gate-resets \
+  scan-sim xcheck-netlist
+.PHONY: speed-checks
+speed-checks:
+	@mkdir -p $(SPEED_SPARE_BUILD)
+	cp $(SPEED_BUILD)/flow/1_floorplan.def $(SPEED_SPARE_BUILD)/1_floorplan.def
+	@status=0; \
+	for check in $(SPEED_CHECK_TARGETS); do \
+	  echo "speed checks: make $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SPEED_AS_BUILT) $(SPEED_AS_RELEASE_FLAGS) FUNC_SDC=$(SPEED_SDC) \
+	    BUILD=$(SPEED_SPARE_BUILD) DESIGN_JSON=$(SPEED_DESIGN) NETLIST=$(SPEED_BUILD)/flow/synth/demod.v \
+	    PLACED_DEF=$(SPEED_SPARE_BUILD)/9_final.def SCAN_NETLIST=$(SPEED_SPARE_BUILD)/9_final.v \
+	    GATE_NETLIST=$(SPEED_SPARE_BUILD)/9_final.v DFT_BUILD=$(SPEED_SPARE_BUILD)/dft \
+	    CHECK_SPARE_LIST=$(SPEED_SPARE_BUILD)/spare_list.tsv CHECK_SPARE_DEF=$(SPEED_SPARE_BUILD)/9_final.def \
+	    || { echo "speed checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of release 3.0, checked and timed against its sign-off
+SIGNOFF_SPEED_OUT ?= build/signoff/demod_150
+SPEED_VIEWS ?= build/views_150
+.PHONY: views-speed
+views-speed:
+	$(MAKE) --no-print-directory views check-views check-view-timing BUILD=$(SPEED_SPARE_BUILD) $(SPEED_AS_RELEASE_FLAGS) \
+	  FUNC_SDC=$(SPEED_SDC) -o $(SPEED_SPARE_BUILD)/9_final.def -o $(SPEED_SPARE_BUILD)/final.gds \
+	  VIEWS=$(SPEED_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_SPEED_OUT)
+
+# Mutant draw in the modules that the grade's RTL patch changes, run by hand
+# Every other module is kept free of mutants in a copy of the configuration.
+SPEED_MUTANTS = $(SPEED_BUILD)/mutants_changed
+SPEED_MUTANT_JOBS ?= 4
+.PHONY: speed-mutants-changed
+speed-mutants-changed: speed-source
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_150.toml --design $(SPEED_DESIGN) --source $(SPEED_SOURCE) \
+	  --out $(SPEED_MUTANTS)/demod_150_changed.toml speed/rtl.patch
+	signoff run $(SPEED_MUTANTS)/demod_150_changed.toml --only mutants -j $(SPEED_MUTANT_JOBS) --out $(SPEED_MUTANTS)/signoff
+
+# Release 3.0's RTL against release 2.1's, both from the four resets: release
+# 2.1's synthesized netlist stands for its RTL
+.PHONY: speed-rtl-equivalence
+speed-rtl-equivalence: speed-source metal-synth
+	$(PYTHON) tools/equivalence_job.py --top demod --netlist $(METAL_BUILD)/synth/demod.v \
+	  --stages $(METAL_BUILD)/synth/stages --work $(SPEED_BUILD)/rtl_equivalence --reference "$(SYNTH_REFERENCE)" \
+	  --checker "$(EQUIVALENCE)" --from-reset rst_core_n --from-reset rst_cfg_n --from-reset rst_adc_n \
+	  --from-reset rst_fec_n $(SPEED_RTL_FILES)
+
+# Size of the units that the grade's patch changes, each synthesized alone
+# before and after it, and of the flat block
+.PHONY: unit-size-speed
+unit-size-speed: speed-source metal-source
+	@mkdir -p $(SIZE_BUILD)_speed
+	$(PYTHON) scripts/unit_size.py --before $(METAL_DESIGN) --design $(SPEED_DESIGN) --sdc $(SPEED_SDC) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --work $(SIZE_BUILD)_speed --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_speed/unit_size_speed.rst
+	cp $(SIZE_BUILD)_speed/unit_size_speed.rst doc/unit_size_speed.inc
+	@cat doc/unit_size_speed.inc
+
+# The kit's extra DRC rules on release 3.0's GDS
+DRC_EXTRA_SPEED_OUT ?= build/signoff/demod_150_drc_extra
+.PHONY: signoff-drc-extra-speed
+signoff-drc-extra-speed:
+	@test -f $(SPEED_SPARE_BUILD)/final.gds || { echo "drc extra: no $(SPEED_SPARE_BUILD)/final.gds, run make speed first"; exit 1; }
+	@mkdir -p $(DRC_EXTRA_SPEED_OUT)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "demod_150"' signoff/demod_150.toml \
+	  > $(DRC_EXTRA_SPEED_OUT).toml
+	@grep -q '^extra_rules = true' $(DRC_EXTRA_SPEED_OUT).toml || { echo "drc extra: extra_rules not set in $(DRC_EXTRA_SPEED_OUT).toml"; exit 1; }
+	signoff run $(DRC_EXTRA_SPEED_OUT).toml --only drc --out $(DRC_EXTRA_SPEED_OUT)
+
+# Setup endpoints of release 3.0's placement by class, beside the first
+# placement's
+.PHONY: speed-classes
+speed-classes: speed-place
+	$(call speed_endpoints,$(SPEED_BUILD)/flow,$(SPEED_SDC),$(SPEED_BUILD)/endpoints.tsv)
+	$(PYTHON) speed/classes.py $(SPEED_BUILD)/endpoints.tsv --compare $(SPEED_FIRST)/endpoints.tsv \
+	  --compare-label "first placement" > $(SPEED_BUILD)/classes.txt
+	@cat $(SPEED_BUILD)/classes.txt
 
 ifndef SPEED_AS_RELEASE
 
