@@ -93,6 +93,22 @@ proc tree_buffer {master name x y} {
   return $inst
 }
 
+# Follow a net back through buffers to the net that they repeat
+proc net_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Build each domain's tree
 # The flops are clustered by placement in groups of at most the fanout limit,
 # with a buffer at each group's centre. The buffers are clustered again level
@@ -102,9 +118,31 @@ proc tree_buffer {master name x y} {
 # and buffers are kept from repair, whose area recovery would otherwise size
 # the leaves down to sg13g2_buf_1 and slow their edges to 0.6 ns.
 foreach root [reset_roots] {
-  lassign $root prefix stage1 stage2 mux root_net
+  lassign $root prefix stage1 stage2 mux root_net copies
   set name [string map {. _} $prefix]
   unset_dont_touch [get_nets [$root_net getName]]
+
+  # Take out the copies of the test mode multiplexer
+  # Synthesis may copy it for a few loads of logic, such as a clock gate's
+  # enable. A copy selects the same two signals, so its loads join the root
+  # net as the logic loads of the other domains do.
+  foreach copy $copies {
+    foreach pin {S A1} {
+      if {[net_source [[$copy findITerm $pin] getNet]] ne [net_source [[$mux findITerm $pin] getNet]]} {
+        error "reset tree: [$copy getName] takes another $pin than [$mux getName]"
+      }
+    }
+    set output [[$copy findITerm X] getNet]
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal]} {
+        $load disconnect
+        $load connect $root_net
+      }
+    }
+    puts "reset tree: $prefix loses multiplexer copy [$copy getName]"
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+  }
 
   # Take out the buffers that synthesis put on the root net
   # Synthesis buffers a root whose reset also feeds clock gate enables. Their
