@@ -3315,21 +3315,30 @@ registers would time an edge that the RTL does not use, and the testbench's macr
 once, would still pass.
 
 In the grade each capture register loads only on a second-stage flag of its macro's read enable. The
-first-stage flag is set at the edge at which the macro samples the read, the second-stage flag at the edge
-after, and the capture register loads at the edge after that, two edges after the macro sampled the read.
-The read pipeline's later stages take one more register stage, so the word leaves ``pilot_phase`` one
-cycle later than in release 2.1. ``pilot_phase``'s output is outside every loop, so this only moves
-latency.
+first-stage flag (``read_first``) is set at the edge at which the macro samples the read, the second-stage
+flag (``read_second``) at the edge after, and the capture register (``captured``) loads at the edge after
+that, two edges after the macro sampled the read. The read pipeline takes one more register stage
+(``p4``), so the word leaves ``pilot_phase`` one cycle later than in release 2.1. ``pilot_phase``'s
+output is outside every loop, so this only moves latency. The capture registers stay on the ungated
+clock with a load enable, as the SRAM-facing banks of section Clock gates do, so that each macro's read
+clock keeps the branch of its capture flops. A clock gate for each capture bank would save the 128 enable
+multiplexers (186 cells) but would leave the read clock pins with no ungated capture flops to join.
 
-The read issue rules give the macro two quiet cycles. A word holds two symbols, so a read is issued at most
-every second symbol, and symbols come at most every second cycle. No read enable and no change of the
-read address can fall at the edge between a read and its capture. An assertion in ``pilot_phase`` checks
-this for every macro in every testbench run: each load of a capture register comes exactly two edges after
-its macro sampled a read enable, with no read enable of that macro and no change of the read address at the
-edge between. The constraints give these paths, from the four macros to the 128 capture flops, two cycles
+A word holds two symbols, so a read is issued at most every second symbol, and symbols come at most every
+second cycle. No read enable and no change of the read address can fall at the edge between a read and
+its capture. An assertion in ``pilot_phase`` checks this for every macro in every testbench run: each
+load of a capture register comes exactly two edges after its macro sampled a read enable, with no read
+enable of that macro, no abort and no change of the read address at the edges between, and a capture
+register holds its value at every other edge. A copy that captures one edge early fails the assertion
+in the first run. The constraints give the paths from the four macros to the 128 capture flops two cycles
 for setup, and take hold at the launching edge, since the capture register does not load at the edge
-after. An abort clears both flags with the rest of the read pipeline, so no aborted read loads a capture
-register.
+after.
+
+An abort clears both flags with the rest of the read pipeline, and holds the capture registers in the
+cycle in which it arrives, so no aborted read is captured, at whatever edge of the read the abort lands.
+Because the pipeline holds one symbol more, an abort cuts the frame in flight one symbol earlier than in
+release 2.1 when that stage is full, so its erasures start one symbol earlier. Frames that are not
+aborted leave the block bit for bit as in release 2.1.
 
 Budgets at 150 MHz
 ~~~~~~~~~~~~~~~~~~
