@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal ci-speed
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -78,20 +78,18 @@ ci-spare:
 	$(MAKE) --no-print-directory test-spare-measure test-spare-checks
 	signoff run signoff/demod_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/signoff_spare
 
-# Release 2.0: the gated RTL's lock and design checks, its flow through
-# detailed placement with the floorplan check, the gate reset check of its
-# synthesized netlist, early sign-off and equivalence of the placed netlist.
-# Routing, spares and the frozen check of its pins are left to make signoff,
-# to keep CI short. Its testbench runs there too: release 2.1's bench in
-# ci-metal runs the same twelve runs on its RTL with one patch more.
+# Release 2.0: the gated RTL's lock and design checks and the gate reset check
+# of its synthesized netlist. Its flow through placement, early sign-off and
+# equivalence were given up for release 3.0's, which runs the same flow
+# scripts at the 150 MHz grade. Routing, spares and the frozen check of its
+# pins are left to make signoff, to keep CI short. Its testbench runs there
+# too: release 2.1's bench in ci-metal runs the same twelve runs on its RTL
+# with one patch more.
 CI_LP_CHECKS ?= lock,design
 ci-lp:
 	$(MAKE) --no-print-directory lp-source
 	signoff run signoff/demod_lp.toml --only $(CI_LP_CHECKS) --out $(CI_OUT)/signoff_lp
-	$(MAKE) --no-print-directory lp-place
 	$(MAKE) --no-print-directory lp-gate-resets
-	$(MAKE) --no-print-directory lp-early EARLY_OUT=$(CI_OUT)/early_lp
-	$(MAKE) --no-print-directory lp-equivalence
 
 # Release 2.1: lock, design and testbench of its patched copy, and the GDS
 # comparison on its own bad inputs. The metal stage, its frozen check and the
@@ -104,3 +102,18 @@ ci-metal:
 	@for test in $(METAL_MODEL_TESTS); do echo "metal model: $$test"; (cd $(METAL_SOURCE) && $(PYTHON) $$test) || exit 1; done
 	signoff run signoff/demod_metal.toml --only $(CI_METAL_CHECKS) --out $(CI_OUT)/signoff_metal
 	$(MAKE) --no-print-directory test-metal-gds-compare
+
+# Release 3.0: lock, design and testbench of the 150 MHz grade's patched copy,
+# its flow through detailed placement with the floorplan check, the gate reset
+# check, early sign-off and equivalence of the placed netlist. Routing,
+# spares, the frozen check and the first placement of release 2.1's RTL are
+# left to make signoff.
+CI_SPEED_CHECKS ?= lock,design,bench
+CI_SPEED = $(MAKE) --no-print-directory SPEED_PIN_DEF=$(SPARE_BUILD)/9_final.def
+ci-speed:
+	$(CI_SPEED) speed-source
+	signoff run signoff/demod_150.toml --only $(CI_SPEED_CHECKS) --out $(CI_OUT)/signoff_150
+	$(CI_SPEED) speed-place
+	$(CI_SPEED) speed-gate-resets
+	$(CI_SPEED) speed-early EARLY_OUT=$(CI_OUT)/early_150
+	$(CI_SPEED) speed-equivalence

@@ -10,10 +10,13 @@ SPEED_RTL_FILES = $(if $(wildcard $(SPEED_DESIGN)),$(shell $(PYTHON) -c "import 
 
 # The release flow on the grade's netlist and constraints, in a build folder
 # of its own, with release 2.0's pins and outline
+# Release 2.0 took its pins from release 1.3's DEF and its frozen check holds
+# them equal, so CI, which routes no release 2.0, names release 1.3's DEF.
+SPEED_PIN_DEF ?= $(LP_SPARE_BUILD)/9_final.def
 SPEED_AS_RELEASE_FLAGS = ECO_AS_RELEASE=1 SPARE_AS_RELEASE=1 LP_AS_RELEASE=1 METAL_AS_RELEASE=1 SPEED_AS_RELEASE=1
 SPEED_FLOW = $(MAKE) --no-print-directory BUILD=$(SPEED_BUILD)/flow DESIGN_JSON=$(SPEED_DESIGN) FUNC_SDC=$(SPEED_SDC) \
   PICTURE=$(SPEED_BUILD)/flow/placement.png LAYOUT_PICTURE=$(SPEED_BUILD)/flow/layout.png \
-  $(SPEED_AS_RELEASE_FLAGS) FLOOR_PIN_DEF=$(LP_SPARE_BUILD)/9_final.def
+  $(SPEED_AS_RELEASE_FLAGS) FLOOR_PIN_DEF=$(SPEED_PIN_DEF)
 
 # Spares by release 2.0's grid, 120 um apart: at this grade the slack gives
 # the spare rule no distance
@@ -22,11 +25,11 @@ SPEED_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(SPEED_SPARE_BUILD) SPAR
   SPARE_RESET_STEP=keep_resets FUNC_SDC=$(SPEED_SDC) SPARE_PLAN_OPTIONS="--distance 120"
 
 .PHONY: speed speed-source speed-synth speed-place speed-early speed-route speed-gate-resets speed-equivalence
-speed: speed-source $(LP_SPARE_BUILD)/9_final.def
+speed: speed-source $(SPEED_PIN_DEF)
 	$(SPEED_FLOW) all check-gate-resets-final
 	$(SPEED_SPARE) $(SPEED_SPARE_BUILD)/final.gds spare-measure spare-plan-table SPARE_PLAN_TABLE=$(SPEED_SPARE_BUILD)/plan_table.inc
 
-speed-route: speed-source $(LP_SPARE_BUILD)/9_final.def
+speed-route: speed-source $(SPEED_PIN_DEF)
 	$(SPEED_FLOW) final
 
 speed-gate-resets: speed-source
@@ -38,7 +41,7 @@ speed-equivalence: speed-source
 speed-synth: speed-source
 	$(SPEED_FLOW) synth
 
-speed-place: speed-source $(LP_SPARE_BUILD)/9_final.def
+speed-place: speed-source $(SPEED_PIN_DEF)
 	$(SPEED_FLOW) place check-floorplan
 
 # Early sign-off of the placed layout
