@@ -124,6 +124,9 @@ set_false_path -hold -from $input_storage -to [get_clocks clk_core]
 # The first placement of release 2.1's RTL, whose reads are single-cycle, is
 # timed without these lines.
 if {![info exists single_cycle_reads] || !$single_cycle_reads} {
+  if {[llength [get_cells -quiet {u_pilot_phase.read_second*}]] != 4} {
+    error "pilot reads: no second-stage read flags, so the reads are not two-cycle"
+  }
   set pilot_macros [get_cells {u_pilot_phase.pilot_ram*.u_macro}]
   set pilot_capture [get_cells {u_pilot_phase.captured*}]
   set_multicycle_path -setup 2 -from $pilot_macros -to $pilot_capture

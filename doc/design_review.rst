@@ -16,7 +16,13 @@ ECO scripts, CI and the run records, which gave cases M1 to M5, and the change w
 requirements, the interface and specification, release 2.0's netlist, the spare list and the change's
 plan, working a fall in each cycle of a clear's handshake, a clear written with ``clk_core`` stopped,
 QUIESCE with the flag set, the gated clock of the lock window and scan shift and capture of the new flops,
-which added cases T1 to T6.
+which added cases T1 to T6. Release 3.0, the 150 MHz grade of release 2.1, was read as first stated
+against the requirements, the specification, interface, RTL, constraints, run records and the SRAM
+Liberty, which gave cases V1 to V5, and its speed plan was then reviewed from the requirements, the
+specification's sections on the grade, Budgets and Memories, release 2.1's worst paths and the first
+placement's table, working a two-cycle read with an abort or a segment end in its second cycle, a
+``clk_cfg`` write into a ``clk_core`` register at 75 MHz, reset release at 6.666 ns, scan capture
+through the two-cycle paths and the ``clk_adc`` watchdog at 150 MHz, which added cases H1 to H12.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -485,3 +491,123 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The table gives each gate its own inputs, and the run record Release 2.1 sign-off stands in
        ``runs/``.
      - sign-off equivalence of the metal netlist with release 2.1's RTL
+   * - V1
+     - An early read clock cannot carry the pilot reads at 6.666 ns: the worst path of release 2.1 (a
+       ``pilot_ram`` read into ``pilot_phase``'s capture registers) ends near -0.85 ns, and a read clock
+       0.85 ns early would break the ``clk_core`` skew of 0.6 ns.
+     - high
+     - Every ``clk_core`` read of the 512x32s spans two cycles. The skew and insertion targets stay as the
+       requirements give them, SRAM clock pins included.
+     - ``make speed-first`` (read class -0.797 ns before the change); sign-off ``clocks`` and ``slack``;
+       ``make speed-checks`` (clock check)
+   * - V2
+     - A two-cycle constraint on release 2.1's RTL hides a silicon failure, since its capture registers
+       load on every edge and the testbench's macro model answers at once. Without ``-hold 1`` hold is
+       asked to exceed a period.
+     - high
+     - The capture registers load only on a second-stage flag of their macro's read enable, the
+       constraint gives ``-setup 2 -hold 1`` with its reason, and an assertion checks every load. The
+       constraint stops on a netlist without the second-stage flags.
+     - the assertion in every testbench run (a copy capturing one edge early fails it); the grade's SDC
+       read on release 2.1's placed netlist stops
+   * - V3
+     - The spare rule's distance from the slack has no answer at this grade, and at 0.6 ns it would ask for
+       about 33,000 spares and ties.
+     - medium
+     - Release 2.0's 120 um grid is kept, and the specification says that a metal fix in the tightest units
+       is timed on its own.
+     - ``spare/plan.py --distance 120`` in ``make speed``; ``make speed-checks`` (spare rule)
+   * - V4
+     - Limits that scale the AXI4-Lite budget to 7.2 ns with the period sign off paths 1.8 ns too long in
+       the chip, whose fabric is far away.
+     - high
+     - The locked limits keep 9.0 ns on ``s_axil_*``, 3.93 ns left inside the block at 13.332 ns.
+     - sign-off port budgets at both corners (``constrained``, ``slack``)
+   * - V5
+     - The ``clk_adc`` watchdog counts 32 ``clk_core`` cycles, 267 ns at 120 MHz and 213 ns at 150 MHz, so
+       a 240 ns stop is a stall in one grade and an input restart in the other.
+     - medium
+     - The function stays in cycles, and the interface and integration notes give the time at both grades.
+     - interface, section Speed grades; integration notes; run ``test=stop_restart``
+   * - H1
+     - The locked ``overflow`` run fails at 6.666 ns on release 2.1's RTL and on release 3.0's. It feeds at
+       the core's full rate (73.0 M data words/s) while its decoder takes 72.7% of ``clk_fec`` cycles, so
+       after the stop the output FIFO never drains and cuts frame 2. No change of the design's function can
+       meet it, and coverage, mutants and the netlist runs then have no passing baseline.
+     - high
+     - The run stays in the sign-off as a listed item with its cause (``signoff/pending``). Coverage,
+       mutants and the netlist runs are judged on the other eleven runs by ``make speed-eleven``. A run at
+       a fixed input rate belongs to the locked testbench.
+     - sign-off ``bench`` (open, listed); ``make speed-eleven``
+   * - H2
+     - The locked ``resets`` run can fail at 6.666 ns: the 25 ns minimum of ``rst_core_n`` now sets its
+       release, which can fall in the last 0.5 ns before a ``clk_cfg`` edge, where the testbench's own
+       monitor misses the address handshake of the read that follows (seen on release 2.1's RTL, and on
+       release 3.0's with four of six other seeds).
+     - medium
+     - The design answers the read correctly. The run passes on release 3.0 with its own seed, and the
+       weakness is listed in the test plan and the README, since the monitor belongs to the locked
+       testbench.
+     - run ``test=resets``; the test plan's list of open items
+   * - H3
+     - Only the assertion guards the two-cycle read: the kit's macro model answers at the read edge, and
+       assertions are absent from netlist runs and mutant runs.
+     - medium
+     - The sign-off takes a timed model of the 512x32 whose read data is wrong from 0.5 ns to 6.9 ns after
+       the read edge.
+     - sign-off ``bench``, ``gatesim`` and ``mutants`` with the model
+   * - H4
+     - No testbench run aborts a pilot read in its first or second cycle, so the abort terms of the flags
+       and the capture enable are never exercised.
+     - medium
+     - A sweep of an abort across consecutive ``clk_core`` cycles of a read is added to ``reset_sweep``.
+     - run ``test=reset_sweep``
+   * - H5
+     - The equivalence of release 3.0's RTL with release 2.1's cannot be proved: the read path holds one
+       register more, and an abort cuts a frame one symbol earlier when that stage is full.
+     - medium
+     - The result is stated (no answer). The specification and the interface say that aborted frames may
+       start their erasures one symbol earlier, and that frames not aborted are bit for bit release 2.1's.
+     - ``make speed-rtl-equivalence``; the locked cases in every run
+   * - H6
+     - The integration notes gave only the 120 MHz figures: periods, uncertainties, the 8.333 ns bound of the
+       reset ports and the watchdog in cycles.
+     - medium
+     - The integration notes have a section on the 150 MHz grade.
+     - integration notes against the limits and the grade's SDC
+   * - H7
+     - The assertion of the crossing reset copies is not timed: the clear arcs are off in the timing
+       analysis, so the path from a copy through the clear of the crossing registers into the other domain
+       has no check.
+     - low
+     - Listed. The path has the whole 6.666 ns and uses about half of it by estimate.
+     - none run; listed in the test plan
+   * - H8
+     - The ``clk_cfg`` mean bound scales with the period, although it guards hold across the boundary as
+       much as setup.
+     - low
+     - The specification gives the reason for 3.6% of the period, and the sign-off times hold across the
+       boundary with the real offset.
+     - ``make speed-checks`` (clock check); sign-off hold at the fast corner
+   * - H9
+     - The power estimate lay below a trial layout of release 2.1's RTL at the grade (44.31 mW).
+     - low
+     - The estimate stands as written before the layout, and the run record compares the result with it.
+     - sign-off ``power``; run record Release 3.0 sign-off
+   * - H10
+     - The figures of the plan came from release 2.1's RTL, on which the two-cycle constraint is false, and
+       no table of release 3.0's placement existed.
+     - low
+     - ``make speed-classes`` gives release 3.0's placement by class, and the grade's SDC stops without the
+       second-stage flags.
+     - ``make speed-classes``
+   * - H11
+     - CI was not timed after release 3.0's stage was added.
+     - low
+     - CI is timed from a clean clone, and the README gives the time.
+     - CI from a clean clone
+   * - H12
+     - The review table had no rows for release 3.0.
+     - low
+     - These rows.
+     - this table

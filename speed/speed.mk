@@ -102,15 +102,44 @@ views-speed:
 	  FUNC_SDC=$(SPEED_SDC) -o $(SPEED_SPARE_BUILD)/9_final.def -o $(SPEED_SPARE_BUILD)/final.gds \
 	  VIEWS=$(SPEED_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_SPEED_OUT)
 
+# Coverage, mutants and gate-level runs without the locked overflow run
+# That run fails at this period with any RTL of the grade's function (signoff/
+# pending), and these checks need every run to pass on the unchanged RTL, so
+# they are judged here on the other eleven runs and the extra bench.
+SPEED_ELEVEN = $(SPEED_BUILD)/eleven
+SPEED_ELEVEN_OUT ?= build/signoff/demod_150_eleven
+SPEED_ELEVEN_JOBS ?= 8
+.PHONY: speed-eleven
+speed-eleven: speed-source
+	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --without "+test=overflow" --name demod_150_eleven \
+	  --out $(SPEED_ELEVEN)
+	signoff run $(SPEED_ELEVEN)/demod_150_eleven.toml --only coverage,mutants,gatesim -j $(SPEED_ELEVEN_JOBS) \
+	  --out $(SPEED_ELEVEN_OUT)
+
 # Mutant draw in the modules that the grade's RTL patch changes, run by hand
-# Every other module is kept free of mutants in a copy of the configuration.
+# Every other module is kept free of mutants in a copy of the configuration
+# without the overflow run.
 SPEED_MUTANTS = $(SPEED_BUILD)/mutants_changed
 SPEED_MUTANT_JOBS ?= 4
 .PHONY: speed-mutants-changed
 speed-mutants-changed: speed-source
-	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_150.toml --design $(SPEED_DESIGN) --source $(SPEED_SOURCE) \
-	  --out $(SPEED_MUTANTS)/demod_150_changed.toml speed/rtl.patch
+	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --without "+test=overflow" --name demod_150_eleven \
+	  --out $(SPEED_ELEVEN)
+	$(PYTHON) scripts/mutant_keep.py --config $(SPEED_ELEVEN)/demod_150_eleven.toml --design $(SPEED_ELEVEN)/demod_150.json \
+	  --source $(SPEED_SOURCE) --out $(SPEED_MUTANTS)/demod_150_changed.toml speed/rtl.patch
 	signoff run $(SPEED_MUTANTS)/demod_150_changed.toml --only mutants -j $(SPEED_MUTANT_JOBS) --out $(SPEED_MUTANTS)/signoff
+
+# The abort sweep of reset_sweep with the pilot read probe, which counts the
+# aborts that reach pilot_phase in a read's second cycle. The sign-off bench
+# may not reach inside the design, so the probe is built only here, and the
+# run fails when no trial lands in the second cycle.
+SPEED_PROBE = $(SPEED_BUILD)/abort_probe
+.PHONY: speed-abort-probe
+speed-abort-probe: speed-source
+	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --only-run "+test=reset_sweep" \
+	  --add-file $(SPEED_SOURCE)/tb/pilot_read_probe.sv --name demod_150_probe --out $(SPEED_PROBE)
+	signoff run $(SPEED_PROBE)/demod_150_probe.toml --only bench --out $(SPEED_PROBE)/signoff
+	@grep '^abort sweep:' $(SPEED_PROBE)/signoff/bench/run.test=reset_sweep.log
 
 # Release 3.0's RTL against release 2.1's, both from the four resets: release
 # 2.1's synthesized netlist stands for its RTL
