@@ -26,7 +26,9 @@ puts "global placement: [llength [$input_group getInsts]] cells in region input_
 # Find the SRAM read flops
 # Read data arrives 6.56 ns into the 8.333 ns cycle at the slow corner, so
 # the flop that takes it must stand at its DOUT pin. Placement is kept from
-# buffering these nets, and each flop is put back at its pin afterwards.
+# buffering these nets, and each flop is put back at its pin afterwards. A
+# read that is captured over two cycles passes a load enable first, and its
+# nets are left to repair, which buffers them within the macro's load limit.
 set read_flops {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -37,12 +39,16 @@ foreach macro [$block getInsts] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
       continue
     }
+    set captured 0
     foreach load [$net getITerms] {
       if {[[$load getMTerm] getName] eq "D"} {
         lappend read_flops [list [$load getInst] $macro $iterm]
+        set captured 1
       }
     }
-    set_dont_touch [get_nets [$net getName]]
+    if {$captured} {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
 }
 
