@@ -18,7 +18,11 @@ read_db $flow_out/9_final.odb
 # Read the project constraints on ideal clocks
 # Without a built tree the port delays count from the clock edge, so they are
 # written as the plain budgets and no register pin is named.
-read_sdc constraints/demod_$mode.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/demod_$mode.sdc
+}
 
 # Set the measured tree latencies
 # Each clock's latency is the arrival that the committed budgets count from,

@@ -24,7 +24,11 @@ read_spef $spef
 # which the mode's case analysis decides, and with the clock ports driven as
 # the constraints say, so every mode and corner is measured on its own.
 set ::clock_tree_built 1
-read_sdc constraints/demod_$mode.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/demod_$mode.sdc
+}
 read_spef $spef
 set_propagated_clock [all_clocks]
 
