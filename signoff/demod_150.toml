@@ -50,8 +50,13 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The grade's pilot reads are captured two edges after the read, and the
+# kit's model answers at the read edge, so the benches run a timed model whose
+# read data is wrong from 0.5 ns to 6.9 ns after the edge: a read captured one
+# edge early at 6.666 ns then fails every run.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "speed/sram_512x32_timed.sv"
 
 # Unread AXI4-Lite inputs
 [[allow]]
