@@ -1420,6 +1420,58 @@ sign-off command prints them.
      - ``make test-power-tables`` and ``make test-power-tables-lp`` (wrong total, a planned bank without a
        gate, a tier buffer without a row)
 
+Release 3.0 testbench
+---------------------
+
+Release 3.0, the 150 MHz grade, must pass the locked testbench of release 2.1 (the locked ``tb/``,
+``eco/tb.patch`` and ``eco/lock_lost_tb.patch``, with the eleven locked case folders) at
+``+period_ns=6.666``. Its own patch (``speed/tb.patch``) adds steps to two existing runs and changes no
+locked check, so the twelve runs keep their names and figures.
+
+``test=reset_sweep`` ends with eight abort trials. Each restarts ``clk_adc`` a fixed time after a
+``clk_cfg`` edge and asserts the four resets at fixed times, so that the core repeats the same cycles,
+sends frame 0 of ``stop_restart`` and asserts ``rst_adc_n`` one ``clk_core`` cycle later than the trial
+before, while the frame's data leave the pilot buffer. The words of frame 0 before the abort must match
+the model, no other word may leave, and frame 1, sent next, must match ``expected_fresh.hex``. The
+sign-off testbench may not reach inside the design, so ``make speed-abort-probe`` runs ``reset_sweep``
+alone with ``tb/pilot_read_probe.sv`` bound into ``pilot_phase``. It prints, for each trial, the
+``clk_core`` cycles from the edge on which a pilot macro sampled its last read to the abort's arrival,
+and the run fails unless one trial shows 1, the read's second cycle. Two of the eight trials land there
+(3 0 1 2 3 0 1 2). A copy whose capture enable ignores the abort fails the sweep through the
+``capture_timing`` assertion in the trial that lands in the second cycle, and copies that keep the read
+flags or ``p4_valid`` through an abort fail ``resets`` and ``reset_sweep``.
+
+``test=resets`` asserts ``rst_core_n`` while ``clk_core`` is stopped after QUIESCE and writes
+COUNTER_CLEAR[6] twice, the second while the first still waits in its handshake. LAST_HEADER,
+LOCK_METRIC, FRAMES_DECODED, FRAMES_ABORTED and SYMBOLS_IN keep their values through the reset and the
+restart, QUIESCE_DONE and LOCK_LOST read 1 while the clock stands, and LOCK_LOST reads 0 once it runs.
+A copy whose core crossing reset is asynchronous fails this step.
+
+The two mutants of release 2.1's new logic that survived still survive the grade's bench (``make
+metal-mutants-new`` on copies at 6.666 ns catches the same 14 of 16), and no sequence that the interface
+allows can tell them apart. ``ack_reset_lost`` differs only while the edge-timed crossing reset is asserted
+and a few edges after, when the same reset holds LOCK_LOST and the last value at 0, and a new fall needs
+CARRIER_LOCKED to rise and fall again, at least two windows later. ``again6_stuck_0`` differs only when a
+clear's handshake stays open, which needs ``clk_core`` stopped (after QUIESCE, so CARRIER_LOCKED is 0) or
+held in ``rst_core_n`` (which clears the indicator), so the deferred clear acts when no fall is possible.
+It shows only if ``clk_core`` is stopped without QUIESCE while CARRIER_LOCKED is 1, which the interface
+forbids.
+
+The grade's two-cycle pilot reads are guarded by the ``capture_timing`` and ``capture_hold`` assertions of
+``pilot_phase`` in every run of the RTL. A copy that captures one edge early fails ``capture_timing`` in
+the first run. Without the assertions, the kit's macro model, which answers at the read edge, would pass
+such a copy, so the grade's sign-off takes a timed model of the 512x32 (``speed/sram_512x32_timed.sv``)
+whose read data is wrong from 0.5 ns to 6.9 ns after the read edge.
+
+At ``+period_ns=6.666`` the locked ``overflow`` run fails on release 2.1's RTL and on release 3.0's, and
+stays listed in ``signoff/pending``: it feeds at the core's full rate, 73.0 M data words/s, while its
+decoder takes 72.7% of the ``clk_fec`` cycles, so the output FIFO does not drain after the stop and frame 2
+is cut. Coverage, mutants and the netlist runs need every run to pass, so ``make speed-eleven`` judges
+them on the other eleven runs and the extra bench. The locked ``resets`` run passes with its own seed, but
+its 25 ns ``rst_core_n`` pulse now ends at any point of the cycle, and a release in the last 0.5 ns before a
+``clk_cfg`` edge hides the next read's address handshake from the testbench's monitor (release 2.1's RTL,
+and four of six other seeds on release 3.0's).
+
 Open items
 ----------
 
@@ -1443,16 +1495,32 @@ Open items
        Mutants of the new logic).
    * - Release 2.1 cases not in the testbench
      - A second clear of LOCK_LOST written while the first is still in its handshake, and ``rst_core_n``
-       with ``clk_core`` stopped through the whole reset, are not run by the testbench. Both were worked
-       through the RTL in the design review (cases M1 and T1 to T6).
+       with ``clk_core`` stopped through the whole reset, are not run by release 2.1's testbench. Release
+       3.0's bench patch runs both in ``test=resets`` (section Release 3.0 testbench).
    * - Release 2.1 clear race
      - The sweep's bound on the clear rests on two readings of the interface: a fall in the cycle that
        ends at the clear's edge leaves the flag 1, and a STATUS read taken the cycle after the clear shows
        it cleared. The trial whose fall the read just catches may end either way.
+   * - Release 3.0 ``overflow`` run at 6.666 ns
+     - Fails on release 2.1's and release 3.0's RTL, listed in ``signoff/pending`` (section Release 3.0
+       testbench). Coverage, mutants and the netlist runs are judged without it.
+   * - Release 3.0 ``resets`` run at 6.666 ns
+     - Passes with its own seed; a release of ``rst_core_n`` within 0.5 ns before a ``clk_cfg`` edge hides
+       a read from the monitor (four of six other seeds fail on release 3.0's RTL).
+   * - Release 3.0 mutants ``ack_reset_lost`` and ``again6_stuck_0``
+     - Survive, with no port sequence that the interface allows to tell them apart (section Release 3.0
+       testbench).
+   * - Release 3.0 abort in a read's second cycle
+     - Observed only in the probe build (``make speed-abort-probe``), since the sign-off testbench may not
+       reach inside the design.
+   * - Release 3.0 crossing reset copies
+     - The assertion of an edge-timed reset copy through the clear of the crossing registers into the other
+       domain is not timed (design review H7).
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
 
-Every testbench run and unit test passes on the current design, so no bench run is listed in
-``signoff/pending``. A run that fails later is listed there under its sign-off key, for example
-``demod:bench:run/test=reset_sweep``.
+Every testbench run and unit test passes on releases 1.1 to 2.1. The one run that fails, the locked
+``overflow`` run of release 3.0 at 6.666 ns, is listed in ``signoff/pending`` under its sign-off key
+``demod_150:bench:run/test=overflow``, with the coverage, mutant and netlist items that it leaves without
+a passing baseline.
