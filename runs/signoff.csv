@@ -14,6 +14,22 @@ demod,setup_slack_ns,0.741061
 demod,synth_cells,37585
 demod,timed_endpoints,29392
 demod,wire_length_um,2.03291e+06
+demod_150,bench_cycles_per_symbol,2
+demod_150,bench_stop_restart_cycles,45484
+demod_150,cell_area_um2,866144
+demod_150,core_area_um2,2.96913e+06
+demod_150,die_area_um2,3.07711e+06
+demod_150,excepted_endpoints,512
+demod_150,exceptions,13
+demod_150,hold_slack_ns,0.012022
+demod_150,max_delays_ns,6.666
+demod_150,multicycles,3
+demod_150,period_ns,6.666
+demod_150,power_mw,46.2523
+demod_150,setup_slack_ns,0.362383
+demod_150,synth_cells,39649
+demod_150,timed_endpoints,30284
+demod_150,wire_length_um,2.27627e+06
 demod_eco,bench_cycles_per_symbol,2
 demod_eco,bench_stop_restart_cycles,45437
 demod_eco,cell_area_um2,773417
