@@ -8,6 +8,11 @@ Signals use Metal1 to Metal5, the supply pins are TopMetal1 stripes, and TopMeta
 straps. The function, floorplan and clocking are in the VERONICA-DEMOD specification, and what you see at
 the ports and registers is in the interface specification.
 
+Release 3.0 is the 150 MHz grade of release 2.1 (see `150 MHz grade`_): the same ports, pins, pin order,
+outline, registers, ID and function, laid out again for ``clk_core`` at 150 MHz and ``clk_cfg`` at 75 MHz.
+It is a separate block for the faster chip, with its own timing views (``make views-speed``), and the 120
+MHz chip keeps release 2.1.
+
 You receive release 2.1, release 2.0's routed block with a loss-of-lock flag and a new ID made in its
 metal layers alone (see `Loss of lock`_). Every base mask and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 release 2.0's; only Metal1 to Metal5 and Via1 to Via4 change, so a chip that has taken release 2.0's base
@@ -1000,6 +1005,68 @@ In the second case the decoder must discard every word that it has taken since t
 marks the first data symbol of a frame and no other word (interface specification, section Output
 stream), and the first word that the block sends after ``rst_fec_n`` always has it set. The testbench
 runs ``resets`` and ``reset_sweep`` assert ``rst_fec_n`` while frames leave and check this behaviour.
+
+150 MHz grade
+-------------
+
+Release 3.0 takes ``clk_core`` at 6.666 ns and ``clk_cfg`` at 13.332 ns from the same generator, divided by
+two with rising edges aligned at the block's pins. ``clk_adc``, ``clk_fec``, the scan clock, the pins and
+the port budgets are those of release 2.1, and so are the registers, the ID (0x564D_4433) and the function.
+Frames that are not aborted leave the block bit for bit as in release 2.1. An aborted frame may start its
+erasures one symbol earlier, because the pilot buffer's reads take one cycle more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1 (120 MHz)
+     - Release 3.0 (150 MHz)
+   * - ``clk_core``, ``clk_cfg`` period
+     - 8.333 ns, 16.666 ns
+     - 6.666 ns, 13.332 ns
+   * - Setup uncertainty of ``clk_core``, ``clk_cfg``
+     - 0.25 ns, 0.5 ns
+     - 0.2 ns, 0.4 ns
+   * - AXI4-Lite budget outside the block, each way
+     - 9.0 ns
+     - 9.0 ns, which leaves 3.93 ns inside the block
+   * - Reset ports, ``set_max_delay`` from the reset source to the port
+     - 8.333 ns less the block's own path
+     - 6.666 ns less the block's own path
+   * - Core's ceiling at two cycles a symbol, against the specified 45 Msym/s input
+     - 60 Msym/s
+     - 75 Msym/s
+   * - Output FIFO fill time at the core's own rate
+     - 17.0 us
+     - 13.6 us
+   * - ``clk_adc`` watchdog, 32 ``clk_core`` cycles
+     - 267 ns
+     - 213 ns
+   * - Minimum assertion of ``rst_core_n``, ``rst_cfg_n``
+     - 25.0 ns, 50.0 ns
+     - 25.0 ns, 50.0 ns (more than three cycles)
+   * - ``clk_core`` insertion from the pin, slow, and skew
+     - 1.641 to 1.793 ns, 0.152 ns
+     - 1.665 to 1.863 ns, 0.198 ns
+   * - ``clk_cfg`` mean against ``clk_core``'s, slow
+     - 0.133 ns before
+     - 0.080 ns before
+   * - Power at the workload, typical corner
+     - 35.27 mW at 60 Msym/s
+     - 46.25 mW at 75 Msym/s
+   * - Setup and hold slack, slow and fast corners
+     - +0.772 ns, +0.052 ns
+     - +0.362 ns, +0.012 ns
+
+A ``clk_adc`` stop of 240 ns in the middle of a frame is a stall at 120 MHz and an input restart at
+150 MHz, since the watchdog counts core cycles. The timing views of release 3.0 come from its own database
+(``make views-speed``, written to ``build/views_150/``). Their stand-alone functional constraints carry the
+grade's clocks and the two-cycle paths from the pilot macros to their capture registers, and the view
+check times the routed netlist from them within 1.3 ps of the sign-off (setup, slow) and 0.3 ps (hold,
+fast). The thinnest margin of release 3.0 is the hold of the output FIFO's write data into ``out_ram0``
+and ``out_ram1`` (+0.012 ns, fast corner).
+The figures come from the run recorded as Release 3.0 sign-off.
 
 Block results
 -------------

@@ -3292,8 +3292,8 @@ The classes with failing endpoints, and every class within 0.5 ns of failing, ha
        logic (1, -0.087 ns), ``carrier_lock`` (+0.023 ns), ``frame_sync`` (+0.240 ns)
      - Paths of 27 to 35 cells through the CORDIC steps, the equalizer's sums and the lock measure. The
        placer's timing-driven repair spends itself on the pilot reads, which no sizing can mend, and leaves
-       these paths as synthesis made them. With the reads two cycles long, the same RTL places with these
-       classes at +0.54 ns or better.
+       these paths as synthesis made them. With the reads two cycles long, release 3.0 places with
+       these classes at +0.49 ns or better (section Release 3.0).
      - None in the RTL: the two-cycle reads. No register is added to any loop.
    * - ``header_ram`` reads (+0.434 ns)
      - The 256x32's read takes about 5.3 ns at the tree's slew, which leaves about 0.75 ns for wire and
@@ -3428,3 +3428,31 @@ reads).
 
 The limit of 48.0 mW is 0.640 nJ a symbol, against 0.585 nJ for this estimate and 0.675 nJ for the
 120 MHz grade's limit.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is release 2.1's RTL with ``speed/rtl.patch``, which changes ``pilot_phase`` alone, laid out
+again by the release flow (``make speed``) at the grade's constraints in release 2.0's outline, with its
+pins and pin order taken from release 2.0's final DEF. Its bench is release 2.1's with ``speed/tb.patch``.
+The patch adds 41 registers (the two read flags of each macro, the fourth read stage and its valid) and
+430 cells to the flat block, 39,649 synthesized cells against the ceiling of 62,000.
+
+.. include:: unit_size_speed.inc
+
+The clock gates are release 2.0's 54, by the same plan. The capture registers stay ungated. Placement by
+class (``make speed-classes``) leaves every ``clk_core`` logic class at +0.49 ns or better, with the
+``header_ram`` read, which stays in one cycle, the least at +0.44 ns:
+
+.. include:: speed_placement.inc
+
+The routed block meets the grade's targets with these figures from its sign-off and own checks: setup
++0.362 ns (a ``header_ram`` read into ``ram_q``, slow corner), hold +0.012 ns (``write_word`` into
+``out_ram0``'s write data, fast corner), ``clk_core`` insertion 1.665 to 1.863 ns with 0.198 ns of skew,
+``clk_cfg`` mean 0.080 ns before ``clk_core``'s against the 0.24 ns bound, core reset release 1.773 ns
+after the clock against 2.2 ns, and 46.25 mW at the workload against the estimate of 43.85 mW above. The
+combinational group took 1.53 mW more than the estimate (11.41 against 9.88 mW), most of it the repair of
+the tighter period, and the timed SRAM model of the sign-off (section Two-cycle pilot reads) adds the
+switching of its read window, 0.14 mW against the kit's model. The spares
+follow release 2.0's 120 um grid: 1,351 spares with 556 ties, the farthest cell 119.7 um from a spare gate
+of each kind and 135.1 um from a spare flop.

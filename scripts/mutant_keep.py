@@ -39,7 +39,9 @@ def main():
 
     # Sort the design's files into changed and unchanged
     source = Path(args.source).resolve()
-    files = json.loads(Path(args.design).read_text())["files"]
+    design = json.loads(Path(args.design).read_text())
+    files = design["files"]
+    top = design["top"]
     seen = set()
     unchanged = {}
     children = {}
@@ -69,8 +71,12 @@ def main():
     # them, and the sign-off fails a keep entry that matches no instance.
     kept = []
     for module, relative in unchanged.items():
+        # Keeping an unchanged top would keep every module, so its own logic stays in the draw
+        if module == top:
+            print(f"mutant keep: {relative} unchanged, top module {module} not kept, its own logic drawn from")
+            continue
         parents = sorted(parent for parent, used in children.items() if module in used)
-        drawn = [parent for parent in parents if parent not in unchanged]
+        drawn = [parent for parent in parents if parent not in unchanged or parent == top]
         if drawn:
             kept.append((module, relative))
             print(f"mutant keep: {relative} unchanged, module {module} kept (in {', '.join(drawn)})")
