@@ -1501,6 +1501,18 @@ Open items
      - The sweep's bound on the clear rests on two readings of the interface: a fall in the cycle that
        ends at the clear's edge leaves the flag 1, and a STATUS read taken the cycle after the clear shows
        it cleared. The trial whose fall the read just catches may end either way.
+   * - Release 3.0 mutant draws
+     - On the eleven runs without ``overflow`` (``make speed-eleven``): 28 of 30 and 16 of 20. New
+       survivors 11 (``u_frames_erased.clear_done`` stuck at 0), which the locked ``overflow`` run, left
+       out of the draw, clears and reads, and 101 (``p4_valid && !s1_abort`` stuck at 1 in the load of
+       ``pilot_phase``'s output registers), whose extra loads ``carrier_loop`` takes only with a valid;
+       18, 96, 99 and 103 as in section Survivors of the draws. In ``pilot_phase`` and the top's own logic
+       (``make speed-mutants-changed``): 26 of 30 and 18 of 20, with survivors 4 (``event_frame |
+       event_abort`` stuck at 1 in the frame counter gate's enable), 7 (bit 9 of ``queue_tag[head]``
+       inverted into ``p1_tag``), 8 (``!write_pointer[0] && s1_last`` stuck at 0), 14
+       (``position[14]`` stuck at 0 in the last-symbol compare), 92 (the fourth stage's load condition
+       stuck at 1) and 101 (``s1_valid | s1_abort`` stuck at 1 in the segment gate's enable). No run shows
+       a difference for these, and no better test or proof has been made for them yet.
    * - Release 3.0 ``overflow`` run at 6.666 ns
      - Fails on release 2.1's and release 3.0's RTL, listed in ``signoff/pending`` (section Release 3.0
        testbench). Coverage, mutants and the netlist runs are judged without it.

@@ -140,6 +140,8 @@ Coverage, lines and branches                           99.6%, 96.3%        99.6%
                                                                            runs)
 Mutants, all and control                               29 of 30, 17 of 20  28 of 30, 16 of 20
                                                                            (eleven runs)
+Mutants of the changed modules, all and control        27 of 30, 17 of 20  26 of 30, 18 of 20
+Kit's extra DRC rules                                  0 markers           0 markers (44 minutes)
 =====================================================  ==================  ==================
 
 The energy per symbol is the workload's energy over its 29,502 input symbols, 18,236 nJ against release
