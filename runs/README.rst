@@ -59,6 +59,12 @@ Metal change          release_2_1          4 taps,  sign-off, PASS          0.77
                                            metal
 Release 2.1 sign-off  release_2_1          4 taps,  make signoff, PASS      0.772  0    0.052, shift 0.052  0         0, extra    821,083
                                            metal    (five configurations)                                             rules 0
+First placement at    release_3_0          4 taps,  detailed placement,     -0.797 109  -0.514              not       not run     not run
+150 MHz                                    2.1 RTL  ideal clocks                                            routed
+Grade, first route    release_3_0          4 taps,  sign-off, FAIL          0.346  0    0.032, shift 0.032  0         0           852,540
+                                           150 MHz  (SRAM DOUT load)
+Grade layout          release_3_0          4 taps,  sign-off, OPEN          0.362  0    0.012, shift 0.012  0         0, extra    866,144
+                                           150 MHz  (locked overflow run)                                             rules 0
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -73,3 +79,6 @@ marked, drawn by ``make spare-pictures`` in the run Release 1.3 sign-off.
 drawn by ``make lp-picture`` in the run Gated layout. ``metal_fix.png`` is the
 region of release 2.1's change in release 2.0 and in release 2.1, drawn by
 ``make metal-picture`` in the run Metal change.
+``layout_150.png`` is release 3.0's routed layout with its two-cycle read
+registers and clock gates marked, drawn by ``make speed-picture`` in the run
+Grade layout.
