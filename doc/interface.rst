@@ -732,8 +732,10 @@ the quiesce handshake. No partial frame leaves the block, except the frame that 
 Speed grades
 ------------
 
-The block comes in two grades with the same ports, registers, ID (0x564D_4433) and function, bit for bit
-at the ports. The 150 MHz grade (release 3.0) is release 2.1 laid out for a faster clock generator.
+The block comes in two grades with the same ports, registers, ID (0x564D_4433) and function. The 150 MHz
+grade (release 3.0) is release 2.1 laid out for a faster clock generator. Frames that are not aborted leave
+it bit for bit as in the 120 MHz grade. Its pilot buffer reads take one cycle more, so an aborted frame may
+start its erasures one symbol earlier (see `Frame completion`_).
 
 .. list-table::
    :header-rows: 1
