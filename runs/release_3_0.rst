@@ -8,7 +8,18 @@ spreads every ``clk_core`` read of ``pilot_ram0`` to ``pilot_ram3`` over two cyc
 2.1's with ``speed/tb.patch``, and it is signed off under ``signoff/demod_150.toml``, which includes the
 locked ``signoff/demod_150.limits.toml``.
 
-CLEAN_RUN_PARAGRAPH
+This run is a clean checkout of commit 77fe2c9 with ``build/`` empty: ``make signoff`` rebuilt and signed
+off releases 1.1 to 2.1 as before and gave SIGNOFF PASS on ``demod``, ``demod_eco``, ``demod_spare``,
+``demod_lp`` and ``demod_metal``, then laid out release 3.0 (``make speed``), signed it off under
+``signoff/demod_150.toml`` and ran its own checks, first placement, placement by class, the eleven-run
+coverage, mutants and netlist runs and the abort probe, in 86 minutes with the thread counts pinned. The
+routed DEFs of releases 1.1, 1.2, 1.3, 2.0 and 2.1 keep the SHA-256 of their records (e0c95fe7...,
+180a3b51..., 40c1c326..., da12da33... and e9b5ecd2...), and release 3.0's is 9be0498494d5bd6b..., the same
+as the working tree's, whose sign-off figures this run repeats (the record check passes 18 of 18). The own
+checks pass on all six layouts but the listed four-state case ``xcheck_netlist_core_alone``, which makes
+``make signoff`` end with an error, as on every release. The hand-off views were built from the working
+tree's identical database with ``make views-speed``, and the kit's extra DRC rules were run on its GDS
+(``make signoff-drc-extra-speed``, 44 minutes).
 
 First placement
 ---------------
