@@ -332,7 +332,8 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	echo "signoff: make speed"; \
 	$(MAKE) --no-print-directory speed || { echo "signoff: speed failed"; exit 1; }; \
 	signoff run signoff/demod_150.toml --out $(SIGNOFF_SPEED_OUT) || status=1; \
-	for check in speed-checks speed-first speed-classes speed-eleven speed-abort-probe; do \
+	for check in speed-checks speed-first speed-classes speed-seeds speed-overflow-faults speed-overflow-full-rate \
+	    speed-abort-probe speed-reset-assert; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -5,6 +5,12 @@ design = "designs/demod_150.json"
 # rising edges aligned, and every path between the two is timed.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The grade's testbench is the locked one with release 3.0's patch
+# (speed/tb.patch), and release 3.1's patches after it, applied by make
+# speed-source: speed/tb_overflow.patch gives the overflow run its feed and
+# clk_fec stops in nanoseconds as at 8.333 ns, and speed/tb_overflow_cut.patch
+# checks where the full output FIFO cuts a frame.
+
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]
 top = "demod_header_tb"

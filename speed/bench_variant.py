@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--only-run", metavar="RUN", help="plusargs of the one run to keep")
     parser.add_argument("--add-file", action="append", default=[], metavar="FILE",
                         help="testbench file to build after the design file's own")
+    parser.add_argument("--source", metavar="FROM=TO",
+                        help="build the design and bench from another source folder")
     parser.add_argument("--name", required=True,
                         help="name of the copy, which keeps the original's open items from applying to it")
     parser.add_argument("--out", required=True, help="folder for the copies")
@@ -39,6 +41,16 @@ def main():
         if not Path(name).is_file():
             sys.exit(f"bench variant: no file {name}")
 
+    # Take every file from the other source folder
+    if args.source:
+        before, _, after = args.source.partition("=")
+        if not before or not after or not Path(after).is_dir():
+            sys.exit(f"bench variant: --source {args.source} names no folder to build from")
+        text = json.dumps(design)
+        if before not in text:
+            sys.exit(f"bench variant: {match.group(1)} names nothing in {before}")
+        design = json.loads(text.replace(before, after))
+
     # Write the design file and the configuration that names it
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -49,7 +61,8 @@ def main():
     config_copy = out / f"{args.name}.toml"
     config_copy.write_text(DESIGN_LINE.sub(f'design = "{design_copy}"', config_text, count=1))
     print(f"bench variant: {config_copy} runs {len(kept)} of {len(runs)} runs"
-          + (f", with {' '.join(args.add_file)}" if args.add_file else ""))
+          + (f", with {' '.join(args.add_file)}" if args.add_file else "")
+          + (f", from {args.source.partition('=')[2]}" if args.source else ""))
 
 
 if __name__ == "__main__":

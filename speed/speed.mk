@@ -5,7 +5,9 @@ SPEED_BUILD ?= build/speed
 SPEED_SOURCE ?= $(SPEED_BUILD)/source
 SPEED_DESIGN ?= designs/demod_150.json
 SPEED_SDC = constraints/demod_150_func.sdc
-SPEED_PATCHES = $(sort $(wildcard speed/*.patch))
+# The grade's RTL patch, then its bench patches in order: release 3.0's, then
+# one for each later reason
+SPEED_PATCHES = speed/rtl.patch speed/tb.patch speed/tb_overflow.patch speed/tb_overflow_cut.patch
 SPEED_RTL_FILES = $(if $(wildcard $(SPEED_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SPEED_DESIGN)'))['files']))"))
 
 # The release flow on the grade's netlist and constraints, in a build folder
@@ -102,30 +104,74 @@ views-speed:
 	  FUNC_SDC=$(SPEED_SDC) -o $(SPEED_SPARE_BUILD)/9_final.def -o $(SPEED_SPARE_BUILD)/final.gds \
 	  VIEWS=$(SPEED_VIEWS) VIEW_SIGNOFF=$(SIGNOFF_SPEED_OUT)
 
-# Coverage, mutants and gate-level runs without the locked overflow run
-# That run fails at this period with any RTL of the grade's function (signoff/
-# pending), and these checks need every run to pass on the unchanged RTL, so
-# they are judged here on the other eleven runs and the extra bench.
-SPEED_ELEVEN = $(SPEED_BUILD)/eleven
-SPEED_ELEVEN_OUT ?= build/signoff/demod_150_eleven
-SPEED_ELEVEN_JOBS ?= 8
-.PHONY: speed-eleven
-speed-eleven: speed-source
-	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --without "+test=overflow" --name demod_150_eleven \
-	  --out $(SPEED_ELEVEN)
-	signoff run $(SPEED_ELEVEN)/demod_150_eleven.toml --only coverage,mutants,gatesim -j $(SPEED_ELEVEN_JOBS) \
-	  --out $(SPEED_ELEVEN_OUT)
+# The locked overflow run at the core's full rate, outside the sign-off
+# At 6.666 ns it feeds 75 Msym/s, above the specified input rate and above
+# what its decoder side takes, so frames are erased at the output FIFO and the
+# run fails (signoff/pending). Its bench is the grade's source without the
+# later bench patches. The bench patch of the sign-off's overflow run changes
+# nothing at 8.333 ns: both benches give the same output there, seeds 1 to 4.
+SPEED_FULL_RATE = $(SPEED_BUILD)/full_rate
+SPEED_FULL_RATE_PATCHES = speed/rtl.patch speed/tb.patch
+SPEED_NEW_BENCH ?= $(SIGNOFF_SPEED_OUT)/bench/obj/bench
+.PHONY: speed-overflow-full-rate
+speed-overflow-full-rate: speed-source
+	rm -rf $(SPEED_FULL_RATE)
+	@mkdir -p $(SPEED_FULL_RATE)/source
+	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(METAL_SOURCE)/model $(METAL_SOURCE)/tests $(SPEED_FULL_RATE)/source/
+	@for patch in $(SPEED_FULL_RATE_PATCHES); do \
+	  echo "full rate source: $$patch"; \
+	  patch -p1 -s --forward -d $(SPEED_FULL_RATE)/source < $$patch || exit 1; \
+	done
+	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --only-run "+test=overflow" \
+	  --source $(SPEED_SOURCE)=$(SPEED_FULL_RATE)/source --name demod_150_full_rate --out $(SPEED_FULL_RATE)
+	signoff run $(SPEED_FULL_RATE)/demod_150_full_rate.toml --only bench --out $(SPEED_FULL_RATE)/signoff
+	@test -x $(SPEED_NEW_BENCH) || { echo "full rate: no sign-off bench $(SPEED_NEW_BENCH), run the grade's sign-off first"; exit 1; }
+	$(PYTHON) scripts/seed_runs.py --bench locked=$(SPEED_FULL_RATE)/signoff/bench/obj/bench --bench rtl=$(SPEED_NEW_BENCH) \
+	  --run "+test=overflow:1-4" --period 8.333 --jobs $(SPEED_SEED_JOBS) --out $(SPEED_FULL_RATE)/at_8333
+	$(PYTHON) scripts/same_output.py $(SPEED_FULL_RATE)/at_8333 locked rtl
+
+# The sign-off's overflow run on faulty copies of the grade's RTL
+# Each copy must fail the run: a FIFO that never counts as full, so its
+# overflow erases no frame, one that writes on after the cut, and the erased
+# frame counter's clear acknowledge stuck at 0.
+SPEED_FAULTS = $(SPEED_BUILD)/overflow_faults
+SPEED_FAULT_PATCHES ?= $(sort $(wildcard tests/cases/overflow_faults/*.patch))
+.PHONY: speed-overflow-faults
+speed-overflow-faults: speed-source
+	@test -n "$(SPEED_FAULT_PATCHES)" || { echo "overflow faults: no fault patches"; exit 1; }
+	@status=0; \
+	for fault in $(SPEED_FAULT_PATCHES); do \
+	  name=$$(basename $$fault .patch); copy=$(SPEED_FAULTS)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(SPEED_SOURCE) $$copy/source; \
+	  patch -p1 -s --forward -d $$copy/source < $$fault || exit 1; \
+	  $(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --only-run "+test=overflow" \
+	    --source $(SPEED_SOURCE)=$$copy/source --name demod_150_fault --out $$copy || exit 1; \
+	  signoff run $$copy/demod_150_fault.toml --only bench --out $$copy/signoff > $$copy/signoff.log 2>&1; \
+	  if grep -q '^FAIL  bench' $$copy/signoff.log && grep -q 'BENCH FAIL' $$copy/signoff/bench/run.test=overflow.log; then \
+	    echo "overflow faults: $$name fails the overflow run: $$(grep -m1 'BENCH ERROR' $$copy/signoff/bench/run.test=overflow.log)"; \
+	  else \
+	    echo "overflow faults: $$name is not caught by the overflow run (see $$copy/signoff.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The overflow, resets and reset_sweep runs over seeds at both periods, on the
+# grade's RTL and final netlist, with the benches of its sign-off
+SPEED_SEEDS = $(SPEED_BUILD)/seeds
+SPEED_SEED_JOBS ?= 8
+.PHONY: speed-seeds
+speed-seeds:
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SPEED_NEW_BENCH) --netlist final=$(SIGNOFF_SPEED_OUT)/gatesim/final/obj/bench \
+	  --run "+test=overflow:1-4" --run "+test=resets:1-8" --run "+test=reset_sweep:1-8" --period 6.666 --period 8.333 \
+	  --jobs $(SPEED_SEED_JOBS) --out $(SPEED_SEEDS)
 
 # Mutant draw in the modules that the grade's RTL patch changes, run by hand
-# Every other module is kept free of mutants in a copy of the configuration
-# without the overflow run.
+# Every other module is kept free of mutants in a copy of the configuration.
 SPEED_MUTANTS = $(SPEED_BUILD)/mutants_changed
 SPEED_MUTANT_JOBS ?= 4
 .PHONY: speed-mutants-changed
 speed-mutants-changed: speed-source
-	$(PYTHON) speed/bench_variant.py --config signoff/demod_150.toml --without "+test=overflow" --name demod_150_eleven \
-	  --out $(SPEED_ELEVEN)
-	$(PYTHON) scripts/mutant_keep.py --config $(SPEED_ELEVEN)/demod_150_eleven.toml --design $(SPEED_ELEVEN)/demod_150.json \
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_150.toml --design $(SPEED_DESIGN) \
 	  --source $(SPEED_SOURCE) --out $(SPEED_MUTANTS)/demod_150_changed.toml speed/rtl.patch
 	signoff run $(SPEED_MUTANTS)/demod_150_changed.toml --only mutants -j $(SPEED_MUTANT_JOBS) --out $(SPEED_MUTANTS)/signoff
 
@@ -160,6 +206,25 @@ unit-size-speed: speed-source metal-source
 	  --work $(SIZE_BUILD)_speed --threads 4 --synthesize "$(SYNTHESIZE)" > $(SIZE_BUILD)_speed/unit_size_speed.rst
 	cp $(SIZE_BUILD)_speed/unit_size_speed.rst doc/unit_size_speed.inc
 	@cat doc/unit_size_speed.inc
+
+# Assertion of the crossing reset copies, timed through the clear arcs of the
+# registers that they clear into the other clock, with the sign-off's
+# parasitics, one corner a session
+SPEED_RESET_ASSERT ?= $(SPEED_BUILD)/reset_assert
+SPEED_RESET_ASSERT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+SPEED_RESET_ASSERT_THREADS ?= 4
+.PHONY: speed-reset-assert
+speed-reset-assert:
+	@mkdir -p $(SPEED_RESET_ASSERT)
+	@for corner in $(SPEED_RESET_ASSERT_CORNERS); do \
+	  echo "speed reset assert: $$corner"; \
+	  RESET_ASSERT_CORNER=$$corner RESET_ASSERT_DEF=$(SPEED_SPARE_BUILD)/9_final.def \
+	    RESET_ASSERT_SPEF=$(SIGNOFF_SPEED_OUT)/parasitics/$$corner.spef RESET_ASSERT_SDC=$(SPEED_SDC) \
+	    RESET_ASSERT_OUT=$(SPEED_RESET_ASSERT) RESET_ASSERT_THREADS=$(SPEED_RESET_ASSERT_THREADS) \
+	    $(LAYOUT) speed/reset_assert.tcl > $(SPEED_RESET_ASSERT)/$$corner.log 2>&1 \
+	    || { tail -20 $(SPEED_RESET_ASSERT)/$$corner.log; echo "speed reset assert: $$corner failed"; exit 1; }; \
+	  grep '^reset assert:' $(SPEED_RESET_ASSERT)/$$corner.log; \
+	done
 
 # The kit's extra DRC rules on release 3.0's GDS
 DRC_EXTRA_SPEED_OUT ?= build/signoff/demod_150_drc_extra
