@@ -3456,3 +3456,16 @@ the tighter period, and the timed SRAM model of the sign-off (section Two-cycle 
 switching of its read window, 0.14 mW against the kit's model. The spares
 follow release 2.0's 120 um grid: 1,351 spares with 556 ties, the farthest cell 119.7 um from a spare gate
 of each kind and 135.1 um from a spare flop.
+
+Write data hold into the output FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO's macros take their write port on ``clk_core``. In release 3.0 the write data
+(``write_word``) leave flops on a leaf of the southeast tap's third branch level (0.795 ns after the edge
+at the fast corner), while the macro's ``A_CLK`` is driven by its own SRAM clock buffer from another
+branch of the same tap and sees the edge at 0.870 ns. The 74 ps by which the capture clock trails the
+launch clock, against a library hold time of 0.362 ns at ``A_DIN``, leave the hold at +0.012 ns. A later
+layout of the grade raises it by taking the macro's clock buffer from the branch that clocks
+``write_word``, or by clocking ``write_word`` from the macro's branch, so that launch and capture share
+the tree down to the last level and most of the 74 ps is gained. Release 3.0's layout keeps its tree as
+routed, because the path meets its target.
