@@ -64,7 +64,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="PLUSARGS:SEEDS",
                         help="a run's plusargs and its seeds, such as '+test=resets:1-8'")
     parser.add_argument("--period", action="append", required=True, help="clk_core period in ns")
-    parser.add_argument("--start", default="+verilator+rand+reset+1",
+    parser.add_argument("--start", default="+verilator+rand+reset+2",
                         help="plusargs of the start state for netlist benches")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
