@@ -9,8 +9,10 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # (speed/tb.patch), and release 3.1's patches after it, applied by make
 # speed-source: speed/tb_overflow.patch gives the overflow run its feed and
 # clk_fec stops in nanoseconds as at 8.333 ns, speed/tb_overflow_cut.patch
-# checks where the full output FIFO cuts a frame, and speed/tb_resets.patch
-# starts a read after a reset release within the AXI4-Lite input budget.
+# checks where the full output FIFO cuts a frame, speed/tb_resets.patch starts
+# a read after a reset release within the AXI4-Lite input budget, and
+# speed/tb_survivors.patch ends the normal run with a frame that fills the
+# empty output FIFO after a normal 8PSK frame without pilots.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]
