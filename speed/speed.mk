@@ -285,3 +285,35 @@ $(SPEED_SPARE_BUILD)/pictures/reads.png: $(SPEED_SPARE_BUILD)/9_final.def eco/pi
 	       $$1 == "-" && $$3 ~ /^sg13g2_slgcp_/ { print "added\t" $$2 "\t" $$3 "\tflop" }'; } > $(@D)/read_cells.tsv
 	@test $$(grep -c 'captured' $(@D)/read_cells.tsv) -eq 128 || { echo "speed picture: not 128 capture flops in $<"; exit 1; }
 	$(PYTHON) eco/picture.py --def $< --lef $(LAYOUT_LEFS) --resolution 2.5 --out $@ --cells $(@D)/read_cells.tsv
+
+# Release 3.0's pilot phase against release 2.1's with one output stage, from
+# reset with every input free, by the open model checker. Release 2.1 with a
+# plain output stage differs where an abort meets a full extra read stage; with
+# the grade's abort rule added it must be proved. The same design under a plain
+# wrapper must be proved and a wrapper that delays the abort as well must fail.
+PILOT_EQUIVALENCE_BUILD = $(SPEED_BUILD)/pilot_equivalence
+PILOT_EQUIVALENCE = $(PYTHON) scripts/pilot_phase_equivalence.py --grade $(SPEED_SOURCE)/rtl \
+  --sources speed/equivalence --macros shared --timeout 1800
+# Replay with the kit's macro model in the simulator. The found trace may
+# break the design's own checks, the stored case breaks none.
+PILOT_REPLAY = $(PYTHON) scripts/replay_compare.py --grade $(SPEED_SOURCE)/rtl --reference $(METAL_SOURCE)/rtl \
+  --sources speed/equivalence --cell-model tb/models/sg13g2_slgcp_1.sv --simulator "$(SIMULATE_REPLAY)"
+
+.PHONY: speed-pilot-equivalence
+speed-pilot-equivalence: speed-source metal-source
+	$(PILOT_EQUIVALENCE) --reference $(SPEED_SOURCE)/rtl --wrapper-top pilot_phase_same --mode prove \
+	  --expect proved --work $(PILOT_EQUIVALENCE_BUILD)/same
+	$(PILOT_EQUIVALENCE) --reference $(METAL_SOURCE)/rtl --wrapper-top pilot_phase_all_registered --mode prove \
+	  --expect difference --work $(PILOT_EQUIVALENCE_BUILD)/all_registered
+	$(PILOT_EQUIVALENCE) --reference $(METAL_SOURCE)/rtl --wrapper-top pilot_phase_registered --mode bmc \
+	  --depth 200 --expect difference --work $(PILOT_EQUIVALENCE_BUILD)/registered
+	$(PILOT_EQUIVALENCE) --reference $(METAL_SOURCE)/rtl --wrapper-top pilot_phase_registered --mode bmc \
+	  --spacing --depth 300 --expect difference --work $(PILOT_EQUIVALENCE_BUILD)/registered_spaced
+	$(PILOT_REPLAY) --wrapper-top pilot_phase_registered --stimulus $(PILOT_EQUIVALENCE_BUILD)/registered_spaced/difference.hex \
+	  --expect difference --work $(PILOT_EQUIVALENCE_BUILD)/replay_found
+	$(PILOT_REPLAY) --wrapper-top pilot_phase_registered --stimulus tests/cases/pilot_abort_read_second.hex \
+	  --expect difference --clean --work $(PILOT_EQUIVALENCE_BUILD)/replay_case
+	$(PILOT_REPLAY) --wrapper-top pilot_phase_grade_rule --stimulus tests/cases/pilot_abort_read_second.hex \
+	  --expect equal --clean --work $(PILOT_EQUIVALENCE_BUILD)/replay_case_rule
+	$(PILOT_EQUIVALENCE) --reference $(METAL_SOURCE)/rtl --wrapper-top pilot_phase_grade_rule --mode prove \
+	  --expect proved --work $(PILOT_EQUIVALENCE_BUILD)/grade_rule
