@@ -46,3 +46,14 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 # The power scripts fill in {files}, {top} and {monitor}. The SRAM models'
 # timing checks fire on every access of a run without delays, so they are off.
 SIMULATE_MONITORED = poppy sim --threads 2 -notimingchecks -f {files} --top {top} --top {monitor}
+
+# Replay of a stimulus file on one thread
+# The pilot phase replay fills in {files} and {top} and adds the stimulus.
+SIMULATE_REPLAY = poppy sim --threads 1 -f {files} --top {top}
+
+# Equivalence of the pilot phase block against release 2.1's with its output
+# stage, by the team's checker (no answer at 1,800 s)
+.PHONY: speed-pilot-block-equivalence
+speed-pilot-block-equivalence: speed-source metal-source
+	$(PYTHON) tools/pilot_block_equivalence.py --grade $(SPEED_SOURCE)/rtl --reference $(METAL_SOURCE)/rtl \
+	  --sources speed/equivalence --wrapper-top pilot_phase_registered --work $(SPEED_BUILD)/pilot_block_equivalence
