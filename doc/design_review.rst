@@ -535,20 +535,23 @@ The last column names the testbench run (see the test plan) or the check that sh
        after the stop the output FIFO never drains and cuts frame 2. No change of the design's function can
        meet it, and coverage, mutants and the netlist runs then have no passing baseline.
      - high
-     - The run stays in the sign-off as a listed item with its cause (``signoff/pending``). Coverage,
-       mutants and the netlist runs are judged on the other eleven runs by ``make speed-eleven``. A run at
-       a fixed input rate belongs to the locked testbench.
-     - sign-off ``bench`` (open, listed); ``make speed-eleven``
+     - Release 3.0 listed the run and judged coverage, mutants and the netlist runs on the other eleven.
+       Release 3.1 gives the sign-off's run release 2.1's stimulus in nanoseconds (60 Msym/s, the same
+       stops) with every check kept and a check of the cut point added, and keeps the locked full-rate run
+       outside the sign-off, listed.
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim``; ``make speed-overflow-faults``; ``make
+       speed-overflow-full-rate`` (open, listed)
    * - H2
      - The locked ``resets`` run can fail at 6.666 ns: the 25 ns minimum of ``rst_core_n`` now sets its
        release, which can fall in the last 0.5 ns before a ``clk_cfg`` edge, where the testbench's own
        monitor misses the address handshake of the read that follows (seen on release 2.1's RTL, and on
        release 3.0's with four of six other seeds).
      - medium
-     - The design answers the read correctly. The run passes on release 3.0 with its own seed, and the
-       weakness is listed in the test plan and the README, since the monitor belongs to the locked
-       testbench.
-     - run ``test=resets``; the test plan's list of open items
+     - The design answers the read correctly. Release 3.1 found the cause in the waveform: the read after
+       the release was presented up to 13.07 ns into a 13.332 ns ``clk_cfg`` cycle, past the port's 9.0 ns
+       input budget, and its bench patch starts such a read after the next edge with every check kept.
+     - runs ``test=resets`` and ``test=reset_sweep``; ``make speed-seeds`` (seeds 1 to 8, both periods,
+       RTL and final netlist)
    * - H3
      - Only the assertion guards the two-cycle read: the kit's macro model answers at the read edge, and
        assertions are absent from netlist runs and mutant runs.
@@ -580,8 +583,11 @@ The last column names the testbench run (see the test plan) or the check that sh
        analysis, so the path from a copy through the clear of the crossing registers into the other domain
        has no check.
      - low
-     - Listed. The path has the whole 6.666 ns and uses about half of it by estimate.
-     - none run; listed in the test plan
+     - Timed in release 3.1 with the clear arcs on, one corner a session, on release 3.0's routed layout
+       and the sign-off's parasitics: worst setup +0.351 ns (``rst_cfg_n``'s copy through
+       ``u_csr.quiesce`` into ``u_frame_sync.take_i``, slow corner), where the estimate had half the
+       period; ``rst_core_n``'s copy +2.605 ns; hold +0.640 ns or more.
+     - ``make speed-reset-assert``; run record Release 3.1 sign-off
    * - H8
      - The ``clk_cfg`` mean bound scales with the period, although it guards hold across the boundary as
        much as setup.

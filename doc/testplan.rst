@@ -1466,11 +1466,213 @@ whose read data is wrong from 0.5 ns to 6.9 ns after the read edge.
 At ``+period_ns=6.666`` the locked ``overflow`` run fails on release 2.1's RTL and on release 3.0's, and
 stays listed in ``signoff/pending``: it feeds at the core's full rate, 73.0 M data words/s, while its
 decoder takes 72.7% of the ``clk_fec`` cycles, so the output FIFO does not drain after the stop and frame 2
-is cut. Coverage, mutants and the netlist runs need every run to pass, so ``make speed-eleven`` judges
-them on the other eleven runs and the extra bench. The locked ``resets`` run passes with its own seed, but
+is cut. Coverage, mutants and the netlist runs need every run to pass, so release 3.0 judged them on the
+other eleven runs and the extra bench (section Release 3.1 testbench gives the run that replaced this
+one in the sign-off). The locked ``resets`` run passes with its own seed, but
 its 25 ns ``rst_core_n`` pulse now ends at any point of the cycle, and a release in the last 0.5 ns before a
 ``clk_cfg`` edge hides the next read's address handshake from the testbench's monitor (release 2.1's RTL,
 and four of six other seeds on release 3.0's).
+
+Release 3.1 testbench
+---------------------
+
+Release 3.1 signs off release 3.0's layout with four more bench patches after ``speed/tb.patch``, one
+for each reason. Every locked check stays, and the twelve runs keep their names and figures.
+
+The overflow run at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked ``overflow`` run sets its feed as two ``clk_core`` cycles a symbol, so at 6.666 ns it feeds
+75 Msym/s, above the specified 45 Msym/s and above what its decoder side takes. ``speed/tb_overflow.patch``
+gives the run its stimulus in nanoseconds, as at 8.333 ns: a symbol every 16.666 ns (60 Msym/s, or
+58.4 M data words/s for frames of 3,240 words in 3,330 symbols) in each of its three feeds, and the waits
+that set the two ``clk_fec`` stops as long as 3,000 and 2,500 cycles of 8.333 ns (25.0 us and 20.8 us),
+counted on ``clk_core`` edges. The decoder side is unchanged (20% drops of ``tready``, a quarter of them
+held up to four more cycles), and so are the time-outs that bound the design's answers, the
+QUIESCE sweep points and the 500-cycle wait before the second restart. At ``+period_ns=8.333`` the run is
+the locked run: for seeds 1 to 4 both benches print the same lines (``make speed-overflow-full-rate``).
+
+The output FIFO fills in 17.5 us at 60 Msym/s, against 14.0 us at the core's full rate. The table gives
+the stops as the run makes them with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - 6.666 ns
+     - 8.333 ns
+     - Frame cut, 6.666 ns
+   * - First ``clk_fec`` stop, to the restart
+     - 26.4 us
+     - 27.0 us
+     - frame 0 from symbol 3,229
+   * - Second stop, to QUIESCE
+     - 21.1 us
+     - 21.2 us
+     - frame 4 from symbol 1,129
+
+Both stops outlast the fill time, so the FIFO fills in each, and the decoder side, which takes 72.7 M
+words/s, drains it after each restart. ``speed/tb_overflow_cut.patch`` adds one check: the frame that the
+full FIFO cuts keeps its data up to the words on the bus at the stop plus the FIFO's 1,023, or what is left
+of them when the frame on the bus fits whole and a later frame is cut. With seed 1 the cuts fall 1,026
+and 1,028 symbols after the words on the bus at the stop (6.666 ns). At 8.333 ns with seed 1, frame 0 fits
+whole and frame 1 is cut after its first symbol.
+
+The changed run passes on release 3.0's RTL at 6.666 ns and at 8.333 ns with seeds 1 to 4 (``make
+speed-seeds``). ``make speed-overflow-faults`` applies three faulty copies from ``tests/cases/
+overflow_faults`` to the grade's source and fails unless the run fails on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First error of the run at 6.666 ns
+   * - FRAMES_ERASED clear acknowledge stuck at 0 (mutant 11 of release 3.0's eleven-run draw)
+     - FRAMES_ERASED reads 0 after two overflows
+   * - FIFO never full, so the overflow erases no frame
+     - an output frame of 3,240 symbols that was not expected
+   * - Cut frame kept open after the FIFO fills
+     - frame 0 erased from symbol 2,206, before the 3,226 symbols that filled the FIFO
+
+The last copy passes the locked checks, which accept an erasure from any symbol, and fails only the cut
+check. A copy that writes no abort marker when the FIFO fills passes the changed run: the next frame's
+first word arrives while the FIFO is still full in both stops, and the framer then cuts the frame at the
+same word, so the stream is the same. A stop that ends between the fill and the next frame's first word
+would tell it apart; the run has none.
+
+The locked run at the core's full rate stays in the project outside the sign-off (``make
+speed-overflow-full-rate``, configuration ``demod_150_full_rate``). It fails at 6.666 ns as before, frame 2
+cut after 1,027 of its 3,240 symbols with no abort caused, which is what the block does when its input is
+above the specified rate and above what the decoder takes: frames are erased at the output FIFO. It is
+listed in ``signoff/pending`` and counts as a pass nowhere.
+
+Reads after a reset release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked ``resets`` run passed with its own seed and failed with seeds 3, 5, 6 and 7 at 6.666 ns, on
+release 2.1's RTL too, and ``reset_sweep`` failed with seeds 4 and 8 at 8.333 ns, on the RTL and the final
+netlist alike, each with ``read data without a read``. The waveform of seed 3 gives the cause. After each
+release of ``rst_core_n`` the bench reads a register at once, at the release instant. The 25 ns pulse ends
+at any point of a ``clk_cfg`` cycle, and at 509,268.804 ns it ended 13.068 ns into a 13.332 ns cycle, after
+the monitor's sample 0.5 ns before the edge. The design took the address on that edge and answered with
+one beat of correct data (FRAMES_DECODED 0) two edges later, which the monitor then saw without a read.
+The AXI4-Lite port is ``csr``'s, on ``clk_cfg``, which was out of reset throughout, and no handshake was
+dropped, so this is no fault of the design. The stimulus was outside the interface's timing: an input
+of the port may change only up to 9.0 ns after a ``clk_cfg`` edge.
+
+``speed/tb_resets.patch`` records each ``clk_cfg`` edge, and a read made at once more than 9.0 ns into a
+cycle (or exactly on an edge) starts after the next edge, as every other access does, with a line in the
+log. Every check of the run is kept. Only ``resets`` (nine such reads), ``reset_sweep`` (four) and
+``counters`` (one) take this path; the other nine runs give the same port values and logs as before. With
+the patch both runs pass at 6.666 ns and 8.333 ns with seeds 1 to 8 on the RTL and on the final netlist
+(``make speed-seeds``, 64 of 64 runs with the overflow run's seeds). A copy with a lost reset of
+FRAMES_DECODED and one whose ``arready`` rises while ``rst_cfg_n`` is asserted each fail 16 of 16 of these
+runs. A read that moves is taken at the second ``clk_cfg`` edge after the release, not the first, so the
+first cycle after a release is reached only in the trials whose release falls early in its cycle (at
+8.333 ns none of ``reset_sweep``'s four with seed 1). ``single_symbol_now`` drives ``in_valid`` at a
+release instant too, at any ``clk_adc`` phase, outside the 4.7 ns symbol budget at times; no check samples
+it at a fixed point, and it is left as it is.
+
+Survivors of the release 3.0 draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eleven-run draw and the changed-module draw of release 3.0 left six mutants in the grade's own
+logic, and mutant 101 of the first draw is mutant 92 of the second. Mutant 14 now fails ``test=normal``
+at both periods. The other five leave every output unchanged for every input sequence that the
+interface specification allows. For three of them a check shows it, and the table gives what that check
+proved and from which start. The other two rest on the argument given.
+
+``test=normal`` ends with a normal 8PSK frame without pilots (``speed/tb_survivors.patch``, case
+``long_segment``), a pilot buffer segment of 21,600 data symbols, the only length besides the normal QPSK
+frame at which the reader's position passes 16,384. With ``clk_fec`` stopped the run then sets and clears
+QUIESCE and sends a short 32APSK frame, and the full output FIFO must cut it after exactly its first 1,023
+words. A last flag lost in the pilot buffer leaves the output FIFO's write side open, so that QUIESCE
+writes a marker into the FIFO and the cut comes one word early. The step adds about 1.5 s to the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 14 (changed module)
+     - ``position[14]`` stuck at 0 in ``position == head_count - 1'b1`` (``p1_last``)
+     - Caught by the last step of ``test=normal`` (``speed/tb_survivors.patch``, with the case
+       ``long_segment`` that ``speed/gen_cases.py`` writes) at 6.666 ns and 8.333 ns. The top bit of
+       ``position`` is 1 at the last symbol of a segment only when the segment holds more than 16,384
+       data symbols, which only a normal QPSK or 8PSK frame without pilots does. The framer counts each
+       frame's length itself, so the lost last flag never reaches ``m_axis_tlast``. It leaves ``writing``
+       set on the output FIFO's write side instead, and the next abort then writes a marker into the
+       FIFO outside any frame. The step sends a normal 8PSK frame without pilots (21,600 data symbols),
+       stops ``clk_fec``, sets and clears QUIESCE, and sends a short 32APSK frame, which the full FIFO
+       must cut after exactly its first 1,023 words (interface specification, section Frame
+       completion). The design erases that frame from word 1,023 and the mutant from word 1,022.
+   * - 92 (changed module), 101 (eleven runs)
+     - ``p4_valid && !s1_abort`` stuck at 1 as the load condition of ``out_q`` in ``pilot_phase``
+     - No output can change. ``out_q`` then loads on every edge of ``output_clk``, but ``out_valid``
+       loads ``p4_valid && !s1_abort`` at the same edges, so in every cycle in which ``out_valid`` is 1
+       the design and the mutant hold the same word. Only ``carrier_loop`` reads it, into ``s0_q`` on
+       ``input_clk``. Its symbols are at least two cycles apart (``issue`` needs ``!read_wait``, and
+       ``carrier_loop`` asserts ``!(in_valid && stage_valid[0])`` in every run). Each stage register
+       that carries a symbol takes it at the edge after the stage before took the same symbol, with no
+       edge between, so a value that ``s0_q`` takes without ``in_valid`` is overwritten before any load
+       under a ``stage_valid`` flag reads it. The loop state (``nco_phase``, ``nco_frequency``,
+       ``symbol_count``, ``slot_valid``, ``slot_remainder``, ``slot_points``), the ``s7`` registers and
+       the outputs ``out_i``, ``out_q`` and ``out_tag`` load only under those flags, and
+       ``carrier_lock`` counts ``slice_remainder`` only with ``measure_valid``. An equivalence run of
+       the block with ``pilot_phase``, ``carrier_loop`` and ``carrier_lock`` as RTL and the other units
+       as boxes, from the four resets, found no difference at the ports or at the boxes' pins, but it
+       ended without a proof within its 20-minute budget, so this outcome rests on the argument.
+   * - 101 (changed module)
+     - ``s1_valid | s1_abort`` stuck at 1 in the enable of ``u_segment_gate``
+     - No output can change. Every register on ``segment_clk`` loads only under ``s1_abort``,
+       ``s1_valid`` or a term that needs ``s1_valid`` (``s1_header``, ``data_accept``,
+       ``close_segment``): ``frame_active``, ``frame_tag``, ``after_header``, ``segment_open``,
+       ``segment_count``, ``segment_first``, ``segment_pilots``, ``segment_tag``, ``anchor_tag``,
+       ``pending_count``, ``pending_first``, ``pending_last``, ``pending_tag``, ``write_pointer`` and
+       ``pair_low``. At the extra edges they load their own values. The equivalence checker proved
+       ``pilot_phase`` synthesized with the mutant equal to the RTL of ``pilot_phase``, from ``rst_n``
+       held for four ``clk`` edges, with ``scan_en`` at 0, the clock gates taken as the enables of
+       their flops and the four pilot macros compared at their pins. The same run finds a difference
+       in a copy whose enable leaves out ``s1_valid``.
+   * - 4 (changed module)
+     - ``event_frame | event_abort`` stuck at 1 in the enable of ``u_frame_count_gate``
+     - No output can change. ``frames_decoded`` loads only on ``core_clear[0]`` or ``event_frame``,
+       ``frames_aborted`` only on ``core_clear[1]`` or ``event_abort``, and ``last_header`` only on
+       ``sync_valid && sync_first`` with a header, and each of these is in the enable. The equivalence
+       checker proved the top module synthesized with the mutant equal to its RTL, with ``csr``,
+       ``in_fifo``, ``frame_sync``, ``equalizer``, ``pilot_phase``, ``carrier_loop``,
+       ``carrier_lock``, ``out_fifo`` and the three Gray counters as boxes compared at their pins, from
+       the four resets asserted together, with ``scan_en`` and ``test_mode`` at 0 and the clock gates
+       taken as enables. The same run finds a difference in a copy whose enable leaves out
+       ``event_abort``.
+   * - 7 (changed module)
+     - bit 9 of ``queue_tag[head]`` inverted into ``p1_tag``
+     - No output can change. Bit 9 of ``frame_tag_t`` is ``eq_mu[0]``, a setting that the equalizer
+       uses upstream of ``pilot_phase``. Downstream the tag passes ``p2_tag`` to ``p4_tag``,
+       ``out_tag`` and the ``tag_bank`` of ``carrier_loop``, and only ``modcod``, ``pilots``,
+       ``short_frame``, ``loop_kp`` and ``loop_ki`` are read from it. A structural check of the whole
+       block, flattened to single bits with every cell removed whose output reaches no output port,
+       macro pin or clock gate, leaves bits 8 to 13 (``eq_freeze``, ``eq_mu`` and ``dummy``) of
+       ``p1_tag`` to ``p4_tag``, ``phase_tag`` and ``tag_bank`` without a driver, while bits 0 to 7 and
+       14 to 20 stay.
+   * - 8 (changed module)
+     - ``!write_pointer[0] && s1_last`` stuck at 0 in the update of ``write_pointer``
+     - No output can change, because the term is 0 in the design as well. It adds a second step when
+       a frame's last data symbol lands on an even write pointer. A segment starts on an even pointer,
+       because reset and every abort clear it and an anchor that closes a segment on an odd pointer
+       pads it. A segment holds a multiple of 90 data symbols, because ``frame_sync`` sends the
+       payload in slots of 90 symbols with pilot blocks only between groups of 16 slots, the equalizer
+       passes the symbols one for one, and every abort clears ``write_pointer`` and ``frame_active``.
+       The last data symbol of a frame therefore lands on an odd pointer. A probe bound into
+       ``pilot_phase`` outside the sign-off bench counted 124 last data symbols in the twelve runs at
+       6.666 ns, all on odd pointers. No formal proof was made.
+
+With the bench patch the changed-module draw (``make speed-mutants-changed``) catches 27 of 30 and 18
+of 20, with survivors 4, 7, 8, 92 and 101. The eleven-run draw gives the same verdicts as before, 28 of
+30 and 16 of 20, with mutant 101 among its survivors.
+
 
 Open items
 ----------
@@ -1502,23 +1704,26 @@ Open items
        ends at the clear's edge leaves the flag 1, and a STATUS read taken the cycle after the clear shows
        it cleared. The trial whose fall the read just catches may end either way.
    * - Release 3.0 mutant draws
-     - On the eleven runs without ``overflow`` (``make speed-eleven``): 28 of 30 and 16 of 20. New
-       survivors 11 (``u_frames_erased.clear_done`` stuck at 0), which the locked ``overflow`` run, left
-       out of the draw, clears and reads, and 101 (``p4_valid && !s1_abort`` stuck at 1 in the load of
-       ``pilot_phase``'s output registers), whose extra loads ``carrier_loop`` takes only with a valid;
-       18, 96, 99 and 103 as in section Survivors of the draws. In ``pilot_phase`` and the top's own logic
-       (``make speed-mutants-changed``): 26 of 30 and 18 of 20, with survivors 4 (``event_frame |
-       event_abort`` stuck at 1 in the frame counter gate's enable), 7 (bit 9 of ``queue_tag[head]``
-       inverted into ``p1_tag``), 8 (``!write_pointer[0] && s1_last`` stuck at 0), 14
-       (``position[14]`` stuck at 0 in the last-symbol compare), 92 (the fourth stage's load condition
-       stuck at 1) and 101 (``s1_valid | s1_abort`` stuck at 1 in the segment gate's enable). No run shows
-       a difference for these, and no better test or proof has been made for them yet.
-   * - Release 3.0 ``overflow`` run at 6.666 ns
-     - Fails on release 2.1's and release 3.0's RTL, listed in ``signoff/pending`` (section Release 3.0
-       testbench). Coverage, mutants and the netlist runs are judged without it.
-   * - Release 3.0 ``resets`` run at 6.666 ns
-     - Passes with its own seed; a release of ``rst_core_n`` within 0.5 ns before a ``clk_cfg`` edge hides
-       a read from the monitor (four of six other seeds fail on release 3.0's RTL).
+     - The sign-off's own draw on all twelve runs of release 3.1's bench: 29 of 30 and 16 of 20,
+       with mutant 11 now caught by ``overflow``. Survivors
+       18, 96, 99 and 103 as in section Survivors of the draws, and 101 (``out_q``'s load condition),
+       argued in section Survivors of the release 3.0 draws. The changed-module draw (``make
+       speed-mutants-changed``) catches 27 of 30 and 18 of 20. Survivors 4, 7 and 101 of that draw are
+       shown by a check to change no output; 8 and 92 rest on an argument without a proof.
+   * - Locked ``overflow`` run at the core's full rate, 6.666 ns
+     - Fails on release 2.1's and release 3.0's RTL (frame 2 cut after 1,027 of 3,240 symbols with no
+       abort caused). Kept outside the sign-off (``make speed-overflow-full-rate``) and listed in
+       ``signoff/pending`` as ``demod_150_full_rate:bench:run/test=overflow``. The sign-off's
+       ``overflow`` run feeds 60 Msym/s (section Release 3.1 testbench).
+   * - Output FIFO without an abort marker at the fill
+     - A copy that writes no marker when the FIFO fills passes the sign-off's ``overflow`` run, because
+       the next frame's first word arrives while the FIFO is still full and the framer cuts at the same
+       word. No run ends a stop between the fill and the next frame's first word.
+   * - Reads after a reset release
+     - A read moved past the AXI4-Lite input budget is taken one ``clk_cfg`` edge later, so the first
+       cycle after a release is reached only when the release falls early in its cycle. With other
+       seeds the locked bench of releases 1.1 to 2.1 fails ``reset_sweep`` at 8.333 ns (seeds 4 and 8)
+       for the same stimulus; they were signed off with their own seed and keep their bench.
    * - Release 3.0 mutants ``ack_reset_lost`` and ``again6_stuck_0``
      - Survive, with no port sequence that the interface allows to tell them apart (section Release 3.0
        testbench).
@@ -1526,13 +1731,23 @@ Open items
      - Observed only in the probe build (``make speed-abort-probe``), since the sign-off testbench may not
        reach inside the design.
    * - Release 3.0 crossing reset copies
-     - The assertion of an edge-timed reset copy through the clear of the crossing registers into the other
-       domain is not timed (design review H7).
+     - Timed through the clear arcs by ``make speed-reset-assert`` (slack +0.351 ns setup at the slow
+       corner, ``rst_cfg_n``'s copy through ``u_csr.quiesce``). The sign-off's timing does not see this
+       path, so a later hold repair near ``u_frame_sync.take_*`` must be timed again by that target.
+       Other clear paths stay untimed, because with the clear arcs on for the whole block the timer
+       reports false violations from the main synchronizers.
+   * - Release 3.0 RTL against release 2.1's
+     - Release 3.0's ``pilot_phase`` against release 2.1's with one output stage, from reset with
+       every input free: a counterexample: a symbol whose read is in its second cycle when
+       ``in_abort`` rises leaves release 2.1 and is dropped by the grade (trace of 116 cycles kept
+       as ``tests/cases/pilot_abort_read_second.hex``, replayed with the kit's macro model); with
+       that rule added to release 2.1's wrapper the two are proved equal without a bound, with
+       shared registers powering up alike and clock gates read as enables (``make speed-pilot-
+       equivalence``). The team's checker gave no answer on the same pair after 1,528 s.
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
 
-Every testbench run and unit test passes on releases 1.1 to 2.1. The one run that fails, the locked
-``overflow`` run of release 3.0 at 6.666 ns, is listed in ``signoff/pending`` under its sign-off key
-``demod_150:bench:run/test=overflow``, with the coverage, mutant and netlist items that it leaves without
-a passing baseline.
+Every testbench run and unit test passes on releases 1.1 to 3.1. The one run that fails, the locked
+``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the sign-off and is listed in
+``signoff/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.

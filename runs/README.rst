@@ -65,6 +65,8 @@ Grade, first route    release_3_0          4 taps,  sign-off, FAIL          0.34
                                            150 MHz  (SRAM DOUT load)
 Grade layout          release_3_0          4 taps,  sign-off, OPEN          0.362  0    0.012, shift 0.012  0         0, extra    866,144
                                            150 MHz  (locked overflow run)                                             rules 0
+Release 3.1 sign-off  release_3_1          4 taps,  make signoff, PASS      0.362  0    0.012, shift 0.012  0         0           866,144
+                                           150 MHz  (six configurations)
 ====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
