@@ -9,65 +9,65 @@ Overflow counts global routing edges over their real capacity, DRC the
 router's markers and the kit's DRC deck, and the area is standard-cell area
 without fill.
 
-====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
-Run                   Record               Netlist  Stage reached           WNS    TNS  Hold                Overflow  DRC         Area (um2)
-====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
-First placement       first_placement      8 taps   detailed placement,     0.719  0    -0.567              not       not run     822,282
-                                                    ideal clocks                                            routed
-SRAM macro tree       routed_flow          8 taps   routed, layout tool's   0.855  0    0.077               0         0 router    851,746
+====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
+Run                   Record               Netlist  Stage reached           WNS     TNS  Hold                Overflow  DRC         Area (um2)
+====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
+First placement       first_placement      8 taps   detailed placement,     0.719   0    -0.567              not       not run     822,282
+                                                    ideal clocks                                             routed
+SRAM macro tree       routed_flow          8 taps   routed, layout tool's   0.855   0    0.077               0         0 router    851,746
                                                     extraction
-Clock trunk           clock_trunk          8 taps   clock tree, estimate    0.274  0    0.101               not       not run     862,312
-                                                                                                            routed
-SRAM leaves           routed_flow          8 taps   sign-off, stopped in    0.608  0    0.043, shift 0.008  0         0 router,   855,408
-                                                    the extra DRC rules                                               0 main
-clk_cfg root delay    routed_flow          4 taps   sign-off, FAIL          0.622  0    0.045               0         0           781,304
+Clock trunk           clock_trunk          8 taps   clock tree, estimate    0.274   0    0.101               not       not run     862,312
+                                                                                                             routed
+SRAM leaves           routed_flow          8 taps   sign-off, stopped in    0.608   0    0.043, shift 0.008  0         0 router,   855,408
+                                                    the extra DRC rules                                                0 main
+clk_cfg root delay    routed_flow          4 taps   sign-off, FAIL          0.622   0    0.045               0         0           781,304
                                                     (clock slew)
-SRAM buffers          routed_flow          4 taps   sign-off, PASS          0.633  0    0.062, shift 0.062  0         0           778,570
-Shift margin 0.15     routed_flow          4 taps   sign-off, FAIL          0.653  0    0.057, shift 0.057  0         0           746,602
+SRAM buffers          routed_flow          4 taps   sign-off, PASS          0.633   0    0.062, shift 0.062  0         0           778,570
+Shift margin 0.15     routed_flow          4 taps   sign-off, FAIL          0.653   0    0.057, shift 0.057  0         0           746,602
                                                     (gate-level bench)
-Clock trunk, second   clock_trunk,         4 taps   sign-off, PASS          0.628  0    0.024, shift 0.024  0         0           749,712
+Clock trunk, second   clock_trunk,         4 taps   sign-off, PASS          0.628   0    0.024, shift 0.024  0         0           749,712
                       routed_flow
-RTL freeze            rtl_freeze_signoff   4 taps   make signoff, PASS      0.628  0    0.024, shift 0.024  0         0           749,712
-Input region          input_path           4 taps   sign-off slack, FAIL    0.492  0    -0.006 (shift)      0         0 router    749,717
+RTL freeze            rtl_freeze_signoff   4 taps   make signoff, PASS      0.628   0    0.024, shift 0.024  0         0           749,712
+Input region          input_path           4 taps   sign-off slack, FAIL    0.492   0    -0.006 (shift)      0         0 router    749,717
                                                     (shift hold)
-Modes at global       closure_signoff      4 taps   sign-off slack, PASS    0.436  0    0.002 (shift)       0         not run     not run
+Modes at global       closure_signoff      4 taps   sign-off slack, PASS    0.436   0    0.002 (shift)       0         not run     not run
 route
-Shift hold on         closure_signoff      4 taps   sign-off slack, PASS    0.506  0    0.013, shift 0.013  0         not run     not run
+Shift hold on         closure_signoff      4 taps   sign-off slack, PASS    0.506   0    0.013, shift 0.013  0         not run     not run
 global routes
-Corner wire RC        closure_signoff      4 taps   sign-off slack, PASS    0.584  0    0.050, shift 0.050  0         not run     not run
-Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.584  0    0.050, shift 0.050  0         0           758,521
+Corner wire RC        closure_signoff      4 taps   sign-off slack, PASS    0.584   0    0.050, shift 0.050  0         not run     not run
+Closure sign-off      closure_signoff      4 taps   make signoff, FAIL      0.584   0    0.050, shift 0.050  0         0           758,521
                                                     (record only)
-Release 1.0           release_1_0          4 taps   signoff --release,      0.584  0    0.050, shift 0.050  0         0, extra    758,521
-                                                    PASS                                                              rules 0
-Reset trees, first    release_1_1          4 taps   sign-off slack, PASS    0.683  0    0.054, shift 0.054  0         not run     not run
-Release 1.1 sign-off  release_1_1          4 taps   make signoff, PASS      0.741  0    0.073, shift 0.053  0         0           756,079
-Release 1.2 sign-off  release_1_2          4 taps,  make signoff, PASS      0.636  0    0.072, shift 0.056  0         0           773,417
+Release 1.0           release_1_0          4 taps   signoff --release,      0.584   0    0.050, shift 0.050  0         0, extra    758,521
+                                                    PASS                                                               rules 0
+Reset trees, first    release_1_1          4 taps   sign-off slack, PASS    0.683   0    0.054, shift 0.054  0         not run     not run
+Release 1.1 sign-off  release_1_1          4 taps   make signoff, PASS      0.741   0    0.073, shift 0.053  0         0           756,079
+Release 1.2 sign-off  release_1_2          4 taps,  make signoff, PASS      0.636   0    0.072, shift 0.056  0         0           773,417
                                            ECO      (both configurations)
-Spare plan, first     release_1_3          4 taps,  sign-off, PASS          0.644  0    0.072, shift 0.056  0         0           792,824
+Spare plan, first     release_1_3          4 taps,  sign-off, PASS          0.644   0    0.072, shift 0.056  0         0           792,824
                                            ECO
-Release 1.3 sign-off  release_1_3          4 taps,  make signoff, PASS      0.642  0    0.072, shift 0.056  0         0, extra    798,160
-                                           ECO      (three configurations)                                            rules 0
-Gated layout, first   release_2_0          4 taps,  sign-off, FAIL (rtl,    0.643  0    0.065, shift 0.065  0         0           819,310
+Release 1.3 sign-off  release_1_3          4 taps,  make signoff, PASS      0.642   0    0.072, shift 0.056  0         0, extra    798,160
+                                           ECO      (three configurations)                                             rules 0
+Gated layout, first   release_2_0          4 taps,  sign-off, FAIL (rtl,    0.643   0    0.065, shift 0.065  0         0           819,310
                                            gated    frozen pins)
-Gated layout          release_2_0          4 taps,  sign-off, PASS          0.772  0    0.054, shift 0.054  0         0           821,083
+Gated layout          release_2_0          4 taps,  sign-off, PASS          0.772   0    0.054, shift 0.054  0         0           821,083
                                            gated
-Release 2.0 sign-off  release_2_0          4 taps,  make signoff, PASS      0.772  0    0.054, shift 0.054  0         0           821,083
+Release 2.0 sign-off  release_2_0          4 taps,  make signoff, PASS      0.772   0    0.054, shift 0.054  0         0           821,083
                                            gated    (four configurations)
-Metal change, first   release_2_1          4 taps,  sign-off slack, FAIL    0.772  0    -0.010, shift       0         not run     821,083
-                                           metal    (hold, new path)                -0.010
-Metal change          release_2_1          4 taps,  sign-off, PASS          0.772  0    0.052, shift 0.052  0         0           821,083
+Metal change, first   release_2_1          4 taps,  sign-off slack, FAIL    0.772   0    -0.010, shift       0         not run     821,083
+                                           metal    (hold, new path)                     -0.010
+Metal change          release_2_1          4 taps,  sign-off, PASS          0.772   0    0.052, shift 0.052  0         0           821,083
                                            metal
-Release 2.1 sign-off  release_2_1          4 taps,  make signoff, PASS      0.772  0    0.052, shift 0.052  0         0, extra    821,083
-                                           metal    (five configurations)                                             rules 0
-First placement at    release_3_0          4 taps,  detailed placement,     -0.797 109  -0.514              not       not run     not run
-150 MHz                                    2.1 RTL  ideal clocks                                            routed
-Grade, first route    release_3_0          4 taps,  sign-off, FAIL          0.346  0    0.032, shift 0.032  0         0           852,540
+Release 2.1 sign-off  release_2_1          4 taps,  make signoff, PASS      0.772   0    0.052, shift 0.052  0         0, extra    821,083
+                                           metal    (five configurations)                                              rules 0
+First placement at    release_3_0          4 taps,  detailed placement,     -0.797  109  -0.514              not       not run     not run
+150 MHz                                    2.1 RTL  ideal clocks                                             routed
+Grade, first route    release_3_0          4 taps,  sign-off, FAIL          0.346   0    0.032, shift 0.032  0         0           852,540
                                            150 MHz  (SRAM DOUT load)
-Grade layout          release_3_0          4 taps,  sign-off, OPEN          0.362  0    0.012, shift 0.012  0         0, extra    866,144
-                                           150 MHz  (locked overflow run)                                             rules 0
-Release 3.1 sign-off  release_3_1          4 taps,  make signoff, PASS      0.362  0    0.012, shift 0.012  0         0           866,144
+Grade layout          release_3_0          4 taps,  sign-off, OPEN          0.362   0    0.012, shift 0.012  0         0, extra    866,144
+                                           150 MHz  (locked overflow run)                                              rules 0
+Release 3.1 sign-off  release_3_1          4 taps,  make signoff, PASS      0.362   0    0.012, shift 0.012  0         0           866,144
                                            150 MHz  (six configurations)
-====================  ===================  =======  ======================  =====  ===  ==================  ========  ==========  ==========
+====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
 configuration and is written by ``signoff run signoff/NAME.toml --record``.

@@ -103,12 +103,12 @@ With the timer's clear arcs on, one corner a session, on the routed DEF and the 
 (``make speed-reset-assert``), the assertion of each crossing reset copy through the registers it clears
 into the other clock is met at both corners:
 
-===============================================  ==========  ==========  ==========  ==========
-Copy, into                                       Setup slow  Setup fast  Hold slow   Hold fast
-===============================================  ==========  ==========  ==========  ==========
-``rst_core_n``'s copy, 93 registers, ``clk_cfg``  +2.605      +4.798      +1.780      +0.747
-``rst_cfg_n``'s copy, 91 registers, ``clk_core``  +0.351      +4.074      +1.723      +0.640
-===============================================  ==========  ==========  ==========  ==========
+================================================  ==========  ==========  =========  =========
+Copy, into                                        Setup slow  Setup fast  Hold slow  Hold fast
+================================================  ==========  ==========  =========  =========
+``rst_core_n``'s copy, 93 registers, ``clk_cfg``  +2.605      +4.798      +1.780     +0.747
+``rst_cfg_n``'s copy, 91 registers, ``clk_core``  +0.351      +4.074      +1.723     +0.640
+================================================  ==========  ==========  =========  =========
 
 The worst path leaves ``u_cfg_crossing_reset.sync_stage2`` on ``clk_cfg``, clears ``u_csr.quiesce``
 (RESET_B to Q 0.693 ns) and reaches ``u_frame_sync.take_i[1]`` through 1.27 ns of hold buffers. In func
