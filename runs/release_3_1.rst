@@ -208,4 +208,5 @@ Power at the workload                               46.25 mW                the 
 ==================================================  ======================  ======================
 
 Not run in this release: the kit's extra DRC rules (release 3.0's GDS gave 0 markers, and the layout is
-the same) and the density rules. The hand-off views are release 3.0's, built by ``make views-speed``.
+the same) and the density rules. The hand-off views were built from this run's database by ``make
+views-speed``, and their timing is within 1.3 ps of the sign-off's setup (slow) and 0.3 ps of its hold (fast).
