@@ -108,7 +108,7 @@ views-speed:
 # The locked overflow run at the core's full rate, outside the sign-off
 # At 6.666 ns it feeds 75 Msym/s, above the specified input rate and above
 # what its decoder side takes, so frames are erased at the output FIFO and the
-# run fails (signoff/pending). Its bench is the grade's source without the
+# run fails (tb/pending). Its bench is the grade's source without the
 # later bench patches. The bench patch of the sign-off's overflow run changes
 # nothing at 8.333 ns: both benches give the same output there, seeds 1 to 4.
 SPEED_FULL_RATE = $(SPEED_BUILD)/full_rate
