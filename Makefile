@@ -461,3 +461,6 @@ views-eco:
 
 # The 150 MHz speed grade, release 3.0
 include speed/speed.mk
+
+# Derivative with four SRAMs, release 4.0
+include derivative/derivative.mk
