@@ -30,7 +30,8 @@ FINAL_GDS = $(BUILD)/final.gds
 LAYOUT_PICTURE = runs/layout.png
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export SRAM_MASTERS
 
 export FLOW_OUT = $(BUILD)
 
@@ -39,6 +40,11 @@ export FLOOR_CELL_AREA ?= 574978
 
 # Pins of a frozen layout to keep, for a layout built again (release 2.0)
 export FLOOR_PIN_DEF ?=
+
+# Floorplan script, and a frozen layout whose pin order a new outline keeps
+# (release 4.0)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+export FLOOR_ORDER_DEF ?=
 
 .PHONY: all synth floorplan place cts route final gds check-floorplan test-floorplan picture equivalence early tool-versions FORCE
 all: place gds checks $(LAYOUT_PICTURE)
@@ -54,7 +60,7 @@ endef
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DESIGN_JSON))
 $(STAMPS)/floorplan.sha: FORCE
-	$(call content_stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOOR_PIN_DEF),FLOOR_CELL_AREA=$(FLOOR_CELL_AREA) FLOOR_PIN_DEF=$(FLOOR_PIN_DEF))
+	$(call content_stamp,$(FLOORPLAN_SCRIPT) $(FLOW_COMMON) $(FUNC_SDC) $(FLOOR_PIN_DEF) $(FLOOR_ORDER_DEF),FLOOR_CELL_AREA=$(FLOOR_CELL_AREA) FLOOR_PIN_DEF=$(FLOOR_PIN_DEF)$(if $(FLOOR_ORDER_DEF), FLOOR_ORDER_DEF=$(FLOOR_ORDER_DEF)))
 $(STAMPS)/scan_swap.sha: FORCE
 	$(call content_stamp,flow/scan_swap.tcl $(FLOW_COMMON))
 $(STAMPS)/global_place.sha: FORCE
@@ -118,7 +124,7 @@ unit-size-eco: eco-source
 # Floorplan, macros, pins and grid
 floorplan: $(BUILD)/1_floorplan.odb
 $(BUILD)/1_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sha
-	NETLIST=$(NETLIST) $(LAYOUT_STRICT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 \
+	NETLIST=$(NETLIST) $(LAYOUT_STRICT) $(FLOORPLAN_SCRIPT) > $(BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $(BUILD)/floorplan.log
 
@@ -373,7 +379,7 @@ signoff-drc-extra: $(FINAL_GDS)
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(BUILD)/1_floorplan.def --placed-def $(PLACED_DEF) --settings flow/settings.tcl \
-	  $(if $(CHECK_SPARE_LIST),--spares $(CHECK_SPARE_LIST))
+	  $(if $(CHECK_SPARE_LIST),--spares $(CHECK_SPARE_LIST)) $(CHECK_FLOORPLAN_OPTIONS)
 
 test-floorplan:
 	$(PYTHON) tests/floorplan/test_check_floorplan.py

@@ -7,6 +7,9 @@ set views_out $::env(VIEWS_OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+  set sram_masters $::env(SRAM_MASTERS)
+}
 set_thread_count $::env(VIEW_THREADS)
 
 # Read this corner alone, with its written parasitics

@@ -249,10 +249,11 @@ def check_outline(report, floorplan, lef):
                   f"synthesized cells {cells:.0f} um2 and macros {macros:.0f} um2 fill {100 * utilization:.1f}% of the core")
 
 
-def check_macros(report, design, lef, settings):
+def check_macros(report, design, lef, settings, derivative=False):
     macros = macros_of(design, lef)
-    if len(macros) != 7:
-        report.result("macro count", False, f"{len(macros)} macros, 7 expected")
+    expected = 4 if derivative else 7
+    if len(macros) != expected:
+        report.result("macro count", False, f"{len(macros)} macros, {expected} expected")
         return macros
     turned = [name for name, macro in macros.items() if macro["orient"] in ROTATED]
     report.result("macro orientation", not turned,
@@ -268,18 +269,25 @@ def check_macros(report, design, lef, settings):
     header = named("header_ram")
     facing.append((header[0], "FS"))
     pilots = named("pilot_ram")
-    facing += [(name, "FS") for name in pilots[:2]] + [(name, "N") for name in pilots[2:]]
     outs = named("out_ram")
-    facing += [(outs[0], "FS"), (outs[1], "N")]
+    channel = float(settings["macro_channel"])
+    row = 3.78
+    if derivative:
+        # One pilot macro above the other, and the single out_ram facing north
+        facing += [(pilots[0], "FS"), (pilots[1], "N"), (outs[0], "FS")]
+        pilot_gap = macros[pilots[1]]["box"][1] - macros[pilots[0]]["box"][3]
+        channels = f"pilot channel {pilot_gap:.1f} um"
+        gaps = [pilot_gap]
+    else:
+        facing += [(name, "FS") for name in pilots[:2]] + [(name, "N") for name in pilots[2:]]
+        facing += [(outs[0], "FS"), (outs[1], "N")]
+        pilot_gap = macros[pilots[2]]["box"][1] - macros[pilots[0]]["box"][3]
+        out_gap = macros[outs[1]]["box"][1] - macros[outs[0]]["box"][3]
+        channels = f"pilot channel {pilot_gap:.1f} um, output channel {out_gap:.1f} um"
+        gaps = [pilot_gap, out_gap]
     wrong = [f"{name} is {macros[name]['orient']}" for name, orient in facing if macros[name]["orient"] != orient]
     report.result("macro facing", not wrong, "pins face their channels" if not wrong else "; ".join(wrong))
-
-    channel = float(settings["macro_channel"])
-    pilot_gap = macros[pilots[2]]["box"][1] - macros[pilots[0]]["box"][3]
-    out_gap = macros[outs[1]]["box"][1] - macros[outs[0]]["box"][3]
-    row = 3.78
-    report.result("macro channels", min(pilot_gap, out_gap) >= channel - row,
-                  f"pilot channel {pilot_gap:.1f} um, output channel {out_gap:.1f} um")
+    report.result("macro channels", min(gaps) >= channel - row, channels)
 
     core = design["core"]
     outside = [name for name, macro in macros.items()
@@ -352,6 +360,68 @@ def check_pins(report, design):
             misplaced.append(f"{name} at ({x:.1f}, {y:.1f}) is not {rule}")
     report.result("pin sides", not misplaced,
                   "every port on its edge" if not misplaced else f"{len(misplaced)} wrong, such as {misplaced[0]}")
+
+
+def check_stream_band(report, design, macros, settings):
+    """The east pins lie in the output band between the out_ram and pilot buffer halos."""
+    halo = float(settings["macro_halo"])
+    outs = [macro for name, macro in macros.items() if "out_ram" in name]
+    pilots = [macro for name, macro in macros.items() if "pilot_ram" in name]
+    if len(outs) != 1 or not pilots:
+        report.result("output band", False, "no single out_ram below the pilot buffer")
+        return
+    band_start = outs[0]["box"][3] + halo
+    band_end = min(macro["box"][1] for macro in pilots) - halo
+    outside = []
+    count = 0
+    for name, pin in design["pins"].items():
+        plain = name.replace("\\", "")
+        if (plain == "clk_fec" or plain.startswith("m_axis_")) and pin["location"] is not None:
+            count += 1
+            if not band_start - 0.01 <= pin["location"][1] <= band_end + 0.01:
+                outside.append(f"{plain} at y {pin['location'][1]:.2f}")
+    good = count > 0 and not outside
+    report.result("output band", good,
+                  f"{count} stream pins in the band {band_start:.2f} to {band_end:.2f} um" if good
+                  else f"{len(outside)} of {count} stream pins outside {band_start:.2f} to {band_end:.2f} um"
+                       + (f", such as {outside[0]}" if outside else ""))
+
+
+def edge_order(design):
+    x0, y0, x1, y1 = design["die"]
+    edges = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        if abs(y - y0) < 1:
+            edge, along = "south", x
+        elif abs(y - y1) < 1:
+            edge, along = "north", x
+        elif abs(x - x0) < 1:
+            edge, along = "west", y
+        else:
+            edge, along = "east", y
+        edges.setdefault(edge, []).append((along, name.replace("\\", "")))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pin_order(report, design, frozen_path):
+    """Every edge holds the frozen layout's ports in the frozen layout's order."""
+    frozen = edge_order(read_def(frozen_path))
+    placed = edge_order(design)
+    problems = []
+    for edge in sorted(set(frozen) | set(placed)):
+        before = frozen.get(edge, [])
+        after = placed.get(edge, [])
+        if before != after:
+            first = next((index for index, pair in enumerate(zip(before, after)) if pair[0] != pair[1]),
+                         min(len(before), len(after)))
+            problems.append(f"{edge} edge differs at pin {first} ({len(before)} pins before, {len(after)} now)")
+    count = sum(len(names) for names in placed.values())
+    report.result("pin order", not problems,
+                  f"{count} pins on {len(placed)} edges in the frozen layout's order" if not problems
+                  else "; ".join(problems))
 
 
 def check_input_region(report, design, lef, macros, settings):
@@ -611,6 +681,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", help="cell and macro LEF; default the flow's")
     parser.add_argument("--only", help="comma-separated groups: outline, macros, halos, region, pins, layers, chains, placement")
+    parser.add_argument("--derivative", action="store_true",
+                        help="four macros: pilot_ram0 above pilot_ram1 and one out_ram, stream pins in the output band")
+    parser.add_argument("--order-def", help="frozen DEF whose pin order along each edge must be kept")
     spare_rule.options(parser, placement=False)
     args = parser.parse_args()
 
@@ -620,9 +693,9 @@ def main():
     if not lefs:
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
         sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-        lefs = [os.path.join(platform, "sg13g2_stdcell.lef"),
-                os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-                os.path.join(sram, "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")]
+        masters = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist")
+        lefs = [os.path.join(platform, "sg13g2_stdcell.lef")] + [os.path.join(sram, f"{master}.lef")
+                                                                 for master in masters.split()]
     report = Report()
     try:
         settings = read_settings(args.settings)
@@ -641,13 +714,17 @@ def main():
             check_outline(report, read_def(args.floorplan_def), lef)
         macros = None
         if groups & {"macros", "halos", "region"}:
-            macros = check_macros(report, placed, lef, settings)
+            macros = check_macros(report, placed, lef, settings, derivative=args.derivative)
         if "halos" in groups:
             check_halos(report, placed, lef, macros, settings)
         if "region" in groups:
             check_input_region(report, placed, lef, macros, settings)
         if "pins" in groups:
             check_pins(report, placed)
+            if args.derivative:
+                check_stream_band(report, placed, macros or macros_of(placed, lef), settings)
+            if args.order_def:
+                check_pin_order(report, placed, args.order_def)
         if "layers" in groups:
             check_layers(report, placed, settings)
         if "chains" in groups:

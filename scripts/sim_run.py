@@ -25,9 +25,8 @@ def kit_path(*parts):
 
 def sram_models():
     folder = kit_path("libs.ref", "sg13g2_sram", "verilog")
-    return [folder / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-            folder / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-            folder / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    masters = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist").split()
+    return [folder / f"{master}.v" for master in masters] + [folder / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 
 def cell_library():

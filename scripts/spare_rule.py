@@ -67,8 +67,8 @@ def default_lefs():
             raise SpareError(f"{variable} is not set, so the cell views cannot be found")
     platform = Path(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = Path(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    return [platform / "sg13g2_stdcell.lef", sram / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
-            sram / "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
+    masters = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist").split()
+    return [platform / "sg13g2_stdcell.lef"] + [sram / f"{master}.lef" for master in masters]
 
 
 def read_lef(paths):

@@ -21,9 +21,9 @@ def progress(text):
 def default_views():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-            os.path.join(sram, "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-            os.path.join(sram, "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")]
+    masters = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist").split()
+    lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + [os.path.join(sram, f"{master}.lef")
+                                                                    for master in masters]
     liberties = [os.path.join(platform, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")]
     return lefs, liberties
 

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-MACROS = re.compile(r"(?:^|\.)(pilot_ram\d|header_ram|out_ram\d)\.u_macro/")
+MACROS = re.compile(r"(?:^|\.)(pilot_ram\d|header_ram|out_ram\d?)\.u_macro/")
 
 
 def unit_of(name):
