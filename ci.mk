@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed ci-derivative $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal ci-speed
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal ci-speed ci-derivative
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -117,3 +117,17 @@ ci-speed:
 	$(CI_SPEED) speed-gate-resets
 	$(CI_SPEED) speed-early EARLY_OUT=$(CI_OUT)/early_150
 	$(CI_SPEED) speed-equivalence
+
+# Release 4.0: lock, design and testbench of the derivative's patched copy,
+# its flow through detailed placement in its own outline with the floorplan
+# check (pin order against release 1.3's pins, which release 2.0 keeps), the
+# gate reset check and early sign-off. Routing, spares and the frozen check
+# are left to make signoff.
+CI_DERIVATIVE_CHECKS ?= lock,design,bench
+CI_DERIVATIVE = $(MAKE) --no-print-directory DERIVATIVE_ORDER_DEF=$(SPARE_BUILD)/9_final.def
+ci-derivative:
+	$(CI_DERIVATIVE) derivative-source
+	signoff run signoff/demod_4sram.toml --only $(CI_DERIVATIVE_CHECKS) --out $(CI_OUT)/signoff_4sram
+	$(CI_DERIVATIVE) derivative-place
+	$(CI_DERIVATIVE) derivative-gate-resets
+	$(CI_DERIVATIVE) derivative-early EARLY_OUT=$(CI_OUT)/early_4sram

@@ -5,7 +5,7 @@ DERIVATIVE_SDC = constraints/demod_func.sdc
 DERIVATIVE_SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 
 # Outline frozen at the derivative's RTL freeze: its synthesized cell area
-DERIVATIVE_CELL_AREA ?= 590000
+DERIVATIVE_CELL_AREA ?= 581571
 
 # Release 2.0 took its pins from release 1.3's DEF and its frozen check holds
 # them equal, so CI, which routes no release 2.0, names release 1.3's DEF.

@@ -1,4 +1,4 @@
-include = ["signoff/demod_4sram.limits.toml"]
+include = ["signoff/demod_4sram.limits.toml", "signoff/feed_points_4sram.toml"]
 design = "designs/demod_4sram.json"
 
 # clk_cfg is clk_core divided by two in the chip's clock generator, with

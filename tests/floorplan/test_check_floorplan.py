@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan check on small cases
 
+import os
 import subprocess
 import sys
 import tempfile
@@ -47,11 +48,47 @@ def region_case(folder, name, changes):
     return path
 
 
-def run_case(name, path, groups, expected_code, expected_text):
+# Derivative cases: four macros as the derivative's floorplan places them,
+# with three pins, checked against a frozen DEF of the same pins
+DERIVATIVE_MACROS = (
+    "COMPONENTS 4 ;\n"
+    "    - u_frame_sync.header_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 15440 264600 ) FS ;\n"
+    "    - u_out_fifo.out_ram.u_macro RM_IHPSG13_2P_1024x32_c2_bm_bist + FIXED ( 1205360 15120 ) {out} ;\n"
+    "    - u_pilot_phase.pilot_ram0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1205360 1043280 ) N ;\n"
+    "    - u_pilot_phase.pilot_ram1.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 1205360 619920 ) FS ;\n"
+    "END COMPONENTS\n")
+DERIVATIVE_PIN = ("    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+                  "      + LAYER Metal3 ( -380 -140 ) ( 380 140 ) + PLACED ( {x} {y} ) N ;\n")
+DERIVATIVE_PINS = {"in_valid": (380, 600000), "clk_fec": (1906180, 500000), "m_axis_tvalid": (1906180, 520000)}
+DERIVATIVE_CASES = [
+    ("derivative_good", {}, 0, "PASS pin order"),
+    ("derivative_out_ram_south", {"out": "N"}, 1, "FAIL macro facing: u_out_fifo.out_ram.u_macro is N"),
+    ("derivative_pin_beside_out_ram", {"m_axis_tvalid": (1906180, 300000)}, 1, "FAIL output band: 1 of 2 stream pins"),
+    ("derivative_pins_swapped", {"m_axis_tvalid": (1906180, 480000)}, 1, "FAIL pin order: east edge differs at pin 0"),
+]
+
+
+def derivative_case(folder, name, changes):
+    pins = dict(DERIVATIVE_PINS)
+    pins.update({key: value for key, value in changes.items() if key in pins})
+    text = (CASES / "floorplan_macros.def").read_text()
+    text = text.replace("( 2057280 1379700 )", "( 1906560 1281420 )")
+    start = text.index("COMPONENTS 7 ;")
+    end = text.index("END COMPONENTS\n") + len("END COMPONENTS\n")
+    text = text[:start] + DERIVATIVE_MACROS.format(out=changes.get("out", "FS")) + text[end:]
+    text = text.replace("PINS 0 ;\nEND PINS\n", f"PINS {len(pins)} ;\n"
+                        + "".join(DERIVATIVE_PIN.format(name=pin, x=x, y=y) for pin, (x, y) in pins.items())
+                        + "END PINS\n")
+    path = Path(folder) / f"floorplan_{name}.def"
+    path.write_text(text)
+    return path
+
+
+def run_case(name, path, groups, expected_code, expected_text, options=(), environment=None):
     print(f"test floorplan check: {name}", flush=True)
     result = subprocess.run(
-        [sys.executable, str(CHECK), "--placed-def", str(path), "--settings", str(SETTINGS), "--only", groups],
-        capture_output=True, text=True, cwd=ROOT)
+        [sys.executable, str(CHECK), "--placed-def", str(path), "--settings", str(SETTINGS), "--only", groups,
+         *options], capture_output=True, text=True, cwd=ROOT, env=environment)
     output = result.stdout + result.stderr
     if result.returncode == expected_code and expected_text in output:
         print(f"  passed: exit {result.returncode}")
@@ -69,6 +106,13 @@ def main():
         for name, changes, expected_code, expected_text in REGION_CASES:
             path = region_case(folder, name, changes)
             results.append(run_case(name, path, "region", expected_code, expected_text))
+        frozen = derivative_case(folder, "derivative_frozen", {})
+        environment = dict(os.environ, SRAM_MASTERS="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist "
+                           "RM_IHPSG13_2P_1024x32_c2_bm_bist")
+        for name, changes, expected_code, expected_text in DERIVATIVE_CASES:
+            path = derivative_case(folder, name, changes)
+            results.append(run_case(name, path, "macros,pins", expected_code, expected_text,
+                                    ("--derivative", "--order-def", str(frozen)), environment))
     passed = sum(results)
     failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
