@@ -343,6 +343,13 @@ signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: make derivative"; \
+	$(MAKE) --no-print-directory derivative || { echo "signoff: derivative failed"; exit 1; }; \
+	signoff run signoff/demod_4sram.toml --out $(SIGNOFF_DERIVATIVE_OUT) || status=1; \
+	for check in $(DERIVATIVE_SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Stop and restart results for the hand-off, from the log of a bench check

@@ -90,6 +90,9 @@ derivative-checks:
 	done; \
 	exit $$status
 
+# Checks of make signoff on release 4.0 after its sign-off
+DERIVATIVE_SIGNOFF_CHECKS = derivative-checks derivative-classes
+
 # Hand-off views of release 4.0, checked and timed against its sign-off
 SIGNOFF_DERIVATIVE_OUT ?= build/signoff/demod_4sram
 DERIVATIVE_VIEWS ?= build/views_4sram
