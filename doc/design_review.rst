@@ -23,6 +23,13 @@ specification's sections on the grade, Budgets and Memories, release 2.1's worst
 placement's table, working a two-cycle read with an abort or a segment end in its second cycle, a
 ``clk_cfg`` write into a ``clk_core`` register at 75 MHz, reset release at 6.666 ns, scan capture
 through the two-cycle paths and the ``clk_adc`` watchdog at 150 MHz, which added cases H1 to H12.
+Release 4.0, the derivative with four SRAMs, was read as first stated against the requirements, the
+specification, interface, pilot buffer and output FIFO RTL and the SRAM LEF and Liberty, which gave case
+D1, and the specification's section on the derivative was then reviewed from the requirements and the
+section alone, working the pilot buffer's fill through a 16-slot tail with a late or lost header,
+frames without pilots, MODCOD changes, dummy frames, aborts and ``rst_core_n``, the output FIFO full at
+1,023 words with its marker, the ``out_ram`` read and write timing at both corners, the outline
+arithmetic, the clock taps and the power estimate, which added cases E1 to E9.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -617,3 +624,70 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - These rows.
      - this table
+   * - D1
+     - The plan put the ``m_axis_*`` and ``clk_fec`` pins on the east edge beside ``out_ram``. The 1024x32
+       is 385.37 um tall, and release 2.0's stream pin range scaled to the new edge lies wholly beside it,
+       so each of the 29 east nets would run about 225 um north through a strip without rows or across the
+       macro on Metal5, and the ``clk_fec`` root could not stand near its pins.
+     - medium
+     - The floorplan finds the output band between the ``out_ram`` and ``pilot_ram1`` halos by query
+       and scales release 2.0's stream pins into it, in their order.
+     - floorplan check (output band, pin order); sign-off port budgets at both corners
+   * - E1
+     - The die limit holds only up to 601,690 um2 of synthesized cells. A frozen area of 602,000 um2 gives
+       a die of 2,484,581 um2, over the limit of 2,480,000 um2.
+     - medium
+     - The outline takes the frozen cell area of the derivative's synthesis, and the specification states
+       the ceiling, above which cells must come down.
+     - sign-off goal ``die_area_um2``; floorplan check (outline and utilization)
+   * - E2
+     - The ``out_ram`` read budget of 1.62 ns takes the smallest table point of the access time. At the
+       clock tree's slews it is about 1.50 ns.
+     - low
+     - The specification gives the budget at the tree's slews and the run record the signed-off slack.
+     - sign-off setup; run record Release 4.0 sign-off (``out_ram`` read)
+   * - E3
+     - Write hold into ``out_ram`` was worked only at the fast corner. The slow-corner hold times are
+       about 2.6 times the fast ones while cell delays grow 2.2 to 2.3 times, so a path padded to the
+       fast requirement alone fails by about 0.14 ns at the slow corner.
+     - low
+     - Hold is repaired and signed off at both corners with the flow's 0.1 ns margin.
+     - sign-off hold at both corners; run record Release 4.0 sign-off
+   * - E4
+     - A normal QPSK frame without pilots after a 16-slot tail, at the full rate, peaks at 1,459 symbols,
+       not 1,458, because the reader runs exactly at the input rate through the frame.
+     - low
+     - The specification gives 1,459 for that case, within the worst case of 1,460.
+     - unit test of ``pilot_phase`` at the new depth; bench run ``pilot_fill``
+   * - E5
+     - The statement that the write side writes only while fewer than 1,023 words lie ahead is false for
+       the abort marker, written with exactly 1,023 words ahead.
+     - low
+     - The specification states the marker's exception. The marker takes the word behind the synchronized
+       read pointer, read at least five ``clk_core`` edges earlier.
+     - bench check of the marker when the output FIFO fills (``make derivative-bench-faults``)
+   * - E6
+     - The capture register at ``out_ram`` is given as 26 bits in one place and 25 in another.
+     - low
+     - 26 bits in the RTL, 25 after synthesis, since the framer never uses bit 17.
+     - unit size table of the derivative
+   * - E7
+     - The power estimate says the macros' pin energy is kept, but its figures halve it.
+     - low
+     - The pin part is halved with the number of macros, since the macros share their address and data
+       nets.
+     - sign-off ``power``; run record Release 4.0 sign-off
+   * - E8
+     - Only the centre clock tap is given. The H of taps would put the east half tap inside
+       ``pilot_ram1``, the southeast quadrant tap inside ``out_ram`` and the southwest one inside
+       ``header_ram``.
+     - low
+     - The specification gives where each tap stands after legalization and which quadrant serves
+       ``carrier_loop``.
+     - clock check (insertion, skew with the SRAM clock pins)
+   * - E9
+     - The departures from the requirements are not stated: four SRAMs instead of seven, and a pilot buffer
+       of 2,048 symbols instead of two pilot periods.
+     - low
+     - The specification states them. The worst fill, not two periods, sets the derivative's depth.
+     - README targets; this table

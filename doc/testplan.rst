@@ -1464,7 +1464,7 @@ such a copy, so the grade's sign-off takes a timed model of the 512x32 (``speed/
 whose read data is wrong from 0.5 ns to 6.9 ns after the read edge.
 
 At ``+period_ns=6.666`` the locked ``overflow`` run fails on release 2.1's RTL and on release 3.0's, and
-stays listed in ``signoff/pending``: it feeds at the core's full rate, 73.0 M data words/s, while its
+stays listed in ``tb/pending``: it feeds at the core's full rate, 73.0 M data words/s, while its
 decoder takes 72.7% of the ``clk_fec`` cycles, so the output FIFO does not drain after the stop and frame 2
 is cut. Coverage, mutants and the netlist runs need every run to pass, so release 3.0 judged them on the
 other eleven runs and the extra bench (section Release 3.1 testbench gives the run that replaced this
@@ -1544,7 +1544,7 @@ The locked run at the core's full rate stays in the project outside the sign-off
 speed-overflow-full-rate``, configuration ``demod_150_full_rate``). It fails at 6.666 ns as before, frame 2
 cut after 1,027 of its 3,240 symbols with no abort caused, which is what the block does when its input is
 above the specified rate and above what the decoder takes: frames are erased at the output FIFO. It is
-listed in ``signoff/pending`` and counts as a pass nowhere.
+listed in ``tb/pending`` and counts as a pass nowhere.
 
 Reads after a reset release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1674,6 +1674,114 @@ of 20, with survivors 4, 7, 8, 92 and 101. The eleven-run draw gives the same ve
 30 and 16 of 20, with mutant 101 among its survivors.
 
 
+Release 4.0 testbench
+---------------------
+
+The derivative runs the 150 MHz grade's testbench at ``+period_ns=8.333``. This is the locked bench with
+the grade's five patches, followed by ``derivative/tb.patch``. The timed 512x32 model stands in for both
+pilot macros and the kit's model for ``out_ram``. The patch adds one step at the end of ``test=normal``
+and one at the end of ``test=overflow``. Every earlier check of the twelve runs stays, and the other ten
+runs print the same lines as before. Each step also runs on its own under its own run name
+(``+test=pilot_fill`` and ``+test=overflow_marker``). The sign-off's twelve runs leave these names out,
+and the faulty copies use them.
+
+Pilot buffer at its worst fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step sends the case ``pilot_fill`` at the full input rate. It holds a normal 32APSK frame with
+pilots, a short 32APSK frame whose header is replaced by random symbols, a short 32APSK frame without
+pilots and the closing dummy frame. The first frame's 16-slot segments and its 16-slot tail each hold
+1,440 data symbols. The second header is lost, so the tail waits through that frame. The input also
+pauses for 10 us before the third header, so the tail's end anchor comes late. The third frame's data
+then arrive while that header is being estimated, and they wait behind the tail.
+
+The testbench cannot see the buffer, so it derives the fill from the ports. A data symbol reaches
+``pilot_phase`` only after two things happen. The header delay line must take 224 more words, and the
+equalizer must receive two more symbols of a decoded frame or dummy header. Every word on the stream was
+read from the buffer before. So at every word taken, the data symbols that can have passed both delays,
+less the words taken, bound the fill from above. The tail is read only after its end anchor, which comes
+after all of the tail's symbols, so at the tail's first read the buffer holds at least those 1,440
+symbols. During the pause the fill is exact. Every word before the tail has left. The tail's last two
+symbols wait in the equalizer, because the lost frame sends nothing into the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point of the step
+     - Symbols held, of 2,048
+   * - While the tail waits for the late header
+     - 1,438 exactly
+   * - At the tail's first read
+     - at least 1,440, at most 1,479
+   * - Over the whole step
+     - at most 1,483
+   * - Peak read from the pointers by the fill probe
+     - 1,459
+
+The step fails if either of these checks fails:
+
+* The fill during the pause must equal that figure.
+* The tail may leave only once its end anchor can have reached ``pilot_phase``.
+
+``make derivative-fill-probe`` builds ``tb/pilot_fill_probe.sv`` into ``test=normal``. The probe reads
+the write and read pointers inside ``pilot_phase``. With the probe in, the step also fails unless the
+probe shows the same fill during the pause and a peak inside the step's bounds. The sign-off bench may
+not reach inside the design, so the probe is built only by this target.
+
+Abort marker at the full output FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.666 ns, a copy that writes no abort marker when the FIFO fills passes the grade's overflow run. There
+the next frame's first word arrives while the FIFO is still full, and the framer cuts at the same word.
+At 8.333 ns the first stop of the locked overflow run ends before that word, so the copy already fails
+that run and the last step of ``test=normal``. The new step makes the catch independent of the period
+and the seed:
+
+1. With ``clk_fec`` stopped, the step sends frame 0 of ``stop_restart`` and halts the input before
+   frame 1.
+2. It restarts ``clk_fec`` with ``tready`` held at 1.
+3. Without any later frame, the framer must complete the cut frame, erased from word 1,023. This takes
+   32.5 us. The bound is two ``clk_fec`` cycles a word, or 64.8 us.
+4. FEC_IDLE must then read 1.
+5. Frame 1 is sent next. It must leave whole and equal to the model.
+
+A copy that closes the frame at the cut without a marker leaves that frame open until a later first
+word arrives. The later frame then fills the FIFO while the erasures go out.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+``make derivative-bench-faults`` runs both steps on the derivative's source, where they must pass. It
+then runs each step on its faulty copy from ``tests/cases/derivative_faults``, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Copy
+     - Step
+     - First error
+   * - Pilot buffer of 1,024 symbols: every write and read goes to ``pilot_ram0``
+     - ``pilot_fill``
+     - frame 0 symbol 0 of 12960: got 07506d3, model 0751a50
+   * - Output FIFO that closes the cut frame without a marker
+     - ``overflow_marker``
+     - the frame cut at the full output FIFO is still open 64.8 us after clk_fec restarted, with 1023 of
+       3240 words out and no later frame sent
+
+In the first copy the pointers and ``buffer_overflow`` are unchanged, so only the output shows the
+fault. A copy with ``BUFFER_SYMBOLS`` set to 1,024 instead stops at ``buffer_overflow`` at 22.8 us into
+``test=normal``, before any check of the output. Seven of the twelve runs catch the first copy on their
+own: ``workload``, the three ``modcod`` runs and ``normal`` through LOCK_METRIC against the model, and
+``stalls`` and ``settings`` through a frame against the model. ``normal`` and ``overflow`` catch the
+second copy.
+
+The grade's abort probe is not run for the derivative. Like release 2.1, the derivative reads the pilot
+buffer in one cycle, so no abort can fall in a read's second cycle. Bound to the derivative, the grade's
+probe gives the sweep's aborts 0, 1, 2 and 3 cycles after a read is sampled, twice each. The sweep
+therefore reaches every phase of the derivative's reads, and ``test=reset_sweep`` checks the frame after
+each abort against the model in every build.
+
 Open items
 ----------
 
@@ -1686,7 +1794,7 @@ Open items
    * - Four-state simulation of the placed and final netlists, scenario core
      - ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 771 samples (final netlist
        of the closure sign-off). Listed in
-       ``signoff/pending`` as ``xcheck_netlist_core_alone``.
+       ``tb/pending`` as ``xcheck_netlist_core_alone``.
    * - Mutant 13 of the changed-module draw (``carrier_loop`` CORDIC)
      - Survives all twelve runs with every frame equal to the model. No run reaches a late CORDIC step
        with that bit of y set, and no proof has been made that none can.
@@ -1713,12 +1821,13 @@ Open items
    * - Locked ``overflow`` run at the core's full rate, 6.666 ns
      - Fails on release 2.1's and release 3.0's RTL (frame 2 cut after 1,027 of 3,240 symbols with no
        abort caused). Kept outside the sign-off (``make speed-overflow-full-rate``) and listed in
-       ``signoff/pending`` as ``demod_150_full_rate:bench:run/test=overflow``. The sign-off's
+       ``tb/pending`` as ``demod_150_full_rate:bench:run/test=overflow``. The sign-off's
        ``overflow`` run feeds 60 Msym/s (section Release 3.1 testbench).
-   * - Output FIFO without an abort marker at the fill
-     - A copy that writes no marker when the FIFO fills passes the sign-off's ``overflow`` run, because
-       the next frame's first word arrives while the FIFO is still full and the framer cuts at the same
-       word. No run ends a stop between the fill and the next frame's first word.
+   * - Output FIFO without an abort marker at the fill, 150 MHz grade
+     - A copy that writes no marker when the FIFO fills passes the grade's ``overflow`` run at 6.666 ns,
+       because the next frame's first word arrives while the FIFO is still full and the framer cuts at the
+       same word. Release 4.0's bench catches such a copy in its own step (section Abort marker at the
+       full output FIFO), which the grade's bench does not take.
    * - Reads after a reset release
      - A read moved past the AXI4-Lite input budget is taken one ``clk_cfg`` edge later, so the first
        cycle after a release is reached only when the release falls early in its cycle. With other
@@ -1748,6 +1857,6 @@ Open items
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
 
-Every testbench run and unit test passes on releases 1.1 to 3.1. The one run that fails, the locked
+Every testbench run and unit test passes on releases 1.1 to 4.0. The one run that fails, the locked
 ``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the sign-off and is listed in
-``signoff/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.
+``tb/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.

@@ -10,6 +10,9 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # it (speed/tb_overflow.patch, speed/tb_overflow_cut.patch,
 # speed/tb_resets.patch, speed/tb_survivors.patch) and the derivative's own
 # (derivative/tb.patch), applied in that order by make derivative-source.
+# The derivative's patch ends test=normal with the pilot buffer at its worst
+# fill and test=overflow with a cut at the full output FIFO that no later
+# frame follows, so that the cut frame must end on the abort marker alone.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]
