@@ -5,7 +5,8 @@ VERONICA-DEMOD is the inner receiver of one DVB-S2 tuner path in a twin-tuner se
 timing-corrected symbols from the tuner front end on its west edge, finds each physical-layer frame,
 equalizes it, removes the carrier phase with pilot-aided and decision-directed tracking, and streams the
 data symbols with their frame sideband to the LDPC/BCH decoder on its east edge. It is built in IHP SG13G2
-at 120 MHz and signed off as one flat level, ``demod``, with seven SRAM macros.
+at 120 MHz and signed off as one flat level, ``demod``, with seven SRAM macros (four in the derivative of
+section Derivative with four SRAMs).
 
 This document is the design's reference. The ports and registers, with every rule that a testbench needs,
 are in the interface specification. The test plan lists the testbench runs.
@@ -3469,3 +3470,482 @@ layout of the grade raises it by taking the macro's clock buffer from the branch
 ``write_word``, or by clocking ``write_word`` from the macro's branch, so that launch and capture share
 the tree down to the last level and most of the 74 ps is gained. Release 3.0's layout keeps its tree as
 routed, because the path meets its target.
+
+Derivative with four SRAMs
+--------------------------
+
+Release 4.0 is a cost-down version of release 2.1. Its function, ports, registers, ID, clocks
+(``clk_core`` at 120 MHz, ``clk_cfg`` at 60 MHz, ``clk_adc`` and ``clk_fec``), modes and port budgets are
+release 2.1's, and every output bit is the same. The pilot buffer sits in two 512x32 macros and the
+output FIFO in one 1024x32, three SRAMs fewer than release 2.1, and the outline is the one that the 53%
+rule of section Outline gives for that SRAM area. The RTL is release 2.1's with one patch, which changes
+``pilot_phase`` and ``out_fifo`` and adds the wrapper ``sram_2p_1024x32``.
+
+The derivative departs from the requirements in two points, both taken for the lower cost. It has four
+SRAM macros, not seven, and its pilot buffer holds 2,048 symbols, not two pilot periods of four 512x32.
+The worst fill of the pilot buffer, worked out below, sets its depth.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Write port A
+     - Read port B
+   * - ``header_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 96,267
+     - ``clk_core``
+     - ``clk_core``
+   * - ``pilot_ram0``, ``pilot_ram1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 150,650 each
+     - ``clk_core``
+     - ``clk_core``
+   * - ``out_ram``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - 264,167
+     - ``clk_core``
+     - ``clk_fec``
+
+``sram_2p_1024x32`` ties the macro's pins as the other wrappers do (section Memories), with 10-bit
+addresses. The areas are the LEF sizes, and the SRAMs of the derivative take a third less than release
+2.1's seven:
+
+   96,267 + 2 x 150,650 + 264,167 = 661,734 um2, against 96,267 + 6 x 150,650 = 1,000,167 um2.
+
+Pilot buffer depth
+~~~~~~~~~~~~~~~~~~
+
+The pilot buffer holds 2 x 512 words x 2 = 2,048 symbols. The symbol address has 11 bits. Bit 10 selects
+the macro, bits 9:1 the word and bit 0 the half of the word. The write and read pointers carry one bit
+more, so a full buffer differs from an empty one, and the count of committed words has 11 bits. Reads
+stay in one ``clk_core`` cycle, as in release 2.1, with the read data captured in a flip-flop at each
+macro and the macro selected after it. Everything else in section Buffer and output order holds.
+
+The assertion ``buffer_overflow`` is written from the depth and holds the pointer difference below the
+depth less one word, 2,046 symbols. The unit's other assertions do not depend on the depth.
+
+Only data symbols are stored. Header and pilot symbols go to the estimator alone. A segment leaves only
+after its end anchor has been estimated, so the buffer is fullest when the longest segment waits for that
+estimate while the next data symbols arrive at the full rate. The figures come from the RTL of
+``pilot_phase``, ``phase_estimator`` and ``cordic_atan2``, with the cycles counted from the edge at which
+the end anchor's last symbol enters the input register.
+
+.. list-table:: Worst fill of the pilot buffer
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Arithmetic
+     - Value
+   * - Longest segment, a pilot period or a tail of 16 slots (normal 8PSK and 32APSK)
+     - 16 x 90
+     - 1,440 symbols
+   * - Estimator term registered, CORDIC launched and started
+     - edges 1, 2 and 3
+     - 3 cycles
+   * - CORDIC of 14 iterations
+     - 14 x 2
+     - 28 cycles, done after edge 31
+   * - Interpolation (angle taken, step unwrapped, slope in two halves, offset) and the queue push
+     - edges 32 to 37
+     - 6 cycles
+   * - Reader loads the segment, first read
+     - edges 38 and 39
+     - 39 cycles in all
+   * - Data symbols written by edge 39 at two cycles a symbol
+     - edges 3, 5, ... 39
+     - 19
+   * - Peak of the pointer difference, the 19th write and the first read sharing edge 39
+     - 1,440 + 19 - 1
+     - 1,458
+   * - Allowance for the reader's idle cycle at a segment change and an odd segment's unused half word
+     -
+     - 2
+   * - Worst case
+     -
+     - 1,460
+   * - Capacity, margin
+     - 2,048 - 1,460
+     - 2,048, 588
+
+The peak of 1,458 is the one that the unit test measured at full rate in release 2.1's deeper buffer.
+After it, symbols leave at the rate at which they arrive, and the segment has left before the next end
+anchor ends, so no two segments wait at once. At a lower input rate fewer symbols arrive during the
+estimate. The other cases stay within the same figure:
+
+.. list-table:: Fill of the pilot buffer by case
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Case
+     - Peak (symbols)
+     - Reason
+   * - Tail of 16 slots ended by the next header
+     - 1,458
+     - The header's 90 symbols are not stored, and its estimate takes the same 39 cycles as a pilot
+       block's.
+   * - Next header late, or lost so that ``frame_sync`` searches again
+     - 1,440, then 1,458
+     - Nothing is stored between frames, and ``frame_sync`` sends no symbol until it has decoded a
+       header. The tail waits, with ``idle`` at 0, until any header ends it.
+   * - Frame without pilots
+     - 19 of its own, 1,459 behind a 16-slot tail
+     - Its data leave once its header estimate is ready, at the rate they arrive, behind any tail that
+       the same header ended. Behind a tail the backlog lasts to the end of the frame, because the reader
+       runs exactly at the input rate, and a normal QPSK frame at the full rate peaks at 1,459.
+   * - MODCOD changes
+     - 1,458 at most
+     - Tails have 4 to 16 slots, and the pilot period is 16 slots for every MODCOD.
+   * - Dummy frame
+     - 1,458 at most
+     - It reaches the unit as a header alone (90 positions) and ends a tail like any other header.
+   * - Abort marker, ``rst_core_n``
+     - 0
+     - Both empty the buffer and return both pointers to 0.
+
+Output FIFO in one macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``out_ram`` holds the output FIFO's 1,024 words in the word format of section Output FIFO and framer,
+written on ``clk_core`` and read on ``clk_fec``. The pointers keep release 2.1's 11 bits. Bits 9:0
+address the macro, where bit 9 chose between two macros before, and bit 10 tells a full FIFO from an
+empty one. Each pointer crosses in Gray code through a two-flop synchronizer and two more stages, as in
+release 2.1, and the flush handshakes are unchanged.
+
+Data still count as full at 1,023 words, so the 1,024th place is always free for an abort marker, and the
+write rules of section Output FIFO and framer hold as they are. The macro takes each word at the
+``clk_core`` edge at which the Gray write pointer first counts it, and the read side reads only below its
+synchronized copy of that pointer, at least four ``clk_fec`` edges later. The write side writes data only
+while fewer than 1,023 words lie ahead of its synchronized read pointer. The abort marker is the one
+word written with exactly 1,023 words ahead, and it takes the word just behind the synchronized read
+pointer, read at least five ``clk_core`` edges earlier. The two ports therefore never address the same
+word in the same cycle.
+
+The read data are captured in one register at the DOUT pins, with no selection after it. The register
+has 26 bits in the RTL and 25 after synthesis, since the framer never uses bit 17. The
+read stages and the four-entry queue keep release 2.1's timing, so the framer takes the same words in the
+same ``clk_fec`` cycles as before.
+
+SRAM timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``header_ram`` and the pilot macros are read and written as in release 2.1, so the budgets of section
+Memories hold for them. The 1024x32 is slower. Its slow-corner Liberty gives a read clock-to-output time
+of 7.41 ns at the smallest clock slew and load, and 7.45 to 7.50 ns at the tree's slews of 0.1 to 0.2 ns
+with a flop's load. With the constraints' late derate of 5%, the ``clk_fec`` setup uncertainty and the
+setup time of the scan flop that captures the data (0.30 to 0.33 ns), a read into ``clk_fec`` at the
+slow corner leaves
+
+   10.000 - 0.300 (uncertainty) - 7.50 x 1.05 (derate) - 0.33 (setup) = 1.50 ns
+
+for the wire from B_DOUT to the capture flops, the skew between B_CLK and their clock, and the derate of
+the clock branches that the two do not share. At the smallest table point the same sum gives 1.62 ns,
+and it gave release 2.1's 512x32 read 2.51 ns. The
+capture register must therefore stand at the DOUT pins, and B_CLK takes the ``clk_fec`` branch of those
+flops by the rule of section Clock trees. A read clock delivered early to gain time would break the
+``clk_fec`` skew.
+
+The write port stays on ``clk_core``, where the registered address, data and enable have most of the
+period for setup, so hold is the concern, and at both corners. The slow corner's hold times (1.03 to
+1.09 ns at A_DIN, 0.85 to 1.02 ns at A_ADDR) are about 2.6 times the fast ones, while cell delays grow
+only 2.2 to 2.3 times, so a path padded to the fast requirement alone would fail by about 0.14 ns at
+the slow corner. The flow repairs hold with both corners loaded and its margin of 0.1 ns, and the
+sign-off times hold at both. At the fast corner the 1024x32's hold times are the 512x32's, up to
+0.41 ns at A_DIN and 0.39 ns at A_ADDR for slews up to 0.066 ns, while a flop's clock-to-output time is
+0.13 to 0.20 ns. With the 0.05 ns hold uncertainty, a write path holds only with 0.2 to 0.3 ns of wire or
+hold buffers, and any time by which A_CLK trails the launching flops adds to that (section Write data
+hold into the output FIFO). The repair adds the buffers.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Outline. The synthesized cell area plus the SRAM area, over 53%,
+gives a 3:2 core, rounded to the 0.48 um site and the 3.78 um row, with margins of 32 sites and 4 rows on
+each side. You pass the cell area of the derivative's synthesis at RTL freeze as ``FLOOR_CELL_AREA``, as
+for the main block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area at RTL freeze
+     - 581,571 um2 (``FLOOR_CELL_AREA``)
+   * - SRAM area
+     - 661,734 um2
+   * - Core area
+     - (581,571 + 661,734) / 0.53 = 2,345,858 um2
+   * - Core width
+     - sqrt(1.5 x 2,345,858) = 1,875.8 um, 3,908 sites = 1,875.84 um
+   * - Core height
+     - 1,875.84 / 1.5 = 1,250.6 um, 331 rows = 1,251.18 um
+   * - Core
+     - 15.36 to 1,891.20 um by 15.12 to 1,266.30 um
+   * - Die
+     - 1,906.56 x 1,281.42 um, 2,443,104 um2
+   * - Starting utilization
+     - 53.0%
+
+The die is 20.6% smaller than release 2.0's 3,077,115 um2. The limit of 2,480,000 um2 holds for a cell
+area of up to 601,690 um2, which gives a die of 1,921.44 x 1,288.98 um. A frozen cell area above that
+breaks the limit, and cells must then come down, since the limit stands.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script of the derivative finds each macro by its instance name and derives its position
+from the core edges and the macro sizes, and each pin stretch from the placed macros and their halos, so
+no coordinate is typed. The macros keep the rules of section Macros and channels. None is turned by 90
+degrees, each has a 40 um halo, and the lower macro of a pair is rounded down to a whole row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 54
+
+   * - Instance
+     - Orientation
+     - Position (um)
+     - Place
+   * - ``pilot_ram0``
+     - R0
+     - 1,205.36, 1,043.28
+     - North edge, in the east column, facing south
+   * - ``pilot_ram1``
+     - MX
+     - 1,205.36, 619.92
+     - Below ``pilot_ram0`` across the pilot channel, facing north
+   * - ``out_ram``
+     - MX
+     - 1,205.36, 15.12
+     - Southeast corner, facing north
+   * - ``header_ram``
+     - MX
+     - 15.44, 264.60
+     - West edge, a fifth of the core height up, facing north
+
+The three east macros stand in one column 0.35 um inside the east core edge, and ``pilot_ram0`` stands
+3.25 um below the north edge, as the east column of release 2.0 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Gap
+     - Between macros (um)
+     - Rows after halos (um)
+     - Holds
+   * - Pilot channel, 1,043.28 - (619.92 + 219.77)
+     - 203.59
+     - 123.59
+     - Read-data flops, pilot write and read logic
+   * - Output band, 619.92 - (15.12 + 385.37)
+     - 219.43
+     - 139.43, from y 440.49 to 579.92
+     - ``out_fifo`` with the framer, ``clk_fec`` and stream pins
+
+Each unit takes the place that its data flow gives it. Only the input logic has a region. The table
+gives where the placement put each unit and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Place
+     - Reason
+   * - ``header_ram``, ``in_fifo``, ``frame_sync``
+     - West edge
+     - The input pins are on the west edge, and ``header_ram`` is the delay line of ``frame_sync``. The
+       ``input_logic`` region, 215 um wide, runs from the top of the ``header_ram`` halo (441.57 um) to
+       841.57 um, as in section Macros and channels.
+   * - ``equalizer``
+     - Northwest of the centre
+     - It takes the symbols of ``frame_sync`` on the west and hands one registered stream to the pilot
+       channel's west mouth, so it settles between the two.
+   * - ``pilot_phase``
+     - Pilot channel and its west mouth
+     - Both pilot macros face the channel, so the read-data flops stand at their DOUT pins, as a
+       one-cycle read at 120 MHz needs.
+   * - ``carrier_loop``, ``carrier_lock``
+     - South of the centre, west of the output band
+     - ``carrier_loop`` takes the symbols that leave the pilot channel and writes the output FIFO, and
+       the halo of ``pilot_ram1`` lies between the two.
+   * - ``out_fifo`` and the framer
+     - Output band
+     - ``out_ram`` faces the band, and its read has the least margin in the block (section SRAM timing of
+       the derivative). The stream pins and the ``clk_fec`` root stand on the band's east edge.
+   * - ``csr``
+     - South, at the AXI4-Lite pins
+     - Register reads must fit the 9.0 ns AXI4-Lite budget.
+   * - Clock pins
+     - Southwest corner
+     - The chip's clock generator is there.
+
+The ``clk_core`` trunk runs from its pin to the centre tap and on to an H of taps, as in section Clock
+trees. The H puts three taps inside macros, so each is placed at the nearest free site. The table gives
+the taps of the routed layout. Most of ``carrier_loop`` lies east of the centre and south of it, on the
+southeast tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Position (um)
+     - Note
+   * - centre
+     - 949.92, 638.82
+     -
+   * - west, east
+     - 484.32, 642.60 and 1,422.24, 574.56
+     - The east tap stands in the output band, below ``pilot_ram1``.
+   * - northwest, northeast
+     - 483.36, 952.56 and 1,422.24, 952.56
+     - The northeast tap stands in the pilot channel.
+   * - southwest, southeast
+     - 479.52, 219.24 and 1,413.12, 442.26
+     - The southwest tap stands below ``header_ram``, the southeast one in the output band above ``out_ram``.
+
+Ports and pin order are release 2.0's, on the same edges. Each group of pins keeps its stretch of edge,
+found by query, and each pin's place in the stretch is scaled from its place in release 2.0's stretch, so
+the order along every edge is release 2.0's. The stream pins lie between the halos, never beside a macro
+(design review, case D1), because the 1024x32 fills the east edge up to y 400.49 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+     - Release 2.0's stretch (um)
+   * - ``clk_core``, ``clk_cfg``
+     - South
+     - 5 and 10 um from the core corner
+     - the same
+   * - ``clk_adc``, ``in_*``
+     - West
+     - 441.57 to 841.57, beside the ``input_logic`` region
+     - 471.81 to 871.81
+   * - ``clk_fec``, ``m_axis_*``
+     - East
+     - 440.49 to 579.92, the output band
+     - 234.89 to 434.70, the output channel
+   * - ``s_axil_*``
+     - South
+     - 45.36 to 578.11, from 30 um past the core corner to 30% of the core width
+     - 45.36 to 648.82
+   * - Resets
+     - South
+     - 578.11 to 953.28, 30% to 50% of the core width
+     - 648.82 to 1,071.12
+   * - ``test_mode``, ``scan_en``, ``scan_*``
+     - South
+     - 953.28 to 1,165.28, from 50% of the core width to 40 um short of the east column
+     - 1,071.12 to 1,401.04
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate starts from release 2.1's sign-off power run, 35.274 mW taken group by group, with the same
+corner, mode and workload (section Power). Three macros fewer save 0.64 uW of leakage (159.5 + 6 x 318.9
+nW against 159.5 + 2 x 318.9 + 637.8 nW at the typical corner) and no clock energy, because a macro's
+clock pin draws none in a cycle without an access. The accesses do not go away. They move into fewer and
+larger macros, and the 1024x32 takes 58.9 pJ a write and 48.3 pJ a read against the 512x32's 42.3 and
+36.0 pJ.
+
+The sign-off weighs each macro clock-pin state by the product of the static probabilities of MEN, WEN and
+REN (section SRAM ports), so a port whose enable is 1 in a share p of the cycles counts about p squared
+of its access energy a cycle. ``out_ram`` takes all 21,870 writes (p = 0.370 of ``clk_core`` cycles) and
+reads (p = 0.444 of ``clk_fec`` cycles) of the workload, and counts about five times what each of the two
+512x32 did, four times from the doubled rate and the rest from the larger energy. Address bit 10 puts the
+words of release 2.1's ``pilot_ram0`` and ``pilot_ram2`` into ``pilot_ram0``, and those of ``pilot_ram1``
+and ``pilot_ram3`` into ``pilot_ram1``. This weighting gives each of release 2.1's seven macros within
+0.05 mW of its sign-off figure. The rest is the energy of the data and address pins, which is halved with
+the number of macros, since the macros share their address and data nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Writes and reads each
+     - Release 2.1 (mW)
+     - Derivative (mW)
+   * - ``header_ram``
+     - 29,502 and 23,742
+     - 1.599
+     - 1.599
+   * - Pilot buffer
+     - 10,935 words
+     - 0.228 in four
+     - 0.243 in two
+   * - Output FIFO
+     - 21,870 words
+     - 0.804 in two
+     - 1.977 in one
+   * - Total
+     -
+     - 2.631
+     - 3.819
+
+Counted by access energy alone, as section SRAM ports does, the macros would take 1.28 mW more. The
+derivative also drops registers and clock buffers. With one capture register for each macro, the pilot
+buffer's 128 capture flops become 64 and the output FIFO's 50 become 25, and these are clocked in every
+cycle. The read and write enables of the pilot macros lose 4 flops, and six SRAM clock buffers go with
+the six clock pins of the three macros. Their figures come from release 2.1's run, with each flop's
+leaf-tree share from the bank table of section Release 2.0.
+
+.. list-table:: Power estimate of release 4.0 at the workload
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1 (mW)
+     - Change (mW)
+     - Estimate (mW)
+   * - Clock tree
+     - 9.204
+     - -0.245 pilot capture, -0.090 output capture, -0.013 enables, -0.059 SRAM clock buffers
+     - 8.797
+   * - Sequential
+     - 15.778
+     - -0.264 pilot capture, -0.099 output capture, -0.028 enables
+     - 15.387
+   * - Combinational
+     - 7.661
+     - 0
+     - 7.661
+   * - Macro
+     - 2.631
+     - +1.188 accesses
+     - 3.819
+   * - Total
+     - 35.274
+     - +0.390
+     - 35.66
+
+Expect about 35.7 mW against the limit of 40.5 mW, not less than release 2.1. The smaller die shortens
+the wires, which the estimate does not count, and the two halved read multiplexers and the lighter write
+buses save a few tens of microwatts in the combinational group.
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares follow release 2.0's plan on the derivative's own placement, on release 2.0's grid 120 um
+apart (``spare/plan.py --distance 120``). The focus clusters follow the registers of their groups, which
+do not change. The grid clusters follow the rows outside the macro halos, not the die. Those rows cover
+1,483,000 um2 against release 2.0's 1,573,000 um2, so release 2.0's 1,355 spares scale to about 1,280.
+The grid also fits the derivative better, because most of its rows form one open area rather than the
+channels between seven macros. With cells spread evenly over the rows, the plan's grid takes 99 grid and
+gap clusters on the derivative's outline against 117 on release 2.0's, which gives about 1,190 spares.
+Expect 1,190 to 1,280 spares with their ties. On the routed layout the plan placed 1,178 spares in 114
+clusters, with 476 ties, and the farthest standard cell lies 119.1 um from a spare gate of each kind and
+135.2 um from a spare flop.
