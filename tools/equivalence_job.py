@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 CLOCKS = ["clk_core", "clk_cfg", "clk_adc", "clk_fec"]
@@ -16,11 +17,11 @@ def progress(text):
     print(f"eqcheck job: {text}", flush=True)
 
 
-def liberty_files():
+def liberty_files(masters):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lib"
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
     files = [platform / "sg13g2_stdcell_slow_1p08V_125C.lib"]
-    for master in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"):
+    for master in masters:
         files.append(sram / f"{master}_slow_1p08V_125C.lib")
     for path in files:
         if not path.is_file():
@@ -53,15 +54,24 @@ def main():
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--from-reset", action="append", default=[], metavar="PORT",
                         help="start both designs from this active-low reset, held with the others at once")
+    parser.add_argument("--models", metavar="FILE",
+                        help="SRAM models read with the RTL instead of comparing the masters at their pins; "
+                             "the netlist must hold the same models")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
+
+    # Compare the SRAM masters that the build names at their pins, or none
+    # where the SRAMs come as models
+    masters = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist").split()
+    if args.models:
+        masters = []
 
     # The checker refuses links and inputs in its own folder, so run it in the
     # real folder with the inputs one level below.
     work = Path(os.path.realpath(args.work))
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    libraries = liberty_files()
+    libraries = liberty_files(masters)
 
     progress("writing the RTL reference without scan_out")
     reference = inputs / "ref.v"
@@ -70,6 +80,9 @@ def main():
         command += ["--lib", library]
     command += ["-o", str(reference), "--findings", str(inputs / "ref.findings"), "--remove-port", "scan_out"]
     command += [os.path.realpath(path) for path in args.rtl]
+    if args.models:
+        progress(f"reading the SRAMs as the models of {args.models}")
+        command.append(os.path.realpath(args.models))
     subprocess.run(command, check=True)
 
     progress("copying the placed netlist without scan_out")
@@ -101,6 +114,7 @@ def main():
         "threads: 4",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
+        "trace_vcd: 'difference.vcd'",
     ]
     if args.from_reset:
         lines.append("reset: {" + ", ".join(f"{port}: 0" for port in args.from_reset) + "}")
@@ -110,10 +124,11 @@ def main():
     job.write_text("\n".join(lines) + "\n")
     progress(f"wrote {job}")
 
-    progress("proving the placed netlist against the RTL")
+    progress("proving the netlist against the RTL")
+    start = time.monotonic()
     result = subprocess.run(shlex.split(args.checker) + ["--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(result.returncode, "refused or failed")
-    progress(f"exit {result.returncode}: {verdict}")
+    progress(f"exit {result.returncode}: {verdict} after {time.monotonic() - start:.0f} s")
     return 0 if result.returncode == 0 else 1
 
 

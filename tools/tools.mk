@@ -4,6 +4,10 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref
 
+# Synthesis with the SRAMs read as register models, for an equivalence
+# between designs whose memories differ
+SYNTHESIZE_MODELS = gatesyn tools/synth_models.tcl
+
 # Layout
 # The floorplan stage reads the constraints first, so it runs strict: it
 # stops at any constraint that matches nothing and at any setting the router
