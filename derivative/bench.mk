@@ -79,3 +79,14 @@ derivative-fill-probe: derivative-source
 	  --add-file $(DERIVATIVE_SOURCE)/tb/pilot_fill_probe.sv --name demod_4sram_fill_probe --out $(DERIVATIVE_FILL_PROBE)
 	signoff run $(DERIVATIVE_FILL_PROBE)/demod_4sram_fill_probe.toml --only bench --out $(DERIVATIVE_FILL_PROBE)/signoff
 	@grep '^pilot fill:' $(DERIVATIVE_FILL_PROBE)/signoff/bench/run.test=normal.log
+
+# Mutant draw in the modules that the derivative's RTL patch changes
+# Every other module is kept free of mutants in a copy of the configuration.
+DERIVATIVE_MUTANTS = $(DERIVATIVE_BUILD)/mutants_changed
+DERIVATIVE_MUTANT_JOBS ?= 4
+.PHONY: derivative-mutants-changed
+derivative-mutants-changed: derivative-source
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_4sram.toml --design $(DERIVATIVE_DESIGN) \
+	  --source $(DERIVATIVE_SOURCE) --out $(DERIVATIVE_MUTANTS)/demod_4sram_changed.toml derivative/rtl.patch
+	signoff run $(DERIVATIVE_MUTANTS)/demod_4sram_changed.toml --only mutants -j $(DERIVATIVE_MUTANT_JOBS) \
+	  --out $(DERIVATIVE_MUTANTS)/signoff

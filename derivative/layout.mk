@@ -26,7 +26,7 @@ DERIVATIVE_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(DERIVATIVE_SPARE_B
 
 .PHONY: derivative derivative-synth derivative-place derivative-early derivative-route derivative-gate-resets \
   derivative-equivalence derivative-classes derivative-checks views-derivative signoff-drc-extra-derivative \
-  derivative-feed-points
+  derivative-feed-points derivative-pin-table
 derivative: derivative-source $(DERIVATIVE_ORDER_DEF)
 	$(DERIVATIVE_FLOW) all check-gate-resets-final
 	$(DERIVATIVE_SPARE) $(DERIVATIVE_SPARE_BUILD)/final.gds spare-measure spare-plan-table \
@@ -91,7 +91,8 @@ derivative-checks:
 	exit $$status
 
 # Checks of make signoff on release 4.0 after its sign-off
-DERIVATIVE_SIGNOFF_CHECKS = derivative-checks derivative-classes derivative-bench-faults derivative-fill-probe
+DERIVATIVE_SIGNOFF_CHECKS = derivative-checks derivative-classes derivative-bench-faults derivative-fill-probe \
+  derivative-unit-tests derivative-unit-faults
 
 # Hand-off views of release 4.0, checked and timed against its sign-off
 SIGNOFF_DERIVATIVE_OUT ?= build/signoff/demod_4sram
@@ -111,3 +112,9 @@ signoff-drc-extra-derivative:
 	  > $(DRC_EXTRA_DERIVATIVE_OUT).toml
 	@grep -q '^extra_rules = true' $(DRC_EXTRA_DERIVATIVE_OUT).toml || { echo "drc extra: extra_rules not set"; exit 1; }
 	signoff run $(DRC_EXTRA_DERIVATIVE_OUT).toml --only drc --out $(DRC_EXTRA_DERIVATIVE_OUT)
+
+# Pin table of the routed layout, included by the integration notes
+derivative-pin-table: $(DERIVATIVE_SPARE_BUILD)/9_final.def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $< > doc/pin_table_4sram.inc.new
+	mv doc/pin_table_4sram.inc.new doc/pin_table_4sram.inc
+	@grep -c '^   \* - ``' doc/pin_table_4sram.inc | sed 's/^/pin table: rows /'
