@@ -26,7 +26,7 @@ DERIVATIVE_SPARE = $(MAKE) --no-print-directory SPARE_BUILD=$(DERIVATIVE_SPARE_B
 
 .PHONY: derivative derivative-synth derivative-place derivative-early derivative-route derivative-gate-resets \
   derivative-equivalence derivative-classes derivative-checks views-derivative signoff-drc-extra-derivative \
-  derivative-feed-points derivative-pin-table
+  derivative-feed-points derivative-pin-table derivative-picture
 derivative: derivative-source $(DERIVATIVE_ORDER_DEF)
 	$(DERIVATIVE_FLOW) all check-gate-resets-final
 	$(DERIVATIVE_SPARE) $(DERIVATIVE_SPARE_BUILD)/final.gds spare-measure spare-plan-table \
@@ -118,3 +118,16 @@ derivative-pin-table: $(DERIVATIVE_SPARE_BUILD)/9_final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $< > doc/pin_table_4sram.inc.new
 	mv doc/pin_table_4sram.inc.new doc/pin_table_4sram.inc
 	@grep -c '^   \* - ``' doc/pin_table_4sram.inc | sed 's/^/pin table: rows /'
+
+# Picture of the routed layout with the output FIFO and framer marked red and
+# the pilot buffer's capture flops yellow
+derivative-picture: $(DERIVATIVE_SPARE_BUILD)/pictures/layout.png
+$(DERIVATIVE_SPARE_BUILD)/pictures/layout.png: $(DERIVATIVE_SPARE_BUILD)/9_final.def eco/picture.py
+	@mkdir -p $(@D)
+	{ echo "# Output FIFO cells and pilot capture flops of release 4.0, listed from its routed DEF"; \
+	  awk '/^COMPONENTS/,/^END COMPONENTS/' $< | \
+	  awk '$$1 == "-" && $$2 ~ /^u_out_fifo\./ { print "added\t" $$2 "\t" $$3 "\tgate" } \
+	       $$1 == "-" && $$2 ~ /^u_pilot_phase\.captured/ { print "added\t" $$2 "\t" $$3 "\tflop" }'; } > $(@D)/cells.tsv
+	@test $$(grep -c 'u_pilot_phase.captured' $(@D)/cells.tsv) -eq 64 || { echo "derivative picture: not 64 capture flops in $<"; exit 1; }
+	$(PYTHON) eco/picture.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach master,$(DERIVATIVE_SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) --resolution 2.5 --out $@ --cells $(@D)/cells.tsv

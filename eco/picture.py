@@ -107,8 +107,7 @@ def main():
                 left, bottom, right, top = left - 1, bottom - 1, right + 1, top + 1
             image[max(bottom, 0):top, max(left, 0):right] = colour
             drawn += layer == "new"
-    # Rows run from the top of the die down, as a picture is read
-    write_png(args.out, image[::-1])
+    write_png(args.out, image)
     print(f"eco picture: {len(components)} cells, {drawn} new ones highlighted, wrote {args.out}")
 
 

@@ -125,7 +125,7 @@ def main():
     gap = numpy.zeros((before.shape[0], 8, 3), dtype=numpy.uint8)
     gap[:, :] = COLOURS["frame"]
     image = numpy.concatenate([before, gap, after], axis=1)
-    write_png(args.out, image[::-1])
+    write_png(args.out, image)
     print(f"metal picture: {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um, {len(used)} used spares, "
           f"{segments} new wire segments on {len(names)} nets, wrote {args.out}")
 

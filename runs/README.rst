@@ -83,4 +83,9 @@ region of release 2.1's change in release 2.0 and in release 2.1, drawn by
 ``make metal-picture`` in the run Metal change.
 ``layout_150.png`` is release 3.0's routed layout with its two-cycle read
 registers and clock gates marked, drawn by ``make speed-picture`` in the run
-Grade layout.
+Grade layout. ``layout_4sram.png`` is release 4.0's routed layout with the
+output FIFO's cells marked red and the pilot buffer's capture flops yellow,
+drawn by ``make derivative-picture`` in the run Release 4.0 sign-off. The
+marked pictures were drawn again in release 4.0 with north up, from the same
+routed DEFs: the drawing script had reversed its rows twice and drew them
+with north down.
