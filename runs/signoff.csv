@@ -30,6 +30,21 @@ demod_150,setup_slack_ns,0.362383
 demod_150,synth_cells,39649
 demod_150,timed_endpoints,30284
 demod_150,wire_length_um,2.27627e+06
+demod_4sram,bench_cycles_per_symbol,2
+demod_4sram,bench_stop_restart_cycles,45437
+demod_4sram,cell_area_um2,799267
+demod_4sram,core_area_um2,2.34701e+06
+demod_4sram,die_area_um2,2.4431e+06
+demod_4sram,excepted_endpoints,256
+demod_4sram,exceptions,11
+demod_4sram,hold_slack_ns,0.079801
+demod_4sram,max_delays_ns,8.333
+demod_4sram,period_ns,8.333
+demod_4sram,power_mw,35.0486
+demod_4sram,setup_slack_ns,0.782939
+demod_4sram,synth_cells,38253
+demod_4sram,timed_endpoints,29372
+demod_4sram,wire_length_um,1.91629e+06
 demod_eco,bench_cycles_per_symbol,2
 demod_eco,bench_stop_restart_cycles,45437
 demod_eco,cell_area_um2,773417
