@@ -67,6 +67,8 @@ Grade layout          release_3_0          4 taps,  sign-off, OPEN          0.36
                                            150 MHz  (locked overflow run)                                              rules 0
 Release 3.1 sign-off  release_3_1          4 taps,  make signoff, PASS      0.362   0    0.012, shift 0.012  0         0           866,144
                                            150 MHz  (six configurations)
+Release 4.0 sign-off  release_4_0          4 taps,  sign-off, PASS          0.783   0    0.080, shift 0.080  0         0           799,267
+                                           4 SRAMs  (first routed run)
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
