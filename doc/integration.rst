@@ -1068,6 +1068,61 @@ fast). The thinnest margin of release 3.0 is the hold of the output FIFO's write
 and ``out_ram1`` (+0.012 ns, fast corner).
 The figures come from the run recorded as Release 3.0 sign-off.
 
+Derivative with four SRAMs
+--------------------------
+
+Release 4.0 is release 2.1's function in a smaller block. Its ports, registers, ID (0x564D_4433), clocks,
+port budgets, scan and reset rules are release 2.1's, and every output bit is the same, so all the
+sections above hold for it, except for the outline, the pin positions, the supply feed points and the
+SRAMs given here. The specification's section Derivative with four SRAMs gives the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.1
+     - Release 4.0
+   * - Die, origin at the southwest corner
+     - 2,142.24 x 1,436.40 um
+     - 1,906.56 x 1,281.42 um (2,443,104 um2)
+   * - SRAM macros
+     - seven: ``header_ram``, ``pilot_ram0`` to ``3``, ``out_ram0``, ``out_ram1``
+     - four: ``header_ram``, ``pilot_ram0``, ``pilot_ram1`` (512x32), ``out_ram`` (1024x32)
+   * - Pins
+     - 181 signal pins on the south, west and east edges
+     - the same pins, layers and order along each edge, at new positions
+   * - TopMetal1 supply stripes
+     - 28 pairs
+     - 25 pairs, VDD at x = 43.36 + 75.6 k um and VSS at x = 35.36 + 75.6 k um (k = 0 to 24)
+   * - Feed points per net, straps 5 um wide every 150 um from y = 75 um
+     - 280 (10 straps)
+     - 225 (9 straps), listed in ``signoff/feed_points_4sram.toml``
+   * - Power at the workload, typical corner; average current per rail
+     - 35.27 mW; 29.4 mA
+     - 35.05 mW, of which 3.83 mW in the SRAMs; 29.2 mA, about 0.13 mA per feed point
+   * - Block's static IR drop, VDD and VSS
+     - 0.053%, 0.051%
+     - 0.044% (0.524 mV), 0.057% (0.684 mV)
+   * - Setup and hold slack, slow and fast corners
+     - +0.772 ns, +0.052 ns
+     - +0.783 ns, +0.080 ns
+
+Each group of pins keeps its stretch of edge, scaled from release 2.0's stretch to the new outline, so
+the pins keep their order. The clock pins stay 5 and 10 um from the southwest core corner. The stream pins
+and ``clk_fec`` lie on the east edge between y 440.49 and 579.92 um, in the output band between the
+``out_ram`` and ``pilot_ram1`` halos, the input pins on the west edge between y 441.57 and 841.57 um, and
+the AXI4-Lite, reset and test pins on the south edge between x 45.36 and 1,165.28 um. The table below
+gives every signal pin of release 4.0's routed DEF (``make derivative-pin-table``).
+
+.. include:: pin_table_4sram.inc
+
+The 1024x32 sits behind the wrapper ``sram_2p_1024x32``, which ties its pins as the other wrappers do
+(section SRAMs), with port A writing on ``clk_core`` and port B reading on ``clk_fec``. The hand-off views
+of release 4.0 come from its own database (``make views-derivative``, written to ``build/views_4sram/``),
+and the view check times the routed netlist from them within 4.5 ps of the sign-off (setup, slow, 1.1 ps
+in ``func``) and 0.1 ps (hold, fast). The figures come from the run recorded as Release 4.0 sign-off.
+
 Block results
 -------------
 

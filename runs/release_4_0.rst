@@ -139,7 +139,8 @@ utilization, floorplan and chains (with the output band and the pin order), gate
 ``xcheck_netlist_core_alone`` as on every release. ``make derivative-bench-faults`` shows both new bench
 steps pass on the derivative and fail on the 1,024-symbol pilot buffer and the marker-less output FIFO,
 ``make derivative-unit-faults`` catches its three faulty copies in the unit tests, and the hand-off views
-(``make views-derivative``) are timed against the sign-off.
+(``make views-derivative``) pass the view check and time the routed netlist within 4.5 ps of the
+sign-off (setup, slow, ``shift``; 1.1 ps in ``func``) and 0.1 ps (hold, fast).
 
 Not run or open
 ---------------
