@@ -3666,6 +3666,15 @@ sign-off times hold at both. At the fast corner the 1024x32's hold times are the
 hold buffers, and any time by which A_CLK trails the launching flops adds to that (section Write data
 hold into the output FIFO). The repair adds the buffers.
 
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch removes registers and cells in the two units that it changes, each synthesized alone before
+and after it, and the flat block comes to 38,253 synthesized cells against the ceiling of 62,000
+(``make unit-size-derivative``).
+
+.. include:: unit_size_derivative.inc
+
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1782,6 +1782,41 @@ probe gives the sweep's aborts 0, 1, 2 and 3 cycles after a read is sampled, twi
 therefore reaches every phase of the derivative's reads, and ``test=reset_sweep`` checks the frame after
 each abort against the model in every build.
 
+Unit tests at the new depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make derivative-unit-tests`` runs the unit tests of ``pilot_phase`` and of the FIFO, flush and quiesce
+benches on a copy of ``tests/unit`` with ``derivative/unit.patch``, which gives the pilot test the depth
+that it judges the peak fill against (2,048 symbols), takes the fill in the design's own pointer width,
+adds the clock gate model that release 2.0's FIFOs need and puts the 1024x32 wrapper with the kit's model
+into the output FIFO's bench. The register bench is left out, because it checks release 1.1's ID and
+status fields, which release 2.1 changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Peak fill
+     - Result
+   * - ``pilot_phase`` model, full rate
+     - 1,440 of 2,048 symbols
+     -
+   * - ``pilot_phase`` RTL, gaps of 2 to 4 cycles
+     - 1,454 of 2,048
+     - 19 passed, 0 failed
+   * - ``pilot_phase`` RTL, full rate
+     - 1,458 of 2,048
+     -
+   * - Output FIFO, full and ``rst_fec_n`` cases
+     - 1,024 words, the 1,023 data words and the marker
+     - 74 passed, 0 failed
+
+``make derivative-unit-faults`` runs the same tests on three faulty copies from
+``tests/cases/derivative_unit_faults``, and each must print its failing check: a pilot buffer of 1,024
+symbols trips ``buffer_overflow`` and the peak check (1,458 of 1,024), an output FIFO that counts full at
+1,030 words fills past its macro, and one full at 1,000 words never fills.
+
 Open items
 ----------
 
