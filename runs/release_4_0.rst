@@ -112,6 +112,7 @@ Spares, ties; farthest cell from a gate, a flop (um)   1,342, 551;         1,178
 Coverage, lines and branches                           99.6%, 96.3%        99.4%, 96.4%
 Mutants, all and control                               29 of 30, 17 of 20  29 of 30, 17 of 20
 Mutants of the changed modules, all and control        27 of 30, 17 of 20  25 of 30, 19 of 20
+Kit's extra DRC rules                                  0 markers           0 markers (41 minutes)
 =====================================================  ==================  ==================
 
 Release 2.1's layout figures are those of its own run record, its SRAM paths timed again on its routed
@@ -152,5 +153,6 @@ Not run or open
 * The changed-module draw (``make derivative-mutants-changed``) catches 25 of 30, below the 85% that a
   release's own draw must reach, and 19 of 20 control mutants. The survivors are listed in the test plan,
   section Survivors of the release 4.0 draw.
-* The kit's extra DRC rules are run on the GDS by ``make signoff-drc-extra-derivative``, outside the
-  sign-off (below).
+* The kit's extra DRC rules are left out of the sign-off, as for every release of this size. A separate
+  run on release 4.0's GDS (``make signoff-drc-extra-derivative``) ran 862 rules in 41 minutes and found
+  no marker. The density rules were not run, since the block carries no fill.
