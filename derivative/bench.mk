@@ -18,9 +18,11 @@ derivative-cases: derivative-source
 # with a cut at the full output FIFO that no later frame follows. Each copy
 # runs its step alone and must fail it: a pilot buffer that holds 1,024
 # symbols, and an output FIFO that closes the cut frame without a marker. The
-# same steps must first pass on the derivative's own source.
+# same steps must first pass on the derivative's own source. The flush sweep at
+# the end of test=reset_sweep must catch a write side that counts the FIFO full
+# for a cycle after a write-side flush (mutant 31 of the changed-module draw).
 DERIVATIVE_FAULTS = $(DERIVATIVE_BENCH)/faults
-DERIVATIVE_FAULT_STEPS = pilot_buffer_1024:pilot_fill no_marker:overflow_marker
+DERIVATIVE_FAULT_STEPS = pilot_buffer_1024:pilot_fill no_marker:overflow_marker flush_delay_constant:flush_start
 DERIVATIVE_STEP_RUNS = $(foreach step,$(DERIVATIVE_FAULT_STEPS),+test=$(lastword $(subst :, ,$(step))))
 
 # Write a configuration whose runs are the given steps, from a source folder
@@ -90,3 +92,18 @@ derivative-mutants-changed: derivative-source
 	  --source $(DERIVATIVE_SOURCE) --out $(DERIVATIVE_MUTANTS)/demod_4sram_changed.toml derivative/rtl.patch
 	signoff run $(DERIVATIVE_MUTANTS)/demod_4sram_changed.toml --only mutants -j $(DERIVATIVE_MUTANT_JOBS) \
 	  --out $(DERIVATIVE_MUTANTS)/signoff
+
+# The flush sweep with a probe bound into out_fifo, which prints where each
+# frame's first symbol falls against the end of the write-side flush. The
+# sweep must reach 0 cycles in at least one trial to catch a write side that
+# counts the FIFO full in the second cycle after a flush.
+DERIVATIVE_FLUSH_PROBE = $(DERIVATIVE_BENCH)/flush_probe
+.PHONY: derivative-flush-probe
+derivative-flush-probe: derivative-source
+	@rm -rf $(DERIVATIVE_FLUSH_PROBE); mkdir -p $(DERIVATIVE_FLUSH_PROBE)
+	$(PYTHON) speed/bench_variant.py --config signoff/demod_4sram.toml --only-run "+test=reset_sweep" \
+	  --add-file $(DERIVATIVE_SOURCE)/tb/flush_start_probe.sv --name demod_4sram_flush_probe --out $(DERIVATIVE_FLUSH_PROBE)
+	signoff run $(DERIVATIVE_FLUSH_PROBE)/demod_4sram_flush_probe.toml --only bench --out $(DERIVATIVE_FLUSH_PROBE)/signoff
+	@grep '^flush probe:' $(DERIVATIVE_FLUSH_PROBE)/signoff/bench/run.test=reset_sweep.log | tail -7
+	@grep -q '^flush probe: .* 0 cycles after the flush end' $(DERIVATIVE_FLUSH_PROBE)/signoff/bench/run.test=reset_sweep.log \
+	  || { echo "flush probe: no trial puts a first symbol 0 cycles after the flush end"; exit 1; }

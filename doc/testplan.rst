@@ -1768,6 +1768,9 @@ then runs each step on its faulty copy from ``tests/cases/derivative_faults``, w
      - ``overflow_marker``
      - the frame cut at the full output FIFO is still open 64.8 us after clk_fec restarted, with 1023 of
        3240 words out and no later frame sent
+   * - Output FIFO that counts full for a cycle after a write-side flush (mutant 31)
+     - ``flush_start``
+     - 1 frames erased around the output FIFO flushes
 
 In the first copy the pointers and ``buffer_overflow`` are unchanged, so only the output shows the
 fault. A copy with ``BUFFER_SYMBOLS`` set to 1,024 instead stops at ``buffer_overflow`` at 22.8 us into
@@ -1816,6 +1819,84 @@ status fields, which release 2.1 changed.
 ``tests/cases/derivative_unit_faults``, and each must print its failing check: a pilot buffer of 1,024
 symbols trips ``buffer_overflow`` and the peak check (1,458 of 1,024), an output FIFO that counts full at
 1,030 words fills past its macro, and one full at 1,000 words never fills.
+
+Survivors of the release 4.0 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed-module draw of release 4.0 (``make derivative-mutants-changed``) caught 25 of 30 and 19 of
+20, with survivors 6, 7, 10, 14, 31 and 100. Four of them are release 3.0's survivors 7, 4, 8 and 101
+in the derivative's RTL. Mutant 31 is caught by a new step at the end of ``test=reset_sweep``. The other
+five leave every output unchanged for every input sequence that the interface specification allows.
+For three of them a check shows it, and the table gives what that check proved and from which start.
+The other two rest on the argument given.
+
+``test=reset_sweep`` ends with a sweep of the output FIFO's write-side flush across frame starts
+(``derivative/tb_survivors.patch``). The run sends frames 0 to 7 of ``stop_restart`` at the full input
+rate and pulses ``rst_fec_n`` in the gap before each of frames 1 to 7. Each release comes one
+``clk_core`` cycle later than the one before, so the end of the flush moves across the first symbol of
+the next frame. A frame whose first symbol arrives during the flush is lost whole, and one that arrives
+later must leave whole and match the model. No frame may be erased, and at least one frame must be
+lost and three must leave, or the sweep has not crossed the frame start. The step adds 500 us of
+simulated time to the run. The same step runs alone as ``+test=flush_start``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 31
+     - bit 4 of the constant that ``write_flushing`` loads into ``read_gray_delay1`` inverted
+     - Caught by the flush sweep of ``test=reset_sweep`` at 8.333 ns. After a flush the mutant passes
+       the Gray value 0x010 into ``read_gray_delay2`` for one cycle, so ``read_ptr_seen`` reads 31 and
+       ``data_full`` is asserted in the second cycle after the flush. A frame whose first symbol
+       arrives in that cycle is lost, and one whose first symbol arrives as the flush ends is cut
+       after its first word with a marker. In the sweep the first symbols fall 3, 3, 1, 0 and 0
+       cycles after the flush end, and then twice during the flush. The design sends five of these
+       frames whole and loses two, and the mutant erases the two frames that start 0 cycles after the
+       flush end (``make derivative-flush-probe`` prints these offsets).
+   * - 100 (control)
+     - ``s1_valid | s1_abort`` stuck at 1 in the enable of ``u_segment_gate``
+     - No output can change, for the reason given for release 3.0's mutant 101. The equivalence
+       checker proved ``pilot_phase`` synthesized with the mutant equal to the RTL of ``pilot_phase``,
+       from ``rst_n`` held for four ``clk`` edges, with ``scan_en`` at 0, the clock gates taken as the
+       enables of their flops and the two pilot macros compared at their pins. The same run finds a
+       difference in a copy whose enable leaves out ``s1_valid``.
+   * - 7
+     - ``event_frame | event_abort`` stuck at 1 in the enable of ``u_frame_count_gate``
+     - No output can change, for the reason given for release 3.0's mutant 4. The equivalence checker
+       proved the top module synthesized with the mutant equal to its RTL, with ``csr``, ``in_fifo``,
+       ``frame_sync``, ``equalizer``, ``pilot_phase``, ``carrier_loop``, ``carrier_lock``,
+       ``out_fifo`` and the three Gray counters as boxes compared at their pins, from the four resets
+       asserted together, with ``scan_en`` and ``test_mode`` at 0 and the clock gates taken as
+       enables. The same run finds a difference in a copy whose enable leaves out ``event_abort``.
+   * - 6
+     - bit 9 of ``queue_tag[head]`` inverted into ``p1_tag``
+     - No output can change. Bit 9 of ``frame_tag_t`` is ``eq_mu[0]``. The structural check of the
+       whole block (flattened to single bits, with every cell removed whose output reaches no output
+       port, macro pin or clock gate) leaves bits 8 to 13 of ``p1_tag`` to ``p3_tag``, ``phase_tag``
+       and ``tag_bank`` without a driver, while bits 0 to 7 and 14 to 20 stay.
+   * - 14
+     - ``issue && !read_pointer[0]`` stuck at 1 in the read enable ``ram_read``
+     - No output can change. The mutant reads the macro that ``read_pointer`` selects in every cycle
+       without an abort, at the held ``ram_read_address``. Only ``captured[p3_ram]`` is used, and only
+       under ``p3_valid``. An even symbol is read at its own issue, as in the design. An odd symbol
+       uses the word that its even partner read in the same macro and segment, and the extra reads in
+       between take the same address and return the same word, because the writer never overwrites a
+       word that the reader has not yet passed. A segment starts on an even pointer, so after an abort,
+       a segment end or a stall in front of an empty buffer the next symbol used comes from a fresh
+       read. The extra reads only change the macros' pins and power. The equivalence checker ran on
+       ``pilot_phase`` with the SRAMs as the register models of the RTL equivalence and gave no
+       answer within its budget, so this outcome rests on the argument.
+   * - 10
+     - ``!write_pointer[0] && s1_last`` stuck at 0 in the update of ``write_pointer``
+     - No output can change, because the term is 0 in the design as well, for the reason given for
+       release 3.0's mutant 8: a segment starts on an even pointer and holds a multiple of 90 data
+       symbols, so a frame's last data symbol lands on an odd pointer. No formal proof was made.
+
+The checks for mutants 100, 7 and 6 were run by hand on copies of the derivative's RTL, and are not make
+targets. The draw was not run again with the new step, so its figure stays 25 of 30 until it is.
 
 Open items
 ----------
@@ -1888,6 +1969,17 @@ Open items
        that rule added to release 2.1's wrapper the two are proved equal without a bound, with
        shared registers powering up alike and clock gates read as enables (``make speed-pilot-
        equivalence``). The team's checker gave no answer on the same pair after 1,528 s.
+   * - Release 4.0 changed-module draw
+     - 25 of 30 and 19 of 20 (``make derivative-mutants-changed``), below 85% of all mutants. Mutant 31 is
+       caught by the flush sweep added after the draw, 100, 7 and 6 are shown by a check run by hand to
+       change no output, and 14 and 10 rest on an argument without a proof (section Survivors of the
+       release 4.0 draw).
+   * - Release 4.0 pilot buffer fill at the ports
+     - The bench bounds the fill from the ports (1,438 exactly in the pause, at most 1,483). The peak,
+       1,459, is read only in the probe build (``make derivative-fill-probe``).
+   * - Release 4.0 RTL against release 2.1's
+     - The team's checker gave no answer from the four resets with the SRAMs as register models (``make
+       derivative-rtl-equivalence``, 1,455 s).
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.

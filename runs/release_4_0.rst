@@ -151,8 +151,11 @@ Not run or open
   1,455 s with no relation found between the registers). The two buffers differ in their depth, so they
   are equal only within the 2,046-symbol bound of ``buffer_overflow``, which the checker did not find.
 * The changed-module draw (``make derivative-mutants-changed``) catches 25 of 30, below the 85% that a
-  release's own draw must reach, and 19 of 20 control mutants. The survivors are listed in the test plan,
-  section Survivors of the release 4.0 draw.
+  release's own draw must reach, and 19 of 20 control mutants. Survivor 31 now has a test, a sweep of the
+  write-side flush's end across a frame's first symbol at the end of ``test=reset_sweep``, which fails on
+  the mutant and passes on the design. The draw was not run again with it. Survivors 100, 7 and 6 were
+  shown by checks run by hand to change no output, and 14 and 10 rest on an argument (test plan, section
+  Survivors of the release 4.0 draw).
 * The kit's extra DRC rules are left out of the sign-off, as for every release of this size. A separate
   run on release 4.0's GDS (``make signoff-drc-extra-derivative``) ran 862 rules in 41 minutes and found
   no marker. The density rules were not run, since the block carries no fill.

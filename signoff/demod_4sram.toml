@@ -9,10 +9,13 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # one with release 3.0's patch (speed/tb.patch), release 3.1's patches after
 # it (speed/tb_overflow.patch, speed/tb_overflow_cut.patch,
 # speed/tb_resets.patch, speed/tb_survivors.patch) and the derivative's own
-# (derivative/tb.patch), applied in that order by make derivative-source.
+# (derivative/tb.patch, derivative/tb_survivors.patch), applied in that order
+# by make derivative-source.
 # The derivative's patch ends test=normal with the pilot buffer at its worst
 # fill and test=overflow with a cut at the full output FIFO that no later
 # frame follows, so that the cut frame must end on the abort marker alone.
+# derivative/tb_survivors.patch ends test=reset_sweep with a sweep of the
+# write-side flush's end across a frame's first symbol.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]
