@@ -5,7 +5,8 @@ Release 4.0 is the derivative of release 2.1 with four SRAMs: the pilot buffer i
 output FIFO in one 1024x32 and ``header_ram`` as before, laid out in the smaller outline that the 53% rule
 gives for them. The function, ports, registers, ID, clocks, modes and port budgets are release 2.1's. Its
 RTL is release 2.1's with ``derivative/rtl.patch``, its bench is the 150 MHz grade's at 8.333 ns with
-``derivative/tb.patch`` after the grade's patches, and it is signed off under
+``derivative/tb.patch`` and ``derivative/tb_survivors.patch`` after the grade's patches, and it is signed
+off under
 ``signoff/demod_4sram.toml``, which includes the locked ``signoff/demod_4sram.limits.toml``. The
 specification's section Derivative with four SRAMs gives the plan, and the design review's cases D1 and E1
 to E9 its review.
