@@ -1896,7 +1896,7 @@ simulated time to the run. The same step runs alone as ``+test=flush_start``.
        symbols, so a frame's last data symbol lands on an odd pointer. No formal proof was made.
 
 The checks for mutants 100, 7 and 6 were run by hand on copies of the derivative's RTL, and are not make
-targets. The draw was not run again with the new step, so its figure stays 25 of 30 until it is.
+targets. With the new step the draw catches 26 of 30 and 19 of 20, and its survivors are the five above.
 
 Open items
 ----------
@@ -1970,10 +1970,9 @@ Open items
        shared registers powering up alike and clock gates read as enables (``make speed-pilot-
        equivalence``). The team's checker gave no answer on the same pair after 1,528 s.
    * - Release 4.0 changed-module draw
-     - 25 of 30 and 19 of 20 (``make derivative-mutants-changed``), below 85% of all mutants. Mutant 31 is
-       caught by the flush sweep added after the draw, 100, 7 and 6 are shown by a check run by hand to
-       change no output, and 14 and 10 rest on an argument without a proof (section Survivors of the
-       release 4.0 draw).
+     - 26 of 30 and 19 of 20 (``make derivative-mutants-changed``) with the flush sweep that catches
+       mutant 31. Survivors 100, 7 and 6 are shown by a check run by hand to change no output, and 14 and
+       10 rest on an argument without a proof (section Survivors of the release 4.0 draw).
    * - Release 4.0 pilot buffer fill at the ports
      - The bench bounds the fill from the ports (1,438 exactly in the pause, at most 1,483). The peak,
        1,459, is read only in the probe build (``make derivative-fill-probe``).

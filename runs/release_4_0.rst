@@ -112,7 +112,7 @@ Spares, ties; farthest cell from a gate, a flop (um)   1,342, 551;         1,178
                                                        187.8, reported     119.1, 135.2
 Coverage, lines and branches                           99.6%, 96.3%        99.4%, 96.4%
 Mutants, all and control                               29 of 30, 17 of 20  29 of 30, 17 of 20
-Mutants of the changed modules, all and control        27 of 30, 17 of 20  25 of 30, 19 of 20
+Mutants of the changed modules, all and control        27 of 30, 17 of 20  26 of 30, 19 of 20
 Kit's extra DRC rules                                  0 markers           0 markers (41 minutes)
 =====================================================  ==================  ==================
 
@@ -151,12 +151,12 @@ Not run or open
   resets, with the SRAMs as register models (``make derivative-rtl-equivalence``, budget spent after
   1,455 s with no relation found between the registers). The two buffers differ in their depth, so they
   are equal only within the 2,046-symbol bound of ``buffer_overflow``, which the checker did not find.
-* The changed-module draw (``make derivative-mutants-changed``) catches 25 of 30, below the 85% that a
-  release's own draw must reach, and 19 of 20 control mutants. Survivor 31 now has a test, a sweep of the
-  write-side flush's end across a frame's first symbol at the end of ``test=reset_sweep``, which fails on
-  the mutant and passes on the design. The draw was not run again with it. Survivors 100, 7 and 6 were
-  shown by checks run by hand to change no output, and 14 and 10 rest on an argument (test plan, section
-  Survivors of the release 4.0 draw).
+* The changed-module draw (``make derivative-mutants-changed``) caught 25 of 30 at first, below the 85%
+  that a release's own draw must reach, and 19 of 20 control mutants. Survivor 31 now has a test, a sweep
+  of the write-side flush's end across a frame's first symbol at the end of ``test=reset_sweep``, which
+  fails on the mutant and passes on the design, and the draw run again catches 26 of 30 and 19 of 20.
+  Survivors 100, 7 and 6 were shown by checks run by hand to change no output, and 14 and 10 rest on an
+  argument (test plan, section Survivors of the release 4.0 draw).
 * The kit's extra DRC rules are left out of the sign-off, as for every release of this size. A separate
   run on release 4.0's GDS (``make signoff-drc-extra-derivative``) ran 862 rules in 41 minutes and found
   no marker. The density rules were not run, since the block carries no fill.
