@@ -17,6 +17,19 @@ run met every check, so no ECO stage was run on the routed database. The first s
 layout failed only the record check, since no row existed yet. A second one failed its ``macros`` check,
 because a rebuild of the source folder removed the RTL while it ran, and was run again.
 
+Release run
+-----------
+
+The release is commit 150697b (documents follow it). ``make signoff`` on a clean checkout of it with
+``build/`` empty and the thread counts pinned took 82 minutes (4,943 s): SIGNOFF PASS on ``demod`` (30
+checks), ``demod_eco``, ``demod_spare``, ``demod_lp``, ``demod_metal``, ``demod_150`` and ``demod_4sram``
+(31 each, the record check among them). The routed DEFs of releases 1.1 to 2.1 keep the SHA-256 of their
+records (e0c95fe7..., 180a3b51..., 40c1c326..., da12da33..., e9b5ecd2...), release 3.1's is release 3.0's
+(9be0498494d5bd6b...), and release 4.0's is 9a7a8547e8d22e78..., the same as this run's. Every own check
+passes but the listed four-state case ``xcheck_netlist_core_alone``, which makes ``make signoff`` end with
+an error, as on every release. The release run's bench carries the flush sweep, so its coverage is 99.6%
+of lines and 96.6% of branches, and the other figures equal this run's.
+
 First placement
 ---------------
 
@@ -110,7 +123,7 @@ IR drop, VDD and VSS                                   0.053%, 0.051%      0.044
 DRC main rules; LVS; antennas                          0; 0; 0             0; 0; 0
 Spares, ties; farthest cell from a gate, a flop (um)   1,342, 551;         1,178, 476;
                                                        187.8, reported     119.1, 135.2
-Coverage, lines and branches                           99.6%, 96.3%        99.4%, 96.4%
+Coverage, lines and branches                           99.6%, 96.3%        99.6%, 96.6%
 Mutants, all and control                               29 of 30, 17 of 20  29 of 30, 17 of 20
 Mutants of the changed modules, all and control        27 of 30, 17 of 20  26 of 30, 19 of 20
 Kit's extra DRC rules                                  0 markers           0 markers (41 minutes)
