@@ -69,6 +69,8 @@ Release 3.1 sign-off  release_3_1          4 taps,  make signoff, PASS      0.36
                                            150 MHz  (six configurations)
 Release 4.0 sign-off  release_4_0          4 taps,  sign-off, PASS          0.783   0    0.080, shift 0.080  0         0           799,267
                                            4 SRAMs  (first routed run)
+Release 4.0, clean    release_4_0          4 taps,  make signoff, PASS      0.783   0    0.080, shift 0.080  0         0, extra    799,267
+make signoff                               4 SRAMs  (seven configurations)                                             rules 0
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
