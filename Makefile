@@ -477,3 +477,6 @@ include speed/speed.mk
 
 # Derivative with four SRAMs, release 4.0
 include derivative/derivative.mk
+
+# Signal-to-noise estimate by a functional ECO, release 2.2
+include snr/snr.mk
