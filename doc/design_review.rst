@@ -30,6 +30,20 @@ section alone, working the pilot buffer's fill through a 16-slot tail with a lat
 frames without pilots, MODCOD changes, dummy frames, aborts and ``rst_core_n``, the output FIFO full at
 1,023 words with its marker, the ``out_ram`` read and write timing at both corners, the outline
 arithmetic, the clock taps and the power estimate, which added cases E1 to E9.
+Release 2.2, a signal-to-noise estimate added to release 2.1's routed block by a functional ECO, was
+read as first planned against the requirements, the specification's sections on pilot phase, the
+equalizer, the carrier loop, resets, aborts, clock gates, reset trees, the size of the lock ECO and
+releases 2.1 and 1.2, the interface's register map, the run records of releases 1.2 and 2.1 and the
+estimator, pilot phase, CORDIC, clock gate and register RTL, which gave cases N1 to N5. That reading
+left out the spare, scan and power sections, the model, the testbench and the flow, and its figures on
+the equalizer come from a floating-point model of the specification's LMS, not from the reference
+model. The estimate's sections of the specification and the interface were then reviewed from the
+requirements and the sections alone, with release 2.1's RTL to check their claims, working an abort
+right after a header's last symbol, the window gate's enable, a clear and a WINDOW write around a
+header's arrival at the window, a clear written during ``rst_core_n``, ``rst_core_n`` with ``clk_core``
+stopped, several clear writes in one handshake, ``rst_cfg_n`` against a clear, a small noise, the power
+estimate, the accuracy criterion, the longest window, an abort with a header symbol, the paths across
+the die and intersymbol interference at a fixed MODCOD, which added cases Q1 to Q15.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -40,7 +54,7 @@ The last column names the testbench run (see the test plan) or the check that sh
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - ``rst_core_n`` pulses while the framer has sent 1,000 of a short frame's 3,240 symbols. The read side
        resets with it, ``m_axis_tvalid`` drops and a partial frame leaves.
@@ -691,3 +705,175 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - The specification states them. The worst fill, not two periods, sets the derivative's depth.
      - README targets; this table
+   * - N1
+     - The derotator lies downstream of ``pilot_phase``, so a carrier offset turns the symbols within a
+       header, and the part of the signal that the turn spreads out reads as noise. At 0.002 of the
+       symbol rate, the header decoder's limit, one sum over the 90 symbols keeps 0.898 of the signal
+       power, and a 15 dB link reads 8.2 dB. At the frame synchronizer test's offset of 0.0004 the error
+       is -0.57 dB.
+     - high
+     - The header is taken in ten sub-blocks of 9 symbols with the same unbiasing. In the review's
+       simulation the bias at 0.002 and 15 dB falls to -0.17 dB, and the spread at 0 dB grows from
+       0.145 to 0.154 dB. The accuracy target names the offset range.
+     - TODO test: the model's accuracy run at offsets 0 and 0.002, and a testbench case with an offset
+       that holds the RTL to the model bit for bit
+   * - N2
+     - Every symbol of a pilot block has the same reference, so intersymbol interference adds coherently
+       and reads as signal. On the mild channel at 15 dB with the taps frozen at reset, pilot blocks
+       read 13.9 to 15.9 dB against a true 14.07 dB, and with the taps spread at 0 dB on 32APSK they read
+       5.0, 8.9 and 11.8 dB for channels of 0, 5 and 10 dB. Headers read 14.06 dB.
+     - high
+     - Only header symbols are counted, with their scrambled pi/2-BPSK reference. Pilot sums are at
+       most a diagnostic. The reset window of 64 headers lasts 4.7 to 47 ms.
+     - TODO test: the model's accuracy run with and without pilots on the echo channel, and a faulty
+       copy of the RTL that counts pilot blocks
+   * - N3
+     - The equalizer's gradient noise is part of the noise at every Es/N0, so the estimate misses the
+       channel's Es/N0 by about 0.74 dB at 0 dB with MU 6 (0.37 dB with MU 7, 0.03 dB with the taps
+       frozen) before any spread. A target against the channel cannot be met.
+     - medium
+     - The target is the Es/N0 of the equalized symbols, as the model measures it from the data symbols.
+       The equalizer's loss is measured by MU and modulation and given apart.
+     - TODO test: the model's table of the equalizer's loss and its accuracy table against the
+       equalized symbols
+   * - N4
+     - Software reads SIGNAL and NOISE in two transactions, and nothing ties them together. With 64
+       headers of short 32APSK frames (1.6 ms windows), an interrupt of 50 to 100 us between the reads
+       tears 3 to 6% of the pairs, a retune gives 2.9 dB from a 15 dB signal over a 0 dB noise, and a
+       clear between the reads divides by zero. Two window sums of about 40 bits and a count do not fit
+       two 32-bit registers.
+     - medium
+     - Both registers hold per-symbol means in 24 bits with the window sequence count SEQ in their top
+       byte, and software reads again when the two counts differ. The interface gives the values after
+       a reset and a clear and with no noise.
+     - TODO test: a testbench step that reads both registers across a window's end, and a faulty copy
+       that tears the pair
+   * - N5
+     - The estimator's gate closes about 31 cycles after a block's last symbol, while two radix-2 16-bit
+       squares take 32 cycles and the sums are zeroed in the cycle after launch, so a serial product
+       stops part way until the next anchor. A new gate hung from a ``clk_core`` leaf (1.64 to 1.79 ns)
+       clocks its flops at about 2.3 to 2.4 ns, 0.67 to 0.75 ns after the earliest sink, past the 0.6 ns
+       skew limit and the 0.052 ns hold margin.
+     - medium
+     - The products keep the estimator's gate open through a busy flag of their own in its enable,
+       beside its reset term (Q1). Every new gate hangs from a tier buffer with room, as release 2.0's
+       gates do, and is levelled.
+     - TODO test: the gate reset and clock tree checks on release 2.2, and a unit test with gaps between
+       the header symbols
+   * - Q1
+     - The specification let the sub-block products finish within the estimator gate's open time instead
+       of holding the gate open. An abort in the cycles after a header's symbol 89 clears the estimator
+       and closes its gate, so the last sub-block's products stop part way, and the header is added to a
+       later window, after a clear to the new one.
+     - high
+     - The products keep the gate open through their own busy flag, which ignores aborts. The
+       specification states it and the latency of L = 4 ``clk_core`` cycles from symbol 89 to the window.
+     - TODO test: an abort or QUIESCE right after a header's last symbol, then idle, a clear and a new
+       header, with the old header absent from the new window
+   * - Q2
+     - The window gate's enable and the length of the header's done pulse were not given. A gate without
+       the publication term never writes the snapshot, and a done pulse of two cycles adds a header
+       twice.
+     - medium
+     - The specification gives the enable (done pulse, publication, clear, core reset and crossing copy)
+       and the done pulse of one cycle.
+     - TODO test: a unit test of the window through a header, a publication and a clear, and the gate
+       reset check on its gate
+   * - Q3
+     - A complete header meant both the taking of symbol 89 and the addition of its sums to the window,
+       four cycles later, so a clear or a WINDOW sample between the two had no defined outcome, and the
+       model, which has no cycles, could not place it.
+     - medium
+     - The specification defines the header's arrival at the window, L = 4 ``clk_core`` cycles after
+       symbol 89 is at ``s1``, and places clears and the WINDOW sample against it. A clear wins over an
+       arrival or a publication in its cycle. The model takes clears and WINDOW writes between headers,
+       and the testbench checks by SEQ against the model's windows and accepts only the outcomes that
+       the rule allows.
+     - TODO test: a clear moved across a header's arrival and across a window's publication
+   * - Q4
+     - A clear written while ``rst_core_n`` is held waits in its handshake and is carried out after the
+       reset, so both registers read 0x0100_0000, not the 0x0000_0000 that the interface gave.
+     - medium
+     - The interface's table of states and its ``rst_core_n`` row give 0x0100_0000 for that case.
+     - TODO test: a clear written while ``rst_core_n`` is held, with both registers read after the reset
+   * - Q5
+     - ``rst_core_n`` while ``clk_core`` is stopped empties the window but leaves SIGNAL, NOISE and SEQ
+       as they were until ``clk_core`` runs, because their crossing reset copy needs clock edges. The
+       interface's section on the estimate and the integration notes said that they read 0.
+     - medium
+     - The specification, the interface and the integration notes state it, as for LOCK_METRIC.
+     - TODO test: ``rst_core_n`` with ``clk_core`` stopped, with both registers read before and after the
+       clock runs
+   * - Q6
+     - The specification gave the clear's acknowledge the core reset, while its ECO table and the RTL
+       give it the core's crossing copy.
+     - medium
+     - The text gives the crossing copy, as for the acknowledge of LOCK_LOST's clear.
+     - TODO test: the acknowledge's reset in the reset tree check
+   * - Q7
+     - The interface said that every clear written while an earlier one is held is carried out, so that
+       SEQ rises once for each. The request has one re-arm flag, so any number of such writes gives one
+       more clear.
+     - low
+     - The interface gives one more clear, SEQ two higher with the first.
+     - TODO test: three clear writes within one handshake, with SEQ read after it
+   * - Q8
+     - The specification said that ``rst_cfg_n`` loses a clear still in its handshake, and the interface
+       that the clear may or may not have taken effect. With ``clk_core`` running, the core carries the
+       clear out before the crossing copy of ``rst_cfg_n`` can drop the request.
+     - low
+     - The specification, the interface and the integration notes say that the clear is lost only while
+       ``clk_core`` is stopped or the core is in reset.
+     - TODO test: ``rst_cfg_n`` in the cycles after a clear write, with ``clk_core`` running and stopped
+   * - Q9
+     - NOISE reads 0 whenever the window's mean N\ :sub:`h` is below 32, the shift of the mean, not only
+       with no noise at all.
+     - low
+     - The specification and the interface say that NOISE 0 means a mean noise below 1/45 of a unit, an
+       Es/N0 above 52.7 dB at the nominal radius of 64.
+     - TODO test: a window whose mean N\ :sub:`h` lies below 32
+   * - Q10
+     - The power estimate scaled release 1.2's 1.1 mW for 15 read-data bits to about 2 mW at most for 32
+       bits, while the same scaling gives 1.1 x 32 / 15 = 2.35 mW before the sub-block logic.
+     - low
+     - The specification gives 2.35 mW and more as a rough estimate, about 37.6 mW against the limit of
+       40.5 mW, and the sign-off's figure replaces it.
+     - sign-off ``power``; run record Release 2.2 sign-off
+   * - Q11
+     - The 0.5 dB criterion named no statistic. Single windows of 64 headers spread at 0 dB, so a test of
+       every window and a test of the mean can give different verdicts.
+     - low
+     - The criterion applies to the mean error over N windows at each point. The accuracy run states N
+       and gives the standard deviation, the worst window, the level of the symbols and the clipping at
+       0 dB.
+     - TODO test: the model's accuracy run
+   * - Q12
+     - The window's steps read as a sequence, which left open whether the compare sees the WINDOW taken
+       in the same cycle and what the count must hold at WINDOW 15.
+     - low
+     - The steps share one ``clk_core`` cycle. WINDOW is taken and compared in the same cycle, count + 1
+       is compared with 2\ :sup:`w`, and the count has 16 bits.
+     - TODO test: a unit test of the window at WINDOW 0 and 15, with WINDOW written in the cycle of a
+       window's first header
+   * - Q13
+     - An abort and a header symbol in the same ``s1`` cycle had no order, so the symbol could open or
+       extend a header that the abort drops.
+     - low
+     - The abort wins, and the symbol is not taken, even with the first flag.
+     - TODO test: an abort in the cycle of a header symbol, with and without the first flag
+   * - Q14
+     - Only the snapshot was named among the paths across the die. Clear request 7 from ``csr`` in the
+       southwest into the window gate's enable and WINDOW into the window's size register also cross
+       about 2 mm in one ``clk_core`` period, the clear's path with less than the period because the
+       gate stands ahead of its sinks.
+     - low
+     - The specification names the three paths, and its timing figure gives each.
+     - sign-off setup at the slow corner; run record Release 2.2 sign-off
+   * - Q15
+     - The specification said that intersymbol interference adds up in random directions over a header
+       and reads as noise. At a fixed MODCOD every header carries the same symbols, so the interference
+       does not average out over a window, and part of it reads as signal or as extra noise.
+     - low
+     - The claim is softened, and the accuracy run takes one point with a fixed MODCOD on the echo
+       channel.
+     - TODO test: the model's accuracy run at a fixed MODCOD on the echo channel

@@ -13,6 +13,17 @@ outline, registers, ID and function, laid out again for ``clk_core`` at 150 MHz 
 It is a separate block for the faster chip, with its own timing views (``make views-speed``), and the 120
 MHz chip keeps release 2.1.
 
+Release 2.2 (ID 0x564D_4434) is release 2.1's routed block with a signal-to-noise estimate added by a
+functional ECO (see `Signal-to-noise estimate`_). Its ports, pins, pin order, outline and macros are
+release 2.1's, and every output bit of the stream and of every register but ID is the same. New cells are
+placed in free sites of the rows, so release 2.2 changes base masks as well as metal, unlike release 2.1,
+and you build its timing views from its own database (``make views-snr``). Release 2.2 is signed off under
+its own configuration, and its figures come from the run recorded as Release 2.2 sign-off.
+
+.. TODO figure: release 2.2's column of the table below (setup and hold slack, clk_core insertion and
+   skew, clk_cfg mean against clk_core's, core reset release, longest scan chain, power and IR drop),
+   from the run recorded as Release 2.2 sign-off.
+
 You receive release 2.1, release 2.0's routed block with a loss-of-lock flag and a new ID made in its
 metal layers alone (see `Loss of lock`_). Every base mask and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 release 2.0's; only Metal1 to Metal5 and Via1 to Via4 change, so a chip that has taken release 2.0's base
@@ -294,7 +305,9 @@ The reset THRESHOLD suits strong signals: on the nominal test channel (Es/N0 30 
 about 110 for QPSK and 430 for 32APSK, against about 2,060 for a loop that does not follow. Noise raises the
 locked figures (QPSK 1,155 at 9 dB, 32APSK 1,279 at 20 dB), so for a weaker link you read LOCK_METRIC
 (address 0x028) on the locked link and set THRESHOLD between it and the unlocked level, as the interface
-specification, section Carrier lock, explains. LOCK_METRIC reads 4,095 until a window has completed after
+specification, section Carrier lock, explains. From release 2.2 the block also gives the link's Es/N0
+(see `Signal-to-noise estimate`_), which you can compare with the locked means of the specification's
+section Carrier lock indicator. LOCK_METRIC reads 4,095 until a window has completed after
 the last clear. ``rst_cfg_n`` returns LOCK_CONFIG to its reset values, so you write it again after that
 reset.
 
@@ -687,6 +700,108 @@ while CARRIER_LOCKED is 1 sets it, so you clear it after a clock stop. ``rst_cor
 clears CARRIER_LOCKED, and ``rst_cfg_n`` leaves it. Releases 2.0 and earlier read 0 in STATUS[5] and
 ignore COUNTER_CLEAR[6]; you tell them apart by ID. The interface specification, section Loss of lock,
 gives the full rules.
+
+Signal-to-noise estimate
+------------------------
+
+Release 2.2 (ID 0x564D_4434) tells your software the Es/N0 of the link, for a signal-quality display, for
+the return-channel report of an ACM link, or to set the lock measure's THRESHOLD (see `Carrier lock before
+decoding`_). The block measures it on the PLHEADER symbols after the equalizer, over a window of
+2^WINDOW headers. Headers are pi/2-BPSK in every frame, so the estimate needs no knowledge of the
+MODCODs, and a window may hold several. Releases 2.1 and earlier, release 3.0 and release 4.0 have no
+estimate. They answer SLVERR at its addresses and ignore COUNTER_CLEAR[7].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Address
+     - Register
+     - Bits
+   * - 0x00C
+     - COUNTER_CLEAR
+     - [7] write 1 to clear the estimate
+   * - 0x02C
+     - SNR_CONFIG
+     - [3:0] WINDOW, a window of 2^WINDOW headers (reset 6, 64 headers)
+   * - 0x058
+     - SNR_SIGNAL
+     - [23:0] SIGNAL, two's complement, [31:24] SEQ
+   * - 0x05C
+     - SNR_NOISE
+     - [23:0] NOISE, unsigned, [31:24] SEQ
+
+At 45 Msym/s the reset window of 64 headers takes 4.7 ms of short 32APSK frames and 47 ms of normal QPSK
+frames with pilots. A smaller WINDOW answers sooner with more spread. The window runs on across frames,
+aborts and a retune, so you measure a new link as follows:
+
+1. Set SNR_CONFIG if the reset window does not suit the link.
+2. Once SYNC_LOCKED (STATUS[1]) is 1, write 0x80 to COUNTER_CLEAR. Both registers then read 0 with SEQ
+   one higher than before, and the next window holds only the new link's headers.
+3. Read SNR_SIGNAL and SNR_NOISE until their SEQ fields are equal to each other and differ from the SEQ
+   that the clear left. That pair is the first window after the clear, and each later change of SEQ
+   gives a new window.
+4. Form Es/N0 from the pair by the rules below, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Pair read
+     - Result
+   * - SEQ fields differ
+     - A window ended or a clear took effect between the reads. Read both again.
+   * - SIGNAL at or below 0
+     - Below the range of the estimate. SIGNAL and NOISE both 0 mean that no window has ended since
+       the reset or the clear, which SEQ tells you.
+   * - NOISE 0
+     - Above the range of the estimate.
+   * - Otherwise
+     - Es/N0 (dB) = 10 log10(SIGNAL / NOISE)
+
+.. code-block:: c
+
+   enum snr_result { SNR_READ_AGAIN, SNR_BELOW_RANGE, SNR_ABOVE_RANGE, SNR_VALID };
+
+   enum snr_result snr_es_n0(uint32_t signal_word, uint32_t noise_word, double *es_n0_db)
+   {
+       int32_t signal = (int32_t)(signal_word & 0xFFFFFF);
+       uint32_t noise = noise_word & 0xFFFFFF;
+
+       if ((signal_word >> 24) != (noise_word >> 24))
+           return SNR_READ_AGAIN;
+       if (signal & 0x800000)
+           signal -= 0x1000000;
+       if (signal <= 0)
+           return SNR_BELOW_RANGE;
+       if (noise == 0)
+           return SNR_ABOVE_RANGE;
+       *es_n0_db = 10.0 * log10((double)signal / (double)noise);
+       return SNR_VALID;
+   }
+
+The estimate is that of the equalized symbols. Its mean over windows lies within 0.5 dB of it from 0 to
+15 dB at the reset window, for every modulation, with and without pilots, at carrier offsets up to 0.002
+of the symbol rate, and a single window spreads about that mean. The equalizer's own gradient noise is part of it, so the channel's Es/N0 is higher by the
+equalizer's loss, which the specification's section Signal-to-noise estimate (release 2.2) gives by MU
+and modulation.
+
+.. TODO figure: the ceiling of the estimate above 15 dB and the equalizer's loss at the reset MU at
+   0 dB, from the model's accuracy run.
+
+Both registers carry 45 times a mean energy per symbol in i\ :sup:`2` + q\ :sup:`2` units of the 8-bit
+equalized symbols, whose nominal radius is 64, so a clean signal reads a SIGNAL near 45 x 4,096 =
+184,320. SIGNAL + NOISE is 45 times the mean energy of the header symbols, within 2 below it, which also
+tells you the level after the equalizer.
+
+``rst_core_n`` sets both registers to 0 with SEQ 0, and a clear written while it is held acts when it
+ends, so both then read 0x0100_0000. Keep ``clk_core`` running through ``rst_core_n``: with the clock
+stopped, the reset empties the window but leaves both registers as they were. ``rst_cfg_n`` returns
+WINDOW to 6, so you write SNR_CONFIG again after that reset. It loses a clear only while ``clk_core`` is
+stopped or the core is in reset. While ``clk_core`` is stopped the registers keep their values, and a
+clear written then acts when the clock runs again. A header of a false lock counts like any other, until the missing
+header drops SYNC_LOCKED. The interface specification, section Signal-to-noise estimate, gives the full
+rules.
 
 Spare cells and metal-only fixes
 --------------------------------

@@ -264,7 +264,8 @@ Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:0] block identifier and release
-     - 0x564D_4433 (release 2.1; 0x564D_4432 in releases 1.2 to 2.0; 0x564D_4431 before)
+     - 0x564D_4434 (release 2.2; 0x564D_4433 in release 2.1, 0x564D_4432 in releases 1.2 to 2.0,
+       0x564D_4431 before)
    * - 0x004
      - CONTROL
      - RW
@@ -280,7 +281,8 @@ Bits not listed read 0 and ignore writes.
      - COUNTER_CLEAR
      - WO
      - Write 1 to clear [0] FRAMES_DECODED, [1] FRAMES_ABORTED, [2] SYMBOLS_IN,
-       [3] SYMBOLS_DROPPED, [4] FRAMES_SENT, [5] FRAMES_ERASED, [6] LOCK_LOST in STATUS. Reads 0.
+       [3] SYMBOLS_DROPPED, [4] FRAMES_SENT, [5] FRAMES_ERASED, [6] LOCK_LOST in STATUS, [7] the
+       signal-to-noise estimate. Reads 0.
      - 0
    * - 0x010
      - EQ_CONFIG
@@ -318,6 +320,11 @@ Bits not listed read 0 and ignore writes.
      - RO
      - [11:0] mean lock measure of the last completed window, 4,095 after a clear
      - 4,095 (``rst_core_n``)
+   * - 0x02C
+     - SNR_CONFIG
+     - RW
+     - [3:0] WINDOW, 2^WINDOW headers (1 to 32,768) in a window of the signal-to-noise estimate
+     - WINDOW 6
    * - 0x030
      - LAST_HEADER
      - RO
@@ -353,6 +360,16 @@ Bits not listed read 0 and ignore writes.
      - RO
      - [15:0] words taken with ``m_axis_tlast`` and ``m_axis_tuser[8]``
      - 0
+   * - 0x058
+     - SNR_SIGNAL
+     - RO
+     - [23:0] SIGNAL, mean signal energy of the last completed window, two's complement, [31:24] SEQ
+     - 0x0000_0000 (``rst_core_n``)
+   * - 0x05C
+     - SNR_NOISE
+     - RO
+     - [23:0] NOISE, mean noise energy of the last completed window, [31:24] SEQ
+     - 0x0000_0000 (``rst_core_n``)
 
 The reset values of SCRAMBLE_X0 and SCRAMBLE_X1 select Gold code 0. Bit j of each holds x(k + j), as
 in ETSI EN 302 307-1, section 5.5.4. For Gold code n, you write the x-register state after n steps to
@@ -474,6 +491,174 @@ To use it, you write 1 to COUNTER_CLEAR[6] when CARRIER_LOCKED has risen, wait y
 MODCODs, and enable the decoder if STATUS then reads CARRIER_LOCKED 1 and LOCK_LOST 0. Releases 2.0 and
 earlier read 0 in STATUS[5] and ignore COUNTER_CLEAR[6]; you tell them apart by ID.
 
+Signal-to-noise estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 the block estimates the Es/N0 of its equalized symbols from the PLHEADER symbols of
+the stream. Every header that the frame synchronizer sends on counts once all of its 90 symbols have
+been taken, the headers of dummy frames included. Pilot blocks and data symbols are never counted. A
+window holds 2^WINDOW headers, with WINDOW from SNR_CONFIG, and runs across frames and MODCODs. At the
+end of each window the block writes the window's mean signal energy to SNR_SIGNAL and its mean noise
+energy to SNR_NOISE, both on the same ``clk_core`` edge, and raises the window sequence count SEQ in
+both.
+
+.. list-table:: SNR_CONFIG (0x02C, RW)
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - [3:0]
+     - WINDOW
+     - 6
+     - Window of 2^WINDOW complete headers, 1 to 32,768. Every value is valid.
+   * - [31:4]
+     -
+     - 0
+     - Read 0, writes ignored
+
+.. list-table:: SNR_SIGNAL (0x058, RO)
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - [23:0]
+     - SIGNAL
+     - 0
+     - 45 times the mean signal energy per header symbol over the last completed window, in
+       i\ :sup:`2` + q\ :sup:`2` units of the equalized symbols (radius 1.0 = 64), two's complement,
+       -184,320 to 1,474,560. It can be 0 or negative when the signal lies far below the noise.
+   * - [31:24]
+     - SEQ
+     - 0
+     - Window sequence count, modulo 256
+
+.. list-table:: SNR_NOISE (0x05C, RO)
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - [23:0]
+     - NOISE
+     - 0
+     - 45 times the mean noise energy per header symbol over the last completed window, in the same
+       units, unsigned, 0 to 1,658,880
+   * - [31:24]
+     - SEQ
+     - 0
+     - The same count as in SNR_SIGNAL
+
+The scale is the same in both registers, so the ratio SIGNAL / NOISE is the estimate of Es/N0, and
+SIGNAL + NOISE is 45 times the mean energy of the header symbols, within 2 below it. The
+specification's section Signal-to-noise estimate (release 2.2) gives the sums bit for bit, and the
+integration notes give the conversion to decibels.
+
+SEQ rises by one at the end of every window and at every clear. You read SNR_SIGNAL and SNR_NOISE in
+either order, and the pair belongs to one window when both SEQ fields are equal. If they differ, a window
+ended or a clear took effect between the two reads, and you read both again. Equal fields prove this
+only while fewer than 256 window ends and clears lie between the two reads. A window lasts at least one
+frame of 3,330 input symbols, so at 45 Msym/s that is 18.9 ms at WINDOW 0 and 1.2 s at the reset
+WINDOW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - State
+     - SNR_SIGNAL
+     - SNR_NOISE
+   * - After ``rst_core_n``, before the first window ends
+     - 0x0000_0000
+     - 0x0000_0000
+   * - After ``rst_core_n`` with a clear written while the reset was held, before the first window
+       ends
+     - 0x0100_0000
+     - 0x0100_0000
+   * - After a clear, before the next window ends (SEQ s before the clear)
+     - SEQ s + 1, SIGNAL 0
+     - SEQ s + 1, NOISE 0
+   * - After a window
+     - SEQ one higher, the window's SIGNAL
+     - SEQ one higher, the window's NOISE
+   * - After a window whose mean noise energy per symbol is below 1/45 of a unit
+     - the window's SIGNAL
+     - NOISE 0
+
+0 over 0 therefore means that no window has ended since the reset or the clear. A window of a real link
+can give SIGNAL 0 or below, and you tell the two apart by SEQ. NOISE reads 0 whenever the window's mean
+noise energy per symbol is below 1/45 of an i\ :sup:`2` + q\ :sup:`2` unit, which at the nominal radius
+of 64 is an Es/N0 above 52.7 dB. A header without noise gives it in every window: in each group of header
+symbols 9k to 9k + 8, every symbol is then the same multiple of its transmitted symbol. Nine equal
+symbols do not give it, because the header's reference turns by 90 degrees from one symbol to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - COUNTER_CLEAR[7] written with 1
+     - SIGNAL and NOISE read 0 and SEQ rises by one. The window restarts empty, and the next header to
+       reach the window starts a new one, which takes WINDOW. A header whose symbols are still arriving
+       at the clear counts in the new window if it reaches the window after the clear takes effect.
+   * - ``rst_core_n``
+     - SNR_SIGNAL and SNR_NOISE read 0x0000_0000, and the header in progress and the window are
+       dropped. SNR_CONFIG keeps its value. A clear written while the reset is held is carried out
+       when it ends, and both registers then read 0x0100_0000. If ``clk_core`` is stopped when the
+       reset is asserted, both registers keep their values until ``clk_core`` runs, and keep them for
+       good if the reset has ended by then, as LOCK_METRIC does (see `Minimum reset length`_).
+   * - ``rst_cfg_n`` alone
+     - SNR_CONFIG returns to WINDOW 6, which applies from the next window. SNR_SIGNAL, SNR_NOISE and
+       the window in progress keep their values. A clear is lost only as described below.
+   * - An abort (a dropped input symbol, an input restart from ``rst_adc_n`` or a ``clk_adc`` stop,
+       QUIESCE)
+     - The header in progress is dropped. The window and both registers keep their values. A header
+       whose 90 symbols have all been taken counts, whatever abort follows it.
+   * - WINDOW written
+     - Applies from the next window. The window in progress keeps the WINDOW it took.
+   * - QUIESCE and a ``clk_core`` stop
+     - No effect beyond the abort. The window does not advance while no header arrives, and both
+       registers keep their values and read them while ``clk_core`` is stopped.
+   * - A cut at the full output FIFO, ``rst_fec_n``, a reserved MODCOD, a missing header
+     - None. Headers that give no frame are not counted.
+
+A header reaches the window 4 ``clk_core`` cycles after the estimate takes its last symbol, and a
+window is published in the cycle after its last header has reached it. A window takes WINDOW when its
+first header reaches it. A SNR_CONFIG write therefore applies no later than the first window that starts
+after its response, and a window that starts between the write and its response can take either
+value.
+
+The clear is an eighth clear request, held in ``clk_cfg`` until ``clk_core`` acknowledges it, as for
+LOCK_LOST. It takes effect on the first ``clk_core`` edge after the write executes, before the write's
+response, and both registers read their old values until then. A clear in the ``clk_core`` cycle in
+which a header reaches the window wins, and that header counts in neither window. If the header was
+the window's last, or if the clear falls in the cycle of the window's publication, the window's result
+is discarded and SEQ rises by one only. A clear written while
+``clk_core`` is stopped is held and carried out on the first ``clk_core`` edge when the clock runs again.
+Writes of COUNTER_CLEAR[7] while an earlier clear of the estimate is still in its handshake give one
+more clear after that handshake closes, however many they are, so SEQ rises by two in all with the
+first.
+
+With ``clk_core`` running, ``rst_cfg_n`` never loses a clear whose write has executed, because the core
+carries it out before the reset can withdraw the request. A clear is lost only when ``clk_core`` is
+stopped, or the core is in reset, from the write until ``rst_cfg_n`` withdraws the request, and a
+second clear still waiting for the first handshake to close is lost with it.
+
+Because the window runs on across an abort, a window can hold headers from before and after a retune. To
+measure a new link, you clear the estimate once SYNC_LOCKED is 1 on it. Every header that reaches the
+window after the clear then belongs to the new link.
+
+Releases 2.1 and earlier, the 150 MHz grade and the derivative answer SLVERR at 0x02C, 0x058 and 0x05C
+and ignore COUNTER_CLEAR[7]. You tell them apart by ID.
+
 Counters
 ~~~~~~~~
 
@@ -512,7 +697,8 @@ returns the value that the register holds in that cycle. Responses on each chann
 the requests.
 
 Settings, QUIESCE and the clear requests cross into ``clk_core`` on timed paths. A new SYNC_CONFIG
-THRESHOLD acts one ``clk_core`` cycle after the write, and LOCK_CONFIG from the next lock window. The other settings are taken per frame, see `Settings`_.
+THRESHOLD acts one ``clk_core`` cycle after the write, LOCK_CONFIG from the next lock window and
+SNR_CONFIG from the next window of the estimate. The other settings are taken per frame, see `Settings`_.
 
 Settings
 ~~~~~~~~
@@ -548,7 +734,7 @@ Simultaneous requests
    * - Two writes back to back
      - The second write's address and data are taken no earlier than the cycle after the first write
        executes. The writes take effect and respond in the order in which they were taken.
-   * - A write to a read-only register (ID, STATUS, LAST_HEADER, a counter)
+   * - A write to a read-only register (ID, STATUS, LAST_HEADER, a counter, SNR_SIGNAL, SNR_NOISE)
      - Ignored, answered OKAY.
    * - A read or write of an address not in the table
      - A read returns 0 with SLVERR. A write changes nothing and is answered SLVERR.
@@ -558,9 +744,18 @@ Simultaneous requests
    * - A counter clear and an event of that counter in the same cycle of its clock
      - The clear wins and the counter reads 0. Events in later cycles are counted from 0.
    * - A read of a counter taken in the same cycle as the write to COUNTER_CLEAR
-     - The read returns the value before the clear. The same holds for LOCK_LOST and COUNTER_CLEAR[6].
+     - The read returns the value before the clear. The same holds for LOCK_LOST and COUNTER_CLEAR[6],
+       and for SNR_SIGNAL, SNR_NOISE and COUNTER_CLEAR[7].
    * - CARRIER_LOCKED falls in the ``clk_core`` cycle in which a clear of LOCK_LOST takes effect
      - The fall wins: LOCK_LOST is 1 one cycle later and stays 1.
+   * - A header reaches the estimate's window, or a window is published, in the ``clk_core`` cycle in
+       which a clear of the estimate takes effect
+     - The clear wins. The header counts in neither window, a window that it ended or that is being
+       published is discarded, SIGNAL and NOISE read 0, and SEQ rises by one only.
+   * - SNR_SIGNAL and SNR_NOISE read in two transactions with a window's end or a clear between them
+     - The SEQ fields differ, and you read both again.
+   * - A SNR_CONFIG write while a window's first header reaches it
+     - The window takes the old or the new WINDOW, see `Signal-to-noise estimate`_.
    * - QUIESCE set while a frame aborts (dropped symbol, input restart, full output FIFO)
      - One frame is completed with erasures. FRAMES_ABORTED and FRAMES_ERASED each count it at most
        once. QUIESCE_DONE rises when the core is empty.
@@ -605,10 +800,12 @@ clock.
      - Symbols are dropped. From the end of the reset until the flush handshake closes they are also
        counted in SYMBOLS_DROPPED. SYMBOLS_DROPPED is 0 after the reset.
      - The frame in flight is completed with erasures, and the core searches for the next header.
+       A header still arriving at the estimate is dropped.
        If the reset lasts longer than 32 ``clk_core`` cycles, ADC_CLOCK_STOPPED is 1 until it ends.
    * - ``rst_core_n``
-     - SYNC_LOCKED, ADC_CLOCK_STOPPED, CARRIER_LOCKED, LOCK_LOST, LAST_HEADER and the ``clk_core``
-       counters read 0, and LOCK_METRIC 4,095. LOCK_CONFIG keeps its value.
+     - SYNC_LOCKED, ADC_CLOCK_STOPPED, CARRIER_LOCKED, LOCK_LOST, LAST_HEADER, the ``clk_core``
+       counters, SNR_SIGNAL and SNR_NOISE read 0, and LOCK_METRIC 4,095. The window of the estimate is
+       emptied. LOCK_CONFIG and SNR_CONFIG keep their values.
      - Input symbols are dropped and counted until the input FIFO flush closes. The frame on the
        stream is completed with erasures, and frames in the output FIFO that had not started are
        dropped. The core writes to the output FIFO again only after that frame has ended.
@@ -619,12 +816,13 @@ clock.
        writing and resumes at the next first data symbol.
    * - ``rst_cfg_n``
      - The ready outputs and ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. The registers return to their
-       reset values, LOCK_CONFIG included. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
+       reset values, LOCK_CONFIG and SNR_CONFIG included. SYMBOLS_DROPPED, FRAMES_SENT and FRAMES_ERASED read 0 for three cycles after the
        reset, then their counts.
      - QUIESCE falls, so a quiesced core takes input again. The next header takes the reset values of
-       the settings, and the next lock window those of LOCK_CONFIG. CARRIER_LOCKED, LOCK_LOST and
-       LOCK_METRIC keep their values. A clear request still in its handshake is withdrawn and may or may not have
-       taken effect.
+       the settings, the next lock window those of LOCK_CONFIG and the next window of the estimate
+       WINDOW 6. CARRIER_LOCKED, LOCK_LOST, LOCK_METRIC, SNR_SIGNAL, SNR_NOISE and the estimate's
+       window in progress keep their values. A clear request still in its handshake is withdrawn and may or may not have
+       taken effect, except the estimate's, see `Signal-to-noise estimate`_.
 
 The ready outputs rise on the third or fourth ``clk_cfg`` edge after ``rst_cfg_n`` rises. Input symbols
 presented in the first cycles after ``rst_adc_n`` or ``rst_core_n`` ends are dropped and counted until
@@ -642,8 +840,9 @@ Minimum reset length
 
 ``rst_adc_n`` and ``rst_fec_n`` clear their domains and set their flush requests asynchronously, so they
 need no clock edge and work while their clock is stopped. The registers that cross between ``clk_cfg``
-and ``clk_core`` (settings with LOCK_CONFIG, QUIESCE and clear requests in ``clk_cfg``, and STATUS with
-CARRIER_LOCKED, LOCK_LOST, LAST_HEADER, LOCK_METRIC and the core counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
+and ``clk_core`` (settings with LOCK_CONFIG and SNR_CONFIG, QUIESCE and clear requests in ``clk_cfg``, and
+STATUS with CARRIER_LOCKED, LOCK_LOST, LAST_HEADER, LOCK_METRIC, SNR_SIGNAL, SNR_NOISE and the core
+counters in ``clk_core``) take a copy of the reset that is synchronized without an asynchronous
 clear, so they change only on a clock edge. That copy asserts on the second or third edge after the
 port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a running clock.
 
@@ -667,8 +866,8 @@ port falls, so ``rst_core_n`` and ``rst_cfg_n`` must span three edges of a runni
      - may be stopped
 
 If ``clk_core`` is stopped for the whole of ``rst_core_n``, the core is cleared but STATUS (LOCK_LOST
-included), LAST_HEADER,
-LOCK_METRIC and the ``clk_core`` counters keep their values.
+included), LAST_HEADER, LOCK_METRIC, SNR_SIGNAL, SNR_NOISE and the ``clk_core`` counters keep their
+values. The window of the estimate is emptied all the same.
 
 At power-up you must assert all four resets together, and release ``rst_fec_n`` only after ``rst_core_n``
 has been asserted for its minimum length with ``clk_core`` running. Until its first reset the core runs
@@ -734,7 +933,8 @@ Speed grades
 
 The block comes in two grades with the same ports, registers, ID (0x564D_4433) and function. The 150 MHz
 grade (release 3.0) is release 2.1 laid out for a faster clock generator. Frames that are not aborted leave
-it bit for bit as in the 120 MHz grade. Its pilot buffer reads take one cycle more, so an aborted frame may
+it bit for bit as in the 120 MHz grade. The signal-to-noise estimate of release 2.2 is not part of it, so
+it reads as release 2.1 does at the estimate's addresses. Its pilot buffer reads take one cycle more, so an aborted frame may
 start its erasures one symbol earlier (see `Frame completion`_).
 
 .. list-table::

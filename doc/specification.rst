@@ -9,7 +9,8 @@ at 120 MHz and signed off as one flat level, ``demod``, with seven SRAM macros (
 section Derivative with four SRAMs).
 
 This document is the design's reference. The ports and registers, with every rule that a testbench needs,
-are in the interface specification. The test plan lists the testbench runs.
+are in the interface specification. Release 2.2 adds a signal-to-noise estimate to release 2.1 by a
+functional ECO (`Signal-to-noise estimate (release 2.2)`_). The test plan lists the testbench runs.
 
 Data path
 ---------
@@ -94,8 +95,9 @@ synchronizers are bypassed, so each reset port drives its flip-flops directly. S
 the period and hold uncertainty 50 ps in both modes.
 
 Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous, with no exception. They carry the
-settings, QUIESCE and the clear requests into ``clk_core``, LOCK_CONFIG among the settings, and STATUS
-with CARRIER_LOCKED, LAST_HEADER, the core counters and LOCK_METRIC into ``clk_cfg``. Every other pair of
+settings, QUIESCE and the clear requests into ``clk_core``, LOCK_CONFIG and SNR_CONFIG among the
+settings, and STATUS with CARRIER_LOCKED, LAST_HEADER, the core counters, LOCK_METRIC, SNR_SIGNAL and
+SNR_NOISE into ``clk_cfg``. Every other pair of
 clocks meets only through the crossings below.
 
 .. list-table::
@@ -947,6 +949,513 @@ Pipeline
 The window's last symbol leaves the loop at T + 4, so both registers hold the window's result before
 its word enters the output FIFO.
 
+Signal-to-noise estimate (release 2.2)
+--------------------------------------
+
+The estimate gives software the Es/N0 of the equalized symbols. Software needs it for the installer's
+signal-quality display, for the return-channel report of an ACM link, and to set the lock measure's
+THRESHOLD for its link, since noise raises that measure (`Carrier lock indicator`_). The block already
+correlates every PLHEADER with its known symbols for the phase estimate, and the estimate is made from
+the same symbols. Software reads it in SNR_SIGNAL and SNR_NOISE and sets its window in SNR_CONFIG
+(interface specification, section Signal-to-noise estimate).
+
+Release 2.2 adds the estimate to release 2.1's routed block by a functional ECO, as release 1.2 added
+the lock indicator to release 1.1's, and is signed off as its own configuration, ``demod_snr``, under
+release 2.1's limits. The data path does not change. Every output bit of the stream and of every
+register except ID stays release 2.1's, and the testbench holds the stream to the reference model bit
+for bit. The 150 MHz grade and the derivative stay release 2.1's function and have no estimate. The
+reference model gives every sum and register value of this section bit for bit
+(``model.snr_estimate``).
+
+Symbols counted
+~~~~~~~~~~~~~~~
+
+The estimate takes the header symbols in ``pilot_phase``'s input stage (``s1_i`` and ``s1_q`` with the
+kind header), after the descrambling multiply, so it sees the same signed 8-bit values as the phase
+estimator. Every header that the frame synchronizer sends on is counted, the header of a dummy frame
+included. A header with a reserved MODCOD, or one that is missed, never reaches ``pilot_phase``, and a
+dummy frame's payload is dropped before it.
+
+Only header symbols are counted. Their reference is scrambled pi/2-BPSK, so intersymbol interference
+from the channel and the equalizer adds up in changing directions over a header and reads mostly as
+noise, as it is for the decoder. It does not average out completely. At a fixed MODCOD every header
+carries the same symbols, so the same share of the interference reads as signal, or as extra noise, in
+every header of the window, by an amount that depends on the header's bits, the channel and the taps.
+The accuracy run shows its size at one point with a fixed MODCOD on the echo channel
+(`Accuracy of the estimate`_). Every symbol of a pilot block has the same reference, so the same
+interference adds coherently to a pilot block's correlation and reads as signal, by an amount that
+depends on the channel and the taps. Pilot blocks are therefore never counted.
+
+The header index j follows the phase estimator's rule. A header symbol with the first flag opens a
+header at j = 0, and each further header symbol takes the previous j plus one. The header is complete
+when its symbol j = 89 is taken. It is dropped with its partial sums by an abort (``s1_abort``, the
+estimator's ``clear``) or by ``rst_core_n`` before that. A header symbol without the first flag while no
+header is open is ignored. A header symbol with the first flag while a header is open drops the open
+one and starts a new one at j = 0. An abort in the same ``s1`` cycle as a header symbol wins. It drops
+the open header, and the symbol is not taken, even with the first flag.
+
+Each symbol gives the phase estimator's correlation term (tr, ti), 10 bits signed, and its energy
+e = i\ :sup:`2` + q\ :sup:`2`, unsigned and at most 32,768.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header index
+     - tr
+     - ti
+   * - j even
+     - i + q
+     - q - i
+   * - j odd
+     - q - i
+     - -(i + q)
+
+Both parts are negated when the symbol's header bit is 1. The term is the symbol turned by an odd
+multiple of 45 degrees and scaled by sqrt(2), so tr\ :sup:`2` + ti\ :sup:`2` = 2e exactly.
+
+Sub-blocks
+~~~~~~~~~~
+
+The derotator lies downstream of ``pilot_phase``, so a carrier offset turns the symbols within a header,
+and a long correlation loses the part of the signal that the turn spreads out. At an offset of f cycles
+per symbol, a block of n symbols keeps the fraction
+
+   K = (sin(pi f n) / (n sin(pi f)))\ :sup:`2`
+
+of the signal power in its correlation. The unbiased estimate below then reads \|a\|\ :sup:`2` (nK - 1) /
+(n - 1) as signal and adds \|a\|\ :sup:`2` n (1 - K) / (n - 1) to the noise, where \|a\|\ :sup:`2` is the
+signal power. At 0.002 of the symbol rate, the header decoder's limit (`Header decode`_), one sum over
+the 90 symbols keeps K = 0.898, and a link of 15 dB reads 8.2 dB. The header is therefore taken in ten
+sub-blocks of 9 symbols, sub-block k holding j = 9k to 9k + 8. A sub-block keeps K = 0.9989 at the same
+offset, and the 15 dB link reads 14.83 dB (-0.17 dB). Nine symbols divide the header evenly, and shorter
+sub-blocks would cut the bias further but widen the spread of the estimate at low Es/N0.
+
+For each sub-block k the unit forms the sums over its nine symbols
+
+   Cr = sum of tr,   Ci = sum of ti,   E = sum of e.
+
+Signal and noise terms
+~~~~~~~~~~~~~~~~~~~~~~
+
+Take each term as t = a + w, the signal a and a noise w of variance sigma\ :sup:`2`, both in the units
+of the terms, which are twice the symbols' (i\ :sup:`2` + q\ :sup:`2`) units. Over a block of n terms
+the correlation C' = sum of t and the energy E' = sum of \|t\|\ :sup:`2` have the expected values
+
+   E[\|C'\|\ :sup:`2`] = n\ :sup:`2` \|a\|\ :sup:`2` + n sigma\ :sup:`2`
+
+   E[E'] = n (\|a\|\ :sup:`2` + sigma\ :sup:`2`),
+
+so (\|C'\|\ :sup:`2` - E') / (n (n - 1)) estimates \|a\|\ :sup:`2` without bias at any Es/N0. The plain
+\|C'\|\ :sup:`2` / n\ :sup:`2` carries sigma\ :sup:`2` / n of the noise as signal, 11% (0.46 dB) at
+0 dB with n = 9. With n = 9 and E' = 2E the unit keeps the two integer terms
+
+   S\ :sub:`k` = Cr\ :sup:`2` + Ci\ :sup:`2` - 2E
+
+   N\ :sub:`k` = 18E - (Cr\ :sup:`2` + Ci\ :sup:`2`)
+
+S\ :sub:`k` / 72 estimates 2 \|a\|\ :sup:`2`, and E' / 9 - S\ :sub:`k` / 72 = N\ :sub:`k` / 72
+estimates 2 sigma\ :sup:`2`, both per symbol. By the Cauchy-Schwarz inequality \|sum of t\|\ :sup:`2`
+<= 9 x sum of \|t\|\ :sup:`2` = 18E, so N\ :sub:`k` is never negative, and it is 0 exactly when the nine
+terms are equal. A single S\ :sub:`k` can be negative at low Es/N0, and so can SIGNAL when the
+signal lies far below the noise. The two terms add up to S\ :sub:`k` + N\ :sub:`k` = 16E.
+
+A complete header gives
+
+   S\ :sub:`h` = sum of S\ :sub:`k`,   N\ :sub:`h` = sum of N\ :sub:`k`, over k = 0 to 9,
+
+and its mean signal and noise energy per symbol, in (i\ :sup:`2` + q\ :sup:`2`) units, are
+S\ :sub:`h` / 1,440 and N\ :sub:`h` / 1,440 (ten sub-blocks of 72, and the factor 2 of the term units).
+
+The last sub-block's squares and their additions into S\ :sub:`h` and N\ :sub:`h` take the three
+``clk_core`` cycles after symbol 89 is taken at ``s1``. In the fourth cycle a done pulse of one cycle
+hands the header's sums to the window unit. This cycle, L = 4 ``clk_core`` cycles after symbol 89 is at
+``s1`` and 5 after it enters ``pilot_phase``, is the header's arrival at the window, and every clear,
+WINDOW sample and window end below is placed against it. A header whose symbol 89 has been taken always
+arrives, whatever abort follows, because an abort clears neither the products nor their clock
+(`ECO plan of release 2.2`_). Only ``rst_core_n`` stops them.
+
+Widths
+~~~~~~
+
+The widths hold the largest values, which full-scale symbols give: i = q = -128 makes e = 32,768 and a
+term of magnitude 256. The bounds follow from \|sum of t\| <= sum of \|t\| and from the Cauchy-Schwarz
+inequality above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Value
+     - Width
+     - Range
+     - Bound
+   * - tr, ti
+     - 10, signed
+     - -256 to 256
+     - \|i\| + \|q\|
+   * - e
+     - 16, unsigned
+     - 0 to 32,768
+     - 2 x 128\ :sup:`2`
+   * - Cr, Ci
+     - 13, signed
+     - -2,304 to 2,304
+     - 9 x 256
+   * - Cr\ :sup:`2` + Ci\ :sup:`2`
+     - 23, unsigned
+     - 0 to 5,308,416
+     - 81 x 65,536
+   * - E
+     - 19, unsigned
+     - 0 to 294,912
+     - 9 x 32,768
+   * - S\ :sub:`k`
+     - 24, signed
+     - -589,824 to 4,718,592
+     - -2E to 16E at the largest E
+   * - N\ :sub:`k`
+     - 23, unsigned
+     - 0 to 5,308,416
+     - 18E
+   * - S\ :sub:`h`
+     - 27, signed
+     - -5,898,240 to 47,185,920
+     - 10 S\ :sub:`k`
+   * - N\ :sub:`h`
+     - 26, unsigned
+     - 0 to 53,084,160
+     - 10 N\ :sub:`k`
+   * - Window count
+     - 16, unsigned
+     - 0 to 32,767
+     - count + 1 reaches 2\ :sup:`15` in the compare
+   * - Window sum SIG
+     - 42, signed
+     - -193,273,528,320 to 1,546,188,226,560
+     - 2\ :sup:`15` S\ :sub:`h`
+   * - Window sum NOI
+     - 41, unsigned
+     - 0 to 1,739,461,754,880
+     - 2\ :sup:`15` N\ :sub:`h`
+   * - SIGNAL
+     - 24, signed
+     - -184,320 to 1,474,560
+     - mean of S\ :sub:`h`, over 32
+   * - NOISE
+     - 24, unsigned
+     - 0 to 1,658,880
+     - mean of N\ :sub:`h`, over 32
+   * - SEQ
+     - 8, unsigned
+     - 0 to 255
+     - wraps
+
+Estimate window
+~~~~~~~~~~~~~~~
+
+The estimate is the mean over a window of 2\ :sup:`WINDOW` complete headers, with WINDOW from
+SNR_CONFIG[3:0]. Every value from 0 to 15 is valid (1 to 32,768 headers), and the reset value 6 gives 64
+headers. A frame holds 3,330 to 33,282 symbols, from a short 32APSK frame or a dummy frame to a normal
+QPSK frame with pilots, so at 45 Msym/s the reset window lasts 4.7 ms of the shortest frames and 47 ms
+of the longest. A window runs from header to header across frames and MODCODs.
+
+The window state lies in ``clk_core``: the count of headers (16 bits), the sums SIG (42 bits, signed)
+and NOI (41 bits, unsigned), and the window's own w (4 bits). The following steps all take place in the
+one ``clk_core`` cycle of a header's arrival:
+
+1. If the count is 0, w takes the value of WINDOW that ``clk_core`` sees in that cycle.
+2. SIG takes SIG + S\ :sub:`h` and NOI takes NOI + N\ :sub:`h`.
+3. Count + 1 is compared with 2\ :sup:`w`, where w is the value taken in step 1 when the count is 0,
+   so WINDOW 0 ends its window at its first header. If count + 1 is smaller, the count takes count + 1.
+   If it is equal, the window ends and the count returns to 0.
+
+The window is published in the cycle after its last header's arrival. SIGNAL takes SIG >>> (w + 5), an
+arithmetic shift that rounds toward minus infinity, NOISE takes NOI >> (w + 5), SEQ rises by one modulo
+256, and SIG and NOI return to 0. Header arrivals lie at least 180 cycles apart (90 symbols, at most one
+every second cycle), so no header arrives in a cycle of publication.
+
+A change of WINDOW thus takes effect at the first header to arrive in the next window, and the window
+in progress keeps the w that it took.
+
+SIGNAL and NOISE are the register fields (SNR_SIGNAL[23:0], two's complement, and SNR_NOISE[23:0]), and
+SEQ stands in bits 31 to 24 of both. Both fields change on the same ``clk_core`` edge, so a pair read
+with equal SEQ fields belongs to one window.
+
+Because SIG / 2\ :sup:`w + 5` = 45 x SIG / (1,440 x 2\ :sup:`w`), SIGNAL is 45 times the window's mean
+signal energy per symbol in (i\ :sup:`2` + q\ :sup:`2`) units of the equalized symbols (8 bits, radius
+1.0 = 64), and NOISE is 45 times the mean noise energy. The factor 45 keeps both within 24 bits with only
+the rounding of the shift. It cancels in the ratio, so software forms
+
+   Es/N0 (dB) = 10 log10(SIGNAL / NOISE)
+
+once it has checked the SEQ fields and the corner cases that the interface specification gives (SIGNAL
+at or below 0, NOISE 0). Since S\ :sub:`k` + N\ :sub:`k` = 16E, SIGNAL + NOISE is 45 times the mean
+energy of the header symbols, less up to 2 for the two roundings. A clean signal at the equalizer's
+nominal radius of 64 reads a SIGNAL near 45 x 4,096 = 184,320.
+
+Clears, resets and aborts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Effect on the estimate
+   * - Abort (a gap word, an input restart or a rising QUIESCE)
+     - Drops the open header and its partial sums. The window and the registers keep their values. An
+       abort inside a pilot block or a data segment changes nothing.
+   * - COUNTER_CLEAR[7] written with 1
+     - SIGNAL and NOISE take 0, SEQ rises by one, and the window restarts empty, so the next header to
+       arrive opens a new window and takes WINDOW. A header open at the clear is not dropped. It counts
+       in the new window if it arrives after the clear takes effect.
+   * - ``rst_core_n``
+     - Every flop of the estimate in ``clk_core`` takes 0. The open header and the products still
+       running are dropped, the window is empty, and SIGNAL, NOISE and SEQ read 0. A clear written while
+       the reset is held is carried out when it ends, so both registers then read 0x0100_0000.
+   * - ``rst_cfg_n`` alone
+     - WINDOW returns to 6, which takes effect at the first header of the next window. The window and
+       the registers keep their values. A clear is lost only as described below.
+   * - WINDOW written
+     - Taken at the first header to arrive in the next window.
+   * - QUIESCE
+     - No effect of its own beyond its abort. While no header arrives, the window does not advance and
+       the registers keep their values, also while ``clk_core`` is stopped.
+   * - A cut at the full output FIFO, ``rst_fec_n``, a fall of SYNC_LOCKED
+     - None. Headers that the frame synchronizer does not send on are not counted.
+
+The clear is the eighth clear request of ``csr``, handled as request 6 of LOCK_LOST is (`Release 2.1`_):
+a level held in ``clk_cfg`` until ``clk_core`` acknowledges it. The request rises when the write
+executes, and the core carries out the clear on its next edge, where the acknowledge rises, so the
+request gives one clear. COUNTER_CLEAR still reads 0. A write of COUNTER_CLEAR[7] while the request or
+its acknowledge is still high re-arms the request once, so one more clear follows when the handshake
+closes, however many such writes were made.
+
+A clear has the following outcomes, by the ``clk_core`` cycle in which it takes effect against a
+header's arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cycle of the clear
+     - Outcome
+   * - Before the header's arrival
+     - The header counts in the new window.
+   * - The header's arrival
+     - The clear wins. The header counts in neither window. If it was the last header of its window,
+       that window is never published, and SEQ rises by one only.
+   * - The publication of the window that the header ended
+     - The clear wins. The window's result is discarded, SIGNAL and NOISE read 0 and SEQ rises by one
+       only.
+   * - After the header's arrival, and after the publication if the header ended its window
+     - The header counts in the old window, which the clear empties. If the header ended it, the window
+       is published first, and SEQ rises by two in all.
+
+The model has no cycles. It takes each clear and each WINDOW write between two headers of its input,
+and each header counts in the window that is open at its arrival. The testbench makes every clear and
+WINDOW write far enough from the headers' arrivals that its order against them is certain, so the model
+places it exactly, and it checks every read of SNR_SIGNAL and SNR_NOISE by SEQ against the model's
+windows. A step that moves a clear across a header's arrival accepts only the outcomes of the table
+above.
+
+With ``clk_core`` running, ``rst_cfg_n`` never loses a clear whose write has executed, because the core
+carries it out on its next edge, before the crossing copy of ``rst_cfg_n`` asserts on the second or
+third ``clk_cfg`` edge and drops the request. The clear is lost only when ``clk_core`` is stopped, or the
+core is in reset, from the write until ``rst_cfg_n`` drops the request. A second clear that waits for
+the first handshake to close is lost with it.
+
+SIGNAL, NOISE and SEQ are read by ``clk_cfg``, so they take the core's crossing reset copy
+(``u_core_crossing_reset``), as LOCK_METRIC does. The copy is synchronized without an asynchronous clear
+and asserts only on ``clk_core`` edges. ``rst_core_n`` while ``clk_core`` is stopped empties the window
+at once but leaves SIGNAL, NOISE and SEQ as they were until ``clk_core`` runs, and for good if the reset
+has ended by then. The header index, the sums and the window state take the core reset. The clear's
+acknowledge takes the crossing copy, as LOCK_LOST's does, so a clear written while ``rst_core_n`` is
+held waits until the reset ends. WINDOW is a setting in ``clk_cfg`` and takes the crossing copy of
+``rst_cfg_n``, as LOCK_CONFIG does.
+
+NOISE is NOI >> (w + 5), so it reads 0 whenever the window's mean N\ :sub:`h` is below 32, that is when
+the mean noise energy per symbol is below 1/45 of a unit. At the nominal radius of 64 that is an Es/N0
+above 52.7 dB (10 log10(184,320)). NOISE is 0 in every window when the nine terms of every sub-block are
+equal, that is when each header symbol is the same complex multiple of its transmitted symbol, as a
+header received without noise or carrier offset gives. Nine equal symbols do not give 0, because the
+reference turns by 90 degrees from one symbol to the next: nine symbols (64, 64) with header bits 0 give
+Cr = 640, Ci = -512, E = 73,728 and N\ :sub:`k` = 655,360.
+
+Accuracy of the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate must lie within 0.5 dB of the Es/N0 of the equalized symbols from 0 to 15 dB at the reset
+window, for QPSK, 8PSK, 16APSK and 32APSK, with and without pilots, at carrier offsets up to 0.002 of the
+symbol rate. The criterion applies to the mean error over N windows at each point (modulation, pilots,
+carrier offset and Es/N0). The accuracy run states N and gives, beside each mean, the standard
+deviation of the N windows' errors and the worst window. A single window is not held to 0.5 dB, since
+its error includes the spread, which is largest at 0 dB. The run also states the level of the symbols
+(the equalizer's nominal radius of 64) and, at 0 dB, the share of components that clip at -128 or 127,
+which moves the error there. Besides its points with mixed MODCODs, the run takes one point with a fixed
+MODCOD on the echo channel, where every header carries the same symbols (`Symbols counted`_).
+
+The reference is the Es/N0 that the model measures from the equalized data symbols against
+the transmitted ones. The equalizer's gradient noise is part of the noise at every Es/N0, so the
+estimate is held to the equalized symbols, not to the channel, and the equalizer's own loss against the
+channel's Es/N0 is measured by MU and modulation and given apart.
+
+.. TODO figure: accuracy of the estimate by modulation, pilots, carrier offset and Es/N0 at the reset
+   window, its worst error from 0 to 15 dB, the ceiling above 15 dB with its cause, and the spread
+   (standard deviation over windows of 64 headers) at 0 dB, from the model's accuracy run named with
+   its command.
+
+.. include:: snr_accuracy.inc
+
+.. TODO figure: the equalizer's loss against the channel's Es/N0 by MU and modulation, from the same
+   run.
+
+.. include:: snr_equalizer_loss.inc
+
+ECO plan of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO follows release 1.2's method on release 2.1's final database. The patched RTL is synthesized and
+compared cone by cone with release 2.1's synthesized netlist. Only the changed cones are copied into the
+routed database, and the new cells are placed in free sites next to their logic, found by query. The
+changed nets are routed again incrementally, and the last violations are repaired by the scripted ECO
+stage. Release 2.1's spares and its metal change stay as they are. The sign-off configuration's
+``[frozen]`` table starts from release 2.1's routed DEF and keeps its ports, pin positions, pin order,
+outline and macros, and the ECO reports the counts of copied, swept, moved and resized cells and of
+rerouted nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Part
+     - Where
+     - Clock and reset
+   * - Header index, sub-block sums and products, header sums (``u_pilot_phase.u_snr_subblock``)
+     - In ``pilot_phase`` beside its estimator, northeast
+     - The estimator's gated clock, core reset
+   * - Window sums and count, w, SEQ and the snapshot of SIGNAL and NOISE (``u_snr_window``)
+     - A new unit beside ``pilot_phase``
+     - ``clk_core`` behind a gate of its own, core reset, and the crossing copy for the snapshot
+   * - SNR_CONFIG, clear request 7 and its re-arm, read and write decode
+     - ``csr``, southwest, at the AXI4-Lite pins
+     - ``clk_cfg``, crossing copy of ``rst_cfg_n``
+   * - Acknowledge of clear request 7
+     - Beside the acknowledges of the core counters
+     - ``clk_core``, crossing copy of ``rst_core_n``
+
+The sub-block logic works beside the phase estimator on the same symbols, so it shares the estimator's
+clock. That gate closes about 31 cycles after a block's last symbol, once the CORDIC's 14 iterations of
+two cycles are done, and header symbols reach ``pilot_phase`` at most every second cycle and can arrive
+with gaps (`Data path`_). The products of a sub-block therefore keep the gate open through a busy
+flag of their own in its enable. The two squares are taken in the two cycles after the sub-block's last
+symbol and added in the cycle after each. The flag is high from the first square to the last addition,
+and after a header's last sub-block through its done pulse. The flag ignores aborts. Finishing the
+products within the gate's open time would not be safe, because an abort clears the estimator, whose
+own busy flag then drops and closes the gate, while a header whose symbol 89 has been taken must still
+reach the window, L = 4 cycles after that symbol (`Signal and noise terms`_). Since release 2.0 that
+enable also holds the core reset (`Clock gates`_), so the new flops behind it load their reset values
+in a reset held from power-up.
+
+Each new gate, such as the window unit's, opens while the reset of its flops is asserted, the core reset
+and, for the snapshot, the crossing copy, as release 2.0's rule asks (`Clock gates and resets`_). It
+hangs from a tier buffer with room, as release 2.0's gates do, and is levelled with the other branches. A
+gate hung from a ``clk_core`` leaf, which release 2.1 reaches at 1.64 to 1.79 ns at the slow corner,
+would clock its flops at about 2.3 to 2.4 ns, 0.67 to 0.75 ns after the earliest sink. That is past
+the 0.6 ns skew limit and the 0.052 ns hold margin of release 2.1.
+
+The window unit's gate opens in the cycle of a header's done pulse, in the cycle of a window's
+publication, in the cycle of a clear, and while the core reset or the crossing copy is asserted. Its
+flops change in no other cycle. The done pulse lasts one cycle, because the busy flag keeps the
+estimator's gate open through it, so the pulse falls on the next edge.
+
+Each new flop takes its reset from a leaf of its tree at that tree's depth, the snapshot flops from
+the core's crossing copy, since ``clk_cfg`` reads them as it reads every register across that boundary.
+The flops join the ``clk_core`` chains near them and the ``clk_cfg`` flops chain 5, as release 1.2's did
+(`Scan`_).
+
+Three synchronous paths cross the die, about 2 mm between ``csr`` in the southwest corner and the
+window unit in the northeast, within one ``clk_core`` period:
+
+* the snapshot (SIGNAL, NOISE and SEQ) from ``clk_core`` into ``clk_cfg``, as LOCK_METRIC's does,
+* clear request 7 from ``clk_cfg`` into the window gate's enable and the window's flops,
+* WINDOW from ``clk_cfg`` into the window's size register and the count's compare.
+
+The gate's enable is checked at the gate, which stands ahead of its sinks in the tree, so the clear's
+path has less than the full period.
+
+The definition fixes about 270 flops of state. The squares, the products and their pipeline come on top
+of these, about 360 flops in all with 1,600 to 3,000 cells, far under the ceiling of 62,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Flops
+   * - Header index and open flag
+     - 8
+   * - Sub-block sums Cr, Ci and E
+     - 45
+   * - Header sums S\ :sub:`h` and N\ :sub:`h`
+     - 53
+   * - Window count, SIG, NOI and w
+     - 103
+   * - Snapshot SIGNAL, NOISE and SEQ
+     - 56
+   * - WINDOW, clear request and re-arm, acknowledge
+     - 7
+   * - Total
+     - 272
+
+The ECO copies more than the change, as release 1.2's did (`Size of the lock ECO`_), because each
+changed read-data bit of ``csr`` brings its whole read multiplexer. SNR_SIGNAL and SNR_NOISE use all 32
+bits, so the whole multiplexer is copied and the old one swept.
+
+.. TODO figure: size by changed unit before the ECO against release 2.1, the flat block's cells and
+   registers, from the unit size run.
+
+.. include:: unit_size_snr.inc
+
+.. TODO figure: cones of the change, registers by reason with copied gates, leaves in the routed
+   database and swept gates, from the ECO's cone comparison.
+
+.. TODO figure: placement of the new cells, their count and mean distance from the centre of their
+   connections, and the spares left in place, from the ECO's placement stage.
+
+.. TODO figure: clock branch and gate of the new flops, the tier buffer that each new gate hangs from,
+   the levelling buffers, the gated sinks and the ``clk_core`` insertion and skew after the ECO.
+
+.. TODO figure: reset leaves of the new flops, flops and levels of ``u_core_reset``,
+   ``u_core_crossing_reset`` and ``u_cfg_crossing_reset`` before and after, and the latest release
+   against the 2.2 ns margin.
+
+.. TODO figure: scan chain places, the chains that the new flops join, each chain's length before and
+   after, and the load time of the longest chain.
+
+Header symbols are 0.3% to 2.7% of the stream (90 of 33,282 to 90 of 3,330 symbols), so the sub-block
+logic behind the estimator's gate adds little. The larger part is the copy of ``csr``'s read
+multiplexer for 32 read-data bits. Release 1.2's change, with 15 read-data bits, cost 1.1 mW. Scaled
+by read-data bits, the copy costs 1.1 x 32 / 15 = 2.35 mW, and the sub-block logic comes on top, so the
+change should cost somewhat more than 2.35 mW. With release 2.1's 35.27 mW at the workload that is
+about 37.6 mW, against the limit of 40.5 mW. The scaling is a rough estimate, and the sign-off's figure
+below replaces it.
+
+.. TODO figure: power estimate by group (clock tree, sequential, combinational, macro) against release
+   2.1's 35.274 mW, and the sign-off's figure at the workload.
+
+Setup (+0.772 ns) and hold (+0.052 ns) of release 2.1 must not fall below 0. The new ``clk_core`` logic is
+short, and the three paths across the die, given above, are the long ones.
+
+.. TODO figure: timing of the snapshot path into ``clk_cfg`` at the slow corner with the sign-off's
+   parasitics (slack, length and stages), and setup and hold of release 2.2 by class.
+   The clear request into the window gate's enable and WINDOW into the window's size register are
+   given in the same way.
+
+The spares keep release 2.1's rule of 120 um as placed, and the reach that the ECO leaves for a later fix
+is reported, not held to the distance (`Metal-only changes`_).
+
+.. TODO figure: spare reach after the ECO, the farthest standard cell from a spare of each kind.
+
 Input FIFO
 ----------
 
@@ -1029,7 +1538,7 @@ interface specification, section Minimum reset length.
      - ``clk_core``
      - Input FIFO read side, the core units, output FIFO write side, the ``clk_adc`` watchdog, and
        through the edge-timed copy the core status, LAST_HEADER, the core counters and their clear
-       acknowledges
+       acknowledges, and from release 2.2 the snapshot of the signal-to-noise estimate
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - AXI4-Lite slave, the read registers of the synchronized counters, FEC_IDLE, and through the
@@ -1119,8 +1628,10 @@ works on one frame with one set of settings. ``frame_sync`` uses the scrambling 
 FREEZE, and ``carrier_loop`` KP and KI. The frame is released long after its decode and before the next
 header can be decoded, so the snapshot of one frame is never overwritten by the next. SYNC_CONFIG's
 THRESHOLD is not part of the snapshot and acts one cycle after a write. LOCK_CONFIG is not part of it
-either: ``carrier_lock`` takes it at the start of each window. The timing rule that software and the testbench
-use is in the interface specification, section Settings.
+either: ``carrier_lock`` takes it at the start of each window. Nor is SNR_CONFIG, whose WINDOW the
+estimate takes in the cycle in which the first header of each of its windows arrives
+(`Estimate window`_). The timing rule that software and the testbench use is in the interface
+specification, section Settings.
 
 Reference model
 ---------------
