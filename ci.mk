@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
-.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed ci-derivative $(UNIT_TESTS)
+.PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed ci-derivative ci-snr $(UNIT_TESTS)
 
-ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal ci-speed ci-derivative
+ci: ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-eco ci-spare ci-checks ci-lp ci-metal ci-speed ci-derivative ci-snr
 	@echo "ci: every stage passed"
 
 # Unit benches against their models, four at a time
@@ -131,3 +131,14 @@ ci-derivative:
 	$(CI_DERIVATIVE) derivative-place
 	$(CI_DERIVATIVE) derivative-gate-resets
 	$(CI_DERIVATIVE) derivative-early EARLY_OUT=$(CI_OUT)/early_4sram
+
+# Release 2.2: lock, design and testbench of the estimate's patched copy, the
+# model's tests and the unit tests of the new logic. The ECO itself needs
+# release 2.1's routed block, so it is left to make signoff.
+CI_SNR_CHECKS ?= lock,design,bench
+SNR_MODEL_TESTS = tests/model/test_snr_estimate.py
+ci-snr:
+	$(MAKE) --no-print-directory snr-source
+	@for test in $(SNR_MODEL_TESTS); do echo "snr model: $$test"; (cd $(SNR_SOURCE) && $(PYTHON) $$test) || exit 1; done
+	signoff run signoff/demod_snr.toml --only $(CI_SNR_CHECKS) --out $(CI_OUT)/signoff_snr
+	$(MAKE) --no-print-directory snr-unit-tests
