@@ -142,3 +142,4 @@ ci-snr:
 	@for test in $(SNR_MODEL_TESTS); do echo "snr model: $$test"; (cd $(SNR_SOURCE) && $(PYTHON) $$test) || exit 1; done
 	signoff run signoff/demod_snr.toml --only $(CI_SNR_CHECKS) --out $(CI_OUT)/signoff_snr
 	$(MAKE) --no-print-directory snr-unit-tests
+	$(MAKE) --no-print-directory test-snr-macros

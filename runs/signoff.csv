@@ -90,6 +90,21 @@ demod_metal,setup_slack_ns,0.772419
 demod_metal,synth_cells,38551
 demod_metal,timed_endpoints,30102
 demod_metal,wire_length_um,2.17068e+06
+demod_snr,bench_cycles_per_symbol,2
+demod_snr,bench_stop_restart_cycles,45437
+demod_snr,cell_area_um2,878311
+demod_snr,core_area_um2,2.96913e+06
+demod_snr,die_area_um2,3.07711e+06
+demod_snr,excepted_endpoints,256
+demod_snr,exceptions,11
+demod_snr,hold_slack_ns,0.05444
+demod_snr,max_delays_ns,8.333
+demod_snr,period_ns,8.333
+demod_snr,power_mw,35.5795
+demod_snr,setup_slack_ns,0.772767
+demod_snr,synth_cells,41877
+demod_snr,timed_endpoints,31922
+demod_snr,wire_length_um,2.414e+06
 demod_spare,bench_cycles_per_symbol,2
 demod_spare,bench_stop_restart_cycles,45437
 demod_spare,cell_area_um2,798160

@@ -207,3 +207,16 @@ snr-snapshot-paths:
 	  SNAPSHOT_CONES=$(SNR_BUILD)/cones.tcl $(SNR_ENV) $(LAYOUT) snr/snapshot_paths.tcl \
 	  > $(SNR_BUILD)/snapshot_paths.log 2>&1 || { tail -20 $(SNR_BUILD)/snapshot_paths.log; exit 1; }
 	@grep '^snr snapshot paths:' $(SNR_BUILD)/snapshot_paths.log
+
+# The macro comparison on its own small cases: it must pass on a layout
+# against itself and fail on a macro flipped, moved or removed
+.PHONY: test-snr-macros
+test-snr-macros:
+	$(PYTHON) snr/macros.py --before tests/cases/snr_macros/start.def --after tests/cases/snr_macros/start.def
+	@for case in flipped moved removed; do \
+	  if $(PYTHON) snr/macros.py --before tests/cases/snr_macros/start.def --after tests/cases/snr_macros/$$case.def \
+	      > $(or $(TMPDIR),/tmp)/snr_macros_$$case.log 2>&1; then \
+	    echo "test snr macros: the comparison passed the $$case case"; exit 1; \
+	  fi; \
+	  echo "test snr macros: the $$case case fails: $$(grep FAIL $(or $(TMPDIR),/tmp)/snr_macros_$$case.log | head -1)"; \
+	done

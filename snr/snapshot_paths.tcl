@@ -77,6 +77,29 @@ foreach {label from to} [list "snapshot into clk_cfg" $snapshot $cfg_registers] 
       [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack $start $end]
   }
 }
+# The clear request and WINDOW, from csr's clk_cfg registers into the window
+# unit, which lies across the die from them
+set window_cells [dict get $groups u_snr_window]
+set window_gate [get_pins -quiet u_snr_window.u_window_gate.u_cell/GATE]
+set clear_request [get_cells -quiet {u_csr.clear_request\[7\]*}]
+set window_setting [get_cells -quiet {u_csr.snr_window*}]
+if {[llength $window_gate] != 1 || [llength $clear_request] != 1 || [llength $window_setting] != 4} {
+  error "snr snapshot paths: window gate [llength $window_gate], clear request [llength $clear_request],\
+    WINDOW [llength $window_setting] cells found, 1, 1 and 4 expected"
+}
+foreach {label from to} [list "clear into the window gate" $clear_request $window_gate \
+    "clear into the window unit" $clear_request $window_cells "WINDOW into the window unit" $window_setting $window_cells] {
+  foreach {kind corner} {max slow min fast} {
+    set result [worst $kind $from $to $corner]
+    if {$result eq ""} {
+      error "snr snapshot paths: no $kind path for $label"
+    }
+    lassign $result slack start end
+    puts [format "snr snapshot paths: %s, %s at %s, slack %.3f ns, %s to %s" $label \
+      [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack $start $end]
+  }
+}
+
 dict for {unit cells} $groups {
   set data_pins {}
   foreach cell $cells {
