@@ -715,8 +715,10 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The header is taken in ten sub-blocks of 9 symbols with the same unbiasing. In the review's
        simulation the bias at 0.002 and 15 dB falls to -0.17 dB, and the spread at 0 dB grows from
        0.145 to 0.154 dB. The accuracy target names the offset range.
-     - TODO test: the model's accuracy run at offsets 0 and 0.002, and a testbench case with an offset
-       that holds the RTL to the model bit for bit
+     - ``make snr-accuracy`` at offsets 0 and 0.002; the three ``test=modcod`` runs, whose lists on
+       ``lock_qpsk``, ``lock_32apsk`` and ``lock_alternate`` (offset 0.002) hold SNR_SIGNAL and SNR_NOISE
+       to the model bit for bit; unit test case ``random_headers`` (offset 0.002); faulty copy ``one_sum``
+       (``make snr-bench-faults``, ``make snr-unit-faults``)
    * - N2
      - Every symbol of a pilot block has the same reference, so intersymbol interference adds coherently
        and reads as signal. On the mild channel at 15 dB with the taps frozen at reset, pilot blocks
@@ -725,8 +727,9 @@ The last column names the testbench run (see the test plan) or the check that sh
      - high
      - Only header symbols are counted, with their scrambled pi/2-BPSK reference. Pilot sums are at
        most a diagnostic. The reset window of 64 headers lasts 4.7 to 47 ms.
-     - TODO test: the model's accuracy run with and without pilots on the echo channel, and a faulty
-       copy of the RTL that counts pilot blocks
+     - ``make snr-accuracy`` with and without pilots on the echo channel; faulty copy
+       ``pilots_counted``, caught by ``test=normal`` (``make snr-bench-faults``) and by unit test case
+       ``frames_with_pilots`` (``make snr-unit-faults``)
    * - N3
      - The equalizer's gradient noise is part of the noise at every Es/N0, so the estimate misses the
        channel's Es/N0 by about 0.74 dB at 0 dB with MU 6 (0.37 dB with MU 7, 0.03 dB with the taps
@@ -734,8 +737,8 @@ The last column names the testbench run (see the test plan) or the check that sh
      - medium
      - The target is the Es/N0 of the equalized symbols, as the model measures it from the data symbols.
        The equalizer's loss is measured by MU and modulation and given apart.
-     - TODO test: the model's table of the equalizer's loss and its accuracy table against the
-       equalized symbols
+     - ``make snr-accuracy``: the equalizer's loss by MU and modulation, and the accuracy tables
+       against the equalized symbols
    * - N4
      - Software reads SIGNAL and NOISE in two transactions, and nothing ties them together. With 64
        headers of short 32APSK frames (1.6 ms windows), an interrupt of 50 to 100 us between the reads
@@ -746,8 +749,10 @@ The last column names the testbench run (see the test plan) or the check that sh
      - Both registers hold per-symbol means in 24 bits with the window sequence count SEQ in their top
        byte, and software reads again when the two counts differ. The interface gives the values after
        a reset and a clear and with no noise.
-     - TODO test: a testbench step that reads both registers across a window's end, and a faulty copy
-       that tears the pair
+     - ``test=normal``, step ``snr_levels``: SNR_SIGNAL read before and SNR_NOISE after a window's end
+       must differ in SEQ, and every pair that the poller reads while a list runs is checked by SEQ;
+       faulty copy ``no_seq`` caught by ``test=normal`` (``make snr-bench-faults``), ``seq_missing`` by
+       the unit register bench (``make snr-unit-faults``)
    * - N5
      - The estimator's gate closes about 31 cycles after a block's last symbol, while two radix-2 16-bit
        squares take 32 cycles and the sums are zeroed in the cycle after launch, so a serial product
@@ -758,8 +763,11 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The products keep the estimator's gate open through a busy flag of their own in its enable,
        beside its reset term (Q1). Every new gate hangs from a tier buffer with room, as release 2.0's
        gates do, and is levelled.
-     - TODO test: the gate reset and clock tree checks on release 2.2, and a unit test with gaps between
-       the header symbols
+     - ``make snr-checks`` (gate reset check, 55 of 55 gates, and clock check) and the sign-off's
+       ``clocks`` check on release 2.2; unit test case ``gaps`` with its assertion that no sub-block
+       product runs behind a closed gate, which fails on faulty copy ``gate_without_busy`` (``make
+       snr-unit-faults``). The testbench does not catch the busy flag inverted in the gate's enable
+       (mutant 27 of the sign-off's draw, listed)
    * - Q1
      - The specification let the sub-block products finish within the estimator gate's open time instead
        of holding the gate open. An abort in the cycles after a header's symbol 89 clears the estimator
@@ -768,8 +776,11 @@ The last column names the testbench run (see the test plan) or the check that sh
      - high
      - The products keep the gate open through their own busy flag, which ignores aborts. The
        specification states it and the latency of L = 4 ``clk_core`` cycles from symbol 89 to the window.
-     - TODO test: an abort or QUIESCE right after a header's last symbol, then idle, a clear and a new
-       header, with the old header absent from the new window
+     - Unit test case ``aborts`` (aborts 2 and 4 cycles after symbol 89, header counted as the model
+       counts it). ``test=overflow`` sets QUIESCE just after a window's first header, writes a clear and
+       WINDOW 0 during it and checks by SEQ that the old header stays out of the new window, but its
+       abort reaches the core after the products are done. An abort within 4 cycles of symbol 89 is not
+       run at top level
    * - Q2
      - The window gate's enable and the length of the header's done pulse were not given. A gate without
        the publication term never writes the snapshot, and a done pulse of two cycles adds a header
@@ -777,8 +788,10 @@ The last column names the testbench run (see the test plan) or the check that sh
      - medium
      - The specification gives the enable (done pulse, publication, clear, core reset and crossing copy)
        and the done pulse of one cycle.
-     - TODO test: a unit test of the window through a header, a publication and a clear, and the gate
-       reset check on its gate
+     - Unit test cases ``window_ends``, ``clear`` and ``clear_collision`` (every header's sums and every
+       change of SEQ, SIGNAL and NOISE against the model, so a done pulse of two cycles or a lost
+       publication fails); ``test=stalls`` (a clear with no header reads 0x0100_0000); gate reset check
+       of ``make snr-checks`` (55 of 55). A clear during a clock stop is not run
    * - Q3
      - A complete header meant both the taking of symbol 89 and the addition of its sums to the window,
        four cycles later, so a clear or a WINDOW sample between the two had no defined outcome, and the
@@ -789,34 +802,41 @@ The last column names the testbench run (see the test plan) or the check that sh
        arrival or a publication in its cycle. The model takes clears and WINDOW writes between headers,
        and the testbench checks by SEQ against the model's windows and accepts only the outcomes that
        the rule allows.
-     - TODO test: a clear moved across a header's arrival and across a window's publication
+     - Unit test case ``clear_collision``: a clear in the cycle of a header's arrival, in the cycle of a
+       publication and one cycle after, against the model. Not run at top level, where every clear is
+       written with the input halted, and a WINDOW write in the cycle of an arrival is not run
    * - Q4
      - A clear written while ``rst_core_n`` is held waits in its handshake and is carried out after the
        reset, so both registers read 0x0100_0000, not the 0x0000_0000 that the interface gave.
      - medium
      - The interface's table of states and its ``rst_core_n`` row give 0x0100_0000 for that case.
-     - TODO test: a clear written while ``rst_core_n`` is held, with both registers read after the reset
+     - ``test=resets``: one clear written while ``rst_core_n`` is held, both registers then read
+       0x0100_0000
    * - Q5
      - ``rst_core_n`` while ``clk_core`` is stopped empties the window but leaves SIGNAL, NOISE and SEQ
        as they were until ``clk_core`` runs, because their crossing reset copy needs clock edges. The
        interface's section on the estimate and the integration notes said that they read 0.
      - medium
      - The specification, the interface and the integration notes state it, as for LOCK_METRIC.
-     - TODO test: ``rst_core_n`` with ``clk_core`` stopped, with both registers read before and after the
-       clock runs
+     - Not covered. No run of release 2.2's testbench reads SNR_SIGNAL or SNR_NOISE around a
+       ``rst_core_n`` made while ``clk_core`` is stopped, and the unit bench keeps its clock running
+       through every reset
    * - Q6
      - The specification gave the clear's acknowledge the core reset, while its ECO table and the RTL
        give it the core's crossing copy.
      - medium
      - The text gives the crossing copy, as for the acknowledge of LOCK_LOST's clear.
-     - TODO test: the acknowledge's reset in the reset tree check
+     - The clock stage's list of new flops (``make snr-scan``) puts the acknowledge on
+       ``u_core_crossing_reset``'s tree; reset tree check of ``make snr-checks`` and the sign-off's
+       ``crossings`` check pass. No faulty copy with the core reset on the acknowledge was run
    * - Q7
      - The interface said that every clear written while an earlier one is held is carried out, so that
        SEQ rises once for each. The request has one re-arm flag, so any number of such writes gives one
        more clear.
      - low
      - The interface gives one more clear, SEQ two higher with the first.
-     - TODO test: three clear writes within one handshake, with SEQ read after it
+     - ``test=resets``: three clear writes while ``rst_core_n`` holds the handshake give SEQ 2 in both
+       registers (0x0200_0000), one write SEQ 1
    * - Q8
      - The specification said that ``rst_cfg_n`` loses a clear still in its handshake, and the interface
        that the clear may or may not have taken effect. With ``clk_core`` running, the core carries the
@@ -824,14 +844,17 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - The specification, the interface and the integration notes say that the clear is lost only while
        ``clk_core`` is stopped or the core is in reset.
-     - TODO test: ``rst_cfg_n`` in the cycles after a clear write, with ``clk_core`` running and stopped
+     - Unit register bench (``make snr-unit-tests``): a request that the core does not acknowledge is
+       lost in ``rst_cfg_n``, the case of a stopped ``clk_core``. With ``clk_core`` running, not covered:
+       the ``rst_cfg_n`` step of ``test=resets`` comes with no clear in flight
    * - Q9
      - NOISE reads 0 whenever the window's mean N\ :sub:`h` is below 32, the shift of the mean, not only
        with no noise at all.
      - low
      - The specification and the interface say that NOISE 0 means a mean noise below 1/45 of a unit, an
        Es/N0 above 52.7 dB at the nominal radius of 64.
-     - TODO test: a window whose mean N\ :sub:`h` lies below 32
+     - Unit test case ``noise_free``: NOISE reads 0 at four amplitudes with N\ :sub:`h` = 0. A window
+       whose mean N\ :sub:`h` lies from 1 to 31 is not run, and no top-level run reaches NOISE 0
    * - Q10
      - The power estimate scaled release 1.2's 1.1 mW for 15 read-data bits to about 2 mW at most for 32
        bits, while the same scaling gives 1.1 x 32 / 15 = 2.35 mW before the sub-block logic.
@@ -846,21 +869,25 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The criterion applies to the mean error over N windows at each point. The accuracy run states N
        and gives the standard deviation, the worst window, the level of the symbols and the clipping at
        0 dB.
-     - TODO test: the model's accuracy run
+     - ``make snr-accuracy``: one window of 64 headers a point, and six at 0 dB with their mean,
+       deviation, symbol level and clipping. Points from 2.5 to 15 dB have N = 1, so they give no
+       deviation or worst window
    * - Q12
      - The window's steps read as a sequence, which left open whether the compare sees the WINDOW taken
        in the same cycle and what the count must hold at WINDOW 15.
      - low
      - The steps share one ``clk_core`` cycle. WINDOW is taken and compared in the same cycle, count + 1
        is compared with 2\ :sup:`w`, and the count has 16 bits.
-     - TODO test: a unit test of the window at WINDOW 0 and 15, with WINDOW written in the cycle of a
-       window's first header
+     - Unit test case ``window_ends`` (WINDOW 0, 1, 2, 3 and 6, and a change within a window);
+       ``test=normal``, step ``snr_levels`` (WINDOW 0 to 1 while running, 1 to 0 within a window). WINDOW
+       15 and a write in the cycle of a window's first header are not run
    * - Q13
      - An abort and a header symbol in the same ``s1`` cycle had no order, so the symbol could open or
        extend a header that the abort drops.
      - low
      - The abort wins, and the symbol is not taken, even with the first flag.
-     - TODO test: an abort in the cycle of a header symbol, with and without the first flag
+     - Not covered. The unit bench drives an abort and a header symbol in different cycles, and the
+       testbench cannot place an abort on a given ``s1`` cycle
    * - Q14
      - Only the snapshot was named among the paths across the die. Clear request 7 from ``csr`` in the
        southwest into the window gate's enable and WINDOW into the window's size register also cross
@@ -876,4 +903,5 @@ The last column names the testbench run (see the test plan) or the check that sh
      - low
      - The claim is softened, and the accuracy run takes one point with a fixed MODCOD on the echo
        channel.
-     - TODO test: the model's accuracy run at a fixed MODCOD on the echo channel
+     - ``make snr-accuracy``: every point uses one MODCOD on the echo channel, so the fixed interference
+       is part of each point's error. No point with mixed MODCODs was run, so its size is not given apart

@@ -20,10 +20,6 @@ placed in free sites of the rows, so release 2.2 changes base masks as well as m
 and you build its timing views from its own database (``make views-snr``). Release 2.2 is signed off under
 its own configuration, and its figures come from the run recorded as Release 2.2 sign-off.
 
-.. TODO figure: release 2.2's column of the table below (setup and hold slack, clk_core insertion and
-   skew, clk_cfg mean against clk_core's, core reset release, longest scan chain, power and IR drop),
-   from the run recorded as Release 2.2 sign-off.
-
 You receive release 2.1, release 2.0's routed block with a loss-of-lock flag and a new ID made in its
 metal layers alone (see `Loss of lock`_). Every base mask and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 release 2.0's; only Metal1 to Metal5 and Via1 to Via4 change, so a chip that has taken release 2.0's base
@@ -43,8 +39,8 @@ five releases. You build release 1.3's hand-off views with ``make views-spare`` 
 The measured figures in these notes come from the run recorded as Release 1.1 sign-off in the run
 records, a clean checkout of release 1.1's commit with ``make signoff`` and ``make views check-views
 check-view-timing pin-table``. The figures that the ECOs move are given here from the runs recorded as
-Release 1.2 sign-off, Release 1.3 sign-off, Release 2.0 sign-off and Release 2.1 sign-off, and those
-records compare every figure of the releases.
+Release 1.2 sign-off, Release 1.3 sign-off, Release 2.0 sign-off, Release 2.1 sign-off and Release 2.2
+sign-off, and those records compare every figure of the releases.
 Figures from other runs name their run.
 
 .. list-table::
@@ -56,29 +52,34 @@ Figures from other runs name their run.
      - Release 1.3
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Setup slack, func, slow
      - +0.741 ns
      - +0.636 ns
      - +0.642 ns
      - +0.772 ns
      - +0.772 ns
+     - +0.773 ns
    * - Hold slack, func and shift, fast
      - +0.073 ns, +0.053 ns
      - +0.072 ns, +0.056 ns
      - +0.072 ns, +0.056 ns
      - +0.054 ns, +0.054 ns
      - +0.052 ns, +0.052 ns
+     - +0.054 ns, +0.054 ns
    * - ``clk_core`` insertion, slow, and skew
      - 1.481 to 1.617 ns, 0.136 ns
      - 1.502 to 1.647 ns, 0.145 ns
      - 1.501 to 1.646 ns, 0.144 ns
      - 1.641 to 1.793 ns, 0.152 ns
      - 1.641 to 1.793 ns, 0.152 ns
+     - 1.649 to 1.823 ns, 0.175 ns
    * - ``clk_cfg`` mean insertion after ``clk_core``'s, slow
      - 0.255 ns
      - 0.248 ns
      - 0.249 ns
      - -0.147 ns (before)
+     - -0.133 ns (before)
      - -0.133 ns (before)
    * - Core reset release after the latest ``clk_core`` insertion, slow
      - 1.838 ns
@@ -86,18 +87,21 @@ Figures from other runs name their run.
      - 1.871 ns
      - 1.794 ns
      - 1.795 ns
+     - 1.853 ns
    * - Longest scan chain, one load at 25 MHz
      - 883 flops, 35.3 us
      - 940 flops, 37.6 us
      - 940 flops, 37.6 us
      - 899 flops, 36.0 us
      - 901 flops, 36.0 us
+     - 959 flops, 38.4 us
    * - Power (workload run), IR drop VDD
      - 49.6 mW, 0.114%
      - 50.7 mW, 0.117%
      - 50.7 mW, 0.117%
      - 35.3 mW, 0.053%
      - 35.3 mW, 0.053%
+     - 35.6 mW, 0.053%
 
 
 Clocks
@@ -780,14 +784,23 @@ aborts and a retune, so you measure a new link as follows:
        return SNR_VALID;
    }
 
-The estimate is that of the equalized symbols. Its mean over windows lies within 0.5 dB of it from 0 to
-15 dB at the reset window, for every modulation, with and without pilots, at carrier offsets up to 0.002
-of the symbol rate, and a single window spreads about that mean. The equalizer's own gradient noise is part of it, so the channel's Es/N0 is higher by the
-equalizer's loss, which the specification's section Signal-to-noise estimate (release 2.2) gives by MU
-and modulation.
+The estimate is that of the equalized symbols. Its target is a mean over windows within 0.5 dB of it from
+0 to 15 dB at the reset window, for every modulation, with and without pilots, at carrier offsets up to
+0.002 of the symbol rate, and a single window spreads about that mean. The target is met from 2.5 to 15 dB
+wherever the equalizer converges, and missed in half of the cases at 0 dB, as given below. The equalizer's
+own gradient noise is part of it, so the channel's Es/N0 is higher by the equalizer's loss, which the
+specification's section Signal-to-noise estimate (release 2.2) gives by MU and modulation.
 
-.. TODO figure: the ceiling of the estimate above 15 dB and the equalizer's loss at the reset MU at
-   0 dB, from the model's accuracy run.
+The model's accuracy run (``make snr-accuracy``) gives the rest. Above 15 dB the estimate follows the
+equalized symbols within 0.1 dB up to a channel Es/N0 of 30 dB without a carrier offset, and reads about
+0.5 dB high at 40 dB. With a carrier offset of 0.002 of the symbol rate the carrier turns within each
+sub-block of nine header symbols, and the estimate cannot read above about 29.3 dB: it reads 0.3 to 0.5 dB
+low at 20 dB, about 1.1 dB low at 25 dB and 2.7 dB low at 30 dB. At 0 dB the estimate reads high, because
+the frame synchronizer then finds only about half of the headers, and those it finds are the less noisy
+ones. Where the equalizer holds (QPSK without pilots) the mean error is +0.36 to +0.45 dB, within the
+target, and where the equalizer diverges the estimate misses the target by up to 8 dB. At the reset MU of
+6 and a channel Es/N0 of 0 dB the equalizer loses 0.65 dB on QPSK and 0.70 dB on 8PSK, 4.61 dB on 32APSK,
+and 16APSK diverges. MU 7 keeps the loss at 0 dB between 0.20 and 0.45 dB.
 
 Both registers carry 45 times a mean energy per symbol in i\ :sup:`2` + q\ :sup:`2` units of the 8-bit
 equalized symbols, whose nominal radius is 64, so a clean signal reads a SIGNAL near 45 x 4,096 =

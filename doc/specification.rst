@@ -1300,15 +1300,49 @@ the transmitted ones. The equalizer's gradient noise is part of the noise at eve
 estimate is held to the equalized symbols, not to the channel, and the equalizer's own loss against the
 channel's Es/N0 is measured by MU and modulation and given apart.
 
-.. TODO figure: accuracy of the estimate by modulation, pilots, carrier offset and Es/N0 at the reset
-   window, its worst error from 0 to 15 dB, the ceiling above 15 dB with its cause, and the spread
-   (standard deviation over windows of 64 headers) at 0 dB, from the model's accuracy run named with
-   its command.
+The accuracy run (``make snr-accuracy``, 284 runs of the model with seed 1, 26.7 minutes on four
+processes) feeds the echo channel (``MILD``) with its carrier offset, short frames of one MODCOD (4, 13, 19
+or 25), six headers to settle, a clear and one window of 64 headers at WINDOW 6. The reference is the
+Es/N0 of the same window's data symbols, with the known offset removed and one complex gain fitted for
+each slot of 90 symbols. On synthetic symbols this reference reads 0.00, 10.00 and 19.97 dB.
+
+Each point of the tables below is one window from one seed (N = 1). Only the 0 dB points of the spread
+table have six windows, each from a run with its own seed. The run therefore gives no standard deviation
+or worst window for the points from 2.5 to 15 dB, and the criterion on the mean over N windows is applied
+there to a single window.
+
+From 2.5 to 15 dB the error lies within 0.45 dB at every point where the equalizer converges. Of the 112
+points from 0 to 15 dB, 11 miss 0.5 dB, and the tables mark them. This is a missed target, and the target
+is not relaxed (test plan, section Open items):
+
+* Eight misses are at 0 dB, from +0.57 to +8.27 dB. At 0 dB the frame synchronizer finds only 48% to
+  55% of the headers, and the headers it finds carry less noise than the others, so the estimate reads
+  high. Where the equalizer holds (QPSK without pilots), the mean over six windows is +0.36 dB at offset 0
+  and +0.45 dB at 0.002, with a standard deviation of the error of 0.24 and 0.10 dB. In the other cells the
+  equalized Es/N0 itself wanders by 1.6 to 9 dB between windows.
+* Three misses are points where the equalizer diverged: 32APSK with pilots at offset 0 and 2.5 dB
+  (-8.54 dB, equalized Es/N0 -13.47 dB), 16APSK without pilots at 0.002 and 2.5 dB (+1.90 dB, equalized
+  -15.70 dB) and 32APSK without pilots at 0.002 and 5 dB (-1.30 dB, equalized -9.45 dB).
+
+At 0 dB the symbols' rms is about 49 against the full scale of 127, and 0.00% of the components clip.
+Every point uses one MODCOD, so every header of a window carries the same symbols, and the fixed share of
+the interference (`Symbols counted`_) is part of each point's error. The run has no point with mixed
+MODCODs, and that share is not measured apart.
+
+Above 15 dB the estimate follows the equalized symbols at offset 0 within 0.1 dB up to a channel Es/N0
+of 30 dB (28.8 dB equalized), and at 40 dB it reads 0.43 to 0.58 dB high. At an offset of 0.002 the
+carrier turns by 6.5 degrees across a sub-block of 9 symbols and puts 1/843 of the signal into the noise
+term, so the estimate cannot read above about 29.3 dB. It reads 0.33 to 0.50 dB low at 20 dB, 1.07 to
+1.20 dB low at 25 dB and 2.7 dB low at 30 dB, and 28.2 dB at 40 dB.
 
 .. include:: snr_accuracy.inc
 
-.. TODO figure: the equalizer's loss against the channel's Es/N0 by MU and modulation, from the same
-   run.
+The same run measures the equalizer's loss, the channel's Es/N0 less that of the equalized symbols,
+without pilots at offset 0 over 32 short frames after six. At the reset MU of 6 the loss at 0 dB is
+0.65 dB for QPSK and 0.70 dB for 8PSK, while 32APSK loses 4.61 dB and 16APSK, whose equalizer diverged,
+13.38 dB. At 10 dB it is 0.32 to 0.53 dB, except 2.58 dB for 32APSK, and at 20 dB 0.39 to 0.49 dB. MU 7
+loses 0.20 to 0.45 dB at 0 dB, and MU 5 diverges at 0 dB. With the taps frozen the loss is about 0 at 0 dB
+and 2.35 dB at 20 dB.
 
 .. include:: snr_equalizer_loss.inc
 
@@ -1411,26 +1445,134 @@ The ECO copies more than the change, as release 1.2's did (`Size of the lock ECO
 changed read-data bit of ``csr`` brings its whole read multiplexer. SNR_SIGNAL and SNR_NOISE use all 32
 bits, so the whole multiplexer is copied and the old one swept.
 
-.. TODO figure: size by changed unit before the ECO against release 2.1, the flat block's cells and
-   registers, from the unit size run.
+``make snr-unit-size`` synthesizes each changed unit alone before and after the change, and the flat
+block, in the same way as for the lock ECO:
 
 .. include:: unit_size_snr.inc
 
-.. TODO figure: cones of the change, registers by reason with copied gates, leaves in the routed
-   database and swept gates, from the ECO's cone comparison.
+The flat block gains 3,326 cells and 303 registers, 41,877 cells in all against the ceiling of 62,000.
+That is more than the plan's estimate of 1,600 to 3,000 cells, 326 cells above its upper end, while the
+303 registers stay under the plan's 360 flops. ``pilot_phase`` takes 1,874 cells for the header index, the
+sub-block sums and the products, and the window unit 1,296. ``csr`` grows by only 84 cells when
+synthesized alone.
 
-.. TODO figure: placement of the new cells, their count and mean distance from the centre of their
-   connections, and the spares left in place, from the ECO's placement stage.
+The cone comparison (``make snr-compare``) finds 4,754 register endpoints whose structure differs
+between the two synthesized netlists. 4,685 of them keep their function, and 69 change:
 
-.. TODO figure: clock branch and gate of the new flops, the tier buffer that each new gate hangs from,
-   the levelling buffers, the gated sinks and the ``clk_core`` insertion and skew after the ECO.
+.. list-table:: Registers of the change, from the cone comparison and the patch
+   :header-rows: 1
 
-.. TODO figure: reset leaves of the new flops, flops and levels of ``u_core_reset``,
-   ``u_core_crossing_reset`` and ``u_cfg_crossing_reset`` before and after, and the latest release
-   against the 2.2 ns margin.
+   * - Registers
+     - Count
+   * - Changed: read data of ``csr`` (``read_entry``)
+     - 66
+   * - Changed: write side of ``csr`` (``write_entry``)
+     - 2
+   * - Changed: enable of the estimator's gate (``u_pilot_phase.u_estimator_gate``)
+     - 1
+   * - New flops behind the estimator's gate (``u_snr_subblock``)
+     - 136
+   * - New flops behind the window unit's new gate (``u_snr_window``)
+     - 160
+   * - New flops in ``clk_cfg`` (``u_csr`` settings gate and ports)
+     - 6
+   * - New flop in ``clk_core`` (acknowledge of clear request 7)
+     - 1
+   * - New clock gate
+     - 1
 
-.. TODO figure: scan chain places, the chains that the new flops join, each chain's length before and
-   after, and the load time of the longest chain.
+The cones of these registers hold 3,534 gates, which the patch (``make snr-patch``) copies into the
+routed database, with 648 leaves in that database, 3 of them reset nets that the new logic reads. The
+patch reconnects the 69 changed endpoints and sweeps 426 cells that no longer drive anything, among them
+the old read multiplexer and 2 used spare multiplexers of release 2.1.
+
+The placement stage (``make snr-place``) places the 3,838 new cells by a global placement of the new cells
+alone, with every cell of release 2.1 fixed, and then legalizes them. They land 429.1 um on average and
+857.6 um at most from the centre of their connections, which the stage takes as the mean of the old pins
+they join and of their new neighbours' centres, and the legalizer moves them 7.6 um on average and 98.3 um
+at most from the global placer's places. The window unit stands between ``pilot_phase`` and ``csr``, its
+160 flops from y = 36 to 486 um around (823, 233) um, and the sub-block logic's 136 flops lie in
+``pilot_phase`` from y = 369 to 731 um. No cell of release 2.1 is moved or resized, and the 1,340 spares
+and 551 ties all stay in place (frozen check, run record Release 2.2 sign-off). With the tree buffers and
+the repair cells (668), the ECO adds 4,497 cells in all and removes 426, and the frozen check counts 6,378
+rerouted nets. The block holds 52,903 placed cells (48,832 in release 2.1), and the router leaves no
+marker.
+
+The window unit's gate (``u_snr_window.u_window_gate``) stands at (826.3, 233.2) um and hangs from
+``clk_core_tier_west_0``, 206.1 um away, through a root buffer of its own. Its tree holds 3
+``sg13g2_buf_16`` and 20 ``sg13g2_buf_8`` in two levels for its 160 flops. The clock stage (``make
+snr-scan``) estimates the branch at 1.958 ns against the latest ``clk_core`` branch of 2.006 ns, within
+the 0.1 ns tolerance, so no levelling delay buffer is added. The other new flops, among them the 136
+behind the estimator's gate, join existing clock leaves at their depth where one within reach has room,
+and 20 clock buffers are added for the rest. On the sign-off's parasitics at the slow corner without
+derating, the window unit's flops see 1.859 to 1.905 ns (mean 1.883 ns), the estimator's branch with its
+new leaves 1.800 to 1.961 ns, and the means of the other ``clk_core`` branches lie from 1.785 to 1.910 ns.
+
+.. list-table:: ``clk_core`` tree at the slow corner (run records Release 2.1 sign-off and Release 2.2 sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Insertion
+     - 1.641 to 1.793 ns
+     - 1.649 to 1.823 ns
+   * - Skew
+     - 0.152 ns
+     - 0.175 ns (0.085 ns fast)
+   * - ``clk_cfg`` mean insertion after ``clk_core``'s
+     - -0.133 ns
+     - -0.133 ns
+
+The gate reset check of release 2.2 (``make snr-checks``) finds all 55 clock gates open while the reset of
+their flops is asserted, the window unit's gate among them (54 of 54 in release 2.1).
+
+Each new flop takes a leaf of its own tree at that tree's depth: the core reset for the sub-block and
+window state, ``u_core_crossing_reset`` for the snapshot and the acknowledge, and ``u_cfg_crossing_reset``
+for the six ``clk_cfg`` flops. Where no leaf within reach had room, the clock stage adds a leaf at the
+same depth, 31 reset buffers in all. The three reset nets that the new logic reads join their trees at the
+flops' depth, as ``u_core_reset``'s one logic gate does. After the ECO ``u_core_reset`` drives 2,559 flops
+in four levels, and every reset tree keeps its flops at one depth (reset tree check of ``make
+snr-checks``). The release of ``u_core_reset`` reaches its last flop 1.853 ns after the latest
+``clk_core`` insertion at the slow corner (1.795 ns in release 2.1), within the 2.2 ns margin (run record
+Release 2.2 sign-off).
+
+The scan stage (``make snr-scan``) shares the 297 new ``clk_core`` flops over the core chains 0 to 4,
+cut by x and each to the shortest chain, and puts the 6 ``clk_cfg`` flops into chain 5:
+
+.. list-table:: Scan chain lengths in flops
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Release 2.1
+     - 898
+     - 899
+     - 901
+     - 899
+     - 899
+     - 358
+     - 424
+     - 399
+   * - Release 2.2
+     - 959
+     - 959
+     - 959
+     - 958
+     - 958
+     - 364
+     - 424
+     - 399
+
+The longest chain of 959 flops takes 38.36 us a load at 25 MHz (36.0 us in release 2.1). Scan shift
+simulation passes 8 of 8 on release 2.2's final netlist (``make snr-checks``).
 
 Header symbols are 0.3% to 2.7% of the stream (90 of 33,282 to 90 of 3,330 symbols), so the sub-block
 logic behind the estimator's gate adds little. The larger part is the copy of ``csr``'s read
@@ -1440,21 +1582,144 @@ change should cost somewhat more than 2.35 mW. With release 2.1's 35.27 mW at th
 about 37.6 mW, against the limit of 40.5 mW. The scaling is a rough estimate, and the sign-off's figure
 below replaces it.
 
-.. TODO figure: power estimate by group (clock tree, sequential, combinational, macro) against release
-   2.1's 35.274 mW, and the sign-off's figure at the workload.
+The sign-off of release 2.2 measures 35.58 mW at the workload (run record Release 2.2 sign-off), 0.31 mW
+more than release 2.1, and the new cells take 0.25 mW of it. The estimate above, 2.35 mW and more, or
+about 37.6 mW in all, is far above this result, so the scaling by read-data bits from release 1.2 does not
+hold for this change. The block stays 4.9 mW under the limit of 40.5 mW.
+
+.. list-table:: Power at the workload by group, sign-off of release 2.1 and release 2.2
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1 (mW)
+     - Release 2.2 (mW)
+   * - Clock tree
+     - 9.204
+     - 9.27
+   * - Sequential
+     - 15.778
+     - 15.84
+   * - Combinational
+     - 7.661
+     - 7.84
+   * - Macro
+     - 2.631
+     - 2.63
+   * - Total, with leakage
+     - 35.274
+     - 35.58
+
+The IR drop stays at 0.053% (0.638 mV).
 
 Setup (+0.772 ns) and hold (+0.052 ns) of release 2.1 must not fall below 0. The new ``clk_core`` logic is
 short, and the three paths across the die, given above, are the long ones.
 
-.. TODO figure: timing of the snapshot path into ``clk_cfg`` at the slow corner with the sign-off's
-   parasitics (slack, length and stages), and setup and hold of release 2.2 by class.
-   The clear request into the window gate's enable and WINDOW into the window's size register are
-   given in the same way.
+The sign-off of release 2.2 (run record Release 2.2 sign-off) gives setup +0.773 ns at the slow corner,
+still the read of ``pilot_ram2`` as in release 2.1, and hold +0.054 ns at the fast corner, on the write
+data into ``pilot_ram3``. The acknowledge path of LOCK_LOST's clear, release 2.1's worst hold path, now
+has +0.063 ns. In shift mode setup is +24.244 ns and hold +0.054 ns. The timing views of ``make
+views-snr`` agree with the sign-off within 1.7 ps for setup and 0.2 ps for hold.
+
+The placement put the window unit between ``pilot_phase`` and ``csr`` rather than beside
+``pilot_phase``, so the three paths of the plan across the die are about 0.2 to 0.4 mm long, and the longest
+new path is now the header sums from ``pilot_phase`` into the window sums. The table gives the worst path
+of each at the slow corner for setup and at the fast corner for hold, with the sign-off's parasitics of
+release 2.2. ``make snr-snapshot-paths`` reports the snapshot and the paths into each new unit. The clear
+and WINDOW paths were reported by hand from the same layout and parasitics, because that target does not
+separate them.
+
+.. list-table:: New paths of release 2.2 (length is the Manhattan distance from start to end point)
+   :header-rows: 1
+   :widths: 34 14 10 14 14
+
+   * - Path
+     - Length
+     - Cells
+     - Setup, slow
+     - Hold, fast
+   * - Snapshot into ``clk_cfg`` (``u_snr_window.noise[2]`` to ``u_csr.read_entry[1][2]``)
+     - 204 um
+     - 4
+     - +5.364 ns
+     - +0.370 ns
+   * - Clear request 7 into the window gate's enable (clock gating check)
+     - 278 um
+     - 6
+     - +4.228 ns
+     - +0.949 ns
+   * - Clear request 7 into the window sums (``u_snr_window.noise_sum[35]``)
+     - 285 um
+     - 12
+     - +2.901 ns
+     -
+   * - WINDOW into the window's count and size (``u_csr.snr_window[3]`` to ``u_snr_window.count[2]``)
+     - 426 um
+     - 13
+     - +3.842 ns
+     - +0.238 ns
+   * - Into ``u_snr_window`` (header sums into ``signal_sum[40]``)
+     -
+     -
+     - +0.882 ns
+     - +0.235 ns
+   * - Into ``u_snr_subblock``
+     -
+     -
+     - +0.965 ns
+     - +0.220 ns
+
+The gating check of the clear is taken at the gate's clock pin, 0.986 ns after the ``clk_core`` edge,
+against about 1.88 ns at the window unit's flops, and it still keeps more than 4 ns.
+
+``make snr-routed-classes`` compares the setup endpoints by class at the slow corner with each release's
+sign-off parasitics:
+
+.. list-table:: Worst setup slack by class at the slow corner (ns)
+   :header-rows: 1
+
+   * - Class
+     - Release 2.1
+     - Release 2.2
+   * - ``u_pilot_phase``
+     - +1.128
+     - +0.965
+   * - ``u_carrier_lock``
+     - +1.048
+     - +1.024
+   * - ``demod`` top
+     - +1.863
+     - +1.766
+   * - ``clk_core`` to ``clk_cfg``
+     - +5.416
+     - +5.359
+   * - ``u_snr_window``
+     -
+     - +0.882
+
+Every other class moves by a few picoseconds at most.
 
 The spares keep release 2.1's rule of 120 um as placed, and the reach that the ECO leaves for a later fix
 is reported, not held to the distance (`Metal-only changes`_).
 
-.. TODO figure: spare reach after the ECO, the farthest standard cell from a spare of each kind.
+The 1,340 spares and 551 ties of release 2.1 all stay in place. Since no cell of release 2.1 moved, the
+reach grows only where a new cell lies farther from a spare, which happens for three kinds (``make
+snr-spare-measure`` on release 2.2's final layout). The reach of every other kind is unchanged.
+
+.. list-table:: Farthest standard cell from a spare of the kind (um)
+   :header-rows: 1
+
+   * - Spare
+     - Release 2.1
+     - Release 2.2
+   * - AOI21 (``a21oi``)
+     - 133.0
+     - 139.6
+   * - OAI21 (``o21ai``)
+     - 119.7
+     - 122.2
+   * - NOR2
+     - 127.8
+     - 128.2
 
 Input FIFO
 ----------

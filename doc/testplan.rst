@@ -1898,6 +1898,267 @@ simulated time to the run. The same step runs alone as ``+test=flush_start``.
 The checks for mutants 100, 7 and 6 were run by hand on copies of the derivative's RTL, and are not make
 targets. With the new step the draw catches 26 of 30 and 19 of 20, and its survivors are the five above.
 
+Release 2.2 testbench
+---------------------
+
+Release 2.2 runs release 2.1's locked testbench (the locked ``tb/``, ``eco/tb.patch`` and
+``eco/lock_lost_tb.patch``, with the locked case folders) at ``+period_ns=8.333``, followed by
+``eco/snr_tb.patch``. The patch adds steps to existing runs, so the twelve runs keep their names. It sets
+the ID that every run expects to 0x564D_4434, and every earlier check of the twelve runs stays. The steps
+follow the estimate on the cases ``snr_levels`` and ``snr_steps`` and on lists that ``snr/gen_cases.py``
+writes with release 2.2's model (``make snr-cases``, which rewrites ``tests/cases/snr_levels``,
+``snr_steps`` and ``snr_lists`` byte for byte).
+
+Checks against the model's windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each feed that starts from a core reset, the model gives a list of the windows that end, each with
+its SEQ, its SNR_SIGNAL and SNR_NOISE words and the input line whose arrival completes its last header,
+and of the clears with their SEQ. Every read of SNR_SIGNAL or SNR_NOISE, from any task of the bench, goes
+to one checker. The read must equal, bit for bit, exactly one state of the list between the last state
+that has surely passed when its address was taken and the last state that can be reached when its data
+returned, and the states read must never go back. A window can be reached once the line that completes
+it has been sent, and it has surely passed 2 us later. A clear can be reached when it is written and has
+surely passed 2 us after its response. After ``rst_core_n`` both registers must read 0 until the next
+list starts.
+
+While a list runs, the lock poller reads the pair SNR_SIGNAL and SNR_NOISE, in every round when only the
+estimate is followed, and in every fourth round when the lock indicator's lists run too. A pair with
+equal SEQ fields must show one state. A pair that shows two states is torn and must have different SEQ
+fields, and torn pairs are counted. At the end of each list both registers are read once every window has
+surely passed, and they must show the list's last state.
+
+The bench places the WINDOW writes, the clears (COUNTER_CLEAR[7]), ``rst_cfg_n`` and ``rst_core_n``
+alone, QUIESCE and the torn read at exact case lines. It halts the input before that line, acts, and
+sends on 1 us later, so the model places each event exactly between two headers. The generator checks
+where the model stands at each event (in a header, in a pilot block, just after a header, or with a
+window open). The 2 us and 1 us bounds come from the RTL's latency (a header reaches the window 4 to 5
+cycles after its last symbol), not from the specification.
+
+.. list-table:: Steps of the estimate in the twelve runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Step
+   * - ``test=modcod`` (three runs)
+     - Lists on ``modcod_mix`` (MODCOD changes every frame, pilots on and off, dummy frames) and on
+       ``lock_qpsk``, ``lock_32apsk`` or ``lock_alternate`` (carrier offset 0.002), with the final check
+       of each list.
+   * - ``test=normal``
+     - Lists on ``normal_frames`` and ``lock_clears``. Then the long segment step of release 3.0
+       (section Survivors of the release 3.0 draws), which catches mutant 27 of the changed-module draw.
+       Last, ``snr_levels`` on the echo channel at 15, 0, 5, 10 and 15 dB with WINDOW 0: SNR_SIGNAL is read
+       before the line that ends window 1 and SNR_NOISE after it, and the pair must differ in SEQ. WINDOW
+       1 is then written while the input runs, and WINDOW 0 inside a window of two headers.
+   * - ``test=resets``
+     - ``snr_steps`` at 12 dB: a clear with a header open, then ``rst_cfg_n`` alone with a window open and
+       SNR_CONFIG read as 6 in the first cycle after it, then ``rst_core_n`` alone with a window open and
+       SNR_SIGNAL read as 0 in the first cycle after it. A new list then starts from frame 4. Last, clears
+       written while ``rst_core_n`` is held: one write gives 0x0100_0000 in both registers after the
+       reset, and three writes give 0x0200_0000.
+   * - ``test=overflow``
+     - ``snr_steps`` with QUIESCE inside a pilot block (window kept) and inside a header (header dropped),
+       then QUIESCE just after a window's first header with a clear and WINDOW 0 during it: the old header
+       must not land in the new window.
+   * - ``test=stalls``
+     - Register map of the three registers: reset values, the 4 bits of WINDOW, byte strobes, writes to the
+       read-only registers, and a clear with no header (0x0100_0000 in both, COUNTER_CLEAR reads 0). At
+       the end SNR_SIGNAL still reads 0x0100_0000, since fewer headers than the reset window have passed.
+   * - Every run
+     - ID reads 0x564D_4434.
+
+The steps add 1,538 us of simulated time to the twelve runs (13,129 us to 14,667 us, +11.7%): about 570 us
+for the long segment step, 420 us for ``snr_levels``, 315 us in ``test=resets``, 215 us in
+``test=overflow`` and 5 us in each ``test=modcod`` run. On ``test=stop_restart``, which has no step of the
+estimate, the checker's event controls cost 3.3% more instructions. The sign-off of release 2.2 passes 18
+of 18 bench items, and notes that the runs took 59 s in all, over the 40 s beyond which gatesim and the
+mutant draws slow down. Coverage is 99.6% of lines and 96.8% of branches.
+
+Faulty copies of the steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make snr-bench-faults`` runs ``test=normal`` on release 2.2's source, where it must pass, and then on
+each faulty copy from ``tests/cases/snr_faults``, where it must fail with a ``BENCH ERROR``. All six are
+caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - First error in ``test=normal``
+   * - ``no_bias``: no -2E term in a sub-block's signal term
+     - SNR_SIGNAL reads 0x010306f8, model 0x0102b078
+   * - ``one_sum``: one 90-symbol sum per header, squared once and scaled by 1/16
+     - SNR_SIGNAL reads 0x0101deb0
+   * - ``pilots_counted``: every pilot block counted as a header of four sub-blocks
+     - SNR_SIGNAL reads 0x02012002
+   * - ``window_long``: a window ends one header after 2\ :sup:`WINDOW`
+     - SNR_SIGNAL still 0x00000000 where window 1 has surely ended
+   * - ``window_short``: a window ends one header before 2\ :sup:`WINDOW`
+     - SNR_SIGNAL still 0x00000000 where window 1 has surely ended
+   * - ``no_seq``: SEQ fields read 0
+     - SNR_SIGNAL reads 0x0002b078 (SEQ 0)
+
+Only ``test=normal`` runs on the copies.
+
+Unit tests of the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make snr-unit-tests`` runs ``tests/unit/snr`` on release 2.2's RTL and model. The stream bench holds
+``pilot_phase`` with the sub-block logic, the window unit and the kit's macro models. It drives each
+case's symbols, aborts, clears, WINDOW writes and core resets at pilot_phase's input, with symbols at
+least two cycles apart, and compares every header's sums and every change of SEQ, SIGNAL and NOISE with
+the model. Each case counts three checks: the run ends without an error or assertion, the header sums
+equal the model's, and the published values equal the model's. The bench asserts that no output is
+unknown and that no sub-block product runs while the estimator's gate is closed. The register bench
+checks ``csr`` alone in 29 checks: ID, reset values, WINDOW writes and strobes, the read-only registers
+with SEQ, clear request 7 held until acknowledged, and ``rst_cfg_n`` restoring WINDOW and dropping a
+pending request. The run gives 65 passed, 0 failed.
+
+.. list-table:: Stream cases
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Drives
+   * - ``random_headers``
+     - Dummy headers at 0, 5, 10 and 15 dB with a carrier offset of 0.002, WINDOW 2
+   * - ``frames_with_pilots``
+     - Short 32APSK frames with and without pilot blocks at 10 dB, which must not be counted
+   * - ``full_scale``
+     - Symbols at the 8-bit extremes, so the sums reach their widths
+   * - ``noise_free``
+     - Headers equal to their reference times a constant at four amplitudes, NOISE exactly 0
+   * - ``identical_symbols``
+     - Every symbol the same after descrambling, NOISE not 0
+   * - ``gaps``
+     - Long and random gaps between header symbols, most right after a sub-block's last symbol
+   * - ``aborts``
+     - Aborts inside a header (dropped), 2 and 4 cycles after its last symbol (counted), in a pilot block
+       and in data
+   * - ``first_while_open``
+     - A first flag while a header is open, and header symbols without a first flag while none is open
+   * - ``window_ends``
+     - Windows of 1, 2, 8 and 64 headers, and a WINDOW change within a window
+   * - ``clear``
+     - Clears within a window, with a header open, twice in a row and on an empty window
+   * - ``clear_collision``
+     - A clear in the cycle of a header's arrival and in the cycle of a publication (the clear wins), and
+       one cycle later
+   * - ``reset``
+     - Core resets within a window and within a header
+
+``make snr-unit-faults`` runs the tests on seven faulty copies from ``tests/unit/snr/faults``, and each
+must print the line that the fault table names. All seven are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Copy
+     - Case
+     - Line printed
+   * - ``no_bias``
+     - ``random_headers``
+     - FAIL random_headers: header sums
+   * - ``one_sum``
+     - ``random_headers``
+     - FAIL random_headers: header sums
+   * - ``pilots_counted``
+     - ``frames_with_pilots``
+     - FAIL frames_with_pilots: header sums
+   * - ``window_long``
+     - ``window_ends``
+     - FAIL window_ends: published
+   * - ``window_short``
+     - ``window_ends``
+     - FAIL window_ends: published
+   * - ``seq_missing``
+     - register bench
+     - FAIL registers: SNR_NOISE holds SEQ and NOISE
+   * - ``gate_without_busy``
+     - ``gaps``
+     - FAIL gaps: RTL run without errors
+
+The last copy leaves the busy flag out of the estimator gate's enable, and the bench's assertion on the
+gate catches it.
+
+Mutants and equivalence of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw on release 2.2 catches 28 of 30 (93.3%) and 17 of 20 of the control mutants
+(85.0%) (run record Release 2.2 sign-off). Survivors 19 (the carrier loop's entry gate), 96
+(``sync_stage2`` never reset), 100 (``pair_valid``) and 103 (``result_valid``) are changes that section
+Survivors of the draws gives for release 2.0, with their outcomes, and they are listed since then.
+Survivor 27 is new: ``snr_busy`` inverted in
+the estimator gate's enable. It changes the gate's open cycles, so it changes the product's power and
+timing and no output by the argument below. It is listed, and a better test is in hand.
+
+The changed-module draw (``make snr-mutants-changed``, four jobs, 447 s) catches 26 of 30 (86.7%, bar
+85%) and 19 of 20 of the control mutants (95%, bar 70%). Before the long segment step it caught 25 of 30
+and failed its bar, with mutant 27 (``position[14]`` stuck at 0) among the survivors.
+
+.. list-table:: Survivors of the changed-module draw
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 5
+     - ``snr_busy`` inverted in the enable of the estimator's gate
+     - The same change as survivor 27 of the sign-off's draw. Without the flag the gate can close for a
+       cycle during a sub-block's products, which then resume at the next open edge. That edge comes with
+       the next header symbol, whose sums load at the same edge at which the square reads them, or with
+       the estimator's CORDIC at the header's end. The enable is a power enable. This is argued, not
+       proved.
+   * - 10
+     - bit 9 of ``queue_tag`` inverted
+     - Release 2.1's logic, unchanged: mutant 7 of section Survivors of the release 3.0 draws
+       (``eq_mu[0]`` is not read downstream).
+   * - 11
+     - ``event_frame | event_abort`` stuck at 1 in the enable of the frame count gate
+     - Release 2.1's logic: mutant 4 of section Survivors of the release 3.0 draws, proved there by the
+       equivalence checker.
+   * - 19
+     - ``!write_pointer[0] && s1_last`` stuck at 0
+     - Release 2.1's logic: mutant 8 of section Survivors of the release 3.0 draws, argued there.
+   * - 101 (control)
+     - ``s1_valid | s1_abort`` stuck at 1 in the enable of the segment gate
+     - Release 2.1's logic: mutant 101 of section Survivors of the release 3.0 draws, proved there.
+
+``make snr-rtl-equivalence`` compares release 2.2's RTL with release 2.1's from the four resets, with
+accesses to ID and the three new registers sent to an unmapped address in both, and release 2.1's netlist
+synthesized with the same wrapper standing for its RTL. The checker gave no answer within its budget
+(1,359 s of 1,800 s, exit 2), with no counterexample and no trace. That every output bit but ID is
+release 2.1's therefore rests on the testbench. The sign-off's ``equiv`` check passes, and so does its
+``rtl`` check, in which 557 of 20,502 compare points rest on 20,000 random cycles, as in release 2.1.
+Gatesim passes 24 of 24. The own checks of release 2.2 (``make snr-checks``) pass, except the four-state
+simulation's core-alone scenario, which fails on release 2.2's final netlist as on release 2.1's.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* Gate-level runs of the new steps, beyond the sign-off's gatesim.
+* WINDOW 15 in any simulation, and a WINDOW write in the cycle of a window's first header.
+* A clear in the same cycle as a header's arrival or a publication at top level. Only the unit test case
+  ``clear_collision`` makes one, because every clear at top level is written with the input halted.
+* An abort within 4 cycles after a header's last symbol at top level. Only the unit test case ``aborts``
+  makes one. QUIESCE on the bus reaches the core after the last products are done.
+* An abort in the same ``s1`` cycle as a header symbol, in any bench.
+* ``rst_core_n`` with ``clk_core`` stopped, with the estimate's registers read around it.
+* ``rst_cfg_n`` in the cycles after a clear write with ``clk_core`` running.
+* NOISE 0 at top level, and a window whose mean N\ :sub:`h` lies from 1 to 31 in any bench.
+
+Three clears written while ``rst_core_n`` is held give SEQ 2. The bench expects this from the RTL and the
+interface specification's rule, and the model does not model it. The model counts the header of a dummy
+frame, as the specification says, and the bench follows it. The 0 and 5 dB frames of ``snr_levels`` are
+16APSK and 32APSK, on which the carrier loop does not lock. The estimate is still checked bit for bit
+there, but the operating point is not a realistic one for those modulations. Torn pairs from the poller
+vary by list (0 to 3 in the last run), and only ``snr_levels`` tears a pair on purpose.
+
 Open items
 ----------
 
@@ -1982,7 +2243,37 @@ Open items
    * - Floorplan region sizes
      - The floorplan check measures the channels, halos and overall utilization, not the free area of
        each unit's region against that unit's cells.
+   * - Release 2.2 accuracy of the estimate
+     - 11 of the 112 points from 0 to 15 dB miss 0.5 dB (``make snr-accuracy``): eight at 0 dB, where the
+       frame synchronizer finds only about half of the headers and the estimate reads high, and three
+       where the equalizer diverged (32APSK at 2.5 dB and offset 0, 16APSK at 2.5 dB and 32APSK at 5 dB
+       at offset 0.002). The target is not relaxed. Each point is one window of 64 headers from one seed,
+       except the six windows at 0 dB (specification, section Accuracy of the estimate).
+   * - Release 2.2 RTL against release 2.1's
+     - The team's checker gave no answer after 1,359 s of its 1,800 s budget, with no counterexample
+       (``make snr-rtl-equivalence``).
+   * - Mutant 27 of release 2.2's sign-off draw (5 of the changed-module draw)
+     - ``snr_busy`` inverted in the estimator gate's enable survives the testbench. It changes power and
+       timing only, by the argument of section Mutants and equivalence of release 2.2. Listed, and a
+       better test is in hand.
+   * - Release 2.2 utilization
+     - Release 2.2's synthesized cells fill 55.0% of the frozen core, above the 53% rule for a start,
+       which the frozen outline of release 2.1 cannot change. The utilization check judges the outline
+       against release 2.1's synthesized netlist, from which it was made. The routed utilization rises from
+       61.3% to 63.3%.
+   * - Release 2.2 bench time
+     - The twelve runs took 59 s in the sign-off of release 2.2, over the sign-off's note of 40 s, which
+       slows gatesim and the mutant draws. The long segment step (about 570 us of simulated time) serves
+       only mutant 27 of the changed-module draw. Without it that draw falls to 25 of 30, under its bar.
+   * - Release 2.2 cases not run
+     - Gate-level runs of the new steps beyond gatesim, WINDOW 15, a clear in the cycle of a header's
+       arrival at top level, an abort within 4 cycles of a header's last symbol at top level, an abort in
+       the cycle of a header symbol, ``rst_core_n`` with ``clk_core`` stopped and ``rst_cfg_n`` after a
+       clear with ``clk_core`` running (section What was not run).
+   * - Four-state simulation of release 2.2's final netlist, scenario core
+     - Fails as on release 2.1's (``make snr-checks``), listed in ``tb/pending`` as
+       ``xcheck_netlist_core_alone``.
 
-Every testbench run and unit test passes on releases 1.1 to 4.0. The one run that fails, the locked
-``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the sign-off and is listed in
-``tb/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.
+Every testbench run and unit test passes on releases 1.1 to 4.0 and on release 2.2. The one run that
+fails, the locked ``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the
+sign-off and is listed in ``tb/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.

@@ -71,6 +71,10 @@ Release 4.0 sign-off  release_4_0          4 taps,  sign-off, PASS          0.78
                                            4 SRAMs  (first routed run)
 Release 4.0, clean    release_4_0          4 taps,  make signoff, PASS      0.783   0    0.080, shift 0.080  0         0, extra    799,267
 make signoff                               4 SRAMs  (seven configurations)                                             rules 0
+Release 2.2, first    release_2_2          4 taps,  sign-off, FAIL          0.773   0    0.054, shift 0.054  36, then  0 router,   878,311
+sign-off                                   SNR ECO  (record only)                                            rerouted  0 main
+Release 2.2 sign-off  release_2_2          4 taps,  sign-off, PASS          0.773   0    0.054, shift 0.054  36, then  0, extra    878,311
+                                           SNR ECO  (recorded)                                               rerouted  rules 0
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -93,3 +97,6 @@ drawn by ``make derivative-picture`` in the run Release 4.0 sign-off. The
 marked pictures were drawn again in release 4.0 with north up, from the same
 routed DEFs: the drawing script had reversed its rows twice and drew them
 with north down.
+``layout_snr.png`` is release 2.2's routed layout with the ECO's new flops
+marked yellow and its other new cells red, drawn by ``make snr-pictures``
+(part of ``make snr``) in the run Release 2.2 sign-off.
