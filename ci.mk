@@ -1,7 +1,8 @@
 # Continuous integration
 
 CI_OUT ?= build/ci
-UNIT_TESTS = $(wildcard tests/unit/*/test_*.py)
+# The estimate's unit tests need release 2.2's model and run in ci-snr
+UNIT_TESTS = $(filter-out tests/unit/snr/%,$(wildcard tests/unit/*/test_*.py))
 MODEL_TESTS = tests/model/test_frames.py tests/model/test_cases.py tests/model/test_taps.py
 
 .PHONY: ci ci-unit ci-model ci-bench ci-flow ci-dft ci-views ci-checks ci-eco ci-spare ci-lp ci-metal ci-speed ci-derivative ci-snr $(UNIT_TESTS)
