@@ -779,8 +779,12 @@ The last column names the testbench run (see the test plan) or the check that sh
      - Unit test case ``aborts`` (aborts 2 and 4 cycles after symbol 89, header counted as the model
        counts it). ``test=overflow`` sets QUIESCE just after a window's first header, writes a clear and
        WINDOW 0 during it and checks by SEQ that the old header stays out of the new window, but its
-       abort reaches the core after the products are done. An abort within 4 cycles of symbol 89 is not
-       run at top level
+       abort reaches the core after the products are done. ``test=overflow`` then ends with six trials
+       that write QUIESCE 1 to 6 ``clk_core`` cycles after the input line that brings a header's symbol 89
+       to ``pilot_phase``, each followed by a pause, a read, a clear and a new header that must fill exactly
+       one window; ``make snr-header-end-probe`` shows the abort 2 to 3 cycles after symbol 89 in four of
+       them, with the gate held open by the products alone, and a copy with the busy flag inverted in the
+       gate's enable fails (``gate_busy_inverted`` in ``make snr-bench-faults``)
    * - Q2
      - The window gate's enable and the length of the header's done pulse were not given. A gate without
        the publication term never writes the snapshot, and a done pulse of two cycles adds a header

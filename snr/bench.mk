@@ -65,6 +65,18 @@ snr-bench-faults: snr-source
 	done < $(SNR_FAULT_LIST); \
 	exit $$status
 
+# The header end sweep of the overflow run with the header end probe, which
+# counts the trials whose abort reached the estimator while only the sub-block
+# products held its clock gate open. The sign-off bench may not reach inside
+# the design, so the probe is built only here.
+SNR_PROBE = $(SNR_BUILD)/header_end_probe
+.PHONY: snr-header-end-probe
+snr-header-end-probe: snr-source
+	$(PYTHON) speed/bench_variant.py --config $(SNR_SIGNOFF) --only-run "+test=overflow" \
+	  --add-file $(SNR_SOURCE)/tb/snr_abort_probe.sv --name demod_snr_probe --out $(SNR_PROBE)
+	signoff run $(SNR_PROBE)/demod_snr_probe.toml --only bench --out $(SNR_PROBE)/signoff
+	@grep '^header end sweep:' $(SNR_PROBE)/signoff/bench/run.test=overflow.log
+
 # Mutant draw in the modules that the RTL patch changes
 # Every other module is kept free of mutants in a copy of the configuration.
 SNR_MUTANTS = $(SNR_BUILD)/mutants_changed
