@@ -323,10 +323,11 @@ Open items:
 * The ECO keeps release 2.1's outline, which the 53% rule sized for release 2.1's netlist. Release 2.2's
   synthesized cells fill 55.0% of that core, so the utilization check judges the outline against release
   2.1's netlist, and the excess is listed.
-* Mutant 27 of the sign-off's draw, and 5 of the changed-module draw, invert the new busy flag in the
-  estimator gate's enable, which changes only the power and timing of the product. They are listed, and a
-  better test is in hand. Survivors 10, 11, 19 and 101 of the changed-module draw are release 2.1's logic
-  (test plan, section Survivors of the release 3.0 draws).
+* Mutant 27 of the first sign-off's draw, and 5 of the changed-module draw, invert the new busy flag in
+  the estimator gate's enable. The header-end sweep at the end of ``test=overflow`` catches both (test
+  plan, section Mutants and equivalence of release 2.2): the changed-module draw then catches 27 of 30
+  and 19 of 20. Its survivors 10, 11, 19 and 101 are release 2.1's logic (test plan, section Survivors
+  of the release 3.0 draws).
 * The team's equivalence checker gave no answer on release 2.2's RTL against release 2.1's from the four
   resets (``make snr-rtl-equivalence``, 1,359 s of the 1,800 s budget, no counterexample or trace). The
   sign-off proves release 2.2's netlists against its own RTL.

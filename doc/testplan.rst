@@ -2088,17 +2088,32 @@ gate catches it.
 Mutants and equivalence of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's draw on release 2.2 catches 28 of 30 (93.3%) and 17 of 20 of the control mutants
-(85.0%) (run record Release 2.2 sign-off). Survivors 19 (the carrier loop's entry gate), 96
-(``sync_stage2`` never reset), 100 (``pair_valid``) and 103 (``result_valid``) are changes that section
-Survivors of the draws gives for release 2.0, with their outcomes, and they are listed since then.
-Survivor 27 is new: ``snr_busy`` inverted in
-the estimator gate's enable. It changes the gate's open cycles, so it changes the product's power and
-timing and no output by the argument below. It is listed, and a better test is in hand.
+The sign-off's draw on release 2.2 caught 28 of 30 (93.3%) and 17 of 20 of the control mutants
+(85.0%) in the first sign-off (run record Release 2.2 sign-off). Survivors 19 (the carrier loop's entry
+gate), 96 (``sync_stage2`` never reset), 100 (``pair_valid``) and 103 (``result_valid``) are changes that
+section Survivors of the draws gives for release 2.0, with their outcomes, and they are listed since then.
+Survivor 27 was new: ``snr_busy`` inverted in the estimator gate's enable. With it, an abort in the few
+cycles after a header's symbol 89 closes the gate while the last sub-block's products run, so the header
+reaches the window only at the next header or pilot symbol, and after a clear it lands in the new window.
+The better test is the header-end sweep at the end of ``test=overflow`` (``eco/snr_tb_survivors.patch``):
+with WINDOW 0, six trials write QUIESCE 1 to 6 ``clk_core`` cycles after the input line that brings a
+header's symbol 89 to ``pilot_phase``; each is followed by a 1 us pause, a read that must show either the
+old SEQ or the model's window of that header, a clear, and a second header quiesced well after its end,
+which must add exactly one window with the model's values. The step fails if no trial, or every trial,
+counts the header, since the sweep has then missed the header's end. The bench cannot see inside the
+block, so ``make snr-header-end-probe`` builds a probe into it: the aborts reach ``pilot_phase``'s input
+stage before symbol 89 in two trials and 2, 3, 3 and 3 cycles after it in four, with the gate held open by
+the products alone in those four; a 1-cycle lag was not reached, and only QUIESCE is swept (not an input
+drop or an input restart). The copy ``gate_busy_inverted`` fails the step ("SNR_SIGNAL of the header after
+the clear of header end trial 2 reads 0x07028bb8, expected 0x06028bb8"), and a whole sign-off draw with
+the step caught mutant 27 with ``test=overflow``: 29 of 30, survivor 19, and 17 of 20 of the control
+mutants. The step adds 85.4 us of simulated time to ``test=overflow`` (728.7 to 814.1 us).
 
-The changed-module draw (``make snr-mutants-changed``, four jobs, 447 s) catches 26 of 30 (86.7%, bar
-85%) and 19 of 20 of the control mutants (95%, bar 70%). Before the long segment step it caught 25 of 30
-and failed its bar, with mutant 27 (``position[14]`` stuck at 0) among the survivors.
+The changed-module draw (``make snr-mutants-changed``, four jobs) caught 26 of 30 (86.7%, bar 85%) and 19
+of 20 of the control mutants (95%, bar 70%) before the header-end sweep, and 27 of 30 (90.0%) and 19 of
+20 with it: mutant 5, the same change as mutant 27 of the sign-off's draw, is caught. Before the long
+segment step the draw caught 25 of 30 and failed its bar, with mutant 27 of that draw (``position[14]``
+stuck at 0) among the survivors.
 
 .. list-table:: Survivors of the changed-module draw
    :header-rows: 1
@@ -2107,13 +2122,6 @@ and failed its bar, with mutant 27 (``position[14]`` stuck at 0) among the survi
    * - Mutant
      - Change
      - Outcome
-   * - 5
-     - ``snr_busy`` inverted in the enable of the estimator's gate
-     - The same change as survivor 27 of the sign-off's draw. Without the flag the gate can close for a
-       cycle during a sub-block's products, which then resume at the next open edge. That edge comes with
-       the next header symbol, whose sums load at the same edge at which the square reads them, or with
-       the estimator's CORDIC at the header's end. The enable is a power enable. This is argued, not
-       proved.
    * - 10
      - bit 9 of ``queue_tag`` inverted
      - Release 2.1's logic, unchanged: mutant 7 of section Survivors of the release 3.0 draws
@@ -2145,8 +2153,9 @@ What was not run
 * WINDOW 15 in any simulation, and a WINDOW write in the cycle of a window's first header.
 * A clear in the same cycle as a header's arrival or a publication at top level. Only the unit test case
   ``clear_collision`` makes one, because every clear at top level is written with the input halted.
-* An abort within 4 cycles after a header's last symbol at top level. Only the unit test case ``aborts``
-  makes one. QUIESCE on the bus reaches the core after the last products are done.
+* An abort 1 cycle after a header's last symbol at top level, and one from an input drop or an input
+  restart in those cycles. The header-end sweep of ``test=overflow`` reaches 2 and 3 cycles with
+  QUIESCE; the unit test case ``aborts`` makes the others.
 * An abort in the same ``s1`` cycle as a header symbol, in any bench.
 * ``rst_core_n`` with ``clk_core`` stopped, with the estimate's registers read around it.
 * ``rst_cfg_n`` in the cycles after a clear write with ``clk_core`` running.
@@ -2252,10 +2261,6 @@ Open items
    * - Release 2.2 RTL against release 2.1's
      - The team's checker gave no answer after 1,359 s of its 1,800 s budget, with no counterexample
        (``make snr-rtl-equivalence``).
-   * - Mutant 27 of release 2.2's sign-off draw (5 of the changed-module draw)
-     - ``snr_busy`` inverted in the estimator gate's enable survives the testbench. It changes power and
-       timing only, by the argument of section Mutants and equivalence of release 2.2. Listed, and a
-       better test is in hand.
    * - Release 2.2 utilization
      - Release 2.2's synthesized cells fill 55.0% of the frozen core, above the 53% rule for a start,
        which the frozen outline of release 2.1 cannot change. The utilization check judges the outline
@@ -2267,7 +2272,8 @@ Open items
        only mutant 27 of the changed-module draw. Without it that draw falls to 25 of 30, under its bar.
    * - Release 2.2 cases not run
      - Gate-level runs of the new steps beyond gatesim, WINDOW 15, a clear in the cycle of a header's
-       arrival at top level, an abort within 4 cycles of a header's last symbol at top level, an abort in
+       arrival at top level, an abort within 4 cycles of a header's last symbol at top level other than by QUIESCE (the header-end
+       sweep reaches 2 and 3 cycles, not 1), an abort in
        the cycle of a header symbol, ``rst_core_n`` with ``clk_core`` stopped and ``rst_cfg_n`` after a
        clear with ``clk_core`` running (section What was not run).
    * - Four-state simulation of release 2.2's final netlist, scenario core

@@ -322,7 +322,7 @@ Not run or open
   the next header symbol or with the estimator's own work at the header's end. This is an argument, not a
   proof. Survivors 10, 11, 19 and 101 are release 2.1's logic, explained in the test plan's section
   Survivors of the release 3.0 draws.
-* The model's accuracy run (``make snr-accuracy``) misses the specification's 0.5 dB at 11 of its 128
+* The model's accuracy run (``make snr-accuracy``) misses the specification's 0.5 dB at 11 of its 112
   points from 0 to 15 dB. At 0 dB, 8 points read high (+0.57 to +8.27 dB), because the frame
   synchronizer finds only 48 to 55% of the headers and those it finds carry less noise. Where the
   equalizer holds (QPSK) the error there is +0.36 to +0.45 dB over 6 windows. The other 3 misses are
