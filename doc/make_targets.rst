@@ -37,7 +37,7 @@ Build and sign-off
        and its slack at the endpoints that the change reaches, and release 2.2's frozen fragment, macros,
        spare reach, classes, snapshot paths, unit tests and faulty copies. It fails if any of them fails.
      - ``build/signoff/``
-     - 82 minutes on a clean checkout of release 4.0; release 2.2: TODO
+     - 82 minutes on a clean checkout of release 4.0; 120 minutes (7,228 s) on release 2.2's commit 1d2d781
    * - ``make checks``
      - The own checks of a layout: clocks, resets, reset trees and utilization
      - the layout in ``$(BUILD)``

@@ -254,11 +254,12 @@ Open items:
 Release 2.2
 -----------
 
-Release 2.2 is commit TODO, signed off under ``signoff/demod_snr.toml`` and recorded as Release 2.2
+Release 2.2 is commit 1d2d781b41273abc96c0fd7c20ffa6feaa06c413 (documents after it), signed off under ``signoff/demod_snr.toml`` and recorded as Release 2.2
 sign-off. It adds a signal-to-noise estimate from the PLHEADER symbols (SNR_CONFIG at 0x02C, SNR_SIGNAL at
 0x058, SNR_NOISE at 0x05C, the clear through COUNTER_CLEAR[7] and the ID 0x564D_4434) to release 2.1's
 routed block by a functional ECO, as release 1.2 added the lock indicator to release 1.1's. Its RTL, model
-and bench are release 2.1's with ``eco/snr_rtl.patch``, ``eco/snr_model.patch`` and ``eco/snr_tb.patch``,
+and bench are release 2.1's with ``eco/snr_rtl.patch``, ``eco/snr_model.patch``, ``eco/snr_tb.patch`` and
+``eco/snr_tb_survivors.patch``,
 and its limits are release 2.1's (``signoff/demod_snr.limits.toml``). The specification's sections
 Signal-to-noise estimate (release 2.2) and ECO plan of release 2.2 give the definition, the accuracy
 target and the plan.
@@ -266,7 +267,9 @@ target and the plan.
 ``make snr`` builds the ECO on release 2.1's final database in 83 s after synthesis on 8 threads, and a
 rebuild from a fresh source folder gives the same routed DEF (a5ab27ce5c6beea4...). Its sign-off gave
 SIGNOFF PASS on ``demod_snr`` with 30 checks, and its figures are recorded in ``runs/signoff.csv``. The
-clean ``make signoff`` of the commit took TODO minutes, with the result TODO. Every own check passes but
+clean ``make signoff`` of the commit, with ``build/`` empty and the thread counts pinned, took 120 minutes
+(7,228 s) and gave SIGNOFF PASS on all eight configurations (``demod_snr`` with 31 checks, the record check
+included) with the DEFs of their records. Every own check passes but
 the listed four-state case. In its picture (``runs/layout_snr.png``, north up) the new flops are yellow
 and the other new cells red, in the south of the die between ``csr`` and ``pilot_phase``. The figures
 that release 2.2 alone has are these, and the README's table of targets gives the rest.
@@ -334,7 +337,7 @@ Open items:
 * A clear in the same cycle as a header's arrival and an abort within 4 cycles after a header's last
   symbol are unit-tested only and not reached at the top level, WINDOW 15 was not simulated, and the new
   bench steps ran on the netlist only within the sign-off's netlist runs.
-* The bench's twelve runs take 59 s, over the 40 s above which the sign-off's netlist runs and mutants slow
+* The bench's twelve runs take 50 to 60 s, over the 40 s above which the sign-off's netlist runs and mutants slow
   down.
 * The ECO leaves the farthest standard cell 139.6 um from a spare AOI21 (133.0 um in release 2.1), 122.2
   um from an OAI21 and 128.2 um from a NOR2. The reach is reported and not held, as in release 2.1.

@@ -2267,8 +2267,8 @@ Open items
        against release 2.1's synthesized netlist, from which it was made. The routed utilization rises from
        61.3% to 63.3%.
    * - Release 2.2 bench time
-     - The twelve runs took 59 s in the sign-off of release 2.2, over the sign-off's note of 40 s, which
-       slows gatesim and the mutant draws. The long segment step (about 570 us of simulated time) serves
+     - The twelve runs took 59 s in the first sign-off of release 2.2 and 50 s in its release run, over the
+       sign-off's note of 40 s, which slows gatesim and the mutant draws. The long segment step (about 570 us of simulated time) serves
        only mutant 27 of the changed-module draw. Without it that draw falls to 25 of 30, under its bar.
    * - Release 2.2 cases not run
      - Gate-level runs of the new steps beyond gatesim, WINDOW 15, a clear in the cycle of a header's

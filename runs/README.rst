@@ -75,6 +75,8 @@ Release 2.2, first    release_2_2          4 taps,  sign-off, FAIL          0.77
 sign-off                                   SNR ECO  (record only)                                            rerouted  0 main
 Release 2.2 sign-off  release_2_2          4 taps,  sign-off, PASS          0.773   0    0.054, shift 0.054  36, then  0, extra    878,311
                                            SNR ECO  (recorded)                                               rerouted  rules 0
+Release 2.2, clean    release_2_2          4 taps,  make signoff, PASS      0.773   0    0.054, shift 0.054  36, then  0, extra    878,311
+make signoff                               SNR ECO  (eight configurations)                                   rerouted  rules 0
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each

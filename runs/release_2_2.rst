@@ -4,7 +4,8 @@ Release 2.2 sign-off
 Release 2.2 adds a signal-to-noise estimate from the PLHEADER symbols (SNR_CONFIG at 0x02C, SNR_SIGNAL at
 0x058, SNR_NOISE at 0x05C, the clear through COUNTER_CLEAR[7] and the ID 0x564D_4434) to release 2.1's
 routed block by a functional ECO, as release 1.2 added the lock indicator to release 1.1's. Its RTL, model
-and bench are release 2.1's with ``eco/snr_rtl.patch``, ``eco/snr_model.patch`` and ``eco/snr_tb.patch``,
+and bench are release 2.1's with ``eco/snr_rtl.patch``, ``eco/snr_model.patch``, ``eco/snr_tb.patch`` and
+``eco/snr_tb_survivors.patch``,
 which ``make snr-source`` applies to a copy under ``build/snr/source``. The ECO's scripts are in ``snr/``,
 and the layout is signed off under ``signoff/demod_snr.toml``, which includes the locked
 ``signoff/demod_snr.limits.toml`` (release 2.1's limits) and the frozen fragment
@@ -21,8 +22,17 @@ fresh source folder gave the same DEF.
 Release run
 -----------
 
-The release is commit TODO. ``make signoff`` on a clean checkout of it with ``build/`` empty and the thread
-counts pinned took TODO minutes, with the result TODO on the eight configurations.
+The release is commit 1d2d781b41273abc96c0fd7c20ffa6feaa06c413; the documents follow it. ``make signoff``
+on a clean checkout of it with ``build/`` empty and the thread counts pinned took 120 minutes (7,228 s) and
+gave SIGNOFF PASS on all eight configurations: ``demod`` with 30 checks, and ``demod_eco``,
+``demod_spare``, ``demod_lp``, ``demod_metal``, ``demod_150``, ``demod_4sram`` and ``demod_snr`` with 31
+each, the record check included. The routed DEFs are those of the records: e0c95fe7 (release 1.1),
+180a3b51 (1.2), 40c1c326 (1.3), da12da33 (2.0), e9b5ecd2 (2.1), 9be04984 (3.0 and 3.1), 9a7a8547 (4.0)
+and a5ab27ce (2.2). Every own check passes but the four-state core-alone case on each layout, listed in
+``tb/pending``. In that run release 2.2's draw caught 29 of 30 (96.7%, survivor 19) and 17 of 20 of the
+control mutants (85.0%, survivors 96, 100 and 103), coverage was 99.6% of lines and 96.8% of branches,
+the bench runs took 50 s in all, ``make snr-unit-faults`` caught 7 of 7 and ``make snr-bench-faults`` 7
+of 7.
 
 Cones
 -----
@@ -242,9 +252,9 @@ IR drop, VDD and VSS                                   0.053%, 0.051%      0.053
 DRC main rules, extra rules; LVS; antennas             0, 0; 0; 0          0, 0; 0; 0
 Spares, ties                                           1,340, 551          1,340, 551
 Coverage, lines and branches                           99.6%, 96.3%        99.6%, 96.8%
-Mutants, all and control                               29 of 30, 17 of 20  28 of 30, 17 of 20
-Mutants of the changed modules, all and control        27 of 30, 17 of 20  26 of 30, 19 of 20
-Bench runs, time in all (s)                            38                  60
+Mutants, all and control                               29 of 30, 17 of 20  29 of 30, 17 of 20
+Mutants of the changed modules, all and control        27 of 30, 17 of 20  27 of 30, 19 of 20
+Bench runs, time in all (s)                            38                  50
 Stop and restart run (cycles)                          45,437              45,437
 =====================================================  ==================  ==================
 
@@ -312,16 +322,15 @@ Not run or open
   1,359 s of the 1,800 s budget, with no counterexample and no trace). The sign-off proves release 2.2's
   netlists against its own RTL, and 557 of its 20,502 compare points rest on 20,000 random cycles, as in
   release 2.1.
-* The sign-off's mutant draw leaves two survivors of 30. Survivor 19 (the enable of
-  ``u_carrier_loop.u_entry_gate`` stuck at 1) is listed since release 2.0 with its argument. Survivor 27
-  inverts the new busy flag in the estimator gate's enable, which changes only the power and timing of the
-  product. It is listed, and a better test is in hand. The control survivors 96, 100 and 103 are listed
-  since releases 2.0 and 2.1 with their arguments.
-* Survivor 5 of the changed-module draw is the same busy flag inverted. Without it the gate can close for
-  a cycle during a sub-block's products, and the products resume at the next open edge, which comes with
-  the next header symbol or with the estimator's own work at the header's end. This is an argument, not a
-  proof. Survivors 10, 11, 19 and 101 are release 2.1's logic, explained in the test plan's section
-  Survivors of the release 3.0 draws.
+* The first sign-off's draw left two survivors of 30: 19 (the enable of ``u_carrier_loop.u_entry_gate``
+  stuck at 1), listed since release 2.0 with its argument, and 27, the new busy flag inverted in the
+  estimator gate's enable. The header-end sweep at the end of ``test=overflow``
+  (``eco/snr_tb_survivors.patch``) catches 27 (test plan, section Mutants and equivalence of release 2.2),
+  and the release run's draw caught 29 of 30. The control survivors 96, 100 and 103 are listed since
+  releases 2.0 and 2.1 with their arguments.
+* The changed-module draw (``make snr-mutants-changed``) caught 26 of 30 and 19 of 20 before the sweep,
+  and 27 of 30 and 19 of 20 with it: its mutant 5 is the same change as 27. Survivors 10, 11, 19 and 101
+  are release 2.1's logic, explained in the test plan's section Survivors of the release 3.0 draws.
 * The model's accuracy run (``make snr-accuracy``) misses the specification's 0.5 dB at 11 of its 112
   points from 0 to 15 dB. At 0 dB, 8 points read high (+0.57 to +8.27 dB), because the frame
   synchronizer finds only 48 to 55% of the headers and those it finds carry less noise. Where the
@@ -329,7 +338,7 @@ Not run or open
   16APSK and 32APSK at 2.5 and 5 dB, where the equalizer diverged at MU 6. The target is listed as missed
   with its cause and is not relaxed. Each point is one window of 64 headers from one seed, except QPSK at
   0 dB, so the mean over many windows that the specification asks for is not yet measured.
-* The bench's runs take 59 to 60 s in all, over the 40 s above which the sign-off's netlist runs and
+* The bench's runs take 50 to 60 s in all (50 s in the release run), over the 40 s above which the sign-off's netlist runs and
   mutants slow down.
 * No gate-level run of the new bench steps was made beyond the sign-off's netlist runs. WINDOW 15 was
   not simulated. A clear in the same cycle as a header's arrival, and an abort within 4 cycles after a
