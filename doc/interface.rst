@@ -140,9 +140,12 @@ Input
 -----
 
 You present a symbol by asserting ``in_valid`` for one ``clk_adc`` cycle with ``in_i`` and ``in_q``. Any
-pattern of ``in_valid`` is allowed, including short bursts in consecutive cycles, but the average
-symbol rate must stay at or below 45 Msym/s. The block sustains 60 Msym/s (one symbol every two
-``clk_core`` cycles, 75 Msym/s in the 150 MHz grade), and a 16-entry FIFO absorbs the difference between the clocks. A symbol that finds the FIFO full is dropped and counted in
+pattern of ``in_valid`` is allowed, including short bursts in consecutive cycles, but the average symbol
+rate must stay at or below 45 Msym/s. In every interval the symbols presented may exceed the interval
+divided by two ``clk_core`` periods by at most 8, so a burst in consecutive ``clk_adc`` cycles from an
+empty FIFO may last 19 symbols at 120 MHz and 33 at 150 MHz. More can drop a symbol. The block sustains
+60 Msym/s (one symbol every two ``clk_core`` cycles, 75 Msym/s in the 150 MHz grade), and a 16-entry FIFO
+absorbs the difference between the clocks. A symbol that finds the FIFO full is dropped and counted in
 SYMBOLS_DROPPED, and the frame in flight is aborted (see `Frame completion`_).
 
 The input must be scaled so that a symbol of the constellation's mean energy has a radius near 256,
@@ -333,7 +336,8 @@ Bits not listed read 0 and ignore writes.
    * - 0x040
      - FRAMES_DECODED
      - RO
-     - [15:0] headers decoded, dummy frames included
+     - [15:0] headers decoded, dummy frames included. A header that decodes to MODCOD 29 to 31 is not
+       counted.
      - 0
    * - 0x044
      - FRAMES_ABORTED
@@ -397,7 +401,8 @@ STATUS bits
        ``clk_core`` cycles after ``clk_adc`` returns.
    * - FEC_IDLE
      - The decoder side is between frames and its FIFO, read pipeline and output register are empty,
-       synchronized into ``clk_cfg``
+       synchronized into ``clk_cfg``. It is the decoder side's own view and does not change while
+       ``clk_fec`` is stopped, so words that the core writes meanwhile do not clear it.
    * - CARRIER_LOCKED
      - The carrier loop follows the signal: two windows in a row had a lock measure at or below
        THRESHOLD. It is 0 whenever SYNC_LOCKED is 0, see `Carrier lock`_.
@@ -406,7 +411,8 @@ STATUS bits
        reason, see `Loss of lock`_. Release 2.1 and later.
 
 LAST_HEADER changes when the frame synchronizer starts to send a frame, which is 224 input symbols
-after its first header symbol was taken, not when the header decodes. Dummy frames update it too.
+after its first header symbol was taken, not when the header decodes. Dummy frames update it too,
+with the bits of their decoded header, pilot and short-frame bits included.
 
 Carrier lock
 ~~~~~~~~~~~~

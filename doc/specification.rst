@@ -382,7 +382,8 @@ update products are exact. Every right shift is arithmetic.
      - ``booth_mult(x, c >> 8, 10)``
    * - Filter output y
      - 9 bits, 1.0 = 128
-     - Sum of the 2 x TAPS products, saturated to +-255
+     - y\ :sub:`i` = sum of ``booth(x_i, c_i >> 8) - booth(x_q, c_q >> 8)``, y\ :sub:`q` = sum of
+       ``booth(x_i, c_q >> 8) + booth(x_q, c_i >> 8)``, saturated to +-255 after the sum
    * - Output
      - 8 bits, 1.0 = 64
      - ``(y + 1) >> 1``, saturated to +-127
@@ -391,7 +392,7 @@ update products are exact. Every right shift is arithmetic.
      - ``(yi*yi + yq*yq) >> 5``
    * - Ring radius R\ :sup:`2`
      - 10 bits, 1.0 = 512
-     - ``(ring table square + 4) >> 3``
+     - ``(ring table square + 4) >> 3``, ring table as in `Slicer and loop filter`_
    * - Distance d
      - 12 bits, 1.0 = 512
      - R\ :sup:`2` - \|y\|\ :sup:`2`, limited below at -2047
@@ -486,10 +487,12 @@ Each anchor block is correlated with its known reference, leaving out the 1/sqrt
 
 The sums are 16 bits signed. Their angle comes from an iterative vectoring CORDIC of 14 iterations on
 20-bit values, two cycles each. The sum is scaled by four, a sum in the left half-plane is first turned
-by pi, and the angle is kept with 16 bits to the turn and rounded to 12 bits at the end. The estimator
-(sums, block counter and CORDIC) runs on a clock from a ``clock_gate``, enabled while a header or pilot
-symbol is in the input register, while a block is being estimated and in the cycle of an abort. In the
-unit test it ran in 3.7% of the cycles at full rate.
+by pi, and the angle is kept with 16 bits to the turn and rounded to 12 bits at the end. The arctangents
+are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1 (65,536 to a turn). Each step
+turns toward the x axis as in the carrier loop, and the angle is rounded as ``(angle + 8) >> 4``. The
+estimator (sums, block counter and CORDIC) runs on a clock from a ``clock_gate``, enabled while a header
+or pilot symbol is in the input register, while a block is being estimated and in the cycle of an abort.
+In the unit test it ran in 3.7% of the cycles at full rate.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -629,8 +632,11 @@ the other octants by swapping and negating. The product holds 1.0 as 256 and is 
 Slicer and loop filter
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ring is the number of squared thresholds of the frame's MODCOD that ``i*i + q*q`` of the input
-(1.0 = 4096) reaches. On a ring of N points whose point k lies at (2k + h) pi / N, the slicer forms
+The ring radii are those of ETSI EN 302 307-1, tables 9 and 10 (gamma 1 and gamma 2 of the frame's code
+rate), scaled to a mean symbol energy of 1. The ring table holds round(R\ :sup:`2` x 4096), and squared
+threshold b is round(((R\ :sub:`b` + R\ :sub:`b+1`) / 2)\ :sup:`2` x 4096). The ring is the number of
+squared thresholds of the frame's MODCOD that ``i*i + q*q`` of the input (1.0 = 4096) reaches. On a ring
+of N points whose point k lies at (2k + h) pi / N, the slicer forms
 ``r = ((N * theta) mod 16384) XOR (h << 13)`` as a signed 14-bit number, which is N times the angle from
 the symbol to the nearest point.
 
