@@ -487,3 +487,6 @@ include derivative/derivative.mk
 
 # Signal-to-noise estimate by a functional ECO, release 2.2
 include snr/snr.mk
+
+# Fill after a dummy header, in releases 2.3, 3.2 and 4.1
+include eco/dummy_flush.mk

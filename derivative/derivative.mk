@@ -6,8 +6,9 @@ DERIVATIVE_SOURCE ?= $(DERIVATIVE_BUILD)/source
 DERIVATIVE_DESIGN ?= designs/demod_4sram.json
 # The derivative's RTL patch, then the 150 MHz grade's bench patches in order
 # and the derivative's own bench patch
-DERIVATIVE_PATCHES = derivative/rtl.patch speed/tb.patch speed/tb_overflow.patch speed/tb_overflow_cut.patch \
-  speed/tb_resets.patch speed/tb_survivors.patch derivative/tb.patch derivative/tb_survivors.patch
+DERIVATIVE_PATCHES = derivative/rtl.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch speed/tb.patch \
+  speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch speed/tb_survivors.patch \
+  derivative/tb.patch derivative/tb_survivors.patch
 DERIVATIVE_RTL_FILES = $(if $(wildcard $(DERIVATIVE_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DERIVATIVE_DESIGN)'))['files']))"))
 
 .PHONY: derivative-source

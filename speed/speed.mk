@@ -7,8 +7,8 @@ SPEED_DESIGN ?= designs/demod_150.json
 SPEED_SDC = constraints/demod_150_func.sdc
 # The grade's RTL patch, then its bench patches in order: release 3.0's, then
 # one for each later reason
-SPEED_PATCHES = speed/rtl.patch speed/tb.patch speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch \
-  speed/tb_survivors.patch
+SPEED_PATCHES = speed/rtl.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch speed/tb.patch \
+  speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch speed/tb_survivors.patch
 SPEED_RTL_FILES = $(if $(wildcard $(SPEED_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SPEED_DESIGN)'))['files']))"))
 
 # The release flow on the grade's netlist and constraints, in a build folder
@@ -112,7 +112,7 @@ views-speed:
 # later bench patches. The bench patch of the sign-off's overflow run changes
 # nothing at 8.333 ns: both benches give the same output there, seeds 1 to 4.
 SPEED_FULL_RATE = $(SPEED_BUILD)/full_rate
-SPEED_FULL_RATE_PATCHES = speed/rtl.patch speed/tb.patch
+SPEED_FULL_RATE_PATCHES = speed/rtl.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch speed/tb.patch
 SPEED_NEW_BENCH ?= $(SIGNOFF_SPEED_OUT)/bench/obj/bench
 .PHONY: speed-overflow-full-rate
 speed-overflow-full-rate: speed-source
