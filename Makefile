@@ -287,59 +287,34 @@ feed-points: $(FINAL_DEF)
 	  $(PYTHON) scripts/feed_points.py $(FINAL_DEF); } > signoff/feed_points.toml.new
 	mv signoff/feed_points.toml.new signoff/feed_points.toml
 
-# Full sign-off of the routed block and the checks of its own
+# Full sign-off of the delivered releases and the checks of their own
+# Releases 2.3, 3.2 and 4.1 are signed off, each under its own configuration,
+# and every own check then runs even if one fails; the target fails if any of
+# them did. Release 2.3 is an ECO on release 2.1's routed block, so the chain
+# of layouts below it (releases 1.1 to 2.1) is built first, and releases 3.2
+# and 4.1 keep release 2.0's pins. Those earlier releases are not signed off
+# here: their testbench cases now give the stream of the mended frame
+# synchronizer, so they are signed off at the commit that the README names.
 SIGNOFF_OUT ?= build/signoff/demod
-# The sign-off command runs first; every own check then runs even if one fails,
-# and the target fails if any of them did.
-# Release 1.1's layout is signed off first, then the ECO of release 1.2 is
-# built on it and signed off under its own configuration, then release 1.3's
-# spares, then release 2.0, laid out again from the gated RTL, and last
-# release 2.1, made in release 2.0's metal layers.
 SIGNOFF_ECO_OUT ?= build/signoff/demod_eco
 SIGNOFF_SPARE_OUT ?= build/signoff/demod_spare
 SIGNOFF_LP_OUT ?= build/signoff/demod_lp
 SIGNOFF_METAL_OUT ?= build/signoff/demod_metal
-signoff: $(FINAL_GDS) $(LAYOUT_PICTURE)
+SIGNOFF_BASES = final eco spare lp metal $(METAL_BUILD)/spare_list.tsv $(METAL_BUILD)/1_floorplan.def
+SPEED_SIGNOFF_CHECKS = speed-checks speed-first speed-classes speed-seeds speed-overflow-faults \
+  speed-overflow-full-rate speed-abort-probe speed-reset-assert
+signoff:
+	@for base in $(SIGNOFF_BASES); do \
+	  echo "signoff: make $$base"; \
+	  $(MAKE) --no-print-directory $$base || { echo "signoff: $$base failed"; exit 1; }; \
+	done
+	@echo "signoff: parasitics of release 2.1, the base of release 2.3's routed comparison"
+	signoff run signoff/demod_metal.toml --only parasitics --out $(SIGNOFF_METAL_OUT)
 	@status=0; \
-	signoff run signoff/demod.toml --out $(SIGNOFF_OUT) || status=1; \
-	for check in checks check-floorplan scan-sim xcheck xcheck-netlist; do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/9_final.v || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	echo "signoff: make eco"; \
-	$(MAKE) --no-print-directory eco || { echo "signoff: eco failed"; exit 1; }; \
-	signoff run signoff/demod_eco.toml --out $(SIGNOFF_ECO_OUT) || status=1; \
-	echo "signoff: make eco-checks"; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks failed"; status=1; }; \
-	echo "signoff: make xcheck (ECO)"; \
-	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DESIGN) DFT_BUILD=$(ECO_BUILD)/dft \
-	  || { echo "signoff: xcheck (ECO) failed"; status=1; }; \
-	echo "signoff: make spare"; \
-	$(MAKE) --no-print-directory spare || { echo "signoff: spare failed"; exit 1; }; \
-	signoff run signoff/demod_spare.toml --out $(SIGNOFF_SPARE_OUT) || status=1; \
-	for check in spare-checks spare-link-hold; do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check LINK_SIGNOFF=$(SIGNOFF_SPARE_OUT) || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	echo "signoff: make lp"; \
-	$(MAKE) --no-print-directory lp || { echo "signoff: lp failed"; exit 1; }; \
-	signoff run signoff/demod_lp.toml --out $(SIGNOFF_LP_OUT) || status=1; \
-	for check in lp-checks test-power-tables test-power-tables-lp; do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	echo "signoff: make metal"; \
-	$(MAKE) --no-print-directory metal || { echo "signoff: metal failed"; exit 1; }; \
-	signoff run signoff/demod_metal.toml --out $(SIGNOFF_METAL_OUT) || status=1; \
-	for check in metal-checks metal-gds-compare metal-spare-measure metal-signoff-slack; do \
-	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
 	echo "signoff: make speed"; \
 	$(MAKE) --no-print-directory speed || { echo "signoff: speed failed"; exit 1; }; \
 	signoff run signoff/demod_150.toml --out $(SIGNOFF_SPEED_OUT) || status=1; \
-	for check in speed-checks speed-first speed-classes speed-seeds speed-overflow-faults speed-overflow-full-rate \
-	    speed-abort-probe speed-reset-assert; do \
+	for check in $(SPEED_SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
