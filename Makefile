@@ -277,6 +277,81 @@ check-reset-trees: $(RESET_TREE_DEF)
 test-reset-trees:
 	$(PYTHON) tests/reset_trees/test_check_reset_trees.py --work build/reset_trees/test --layout "$(LAYOUT)"
 
+# Assertion of the crossing reset copies, timed through the clear arcs of the
+# registers that they clear into the other clock, with a routed layout's
+# sign-off parasitics, in both modes, one corner a session. Arguments: name,
+# DEF, sign-off folder, func SDC, output folder, SRAM masters and the
+# registers that must be timed. Every mode and corner runs before a failure
+# ends the target.
+RESET_ASSERT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+RESET_ASSERT_SHIFT_SDC = constraints/demod_shift.sdc
+RESET_ASSERT_THREADS ?= 4
+define reset_assert
+	@status=0; \
+	for mode_sdc in func:$(4) shift:$(RESET_ASSERT_SHIFT_SDC); do \
+	  mode=$${mode_sdc%%:*}; sdc=$${mode_sdc#*:}; out=$(5)/$$mode; mkdir -p $$out; \
+	  for corner in $(RESET_ASSERT_CORNERS); do \
+	    echo "$(1) reset assert: $$mode $$corner"; \
+	    if RESET_ASSERT_CORNER=$$corner RESET_ASSERT_DEF=$(2) RESET_ASSERT_SPEF=$(3)/parasitics/$$corner.spef \
+	        RESET_ASSERT_SDC=$$sdc RESET_ASSERT_OUT=$$out RESET_ASSERT_THREADS=$(RESET_ASSERT_THREADS) \
+	        SRAM_MASTERS="$(6)" RESET_ASSERT_REQUIRED="$(7)" \
+	        $(LAYOUT) scripts/reset_assert.tcl > $$out/$$corner.log 2>&1; then \
+	      grep '^reset assert:' $$out/$$corner.log; \
+	    else \
+	      grep '^reset assert:' $$out/$$corner.log; tail -1 $$out/$$corner.log; \
+	      echo "$(1) reset assert: $$mode $$corner failed"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+# The reset assertion check on bad inputs, by default release 2.2's layout at
+# the slow corner: a SPEF that is missing, a copy of the SDC with clk_core and
+# clk_cfg squeezed to 2.5 and 5.0 ns and 2.5 ns of hold uncertainty, and a
+# copy read by a clock it never reaches, with one required register that does
+# not exist and one whose output stays in its own clock. Each case must fail
+# with its own messages.
+RESET_ASSERT_TEST ?= build/reset_assert/test
+RESET_ASSERT_TEST_DEF ?= $(SNR_BUILD)/9_final.def
+RESET_ASSERT_TEST_SIGNOFF ?= $(SIGNOFF_SNR_OUT)
+RESET_ASSERT_TEST_CORNER = slow_1p08V_125C
+RESET_ASSERT_TEST_SPEF = $(RESET_ASSERT_TEST_SIGNOFF)/parasitics/$(RESET_ASSERT_TEST_CORNER).spef
+RESET_ASSERT_TEST_NO_PATH = RESET_ASSERT_COPIES="core u_core_crossing_reset.sync_stage2* rst_core_n clk_core clk_adc \
+  cfg u_cfg_crossing_reset.sync_stage2* rst_cfg_n clk_cfg clk_core" \
+  RESET_ASSERT_REQUIRED="core u_no_such_register* cfg u_csr.clear_again?0?*"
+RESET_ASSERT_TEST_NO_PATH_MESSAGES = 'no path through the clears into clk_adc' 'matches no register' \
+  'clear_again.0.* no setup or no hold path'
+define reset_assert_case
+	@echo "test reset assert: $(1)"
+	@if RESET_ASSERT_CORNER=$(RESET_ASSERT_TEST_CORNER) RESET_ASSERT_DEF=$(RESET_ASSERT_TEST_DEF) \
+	    RESET_ASSERT_SPEF=$(2) RESET_ASSERT_SDC=$(3) RESET_ASSERT_OUT=$(RESET_ASSERT_TEST)/$(1) \
+	    RESET_ASSERT_THREADS=$(RESET_ASSERT_THREADS) $(4) \
+	    $(LAYOUT) scripts/reset_assert.tcl > $(RESET_ASSERT_TEST)/$(1).log 2>&1; then \
+	  echo "test reset assert: the $(1) case passed"; exit 1; \
+	fi
+	@for message in $(5); do \
+	  line=$$(grep -m1 "reset assert: .*$$message" $(RESET_ASSERT_TEST)/$(1).log) \
+	    || { echo "test reset assert: the $(1) case failed without '$$message'"; tail -5 $(RESET_ASSERT_TEST)/$(1).log; exit 1; }; \
+	  echo "test reset assert: the $(1) case fails: $${line#*reset assert: }"; \
+	done
+endef
+
+.PHONY: test-reset-assert
+test-reset-assert:
+	@rm -rf $(RESET_ASSERT_TEST)
+	@mkdir -p $(RESET_ASSERT_TEST)
+	sed -e 's/^create_clock -name clk_core -period 8.333 /create_clock -name clk_core -period 2.5 /' \
+	  -e 's/^create_clock -name clk_cfg -period 16.666 -waveform {0 8.333} /create_clock -name clk_cfg -period 5.0 -waveform {0 2.5} /' \
+	  -e 's/^set_clock_uncertainty -hold 0.05 \[get_clocks \(clk_core\|clk_cfg\)\]/set_clock_uncertainty -hold 2.5 [get_clocks \1]/' \
+	  constraints/demod_func.sdc > $(RESET_ASSERT_TEST)/squeezed.sdc
+	@test $$(grep -c -E '^(create_clock -name clk_(core -period 2.5|cfg -period 5.0) |set_clock_uncertainty -hold 2.5 )' \
+	    $(RESET_ASSERT_TEST)/squeezed.sdc) -eq 4 \
+	  || { echo "test reset assert: the clocks were not squeezed in $(RESET_ASSERT_TEST)/squeezed.sdc"; exit 1; }
+	$(call reset_assert_case,missing_spef,$(RESET_ASSERT_TEST)/absent.spef,constraints/demod_func.sdc,,'cannot read .*absent.spef')
+	$(call reset_assert_case,squeezed,$(RESET_ASSERT_TEST_SPEF),$(RESET_ASSERT_TEST)/squeezed.sdc,,'setup: .*violated' 'hold: .*violated')
+	$(call reset_assert_case,no_path,$(RESET_ASSERT_TEST_SPEF),constraints/demod_func.sdc,$(RESET_ASSERT_TEST_NO_PATH),$(RESET_ASSERT_TEST_NO_PATH_MESSAGES))
+
 check-utilization: $(FINAL_DEF)
 	$(PYTHON) scripts/utilization.py --lef $(LAYOUT_LEFS) --netlist $(NETLIST) \
 	  --routed-def $(FINAL_DEF) --start 53

@@ -91,9 +91,16 @@ derivative-checks:
 	done; \
 	exit $$status
 
+# Assertion of the crossing reset copies on release 4.0's routed layout
+DERIVATIVE_RESET_ASSERT ?= $(DERIVATIVE_BUILD)/reset_assert
+.PHONY: derivative-reset-assert
+derivative-reset-assert:
+	$(call reset_assert,derivative,$(DERIVATIVE_SPARE_BUILD)/9_final.def,$(SIGNOFF_DERIVATIVE_OUT),$(DERIVATIVE_SDC),$(DERIVATIVE_RESET_ASSERT),$(DERIVATIVE_SRAM_MASTERS),)
+
 # Checks of make signoff on release 4.0 after its sign-off
 DERIVATIVE_SIGNOFF_CHECKS = derivative-checks derivative-classes derivative-bench-faults derivative-fill-probe \
-  derivative-unit-tests derivative-unit-faults derivative-routed-classes derivative-sram-paths derivative-flush-probe
+  derivative-unit-tests derivative-unit-faults derivative-routed-classes derivative-sram-paths derivative-flush-probe \
+  derivative-reset-assert
 
 # Hand-off views of release 4.0, checked and timed against its sign-off
 SIGNOFF_DERIVATIVE_OUT ?= build/signoff/demod_4sram

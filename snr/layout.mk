@@ -165,8 +165,20 @@ snr-checks: $(SNR_BUILD)/1_floorplan.def $(SNR_BUILD)/spare_list.tsv
 	done; \
 	exit $$status
 
+# Assertion of the crossing reset copies on release 2.2's routed layout
+# The estimate's published registers and its clear acknowledge are cleared by
+# rst_core_n's copy and read on clk_cfg, and its clear request is cleared by
+# rst_cfg_n's copy and read on clk_core. Each of them must be timed.
+SNR_RESET_ASSERT ?= $(SNR_BUILD)/reset_assert
+SNR_RESET_ASSERT_REQUIRED = core u_snr_window.signal* core u_snr_window.noise* core u_snr_window.sequence_number* \
+  core snr_clear_ack* cfg u_csr.clear_request?7?*
+.PHONY: snr-reset-assert
+snr-reset-assert:
+	$(call reset_assert,snr,$(SNR_BUILD)/9_final.def,$(SIGNOFF_SNR_OUT),constraints/demod_func.sdc,$(SNR_RESET_ASSERT),$(SRAM_MASTERS),$(SNR_RESET_ASSERT_REQUIRED))
+
 # Checks of make signoff on release 2.2 after its sign-off
-SNR_SIGNOFF_CHECKS = snr-checks snr-check-frozen snr-macros snr-spare-measure snr-routed-classes snr-snapshot-paths
+SNR_SIGNOFF_CHECKS = snr-checks snr-check-frozen snr-macros snr-spare-measure snr-routed-classes snr-snapshot-paths \
+  snr-reset-assert test-reset-assert
 
 # Hand-off views of release 2.2, checked and timed against its sign-off
 SNR_VIEWS ?= build/views_snr

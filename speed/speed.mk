@@ -208,24 +208,11 @@ unit-size-speed: speed-source metal-source
 	cp $(SIZE_BUILD)_speed/unit_size_speed.rst doc/unit_size_speed.inc
 	@cat doc/unit_size_speed.inc
 
-# Assertion of the crossing reset copies, timed through the clear arcs of the
-# registers that they clear into the other clock, with the sign-off's
-# parasitics, one corner a session
+# Assertion of the crossing reset copies on release 3.0's routed layout
 SPEED_RESET_ASSERT ?= $(SPEED_BUILD)/reset_assert
-SPEED_RESET_ASSERT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-SPEED_RESET_ASSERT_THREADS ?= 4
 .PHONY: speed-reset-assert
 speed-reset-assert:
-	@mkdir -p $(SPEED_RESET_ASSERT)
-	@for corner in $(SPEED_RESET_ASSERT_CORNERS); do \
-	  echo "speed reset assert: $$corner"; \
-	  RESET_ASSERT_CORNER=$$corner RESET_ASSERT_DEF=$(SPEED_SPARE_BUILD)/9_final.def \
-	    RESET_ASSERT_SPEF=$(SIGNOFF_SPEED_OUT)/parasitics/$$corner.spef RESET_ASSERT_SDC=$(SPEED_SDC) \
-	    RESET_ASSERT_OUT=$(SPEED_RESET_ASSERT) RESET_ASSERT_THREADS=$(SPEED_RESET_ASSERT_THREADS) \
-	    $(LAYOUT) speed/reset_assert.tcl > $(SPEED_RESET_ASSERT)/$$corner.log 2>&1 \
-	    || { tail -20 $(SPEED_RESET_ASSERT)/$$corner.log; echo "speed reset assert: $$corner failed"; exit 1; }; \
-	  grep '^reset assert:' $(SPEED_RESET_ASSERT)/$$corner.log; \
-	done
+	$(call reset_assert,speed,$(SPEED_SPARE_BUILD)/9_final.def,$(SIGNOFF_SPEED_OUT),$(SPEED_SDC),$(SPEED_RESET_ASSERT),$(SRAM_MASTERS),)
 
 # The kit's extra DRC rules on release 3.0's GDS
 DRC_EXTRA_SPEED_OUT ?= build/signoff/demod_150_drc_extra

@@ -99,6 +99,22 @@ if {[info exists ::env(RESET_ASSERT_COPIES)]} {
 if {![llength $copies] || [llength $copies] % 5} {
   error "reset assert: the copy list needs five words a copy: $copies"
 }
+
+# Registers that must be timed, a copy and a name pattern each
+# Every register that a pattern matches among the copy's clears must reach
+# the other clock at setup and at hold. Brackets in a name are matched by ?.
+set required {}
+if {[info exists ::env(RESET_ASSERT_REQUIRED)]} {
+  set required $::env(RESET_ASSERT_REQUIRED)
+}
+if {[llength $required] % 2} {
+  error "reset assert: the required list needs a copy and a pattern each: $required"
+}
+foreach {copy pattern} $required {
+  if {[lsearch -exact [lmap {name a b c d} $copies {set name}] $copy] < 0} {
+    error "reset assert: the required register $pattern names copy $copy, which is not in the copy list"
+  }
+}
 foreach {copy pattern port own other} $copies {
   set flop [get_cells -quiet $pattern]
   if {[llength $flop] != 1} {
@@ -169,12 +185,14 @@ foreach {copy pattern port own other} $copies {
       dict incr launches "$start ($start_clock)"
 
       # Find the clear arc in the path
+      # A register that a change reads from its inverted output clears to
+      # Q_N, which counts as well.
       set clear_pin ""
       set previous ""
       foreach point [get_property $path points] {
         set name [get_full_name [get_property $point pin]]
         if {$previous ne "" && [regexp {^(.*)/RESET_B$} [lindex $previous 0] -> register]
-            && $name eq "$register/Q"} {
+            && $name in [list $register/Q $register/Q_N]} {
           set clear_pin [lindex $previous 0]
           set clear_delay [expr {[get_property $point arrival] - [lindex $previous 1]}]
           break
@@ -182,7 +200,7 @@ foreach {copy pattern port own other} $copies {
         set previous [list $name [get_property $point arrival]]
       }
       if {$clear_pin eq ""} {
-        lappend failures "$copy $check: the path to $end has no RESET_B to Q arc"
+        lappend failures "$copy $check: the path to $end has no clear arc from RESET_B"
         continue
       }
       set slack [get_property $path slack]
@@ -200,7 +218,7 @@ foreach {copy pattern port own other} $copies {
       lappend failures [format "%s %s: %.4f ns at %s, violated" $copy $check $slack $end]
     }
     puts "reset assert: $corner $copy copy $check into $other: [llength $paths] endpoints, launched from $launches"
-    puts [format "reset assert: %s %s copy %s worst %.4f ns at %s through %s (RESET_B to Q %.4f ns)" \
+    puts [format "reset assert: %s %s copy %s worst %.4f ns at %s through %s (clear to output %.4f ns)" \
       $corner $copy $check $slack $end $clear_pin $clear_delay]
     report_checks -from $starts -through $clears($copy) -to [get_clocks $other] -path_delay $side \
       -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 4 \
@@ -208,6 +226,72 @@ foreach {copy pattern port own other} $copies {
   }
 }
 close $table
+
+# Time each cleared register on its own
+# A register whose output stays in its own clock has no path and is listed
+# as such. The count of registers that reach the other clock is printed.
+set register_table [open $out/reset_assert_registers_$corner.tsv w]
+puts $register_table "# copy\tregister\tsetup_slack_ns\tsetup_endpoint\thold_slack_ns\thold_endpoint"
+foreach {copy pattern port own other} $copies {
+  set starts [concat $copy_flop($copy) [get_ports $port]]
+  set reaching 0
+  foreach clear $clears($copy) {
+    regexp {^(.*)/RESET_B$} [get_full_name $clear] -> register
+    set row [list $copy $register]
+    set sides 0
+    foreach side {max min} {
+      set paths [find_timing_paths -from $starts -through $clear -to [get_clocks $other] -path_delay $side \
+        -group_path_count 1]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        lappend row [format %.4f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+        incr sides
+      } else {
+        lappend row none none
+      }
+    }
+    set register_sides($copy,$register) $sides
+    set register_row($copy,$register) $row
+    if {$sides} {
+      incr reaching
+    }
+    puts $register_table [join $row \t]
+  }
+  puts "reset assert: $corner $copy copy: $reaching of [llength $clears($copy)] cleared registers reach $other"
+}
+close $register_table
+
+# Check the required registers
+foreach {copy pattern} $required {
+  set matched 0
+  set worst {}
+  foreach name [array names register_sides $copy,*] {
+    set register [string range $name [string length $copy,] end]
+    if {![string match $pattern $register]} {
+      continue
+    }
+    incr matched
+    if {$register_sides($name) != 2} {
+      lappend failures "$copy required register $register: no setup or no hold path into the other clock"
+      continue
+    }
+    lassign $register_row($name) - - setup - hold -
+    foreach check {setup hold} {
+      set slack [set $check]
+      if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+        dict set worst $check $slack
+      }
+    }
+  }
+  if {!$matched} {
+    lappend failures "$copy required register $pattern: matches no register that the copy clears"
+    continue
+  }
+  if {[dict size $worst]} {
+    puts [format "reset assert: %s %s copy required %s: %d registers, worst setup %.4f ns, worst hold %.4f ns" \
+      $corner $copy $pattern $matched [dict get $worst setup] [dict get $worst hold]]
+  }
+}
 
 # Fail on any check left untimed or violated
 if {[llength $failures]} {
