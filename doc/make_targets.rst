@@ -35,7 +35,9 @@ Build and sign-off
        lp-checks``, ``make metal-checks`` and ``make snr-checks``, the shift hold of release 1.2's chain
        links, the gate reset check, the power table checks, release 2.1's GDS comparison, its spare reach
        and its slack at the endpoints that the change reaches, and release 2.2's frozen fragment, macros,
-       spare reach, classes, snapshot paths, unit tests and faulty copies. It fails if any of them fails.
+       spare reach, classes, snapshot paths, unit tests and faulty copies. The assertion of the crossing
+       reset copies is timed on the layouts of releases 3.1, 4.0 and 2.2, and its check is tested on bad
+       inputs. It fails if any of them fails.
      - ``build/signoff/``
      - 82 minutes on a clean checkout of release 4.0; 120 minutes (7,228 s) on release 2.2's commit 1d2d781
    * - ``make checks``
@@ -261,9 +263,10 @@ Release 3.0 and 3.1
      - ``build/speed/``
      -
    * - ``make speed-reset-assert``
-     - The timing of the crossing reset copies' assertion
-     - ``build/speed/``
-     -
+     - The timing of the crossing reset copies' assertion through the registers they clear, in both
+       modes at both corners, with the sign-off's parasitics
+     - ``build/speed/reset_assert/``
+     - 7 s
    * - ``make speed-abort-probe``
      - The abort sweep with the probe inside ``pilot_phase``
      - ``build/speed/abort_probe/``
@@ -322,6 +325,10 @@ Release 4.0
      - The worst paths at every SRAM pin at both corners
      - ``build/derivative/``
      -
+   * - ``make derivative-reset-assert``
+     - The timing of the crossing reset copies' assertion, as ``make speed-reset-assert`` does
+     - ``build/derivative/reset_assert/``
+     - 8 s
    * - ``make derivative-mutants-changed``
      - The mutant draw in the changed modules
      - ``build/derivative/mutants_changed/``
@@ -396,6 +403,16 @@ step before it in ``build/snr/`` and keeps its log there.
        sign-off's parasitics
      - ``build/snr/snapshot_paths.log``
      -
+   * - ``make snr-reset-assert``
+     - The timing of the crossing reset copies' assertion, as ``make speed-reset-assert`` does, and a
+       timed path required from each of the estimate's registers that a copy clears
+     - ``build/snr/reset_assert/``
+     - 8 s
+   * - ``make test-reset-assert``
+     - The reset assertion check on release 2.2's layout with a missing SPEF, with squeezed clocks and
+       with a copy read by a clock it never reaches; each must fail
+     - ``build/reset_assert/test/``
+     - 8 s
    * - ``make snr-unit-tests``, ``make snr-unit-faults``
      - The unit tests of the estimate against the model, and the same on seven faulty copies
      - ``build/snr/unit/``

@@ -2225,12 +2225,18 @@ Open items
    * - Release 3.0 abort in a read's second cycle
      - Observed only in the probe build (``make speed-abort-probe``), since the sign-off testbench may not
        reach inside the design.
-   * - Release 3.0 crossing reset copies
-     - Timed through the clear arcs by ``make speed-reset-assert`` (slack +0.351 ns setup at the slow
-       corner, ``rst_cfg_n``'s copy through ``u_csr.quiesce``). The sign-off's timing does not see this
-       path, so a later hold repair near ``u_frame_sync.take_*`` must be timed again by that target.
-       Other clear paths stay untimed, because with the clear arcs on for the whole block the timer
-       reports false violations from the main synchronizers.
+   * - Crossing reset copies
+     - Timed through the clear arcs in both modes at both corners by ``make snr-reset-assert``, ``make
+       speed-reset-assert`` and ``make derivative-reset-assert``, which ``make signoff`` runs after the
+       sign-off of releases 2.2, 3.1 and 4.0. The thinnest margin is release 3.1's, +0.351 ns setup at the
+       slow corner (``rst_cfg_n``'s copy through ``u_csr.quiesce``), against +1.434 ns in release 2.2 and
+       +1.792 ns in release 4.0. In release 2.2 every register of the estimate that a copy clears is
+       required to have a timed path: SIGNAL, NOISE, SEQ and the clear acknowledge into ``clk_cfg``, and
+       the clear request into ``clk_core``. The sign-off's timing does not see these paths, so a repair
+       near them must be timed again by the release's target. The check fails on a missing SPEF, on
+       squeezed clocks and on a copy with no timed path (``make test-reset-assert``). Other clear paths
+       stay untimed, because with the clear arcs on for the whole block the timer reports false
+       violations from the main synchronizers.
    * - Release 3.0 RTL against release 2.1's
      - Release 3.0's ``pilot_phase`` against release 2.1's with one output stage, from reset with
        every input free: a counterexample: a symbol whose read is in its second cycle when
