@@ -10,17 +10,20 @@ section Derivative with four SRAMs).
 
 This document is the design's reference. The ports and registers, with every rule that a testbench needs,
 are in the interface specification. Release 2.2 adds a signal-to-noise estimate to release 2.1 by a
-functional ECO (`Signal-to-noise estimate (release 2.2)`_). The test plan lists the testbench runs.
+functional ECO (`Signal-to-noise estimate (release 2.2)`_). Releases 2.3, 3.2 and 4.1 are releases 2.2,
+3.1 and 4.0 with the frame synchronizer's fill after a dummy header (`Frame synchronization`_), which this
+document describes. Earlier releases send a dummy frame's header alone, so its last two symbols wait in
+the equalizer for the next frame. The test plan lists the testbench runs.
 
 Data path
 ---------
 
 The core runs at an initiation interval of two: every unit accepts one symbol every second ``clk_core``
 cycle, so the core sustains 60 Msym/s against an input of at most 45 Msym/s. No unit of the core applies
-backpressure to the unit before it. Each symbol carries its kind (header, data or pilot), first and last
-flags, its scrambling rotation and, for header symbols, the transmitted header bit. The first symbol of a
-frame carries the frame tag: MODCOD, the short-frame, pilot and dummy flags, and the settings that the
-frame uses.
+backpressure to the unit before it. Each symbol carries its kind (header, data or pilot, and fill from
+the frame synchronizer to the equalizer alone), first and last flags, its scrambling rotation and, for
+header symbols, the transmitted header bit. The first symbol of a frame carries the frame tag: MODCOD,
+the short-frame, pilot and dummy flags, and the settings that the frame uses.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +282,12 @@ SCRAMBLE_X0, the x register of the Q branch from SCRAMBLE_X1, the y register of 
 payload symbol, pilots included, so the first symbol after the header gets R(0).
 R = 2 (x\ :sub:`Q` XOR y\ :sub:`Q`) + (x\ :sub:`I` XOR y\ :sub:`I`), from bit 0 of each register.
 
-A dummy frame (MODCOD 0) is sent as its 90 header symbols alone, with ``tag.dummy`` set and ``out_last``
-on header symbol 89. Its 3,240 payload symbols are dropped, and the next header is expected after them.
+A dummy frame (MODCOD 0) is sent as its 90 header symbols, with ``tag.dummy`` set and ``out_last`` on
+header symbol 89, and then its first two payload symbols as fill (kind 3). Fill symbols carry no
+``out_first`` or ``out_last``, and ``out_scr`` and ``out_hbit`` are 0. They give the equalizer the samples
+that follow header symbol 89, so that the whole header leaves it without waiting for the next frame. The
+other 3,238 payload symbols are dropped, and the next header is expected after the whole payload. An abort
+during the fill drops the rest of it and counts no frame in ``ev_abort``.
 A header with MODCOD 29 to 31 gives no frame and no ``ev_frame``.
 
 Aborts
@@ -320,11 +327,12 @@ Equalizer
 ``equalizer`` is a T-spaced complex FIR filter of ``TAPS`` taps (4 to 10, 4 in ``demod``) whose taps adapt
 by radius-directed LMS. The error of each output symbol is measured against the nearest ring radius of
 its frame's MODCOD, so the filter needs no carrier phase and runs ahead of carrier recovery. Header,
-data and pilot symbols all pass through it, and every symbol that enters leaves once, in order, unless
-an abort drops it.
+data and pilot symbols all pass through it, and each of them leaves once, in order, unless an abort
+drops it. A fill symbol enters the delay line as a sample, but it is never sent and makes no tap update.
 
 Output symbol n is y(n) = sum over k of c(k) x(n + REF - k), where REF = (TAPS - 1) / 2, rounded down,
-is the reference tap. Symbol n leaves only after REF + 1 further symbols have arrived.
+is the reference tap. Symbol n leaves only after REF + 1 further symbols, fill symbols included, have
+arrived.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +460,9 @@ reset starts asserted, with no falling edge, still loads the tap reset values.
 ``in_abort`` clears the delay line, returns the taps to their reset values and drops every pending
 update and every symbol whose sending slot has not started. ``out_abort`` follows three cycles after
 ``in_abort``, after any symbol already being sent. The last REF + 1 symbols of a stream stay in the unit
-until more symbols or an abort arrive, and ``idle`` stays 0 meanwhile. The unit asserts that ``in_valid``
+until more symbols or an abort arrive, and ``idle`` stays 0 meanwhile. At ``TAPS`` = 4 the two fill symbols
+after a dummy header are those held symbols, so every header symbol has left. At a larger ``TAPS`` the
+last REF - 1 header symbols of a dummy frame stay until the next frame. The unit asserts that ``in_valid``
 never comes in two consecutive cycles and never with ``in_abort``.
 
 Pilot phase
@@ -1957,7 +1967,7 @@ Testbench cases
 ~~~~~~~~~~~~~~~
 
 Every case ends with two dummy frames. The first gives the last data frame its end anchor for the
-pilot interpolation, and the second pushes the first one's header out of the equalizer. You must feed the
+pilot interpolation, and the second is not needed by the block. You must feed the
 whole input and then wait for the output to drain.
 
 .. list-table::
