@@ -61,8 +61,8 @@ def main():
         "",
         "[frozen]",
         'reason = "the ECO sweeps the logic that the new cones replace, including spares that release 2.1 put to '
-        'work, and adds the estimate\'s flops and clock gates, with the trees behind the gates, their delay '
-        'buffers and clock leaf buffers, as cells of the clock tree"',
+        'work, and adds the flops and clock gates of the estimate and of the frame synchronizer\'s fill, with the '
+        'trees behind the gates, their delay buffers and clock leaf buffers, as cells of the clock tree"',
         f"except = {toml_list(exceptions)}",
         "",
         "# No start cell moves: only new cells are placed, around the locked start.",

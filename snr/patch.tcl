@@ -227,8 +227,8 @@ foreach point [dict get $cones endpoints] {
   set old_net [$iterm getNet]
   $iterm disconnect
   connect_pin $iterm [dict get $point net]
-  if {$old_net ne "NULL"} {
-    lappend released $old_net
+  if {$old_net ne "NULL" && [$old_net getName] ni $released} {
+    lappend released [$old_net getName]
   }
   incr reconnected
 }
@@ -285,13 +285,19 @@ proc sweepable {inst} {
   return 1
 }
 
+# Walk the released nets by name, since one net can feed several changed
+# endpoints and a sweep step can destroy a net that is still queued
 set swept 0
 set work $released
 set released_names {}
 while {[llength $work]} {
-  set net [lindex $work 0]
+  set net_name [lindex $work 0]
   set work [lrange $work 1 end]
-  lappend released_names [$net getName]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend released_names $net_name
   if {[$net isDoNotTouch] || [llength [$net getBTerms]]} {
     continue
   }
@@ -344,8 +350,8 @@ while {[llength $work]} {
       }
     }
     foreach input $inputs {
-      if {$input ni $work} {
-        lappend work $input
+      if {[$block findNet [$input getName]] ne "NULL" && [$input getName] ni $work} {
+        lappend work [$input getName]
       }
     }
   } elseif {$driver eq "" && [llength [$net getITerms]] == 0} {
