@@ -20,6 +20,17 @@ placed in free sites of the rows, so release 2.2 changes base masks as well as m
 and you build its timing views from its own database (``make views-snr``). Release 2.2 is signed off under
 its own configuration, and its figures come from the run recorded as Release 2.2 sign-off.
 
+Releases 2.3, 3.2 and 4.1 replace releases 2.2, 3.1 and 4.0. In them the frame synchronizer follows a dummy
+frame's header with two of its payload symbols as fill, so that a frame with pilots leaves whole when the
+input ends with one dummy frame, as the interface specification's section Input promises. The ports,
+pins, pin order, outlines, registers and IDs are unchanged, so the ID does not tell a release with the fill
+from one without it. Output words after a dummy frame can differ from the earlier releases' in their
+least significant bits, because the equalizer filters the dummy header's last symbols with the samples
+that follow them. Release 2.3 is again an ECO on release 2.1's routed block, and releases 3.2 and 4.1 are
+laid out again, so you take new GDS and timing views of all three (``make views-snr``, ``make
+views-speed``, ``make views-derivative``). The run record Releases 2.3, 3.2 and 4.1 sign-off gives their
+figures.
+
 You receive release 2.1, release 2.0's routed block with a loss-of-lock flag and a new ID made in its
 metal layers alone (see `Loss of lock`_). Every base mask and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 release 2.0's; only Metal1 to Metal5 and Via1 to Via4 change, so a chip that has taken release 2.0's base
@@ -1140,7 +1151,8 @@ runs ``resets`` and ``reset_sweep`` assert ``rst_fec_n`` while frames leave and 
 Release 3.0 takes ``clk_core`` at 6.666 ns and ``clk_cfg`` at 13.332 ns from the same generator, divided by
 two with rising edges aligned at the block's pins. ``clk_adc``, ``clk_fec``, the scan clock, the pins and
 the port budgets are those of release 2.1, and so are the registers, the ID (0x564D_4433) and the function.
-Frames that are not aborted leave the block bit for bit as in release 2.1. An aborted frame may start its
+Frames that are not aborted leave the block bit for bit as in the 120 MHz grade of the same fill (release
+4.1 for release 3.2). An aborted frame may start its
 erasures one symbol earlier, because the pilot buffer's reads take one cycle more.
 
 .. list-table::
@@ -1199,7 +1211,8 @@ The figures come from the run recorded as Release 3.0 sign-off.
 Derivative with four SRAMs
 --------------------------
 
-Release 4.0 is release 2.1's function in a smaller block. Its ports, registers, ID (0x564D_4433), clocks,
+Release 4.0 is release 2.1's function in a smaller block, and release 4.1 adds the frame synchronizer's
+fill after a dummy header. Its ports, registers, ID (0x564D_4433), clocks,
 port budgets, scan and reset rules are release 2.1's, and every output bit is the same, so all the
 sections above hold for it, except for the outline, the pin positions, the supply feed points and the
 SRAMs given here. The specification's section Derivative with four SRAMs gives the plan.

@@ -155,7 +155,9 @@ SCRAMBLE_X0 and SCRAMBLE_X1. Frames with a reserved MODCOD (29 to 31) are ignore
 
 A frame leaves the block only after later input has pushed it through. The header delay line holds
 224 symbols, and the last data of a frame with pilots waits for the next PLHEADER, so the input must
-end with a header. A dummy frame is enough.
+end with a header. A dummy frame is enough. The frame before it has left whole once 226 symbols have
+followed the dummy frame's header, and an input abort before then completes it with erasures. A header
+that is missed or decodes to a reserved MODCOD does not count.
 
 Output stream
 -------------
@@ -267,8 +269,9 @@ Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:0] block identifier and release
-     - 0x564D_4434 (release 2.2; 0x564D_4433 in release 2.1, 0x564D_4432 in releases 1.2 to 2.0,
-       0x564D_4431 before)
+     - 0x564D_4434 (releases 2.2 and 2.3; 0x564D_4433 in release 2.1, the 150 MHz grade and the
+       derivative, 0x564D_4432 in releases 1.2 to 2.0, 0x564D_4431 before). It does not tell releases
+       2.3, 3.2 and 4.1, which send a fill after a dummy header, from releases 2.2, 3.1 and 4.0.
    * - 0x004
      - CONTROL
      - RW
@@ -938,8 +941,9 @@ Speed grades
 ------------
 
 The block comes in two grades with the same ports, registers, ID (0x564D_4433) and function. The 150 MHz
-grade (release 3.0) is release 2.1 laid out for a faster clock generator. Frames that are not aborted leave
-it bit for bit as in the 120 MHz grade. The signal-to-noise estimate of release 2.2 is not part of it, so
+grade (releases 3.0 to 3.2) is release 2.1 laid out for a faster clock generator, and release 3.2
+carries the frame synchronizer's fill after a dummy header as release 4.1 does. Frames that are not aborted
+leave it bit for bit as in the 120 MHz grade with the same fill. The signal-to-noise estimate of release 2.2 is not part of it, so
 it reads as release 2.1 does at the estimate's addresses. Its pilot buffer reads take one cycle more, so an aborted frame may
 start its erasures one symbol earlier (see `Frame completion`_).
 

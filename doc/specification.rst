@@ -169,8 +169,9 @@ When it finds one, the signalling code is decoded from the stored header while i
 line, and the frame is sent on once its first header symbol reaches the far end. The unit takes at most
 one word every second ``clk_core`` cycle. Word n is written to address n mod 256 and releases word
 n - 224, so 224 words are held and 32 addresses are free for the write ahead. The released symbol is on
-the output registers four cycles after word n is taken. Because every word releases exactly one symbol,
-the output depends only on the sequence of words and events, never on their timing.
+the output registers four cycles after word n is taken. Because every word releases at most one symbol,
+and which one depends only on the words and events before it, the output depends only on the sequence of
+words and events, never on their timing.
 
 ``in_ready`` is 0 while ``quiesce`` or ``in_restart`` is 1 and in the cycle after a word is taken. Output
 symbols are at least two cycles apart. ``out_abort`` is never 1 together with ``out_valid``, but it can
@@ -461,8 +462,10 @@ reset starts asserted, with no falling edge, still loads the tap reset values.
 update and every symbol whose sending slot has not started. ``out_abort`` follows three cycles after
 ``in_abort``, after any symbol already being sent. The last REF + 1 symbols of a stream stay in the unit
 until more symbols or an abort arrive, and ``idle`` stays 0 meanwhile. At ``TAPS`` = 4 the two fill symbols
-after a dummy header are those held symbols, so every header symbol has left. At a larger ``TAPS`` the
-last REF - 1 header symbols of a dummy frame stay until the next frame. The unit asserts that ``in_valid``
+after a dummy header are those held symbols, so every header symbol has left. The tap updates of header
+symbols 88 and 89 still wait for the next symbol, so ``idle`` stays 0 after the fill until the next frame
+or an abort. At a larger ``TAPS`` the last REF - 1 header symbols of a dummy frame stay until the next
+frame. The unit asserts that ``in_valid``
 never comes in two consecutive cycles and never with ``in_abort``.
 
 Pilot phase
@@ -977,9 +980,11 @@ the same symbols. Software reads it in SNR_SIGNAL and SNR_NOISE and sets its win
 
 Release 2.2 adds the estimate to release 2.1's routed block by a functional ECO, as release 1.2 added
 the lock indicator to release 1.1's, and is signed off as its own configuration, ``demod_snr``, under
-release 2.1's limits. The data path does not change. Every output bit of the stream and of every
-register except ID stays release 2.1's, and the testbench holds the stream to the reference model bit
-for bit. The 150 MHz grade and the derivative stay release 2.1's function and have no estimate. The
+release 2.1's limits. The estimate leaves the data path alone: every output bit of the stream and of every
+register except ID is that of release 2.1 with the same frame synchronizer (release 2.3 and the 150 MHz
+grade and derivative of releases 3.2 and 4.1 all send the fill after a dummy header), and the testbench
+holds the stream to the reference model bit for bit. The 150 MHz grade and the derivative have no
+estimate. The
 reference model gives every sum and register value of this section bit for bit
 (``model.snr_estimate``).
 
@@ -1892,7 +1897,7 @@ framer sends every frame it has started to its full length. Aborts come from fou
    * - Unit
      - Loaded on an abort marker
    * - ``frame_sync``
-     - Correlator history, pipeline, decode, waiting frame, lock
+     - Correlator history, pipeline, decode, waiting frame, fill, lock
    * - ``equalizer``
      - Delay line, taps (reference tap 1.0, others 0), pending updates
    * - ``pilot_phase``
@@ -1966,9 +1971,10 @@ Every random draw comes from Python's own seeded generator, so the cases are the
 Testbench cases
 ~~~~~~~~~~~~~~~
 
-Every case ends with two dummy frames. The first gives the last data frame its end anchor for the
-pilot interpolation, and the second is not needed by the block. You must feed the
-whole input and then wait for the output to drain.
+The model's cases end with two dummy frames, and the cases of the 150 MHz grade, the derivative and the
+estimate's steps (``long_segment``, ``pilot_fill``, ``snr_steps``) with one. The first gives the last data
+frame its end anchor for the pilot interpolation, and a second is not needed by the block. You must feed
+the whole input and then wait for the output to drain.
 
 .. list-table::
    :header-rows: 1
@@ -4131,7 +4137,7 @@ An abort clears both flags with the rest of the read pipeline, and holds the cap
 cycle in which it arrives, so no aborted read is captured, at whatever edge of the read the abort lands.
 Because the pipeline holds one symbol more, an abort cuts the frame in flight one symbol earlier than in
 release 2.1 when that stage is full, so its erasures start one symbol earlier. Frames that are not
-aborted leave the block bit for bit as in release 2.1.
+aborted leave the block bit for bit as in the 120 MHz grade with the same frame synchronizer.
 
 Budgets at 150 MHz
 ~~~~~~~~~~~~~~~~~~

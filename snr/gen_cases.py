@@ -279,7 +279,7 @@ def write_list(path, name, results):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the estimate's cases and lists into tests/cases/.")
     parser.add_argument("--source", default=os.path.join(ROOT, "build", "snr", "source"),
-                        help="release 2.2's patched source folder, whose model writes the cases")
+                        help="release 2.3's patched source folder, whose model writes the cases")
     parser.add_argument("--lists-only", action="store_true", help="write the lists, not the new cases")
     arguments = parser.parse_args(argv)
 
