@@ -43,7 +43,10 @@ right after a header's last symbol, the window gate's enable, a clear and a WIND
 header's arrival at the window, a clear written during ``rst_core_n``, ``rst_core_n`` with ``clk_core``
 stopped, several clear writes in one handshake, ``rst_cfg_n`` against a clear, a small noise, the power
 estimate, the accuracy criterion, the longest window, an abort with a header symbol, the paths across
-the die and intersymbol interference at a fixed MODCOD, which added cases Q1 to Q15.
+the die and intersymbol interference at a fixed MODCOD, which added cases Q1 to Q15. The frame
+synchronizer's fill after a dummy header (releases 2.3, 3.2 and 4.1) was reviewed from the requirements,
+the specification and the interface, with the RTL and model only to check claims and a scratch bench of
+aborts around the fill, which added cases F1 to F7.
 The last column names the testbench run (see the test plan) or the check that shows the fix.
 
 .. list-table::
@@ -911,3 +914,55 @@ The last column names the testbench run (see the test plan) or the check that sh
        channel.
      - ``make snr-accuracy``: every point uses one MODCOD on the echo channel, so the fixed interference
        is part of each point's error. No point with mixed MODCODs was run, so its size is not given apart
+   * - F1
+     - The interface did not say how much input must follow the closing header. The frame with pilots
+       before a closing dummy frame leaves whole only once 226 symbols have followed the dummy header
+       (224 in the header delay line and the two fill symbols); an input restart before then erases its
+       last 360 words.
+     - medium
+     - The interface's section Input states the 226 symbols and that an abort before then completes the
+       frame with erasures.
+     - ``test=dummy_end`` feeds the whole dummy frame; the model case of the review at 0, 224, 225 and
+       226 symbols is not a committed test
+   * - F2
+     - Releases with and without the fill read the same ID (0x564D_4434 for releases 2.2 and 2.3,
+       0x564D_4433 for releases 2.1, 3.1, 3.2, 4.0 and 4.1), and several sentences still said that the
+       grade, the derivative and the estimate's release keep release 2.1's stream bit for bit.
+     - medium
+     - The sentences now compare against the release with the same frame synchronizer. The IDs are
+       kept, since the change adds no register, and the interface's ID row says that the ID does not
+       tell the fill.
+     - Not covered by a test; the ID row names the releases
+   * - F3
+     - The fill is two symbols, the equalizer's lag at ``TAPS`` = 4. At a larger ``TAPS`` the last
+       REF - 1 header symbols of a dummy frame still wait.
+     - low
+     - ``demod`` is built with ``TAPS`` = 4 only. The specification states the limit, and the unit test
+       and the model test hold the fill count equal to the lag.
+     - Unit test ``dummy_flush`` (fill count against the lag); model test ``test_dummy_flush``
+   * - F4
+     - After the fill the equalizer's ``idle`` stays 0, because the tap updates of header symbols 88 and
+       89 wait for the next symbol. The specification did not say so.
+     - low
+     - The specification states it. QUIESCE aborts the equalizer first, so nothing at the ports changes.
+     - Not covered by a test
+   * - F5
+     - A closing header that is missed, or that decodes to MODCOD 29 to 31, gives the frame before it no
+       end anchor, so its tail waits as before the fill.
+     - low
+     - The interface says that such a header does not count.
+     - Not covered
+   * - F6
+     - Text made false or incomplete: the abort table lacked the fill count, the cases' closing dummies
+       were described as two in every case, the cases' README said the estimate's cases were unchanged,
+       and a script named the wrong release. "Every word releases exactly one symbol" was false before
+       the fill.
+     - low
+     - Each sentence is corrected.
+     - None needed
+   * - F7
+     - No RTL test placed an abort around the fill; only the model test did.
+     - low
+     - The fill's unit test places an input restart, a gap word and a QUIESCE abort at -1 to +3 words
+       around the release of header symbol 89 and compares both streams with the model.
+     - Unit test ``dummy_flush`` (70 checks a source); faulty copy ``fill_kept`` fails it
