@@ -107,3 +107,20 @@ derivative-flush-probe: derivative-source
 	@grep '^flush probe:' $(DERIVATIVE_FLUSH_PROBE)/signoff/bench/run.test=reset_sweep.log | tail -7
 	@grep -q '^flush probe: .* 0 cycles after the flush end' $(DERIVATIVE_FLUSH_PROBE)/signoff/bench/run.test=reset_sweep.log \
 	  || { echo "flush probe: no trial puts a first symbol 0 cycles after the flush end"; exit 1; }
+
+# The resets and reset_sweep runs over seeds, on the derivative's RTL and final
+# netlist, with the benches of its sign-off
+DERIVATIVE_SEEDS = $(DERIVATIVE_BUILD)/seeds
+DERIVATIVE_SEED_JOBS ?= 4
+DERIVATIVE_SEED_RUNS = --run "+test=resets:1-16" --run "+test=reset_sweep:1-16" --period 8.333
+.PHONY: derivative-seeds derivative-seeds-rtl
+derivative-seeds:
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SIGNOFF_DERIVATIVE_OUT)/bench/obj/bench \
+	  --netlist final=$(SIGNOFF_DERIVATIVE_OUT)/gatesim/final/obj/bench $(DERIVATIVE_SEED_RUNS) \
+	  --jobs $(DERIVATIVE_SEED_JOBS) --out $(DERIVATIVE_SEEDS)
+
+# The same runs on the RTL alone, with a bench built here, before a sign-off
+derivative-seeds-rtl: derivative-source
+	signoff run signoff/demod_4sram.toml --only bench -j $(DERIVATIVE_SEED_JOBS) --out $(DERIVATIVE_SEEDS)/rtl_bench
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(DERIVATIVE_SEEDS)/rtl_bench/bench/obj/bench \
+	  $(DERIVATIVE_SEED_RUNS) --jobs $(DERIVATIVE_SEED_JOBS) --out $(DERIVATIVE_SEEDS)/rtl

@@ -87,3 +87,19 @@ snr-mutants-changed: snr-source
 	  --source $(SNR_SOURCE) --out $(SNR_MUTANTS)/demod_snr_changed.toml eco/snr_rtl.patch
 	signoff run $(SNR_MUTANTS)/demod_snr_changed.toml --only mutants -j $(SNR_MUTANT_JOBS) \
 	  --out $(SNR_MUTANTS)/signoff
+
+# The resets and reset_sweep runs over seeds, on release 2.2's RTL and final
+# netlist, with the benches of its sign-off
+SNR_SEEDS = $(SNR_BUILD)/seeds
+SNR_SEED_JOBS ?= 4
+SNR_SEED_RUNS = --run "+test=resets:1-16" --run "+test=reset_sweep:1-16" --period 8.333
+.PHONY: snr-seeds snr-seeds-rtl
+snr-seeds:
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SIGNOFF_SNR_OUT)/bench/obj/bench \
+	  --netlist final=$(SIGNOFF_SNR_OUT)/gatesim/final/obj/bench $(SNR_SEED_RUNS) --jobs $(SNR_SEED_JOBS) --out $(SNR_SEEDS)
+
+# The same runs on the RTL alone, with a bench built here, before a sign-off
+snr-seeds-rtl: snr-source
+	signoff run $(SNR_SIGNOFF) --only bench -j $(SNR_SEED_JOBS) --out $(SNR_SEEDS)/rtl_bench
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SNR_SEEDS)/rtl_bench/bench/obj/bench \
+	  $(SNR_SEED_RUNS) --jobs $(SNR_SEED_JOBS) --out $(SNR_SEEDS)/rtl

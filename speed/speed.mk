@@ -160,11 +160,18 @@ speed-overflow-faults: speed-source
 # grade's RTL and final netlist, with the benches of its sign-off
 SPEED_SEEDS = $(SPEED_BUILD)/seeds
 SPEED_SEED_JOBS ?= 8
-.PHONY: speed-seeds
+SPEED_SEED_RUNS = --run "+test=overflow:1-4" --run "+test=resets:1-16" --run "+test=reset_sweep:1-16" \
+  --period 6.666 --period 8.333
+.PHONY: speed-seeds speed-seeds-rtl
 speed-seeds:
 	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SPEED_NEW_BENCH) --netlist final=$(SIGNOFF_SPEED_OUT)/gatesim/final/obj/bench \
-	  --run "+test=overflow:1-4" --run "+test=resets:1-8" --run "+test=reset_sweep:1-8" --period 6.666 --period 8.333 \
-	  --jobs $(SPEED_SEED_JOBS) --out $(SPEED_SEEDS)
+	  $(SPEED_SEED_RUNS) --jobs $(SPEED_SEED_JOBS) --out $(SPEED_SEEDS)
+
+# The same runs on the RTL alone, with a bench built here, before a sign-off
+speed-seeds-rtl: speed-source
+	signoff run signoff/demod_150.toml --only bench -j $(SPEED_SEED_JOBS) --out $(SPEED_SEEDS)/rtl_bench
+	$(PYTHON) scripts/seed_runs.py --bench rtl=$(SPEED_SEEDS)/rtl_bench/bench/obj/bench \
+	  $(SPEED_SEED_RUNS) --jobs $(SPEED_SEED_JOBS) --out $(SPEED_SEEDS)/rtl
 
 # Mutant draw in the modules that the grade's RTL patch changes, run by hand
 # Every other module is kept free of mutants in a copy of the configuration.
