@@ -574,7 +574,7 @@ The last column names the testbench run (see the test plan) or the check that sh
      - The design answers the read correctly. Release 3.1 found the cause in the waveform: the read after
        the release was presented up to 13.07 ns into a 13.332 ns ``clk_cfg`` cycle, past the port's 9.0 ns
        input budget, and its bench patch starts such a read after the next edge with every check kept.
-     - runs ``test=resets`` and ``test=reset_sweep``; ``make speed-seeds`` (seeds 1 to 8, both periods,
+     - runs ``test=resets`` and ``test=reset_sweep``; ``make speed-seeds`` (seeds 1 to 16, both periods,
        RTL and final netlist)
    * - H3
      - Only the assertion guards the two-cycle read: the kit's macro model answers at the read edge, and

@@ -250,10 +250,14 @@ Release 3.0 and 3.1
      - ``build/speed/``
      -
    * - ``make speed-seeds``
-     - The ``overflow``, ``resets`` and ``reset_sweep`` runs over seeds at both periods on the RTL and the
-       final netlist
-     - ``build/speed/``
+     - The ``overflow`` run over seeds 1 to 4 and the ``resets`` and ``reset_sweep`` runs over seeds 1 to
+       16, at both periods, on the RTL and the final netlist with the benches of the sign-off
+     - ``build/speed/seeds/``
      -
+   * - ``make speed-seeds-rtl``
+     - The same runs on the RTL alone, with a bench built by the sign-off command's bench check
+     - ``build/speed/seeds/rtl/``
+     - 146 s, 4 jobs
    * - ``make speed-overflow-faults``
      - The ``overflow`` run on three faulty copies
      - ``build/speed/``
@@ -304,6 +308,15 @@ Release 4.0
        output FIFO and a FIFO that counts itself full for a cycle after a write-side flush
      - ``build/derivative/bench/faults/``
      -
+   * - ``make derivative-seeds``
+     - The ``resets`` and ``reset_sweep`` runs over seeds 1 to 16 at 8.333 ns on the RTL and the final
+       netlist, with the benches of the sign-off
+     - ``build/derivative/seeds/``
+     -
+   * - ``make derivative-seeds-rtl``
+     - The same runs on the RTL alone, with a bench built by the sign-off command's bench check
+     - ``build/derivative/seeds/rtl/``
+     - 113 s, 4 jobs
    * - ``make derivative-fill-probe``
      - The pilot fill step with the probe inside ``pilot_phase``
      - ``build/derivative/bench/fill_probe/``
@@ -426,6 +439,15 @@ step before it in ``build/snr/`` and keeps its log there.
      - The twelve runs of the sign-off's bench on release 2.2's RTL
      - ``build/snr/bench/signoff/``
      - runs 59 s in all
+   * - ``make snr-seeds``
+     - The ``resets`` and ``reset_sweep`` runs over seeds 1 to 16 at 8.333 ns on release 2.2's RTL and
+       final netlist, with the benches of the sign-off
+     - ``build/snr/seeds/``
+     -
+   * - ``make snr-seeds-rtl``
+     - The same runs on the RTL alone, with a bench built by the sign-off command's bench check
+     - ``build/snr/seeds/rtl/``
+     - 125 s, 4 jobs
    * - ``make snr-cases``
      - Writes the cases and lists of the estimate's bench steps with release 2.2's model
      - ``tests/cases/snr_*``

@@ -1564,8 +1564,10 @@ of the port may change only up to 9.0 ns after a ``clk_cfg`` edge.
 cycle (or exactly on an edge) starts after the next edge, as every other access does, with a line in the
 log. Every check of the run is kept. Only ``resets`` (nine such reads), ``reset_sweep`` (four) and
 ``counters`` (one) take this path; the other nine runs give the same port values and logs as before. With
-the patch both runs pass at 6.666 ns and 8.333 ns with seeds 1 to 8 on the RTL and on the final netlist
-(``make speed-seeds``, 64 of 64 runs with the overflow run's seeds). A copy with a lost reset of
+the patch both runs pass at 6.666 ns and 8.333 ns with seeds 1 to 16 on the RTL (``make speed-seeds-rtl``,
+72 of 72 runs with the overflow run's seeds 1 to 4) and with seeds 1 to 8 on the final netlist. ``make
+speed-seeds`` runs seeds 1 to 16 on the RTL and on the final netlist, and seeds 9 to 16 have not been run
+on the final netlist. A copy with a lost reset of
 FRAMES_DECODED and one whose ``arready`` rises while ``rst_cfg_n`` is asserted each fail 16 of 16 of these
 runs. A read that moves is taken at the second ``clk_cfg`` edge after the release, not the first, so the
 first cycle after a release is reached only in the trials whose release falls early in its cycle (at
@@ -1684,6 +1686,10 @@ and one at the end of ``test=overflow``. Every earlier check of the twelve runs 
 runs print the same lines as before. Each step also runs on its own under its own run name
 (``+test=pilot_fill`` and ``+test=overflow_marker``). The sign-off's twelve runs leave these names out,
 and the faulty copies use them.
+
+``resets`` and ``reset_sweep`` pass at 8.333 ns with seeds 1 to 16 on the derivative's RTL (``make
+derivative-seeds-rtl``, 32 of 32 runs). ``make derivative-seeds`` runs the same seeds on the RTL and on
+the final netlist with the benches of the sign-off, and its netlist half has not been run.
 
 Pilot buffer at its worst fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1903,11 +1909,12 @@ Release 2.2 testbench
 
 Release 2.2 runs release 2.1's locked testbench (the locked ``tb/``, ``eco/tb.patch`` and
 ``eco/lock_lost_tb.patch``, with the locked case folders) at ``+period_ns=8.333``, followed by
-``eco/snr_tb.patch``. The patch adds steps to existing runs, so the twelve runs keep their names. It sets
-the ID that every run expects to 0x564D_4434, and every earlier check of the twelve runs stays. The steps
-follow the estimate on the cases ``snr_levels`` and ``snr_steps`` and on lists that ``snr/gen_cases.py``
-writes with release 2.2's model (``make snr-cases``, which rewrites ``tests/cases/snr_levels``,
-``snr_steps`` and ``snr_lists`` byte for byte).
+``eco/snr_tb.patch``, ``eco/snr_tb_survivors.patch`` and the grade's ``speed/tb_resets.patch`` (section
+Reads after a reset release in release 2.2). ``eco/snr_tb.patch`` adds steps to existing runs, so the
+twelve runs keep their names. It sets the ID that every run expects to 0x564D_4434, and every earlier
+check of the twelve runs stays. The steps follow the estimate on the cases ``snr_levels`` and
+``snr_steps`` and on lists that ``snr/gen_cases.py`` writes with release 2.2's model (``make snr-cases``,
+which rewrites ``tests/cases/snr_levels``, ``snr_steps`` and ``snr_lists`` byte for byte).
 
 Checks against the model's windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1954,9 +1961,9 @@ cycles after its last symbol), not from the specification.
    * - ``test=resets``
      - ``snr_steps`` at 12 dB: a clear with a header open, then ``rst_cfg_n`` alone with a window open and
        SNR_CONFIG read as 6 in the first cycle after it, then ``rst_core_n`` alone with a window open and
-       SNR_SIGNAL read as 0 in the first cycle after it. A new list then starts from frame 4. Last, clears
-       written while ``rst_core_n`` is held: one write gives 0x0100_0000 in both registers after the
-       reset, and three writes give 0x0200_0000.
+       SNR_SIGNAL read as 0 right after it, in the first or the second ``clk_cfg`` cycle. A new list
+       then starts from frame 4. Last, clears written while ``rst_core_n`` is held: one write gives
+       0x0100_0000 in both registers after the reset, and three writes give 0x0200_0000.
    * - ``test=overflow``
      - ``snr_steps`` with QUIESCE inside a pilot block (window kept) and inside a header (header dropped),
        then QUIESCE just after a window's first header with a clear and WINDOW 0 during it: the old header
@@ -2146,10 +2153,34 @@ release 2.1's therefore rests on the testbench. The sign-off's ``equiv`` check p
 Gatesim passes 24 of 24. The own checks of release 2.2 (``make snr-checks``) pass, except the four-state
 simulation's core-alone scenario, which fails on release 2.2's final netlist as on release 2.1's.
 
+Reads after a reset release in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without ``speed/tb_resets.patch``, ``reset_sweep`` fails at 8.333 ns with seeds 8, 11 and 12 of 1 to 16,
+each with ``read data without a read`` (with seed 8 at 57,304.6 ns, 50 ns after a ``rst_core_n``
+release). The cause is the one given in section Reads after a reset release: an immediate read presents
+its address later in the ``clk_cfg`` cycle than the port's 9.0 ns input budget allows, and the monitor
+misses it. The patch applies after ``eco/snr_tb_survivors.patch`` unchanged, and its time check also
+covers the estimate's own first reads. With it, ``resets`` and ``reset_sweep`` pass with seeds 1 to 16 on
+release 2.2's RTL (``make snr-seeds-rtl``, 32 of 32 runs). ``make snr-seeds`` runs the same seeds on the
+RTL and on the final netlist with the benches of the sign-off, and its netlist half has not been run.
+With the patch, coverage stays at 99.6% of lines and 96.8% of branches, and the sign-off's mutant draw
+catches 29 of 30 and 17 of 20 with survivors 19, 96, 100 and 103, as in section Mutants and equivalence
+of release 2.2.
+
+With the sign-off's own seed the patch moves six reads of ``resets``, three of ``reset_sweep`` and one of
+``counters``, and the other nine runs print the same lines as before. Among the six is the SNR_SIGNAL
+read after ``rst_core_n`` alone, which is now taken at the second ``clk_cfg`` edge after the release.
+Over seeds 1 to 16 this read moves in 14 runs and the LOCK_METRIC read after ``rst_core_n`` alone in
+all 16. At 8.333 ns the first ``clk_cfg`` cycle after a core reset is therefore read for SNR_SIGNAL
+with two seeds and for LOCK_METRIC with none. The reads after ``rst_cfg_n`` alone (ID, LOCK_CONFIG and
+SNR_CONFIG) are not moved with any of the 16 seeds at 8.333 ns.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
 * Gate-level runs of the new steps, beyond the sign-off's gatesim.
+* ``resets`` and ``reset_sweep`` with seeds 1 to 16 on the final netlist (``make snr-seeds``).
 * WINDOW 15 in any simulation, and a WINDOW write in the cycle of a window's first header.
 * A clear in the same cycle as a header's arrival or a publication at top level. Only the unit test case
   ``clear_collision`` makes one, because every clear at top level is written with the input halted.
@@ -2218,7 +2249,8 @@ Open items
      - A read moved past the AXI4-Lite input budget is taken one ``clk_cfg`` edge later, so the first
        cycle after a release is reached only when the release falls early in its cycle. With other
        seeds the locked bench of releases 1.1 to 2.1 fails ``reset_sweep`` at 8.333 ns (seeds 4 and 8)
-       for the same stimulus; they were signed off with their own seed and keep their bench.
+       for the same stimulus; they were signed off with their own seed and keep their bench. Release
+       2.2's bench takes the grade's patch.
    * - Release 3.0 mutants ``ack_reset_lost`` and ``again6_stuck_0``
      - Survive, with no port sequence that the interface allows to tell them apart (section Release 3.0
        testbench).
