@@ -100,7 +100,7 @@ derivative-reset-assert:
 # Checks of make signoff on release 4.0 after its sign-off
 DERIVATIVE_SIGNOFF_CHECKS = derivative-checks derivative-classes derivative-bench-faults derivative-fill-probe \
   derivative-unit-tests derivative-unit-faults derivative-routed-classes derivative-sram-paths derivative-flush-probe \
-  derivative-reset-assert
+  derivative-reset-assert derivative-seeds
 
 # Hand-off views of release 4.0, checked and timed against its sign-off
 SIGNOFF_DERIVATIVE_OUT ?= build/signoff/demod_4sram

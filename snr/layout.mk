@@ -178,7 +178,7 @@ snr-reset-assert:
 
 # Checks of make signoff on release 2.2 after its sign-off
 SNR_SIGNOFF_CHECKS = snr-checks snr-check-frozen snr-macros snr-spare-measure snr-routed-classes snr-snapshot-paths \
-  snr-reset-assert test-reset-assert
+  snr-reset-assert test-reset-assert snr-seeds
 
 # Hand-off views of release 2.2, checked and timed against its sign-off
 SNR_VIEWS ?= build/views_snr
