@@ -452,6 +452,10 @@ step before it in ``build/snr/`` and keeps its log there.
      - Writes the cases and lists of the estimate's bench steps with release 2.2's model
      - ``tests/cases/snr_*``
      -
+   * - ``make dummy-end-case``
+     - Writes the case of the dummy end step with release 2.2's model
+     - ``tests/cases/dummy_end``
+     -
    * - ``make snr-bench-faults``
      - The runs that the estimate's steps are in, on the release and on six faulty copies
      - ``build/snr/bench/faults/``

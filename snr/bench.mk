@@ -14,6 +14,12 @@ snr-bench: snr-source
 snr-cases: snr-source
 	$(PYTHON) snr/gen_cases.py --source $(SNR_SOURCE)
 
+# Case of the dummy end step, which the benches of releases 2.2, 3.1 and 4.0
+# share, written by release 2.2's model
+.PHONY: dummy-end-case
+dummy-end-case: snr-source
+	$(PYTHON) eco/gen_dummy_end.py --source $(SNR_SOURCE)
+
 # Steps on faulty copies of release 2.2's RTL
 # Each fault runs the steps named after it and must fail at least one of them,
 # with a BENCH ERROR in that run's log. The same runs must first pass on the
