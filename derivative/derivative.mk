@@ -4,11 +4,12 @@
 DERIVATIVE_BUILD ?= build/derivative
 DERIVATIVE_SOURCE ?= $(DERIVATIVE_BUILD)/source
 DERIVATIVE_DESIGN ?= designs/demod_4sram.json
-# The derivative's RTL patch, then the 150 MHz grade's bench patches in order
-# and the derivative's own bench patch
+# The derivative's RTL patch and the fill's RTL and model patches, then the
+# 150 MHz grade's bench patches in order, the derivative's own bench patches
+# and the dummy end step
 DERIVATIVE_PATCHES = derivative/rtl.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch speed/tb.patch \
   speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch speed/tb_survivors.patch \
-  derivative/tb.patch derivative/tb_survivors.patch
+  derivative/tb.patch derivative/tb_survivors.patch eco/dummy_flush_tb.patch
 DERIVATIVE_RTL_FILES = $(if $(wildcard $(DERIVATIVE_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DERIVATIVE_DESIGN)'))['files']))"))
 
 .PHONY: derivative-source

@@ -13,6 +13,8 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # a read after a reset release within the AXI4-Lite input budget, and
 # speed/tb_survivors.patch ends the normal run with a frame that fills the
 # empty output FIFO after a normal 8PSK frame without pilots.
+# eco/dummy_flush_tb.patch, applied last, ends test=settings with a pilot
+# frame that a single dummy frame closes.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]

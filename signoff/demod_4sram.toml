@@ -16,6 +16,8 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # frame follows, so that the cut frame must end on the abort marker alone.
 # derivative/tb_survivors.patch ends test=reset_sweep with a sweep of the
 # write-side flush's end across a frame's first symbol.
+# eco/dummy_flush_tb.patch, applied last, ends test=settings with a pilot
+# frame that a single dummy frame closes.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]

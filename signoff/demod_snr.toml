@@ -8,10 +8,12 @@ related_clocks = [["clk_cfg", "clk_core"]]
 # The testbench is release 2.1's with the estimate's steps: the locked one
 # with release 1.2's patch (eco/tb.patch), release 2.1's
 # (eco/lock_lost_tb.patch), release 2.2's own (eco/snr_tb.patch, then
-# eco/snr_tb_survivors.patch) and release 3.1's speed/tb_resets.patch, which
+# eco/snr_tb_survivors.patch), release 3.1's speed/tb_resets.patch, which
 # starts a read after a reset release on the next clk_cfg edge when the
-# release falls past the control bus's input budget. They are applied in that
-# order by make metal-source and make snr-source.
+# release falls past the control bus's input budget, and
+# eco/dummy_flush_tb.patch, which ends test=settings with a pilot frame that a
+# single dummy frame closes. They are applied in that order by make
+# metal-source and make snr-source.
 
 # Header correlator and decoder at the edges of their arithmetic
 [[extra_bench]]

@@ -5,10 +5,11 @@ SNR_BUILD ?= build/snr
 SNR_SOURCE ?= $(SNR_BUILD)/source
 SNR_DESIGN ?= designs/demod_snr.json
 # The change's RTL and model patches on release 2.1's sources, then its bench
-# patches after release 2.1's and the grade's patch for reads after a reset
-# release
+# patches after release 2.1's, the grade's patch for reads after a reset
+# release and the dummy end step
 SNR_PATCHES = eco/snr_rtl.patch eco/snr_model.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch \
-  eco/dummy_flush_snr_model.patch eco/snr_tb.patch eco/snr_tb_survivors.patch speed/tb_resets.patch
+  eco/dummy_flush_snr_model.patch eco/snr_tb.patch eco/snr_tb_survivors.patch speed/tb_resets.patch \
+  eco/dummy_flush_tb.patch
 SNR_RTL_FILES = $(if $(wildcard $(SNR_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SNR_DESIGN)'))['files']))"))
 
 .PHONY: snr-source

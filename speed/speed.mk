@@ -6,9 +6,10 @@ SPEED_SOURCE ?= $(SPEED_BUILD)/source
 SPEED_DESIGN ?= designs/demod_150.json
 SPEED_SDC = constraints/demod_150_func.sdc
 # The grade's RTL patch, then its bench patches in order: release 3.0's, then
-# one for each later reason
+# one for each later reason, with the fill's RTL and model patches after the RTL patch
 SPEED_PATCHES = speed/rtl.patch eco/dummy_flush_rtl.patch eco/dummy_flush_model.patch speed/tb.patch \
-  speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch speed/tb_survivors.patch
+  speed/tb_overflow.patch speed/tb_overflow_cut.patch speed/tb_resets.patch speed/tb_survivors.patch \
+  eco/dummy_flush_tb.patch
 SPEED_RTL_FILES = $(if $(wildcard $(SPEED_DESIGN)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SPEED_DESIGN)'))['files']))"))
 
 # The release flow on the grade's netlist and constraints, in a build folder
