@@ -2199,6 +2199,56 @@ frame, as the specification says, and the bench follows it. The 0 and 5 dB frame
 there, but the operating point is not a realistic one for those modulations. Torn pairs from the poller
 vary by list (0 to 3 in the last run), and only ``snr_levels`` tears a pair on purpose.
 
+Dummy end step
+--------------
+
+The interface specification requires the input to end with a header, and a dummy frame is enough
+(section Input). The benches of releases 2.2, 3.1 and 4.0 check this with one step at the end of
+``test=settings`` (``eco/dummy_flush_tb.patch``, the last patch of each release's list). The sign-off
+takes twelve runs at most, and every release has twelve, so the step extends a run instead of adding one.
+You can also run it alone as ``+test=dummy_end``, which the twelve runs leave out.
+
+The step sends the ``dummy_end`` case: a short QPSK frame without pilots (MODCOD 4, 8,190 symbols), a
+short 32APSK frame with pilots (MODCOD 25, 3,402 symbols) and a single dummy frame (3,330 symbols). It
+starts with the four resets in the power-up order and every register at its reset value (Gold code 0),
+feeds 45 Msym/s, holds ``m_axis_tready`` at 1, and keeps ``in_valid`` at 0 after the last symbol. The
+32APSK frame's last four slots (360 words) follow its second pilot block, so they wait for the dummy
+frame's header as their end anchor, and no later input pushes them on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - Frame data
+     - Both frames leave whole and equal to ``expected_cont.hex`` word for word, with ``tlast`` on the last
+       word of each
+   * - Time
+     - The last word is taken within 32.8 us after the ``clk_adc`` edge that takes the last input symbol
+   * - No other word
+     - 11,340 words in two frames, none erased and no frame open, until 65.6 us after that edge
+   * - Status and counters
+     - FEC_IDLE reads 1. FRAMES_DECODED reads 3, SYMBOLS_IN 14,922, FRAMES_SENT 2, FRAMES_ABORTED,
+       SYMBOLS_DROPPED, FRAMES_ERASED and LAST_HEADER 0
+
+The time bound is one pilot period at the specified input rate, 1,476 symbols (16 slots and a pilot
+block) in 32.8 us. The most that the interface lets wait behind the input is a 16-slot segment held for
+its end anchor, the header delay line and the input FIFO, 1,680 symbols in all. The core passes them on
+in 28.0 us at two ``clk_core`` cycles a symbol (22.4 us at 6.666 ns), and the decoder side, which takes a
+word in every ``clk_fec`` cycle, keeps up. With the frame synchronizer's dummy fill
+(``eco/dummy_flush_rtl.patch``) the last word leaves 46.3 us before the last input symbol in releases 2.2
+and 4.0 and 52.5 us before it in release 3.1, so the bound is not reached.
+
+``make dummy-end-case`` writes the case with release 2.2's model and fails unless the model sends both
+frames whole. The models of releases 3.1 and 4.0 write the same files. Without the dummy fill in the RTL,
+the step fails on all three releases with this first error, and the other eleven runs pass:
+
+``dummy end: frame 1 (MODCOD 25 short pilots) has 2880 of 3240 words out and no tlast 32.8 us after the
+last input symbol``
+
+The step adds 398 us of simulated time to ``test=settings`` (1,409 us to 1,807 us at 8.333 ns).
+
 Open items
 ----------
 
