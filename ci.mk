@@ -31,9 +31,10 @@ ci-model:
 # Sign-off of the lock, the design description and the testbench of the main
 # line, release 2.3
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= 4
 ci-bench:
 	$(MAKE) --no-print-directory snr-source
-	signoff run signoff/demod_snr.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff
+	signoff run signoff/demod_snr.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/signoff
 	$(MAKE) --no-print-directory test-stop-restart-table STOP_RESTART_OUT=$(CI_OUT)/signoff
 
 # Flow through placement with its checks, early sign-off and equivalence
