@@ -403,7 +403,8 @@ signoff:
 	echo "signoff: make snr"; \
 	$(MAKE) --no-print-directory snr || { echo "signoff: snr failed"; exit 1; }; \
 	signoff run signoff/demod_snr.toml --out $(SIGNOFF_SNR_OUT) || status=1; \
-	for check in $(SNR_SIGNOFF_CHECKS) snr-unit-tests snr-unit-faults snr-bench-faults; do \
+	for check in $(SNR_SIGNOFF_CHECKS) snr-unit-tests snr-unit-faults snr-bench-faults dummy-flush-unit-tests \
+	    dummy-flush-unit-faults; do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

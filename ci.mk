@@ -141,13 +141,15 @@ ci-derivative:
 	$(CI_DERIVATIVE) derivative-gate-resets
 	$(CI_DERIVATIVE) derivative-early EARLY_OUT=$(CI_OUT)/early_4sram
 
-# Release 2.3: the model's tests, the committed cases against its model and
-# the unit tests of the estimate; its lock, design and testbench run in
+# Release 2.3: the model's tests, the committed cases against its model, the
+# unit tests of the estimate and those of the fill on the three delivered
+# releases' sources; its lock, design and testbench run in
 # ci-bench. The ECO itself needs release 2.1's routed block, so it is left to
 # make signoff.
-SNR_MODEL_TESTS = tests/model/test_snr_estimate.py tests/model/test_cases.py
+SNR_MODEL_TESTS = tests/model/test_snr_estimate.py tests/model/test_cases.py tests/model/test_dummy_flush.py
 ci-snr:
 	$(MAKE) --no-print-directory snr-source
 	@for test in $(SNR_MODEL_TESTS); do echo "snr model: $$test"; (cd $(SNR_SOURCE) && $(PYTHON) $$test) || exit 1; done
 	$(MAKE) --no-print-directory snr-unit-tests
+	$(MAKE) --no-print-directory dummy-flush-unit-tests
 	$(MAKE) --no-print-directory test-snr-macros

@@ -26,18 +26,15 @@ Build and sign-off
      - ``build/ci/``
      - 17 minutes from a clean clone
    * - ``make signoff``
-     - Runs the whole sign-off command and every project check (clocks, resets and reset trees,
-       utilization, floorplan and chains, scan shift, four-state simulations) on release 1.1, then builds
-       each later release and does the same under ``signoff/demod_eco.toml``, ``signoff/demod_spare.toml``,
-       ``signoff/demod_lp.toml`` and ``signoff/demod_metal.toml``, for release 3.0
-       ``signoff/demod_150.toml``, for release 4.0 ``signoff/demod_4sram.toml`` and, for release 2.2,
-       ``signoff/demod_snr.toml``. With them come the spare list, ``make spare-checks``, ``make
-       lp-checks``, ``make metal-checks`` and ``make snr-checks``, the shift hold of release 1.2's chain
-       links, the gate reset check, the power table checks, release 2.1's GDS comparison, its spare reach
-       and its slack at the endpoints that the change reaches, and release 2.2's frozen fragment, macros,
-       spare reach, classes, snapshot paths, unit tests and faulty copies. The assertion of the crossing
-       reset copies is timed on the layouts of releases 3.1, 4.0 and 2.2, and its check is tested on bad
-       inputs. It fails if any of them fails.
+     - Builds releases 1.1 to 2.1, on which release 2.3's ECO rests, with release 2.1's spare list and
+       parasitics, then builds releases 3.2, 4.1 and 2.3 and runs the whole sign-off command on each under
+       ``signoff/demod_150.toml``, ``signoff/demod_4sram.toml`` and ``signoff/demod_snr.toml``, with every
+       own check of those releases: the floorplan, chains, four-state and gate reset checks, release 3.2's
+       first placement, classes, overflow runs, abort probe and faulty copies, release 4.1's fill probe,
+       SRAM paths and faulty copies, release 2.3's frozen fragment, macros, spare reach, classes, snapshot
+       paths, unit tests and faulty copies, the seed runs of every release, and the timing of the crossing
+       reset copies' assertion on each layout, with its check tested on bad inputs. It fails if any of them
+       fails
      - ``build/signoff/``
      - 82 minutes on a clean checkout of release 4.0; 120 minutes (7,228 s) on release 2.2's commit 1d2d781
    * - ``make checks``
@@ -453,8 +450,23 @@ step before it in ``build/snr/`` and keeps its log there.
      - ``tests/cases/snr_*``
      -
    * - ``make dummy-end-case``
-     - Writes the case of the dummy end step with release 2.2's model
+     - Writes the case of the dummy end step with release 2.3's model
      - ``tests/cases/dummy_end``
+     -
+   * - ``make dummy-flush-cases``
+     - Writes the expected outputs and lock windows of ``modcod_mix``, ``scramble_code`` and ``workload``
+       with release 2.3's model, and fails if their inputs come out different
+     - ``tests/cases/``
+     - 20 s
+   * - ``make dummy-flush-unit-tests``
+     - The unit tests of ``frame_sync``, ``equalizer`` and the pair with the fill, on the sources of
+       releases 2.3, 3.2 and 4.1
+     - ``build/dummy_flush/unit/``
+     - 2 minutes
+   * - ``make dummy-flush-unit-faults``
+     - The pair's unit test on three faulty copies (fill sent on, no fill, fill kept over a clear), each of
+       which must fail with its line
+     - ``build/dummy_flush/faults/``
      -
    * - ``make snr-bench-faults``
      - The runs that the estimate's steps are in, on the release and on six faulty copies
