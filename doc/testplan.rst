@@ -1910,7 +1910,7 @@ Release 2.2 testbench
 Release 2.2 runs release 2.1's locked testbench (the locked ``tb/``, ``eco/tb.patch`` and
 ``eco/lock_lost_tb.patch``, with the locked case folders) at ``+period_ns=8.333``, followed by
 ``eco/snr_tb.patch``, ``eco/snr_tb_survivors.patch`` and the grade's ``speed/tb_resets.patch`` (section
-Reads after a reset release in release 2.2). ``eco/snr_tb.patch`` adds steps to existing runs, so the
+Reads after a reset release in release 2.3). ``eco/snr_tb.patch`` adds steps to existing runs, so the
 twelve runs keep their names. It sets the ID that every run expects to 0x564D_4434, and every earlier
 check of the twelve runs stays. The steps follow the estimate on the cases ``snr_levels`` and
 ``snr_steps`` and on lists that ``snr/gen_cases.py`` writes with release 2.2's model (``make snr-cases``,
@@ -2153,7 +2153,7 @@ release 2.1's therefore rests on the testbench. The sign-off's ``equiv`` check p
 Gatesim passes 24 of 24. The own checks of release 2.2 (``make snr-checks``) pass, except the four-state
 simulation's core-alone scenario, which fails on release 2.2's final netlist as on release 2.1's.
 
-Reads after a reset release in release 2.2
+Reads after a reset release in release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Without ``speed/tb_resets.patch``, ``reset_sweep`` fails at 8.333 ns with seeds 8, 11 and 12 of 1 to 16,
@@ -2162,7 +2162,7 @@ release). The cause is the one given in section Reads after a reset release: an 
 its address later in the ``clk_cfg`` cycle than the port's 9.0 ns input budget allows, and the monitor
 misses it. The patch applies after ``eco/snr_tb_survivors.patch`` unchanged, and its time check also
 covers the estimate's own first reads. With it, ``resets`` and ``reset_sweep`` pass with seeds 1 to 16 on
-release 2.2's RTL (``make snr-seeds-rtl``, 32 of 32 runs). ``make snr-seeds`` runs the same seeds on the
+release 2.3's RTL (``make snr-seeds-rtl``, 32 of 32 runs). ``make snr-seeds`` runs the same seeds on the
 RTL and on the final netlist with the benches of the sign-off, and its netlist half has not been run.
 With the patch, coverage stays at 99.6% of lines and 96.8% of branches, and the sign-off's mutant draw
 catches 29 of 30 and 17 of 20 with survivors 19, 96, 100 and 103, as in section Mutants and equivalence
@@ -2203,7 +2203,7 @@ Dummy end step
 --------------
 
 The interface specification requires the input to end with a header, and a dummy frame is enough
-(section Input). The benches of releases 2.2, 3.1 and 4.0 check this with one step at the end of
+(section Input). The benches of releases 2.3, 3.2 and 4.1 check this with one step at the end of
 ``test=settings`` (``eco/dummy_flush_tb.patch``, the last patch of each release's list). The sign-off
 takes twelve runs at most, and every release has twelve, so the step extends a run instead of adding one.
 You can also run it alone as ``+test=dummy_end``, which the twelve runs leave out.
@@ -2237,12 +2237,12 @@ block) in 32.8 us. The most that the interface lets wait behind the input is a 1
 its end anchor, the header delay line and the input FIFO, 1,680 symbols in all. The core passes them on
 in 28.0 us at two ``clk_core`` cycles a symbol (22.4 us at 6.666 ns), and the decoder side, which takes a
 word in every ``clk_fec`` cycle, keeps up. With the frame synchronizer's dummy fill
-(``eco/dummy_flush_rtl.patch``) the last word leaves 46.3 us before the last input symbol in releases 2.2
-and 4.0 and 52.5 us before it in release 3.1, so the bound is not reached.
+(``eco/dummy_flush_rtl.patch``) the last word leaves 46.3 us before the last input symbol in releases 2.3
+and 4.1 and 52.5 us before it in release 3.2, so the bound is not reached.
 
-``make dummy-end-case`` writes the case with release 2.2's model and fails unless the model sends both
-frames whole. The models of releases 3.1 and 4.0 write the same files. Without the dummy fill in the RTL,
-the step fails on all three releases with this first error, and the other eleven runs pass:
+``make dummy-end-case`` writes the case with release 2.3's model and fails unless the model sends both
+frames whole. The models of releases 3.2 and 4.1 write the same files. Without the dummy fill in the RTL
+(releases 2.2, 3.1 and 4.0), the step fails with this first error, and the other eleven runs pass:
 
 ``dummy end: frame 1 (MODCOD 25 short pilots) has 2880 of 3240 words out and no tlast 32.8 us after the
 last input symbol``
@@ -2368,6 +2368,8 @@ Open items
      - Fails as on release 2.1's (``make snr-checks``), listed in ``tb/pending`` as
        ``xcheck_netlist_core_alone``.
 
-Every testbench run and unit test passes on releases 1.1 to 4.0 and on release 2.2. The one run that
-fails, the locked ``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the
+Every testbench run and unit test passes on releases 2.3, 3.2 and 4.1. The benches of releases 1.1 to
+2.2, 3.1 and 4.0 passed at commit 1d2d781. They lack the frame synchronizer's fill, and the committed
+cases now hold the stream with it: release 2.1's bench fails its three ``modcod`` runs on them, and the
+RTL of releases 2.2, 3.1 and 4.0 fails the dummy end step. The one run that fails, the locked ``overflow`` run at the core's full rate of the 150 MHz grade, stands outside the
 sign-off and is listed in ``tb/pending`` under ``demod_150_full_rate:bench:run/test=overflow``.
