@@ -16,35 +16,35 @@ demod,timed_endpoints,29392
 demod,wire_length_um,2.03291e+06
 demod_150,bench_cycles_per_symbol,2
 demod_150,bench_stop_restart_cycles,45484
-demod_150,cell_area_um2,866144
+demod_150,cell_area_um2,845209
 demod_150,core_area_um2,2.96913e+06
 demod_150,die_area_um2,3.07711e+06
 demod_150,excepted_endpoints,512
 demod_150,exceptions,13
-demod_150,hold_slack_ns,0.012022
+demod_150,hold_slack_ns,0.043271
 demod_150,max_delays_ns,6.666
 demod_150,multicycles,3
 demod_150,period_ns,6.666
-demod_150,power_mw,46.2523
-demod_150,setup_slack_ns,0.362383
-demod_150,synth_cells,39649
-demod_150,timed_endpoints,30284
-demod_150,wire_length_um,2.27627e+06
+demod_150,power_mw,45.1726
+demod_150,setup_slack_ns,0.362051
+demod_150,synth_cells,39634
+demod_150,timed_endpoints,30296
+demod_150,wire_length_um,2.21758e+06
 demod_4sram,bench_cycles_per_symbol,2
 demod_4sram,bench_stop_restart_cycles,45437
-demod_4sram,cell_area_um2,799267
+demod_4sram,cell_area_um2,796489
 demod_4sram,core_area_um2,2.34701e+06
 demod_4sram,die_area_um2,2.4431e+06
 demod_4sram,excepted_endpoints,256
 demod_4sram,exceptions,11
-demod_4sram,hold_slack_ns,0.079801
+demod_4sram,hold_slack_ns,0.056902
 demod_4sram,max_delays_ns,8.333
 demod_4sram,period_ns,8.333
-demod_4sram,power_mw,35.0486
-demod_4sram,setup_slack_ns,0.782939
-demod_4sram,synth_cells,38253
-demod_4sram,timed_endpoints,29372
-demod_4sram,wire_length_um,1.91629e+06
+demod_4sram,power_mw,35.0837
+demod_4sram,setup_slack_ns,0.801771
+demod_4sram,synth_cells,38401
+demod_4sram,timed_endpoints,29384
+demod_4sram,wire_length_um,1.89469e+06
 demod_eco,bench_cycles_per_symbol,2
 demod_eco,bench_stop_restart_cycles,45437
 demod_eco,cell_area_um2,773417
@@ -92,19 +92,19 @@ demod_metal,timed_endpoints,30102
 demod_metal,wire_length_um,2.17068e+06
 demod_snr,bench_cycles_per_symbol,2
 demod_snr,bench_stop_restart_cycles,45437
-demod_snr,cell_area_um2,878311
+demod_snr,cell_area_um2,880621
 demod_snr,core_area_um2,2.96913e+06
 demod_snr,die_area_um2,3.07711e+06
 demod_snr,excepted_endpoints,256
 demod_snr,exceptions,11
-demod_snr,hold_slack_ns,0.05444
+demod_snr,hold_slack_ns,0.054382
 demod_snr,max_delays_ns,8.333
 demod_snr,period_ns,8.333
-demod_snr,power_mw,35.5795
-demod_snr,setup_slack_ns,0.772767
-demod_snr,synth_cells,41877
-demod_snr,timed_endpoints,31922
-demod_snr,wire_length_um,2.414e+06
+demod_snr,power_mw,35.6923
+demod_snr,setup_slack_ns,0.572151
+demod_snr,synth_cells,41921
+demod_snr,timed_endpoints,31934
+demod_snr,wire_length_um,2.42948e+06
 demod_spare,bench_cycles_per_symbol,2
 demod_spare,bench_stop_restart_cycles,45437
 demod_spare,cell_area_um2,798160
