@@ -70,3 +70,20 @@ dummy-flush-cases: snr-source
 	  done; \
 	done
 	@echo "dummy flush cases: $(DUMMY_FLUSH_CASES) written"
+
+# Mutant draw in the modules that the fill changes (frame_sync, equalizer and
+# the package), with release 2.3's bench, run by hand
+DUMMY_FLUSH_MUTANTS = $(DUMMY_FLUSH_BUILD)/mutants_changed
+DUMMY_FLUSH_MUTANT_JOBS ?= 4
+
+.PHONY: dummy-flush-mutants-changed
+dummy-flush-mutants-changed: snr-source
+	@mkdir -p $(DUMMY_FLUSH_MUTANTS)
+	$(PYTHON) -c "import re, sys; parts = re.split(r'(?m)^(?=diff -ruN )', open(sys.argv[1]).read()); \
+	  sys.stdout.write(''.join(part for part in parts if part.startswith('diff -ruN a/rtl/')))" \
+	  eco/dummy_flush_rtl.patch > $(DUMMY_FLUSH_MUTANTS)/rtl.patch
+	@grep -c '^diff -ruN a/rtl/' $(DUMMY_FLUSH_MUTANTS)/rtl.patch
+	$(PYTHON) scripts/mutant_keep.py --config signoff/demod_snr.toml --design $(SNR_DESIGN) \
+	  --source $(SNR_SOURCE) --out $(DUMMY_FLUSH_MUTANTS)/demod_snr_fill.toml $(DUMMY_FLUSH_MUTANTS)/rtl.patch
+	signoff run $(DUMMY_FLUSH_MUTANTS)/demod_snr_fill.toml --only mutants -j $(DUMMY_FLUSH_MUTANT_JOBS) \
+	  --out $(DUMMY_FLUSH_MUTANTS)/signoff
