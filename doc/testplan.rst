@@ -2249,6 +2249,17 @@ last input symbol``
 
 The step adds 398 us of simulated time to ``test=settings`` (1,409 us to 1,807 us at 8.333 ns).
 
+The fill's unit tests (``make dummy-flush-unit-tests``) run ``frame_sync``, ``equalizer`` and the two
+together against the model on the sources of releases 2.3, 3.2 and 4.1, the pair with an input restart, a
+gap word and a QUIESCE abort at -1 to +3 words around the release of a dummy header's symbol 89. ``make
+dummy-flush-unit-faults`` fails the pair's test on three faulty copies (fill sent on, no fill, fill kept over
+a clear). The mutant draw in the modules that the fill changes (``make dummy-flush-mutants-changed``, with
+release 2.3's bench) catches 21 of 30 and 14 of 20 control mutants. The fill's own mutants are caught (24
+and 103, by ``test=reset_sweep``) or proved equivalent (7). The nine survivors are release 2.1's logic of
+``frame_sync`` and ``equalizer`` (clock-gate enables held open, registers that load more often, the last
+flags held at 0, a ring constant, a correlator bit, the history clock's clear term and a read flag's reset)
+and have no better test yet, so the draw stays under its bar and is listed in ``tb/pending``.
+
 Open items
 ----------
 
