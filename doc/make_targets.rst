@@ -463,6 +463,11 @@ step before it in ``build/snr/`` and keeps its log there.
        releases 2.3, 3.2 and 4.1
      - ``build/dummy_flush/unit/``
      - 2 minutes
+   * - ``make dummy-flush-mutants-changed``
+     - The sign-off's mutant check with release 2.3's bench, with mutants only in the modules that the
+       fill changes (run by hand)
+     - ``build/dummy_flush/mutants_changed/``
+     - 12 minutes on 4 cores
    * - ``make dummy-flush-unit-faults``
      - The pair's unit test on three faulty copies (fill sent on, no fill, fill kept over a clear), each of
        which must fail with its line

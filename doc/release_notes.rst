@@ -1,17 +1,18 @@
 Release notes
 =============
 
-VERONICA-DEMOD has three lines of releases. The main line runs from release 1.0 to release 2.2 at
-120 MHz, the 150 MHz grade is releases 3.0 and 3.1, and the derivative with four SRAMs is release 4.0.
-Each release below gives its commit, its sign-off configuration, the run record that its figures come
-from, and the items it left open. The figures of releases 2.2, 3.1 and 4.0 that the README's table of
-targets gives are not repeated here.
+VERONICA-DEMOD has three lines of releases. The main line runs from release 1.0 to release 2.3 at
+120 MHz, the 150 MHz grade is releases 3.0 to 3.2, and the derivative with four SRAMs is releases 4.0 and
+4.1. Releases 2.3, 3.2 and 4.1 are the delivered ones. Each release below gives its commit, its sign-off
+configuration, the run record that its figures come from, and the items it left open. The figures of
+releases 2.3, 3.2 and 4.1 that the README's table of targets gives are not repeated here, and the README at
+commit 78dadb9 gives those of releases 2.2, 3.1 and 4.0 in the same table.
 
 Each release names its commit by hash, because the repository holds no tags. The hand-off views of a
 release are built, not committed. ``make views`` (release 1.1), ``make views-eco`` (release 1.2), ``make
 views-spare`` (release 1.3), ``make views-lp`` (release 2.0), ``make views-metal`` (release 2.1), ``make
-views-snr`` (release 2.2), ``make views-speed`` (releases 3.0 and 3.1) or ``make views-derivative``
-(release 4.0) on its commit writes them.
+views-snr`` (releases 2.2 and 2.3), ``make views-speed`` (releases 3.0 to 3.2) or ``make
+views-derivative`` (releases 4.0 and 4.1) on its commit writes them.
 
 
 Items common to every release
@@ -22,7 +23,8 @@ Items common to every release
   outputs there, because they depend on the state of a core that was never reset, and the interface
   specification requires the opposite order at power-up. The case stays listed in ``tb/pending``.
 * The kit's density rules were not run: the block has no metal fill, and the chip's fill must meet them.
-  The kit's extra DRC rules gave 0 markers on the GDS of releases 1.3, 2.0, 2.1, 2.2, 3.0 and 4.0
+  The kit's extra DRC rules gave 0 markers on the GDS of releases 1.3, 2.0, 2.1, 2.2, 2.3, 3.0, 3.2, 4.0 and
+  4.1
   (``make signoff-drc-extra-lp``, ``make signoff-drc-extra-metal``, ``make signoff-drc-extra-snr``,
   ``make signoff-drc-extra-speed``, ``make signoff-drc-extra-derivative``, about 40 minutes each).
 * The stop and restart run stops ``clk_adc`` for longer than the 32-cycle stall limit in every order.
@@ -507,3 +509,78 @@ Open items:
   derivative-fill-probe``), since the sign-off bench may not reach inside the design. The grade's abort
   probe is not run for release 4.0, whose pilot reads take one cycle, so no abort can meet a read's second
   cycle.
+
+Releases 2.3, 3.2 and 4.1
+-------------------------
+
+Releases 2.3, 3.2 and 4.1 are commit RELCOMMFULL (documents follow it), signed off under
+``signoff/demod_snr.toml``, ``signoff/demod_150.toml`` and ``signoff/demod_4sram.toml`` and recorded as
+Releases 2.3, 3.2 and 4.1 sign-off. They are releases 2.2, 3.1 and 4.0 with one change: the frame
+synchronizer follows a dummy frame's header with the frame's first two payload symbols as fill, so that the
+equalizer sends the header's last two symbols without waiting for the next frame, and a frame with pilots
+leaves whole when the input ends with one dummy frame, as the interface specification's section Input
+promises. Releases 2.2, 3.1 and 4.0 held the last slots of such a frame (360 words for the customer's
+32APSK frame with pilots) until a later header arrived. The RTL, model and bench patches
+(``eco/dummy_flush_rtl.patch``, ``eco/dummy_flush_model.patch``, ``eco/dummy_flush_snr_model.patch`` and
+``eco/dummy_flush_tb.patch``) follow each release's own. Registers, IDs, ports, pins and outlines do not
+change, so the ID does not tell these releases from the ones they replace.
+
+Release 2.3 is again one functional ECO on release 2.1's routed block, now with the estimate's cones and the
+fill's (76 changed endpoints, 305 new flops, 3,717 gates copied), and releases 3.2 and 4.1 are laid out
+again by their flows from their new RTL. The same commit adds to each release's bench the read after a
+reset release of the grade's ``speed/tb_resets.patch`` (release 2.3) and the dummy end step at the end of
+``test=settings``, which fails on releases 2.2, 3.1 and 4.0. The committed expected outputs of
+``modcod_mix`` and ``scramble_code`` and the estimate's lists now come from the mended model, so the benches
+of releases 1.1 to 2.2, 3.1 and 4.0 no longer pass on them, and those releases stay signed off at commit
+1d2d781.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Target
+     - Limit
+     - Releases 2.3, 3.2 and 4.1
+   * - Dummy end step: the pilot frame before one closing dummy frame leaves whole
+     - 3,240 words, within 32.8 us of the last input symbol
+     - 3,240 words on each, 46.3 us before the last input symbol (52.5 us on release 3.2); releases 2.2,
+       3.1 and 4.0 give 2,880
+   * - Fill's unit tests on the three sources (``make dummy-flush-unit-tests``) and faulty copies (``make
+       dummy-flush-unit-faults``)
+     - every test passes; every copy fails
+     - frame_sync 4, equalizer 7 and the pair 70 checks pass on each source; 3 of 3 copies caught
+   * - Seeds 1 to 16 of ``resets`` and ``reset_sweep`` on RTL and final netlist (``make snr-seeds``,
+       ``speed-seeds``, ``derivative-seeds``)
+     - every run passes
+     - 64 of 64 (release 2.3), 144 of 144 with the overflow run (3.2), 64 of 64 (4.1)
+   * - Crossing reset copies' assertion, setup slow and hold fast, both modes (``make snr-reset-assert``,
+       ``speed-reset-assert``, ``derivative-reset-assert``)
+     - 0
+     - release 2.3 +1.276 and +0.589 ns, 3.2 +0.841 and +0.661 ns, 4.1 +2.538 and +0.646 ns; on the
+       layouts of releases 2.2, 3.1 and 4.0 +1.434 and +0.582, +0.351 and +0.640, +1.792 and +0.670 ns
+   * - Release 2.3's ECO: cells added, removed, moved, resized; nets rerouted (sign-off frozen check)
+     - as the frozen fragment lists
+     - 4,762, 481, 0, 0; 7,010 nets
+   * - Mutants of the modules that the fill changes, release 2.3's bench (``make
+       dummy-flush-mutants-changed``)
+     - 85%, 70%
+     - 21 of 30 (under the bar, listed in ``tb/pending``), 14 of 20
+
+Open items:
+
+* The hand-off views of release 2.3 time the worst shift-mode setup 30.9 ps below the sign-off, on one
+  stage of the ECO (``eco_cell_36956``, a ``sg13g2_nand3b_1`` driving 86 fF into the window gate's enable),
+  and those of release 3.2 the worst func setup 14.0 ps below it, on the buffer after a ``header_ram``
+  output; the check's tolerance is 5 ps, and release 4.1's views agree within 2.0 ps. Both are listed in
+  ``tb/pending``; the cause is not found.
+* The mutant draw in the modules that the fill changes catches 21 of 30, under the 85% bar (14 of 20
+  control). The fill's own mutants are caught or proved equivalent; the nine survivors lie in release
+  2.1's logic of ``frame_sync`` and ``equalizer`` and have no better test yet (``tb/pending``).
+* The dummy end step's time bound (32.8 us after the last input symbol) is loose: the mended blocks release
+  the frame about 46 us before the input ends, so a block that released it only once the input went idle
+  would pass too.
+* The fill is two symbols, the equalizer's lag at ``TAPS`` = 4, the only value that ``demod`` uses. At a
+  larger ``TAPS`` the last REF - 1 header symbols of a dummy frame would still wait.
+* The read after a reset release that falls past the control bus's input budget starts after the next edge
+  (release 2.3's bench, as the grade's), so at 8.333 ns the first ``clk_cfg`` cycle after a core reset is
+  read for LOCK_METRIC with none of seeds 1 to 16 and for SNR_SIGNAL with two.

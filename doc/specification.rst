@@ -1377,7 +1377,10 @@ changed nets are routed again incrementally, and the last violations are repaire
 stage. Release 2.1's spares and its metal change stay as they are. The sign-off configuration's
 ``[frozen]`` table starts from release 2.1's routed DEF and keeps its ports, pin positions, pin order,
 outline and macros, and the ECO reports the counts of copied, swept, moved and resized cells and of
-rerouted nets.
+rerouted nets. Release 2.3 runs the same ECO from release 2.1's database on RTL that also holds the frame
+synchronizer's fill, whose cones (the fill count, the symbol kind and read enable of the frame
+synchronizer's output, the equalizer's first line valid and the quiesce idle) are copied with the
+estimate's.
 
 .. list-table::
    :header-rows: 1

@@ -77,6 +77,12 @@ Release 2.2 sign-off  release_2_2          4 taps,  sign-off, PASS          0.77
                                            SNR ECO  (recorded)                                               rerouted  rules 0
 Release 2.2, clean    release_2_2          4 taps,  make signoff, PASS      0.773   0    0.054, shift 0.054  36, then  0, extra    878,311
 make signoff                               SNR ECO  (eight configurations)                                   rerouted  rules 0
+Release 2.3 sign-off  release_2_3          4 taps,  sign-off, PASS          0.572   0    0.054, shift 0.054  37, then  0, extra    880,621
+                                           ECO      (recorded)                                               rerouted  rules 0
+Release 3.2 sign-off  release_2_3          4 taps,  sign-off, PASS          0.362   0    0.079, shift 0.043  0         0, extra    845,209
+                                           150 MHz  (recorded)                                                         rules 0
+Release 4.1 sign-off  release_2_3          4 taps,  sign-off, PASS          0.802   0    0.083, shift 0.057  0         0, extra    796,489
+                                           4 SRAMs  (recorded)                                                         rules 0
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each
@@ -99,6 +105,10 @@ drawn by ``make derivative-picture`` in the run Release 4.0 sign-off. The
 marked pictures were drawn again in release 4.0 with north up, from the same
 routed DEFs: the drawing script had reversed its rows twice and drew them
 with north down.
-``layout_snr.png`` is release 2.2's routed layout with the ECO's new flops
+``layout_snr.png`` is release 2.3's routed layout with the ECO's new flops
 marked yellow and its other new cells red, drawn by ``make snr-pictures``
-(part of ``make snr``) in the run Release 2.2 sign-off.
+(part of ``make snr``) in the run Release 2.3 sign-off; ``layout_150.png``
+and ``layout_4sram.png`` now show releases 3.2 and 4.1, drawn by ``make
+speed-picture`` and ``make derivative-picture`` in the runs Release 3.2
+sign-off and Release 4.1 sign-off. The pictures of releases 2.2, 3.0 and 4.0
+are in the repository at commit 78dadb9.
