@@ -24,7 +24,7 @@ Build and sign-off
    * - ``make ci``
      - The test command, which CI runs
      - ``build/ci/``
-     - 17 minutes from a clean clone
+     - 34 minutes from a clean clone of commit 7f18e41 on a busy machine
    * - ``make signoff``
      - Builds releases 1.1 to 2.1, on which release 2.3's ECO rests, with release 2.1's spare list and
        parasitics, then builds releases 3.2, 4.1 and 2.3 and runs the whole sign-off command on each under

@@ -513,7 +513,7 @@ Open items:
 Releases 2.3, 3.2 and 4.1
 -------------------------
 
-Releases 2.3, 3.2 and 4.1 are commit RELCOMMFULL (documents follow it), signed off under
+Releases 2.3, 3.2 and 4.1 are commit 7f18e411d6007c4ef0d3db4786fd5dff35cf808c (documents follow it), signed off under
 ``signoff/demod_snr.toml``, ``signoff/demod_150.toml`` and ``signoff/demod_4sram.toml`` and recorded as
 Releases 2.3, 3.2 and 4.1 sign-off. They are releases 2.2, 3.1 and 4.0 with one change: the frame
 synchronizer follows a dummy frame's header with the frame's first two payload symbols as fill, so that the
