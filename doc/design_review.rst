@@ -607,13 +607,13 @@ The last column names the testbench run (see the test plan) or the check that sh
        analysis, so the path from a copy through the clear of the crossing registers into the other domain
        has no check.
      - low
-     - Timed with the clear arcs on, one corner a session, in both modes, on the routed layouts of
-       releases 2.2, 3.1 and 4.0 with their sign-off's parasitics. The worst setup is release 3.1's
-       +0.351 ns (``rst_cfg_n``'s copy through ``u_csr.quiesce`` into ``u_frame_sync.take_i``, slow
-       corner), where the estimate had half the period. Release 2.2 has +1.434 ns and release 4.0
-       +1.792 ns on the same copy, and hold is +0.582 ns or more in every release.
+     - Timed with the clear arcs on, one corner a session, in both modes, on the routed layouts with
+       their sign-off's parasitics, in ``make signoff``. On releases 2.3, 3.2 and 4.1 the worst setup is
+       +1.276, +0.841 and +2.538 ns, each on ``rst_cfg_n``'s copy through ``u_csr.quiesce`` into
+       ``u_frame_sync``'s input registers at the slow corner, and hold is +0.589 ns or more. On releases
+       2.2, 3.1 and 4.0 it was +1.434, +0.351 and +1.792 ns, and hold +0.582 ns or more.
      - ``make snr-reset-assert``, ``make speed-reset-assert``, ``make derivative-reset-assert``; run
-       record Release 3.1 sign-off
+       record Releases 2.3, 3.2 and 4.1 sign-off
    * - H8
      - The ``clk_cfg`` mean bound scales with the period, although it guards hold across the boundary as
        much as setup.
