@@ -2319,9 +2319,10 @@ Open items
    * - Crossing reset copies
      - Timed through the clear arcs in both modes at both corners by ``make snr-reset-assert``, ``make
        speed-reset-assert`` and ``make derivative-reset-assert``, which ``make signoff`` runs after the
-       sign-off of releases 2.2, 3.1 and 4.0. The thinnest margin is release 3.1's, +0.351 ns setup at the
-       slow corner (``rst_cfg_n``'s copy through ``u_csr.quiesce``), against +1.434 ns in release 2.2 and
-       +1.792 ns in release 4.0. In release 2.2 every register of the estimate that a copy clears is
+       sign-off of releases 2.3, 3.2 and 4.1. The thinnest margin is release 3.2's, +0.841 ns setup at the
+       slow corner (``rst_cfg_n``'s copy through ``u_csr.quiesce``), against +1.276 ns in release 2.3 and
+       +2.538 ns in release 4.1 (on the layouts of releases 2.2, 3.1 and 4.0: +1.434, +0.351 and +1.792
+       ns). In release 2.3 every register of the estimate that a copy clears is
        required to have a timed path: SIGNAL, NOISE, SEQ and the clear acknowledge into ``clk_cfg``, and
        the clear request into ``clk_core``. The sign-off's timing does not see these paths, so a repair
        near them must be timed again by the release's target. The check fails on a missing SPEF, on
