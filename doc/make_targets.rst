@@ -36,7 +36,7 @@ Build and sign-off
        reset copies' assertion on each layout, with its check tested on bad inputs. It fails if any of them
        fails
      - ``build/signoff/``
-     - 82 minutes on a clean checkout of release 4.0; 120 minutes (7,228 s) on release 2.2's commit 1d2d781
+     - 85 minutes (5,072 s) on a clean checkout of commit 7f18e41
    * - ``make checks``
      - The own checks of a layout: clocks, resets, reset trees and utilization
      - the layout in ``$(BUILD)``

@@ -525,7 +525,10 @@ promises. Releases 2.2, 3.1 and 4.0 held the last slots of such a frame (360 wor
 ``eco/dummy_flush_tb.patch``) follow each release's own. Registers, IDs, ports, pins and outlines do not
 change, so the ID does not tell these releases from the ones they replace.
 
-Release 2.3 is again one functional ECO on release 2.1's routed block, now with the estimate's cones and the
+The clean ``make signoff`` of the commit, with ``build/`` empty and the thread counts pinned, took 85
+minutes (5,072 s) and gave SIGNOFF PASS on the three configurations, 31 checks each with the record check,
+with the DEFs of their records. Every own check passes but the listed four-state case. Release 2.3 is
+again one functional ECO on release 2.1's routed block, now with the estimate's cones and the
 fill's (76 changed endpoints, 305 new flops, 3,717 gates copied), and releases 3.2 and 4.1 are laid out
 again by their flows from their new RTL. The same commit adds to each release's bench the read after a
 reset release of the grade's ``speed/tb_resets.patch`` (release 2.3) and the dummy end step at the end of

@@ -83,6 +83,9 @@ Release 3.2 sign-off  release_2_3          4 taps,  sign-off, PASS          0.36
                                            150 MHz  (recorded)                                                         rules 0
 Release 4.1 sign-off  release_2_3          4 taps,  sign-off, PASS          0.802   0    0.083, shift 0.057  0         0, extra    796,489
                                            4 SRAMs  (recorded)                                                         rules 0
+Releases 2.3, 3.2,    release_2_3          4 taps   make signoff, PASS      0.572,  0    0.054, 0.043,       as above  0, extra    as above
+4.1, clean make                                     (three configurations)  0.362,       0.057                         rules 0
+signoff                                                                     0.802
 ====================  ===================  =======  ======================  ======  ===  ==================  ========  ==========  ==========
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off of each

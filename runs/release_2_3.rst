@@ -81,6 +81,18 @@ The picture (``make snr-pictures``, from this run) shows release 2.3 with north 
 yellow and its other new cells red. ``layout_150.png`` and ``layout_4sram.png`` are releases 3.2 and 4.1,
 drawn by ``make speed-picture`` and ``make derivative-picture``.
 
+Release run
+-----------
+
+The releases are commit 7f18e411d6007c4ef0d3db4786fd5dff35cf808c; documents and a mutant target run by hand
+follow it. ``make signoff`` on a clean checkout of it, with ``build/`` empty and the thread counts pinned,
+took 85 minutes (5,072 s) and gave SIGNOFF PASS on ``demod_snr``, ``demod_150`` and ``demod_4sram``, 31
+checks each with the record check, with the routed DEFs of the records below. Every own check passed but
+the four-state core-alone case on each layout, listed in ``tb/pending``; the seed runs gave 64, 144 and 64
+of 64, 144 and 64, ``make snr-unit-faults`` caught 7 of 7, ``make snr-bench-faults`` 7 of 7 and ``make
+dummy-flush-unit-faults`` 3 of 3. CI took 34 minutes from a clean clone of the same commit while that run
+went on.
+
 Sign-off
 --------
 
