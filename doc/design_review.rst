@@ -916,12 +916,13 @@ The last column names the testbench run (see the test plan) or the check that sh
        is part of each point's error. No point with mixed MODCODs was run, so its size is not given apart
    * - F1
      - The interface did not say how much input must follow the closing header. The frame with pilots
-       before a closing dummy frame leaves whole only once 226 symbols have followed the dummy header
-       (224 in the header delay line and the two fill symbols); an input restart before then erases its
-       last 360 words.
+       before a closing dummy frame leaves whole without more input only once 226 symbols have followed
+       the dummy header (224 in the header delay line and the two fill symbols); an input restart before
+       then erases its last 360 words.
      - medium
-     - The interface's section Input states the 226 symbols and that an abort before then completes the
-       frame with erasures.
+     - The interface's section Input states that the frame leaves whole without more input once 226
+       symbols have followed the dummy header, and that an input abort before its last word has been
+       written to the output FIFO completes it with erasures.
      - ``test=dummy_end`` feeds the whole dummy frame; the model case of the review at 0, 224, 225 and
        226 symbols is not a committed test
    * - F2

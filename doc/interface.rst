@@ -155,9 +155,10 @@ SCRAMBLE_X0 and SCRAMBLE_X1. Frames with a reserved MODCOD (29 to 31) are ignore
 
 A frame leaves the block only after later input has pushed it through. The header delay line holds
 224 symbols, and the last data of a frame with pilots waits for the next PLHEADER, so the input must
-end with a header. A dummy frame is enough. The frame before it has left whole once 226 symbols have
-followed the dummy frame's header, and an input abort before then completes it with erasures. A header
-that is missed or decodes to a reserved MODCOD does not count.
+end with a header. A dummy frame is enough. Once 226 symbols have followed the dummy frame's header, the
+frame before it leaves whole without more input. An input abort that comes before that frame's last word
+has been written to the output FIFO completes it with erasures. A header that is missed or decodes to a
+reserved MODCOD does not count.
 
 Output stream
 -------------
